@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and
+worked only from the requirements and the plan. Each finding below gives a failing
+case they could show, the fix that is now in the specification, and the test or run
+that covers it. "Bench run" names a run of the top-level testbench by its ``+test``
+argument. The last column gives the stage of the project by which the cover must
+exist: the trial netlist (placed full-size design) or the first full pass (routed
+design with sign-off in every mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lanes on neighbouring columns, a grid turned 26.6 degrees at 8.94 px
+       pitch sends both lanes to one bank at two addresses in every cycle, and each
+       lane falls to 0.5 modules a cycle. Upright grids at 16 px whose fetches all
+       straddle a word boundary fail under any walk order.
+     - high
+     - A cycle model sweeps pitch, rotation and sub-pixel phase for each candidate
+       walk order and lane lead before the lane RTL is fixed. The order with the
+       best worst case is used, and the geometries that stay below 0.75 are listed
+       as a limit of the interleave in the specification.
+     - Walk-order sweep record in runs/, and ``FIGURE lane_rate`` of bench run
+       ``workload`` (trial netlist).
+   * - R2
+     - Alternating priority (revision B) keeps both lanes in one row where fixed
+       priority lets one lane run ahead, so on a 12 x 12 grid at 12 px turned 90
+       degrees each lane falls to 0.54.
+     - high
+     - The sweep runs every candidate order under both priority rules, and the
+       order is chosen on the worse of the two. Revision B's sign-off runs the same
+       workload against the same 0.75 goal.
+     - Walk-order sweep under both rules (trial netlist). Revision B workload run
+       (revision B).
+   * - R3
+     - With glare over one timing pattern all edges lie on one line, the elimination
+       meets a zero pivot and the walk uses a meaningless homography with no status.
+       Fewer than four edges and a non-convex corner set fail the same way.
+     - high
+     - Non-convex or misordered corners are rejected. The four corner equations
+       join every round, so the system keeps full rank. A round whose pivot falls
+       below the floor keeps the previous homography. Each case sets its own
+       ``STATUS`` bit.
+     - Bench run ``degenerate`` (trial netlist).
+   * - R4
+     - The unit estimates added up to 33,800 synthesized cells with two lanes,
+       about 39,800 placed, and the sizing rule would then have picked one lane.
+     - high
+     - Units re-budgeted to about 28,500 synthesized cells, with hold cells, spare
+       cells, the clock tree and repair counted up to about 33,000 placed.
+     - First synthesis and placed counts in runs/ (trial netlist).
+   * - R5
+     - Three lanes need 17 macros, a crossbar of 12 slots and a priority toggle
+       among three, and an aligned 14 x 14 grid at 12 px caps three lanes at 0.67.
+     - medium
+     - Only two lanes meet the macro count, the eight fetch slots and the
+       revision B rule. If the count points elsewhere, ``LANES`` stays 2 and the
+       specification corrects the planned size.
+     - First synthesis record in runs/ (trial netlist).
+   * - R6
+     - The lane stall is also high on window waits and back-pressure, and the fetch
+       clamp flag is also raised by refinement samples and by centers between 254
+       and 256, so neither can feed the revision B changes.
+     - medium
+     - A kept ``conflict`` net, high only in conflict cycles, and a kept ``outside``
+       net per lane from the unclamped center, qualified by grid-walk valid. An
+       outside center reads 0 in revision A.
+     - Bench run ``edges`` (outside centers read 0, refinement samples at the edge
+       still give edges) (trial netlist). The ECO's equivalence proof and the
+       revision B bench (revision B).
+   * - R7
+     - A center at (255.5, 100.5) fetches x = 256, a word of the next row group,
+       and one at (100.5, 191.5) fetches address 516, which wraps to 4.
+     - medium
+     - The fetch base is clamped to 0 to 254 in x and 0 to 190 in y with the
+       fraction forced to the edge. The clamp is separate from the outside flag.
+     - Bench run ``edges`` with centers on and beyond every edge and corner
+       (trial netlist).
+   * - R8
+     - SRAM hold at the slow corner is 1.05 ns on ``A_DIN`` and 0.97 ns on
+       ``A_ADDR``, more than one delay cell gives, so the write-data pins miss hold.
+     - medium
+     - Hold at the SRAM pins is budgeted at both corners, with about two delay
+       cells a pin or an earlier SRAM clock within the skew cap.
+     - Sign-off hold at the slow and fast corners in ``func`` (first full pass).
+   * - R9
+     - Only ``clk`` had a latency target, so a small ``lite_clk`` tree would run
+       about 1.8 ns ahead and miss hold into the core by about 1.3 ns.
+     - medium
+     - The ``lite_clk`` tree is balanced to the mean ``clk`` insertion within the
+       skew cap, and the skew script reports the skew between the two clocks.
+     - Sign-off hold and setup between the clocks in ``func``, and the insertion
+       and skew script (first full pass).
+   * - R10
+     - The bit reached the port register at cycle 17, one over the 16 that the
+       reorder window is sized for, and a 10 x 10 grid measured 0.746 without a
+       conflict.
+     - medium
+     - The interpolation and threshold share one stage, so the latency from the
+       grid index register to the beat register is 15 cycles. The lane rate counts
+       modules over the cycles from the first to the last grid index issued.
+     - An RTL assertion, active in every bench run, that each module's latency is
+       at most 16 cycles without conflicts, and the rate definition in the
+       specification (trial netlist).
+   * - R11
+     - With the write masks tied inactive with the BIST pins, no write reaches any
+       SRAM and the first walk reads power-up contents.
+     - high
+     - Each SRAM wrapper ties ``A_BM`` to all ones.
+     - Every bench run that loads a region, and gate-level simulation of the
+       netlist (trial netlist).

@@ -1,0 +1,438 @@
+Trammel-GFS interface
+=====================
+
+Trammel-GFS takes a located symbol's four corners and its 256 x 192 pixel region of
+interest, fits a homography from the corners, refines it on the timing-pattern edges
+and sends one bit per module to the decoder. This document gives everything that is
+seen at the ports and registers. The block is level ``trammel_gfs``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 117.5 MHz (8.51 ns).
+   * - ``lite_clk``
+     - in
+     - AXI4-Lite clock, ``clk`` divided by two (17.02 ns). Every rising edge of
+       ``lite_clk`` coincides with a rising edge of ``clk`` at the ports. The two
+       clocks are timed together, and no crossing between them uses a synchronizer.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserts asynchronously and releases through a
+       two-stage synchronizer clocked by ``clk``.
+   * - ``lite_rst_n``
+     - in
+     - AXI4-Lite domain reset, active low. Asserts asynchronously and releases through
+       a two-stage synchronizer clocked by ``lite_clk``.
+
+Pixel stream
+------------
+
+The pixel port is an AXI4-Stream slave on ``clk``. It is placed on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axis_pix_tdata[63:0]``
+     - in
+     - Eight pixels of one row, pixel 0 in bits 7:0.
+   * - ``s_axis_pix_tvalid``
+     - in
+     - Beat valid.
+   * - ``s_axis_pix_tready``
+     - out
+     - Beat accepted at a rising edge of ``clk`` with ``tvalid`` high.
+   * - ``s_axis_pix_tlast``
+     - in
+     - Last beat of the region (beat 6143).
+
+A region is 6,144 beats, sent row by row. Beat ``b`` holds pixels
+``x = 8 (b mod 32)`` to ``x + 7`` of row ``y = b / 32``, with pixel ``x + p`` in
+bits ``8p + 7`` to ``8p``. The region always ends after beat 6143. If ``tlast`` is
+high on another beat, or low on beat 6143, ``STATUS.LAST`` is set and the beat count
+still decides where the region ends.
+
+Corner port
+-----------
+
+The corner port is a valid/ready slave on ``clk``, placed on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``corner_data[143:0]``
+     - in
+     - Corner word.
+   * - ``corner_valid``
+     - in
+     - Word valid.
+   * - ``corner_ready``
+     - out
+     - Word accepted at a rising edge of ``clk`` with ``corner_valid`` high.
+
+The corner word holds the top-left, top-right, bottom-right and bottom-left corners
+of the symbol in that order from bit 0, each as x then y. Every coordinate is an
+18-bit two's complement number in pixels with 8 fractional bits. Pixel ``(px, py)``
+has its center at the point ``(px, py)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - top-left x
+   * - 35:18
+     - top-left y
+   * - 53:36
+     - top-right x
+   * - 71:54
+     - top-right y
+   * - 89:72
+     - bottom-right x
+   * - 107:90
+     - bottom-right y
+   * - 125:108
+     - bottom-left x
+   * - 143:126
+     - bottom-left y
+
+The corners must form a strictly convex quadrilateral, in clockwise order on the
+image with y pointing down. The grid corners map to them as follows: top-left to grid
+point (0, 0), top-right to (cols, 0), bottom-right to (cols, rows) and bottom-left to
+(0, rows), with grid coordinates in modules.
+
+Module stream
+-------------
+
+The module port is an AXI4-Stream master on ``clk``, placed on the east edge. Every
+output comes straight from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axis_mod_tdata[31:0]``
+     - out
+     - Module bits of one grid row. Bit ``i`` is column ``i``. Bits at and above
+       ``GRID.COLS`` are 0.
+   * - ``m_axis_mod_tvalid``
+     - out
+     - Beat valid. Once high, it stays high with ``tdata``, ``tlast`` and ``tuser``
+       unchanged until the beat is accepted.
+   * - ``m_axis_mod_tready``
+     - in
+     - Back-pressure from the decoder.
+   * - ``m_axis_mod_tlast``
+     - out
+     - Last beat of the grid (row ``GRID.ROWS - 1``).
+   * - ``m_axis_mod_tuser``
+     - out
+     - First beat of a grid row. Because a row of up to 32 modules fits one beat, it
+       is high on every beat.
+
+A module bit is 1 for a dark module. A job sends ``GRID.ROWS`` beats, row 0 first.
+A module whose center lies outside the stored region reads as 0.
+
+AXI4-Lite
+---------
+
+The register port is an AXI4-Lite slave on ``lite_clk`` with 32-bit data and a 12-bit
+byte address: ``s_axil_awaddr[11:0]``, ``s_axil_awprot[2:0]``, ``s_axil_awvalid``,
+``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``,
+``s_axil_araddr[11:0]``, ``s_axil_arprot[2:0]``, ``s_axil_arvalid``,
+``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``
+and ``s_axil_rready``. It sits on the south edge at the southwest corner, with
+``irq``, the clocks and the resets.
+
+The slave takes one write and one read at a time. The write address and write data
+may arrive in either order or together. Responses are always OKAY. The protection
+inputs are ignored. A byte of a register is written only when its strobe is set.
+Reads of unmapped addresses return 0, and writes to them are ignored.
+
+``irq`` is a level output on ``lite_clk``, driven by a flip-flop. It is high while
+any bit of ``STATUS[6:1]`` is set together with the same bit of ``IRQ_EN``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Opens every clock gate and disables every SRAM.
+   * - ``test_mode``
+     - in
+     - Test mode. Bypasses both reset synchronizers, so that ``rst_n`` and
+       ``lite_rst_n`` reach the flip-flops directly.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs.
+
+There are eight chains, each in one clock domain. In the ``shift`` mode both clock
+ports run at 25 MHz. ``scan_en`` and ``test_mode`` must be low in functional
+operation.
+
+Registers
+---------
+
+Offsets are byte addresses. Reset values apply after ``lite_rst_n``, except where the
+register shows core state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5447_0001
+     - Block identifier.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Control, see below.
+   * - 0x008
+     - ``STATUS``
+     - RO and W1C
+     - 0
+     - Status, see below.
+   * - 0x00C
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - Bits 6:1 enable the matching ``STATUS`` bits onto ``irq``. Bit 0 reads 0.
+   * - 0x010
+     - ``GRID``
+     - RW
+     - 0x0000_2020
+     - ``COLS`` in bits 5:0, ``ROWS`` in bits 13:8. A field written with a value
+       outside 8 to 32 keeps its old value.
+   * - 0x014
+     - ``REFINE``
+     - RW
+     - 2
+     - Refinement rounds in bits 1:0.
+   * - 0x018
+     - ``EDGES``
+     - RO
+     - 0
+     - Edges found in the last refinement round, bits 8:0.
+   * - 0x01C
+     - ``JOBS``
+     - RO
+     - 0 (core)
+     - Jobs completed since the core reset, bits 15:0, wrapping.
+   * - 0x020
+     - ``CONFLICTS``
+     - RO
+     - 0 (core)
+     - Cycles with a bank conflict in the last grid walk, bits 15:0, saturating.
+   * - 0x024
+     - ``WALK_CYCLES``
+     - RO
+     - 0 (core)
+     - Cycles from the first to the last grid index issued in the last grid walk,
+       both included, bits 15:0.
+   * - 0x040 to 0x05C
+     - ``H0`` to ``H7``
+     - RO
+     - 0 (core)
+     - Fitted homography of the last job, one parameter a register, see below.
+
+``CTRL`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - ``ENABLE``
+     - While set, the block takes regions and corners and runs jobs.
+   * - 1
+     - ``PRIO``
+     - Lane that wins a bank conflict. The arbiter reads it in every cycle.
+
+``STATUS`` fields. The W1C bits are set by the core and cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Description
+   * - 0
+     - ``BUSY``
+     - RO
+     - A job is running.
+   * - 1
+     - ``DONE``
+     - W1C
+     - A job has ended.
+   * - 2
+     - ``CORNERS``
+     - W1C
+     - The corners were not a strictly convex quadrilateral in the stated order, or
+       the corner fit had a pivot below the floor. The job ended without a walk and
+       sent no beat.
+   * - 3
+     - ``PIVOT``
+     - W1C
+     - A refinement round had a pivot below the floor and kept the previous
+       homography.
+   * - 4
+     - ``EDGES``
+     - W1C
+     - A refinement round found fewer than four edges. The round was still solved,
+       because the corner equations keep the system at full rank.
+   * - 5
+     - ``OUTSIDE``
+     - W1C
+     - Reserved. Reads 0 in revision A.
+   * - 6
+     - ``LAST``
+     - W1C
+     - ``s_axis_pix_tlast`` was not high on beat 6143 alone.
+
+Homography format
+~~~~~~~~~~~~~~~~~
+
+``H0`` to ``H7`` hold the parameters ``a`` to ``h`` of
+
+.. math::
+
+   x' = \frac{a u' + b v' + c}{g u' + h v' + 1}, \qquad
+   y' = \frac{d u' + e v' + f}{g u' + h v' + 1}
+
+in normalized coordinates ``u' = u / 32``, ``v' = v / 32``, ``x' = x / 256`` and
+``y' = y / 256``, with ``(u, v)`` in modules and ``(x, y)`` in pixels. Each parameter
+is a 32-bit two's complement number with 28 fractional bits.
+
+Job sequence
+------------
+
+1. Software sets ``GRID``, ``REFINE`` and ``IRQ_EN``, then sets ``CTRL.ENABLE``.
+2. While ``ENABLE`` is set and no job runs, ``s_axis_pix_tready`` and
+   ``corner_ready`` are high. The pixel port takes exactly 6,144 beats and then holds
+   ``tready`` low. The corner port takes corner words until the job starts, and the
+   last word taken is used.
+3. The job starts in the cycle after both the region and a corner word are complete.
+   ``GRID`` and ``REFINE`` are sampled at that point, and ``STATUS.BUSY`` rises.
+4. The corners are checked and the homography is fitted from them. A corner set that
+   fails ends the job with ``STATUS.CORNERS`` and ``STATUS.DONE`` and no beat.
+5. Each refinement round samples the top timing row and the right timing column at
+   four points a module, finds the edges and solves the normal equations of the
+   corners and the edges.
+6. The lanes walk every module center, and the module stream sends one beat per grid
+   row.
+7. When the last beat has been accepted, ``STATUS.DONE`` is set, ``JOBS`` counts up,
+   ``BUSY`` falls and the ports take the next region.
+
+The symbol is expected in this orientation: the left column and bottom row are dark,
+the top row alternates starting with a dark module at column 0, and the right column
+alternates ending with a dark module at the bottom.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both lanes read one bank at the same address in one cycle
+     - The bank is read once and both lanes take the word. This is no conflict.
+   * - Both lanes read one bank at different addresses in one cycle
+     - Conflict. The lane named by ``CTRL.PRIO`` gets all its banks, and the other
+       lane holds and asks again in the next cycle. ``CONFLICTS`` counts the cycle.
+       Module bits do not depend on the outcome.
+   * - AXI4-Lite write and read of one register accepted in the same cycle
+     - The read returns the value from before the write.
+   * - ``CTRL.ENABLE`` cleared while a job runs
+     - The running job completes. No new region or corner word is taken.
+   * - ``CTRL.PRIO`` written while a job runs
+     - Takes effect in the arbiter two ``clk`` cycles after the write response
+       at the latest. Module bits are unchanged.
+   * - ``GRID`` or ``REFINE`` written while a job runs
+     - Used from the next job on.
+   * - Corner word before, during or after the pixels
+     - The order is free. A later corner word replaces an earlier one until the job
+       starts.
+   * - A new region offered while a job runs
+     - ``s_axis_pix_tready`` stays low until the job has ended.
+   * - ``m_axis_mod_tready`` held low during a walk
+     - The beat stays on the port unchanged. The lanes run at most four grid rows
+       ahead of the beat on the port and then wait. No module is lost.
+   * - A read of a ``STATUS`` bit in the ``lite_clk`` cycle in which the core sets it
+     - The read returns the value before the set. The next read returns 1.
+   * - A write of 1 to a ``STATUS`` bit in the cycle in which the core sets it
+     - The set wins and the bit stays 1.
+
+Resets
+------
+
+Each reset can be applied alone or with the other one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 3 ``clk`` cycles
+     - Aborts the running job and resets the loader, lanes, arbiter, solver and
+       module stream. Pixel banks keep their contents, which the next job
+       overwrites. A partly loaded region is dropped, and the next region starts
+       at beat 0. ``m_axis_mod_tvalid`` falls at once, so a grid can end without
+       ``tlast``, and the decoder must be reset with the core. Registers of the
+       AXI4-Lite domain keep their values. ``JOBS``, ``CONFLICTS``,
+       ``WALK_CYCLES``, ``H0`` to ``H7`` and ``STATUS.BUSY`` read 0.
+   * - ``lite_rst_n`` alone
+     - 3 ``lite_clk`` cycles
+     - Returns every AXI4-Lite register to its reset value and drops a transfer in
+       progress. ``CTRL.ENABLE`` is then 0, so a running job completes but no new
+       region is taken. A status event that the core raises during the reset is
+       lost.
+
+While a reset is asserted, and until its synchronizer has released it, the ports
+behind it take no transfer: ``s_axis_pix_tready`` and ``corner_ready`` stay low for
+``rst_n``, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for
+``lite_rst_n``. The first transfer can be taken in the cycle after the ready output
+rises. The minimum lengths cover the two synchronizer stages and one cycle of margin;
+every other flip-flop resets asynchronously. A core event that has been stretched to
+two ``clk`` cycles for the AXI4-Lite domain is lost if either reset asserts during it.
+
+The resets must be released with the clocks running. In ``test_mode`` the
+synchronizers are bypassed.
