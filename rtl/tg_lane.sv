@@ -1,0 +1,615 @@
+// Sample lane
+
+module tg_lane #(
+  parameter int LANE = 0,
+  parameter int LANES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [7:0][31:0] h,
+  input  logic [5:0]       cols,
+  input  logic [5:0]       rows,
+  input  logic             start,
+  input  logic             mode,
+  output logic             busy,
+
+  output logic             request_valid,
+  output logic [3:0]       request_slot_valid,
+  output logic [3:0][3:0]  request_bank,
+  output logic [3:0][8:0]  request_addr,
+  input  logic             stall,
+  input  logic [3:0][63:0] slot_data,
+
+  input  logic             tile_we,
+  input  logic [7:0]       tile_addr,
+  input  logic [15:0]      tile_wdata,
+
+  output logic             sample_valid,
+  output logic [15:0]      sample_value,
+  output logic [8:0]       sample_threshold,
+  output logic [19:0]      sample_x,
+  output logic [19:0]      sample_y,
+  output logic [7:0]       sample_index,
+  output logic             sample_axis,
+  output logic             sample_last,
+
+  output logic             module_valid,
+  output logic             module_bit,
+  output logic [4:0]       module_row,
+  output logic [4:0]       module_col,
+  input  logic [5:0]       row_limit,
+  output logic             issue
+);
+
+  // Step m by 8 LANES a sample, the column interleave of the walk order
+  localparam int WALK_STEP = 8 * LANES;
+
+  // Number the held stage registers
+  localparam int FIRST_HELD = 1;
+  localparam int LAST_HELD = 9;
+
+  logic hold_clk;
+  logic accumulate_clk;
+  logic line_clk;
+
+  logic walker_active;
+  logic walker_grid;
+  logic walker_advance;
+
+  logic       valid_0;
+  logic       walk_0;
+  logic       along_step_0;
+  logic       add_term_0;
+  logic       clear_0;
+  logic       term_second_0;
+  logic [2:0] term_shift_0;
+  logic       along_second_0;
+  logic [9:0] tag_0;
+
+  logic       valid_held [FIRST_HELD:LAST_HELD];
+  logic       walk_held [FIRST_HELD:LAST_HELD];
+  logic [9:0] tag_held [FIRST_HELD:LAST_HELD];
+
+  logic signed [33:0] current [3];
+  logic signed [33:0] line [3];
+  logic signed [33:0] sum [3];
+
+  logic signed [19:0] center_x_8;
+  logic signed [19:0] center_y_8;
+
+  logic [2:0]         pixel_9;
+  logic [4:0]         weight_x_9;
+  logic [4:0]         weight_y_9;
+  logic [7:0]         tile_9;
+  logic               outside_9;
+  logic signed [19:0] center_x_9;
+  logic signed [19:0] center_y_9;
+
+  logic               valid_10;
+  logic               walk_10;
+  logic [9:0]         tag_10;
+  logic [2:0]         pixel_10;
+  logic [4:0]         weight_x_10;
+  logic [4:0]         weight_y_10;
+  logic               outside_10;
+  logic signed [19:0] center_x_10;
+  logic signed [19:0] center_y_10;
+
+  logic               valid_11;
+  logic               walk_11;
+  logic [9:0]         tag_11;
+  logic [2:0]         pixel_11;
+  logic [4:0]         weight_x_11;
+  logic [4:0]         weight_y_11;
+  logic               outside_11;
+  logic signed [19:0] center_x_11;
+  logic signed [19:0] center_y_11;
+  logic [15:0]        tile_word_11;
+
+  logic               valid_12;
+  logic               walk_12;
+  logic [9:0]         tag_12;
+  logic [7:0]         pixel_select_12;
+  logic [4:0]         weight_x_12;
+  logic [4:0]         weight_y_12;
+  logic               outside_12;
+  logic signed [19:0] center_x_12;
+  logic signed [19:0] center_y_12;
+  logic [8:0]         threshold_12;
+
+  logic               valid_13;
+  logic               walk_13;
+  logic [9:0]         tag_13;
+  logic [4:0]         weight_y_13;
+  logic               outside_13;
+  logic signed [19:0] center_x_13;
+  logic signed [19:0] center_y_13;
+  logic [8:0]         threshold_13;
+  logic [11:0]        upper_13;
+  logic [11:0]        lower_13;
+
+  logic [15:0] tile_rdata;
+
+  // Gate the held stages and the stage 1 state
+  tg_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (!stall),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  tg_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (!stall && valid_0),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  tg_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (!stall && (clear_0 || add_term_0 || (valid_0 && !along_step_0))),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  // Walk the grid (stage 0)
+  tg_lane_walker #(
+    .LANE  (LANE),
+    .LANES (LANES)
+  ) u_walker (
+    .clk          (hold_clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .mode         (mode),
+    .cols         (cols),
+    .rows         (rows),
+    .row_limit    (row_limit),
+    .active       (walker_active),
+    .grid         (walker_grid),
+    .advance      (walker_advance),
+    .valid        (valid_0),
+    .walk         (walk_0),
+    .along_step   (along_step_0),
+    .add_term     (add_term_0),
+    .clear        (clear_0),
+    .term_second  (term_second_0),
+    .term_shift   (term_shift_0),
+    .along_second (along_second_0),
+    .tag          (tag_0)
+  );
+
+  // Count grid indices as they enter stage 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+    end else begin
+      issue <= walker_advance && walker_grid && !stall;
+    end
+  end
+
+  // Step the numerators and denominator (stage 1)
+  // Index 0 is the x numerator, 1 the y numerator, 2 the denominator. The parameters drop
+  // their 8 low bits, which keeps every sum within 34 bits.
+  logic signed [23:0] parameter_cut [8];
+  logic signed [33:0] constant [3];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      parameter_cut[index] = h[index][31:8];
+    end
+  end
+
+  assign constant[0] = 34'(parameter_cut[2]);
+  assign constant[1] = 34'(parameter_cut[5]);
+  assign constant[2] = 34'sd1048576;
+
+  always_comb begin
+    logic signed [33:0] first;
+    logic signed [33:0] second;
+    logic signed [33:0] term;
+    logic signed [33:0] along;
+    logic signed [33:0] base;
+    logic signed [33:0] addend;
+    for (int index = 0; index < 3; index++) begin
+      first = 34'(parameter_cut[3 * index]);
+      second = 34'(parameter_cut[3 * index + 1]);
+      term = (term_second_0 ? second : first) <<< term_shift_0;
+
+      // Choose the step along the sequence
+      if (walk_0) begin
+        along = first * 34'(WALK_STEP);
+      end else begin
+        along = (along_second_0 ? second : first) <<< 1;
+      end
+
+      // Select the base and the addend
+      // The selects are separate flip-flops so that no decode sits in front of the adder.
+      base = (current[index] & {34{along_step_0}}) | (line[index] & {34{!along_step_0 && !clear_0}});
+      addend = (along & {34{along_step_0}}) | (term & {34{add_term_0}})
+          | ((constant[index] <<< 8) & {34{clear_0}});
+      sum[index] = base + addend;
+    end
+  end
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '{default: '0};
+    end else begin
+      current <= sum;
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '{default: '0};
+    end else begin
+      line <= sum;
+    end
+  end
+
+  // Carry the sample tag through the held stages
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = FIRST_HELD; stage <= LAST_HELD; stage++) begin
+        valid_held[stage] <= 1'b0;
+        walk_held[stage] <= 1'b0;
+        tag_held[stage] <= '0;
+      end
+    end else begin
+      valid_held[FIRST_HELD] <= valid_0;
+      walk_held[FIRST_HELD] <= walk_0;
+      tag_held[FIRST_HELD] <= tag_0;
+      for (int stage = FIRST_HELD + 1; stage <= LAST_HELD; stage++) begin
+        valid_held[stage] <= valid_held[stage - 1];
+        walk_held[stage] <= walk_held[stage - 1];
+        tag_held[stage] <= tag_held[stage - 1];
+      end
+    end
+  end
+
+  // Project the center through the reciprocal (stages 2 to 8)
+  tg_lane_project u_project (
+    .clk         (hold_clk),
+    .rst_n       (rst_n),
+    .numerator_x (current[0]),
+    .numerator_y (current[1]),
+    .denominator (current[2]),
+    .center_x    (center_x_8),
+    .center_y    (center_y_8)
+  );
+
+  // Flag a center outside the region (stage 9)
+  (* keep *) logic outside;
+
+  assign outside = valid_held[8] && walk_held[8]
+      && (center_x_8 < 0 || center_x_8 >= 20'sd65536 || center_y_8 < 0 || center_y_8 >= 20'sd49152);
+
+  // Clamp the fetch base and the fractions
+  logic       negative_x;
+  logic       negative_y;
+  logic       edge_x;
+  logic       edge_y;
+  logic [7:0] base_x;
+  logic [7:0] base_y;
+  logic [7:0] tile_x;
+  logic [7:0] tile_y;
+  logic [4:0] weight_x;
+  logic [4:0] weight_y;
+
+  assign negative_x = center_x_8[19];
+  assign negative_y = center_y_8[19];
+  assign edge_x = !negative_x && center_x_8 >= 20'sd65280;
+  assign edge_y = !negative_y && center_y_8 >= 20'sd48896;
+
+  always_comb begin
+    base_x = center_x_8[15:8];
+    weight_x = {1'b0, center_x_8[7:4]};
+    if (negative_x) begin
+      base_x = 8'd0;
+      weight_x = 5'd0;
+    end else if (edge_x) begin
+      base_x = 8'd254;
+      weight_x = 5'd16;
+    end
+
+    base_y = center_y_8[15:8];
+    weight_y = {1'b0, center_y_8[7:4]};
+    if (negative_y) begin
+      base_y = 8'd0;
+      weight_y = 5'd0;
+    end else if (edge_y) begin
+      base_y = 8'd190;
+      weight_y = 5'd16;
+    end
+  end
+
+  // Find the tile of the center
+  always_comb begin
+    tile_x = center_x_8[15:8];
+    if (negative_x) begin
+      tile_x = 8'd0;
+    end else if (center_x_8 >= 20'sd65536) begin
+      tile_x = 8'd255;
+    end
+
+    tile_y = center_y_8[15:8];
+    if (negative_y) begin
+      tile_y = 8'd0;
+    end else if (center_y_8 >= 20'sd49152) begin
+      tile_y = 8'd191;
+    end
+  end
+
+  // Locate the banks and addresses of the four slots
+  // Word k = 32 (row >> 2) + column word lies in bank 3 (row mod 4) + k mod 3 at address k / 3.
+  // The divisions by 3 are split on row groups of three so that they stay 7-input functions.
+  function automatic logic [12:0] locate(input logic [7:0] row, input logic [4:0] word);
+    logic [5:0] group;
+    logic [6:0] offset;
+    logic [3:0] bank;
+    logic [8:0] addr;
+    group = row[7:2];
+    offset = 7'(7'(group % 6'd3) * 7'd32 + 7'(word));
+    addr = {4'(group / 6'd3), 5'(offset / 7'd3)};
+    bank = 4'(4'(row[1:0]) * 4'd3 + 4'(offset % 7'd3));
+    return {bank, addr};
+  endfunction
+
+  logic [3:0]       slot_live;
+  logic [3:0][3:0]  slot_bank;
+  logic [3:0][8:0]  slot_addr;
+
+  always_comb begin
+    logic [7:0] row;
+    logic [4:0] word;
+    for (int slot = 0; slot < 4; slot++) begin
+      row = base_y + 8'(slot >> 1);
+      word = base_x[7:3] + 5'(slot & 1);
+      {slot_bank[slot], slot_addr[slot]} = locate(row, word);
+      slot_live[slot] = (slot & 1) == 0 || base_x[2:0] == 3'd7;
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_slot_valid <= '0;
+      request_bank <= '0;
+      request_addr <= '0;
+      pixel_9 <= '0;
+      weight_x_9 <= '0;
+      weight_y_9 <= '0;
+      tile_9 <= '0;
+      outside_9 <= 1'b0;
+      center_x_9 <= '0;
+      center_y_9 <= '0;
+    end else begin
+      request_slot_valid <= slot_live;
+      request_bank <= slot_bank;
+      request_addr <= slot_addr;
+      pixel_9 <= base_x[2:0];
+      weight_x_9 <= weight_x;
+      weight_y_9 <= weight_y;
+      tile_9 <= {tile_y[7:4], tile_x[7:4]};
+      outside_9 <= outside;
+      center_x_9 <= center_x_8;
+      center_y_9 <= center_y_8;
+    end
+  end
+
+  assign request_valid = valid_held[9];
+
+  // Read the tile copy, loader writes first (stage 10)
+  tg_sram_256x16 u_tile (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (tile_we || request_valid),
+    .write   (tile_we),
+    .addr    (tile_we ? tile_addr : tile_9),
+    .wdata   (tile_wdata),
+    .rdata   (tile_rdata)
+  );
+
+  // Pass granted requests on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_10 <= 1'b0;
+      walk_10 <= 1'b0;
+      tag_10 <= '0;
+      pixel_10 <= '0;
+      weight_x_10 <= '0;
+      weight_y_10 <= '0;
+      outside_10 <= 1'b0;
+      center_x_10 <= '0;
+      center_y_10 <= '0;
+    end else begin
+      valid_10 <= request_valid && !stall;
+      walk_10 <= walk_held[9];
+      tag_10 <= tag_held[9];
+      pixel_10 <= pixel_9;
+      weight_x_10 <= weight_x_9;
+      weight_y_10 <= weight_y_9;
+      outside_10 <= outside_9;
+      center_x_10 <= center_x_9;
+      center_y_10 <= center_y_9;
+    end
+  end
+
+  // Capture the tile word (stage 11)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_11 <= 1'b0;
+      walk_11 <= 1'b0;
+      tag_11 <= '0;
+      pixel_11 <= '0;
+      weight_x_11 <= '0;
+      weight_y_11 <= '0;
+      outside_11 <= 1'b0;
+      center_x_11 <= '0;
+      center_y_11 <= '0;
+      tile_word_11 <= '0;
+    end else begin
+      valid_11 <= valid_10;
+      walk_11 <= walk_10;
+      tag_11 <= tag_10;
+      pixel_11 <= pixel_10;
+      weight_x_11 <= weight_x_10;
+      weight_y_11 <= weight_y_10;
+      outside_11 <= outside_10;
+      center_x_11 <= center_x_10;
+      center_y_11 <= center_y_10;
+      tile_word_11 <= tile_rdata;
+    end
+  end
+
+  // Form the tile midpoint and byte select (stage 12)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_12 <= 1'b0;
+      walk_12 <= 1'b0;
+      tag_12 <= '0;
+      pixel_select_12 <= '0;
+      weight_x_12 <= '0;
+      weight_y_12 <= '0;
+      outside_12 <= 1'b0;
+      center_x_12 <= '0;
+      center_y_12 <= '0;
+      threshold_12 <= '0;
+    end else begin
+      valid_12 <= valid_11;
+      walk_12 <= walk_11;
+      tag_12 <= tag_11;
+      pixel_select_12 <= 8'd1 << pixel_11;
+      weight_x_12 <= weight_x_11;
+      weight_y_12 <= weight_y_11;
+      outside_12 <= outside_11;
+      center_x_12 <= center_x_11;
+      center_y_12 <= center_y_11;
+      threshold_12 <= 9'(tile_word_11[15:8]) + 9'(tile_word_11[7:0]);
+    end
+  end
+
+  // Pick the four pixels (stage 13)
+  // The byte position arrives one-hot from stage 12 to keep the select fanout off the adders.
+  // A base pixel in byte 7 takes its right neighbour from byte 0 of the next word (slots 1 and 3).
+  logic [7:0] upper_left;
+  logic [7:0] upper_right;
+  logic [7:0] lower_left;
+  logic [7:0] lower_right;
+
+  always_comb begin
+    upper_left = '0;
+    lower_left = '0;
+    upper_right = pixel_select_12[7] ? slot_data[1][7:0] : 8'd0;
+    lower_right = pixel_select_12[7] ? slot_data[3][7:0] : 8'd0;
+    for (int position = 0; position < 8; position++) begin
+      if (pixel_select_12[position]) begin
+        upper_left = upper_left | slot_data[0][8 * position +: 8];
+        lower_left = lower_left | slot_data[2][8 * position +: 8];
+      end
+    end
+    for (int position = 0; position < 7; position++) begin
+      if (pixel_select_12[position]) begin
+        upper_right = upper_right | slot_data[0][8 * position + 8 +: 8];
+        lower_right = lower_right | slot_data[2][8 * position + 8 +: 8];
+      end
+    end
+  end
+
+  // Interpolate along the rows
+  // Each weighted pair is formed as 16 left + (right - left) fx, one product instead of two.
+  function automatic logic [11:0] blend_row(input logic [7:0] left, input logic [7:0] right,
+                                            input logic [4:0] weight);
+    logic signed [12:0] step;
+    step = (13'($signed({1'b0, right})) - 13'($signed({1'b0, left}))) * $signed({8'd0, weight});
+    return 12'(13'({left, 4'd0}) + step);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_13 <= 1'b0;
+      walk_13 <= 1'b0;
+      tag_13 <= '0;
+      weight_y_13 <= '0;
+      outside_13 <= 1'b0;
+      center_x_13 <= '0;
+      center_y_13 <= '0;
+      threshold_13 <= '0;
+      upper_13 <= '0;
+      lower_13 <= '0;
+    end else begin
+      valid_13 <= valid_12;
+      walk_13 <= walk_12;
+      tag_13 <= tag_12;
+      weight_y_13 <= weight_y_12;
+      outside_13 <= outside_12;
+      center_x_13 <= center_x_12;
+      center_y_13 <= center_y_12;
+      threshold_13 <= threshold_12;
+      upper_13 <= blend_row(upper_left, upper_right, weight_x_12);
+      lower_13 <= blend_row(lower_left, lower_right, weight_x_12);
+    end
+  end
+
+  // Interpolate down and threshold (stage 14)
+  // The bit is dark when 2 value < (min + max) 256, that is value < (min + max) 128.
+  logic [15:0] value;
+  logic        dark;
+
+  logic signed [16:0] vertical_step;
+
+  assign vertical_step = (17'($signed({1'b0, lower_13})) - 17'($signed({1'b0, upper_13})))
+      * $signed({12'd0, weight_y_13});
+  assign value = 16'(17'({upper_13, 4'd0}) + vertical_step);
+  assign dark = value < {threshold_13, 7'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      module_valid <= 1'b0;
+      module_bit <= 1'b0;
+      module_row <= '0;
+      module_col <= '0;
+      sample_valid <= 1'b0;
+      sample_value <= '0;
+      sample_threshold <= '0;
+      sample_x <= '0;
+      sample_y <= '0;
+      sample_index <= '0;
+      sample_axis <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      module_valid <= valid_13 && walk_13;
+      module_bit <= dark && !outside_13;
+      module_row <= tag_13[9:5];
+      module_col <= tag_13[4:0];
+      sample_valid <= valid_13 && !walk_13;
+      sample_value <= value;
+      sample_threshold <= threshold_13;
+      sample_x <= center_x_13;
+      sample_y <= center_y_13;
+      sample_index <= tag_13[7:0];
+      sample_axis <= tag_13[9];
+      sample_last <= tag_13[8];
+    end
+  end
+
+  // Report activity until the last sample has left
+  always_comb begin
+    busy = walker_active || valid_0 || valid_10 || valid_11 || valid_12 || valid_13;
+    busy = busy || module_valid || sample_valid;
+    for (int stage = FIRST_HELD; stage <= LAST_HELD; stage++) begin
+      busy = busy || valid_held[stage];
+    end
+  end
+
+  // Check the fixed latency: a grid index issued with ten free cycles ahead reaches the output
+  // 14 cycles later, and the output packer adds the fifteenth
+  assert property (@(posedge clk) disable iff (!rst_n)
+      !($past(issue, 14) && !$past(stall, 14) && !$past(stall, 13) && !$past(stall, 12)
+        && !$past(stall, 11) && !$past(stall, 10) && !$past(stall, 9) && !$past(stall, 8)
+        && !$past(stall, 7) && !$past(stall, 6) && !$past(stall, 5))
+      || module_valid)
+    else $error("grid index issued 14 cycles ago did not reach the module output");
+
+endmodule

@@ -1,0 +1,301 @@
+// Region and corner loader
+module tg_loader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [63:0]  s_axis_pix_tdata,
+  input  logic         s_axis_pix_tvalid,
+  output logic         s_axis_pix_tready,
+  input  logic         s_axis_pix_tlast,
+  input  logic [143:0] corner_data,
+  input  logic         corner_valid,
+  output logic         corner_ready,
+  input  logic         accept,
+  input  logic         job_start,
+  output logic [11:0]  load_we,
+  output logic [8:0]   load_addr,
+  output logic [63:0]  load_wdata,
+  output logic         tile_we,
+  output logic [7:0]   tile_addr,
+  output logic [15:0]  tile_wdata,
+  output logic         region_ready,
+  output logic         corners_ready,
+  output logic [143:0] corners,
+  output logic         ev_last
+);
+
+  logic       pixel_take;
+  logic       corner_take;
+  logic [7:0] beat_row;
+  logic [4:0] beat_column;
+  logic       final_beat;
+  logic [1:0] word_phase;
+  logic [8:0] word_addr;
+  logic [1:0] group_phase;
+  logic [8:0] group_addr;
+  logic [1:0] next_phase;
+  logic [8:0] next_addr;
+  logic [3:0] bank;
+  logic       region_full;
+  logic       region_full_next;
+  logic       corners_held_next;
+  logic       corner_clk;
+
+  logic       beat_valid;
+  logic       beat_tlast;
+  logic       beat_final;
+  logic [7:0] beat_tile;
+  logic       beat_opens;
+  logic       beat_closes;
+  logic       last_error;
+  logic       last_mismatch;
+
+  logic [7:0] span_min;
+  logic [7:0] span_max;
+  logic       span_valid;
+  logic       span_final;
+  logic [7:0] span_tile;
+  logic       span_opens;
+  logic       span_closes;
+  logic [3:0][7:0] pair_min;
+  logic [3:0][7:0] pair_max;
+  logic [7:0] beat_min;
+  logic [7:0] beat_max;
+
+  logic [15:0][7:0] band_min;
+  logic [15:0][7:0] band_max;
+  logic [15:0]      band_clk;
+  logic [7:0] tile_min;
+  logic [7:0] tile_max;
+
+  function automatic logic [7:0] smaller(input logic [7:0] a, input logic [7:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Detect transfers at the pins
+  assign pixel_take = s_axis_pix_tvalid & s_axis_pix_tready;
+  assign corner_take = corner_valid & corner_ready;
+  assign final_beat = (beat_row == 8'd191) && (beat_column == 5'd31);
+
+  // Step the word counters for k = 32 (py >> 2) + px / 8
+  always_comb begin
+    if (word_phase == 2'd2) begin
+      next_phase = 2'd0;
+      next_addr = word_addr + 9'd1;
+    end else begin
+      next_phase = word_phase + 2'd1;
+      next_addr = word_addr;
+    end
+  end
+
+  // Pick the bank from the row phase and k mod 3
+  assign bank = {beat_row[1:0], 1'b0} + {2'b00, beat_row[1:0]} + {2'b00, word_phase};
+
+  // Count beats and words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_row <= '0;
+      beat_column <= '0;
+      word_phase <= '0;
+      word_addr <= '0;
+      group_phase <= '0;
+      group_addr <= '0;
+    end else if (pixel_take) begin
+      if (final_beat) begin
+        beat_row <= '0;
+        beat_column <= '0;
+        word_phase <= '0;
+        word_addr <= '0;
+        group_phase <= '0;
+        group_addr <= '0;
+      end else begin
+        beat_column <= beat_column + 5'd1;
+        if (beat_column == 5'd31) begin
+          beat_row <= beat_row + 8'd1;
+        end
+
+        // Rewind to the row group start except after its fourth row
+        if (beat_column != 5'd31 || beat_row[1:0] == 2'd3) begin
+          word_phase <= next_phase;
+          word_addr <= next_addr;
+        end else begin
+          word_phase <= group_phase;
+          word_addr <= group_addr;
+        end
+        if (beat_column == 5'd31 && beat_row[1:0] == 2'd3) begin
+          group_phase <= next_phase;
+          group_addr <= next_addr;
+        end
+      end
+    end
+  end
+
+  // Decide the next ready levels
+  assign region_full_next = (region_full | (pixel_take & final_beat)) & ~job_start;
+  assign corners_held_next = (corners_ready | corner_take) & ~job_start;
+
+  // Register both readies. The corner port closes as soon as a region and a corner
+  // word are both held, so the job always uses the last word taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_full <= 1'b0;
+      corners_ready <= 1'b0;
+      s_axis_pix_tready <= 1'b0;
+      corner_ready <= 1'b0;
+    end else begin
+      region_full <= region_full_next;
+      corners_ready <= corners_held_next;
+      s_axis_pix_tready <= accept & ~job_start & ~region_full_next;
+      corner_ready <= accept & ~job_start & ~(region_full_next & corners_held_next);
+    end
+  end
+
+  // Keep the newest corner word
+  tg_clock_gate corner_gate (
+    .clk         (clk),
+    .enable      (corner_take),
+    .test_enable (scan_en),
+    .gated_clk   (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corners <= '0;
+    end else begin
+      corners <= corner_data;
+    end
+  end
+
+  // Register the beat and its bank write at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_wdata <= '0;
+      load_we <= '0;
+      load_addr <= '0;
+      beat_valid <= 1'b0;
+      beat_tlast <= 1'b0;
+      beat_final <= 1'b0;
+      beat_tile <= '0;
+      beat_opens <= 1'b0;
+      beat_closes <= 1'b0;
+    end else begin
+      load_wdata <= s_axis_pix_tdata;
+      load_we <= pixel_take ? (12'd1 << bank) : 12'd0;
+      load_addr <= word_addr;
+      beat_valid <= pixel_take;
+      beat_tlast <= s_axis_pix_tlast;
+      beat_final <= final_beat;
+      beat_tile <= {beat_row[7:4], beat_column[4:1]};
+      beat_opens <= (beat_row[3:0] == 4'd0) && !beat_column[0];
+      beat_closes <= (beat_row[3:0] == 4'd15) && beat_column[0];
+    end
+  end
+
+  // Sort pixel pairs, then reduce both halves as trees
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      if (load_wdata[16*pair +: 8] < load_wdata[16*pair+8 +: 8]) begin
+        pair_min[pair] = load_wdata[16*pair +: 8];
+        pair_max[pair] = load_wdata[16*pair+8 +: 8];
+      end else begin
+        pair_min[pair] = load_wdata[16*pair+8 +: 8];
+        pair_max[pair] = load_wdata[16*pair +: 8];
+      end
+    end
+    beat_min = smaller(smaller(pair_min[0], pair_min[1]), smaller(pair_min[2], pair_min[3]));
+    beat_max = larger(larger(pair_max[0], pair_max[1]), larger(pair_max[2], pair_max[3]));
+  end
+
+  // Check tlast against beat 6143
+  assign last_mismatch = beat_valid && (beat_tlast != beat_final);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_valid <= 1'b0;
+      span_final <= 1'b0;
+      span_min <= '0;
+      span_max <= '0;
+      span_tile <= '0;
+      span_opens <= 1'b0;
+      span_closes <= 1'b0;
+      last_error <= 1'b0;
+      ev_last <= 1'b0;
+    end else begin
+      span_valid <= beat_valid;
+      span_final <= beat_valid & beat_final;
+      span_min <= beat_min;
+      span_max <= beat_max;
+      span_tile <= beat_tile;
+      span_opens <= beat_opens;
+      span_closes <= beat_closes;
+
+      // Report a tlast error once, when the region ends
+      if (beat_valid && beat_final) begin
+        ev_last <= last_error | last_mismatch;
+        last_error <= 1'b0;
+      end else begin
+        ev_last <= 1'b0;
+        last_error <= last_error | last_mismatch;
+      end
+    end
+  end
+
+  // Merge the beat into its tile of the band
+  always_comb begin
+    if (span_opens) begin
+      tile_min = span_min;
+      tile_max = span_max;
+    end else begin
+      tile_min = smaller(span_min, band_min[span_tile[3:0]]);
+      tile_max = larger(span_max, band_max[span_tile[3:0]]);
+    end
+  end
+
+  for (genvar column = 0; column < 16; column++) begin : band
+    tg_clock_gate band_gate (
+      .clk         (clk),
+      .enable      (span_valid && (span_tile[3:0] == 4'(column))),
+      .test_enable (scan_en),
+      .gated_clk   (band_clk[column])
+    );
+
+    always_ff @(posedge band_clk[column] or negedge rst_n) begin
+      if (!rst_n) begin
+        band_min[column] <= '0;
+        band_max[column] <= '0;
+      end else begin
+        band_min[column] <= tile_min;
+        band_max[column] <= tile_max;
+      end
+    end
+  end
+
+  // Write the tile word on its last beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_we <= 1'b0;
+      tile_addr <= '0;
+      tile_wdata <= '0;
+    end else begin
+      tile_we <= span_valid & span_closes;
+      tile_addr <= span_tile;
+      tile_wdata <= {tile_max, tile_min};
+    end
+  end
+
+  // Raise region_ready with the last tile write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_ready <= 1'b0;
+    end else if (job_start) begin
+      region_ready <= 1'b0;
+    end else if (span_final) begin
+      region_ready <= 1'b1;
+    end
+  end
+
+endmodule
