@@ -1,0 +1,494 @@
+// Register block unit bench
+
+`timescale 1ns/1ps
+
+module tg_regs_tb;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_EN      = 12'h00C;
+  localparam logic [11:0] ADDR_GRID        = 12'h010;
+  localparam logic [11:0] ADDR_REFINE      = 12'h014;
+  localparam logic [11:0] ADDR_EDGES       = 12'h018;
+  localparam logic [11:0] ADDR_JOBS        = 12'h01C;
+  localparam logic [11:0] ADDR_CONFLICTS   = 12'h020;
+  localparam logic [11:0] ADDR_WALK_CYCLES = 12'h024;
+  localparam logic [11:0] ADDR_H0          = 12'h040;
+
+  logic clk = 1'b0;
+  logic lite_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+
+  logic [11:0] s_axil_awaddr = '0;
+  logic [2:0]  s_axil_awprot = '0;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic [2:0]  s_axil_arprot = '0;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+  logic        irq;
+
+  logic        ctrl_enable;
+  logic        ctrl_prio;
+  logic [5:0]  grid_cols;
+  logic [5:0]  grid_rows;
+  logic [1:0]  refine;
+
+  logic        busy = 1'b0;
+  logic [8:0]  edge_count = '0;
+  logic [15:0] job_count = '0;
+  logic [15:0] conflict_count = '0;
+  logic [15:0] walk_cycles = '0;
+  logic [7:0][31:0] h = '0;
+  logic [4:0]  events = '0;
+
+  // Start both clocks on a common rising edge
+  always #4.255 clk = ~clk;
+
+  initial begin
+    #4.255;
+    forever begin
+      lite_clk = ~lite_clk;
+      #8.51;
+    end
+  end
+
+  tg_regs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clk(lite_clk),
+    .lite_rst_n(lite_rst_n),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .ctrl_enable(ctrl_enable),
+    .ctrl_prio(ctrl_prio),
+    .grid_cols(grid_cols),
+    .grid_rows(grid_rows),
+    .refine(refine),
+    .busy(busy),
+    .edge_count(edge_count),
+    .job_count(job_count),
+    .conflict_count(conflict_count),
+    .walk_cycles(walk_cycles),
+    .h(h),
+    .ev_done(events[0]),
+    .ev_corners(events[1]),
+    .ev_pivot(events[2]),
+    .ev_edges(events[3]),
+    .ev_last(events[4])
+  );
+
+  int errors = 0;
+  int checks = 0;
+  string inject = "none";
+
+  function automatic void check(string what, logic [31:0] got, logic [31:0] expected);
+    checks++;
+    if (got !== expected) begin
+      $display("ERROR at %0t: %s read %08h, expected %08h", $realtime, what, got, expected);
+      errors++;
+    end
+  endfunction
+
+  // Count the lite_clk edges that see each stretched event
+  int seen [5];
+  always @(posedge lite_clk) begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (dut.event_stretched[bit_index == 4 ? 6 : bit_index + 1]) begin
+        seen[bit_index]++;
+      end
+    end
+  end
+
+  // Step to just after a clock edge
+  task automatic lite_step(int count = 1);
+    repeat (count) begin
+      @(posedge lite_clk);
+      #1;
+    end
+  endtask
+
+  task automatic clk_step(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // Drive the write channels in a given order
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int order = 0,
+                           int response_wait = 0);
+    fork
+      begin
+        if (order == 2) begin
+          lite_step(3);
+        end
+        s_axil_awaddr = addr;
+        s_axil_awprot = 3'($urandom_range(7));
+        s_axil_awvalid = 1'b1;
+        while (!s_axil_awready) begin
+          lite_step();
+        end
+        lite_step();
+        s_axil_awvalid = 1'b0;
+      end
+      begin
+        if (order == 1) begin
+          lite_step(3);
+        end
+        s_axil_wdata = data;
+        s_axil_wstrb = strb;
+        s_axil_wvalid = 1'b1;
+        while (!s_axil_wready) begin
+          lite_step();
+        end
+        lite_step();
+        s_axil_wvalid = 1'b0;
+      end
+    join
+    repeat (response_wait) begin
+      if (!s_axil_bvalid || s_axil_awready || s_axil_wready) begin
+        $display("ERROR at %0t: write response dropped or channel reopened while bready is low", $realtime);
+        errors++;
+      end
+      lite_step();
+    end
+    s_axil_bready = 1'b1;
+    while (!s_axil_bvalid) begin
+      lite_step();
+    end
+    check("bresp", 32'(s_axil_bresp), 32'h0);
+    lite_step();
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Read one register
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int response_wait = 0);
+    logic [31:0] first;
+    s_axil_araddr = addr;
+    s_axil_arprot = 3'($urandom_range(7));
+    s_axil_arvalid = 1'b1;
+    while (!s_axil_arready) begin
+      lite_step();
+    end
+    lite_step();
+    s_axil_arvalid = 1'b0;
+    first = s_axil_rdata;
+    repeat (response_wait) begin
+      if (!s_axil_rvalid || s_axil_arready || s_axil_rdata !== first) begin
+        $display("ERROR at %0t: read response changed while rready is low", $realtime);
+        errors++;
+      end
+      lite_step();
+    end
+    s_axil_rready = 1'b1;
+    while (!s_axil_rvalid) begin
+      lite_step();
+    end
+    data = s_axil_rdata;
+    check("rresp", 32'(s_axil_rresp), 32'h0);
+    lite_step();
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic expect_read(string what, logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    axi_read(addr, data);
+    check(what, data, expected);
+  endtask
+
+  // Pulse one core event for one clk cycle
+  task automatic pulse_event(int index);
+    events[index] = 1'b1;
+    clk_step();
+    events[index] = 1'b0;
+  endtask
+
+  // Sequence the tests
+  initial begin
+    logic [31:0] data;
+    logic [31:0] old_ctrl;
+    int writes;
+    logic [1:0] value;
+    void'($value$plusargs("inject=%s", inject));
+
+    $display("readies low in reset");
+    lite_step(3);
+    check("awready in reset", 32'(s_axil_awready), 0);
+    check("wready in reset", 32'(s_axil_wready), 0);
+    check("arready in reset", 32'(s_axil_arready), 0);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    lite_step();
+
+    $display("reset values");
+    expect_read("ID", ADDR_ID, 32'h5447_0001);
+    expect_read("CTRL", ADDR_CTRL, 32'h0);
+    expect_read("STATUS", ADDR_STATUS, 32'h0);
+    expect_read("IRQ_EN", ADDR_IRQ_EN, 32'h0);
+    expect_read("GRID", ADDR_GRID, 32'h0000_2020);
+    expect_read("REFINE", ADDR_REFINE, 32'h2);
+    check("outputs", 32'({ctrl_enable, ctrl_prio, grid_cols, grid_rows, refine}), 32'({1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
+    check("irq", 32'(irq), 0);
+
+    $display("control writes in every channel order");
+    axi_write(ADDR_CTRL, 32'h1, 4'hF, 0);
+    check("ctrl_enable", 32'(ctrl_enable), 1);
+    axi_write(ADDR_CTRL, 32'h3, 4'hF, 1);
+    check("ctrl_prio", 32'({ctrl_prio, ctrl_enable}), 3);
+    axi_write(ADDR_CTRL, 32'hFFFF_FFFE, 4'hF, 2, 3);
+    expect_read("CTRL", ADDR_CTRL, 32'h2);
+    if (inject == "strobe") begin
+      axi_write(ADDR_CTRL, 32'h1, 4'h0);
+      expect_read("CTRL after an unstrobed write", ADDR_CTRL, 32'h1);
+    end else begin
+      axi_write(ADDR_CTRL, 32'h1, 4'h0);
+      expect_read("CTRL after an unstrobed write", ADDR_CTRL, 32'h2);
+    end
+    axi_write(ADDR_CTRL, 32'h1, 4'hE);
+    expect_read("CTRL after an upper-byte write", ADDR_CTRL, 32'h2);
+
+    $display("grid field limits");
+    axi_write(ADDR_GRID, 32'h0000_1008, 4'h3);
+    expect_read("GRID 8 x 16", ADDR_GRID, 32'h0000_1008);
+    check("grid outputs", 32'({grid_rows, grid_cols}), 32'({6'd16, 6'd8}));
+    axi_write(ADDR_GRID, 32'h0000_1407, 4'h3);
+    expect_read("GRID cols 7 refused", ADDR_GRID, 32'h0000_1408);
+    axi_write(ADDR_GRID, 32'h0000_0020, 4'h3);
+    expect_read("GRID rows 0 refused", ADDR_GRID, 32'h0000_1420);
+    axi_write(ADDR_GRID, 32'h0000_0921, 4'h3);
+    expect_read("GRID cols 33 refused", ADDR_GRID, 32'h0000_0920);
+    axi_write(ADDR_GRID, 32'h0000_3F0C, 4'h3);
+    expect_read("GRID rows 63 refused", ADDR_GRID, 32'h0000_090C);
+    axi_write(ADDR_GRID, 32'h0000_200A, 4'h2);
+    expect_read("GRID rows byte only", ADDR_GRID, 32'h0000_200C);
+    axi_write(ADDR_GRID, 32'hFFFF_C050, 4'h1);
+    expect_read("GRID cols field of a wider byte", ADDR_GRID, 32'h0000_2010);
+    axi_write(ADDR_GRID, 32'h0000_2020, 4'hF);
+
+    $display("refine and interrupt enable");
+    axi_write(ADDR_REFINE, 32'hFFFF_FFFF, 4'hF);
+    expect_read("REFINE", ADDR_REFINE, 32'h3);
+    check("refine output", 32'(refine), 3);
+    axi_write(ADDR_REFINE, 32'h0, 4'hF);
+    expect_read("REFINE", ADDR_REFINE, 32'h0);
+    axi_write(ADDR_IRQ_EN, 32'hFFFF_FFFF, 4'hF);
+    expect_read("IRQ_EN", ADDR_IRQ_EN, 32'h7E);
+    axi_write(ADDR_IRQ_EN, 32'h0, 4'hF);
+
+    $display("unmapped addresses");
+    write_unmapped();
+
+    $display("core values");
+    busy = 1'b1;
+    edge_count = 9'h1A5;
+    job_count = 16'hBEEF;
+    conflict_count = 16'h1234;
+    walk_cycles = 16'hFFFF;
+    for (int index = 0; index < 8; index++) begin
+      h[index] = $urandom();
+    end
+    expect_read("STATUS busy", ADDR_STATUS, 32'h1);
+    expect_read("EDGES", ADDR_EDGES, 32'h1A5);
+    expect_read("JOBS", ADDR_JOBS, 32'hBEEF);
+    expect_read("CONFLICTS", ADDR_CONFLICTS, 32'h1234);
+    expect_read("WALK_CYCLES", ADDR_WALK_CYCLES, 32'hFFFF);
+    for (int index = 0; index < 8; index++) begin
+      expect_read($sformatf("H%0d", index), ADDR_H0 + 12'(4 * index), h[index]);
+    end
+    expect_read("H3 through a byte offset", ADDR_H0 + 12'd13, h[3]);
+    busy = 1'b0;
+
+    $display("status events on both clk phases");
+    for (int index = 0; index < 5; index++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        seen[index] = 0;
+        lite_step();
+        clk_step(phase);
+        pulse_event(index);
+        lite_step(4);
+        check($sformatf("lite edges seeing event %0d", index), seen[index], 1);
+        expect_read("STATUS after an event", ADDR_STATUS, index == 4 ? 32'h40 : 32'h1 << (index + 1));
+        axi_write(ADDR_STATUS, 32'h0, 4'hF);
+        expect_read("STATUS after writing 0", ADDR_STATUS, index == 4 ? 32'h40 : 32'h1 << (index + 1));
+        axi_write(ADDR_STATUS, 32'hFF, 4'hE);
+        expect_read("STATUS after an unstrobed clear", ADDR_STATUS, index == 4 ? 32'h40 : 32'h1 << (index + 1));
+        axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF);
+        expect_read("STATUS after the clear", ADDR_STATUS, 32'h0);
+      end
+    end
+
+    $display("interrupt");
+    pulse_event(0);
+    pulse_event(3);
+    lite_step(4);
+    check("irq while disabled", 32'(irq), 0);
+    axi_write(ADDR_IRQ_EN, 32'h2, 4'hF);
+    lite_step(2);
+    check("irq on DONE", 32'(irq), 1);
+    axi_write(ADDR_STATUS, 32'h2, 4'hF);
+    lite_step(2);
+    check("irq after clearing DONE", 32'(irq), 0);
+    axi_write(ADDR_IRQ_EN, 32'h10, 4'hF);
+    lite_step(2);
+    check("irq on EDGES", 32'(irq), 1);
+    axi_write(ADDR_IRQ_EN, 32'h0, 4'hF);
+    lite_step(2);
+    check("irq disabled", 32'(irq), 0);
+    axi_write(ADDR_STATUS, 32'h7E, 4'hF);
+
+    $display("set and clear in one lite_clk cycle");
+    lite_step();
+    check("write taken at the next edge", 32'(s_axil_awready & s_axil_wready), 1);
+    s_axil_awaddr = ADDR_STATUS;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'h2;
+    s_axil_wstrb = 4'h1;
+    s_axil_wvalid = 1'b1;
+    pulse_event(0);
+    lite_step();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    check("write response", 32'(s_axil_bvalid), 1);
+    s_axil_bready = 1'b1;
+    lite_step();
+    s_axil_bready = 1'b0;
+    expect_read("STATUS DONE kept", ADDR_STATUS, 32'h2);
+    axi_write(ADDR_STATUS, 32'h2, 4'hF);
+
+    $display("read in the cycle of a set");
+    lite_step();
+    check("read taken at the next edge", 32'(s_axil_arready), 1);
+    s_axil_araddr = ADDR_STATUS;
+    s_axil_arvalid = 1'b1;
+    pulse_event(2);
+    lite_step();
+    s_axil_arvalid = 1'b0;
+    check("read response", 32'(s_axil_rvalid), 1);
+    check("STATUS read with the set", s_axil_rdata, 32'h0);
+    s_axil_rready = 1'b1;
+    lite_step();
+    s_axil_rready = 1'b0;
+    expect_read("STATUS read after the set", ADDR_STATUS, 32'h8);
+    axi_write(ADDR_STATUS, 32'h8, 4'hF);
+
+    $display("write and read accepted together");
+    axi_read(ADDR_CTRL, old_ctrl);
+    fork
+      axi_write(ADDR_CTRL, 32'h1, 4'hF);
+      axi_read(ADDR_CTRL, data);
+    join
+    check("CTRL read beside its write", data, old_ctrl);
+    expect_read("CTRL after the write", ADDR_CTRL, 32'h1);
+
+    $display("slow responses");
+    axi_write(ADDR_REFINE, 32'h1, 4'hF, 0, 5);
+    axi_read(ADDR_REFINE, data, 5);
+    check("REFINE after slow responses", data, 32'h1);
+
+    $display("back-to-back random writes");
+    writes = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      value = 2'($urandom_range(3));
+      axi_write(ADDR_REFINE, 32'(value), 4'h1, $urandom_range(2), $urandom_range(2));
+      expect_read("REFINE random", ADDR_REFINE, 32'(value));
+      writes++;
+    end
+    $display("  %0d writes", writes);
+
+    $display("lite reset in mid-write");
+    axi_write(ADDR_GRID, 32'h0000_0C0C, 4'hF);
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_awvalid = 1'b1;
+    lite_step();
+    s_axil_awvalid = 1'b0;
+    check("address held without data", 32'(s_axil_awready | s_axil_bvalid), 0);
+    pulse_event(1);
+    #1;
+    lite_rst_n = 1'b0;
+    #1;
+    check("readies in lite reset", 32'({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}), 0);
+    check("configuration in lite reset", 32'({ctrl_enable, ctrl_prio, grid_cols, grid_rows, refine}),
+          32'({1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
+    lite_step(3);
+    lite_rst_n = 1'b1;
+    lite_step();
+    check("awready at the first edge after reset", 32'(s_axil_awready), 1);
+    expect_read("STATUS after lite reset", ADDR_STATUS, 32'h0);
+    axi_write(ADDR_CTRL, 32'h3, 4'hF);
+    expect_read("CTRL after lite reset", ADDR_CTRL, 32'h3);
+
+    $display("core reset alone");
+    pulse_event(0);
+    rst_n = 1'b0;
+    clk_step(3);
+    rst_n = 1'b1;
+    lite_step(3);
+    expect_read("CTRL kept through core reset", ADDR_CTRL, 32'h3);
+    expect_read("STATUS after core reset", ADDR_STATUS, 32'h0);
+    pulse_event(4);
+    lite_step(3);
+    expect_read("STATUS event after core reset", ADDR_STATUS, 32'h40);
+
+    $display("%0d checks", checks);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Check unmapped reads and writes
+  task automatic write_unmapped();
+    static logic [11:0] holes [6] = '{12'h028, 12'h03C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+    foreach (holes[index]) begin
+      expect_read($sformatf("unmapped %03h", holes[index]), holes[index], 32'h0);
+      axi_write(holes[index], 32'hFFFF_FFFF, 4'hF);
+    end
+    expect_read("CTRL after unmapped writes", ADDR_CTRL, 32'h2);
+    expect_read("GRID after unmapped writes", ADDR_GRID, 32'h0000_2020);
+    expect_read("REFINE after unmapped writes", ADDR_REFINE, 32'h0);
+    expect_read("IRQ_EN after unmapped writes", ADDR_IRQ_EN, 32'h0);
+  endtask
+
+  // Stop a hung run
+  initial begin
+    #2ms;
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
