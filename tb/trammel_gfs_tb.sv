@@ -1,0 +1,1696 @@
+// Trammel-GFS testbench
+
+`timescale 1ns/1ps
+
+module trammel_gfs_tb;
+
+  localparam int LANES = 2;
+  localparam int BEATS = 6144;
+
+  // Case vector layout
+  localparam int CASE_WORDS = 52;
+  localparam int CASE_GRID = 5;
+  localparam int CASE_REFINE = 6;
+  localparam int CASE_EVENTS = 7;
+  localparam int CASE_FLAGS = 8;
+  localparam int CASE_EDGES = 9;
+  localparam int CASE_H = 10;
+  localparam int CASE_ROWS = 18;
+  localparam int CASE_CHECKSUM = 50;
+  localparam int CASE_MARKER = 51;
+  localparam logic [31:0] MARKER = 32'h5447_CA5E;
+  localparam int FLAG_H = 0;
+  localparam int FLAG_EDGES = 1;
+  localparam int FLAG_WALK = 2;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_EN = 12'h00C;
+  localparam logic [11:0] REG_GRID = 12'h010;
+  localparam logic [11:0] REG_REFINE = 12'h014;
+  localparam logic [11:0] REG_EDGES = 12'h018;
+  localparam logic [11:0] REG_JOBS = 12'h01C;
+  localparam logic [11:0] REG_CONFLICTS = 12'h020;
+  localparam logic [11:0] REG_WALK_CYCLES = 12'h024;
+  localparam logic [11:0] REG_H0 = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h5447_0001;
+  localparam logic [31:0] GRID_RESET = 32'h0000_2020;
+  localparam logic [31:0] REFINE_RESET = 32'h0000_0002;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_DONE = 1;
+  localparam int STATUS_CORNERS = 2;
+  localparam int STATUS_LAST = 6;
+  localparam logic [31:0] STATUS_EVENTS = 32'h0000_007E;
+  localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
+  localparam logic [31:0] CTRL_PRIO = 32'h0000_0002;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_PRESSURE = 2;
+
+  localparam int LITE_TIMEOUT = 5000;
+  localparam int PORT_TIMEOUT = 400000;
+  localparam int DONE_TIMEOUT = 4000;
+
+  // Ports
+  logic clk = 1'b0;
+  logic lite_clk = 1'b0;
+  logic strobe = 1'b0;
+  logic rst_n = 1'b1;
+  logic lite_rst_n = 1'b1;
+  logic [63:0] s_axis_pix_tdata = '0;
+  logic s_axis_pix_tvalid = 1'b0;
+  logic s_axis_pix_tready;
+  logic s_axis_pix_tlast = 1'b0;
+  logic [143:0] corner_data = '0;
+  logic corner_valid = 1'b0;
+  logic corner_ready;
+  logic [31:0] m_axis_mod_tdata;
+  logic m_axis_mod_tvalid;
+  logic m_axis_mod_tready = 1'b0;
+  logic m_axis_mod_tlast;
+  logic m_axis_mod_tuser;
+  logic [11:0] s_axil_awaddr = '0;
+  logic [2:0] s_axil_awprot = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic [2:0] s_axil_arprot = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  trammel_gfs dut (
+    .clk(clk),
+    .lite_clk(lite_clk),
+    .rst_n(rst_n),
+    .lite_rst_n(lite_rst_n),
+    .s_axis_pix_tdata(s_axis_pix_tdata),
+    .s_axis_pix_tvalid(s_axis_pix_tvalid),
+    .s_axis_pix_tready(s_axis_pix_tready),
+    .s_axis_pix_tlast(s_axis_pix_tlast),
+    .corner_data(corner_data),
+    .corner_valid(corner_valid),
+    .corner_ready(corner_ready),
+    .m_axis_mod_tdata(m_axis_mod_tdata),
+    .m_axis_mod_tvalid(m_axis_mod_tvalid),
+    .m_axis_mod_tready(m_axis_mod_tready),
+    .m_axis_mod_tlast(m_axis_mod_tlast),
+    .m_axis_mod_tuser(m_axis_mod_tuser),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  // The bench drives at the falling edge of clk and checks at a strobe 10 ps before each rising edge,
+  // because Verilator does not order a process woken by a clock edge against flops of the other clock.
+  real period_ns = 8.51;
+  bit clock_on = 1'b0;
+
+  initial begin
+    wait (clock_on);
+    forever begin
+      #(period_ns / 2.0 - 0.01);
+      strobe = 1'b1;
+      #0.01;
+      clk = 1'b1;
+      lite_clk = !lite_clk;
+      strobe = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Bench state
+  string test_name = "workload";
+  bit live = 1'b0;
+  bit failed = 1'b0;
+  int cycle = 0;
+  int lite_cycle = 0;
+  int watchdog_cycles = 600000;
+  int core_release = 0;
+  int lite_release = 0;
+
+  logic [63:0] pixels [0:BEATS-1];
+  logic [31:0] case_words [0:CASE_WORDS-1];
+  string case_name = "";
+  logic [143:0] case_corners = '0;
+  int case_cols = 0;
+  int case_rows = 0;
+
+  int region_beats = 0;
+  int beat_count = 0;
+  logic [31:0] beat_data [0:63];
+  logic beat_user [0:63];
+  logic beat_last [0:63];
+  int first_pixel_cycle = 0;
+  int last_beat_cycle = 0;
+  bit window_on = 1'b0;
+  int window_from = 0;
+
+  int sink_mode = SINK_READY;
+  int sink_hold = 0;
+  bit sink_next = 1'b0;
+  int sink_holds_done = 0;
+  bit stream_held = 1'b0;
+  logic [33:0] stream_beat = '0;
+  bit b_held = 1'b0;
+  logic [1:0] b_response = '0;
+  bit r_held = 1'b0;
+  logic [33:0] r_response = '0;
+
+  int aw_cycle = 0;
+  int w_cycle = 0;
+  int ar_cycle = 0;
+
+  logic [31:0] shadow_ctrl = '0;
+  logic [31:0] shadow_irq_en = '0;
+  logic [31:0] shadow_grid = GRID_RESET;
+  logic [31:0] shadow_refine = REFINE_RESET;
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s (clk cycle %0d)", test_name, reason, cycle);
+      failed = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  // Core domain checks
+  always @(posedge strobe) begin
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: no verdict after %0d clk cycles", watchdog_cycles));
+
+    if (live) begin
+
+      // Check ports held off during reset and synchronizer release
+      if ((!rst_n || core_release < 2) && (s_axis_pix_tready || corner_ready))
+        fail($sformatf("pixel or corner ready high %0d cycles after rst_n release", core_release));
+      if (!rst_n && m_axis_mod_tvalid)
+        fail("m_axis_mod_tvalid high during rst_n");
+
+      // Check ready stays low while a job runs
+      if (!rst_n)
+        window_on = 1'b0;
+      if (window_on && cycle >= window_from && (s_axis_pix_tready || corner_ready))
+        fail("pixel or corner ready high while a job runs");
+
+      // Count pixel beats of the region being loaded
+      if (!rst_n)
+        region_beats = 0;
+      if (rst_n && s_axis_pix_tvalid && s_axis_pix_tready) begin
+        if (region_beats == 0)
+          first_pixel_cycle = cycle;
+        region_beats = region_beats + 1;
+      end
+
+      // Check the module stream holds a waiting beat
+      if (rst_n && stream_held) begin
+        if (!m_axis_mod_tvalid)
+          fail("m_axis_mod_tvalid fell before its beat was accepted");
+        else if ({m_axis_mod_tdata, m_axis_mod_tlast, m_axis_mod_tuser} != stream_beat)
+          fail("module beat changed while waiting for m_axis_mod_tready");
+      end
+
+      // Record module beats
+      if (rst_n && m_axis_mod_tvalid && m_axis_mod_tready) begin
+        if (beat_count < 64) begin
+          beat_data[beat_count] = m_axis_mod_tdata;
+          beat_user[beat_count] = m_axis_mod_tuser;
+          beat_last[beat_count] = m_axis_mod_tlast;
+        end
+        beat_count = beat_count + 1;
+        last_beat_cycle = cycle;
+        if (m_axis_mod_tlast)
+          window_on = 1'b0;
+      end
+    end
+    stream_held = live && rst_n && m_axis_mod_tvalid && !m_axis_mod_tready;
+    stream_beat = {m_axis_mod_tdata, m_axis_mod_tlast, m_axis_mod_tuser};
+
+    if (!rst_n)
+      core_release = 0;
+    else if (core_release < 8)
+      core_release = core_release + 1;
+  end
+
+  // Module sink
+  // Choose tready at the strobe and apply it after the edge, so that every falling-edge reader sees it settled.
+  always @(posedge strobe) begin
+    case (sink_mode)
+      SINK_RANDOM: sink_next = ($urandom_range(0, 3) != 0);
+      SINK_PRESSURE: begin
+        if (sink_hold > 0) begin
+          sink_hold = sink_hold - 1;
+          sink_next = 1'b0;
+        end else if (sink_holds_done == 0 && beat_count >= 5 && m_axis_mod_tvalid) begin
+          sink_hold = 120;
+          sink_holds_done = 1;
+          sink_next = 1'b0;
+        end else if (sink_holds_done == 1 && beat_count >= 18 && m_axis_mod_tvalid) begin
+          sink_hold = 150;
+          sink_holds_done = 2;
+          sink_next = 1'b0;
+        end else
+          sink_next = !sink_next;
+      end
+      default: sink_next = 1'b1;
+    endcase
+  end
+
+  always @(posedge clk)
+    m_axis_mod_tready <= sink_next;
+
+  // AXI4-Lite domain checks
+  always @(posedge strobe) begin
+    if (!lite_clk) begin
+      lite_cycle = lite_cycle + 1;
+      if (live) begin
+
+        // Check the slave takes nothing during reset and release
+        if ((!lite_rst_n || lite_release < 2) && (s_axil_awready || s_axil_wready || s_axil_arready))
+          fail($sformatf("AXI4-Lite ready high %0d lite cycles after lite_rst_n release", lite_release));
+        if (!lite_rst_n && (s_axil_bvalid || s_axil_rvalid || irq))
+          fail("bvalid, rvalid or irq high during lite_rst_n");
+
+        // Check responses are held until taken
+        if (lite_rst_n && b_held && (!s_axil_bvalid || s_axil_bresp != b_response))
+          fail("write response dropped or changed before bready");
+        if (lite_rst_n && r_held && (!s_axil_rvalid || {s_axil_rdata, s_axil_rresp} != r_response))
+          fail("read response dropped or changed before rready");
+      end
+      b_held = live && lite_rst_n && s_axil_bvalid && !s_axil_bready;
+      b_response = s_axil_bresp;
+      r_held = live && lite_rst_n && s_axil_rvalid && !s_axil_rready;
+      r_response = {s_axil_rdata, s_axil_rresp};
+
+      if (!lite_rst_n)
+        lite_release = 0;
+      else if (lite_release < 8)
+        lite_release = lite_release + 1;
+    end
+  end
+
+  // Time steps
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  task automatic ticks(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic lite_tick();
+    do
+      @(negedge clk);
+    while (lite_clk);
+  endtask
+
+  // Falling edges of clk fall on multiples of the period, those before a lite_clk rise on even multiples
+  function automatic bit at_step(input int clk_cycles);
+    longint now;
+    longint step;
+    now = longint'($realtime * 1000.0 + 0.5);
+    step = longint'(period_ns * 1000.0 * clk_cycles + 0.5);
+    return now > 0 && now % step == 0;
+  endfunction
+
+  task automatic align();
+    if (!at_step(1))
+      tick();
+  endtask
+
+  task automatic lite_align();
+    if (!at_step(2) || lite_clk)
+      lite_tick();
+  endtask
+
+  // AXI4-Lite master
+  // Count lite resets where they are asserted, and drop a transfer when the count moves under it,
+  // because a reset can start and end between two looks at lite_rst_n.
+  int lite_resets = 0;
+
+  function automatic bit lite_reset_since(input int epoch);
+    return lite_resets != epoch || !lite_rst_n;
+  endfunction
+
+  task automatic lite_address_write(input logic [11:0] addr, input int epoch, output bit dropped);
+    int waited = 0;
+    s_axil_awaddr = addr;
+    s_axil_awprot = 3'($urandom);
+    s_axil_awvalid = 1'b1;
+    while (!s_axil_awready && !lite_reset_since(epoch)) begin
+      lite_tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail($sformatf("write address 0x%03x not accepted", addr));
+    end
+    aw_cycle = lite_cycle;
+    lite_tick();
+    s_axil_awvalid = 1'b0;
+    dropped = lite_reset_since(epoch);
+  endtask
+
+  task automatic lite_data_write(input logic [31:0] data, input logic [3:0] strobe_bits, input int epoch,
+                                 output bit dropped);
+    int waited = 0;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe_bits;
+    s_axil_wvalid = 1'b1;
+    while (!s_axil_wready && !lite_reset_since(epoch)) begin
+      lite_tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail("write data not accepted");
+    end
+    w_cycle = lite_cycle;
+    lite_tick();
+    s_axil_wvalid = 1'b0;
+    dropped = lite_reset_since(epoch);
+  endtask
+
+  task automatic lite_write_response(input int delay, input int epoch, output bit dropped);
+    int waited = 0;
+    repeat (delay)
+      lite_tick();
+    s_axil_bready = 1'b1;
+    while (!s_axil_bvalid && !lite_reset_since(epoch)) begin
+      lite_tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail("no write response");
+    end
+    dropped = lite_reset_since(epoch);
+    if (!dropped && s_axil_bresp != 2'b00)
+      fail($sformatf("write response 0x%0x, expected OKAY", s_axil_bresp));
+    lite_tick();
+    s_axil_bready = 1'b0;
+    dropped = dropped || lite_reset_since(epoch);
+  endtask
+
+  function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe_bits);
+    case (addr)
+      REG_CTRL: if (strobe_bits[0]) shadow_ctrl = {30'b0, data[1:0]};
+      REG_IRQ_EN: if (strobe_bits[0]) shadow_irq_en = {25'b0, data[6:1], 1'b0};
+      REG_REFINE: if (strobe_bits[0]) shadow_refine = {30'b0, data[1:0]};
+      REG_GRID: begin
+        if (strobe_bits[0] && data[5:0] >= 8 && data[5:0] <= 32)
+          shadow_grid[5:0] = data[5:0];
+        if (strobe_bits[1] && data[13:8] >= 8 && data[13:8] <= 32)
+          shadow_grid[13:8] = data[13:8];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    shadow_ctrl = '0;
+    shadow_irq_en = '0;
+    shadow_grid = GRID_RESET;
+    shadow_refine = REFINE_RESET;
+  endfunction
+
+  // Write with W held back by data_delay lite cycles after AW (AW held back when negative)
+  task automatic lite_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe_bits,
+                            input int data_delay, input int response_delay, output bit dropped);
+    bit address_dropped;
+    bit data_dropped;
+    bit response_dropped;
+    int epoch;
+    lite_align();
+    epoch = lite_resets;
+    fork
+      begin
+        if (data_delay < 0)
+          repeat (-data_delay) lite_tick();
+        if (!lite_reset_since(epoch))
+          lite_address_write(addr, epoch, address_dropped);
+      end
+      begin
+        if (data_delay > 0)
+          repeat (data_delay) lite_tick();
+        if (!lite_reset_since(epoch))
+          lite_data_write(data, strobe_bits, epoch, data_dropped);
+      end
+    join
+    dropped = lite_reset_since(epoch);
+    if (!dropped) begin
+      lite_write_response(response_delay, epoch, response_dropped);
+      dropped = response_dropped;
+    end
+    if (dropped) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+    end else
+      shadow_write(addr, data, strobe_bits);
+  endtask
+
+  task automatic lite_read(input logic [11:0] addr, input int response_delay, output logic [31:0] data, output bit dropped);
+    int waited = 0;
+    int epoch;
+    data = '0;
+    lite_align();
+    epoch = lite_resets;
+    s_axil_araddr = addr;
+    s_axil_arprot = 3'($urandom);
+    s_axil_arvalid = 1'b1;
+    while (!s_axil_arready && !lite_reset_since(epoch)) begin
+      lite_tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail($sformatf("read address 0x%03x not accepted", addr));
+    end
+    ar_cycle = lite_cycle;
+    lite_tick();
+    s_axil_arvalid = 1'b0;
+    repeat (response_delay)
+      lite_tick();
+    s_axil_rready = 1'b1;
+    waited = 0;
+    while (!s_axil_rvalid && !lite_reset_since(epoch)) begin
+      lite_tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail($sformatf("no read response from 0x%03x", addr));
+    end
+    dropped = lite_reset_since(epoch);
+    if (!dropped) begin
+      data = s_axil_rdata;
+      if (s_axil_rresp != 2'b00)
+        fail($sformatf("read response 0x%0x from 0x%03x, expected OKAY", s_axil_rresp, addr));
+    end
+    lite_tick();
+    s_axil_rready = 1'b0;
+    dropped = dropped || lite_reset_since(epoch);
+  endtask
+
+  // Register access server
+  // Route plain register accesses through one process, so that the master is compiled once and two
+  // branches of a fork never drive the bus together.
+  bit access_claimed = 1'b0;
+  bit access_pending = 1'b0;
+  bit access_write = 1'b0;
+  logic [11:0] access_addr = '0;
+  logic [31:0] access_data = '0;
+  bit access_dropped = 1'b0;
+
+  initial forever begin
+    wait (access_pending);
+    if (access_write)
+      lite_write(access_addr, access_data, 4'hF, 0, 0, access_dropped);
+    else
+      lite_read(access_addr, 0, access_data, access_dropped);
+    access_pending = 1'b0;
+  end
+
+  task automatic access_register(input bit write, input logic [11:0] addr, inout logic [31:0] data, output bit dropped);
+    while (access_claimed)
+      tick();
+    access_claimed = 1'b1;
+    access_write = write;
+    access_addr = addr;
+    access_data = data;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    data = access_data;
+    dropped = access_dropped;
+    access_claimed = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] data);
+    bit dropped;
+    logic [31:0] value = data;
+    access_register(1'b1, addr, value, dropped);
+    if (dropped)
+      fail($sformatf("write to 0x%03x dropped", addr));
+  endtask
+
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] data);
+    bit dropped;
+    logic [31:0] value = '0;
+    access_register(1'b0, addr, value, dropped);
+    data = value;
+    if (dropped)
+      fail($sformatf("read of 0x%03x dropped", addr));
+  endtask
+
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_register(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, addr, data, value));
+  endtask
+
+  // Case vectors
+  task automatic load_case(input string name);
+    logic [31:0] sum;
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words[index] = '0;
+    for (int index = 0; index < BEATS; index++)
+      pixels[index] = '0;
+    $readmemh({"tests/cases/", name, ".txt"}, case_words);
+    $readmemh({"tests/cases/", name, ".hex"}, pixels);
+    if (case_words[CASE_MARKER] != MARKER)
+      fail($sformatf("tests/cases/%s.txt is missing or short", name));
+
+    // Check the pixel file against its checksum
+    sum = '0;
+    for (int index = 0; index < BEATS; index++)
+      sum = sum + pixels[index][31:0] + pixels[index][63:32];
+    if (sum != case_words[CASE_CHECKSUM])
+      fail($sformatf("tests/cases/%s.hex is missing or damaged", name));
+
+    case_name = name;
+    case_corners = {case_words[4][15:0], case_words[3], case_words[2], case_words[1], case_words[0]};
+    case_cols = int'(case_words[CASE_GRID][5:0]);
+    case_rows = int'(case_words[CASE_GRID][13:8]);
+  endtask
+
+  function automatic logic [31:0] case_row(input int row);
+    return case_words[CASE_ROWS + row];
+  endfunction
+
+  function automatic bit case_walks();
+    return case_words[CASE_FLAGS][FLAG_WALK];
+  endfunction
+
+  // Pixel and corner drivers
+  task automatic feed_pixels(input int first, input int gap_percent, input bit bad_tlast, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    align();
+    for (int beat = first; beat < BEATS; beat++) begin
+      while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent) begin
+        s_axis_pix_tvalid = 1'b0;
+        tick();
+      end
+      s_axis_pix_tdata = pixels[beat];
+      s_axis_pix_tlast = bad_tlast ? (beat == 1000) : (beat == BEATS - 1);
+      s_axis_pix_tvalid = 1'b1;
+      waited = 0;
+      while (!s_axis_pix_tready && rst_n) begin
+        tick();
+        waited = waited + 1;
+        if (waited > PORT_TIMEOUT)
+          fail($sformatf("pixel beat %0d of %s not accepted", beat, case_name));
+      end
+      if (!rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      tick();
+      if (!rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+    end
+    s_axis_pix_tvalid = 1'b0;
+    s_axis_pix_tlast = 1'b0;
+  endtask
+
+  task automatic feed_corner(input logic [143:0] word, output bit aborted);
+    int waited = 0;
+    aborted = 1'b0;
+    align();
+    corner_data = word;
+    corner_valid = 1'b1;
+    while (!corner_ready && rst_n) begin
+      tick();
+      waited = waited + 1;
+      if (waited > PORT_TIMEOUT)
+        fail($sformatf("corner word of %s not accepted", case_name));
+    end
+    if (!rst_n)
+      aborted = 1'b1;
+    else
+      tick();
+    corner_valid = 1'b0;
+  endtask
+
+  // Offer a beat of the next region until the job has sent its last beat
+  task automatic offer_next_region();
+    align();
+    s_axis_pix_tdata = 64'hA5A5_5A5A_C3C3_3C3C;
+    s_axis_pix_tlast = 1'b0;
+    s_axis_pix_tvalid = 1'b1;
+    forever begin
+      if (s_axis_pix_tready)
+        fail("pixel port took a beat after beat 6143 or while a job ran");
+      if (!rst_n || (m_axis_mod_tvalid && m_axis_mod_tready && m_axis_mod_tlast))
+        break;
+      tick();
+    end
+    s_axis_pix_tvalid = 1'b0;
+  endtask
+
+  // Job flow
+  typedef struct {
+    int corner_at;
+    bit decoy;
+    int gap_percent;
+    bit bad_tlast;
+    bit next_region;
+    int sink;
+    bit prio;
+    bit prio_toggle;
+  } job_options_t;
+
+  function automatic job_options_t plain_job();
+    job_options_t options;
+    options.corner_at = 0;
+    options.decoy = 1'b0;
+    options.gap_percent = 0;
+    options.bad_tlast = 1'b0;
+    options.next_region = 1'b1;
+    options.sink = SINK_READY;
+    options.prio = 1'b0;
+    options.prio_toggle = 1'b0;
+    return options;
+  endfunction
+
+  logic [15:0] jobs_before = '0;
+
+  task automatic prepare_job(input bit prio);
+    logic [31:0] data;
+    write_register(REG_STATUS, STATUS_EVENTS);
+    write_register(REG_GRID, case_words[CASE_GRID]);
+    write_register(REG_REFINE, case_words[CASE_REFINE]);
+    write_register(REG_CTRL, CTRL_ENABLE | (prio ? CTRL_PRIO : 0));
+    read_register(REG_JOBS, data);
+    jobs_before = data[15:0];
+    beat_count = 0;
+    region_beats = 0;
+  endtask
+
+  // Feed the region and the corner word, and probe BUSY while the job runs
+  task automatic feed_job(input job_options_t options);
+    bit pixels_done = 1'b0;
+    bit corner_done = 1'b0;
+    bit aborted;
+    sink_mode = options.sink;
+    sink_hold = 0;
+    sink_holds_done = 0;
+    fork
+      begin
+        feed_pixels(0, options.gap_percent, options.bad_tlast, aborted);
+        pixels_done = 1'b1;
+        if (options.next_region && case_walks())
+          offer_next_region();
+      end
+      begin
+        if (options.decoy)
+          feed_corner(~case_corners, aborted);
+        while (region_beats < options.corner_at)
+          tick();
+        feed_corner(case_corners, aborted);
+        corner_done = 1'b1;
+      end
+      begin
+        logic [31:0] data;
+        bit dropped;
+        wait (pixels_done && corner_done);
+        window_from = cycle + 3;
+        window_on = case_walks();
+        if (case_walks()) begin
+          ticks(10);
+          data = '0;
+          access_register(1'b0, REG_STATUS, data, dropped);
+          if (!dropped && rst_n && beat_count < case_rows && !data[STATUS_BUSY])
+            fail("STATUS.BUSY low while the job runs");
+        end
+      end
+      begin
+        if (options.prio_toggle) begin
+          wait (pixels_done && corner_done);
+          while (beat_count < case_rows) begin
+            write_register(REG_CTRL, CTRL_ENABLE | ($urandom_range(0, 1) != 0 ? CTRL_PRIO : 0));
+            ticks($urandom_range(2, 30));
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic wait_done(output logic [31:0] status);
+    int waited = 0;
+    status = '0;
+    while (!status[STATUS_DONE]) begin
+      read_register(REG_STATUS, status);
+      waited = waited + 1;
+      if (waited > DONE_TIMEOUT)
+        fail($sformatf("STATUS.DONE of %s never set", case_name));
+    end
+  endtask
+
+  task automatic wait_beats(input int count);
+    int waited = 0;
+    while (beat_count < count) begin
+      tick();
+      waited = waited + 1;
+      if (waited > PORT_TIMEOUT)
+        fail($sformatf("%s sent %0d of %0d beats", case_name, beat_count, count));
+    end
+  endtask
+
+  // Check everything a finished job shows
+  task automatic check_job();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] walk_cycles;
+    logic [31:0] conflicts;
+    int rows_expected;
+
+    rows_expected = case_walks() ? case_rows : 0;
+    if (case_walks())
+      wait_beats(case_rows);
+    wait_done(status);
+    ticks(60);
+    if (beat_count != rows_expected)
+      fail($sformatf("%s sent %0d beats, expected %0d", case_name, beat_count, rows_expected));
+
+    // Compare status events
+    read_register(REG_STATUS, status);
+    expected = case_words[CASE_EVENTS] | (32'h1 << STATUS_DONE);
+    if (status !== expected)
+      fail($sformatf("%s: STATUS 0x%02x, expected 0x%02x", case_name, status, expected));
+
+    // Compare the fitted homography and the edge count
+    if (case_words[CASE_FLAGS][FLAG_H]) begin
+      int wrong = 0;
+      for (int index = 0; index < 8; index++) begin
+        read_register(REG_H0 + 12'(4 * index), data);
+        if (data !== case_words[CASE_H + index]) begin
+          $display("bench: %s H%0d 0x%08x, expected 0x%08x", case_name, index, data, case_words[CASE_H + index]);
+          wrong = wrong + 1;
+        end
+      end
+      if (wrong > 0) begin
+        read_register(REG_EDGES, data);
+        fail($sformatf("%s: %0d of the H registers differ from the model (EDGES %0d, model %0d)", case_name, wrong,
+                       data, case_words[CASE_EDGES]));
+      end
+    end
+    if (case_words[CASE_FLAGS][FLAG_EDGES])
+      expect_register(REG_EDGES, case_words[CASE_EDGES], {case_name, " edge count"});
+
+    // Compare the module beats, listing them all at the first difference
+    for (int row = 0; row < rows_expected; row++)
+      if (beat_data[row] !== case_row(row)) begin
+        for (int listed = 0; listed < rows_expected; listed++)
+          $display("bench: %s row %2d: beat 0x%08x, expected 0x%08x", case_name, listed, beat_data[listed], case_row(listed));
+        break;
+      end
+    for (int row = 0; row < rows_expected; row++) begin
+      if (beat_data[row] !== case_row(row))
+        fail($sformatf("%s row %0d: beat 0x%08x, expected 0x%08x (differs 0x%08x)", case_name, row,
+                       beat_data[row], case_row(row), beat_data[row] ^ case_row(row)));
+      if (!beat_user[row])
+        fail($sformatf("%s row %0d: tuser low", case_name, row));
+      if (beat_last[row] != (row == rows_expected - 1))
+        fail($sformatf("%s row %0d: tlast %0d", case_name, row, beat_last[row]));
+    end
+
+    expect_register(REG_JOBS, {16'b0, jobs_before + 16'd1}, {case_name, " job count"});
+
+    read_register(REG_WALK_CYCLES, walk_cycles);
+    read_register(REG_CONFLICTS, conflicts);
+    if (case_walks()) begin
+      if (int'(walk_cycles[15:0]) < (case_cols * case_rows + LANES - 1) / LANES)
+        fail($sformatf("%s: WALK_CYCLES %0d below the lane limit", case_name, walk_cycles));
+      if (conflicts[15:0] > walk_cycles[15:0])
+        fail($sformatf("%s: CONFLICTS %0d above WALK_CYCLES %0d", case_name, conflicts, walk_cycles));
+    end
+    if (case_walks())
+      $display("bench: job %s passed: %0d rows, STATUS 0x%02x, WALK_CYCLES %0d, CONFLICTS %0d, %0d cycles",
+               case_name, beat_count, status, walk_cycles, conflicts, last_beat_cycle - first_pixel_cycle + 1);
+    else
+      $display("bench: job %s passed: no beat, STATUS 0x%02x", case_name, status);
+  endtask
+
+  task automatic run_job(input string name, input job_options_t options);
+    load_case(name);
+    if (options.bad_tlast)
+      case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
+    prepare_job(options.prio);
+    $display("bench: job %s starts", name);
+    feed_job(options);
+    check_job();
+  endtask
+
+  // Resets
+  task automatic check_core_held(input string what);
+    #0.1;
+    if (s_axis_pix_tready || corner_ready || m_axis_mod_tvalid)
+      fail($sformatf("%s: core port outputs not low at once", what));
+  endtask
+
+  task automatic check_lite_held(input string what);
+    #0.1;
+    if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
+      fail($sformatf("%s: AXI4-Lite outputs or irq not low at once", what));
+  endtask
+
+  // Assert rst_n now and release it the given number of clk cycles later
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    check_core_held("rst_n");
+    ticks(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // Assert lite_rst_n now and release it at a lite edge at least the given lite cycles later
+  task automatic lite_reset(input int lite_cycles);
+    int clk_cycles = 0;
+    lite_rst_n = 1'b0;
+    lite_resets = lite_resets + 1;
+    shadow_reset();
+    check_lite_held("lite_rst_n");
+    while (clk_cycles < 2 * lite_cycles || lite_clk) begin
+      tick();
+      clk_cycles = clk_cycles + 1;
+    end
+    lite_rst_n = 1'b1;
+  endtask
+
+  task automatic check_core_cleared(input string what);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    if (data[STATUS_BUSY])
+      fail({what, ": STATUS.BUSY set after rst_n"});
+    expect_register(REG_JOBS, 0, {what, ": JOBS after rst_n"});
+    expect_register(REG_CONFLICTS, 0, {what, ": CONFLICTS after rst_n"});
+    expect_register(REG_WALK_CYCLES, 0, {what, ": WALK_CYCLES after rst_n"});
+    for (int index = 0; index < 8; index++)
+      expect_register(REG_H0 + 12'(4 * index), 0, {what, ": H after rst_n"});
+  endtask
+
+  task automatic check_lite_registers(input string what);
+    expect_register(REG_CTRL, shadow_ctrl, {what, ": CTRL"});
+    expect_register(REG_IRQ_EN, shadow_irq_en, {what, ": IRQ_EN"});
+    expect_register(REG_GRID, shadow_grid, {what, ": GRID"});
+    expect_register(REG_REFINE, shadow_refine, {what, ": REFINE"});
+  endtask
+
+  task automatic check_lite_reset_values(input string what);
+    logic [31:0] data;
+    expect_register(REG_ID, ID_VALUE, {what, ": ID"});
+    expect_register(REG_CTRL, 0, {what, ": CTRL"});
+    expect_register(REG_IRQ_EN, 0, {what, ": IRQ_EN"});
+    expect_register(REG_GRID, GRID_RESET, {what, ": GRID"});
+    expect_register(REG_REFINE, REFINE_RESET, {what, ": REFINE"});
+    read_register(REG_STATUS, data);
+    if ((data & STATUS_EVENTS) != 0)
+      fail($sformatf("%s: STATUS 0x%02x after lite_rst_n", what, data));
+    if (irq)
+      fail({what, ": irq high after lite_rst_n"});
+  endtask
+
+  // Bypass the synchronizers while the first reset asserts, so that it reaches every flop before the
+  // first clock edge. A synchronizer that starts low in simulation gives no reset edge, and flops on
+  // gated clocks would then keep their start values.
+  task automatic power_on();
+    #1.0;
+    test_mode = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    lite_resets = lite_resets + 1;
+    #1.0;
+    test_mode = 1'b0;
+    live = 1'b1;
+    ticks(10);
+    lite_tick();
+    lite_rst_n = 1'b1;
+    rst_n = 1'b1;
+    ticks(8);
+    expect_register(REG_ID, ID_VALUE, "ID after power-on reset");
+  endtask
+
+  // Read every register after both resets
+  task automatic check_reset_values();
+    logic [31:0] data;
+    check_lite_reset_values("reset value");
+    expect_register(REG_STATUS, 0, "STATUS reset value");
+    expect_register(REG_EDGES, 0, "EDGES reset value");
+    expect_register(REG_JOBS, 0, "JOBS reset value");
+    expect_register(REG_CONFLICTS, 0, "CONFLICTS reset value");
+    expect_register(REG_WALK_CYCLES, 0, "WALK_CYCLES reset value");
+    for (int index = 0; index < 8; index++)
+      expect_register(REG_H0 + 12'(4 * index), 0, "H reset value");
+    if (s_axis_pix_tready || corner_ready || m_axis_mod_tvalid)
+      fail("ports active with CTRL.ENABLE clear after reset");
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    job_options_t options = plain_job();
+    logic [31:0] walk_cycles;
+    int per_lane;
+    string name = "workload";
+    if ($value$plusargs("case=%s", name))
+      $display("bench: case %s instead of workload", name);
+    run_job(name, options);
+    read_register(REG_WALK_CYCLES, walk_cycles);
+    per_lane = (case_cols * case_rows + LANES - 1) / LANES;
+    $display("FIGURE lane_rate %0.4f", real'(per_lane) / real'(walk_cycles[15:0]));
+    $display("FIGURE cycles %0d", last_beat_cycle - first_pixel_cycle + 1);
+  endtask
+
+  task automatic test_refine();
+    job_options_t options = plain_job();
+    options.corner_at = BEATS;
+    options.sink = SINK_RANDOM;
+    run_job("refine", options);
+  endtask
+
+  task automatic test_edges();
+    job_options_t options = plain_job();
+    run_job("edges_beyond", options);
+    options.corner_at = 3000;
+    run_job("edges_near", options);
+  endtask
+
+  task automatic test_degenerate();
+    job_options_t options = plain_job();
+    run_job("one_line", options);
+    run_job("few_edges", options);
+    run_job("nonconvex", options);
+    run_job("wrong_order", options);
+    run_job("tiny", options);
+  endtask
+
+  task automatic test_backpressure();
+    job_options_t options = plain_job();
+    options.sink = SINK_PRESSURE;
+    options.gap_percent = 30;
+    run_job("workload", options);
+    if (sink_holds_done != 2)
+      fail("the long m_axis_mod_tready holds did not happen during the walk");
+  endtask
+
+  task automatic test_prio();
+    job_options_t options = plain_job();
+    options.prio = 1'b1;
+    run_job("prio", options);
+    options.prio = 1'b0;
+    options.prio_toggle = 1'b1;
+    run_job("prio", options);
+  endtask
+
+  task automatic test_rect();
+    job_options_t options = plain_job();
+    options.corner_at = 2500;
+    options.decoy = 1'b1;
+    options.gap_percent = 20;
+    options.bad_tlast = 1'b1;
+    options.sink = SINK_RANDOM;
+    run_job("rect", options);
+  endtask
+
+  int same_cycle_seen = 0;
+
+  // Same-cycle write and read of GRID
+  task automatic write_while_reading(input logic [31:0] value);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit write_dropped;
+    bit read_dropped;
+    read_register(REG_GRID, old_value);
+    fork
+      lite_write(REG_GRID, value, 4'hF, 0, 0, write_dropped);
+      lite_read(REG_GRID, 0, data, read_dropped);
+    join
+    expected = (ar_cycle <= (aw_cycle > w_cycle ? aw_cycle : w_cycle)) ? old_value : shadow_grid;
+    if (data !== expected)
+      fail($sformatf("GRID read with a write: 0x%08x, expected 0x%08x (AW %0d, W %0d, AR %0d)",
+                     data, expected, aw_cycle, w_cycle, ar_cycle));
+    if (aw_cycle == ar_cycle && w_cycle == ar_cycle)
+      same_cycle_seen = same_cycle_seen + 1;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] unmapped [0:9];
+    logic [11:0] read_only [0:4];
+    bit dropped;
+    job_options_t options = plain_job();
+
+    $display("bench: reset values");
+    check_reset_values();
+
+    // Check unmapped addresses and aliases
+    $display("bench: unmapped addresses");
+    unmapped = '{12'h028, 12'h02C, 12'h03C, 12'h060, 12'h0FC, 12'h104, 12'h404, 12'h810, 12'hC14, 12'hFFC};
+    foreach (unmapped[index]) begin
+      write_register(unmapped[index], 32'hFFFF_FFFF);
+      expect_register(unmapped[index], 0, "unmapped read");
+    end
+    check_lite_reset_values("after unmapped writes");
+
+    // Check read-only registers ignore writes
+    $display("bench: read-only registers");
+    read_only = '{REG_ID, REG_EDGES, REG_JOBS, REG_CONFLICTS, REG_WALK_CYCLES};
+    foreach (read_only[index]) begin
+      read_register(read_only[index], data);
+      write_register(read_only[index], ~data);
+      expect_register(read_only[index], data, "read-only register after a write");
+    end
+    for (int index = 0; index < 8; index++) begin
+      write_register(REG_H0 + 12'(4 * index), 32'h1234_5678 + index);
+      expect_register(REG_H0 + 12'(4 * index), 0, "H after a write");
+    end
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 0, "STATUS after writing ones while idle");
+
+    // Check field widths of the RW registers
+    $display("bench: read-write registers");
+    write_register(REG_CTRL, 32'hFFFF_FFFC);
+    expect_register(REG_CTRL, 0, "CTRL unused bits");
+    write_register(REG_IRQ_EN, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_EN, 32'h0000_007E, "IRQ_EN");
+    write_register(REG_IRQ_EN, 0);
+    write_register(REG_REFINE, 32'hFFFF_FFFF);
+    expect_register(REG_REFINE, 3, "REFINE");
+    write_register(REG_REFINE, 0);
+    expect_register(REG_REFINE, 0, "REFINE");
+
+    // Check GRID field limits
+    $display("bench: GRID limits");
+    write_register(REG_GRID, 32'h0000_1410);
+    expect_register(REG_GRID, 32'h0000_1410, "GRID 16 x 20");
+    write_register(REG_GRID, 32'hFFFF_FFFF);
+    expect_register(REG_GRID, 32'h0000_1410, "GRID after 63 x 63");
+    write_register(REG_GRID, 32'h0000_2008);
+    expect_register(REG_GRID, 32'h0000_2008, "GRID 8 x 32");
+    write_register(REG_GRID, 32'h0000_2107);
+    expect_register(REG_GRID, 32'h0000_2008, "GRID after 7 x 33");
+    write_register(REG_GRID, 32'h0000_0820);
+    expect_register(REG_GRID, 32'h0000_0820, "GRID 32 x 8");
+    write_register(REG_GRID, 32'h0000_0021);
+    expect_register(REG_GRID, 32'h0000_0820, "GRID after 33 x 0");
+    write_register(REG_GRID, 32'h0000_0C07);
+    expect_register(REG_GRID, 32'h0000_0C20, "GRID after 7 x 12");
+    write_register(REG_GRID, 32'h0000_D0C9);
+    expect_register(REG_GRID, 32'h0000_1009, "GRID 9 x 16 with unused bits set");
+
+    // Check write strobes
+    $display("bench: write strobes");
+    lite_write(REG_GRID, 32'h0000_0C14, 4'b0001, 0, 0, dropped);
+    expect_register(REG_GRID, 32'h0000_1014, "GRID with strobe 0001");
+    lite_write(REG_GRID, 32'h0000_0C14, 4'b0010, 0, 0, dropped);
+    expect_register(REG_GRID, 32'h0000_0C14, "GRID with strobe 0010");
+    lite_write(REG_GRID, 32'h0000_2020, 4'b0000, 0, 0, dropped);
+    expect_register(REG_GRID, 32'h0000_0C14, "GRID with strobe 0000");
+    lite_write(REG_CTRL, 32'h0000_0002, 4'b1110, 0, 0, dropped);
+    expect_register(REG_CTRL, 0, "CTRL with strobe 1110");
+    lite_write(REG_IRQ_EN, 32'h0000_00FE, 4'b0001, 0, 0, dropped);
+    expect_register(REG_IRQ_EN, 32'h0000_007E, "IRQ_EN with strobe 0001");
+    lite_write(REG_REFINE, 32'h0000_0103, 4'b1110, 0, 0, dropped);
+    expect_register(REG_REFINE, 0, "REFINE with strobe 1110");
+
+    // Check AW before W, W before AW, and late bready and rready
+    $display("bench: channel order");
+    lite_write(REG_GRID, 32'h0000_1818, 4'hF, 3, 0, dropped);
+    expect_register(REG_GRID, 32'h0000_1818, "GRID written AW first");
+    lite_write(REG_GRID, 32'h0000_1A0E, 4'hF, -3, 4, dropped);
+    lite_read(REG_GRID, 5, data, dropped);
+    if (data !== 32'h0000_1A0E)
+      fail($sformatf("GRID written W first reads 0x%08x", data));
+
+    // Check a write and a read of one register in the same cycle
+    $display("bench: write and read together");
+    for (int attempt = 0; attempt < 6; attempt++)
+      write_while_reading(attempt[0] ? 32'h0000_2020 : 32'h0000_0C14);
+    if (same_cycle_seen == 0)
+      fail("the slave never took a write and a read in the same cycle");
+    $display("bench: %0d of 6 write and read pairs taken in the same cycle", same_cycle_seen);
+
+    // Run a job with tlast early and missing, changing CTRL and GRID during the walk
+    $display("bench: job with register writes during the walk");
+    write_register(REG_IRQ_EN, 0);
+    load_case("workload");
+    prepare_job(1'b0);
+    options.bad_tlast = 1'b1;
+    options.next_region = 1'b0;
+    fork
+      feed_job(options);
+      begin
+        wait (beat_count >= 4);
+        write_register(REG_CTRL, CTRL_ENABLE | CTRL_PRIO);
+        write_register(REG_GRID, 32'h0000_0C14);
+        write_register(REG_REFINE, 1);
+        write_register(REG_CTRL, 0);
+        if (beat_count >= case_rows)
+          fail("the walk ended before the CTRL writes");
+      end
+    join
+    case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
+    check_job();
+    expect_register(REG_CTRL, 0, "CTRL after the job");
+    expect_register(REG_GRID, 32'h0000_0C14, "GRID after the job");
+
+    // Check no new region is taken with ENABLE clear
+    s_axis_pix_tdata = pixels[0];
+    s_axis_pix_tvalid = 1'b1;
+    corner_data = case_corners;
+    corner_valid = 1'b1;
+    repeat (200) begin
+      tick();
+      if (s_axis_pix_tready || corner_ready)
+        fail("pixel or corner port ready with CTRL.ENABLE clear");
+    end
+    s_axis_pix_tvalid = 1'b0;
+    corner_valid = 1'b0;
+
+    // Check W1C and irq for each status bit
+    $display("bench: STATUS and irq");
+    read_register(REG_STATUS, status);
+    for (int bit_index = 1; bit_index <= 6; bit_index++) begin
+      write_register(REG_IRQ_EN, 32'h1 << bit_index);
+      lite_tick();
+      lite_tick();
+      lite_tick();
+      if (irq !== status[bit_index])
+        fail($sformatf("irq %0d with IRQ_EN bit %0d and STATUS 0x%02x", irq, bit_index, status));
+    end
+    write_register(REG_IRQ_EN, STATUS_EVENTS);
+    write_register(REG_STATUS, 0);
+    expect_register(REG_STATUS, status, "STATUS after writing 0");
+    write_register(REG_STATUS, 32'h1 << STATUS_DONE);
+    expect_register(REG_STATUS, status & ~(32'h1 << STATUS_DONE), "STATUS after clearing DONE");
+    lite_tick();
+    lite_tick();
+    if (!irq)
+      fail("irq low with LAST set and enabled");
+    write_register(REG_IRQ_EN, 32'h1 << STATUS_DONE);
+    lite_tick();
+    lite_tick();
+    lite_tick();
+    if (irq)
+      fail("irq high with only a cleared bit enabled");
+    write_register(REG_IRQ_EN, STATUS_EVENTS);
+    write_register(REG_STATUS, 32'h1 << STATUS_LAST);
+    expect_register(REG_STATUS, status & ~32'h0000_0042, "STATUS after clearing LAST");
+    write_register(REG_STATUS, STATUS_EVENTS);
+    expect_register(REG_STATUS, 0, "STATUS after clearing every bit");
+    lite_tick();
+    lite_tick();
+    lite_tick();
+    if (irq)
+      fail("irq high after every STATUS bit was cleared");
+
+    // Check irq rises with DONE at the end of a job
+    write_register(REG_IRQ_EN, 32'h1 << STATUS_DONE);
+    run_job("tiny", plain_job());
+    lite_tick();
+    lite_tick();
+    if (!irq)
+      fail("irq low after a job with DONE enabled");
+    write_register(REG_STATUS, STATUS_EVENTS);
+    lite_tick();
+    lite_tick();
+    lite_tick();
+    if (irq)
+      fail("irq high after DONE was cleared");
+  endtask
+
+  // Reset of one domain during loading and during the walk
+  task automatic test_reset_core();
+    job_options_t options = plain_job();
+    logic [31:0] data;
+    bit aborted;
+    bit dropped;
+    int rows_at_reset;
+
+    // Reset the core during loading
+    $display("bench: rst_n during loading");
+    write_register(REG_IRQ_EN, 32'h0000_0044);
+    write_register(REG_STATUS, STATUS_EVENTS);
+    load_case("workload");
+    prepare_job(1'b0);
+    fork
+      feed_pixels(0, 10, 1'b0, aborted);
+      feed_corner(case_corners, aborted);
+      begin
+        wait (region_beats >= 3000);
+        tick();
+        core_reset(8);
+      end
+    join
+    if (!aborted)
+      fail("region finished before rst_n");
+
+    // Offer a read and the first beat in the first cycle after the release
+    region_beats = 0;
+    beat_count = 0;
+    fork
+      begin
+        lite_read(REG_ID, 0, data, dropped);
+        if (data !== ID_VALUE)
+          fail($sformatf("ID read right after rst_n returns 0x%08x", data));
+      end
+      feed_pixels(0, 0, 1'b0, aborted);
+      feed_corner(case_corners, aborted);
+    join
+    $display("bench: reloaded region after rst_n");
+    check_lite_registers("lite registers kept over rst_n");
+    jobs_before = '0;
+    check_job();
+
+    // Reset the core during the walk
+    $display("bench: rst_n during the walk");
+    prepare_job(1'b0);
+    options.next_region = 1'b0;
+    fork
+      feed_job(options);
+      begin
+        wait (beat_count >= 10);
+        tick();
+        rows_at_reset = beat_count;
+        core_reset(8);
+      end
+    join
+    fork
+      begin
+        lite_read(REG_STATUS, 0, data, dropped);
+        if (data[STATUS_DONE] || data[STATUS_BUSY])
+          fail($sformatf("STATUS 0x%02x after rst_n during the walk", data));
+      end
+      begin
+        s_axis_pix_tdata = pixels[0];
+        s_axis_pix_tvalid = 1'b1;
+        while (!s_axis_pix_tready)
+          tick();
+        $display("bench: first beat after rst_n taken %0d cycles after the release", core_release);
+        tick();
+        s_axis_pix_tvalid = 1'b0;
+      end
+    join
+    ticks(200);
+    if (beat_count != rows_at_reset)
+      fail($sformatf("%0d beats after rst_n aborted the job", beat_count - rows_at_reset));
+    check_core_cleared("rst_n during the walk");
+    check_lite_registers("lite registers kept over rst_n");
+
+    // Run a whole job after the aborted one
+    beat_count = 0;
+    fork
+      feed_pixels(1, 0, 1'b0, aborted);
+      feed_corner(case_corners, aborted);
+    join
+    jobs_before = '0;
+    check_job();
+  endtask
+
+  task automatic test_reset_lite();
+    job_options_t options = plain_job();
+    logic [31:0] data;
+    bit aborted;
+    bit dropped;
+    int beats_at_reset;
+
+    // Reset the register domain during loading
+    $display("bench: lite_rst_n during loading");
+    load_case("workload");
+    prepare_job(1'b0);
+    fork
+      begin
+        feed_pixels(0, 10, 1'b0, aborted);
+        feed_corner(case_corners, aborted);
+      end
+      begin
+        wait (region_beats >= 3000);
+        tick();
+        lite_reset(6);
+        beats_at_reset = region_beats;
+
+        // Offer a read in the first lite cycle after the release
+        lite_read(REG_GRID, 0, data, dropped);
+        if (dropped || data !== GRID_RESET)
+          fail($sformatf("GRID read right after lite_rst_n returns 0x%08x", data));
+        check_lite_reset_values("lite_rst_n during loading");
+        ticks(100);
+        if (region_beats != beats_at_reset)
+          fail($sformatf("%0d pixel beats taken with CTRL.ENABLE reset", region_beats - beats_at_reset));
+        write_register(REG_GRID, case_words[CASE_GRID]);
+        write_register(REG_REFINE, case_words[CASE_REFINE]);
+        write_register(REG_CTRL, CTRL_ENABLE);
+      end
+    join
+    $display("bench: region finished after lite_rst_n");
+    check_job();
+
+    // Reset the register domain during the walk
+    $display("bench: lite_rst_n during the walk");
+    prepare_job(1'b0);
+    options.next_region = 1'b0;
+    fork
+      feed_job(options);
+      begin
+        wait (beat_count >= 8);
+        tick();
+        lite_reset(4);
+        if (beat_count >= case_rows)
+          fail("the walk ended during lite_rst_n");
+      end
+    join
+    wait_beats(case_rows);
+    wait_done(data);
+    check_job();
+    expect_register(REG_CTRL, 0, "CTRL after lite_rst_n");
+    expect_register(REG_GRID, GRID_RESET, "GRID after lite_rst_n");
+
+    // Check the next region waits for ENABLE
+    s_axis_pix_tdata = pixels[0];
+    s_axis_pix_tvalid = 1'b1;
+    repeat (100) begin
+      tick();
+      if (s_axis_pix_tready)
+        fail("pixel port ready after lite_rst_n cleared CTRL.ENABLE");
+    end
+    s_axis_pix_tvalid = 1'b0;
+  endtask
+
+  // Random traffic on every port, ending before the region is complete
+  task automatic random_pixels(input int cycles);
+    int end_cycle = cycle + cycles;
+    while (cycle < end_cycle && region_beats < 4000 && rst_n) begin
+      if ($urandom_range(0, 3) == 0) begin
+        s_axis_pix_tvalid = 1'b0;
+        tick();
+      end else begin
+        s_axis_pix_tdata = {$urandom, $urandom};
+        s_axis_pix_tlast = ($urandom_range(0, 99) == 0);
+        s_axis_pix_tvalid = 1'b1;
+        while (rst_n && !s_axis_pix_tready)
+          tick();
+        if (rst_n)
+          tick();
+      end
+    end
+    s_axis_pix_tvalid = 1'b0;
+    s_axis_pix_tlast = 1'b0;
+  endtask
+
+  task automatic random_corners(input int cycles);
+    bit aborted;
+    int end_cycle = cycle + cycles;
+    while (cycle < end_cycle && rst_n) begin
+      ticks($urandom_range(50, 400));
+      if (rst_n)
+        feed_corner(144'({$urandom, $urandom, $urandom, $urandom, $urandom}), aborted);
+    end
+  endtask
+
+  task automatic random_registers(input int cycles, output bit ended);
+    logic [11:0] choices [0:7];
+    logic [11:0] addr;
+    logic [31:0] data;
+    bit dropped = 1'b0;
+    int end_cycle = cycle + cycles;
+    choices = '{REG_CTRL, REG_GRID, REG_REFINE, REG_IRQ_EN, REG_STATUS, REG_ID, REG_JOBS, 12'h030};
+    while (cycle < end_cycle && lite_rst_n && !dropped) begin
+      addr = choices[$urandom_range(0, 7)];
+      if ($urandom_range(0, 1) != 0) begin
+        data = $urandom;
+        if (addr == REG_CTRL)
+          data[0] = ($urandom_range(0, 7) != 0);
+        lite_write(addr, data, 4'($urandom), int'($urandom_range(0, 4)) - 2, $urandom_range(0, 3), dropped);
+      end else begin
+        lite_read(addr, $urandom_range(0, 3), data, dropped);
+        if (!dropped && addr == REG_CTRL && data !== shadow_ctrl)
+          fail($sformatf("CTRL reads 0x%08x during random traffic, expected 0x%08x", data, shadow_ctrl));
+        if (!dropped && addr == REG_GRID && data !== shadow_grid)
+          fail($sformatf("GRID reads 0x%08x during random traffic, expected 0x%08x", data, shadow_grid));
+      end
+    end
+
+    // Leave ENABLE set so that pending pixel and corner transfers finish
+    if (lite_rst_n && !dropped)
+      lite_write(REG_CTRL, CTRL_ENABLE | ($urandom_range(0, 1) != 0 ? CTRL_PRIO : 0), 4'hF, 0, 0, dropped);
+    ended = 1'b1;
+  endtask
+
+  // Finish a partly loaded region with corners that fail, so the next job starts clean
+  task automatic flush_region();
+    logic [31:0] status;
+    bit aborted;
+    write_register(REG_CTRL, CTRL_ENABLE);
+    if (region_beats == 0)
+      return;
+    $display("bench: flushing %0d beats of a random region", BEATS - region_beats);
+    for (int index = 0; index < BEATS; index++)
+      pixels[index] = 64'h8080_8080_8080_8080;
+    fork
+      feed_pixels(region_beats, 0, 1'b0, aborted);
+      feed_corner(144'h0, aborted);
+    join
+    wait_done(status);
+    if (!status[STATUS_CORNERS])
+      fail($sformatf("flush job with corners at one point gave STATUS 0x%02x", status));
+    write_register(REG_STATUS, STATUS_EVENTS);
+  endtask
+
+  // Random traffic, then one or both resets at their minimum length while it runs
+  task automatic random_then_reset(input bit core, input bit lite, input string what);
+    bit ended = 1'b0;
+    int cycles = $urandom_range(1500, 4000);
+    $display("bench: random traffic, then %s", what);
+    region_beats = 0;
+    sink_mode = SINK_RANDOM;
+    fork
+      random_pixels(cycles);
+      random_corners(cycles);
+      random_registers(cycles, ended);
+      begin
+        ticks($urandom_range(cycles / 2, cycles - 100));
+        if (core && lite) begin
+          lite_tick();
+          lite_rst_n = 1'b0;
+          lite_resets = lite_resets + 1;
+          shadow_reset();
+          check_lite_held("both resets");
+          core_reset(3);
+          ticks(3);
+          lite_rst_n = 1'b1;
+        end else if (core)
+          core_reset(3);
+        else
+          lite_reset(3);
+
+        // Check the register domain, then let pending transfers finish
+        if (lite != 0) begin
+          wait (ended);
+          check_lite_reset_values(what);
+          write_register(REG_CTRL, CTRL_ENABLE);
+        end
+      end
+    join
+    sink_mode = SINK_READY;
+    ticks(20);
+    if (core)
+      check_core_cleared(what);
+    if (!lite)
+      check_lite_registers(what);
+    flush_region();
+    run_job("tiny", plain_job());
+  endtask
+
+  // Wait for the edge that takes the last module beat
+  task automatic wait_last_beat();
+    int waited = 0;
+    while (!(m_axis_mod_tvalid && m_axis_mod_tready && m_axis_mod_tlast)) begin
+      tick();
+      waited = waited + 1;
+      if (waited > PORT_TIMEOUT)
+        fail("last module beat never came");
+    end
+  endtask
+
+  // Start a reset in each clk cycle after the last beat of a job
+  task automatic sweep_event_transfer();
+    job_options_t options = plain_job();
+    logic [31:0] data;
+    bit delivered [0:15];
+    int first_delivered = -1;
+    string outcomes = "";
+
+    options.next_region = 1'b0;
+    for (int offset = 0; offset < 16; offset++) begin
+      load_case("tiny");
+      prepare_job(1'b0);
+      fork
+        feed_job(options);
+        begin
+          wait_last_beat();
+          ticks(1 + offset);
+          core_reset(3);
+        end
+      join
+      ticks(8);
+      read_register(REG_STATUS, data);
+      delivered[offset] = data[STATUS_DONE];
+      outcomes = {outcomes, data[STATUS_DONE] ? "1" : "0"};
+      check_core_cleared("rst_n after the last beat");
+      if (offset > 0 && !delivered[offset] && delivered[offset - 1])
+        fail($sformatf("DONE lost with rst_n %0d cycles after the last beat but kept at %0d", offset, offset - 1));
+      if (delivered[offset] && first_delivered < 0)
+        first_delivered = offset;
+      if (offset > 0 && delivered[offset] && delivered[offset - 1])
+        break;
+    end
+    $display("bench: DONE kept with rst_n k cycles after the last beat, k = 0..: %s", outcomes);
+    if (delivered[0])
+      fail("DONE kept with rst_n in the cycle of the last beat");
+    if (first_delivered < 0)
+      fail("DONE lost with rst_n up to 15 cycles after the last beat");
+
+    // Start lite_rst_n in the same cycles, which loses or clears the event
+    for (int offset = (first_delivered > 5 ? first_delivered - 5 : 0); offset <= first_delivered + 1; offset++) begin
+      load_case("tiny");
+      prepare_job(1'b0);
+      fork
+        feed_job(options);
+        begin
+          wait_last_beat();
+          ticks(1 + offset);
+          lite_reset(3);
+        end
+      join
+      ticks(8);
+      read_register(REG_STATUS, data);
+      if (data != 0)
+        fail($sformatf("STATUS 0x%02x after lite_rst_n %0d cycles after the last beat", data, offset));
+      expect_register(REG_JOBS, {16'b0, jobs_before + 16'd1}, "JOBS after lite_rst_n at the job end");
+      for (int index = 0; index < 8; index++)
+        expect_register(REG_H0 + 12'(4 * index), case_words[CASE_H + index], "H after lite_rst_n at the job end");
+    end
+    $display("bench: lite_rst_n at the job end passed for offsets up to %0d", first_delivered + 1);
+  endtask
+
+  // Start a reset in each clk cycle of a CTRL write reaching the core
+  task automatic sweep_write_transfer();
+    logic [31:0] data;
+    bit dropped;
+    for (int lite = 0; lite < 2; lite++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        write_register(REG_CTRL, 0);
+        ticks(4);
+        fork
+          lite_write(REG_CTRL, CTRL_ENABLE, 4'hF, 0, 0, dropped);
+          begin
+            do
+              tick();
+            while (lite_clk || !(s_axil_wvalid && s_axil_wready));
+            ticks(offset);
+            if (lite != 0)
+              lite_reset(3);
+            else
+              core_reset(3);
+          end
+        join
+        ticks(6);
+        if (lite != 0) begin
+          expect_register(REG_CTRL, 0, "CTRL after lite_rst_n during its write");
+          repeat (20) begin
+            tick();
+            if (s_axis_pix_tready)
+              fail("pixel port ready after lite_rst_n cleared CTRL.ENABLE");
+          end
+        end else begin
+          expect_register(REG_CTRL, CTRL_ENABLE, "CTRL after rst_n during its write");
+          ticks(4);
+          if (!s_axis_pix_tready)
+            fail($sformatf("pixel port not ready after rst_n %0d cycles into a CTRL write", offset));
+        end
+      end
+    end
+    $display("bench: resets during a CTRL write passed");
+  endtask
+
+  task automatic test_reset_min();
+    $display("bench: minimum resets are 3 clk cycles of rst_n and 3 lite_clk cycles of lite_rst_n");
+    random_then_reset(1'b1, 1'b0, "rst_n alone");
+    random_then_reset(1'b0, 1'b1, "lite_rst_n alone");
+    random_then_reset(1'b1, 1'b1, "both resets together");
+    sweep_event_transfer();
+    sweep_write_transfer();
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    clock_on = 1'b1;
+    $display("bench: test %s, clk %0.2f ns, lite_clk %0.2f ns", test_name, period_ns, 2.0 * period_ns);
+    power_on();
+
+    case (test_name)
+      "workload": test_workload();
+      "refine": test_refine();
+      "edges": test_edges();
+      "degenerate": test_degenerate();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_lite": test_reset_lite();
+      "reset_min": test_reset_min();
+      "prio": test_prio();
+      "rect": test_rect();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    ticks(20);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
