@@ -1,0 +1,82 @@
+# Trammel-GFS functional mode
+
+# Core clock
+create_clock -name clk -period 8.51 [get_ports clk]
+
+# AXI4-Lite clock
+# lite_clk comes from the chip's divider with its rising edges on those of clk, so it is declared at its own port as
+# clk divided by two, and the two domains are timed together as synchronous clocks.
+create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_ports lite_clk]
+
+# Clock margins
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Scan shift and the reset bypass are off in functional mode, so the scan muxes select the functional data and the
+# synchronized resets reach the flip-flops.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk lite_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.01 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set lite_clock [at_mean_arrival lite_clk]
+
+# Pixel and corner ports
+set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast corner_data[*] corner_valid}]
+set pixel_outputs [get_ports {s_axis_pix_tready corner_ready}]
+set_input_delay {*}$core_clock -max 3.8 $pixel_inputs
+set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
+set_output_delay {*}$core_clock -max 3.8 $pixel_outputs
+set_output_delay {*}$core_clock -min 0.0 $pixel_outputs
+
+# Module stream
+set stream_inputs [get_ports m_axis_mod_tready]
+set stream_outputs [get_ports {m_axis_mod_tdata[*] m_axis_mod_tvalid m_axis_mod_tlast m_axis_mod_tuser}]
+set_input_delay {*}$core_clock -max 4.3 $stream_inputs
+set_input_delay {*}$core_clock -min 0.0 $stream_inputs
+set_output_delay {*}$core_clock -max 4.3 $stream_outputs
+set_output_delay {*}$core_clock -min 0.0 $stream_outputs
+
+# AXI4-Lite and interrupt
+set lite_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
+set lite_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set_input_delay {*}$lite_clock -max 8.5 $lite_inputs
+set_input_delay {*}$lite_clock -min 0.0 $lite_inputs
+set_output_delay {*}$lite_clock -max 8.5 $lite_outputs
+set_output_delay {*}$lite_clock -min 0.0 $lite_outputs
+
+# Scan ports
+# Chains 0 to 6 hold clk flip-flops and chain 7 the lite_clk ones; the ports get half a period either way.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 4.25 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4.25 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$lite_clock -max 8.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$lite_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$lite_clock -max 8.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$lite_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# Reset ports
+# Each reset asserts asynchronously and is released by a two-stage synchronizer in its own domain, so the ports are
+# bounded by a maximum delay to the synchronizer clear pins and carry no hold check.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$lite_clock 0.0 [get_ports lite_rst_n]
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n lite_rst_n}]
+set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -1,0 +1,71 @@
+# Flow settings
+
+# Design and kit
+export DESIGN_NAME := trammel_gfs
+export DESIGN_JSON ?= design.json
+export LANES ?= 2
+export FLOW_DIR ?= build/flow
+export THREADS := 8
+
+export KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+export FUNC_SDC := constraints/trammel_gfs_func.sdc
+export SHIFT_SDC := constraints/trammel_gfs_shift.sdc
+
+# Synthesis
+export CLOCK_PERIOD_PS := 8510
+export KEEP_NETS := outside conflict
+export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_sdfbbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_antennanp sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \
+  sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_PF := 0.006
+
+# Floorplan
+export CORE_UTILIZATION := 52
+export ASPECT_RATIO := 1.5
+export CORE_MARGIN := 12
+export SITE := CoreSite
+export SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export LOADER_STRIP := 200
+export BANK_CHANNEL := 170
+export BANK_COLUMN_GAP := 30
+export BANK_PAIR_GAP := 24
+export CROSSBAR_COLUMN := 260
+export MACRO_HALO := 12
+export PIN_LAYER_HORIZONTAL := Metal3
+export PIN_LAYER_VERTICAL := Metal2
+
+# Power grid
+export RAIL_WIDTH := 0.44
+export MACRO_STRAP_WIDTH := 2.2
+export MACRO_STRAP_PITCH := 40.0
+export MACRO_STRAP_OFFSET := 28.0
+export TOP_STRAP_WIDTH := 2.2
+export TOP_STRAP_PITCH := 75.6
+export TOP_STRAP_OFFSET := 13.6
+
+# Placement
+export PLACE_DENSITY := 0.62
+export SIGNAL_RC_LAYERS := Metal2 Metal3 Metal4
+export CLOCK_RC_LAYERS := Metal4 Metal5
+export SLEW_MARGIN := 50
+export CAP_MARGIN := 20
+export SCAN_CHAINS := 8
+export LITE_CHAINS := 1
+export SPARE_REACH := 75
+export SPARE_LIMIT := 78
+export SYNC_FIRST_STAGE := *first_stage*
+export SIGNAL_LAYERS := Metal2-Metal5
+
+# Report
+export PICTURE_WIDTH := 700

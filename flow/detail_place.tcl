@@ -1,0 +1,41 @@
+# Detailed placement
+set_thread_count $::env(THREADS)
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/spares.odb
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(SRAM_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# Estimate the wires
+set_wire_rc -signal -layers $::env(SIGNAL_RC_LAYERS)
+set_wire_rc -clock -layers $::env(CLOCK_RC_LAYERS)
+estimate_parasitics -placement
+
+# Repair the nets the spare cells joined
+# scan_en and test_mode are left free while the nets are repaired, so that their new loads are buffered too, and are
+# held off again for the setup repair, which would otherwise chase the reset bypass of the shift mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair setup at the slow corner
+repair_timing -setup
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check the supplies of the placed cells
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Save the placement
+write_db $out_dir/placed.odb.tmp
+file rename -force $out_dir/placed.odb.tmp $out_dir/placed.odb
+puts "detail_place: wrote $out_dir/placed.odb"

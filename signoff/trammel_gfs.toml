@@ -1,0 +1,52 @@
+include = "signoff/trammel_gfs.limits.toml"
+design = "design.json"
+
+# Flat block of about 60,000 cells and 16 SRAMs: give every tool four times its usual time
+patience = 4
+
+# lite_clk is clk divided by two in functional mode, and both clocks run in phase from the tester while shifting
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trammel_gfs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trammel_gfs_shift.sdc"]
+
+# Kit SRAM macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after global placement and the chains are stitched from scan_in to scan_out there; the RTL leaves scan_in unread and scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "outside pins; each reset asserts at once and is released by tg_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear pin straight from the port"
