@@ -172,11 +172,11 @@ def bank_words(image):
     return words
 
 
-# Walk order: lane LANE takes columns LANE, LANE + LANES, ... of every row
+# Walk order: lane LANE takes rows LANE, LANE + LANES, ..., each left to right
 def walk_points(cols, rows, lane, lanes):
     points = []
-    for row in range(rows):
-        for col in range(lane, cols, lanes):
+    for row in range(lane, rows, lanes):
+        for col in range(cols):
             points.append((col, row, 8 * col + 4, 8 * row + 4))
     return points
 
@@ -184,7 +184,7 @@ def walk_points(cols, rows, lane, lanes):
 # Timing patterns at four samples a module: row at v = 0.5, column at u = cols - 0.5
 def timing_points(cols, rows, axis):
     if axis == 0:
-        return [(index, 2 * index + 1, 16) for index in range(4 * cols)]
+        return [(index, 2 * index + 1, 4) for index in range(4 * cols)]
     return [(index, 8 * cols - 4, 2 * index + 1) for index in range(4 * rows)]
 
 
@@ -221,15 +221,16 @@ def stepped_accumulators(h, cols, rows, lane, lanes, axis=None):
         return tuple(x << amount for x in coefficients)
 
     # Start point and steps of the sequence
+    row_step = tuple(x * 8 * lanes for x in second)
     if axis is None:
         start = add(add(constant, shifted(first, 2)), shifted(second, 2))
         for _ in range(lane):
-            start = add(start, shifted(first, 3))
-        along = tuple(x * 8 * lanes for x in first)
-        count = len(range(lane, cols, lanes))
-        lines = rows
+            start = add(start, shifted(second, 3))
+        along = shifted(first, 3)
+        count = cols
+        lines = len(range(lane, rows, lanes))
     elif axis == 0:
-        start = add(add(constant, first), shifted(second, 4))
+        start = add(add(constant, first), shifted(second, 2))
         along = shifted(first, 1)
         count = 4 * cols
         lines = 1
@@ -246,7 +247,7 @@ def stepped_accumulators(h, cols, rows, lane, lanes, axis=None):
     line_start = start
     for line in range(lines):
         if line > 0:
-            line_start = add(line_start, shifted(second, 3))
+            line_start = add(line_start, row_step)
         current = line_start
         for step in range(count):
             if step > 0:

@@ -43,8 +43,9 @@ module tg_lane #(
   output logic             issue
 );
 
-  // Step m by 8 LANES a sample, the column interleave of the walk order
-  localparam int WALK_STEP = 8 * LANES;
+  // Step m by 8 along a row and n by 8 LANES to the next row, the row interleave of the walk order
+  localparam int WALK_STEP = 8;
+  localparam int ROW_STEP = 8 * LANES;
 
   // Number the held stage registers
   localparam int FIRST_HELD = 1;
@@ -216,6 +217,11 @@ module tg_lane #(
       first = 34'(parameter_cut[3 * index]);
       second = 34'(parameter_cut[3 * index + 1]);
       term = (term_second_0 ? second : first) <<< term_shift_0;
+
+      // Step LANES rows at a grid row change
+      if (walk_0 && valid_0) begin
+        term = second * 34'(ROW_STEP);
+      end
 
       // Choose the step along the sequence
       if (walk_0) begin
@@ -605,10 +611,15 @@ module tg_lane #(
 
   // Check the fixed latency: a grid index issued with ten free cycles ahead reaches the output
   // 14 cycles later, and the output packer adds the fifteenth
+  // A reset in between flushes the pipeline, so such an index is left out.
   assert property (@(posedge clk) disable iff (!rst_n)
       !($past(issue, 14) && !$past(stall, 14) && !$past(stall, 13) && !$past(stall, 12)
         && !$past(stall, 11) && !$past(stall, 10) && !$past(stall, 9) && !$past(stall, 8)
-        && !$past(stall, 7) && !$past(stall, 6) && !$past(stall, 5))
+        && !$past(stall, 7) && !$past(stall, 6) && !$past(stall, 5)
+        && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+        && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+        && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12)
+        && $past(rst_n, 13) && $past(rst_n, 14))
       || module_valid)
     else $error("grid index issued 14 cycles ago did not reach the module output");
 

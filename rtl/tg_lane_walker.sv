@@ -54,25 +54,28 @@ module tg_lane_walker #(
   logic       run_end;
 
   // Build each start point from shifted parameters
-  // The start points are (8 LANE + 4, 4) for the grid, (1, 16) for the timing row and
-  // (8 cols - 4, 1) for the timing column, reached by adding a, b and 8 a terms after c.
+  // The start points are (4, 8 LANE + 4) for the grid, (1, 4) for the timing row and
+  // (8 cols - 4, 1) for the timing column, reached by adding a, b and 8 b or 8 a terms after c.
   function automatic logic [2:0] first_shift(input sequence_t sequence_kind);
     return sequence_kind == TIMING_ROW ? 3'd0 : 3'd2;
   endfunction
 
   function automatic logic [2:0] second_shift(input sequence_t sequence_kind);
     case (sequence_kind)
-      TIMING_ROW:    return 3'd4;
+      TIMING_ROW:    return 3'd2;
       TIMING_COLUMN: return 3'd0;
       default:       return 3'd2;
     endcase
   endfunction
 
+  // Pad every lane to LANES - 1 grid repeats
+  // Lane LANE adds 8 b in the last LANE of them. Equal setup lengths make all lanes issue their first
+  // grid index in the same cycle; a lane one cycle late meets bank conflicts on the workload geometry.
   function automatic logic [4:0] repeats(input sequence_t sequence_kind, input logic [5:0] columns);
     case (sequence_kind)
       TIMING_ROW:    return 5'd0;
       TIMING_COLUMN: return 5'(columns - 6'd1);
-      default:       return 5'(LANE);
+      default:       return 5'(LANES - 1);
     endcase
   endfunction
 
@@ -84,11 +87,11 @@ module tg_lane_walker #(
     return (LANE == 1) ? TIMING_COLUMN : TIMING_ROW;
   endfunction
 
-  // Walk by column interleave
-  // This lane takes columns LANE, LANE + LANES and so on of every row, and runs ahead of
+  // Walk by row interleave
+  // This lane takes rows LANE, LANE + LANES and so on, each left to right, and runs ahead of
   // the other lanes as far as the output window allows.
-  assign row_end = 6'(col) + 6'(LANES) >= cols;
-  assign grid_end = row_end && 6'(row) == rows - 6'd1;
+  assign row_end = 6'(col) == cols - 6'd1;
+  assign grid_end = row_end && 6'(row) + 6'(LANES) >= rows;
   assign index_last = (kind == TIMING_ROW) ? 8'({cols, 2'b00} - 8'd1) : 8'({rows, 2'b00} - 8'd1);
   assign run_end = (kind == GRID) ? grid_end : index == index_last;
 
@@ -124,8 +127,8 @@ module tg_lane_walker #(
         end
         TERM_SECOND: begin
           state <= (repeat_count == 5'd0) ? RUN : REPEAT;
-          col <= 5'(LANE);
-          row <= '0;
+          col <= '0;
+          row <= 5'(LANE);
           index <= '0;
         end
         REPEAT: begin
@@ -138,10 +141,10 @@ module tg_lane_walker #(
           if (advance) begin
             index <= index + 8'd1;
             if (row_end) begin
-              col <= 5'(LANE);
-              row <= row + 5'd1;
+              col <= '0;
+              row <= row + 5'(LANES);
             end else begin
-              col <= col + 5'(LANES);
+              col <= col + 5'd1;
             end
             if (run_end) begin
               state <= IDLE;
@@ -175,9 +178,10 @@ module tg_lane_walker #(
       valid <= advance;
       walk <= kind == GRID;
       along_step <= 1'b0;
-      add_term <= state == TERM_FIRST || state == TERM_SECOND || state == REPEAT;
+      add_term <= state == TERM_FIRST || state == TERM_SECOND
+          || (state == REPEAT && (kind != GRID || repeat_count <= 5'(LANE)));
       clear <= state == CLEAR;
-      term_second <= state == TERM_SECOND;
+      term_second <= state == TERM_SECOND || (state == REPEAT && kind == GRID);
       term_shift <= 3'd3;
       along_second <= kind == TIMING_COLUMN;
       case (state)
@@ -190,8 +194,8 @@ module tg_lane_walker #(
         RUN: begin
           term_second <= 1'b1;
           if (kind == GRID) begin
-            along_step <= advance && col != 5'(LANE);
-            add_term <= advance && col == 5'(LANE) && row != 5'd0;
+            along_step <= advance && col != 5'd0;
+            add_term <= advance && col == 5'd0 && row != 5'(LANE);
             tag <= {row, col};
           end else begin
             along_step <= advance && index != 8'd0;

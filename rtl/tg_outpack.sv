@@ -161,14 +161,14 @@ module tg_outpack #(
 
   // Check window bounds
   for (genvar lane = 0; lane < LANES; lane++) begin : check_lane
-    window_hit: assert property (@(posedge clk)
+    window_hit: assert property (@(posedge clk) disable iff (!rst_n)
       !module_valid[lane] || (walking && offset[lane] < 6'(WINDOW) && module_row[lane] <= last_row[4:0]
         && {1'b0, module_col[lane]} < width))
       else $error("module bit of row %0d column %0d outside the window", module_row[lane], module_col[lane]);
   end
 
   for (genvar position = 0; position < WINDOW; position++) begin : check_row
-    row_bound: assert property (@(posedge clk) !walking || merged_count[position] <= width)
+    row_bound: assert property (@(posedge clk) disable iff (!rst_n) !walking || merged_count[position] <= width)
       else $error("row %0d received more than %0d bits", head_row + 6'(position), width);
   end
 

@@ -52,7 +52,7 @@ def random_geometry(rng):
 
 def points_of(cols, rows):
     points = [(8 * col + 4, 8 * row + 4) for row in range(rows) for col in range(cols)]
-    points += [(2 * k + 1, 16) for k in range(4 * cols)]
+    points += [(2 * k + 1, 4) for k in range(4 * cols)]
     points += [(8 * cols - 4, 2 * k + 1) for k in range(4 * rows)]
     return points
 

@@ -96,4 +96,23 @@ fi
 grep -m1 "Assertion failed" "$build/delayed.log"
 echo "lane bench: latency assertion fired"
 
+# Start lane 1 one cycle late and make sure the bench notices
+echo "== lane bench, lanes starting apart must fail"
+mkdir -p "$build/late"
+python3 - "$root/rtl/tg_lane_walker.sv" "$build/late/tg_lane_walker.sv" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+marker = "      default:       return 5'(LANES - 1);"
+assert marker in text
+open(sys.argv[2], "w").write(text.replace(marker, "      default:       return 5'(LANE);"))
+PYTHON
+build_bench 2 obj_late "$root/rtl/tg_lane.sv" "$build/late/tg_lane_walker.sv" "${lane_sources[@]:2}"
+"$build/obj_late/sim" +cases="$vectors/lanes2/grid_plain" > "$build/late.log" 2>&1 || true
+if ! grep -q "issued its first grid index" "$build/late.log"; then
+  echo "lane bench: FAIL, late lane start passed"
+  exit 1
+fi
+grep -m1 "issued its first grid index" "$build/late.log"
+echo "lane bench: late lane start rejected"
+
 echo "lane bench: all runs passed"

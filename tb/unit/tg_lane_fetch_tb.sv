@@ -257,6 +257,7 @@ module tg_lane_fetch_tb;
   int first_issue;
   int last_issue;
   int issued [LANES];
+  int lane_first_issue [LANES];
   int cycle;
 
   always @(posedge clk) begin
@@ -264,6 +265,9 @@ module tg_lane_fetch_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (issue[lane]) begin
         issued[lane]++;
+        if (lane_first_issue[lane] < 0) begin
+          lane_first_issue[lane] = cycle;
+        end
         if (first_issue < 0) begin
           first_issue = cycle;
         end
@@ -321,6 +325,7 @@ module tg_lane_fetch_tb;
       outside_seen[lane] = 0;
       received[lane] = 0;
       issued[lane] = 0;
+      lane_first_issue[lane] = -1;
       stall_cycles[lane] = 0;
     end
     for (int index = 0; index < 8; index++) begin
@@ -380,6 +385,18 @@ module tg_lane_fetch_tb;
       if (received[lane] != expect_count[lane]) begin
         errors++;
         $display("ERROR: lane %0d gave %0d outputs, model %0d", lane, received[lane], expect_count[lane]);
+      end
+    end
+
+    // Check that the lanes start the walk together unless the window holds a row back
+    if (mode == 1'b0 && limit_mode != 2) begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        checks++;
+        if (lane_first_issue[lane] != lane_first_issue[0]) begin
+          errors++;
+          $display("ERROR: lane %0d issued its first grid index in cycle %0d, lane 0 in cycle %0d", lane,
+                   lane_first_issue[lane], lane_first_issue[0]);
+        end
       end
     end
     if (wait_cycles >= TIMEOUT) begin
