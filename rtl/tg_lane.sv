@@ -524,12 +524,13 @@ module tg_lane #(
   end
 
   // Interpolate along the rows
-  // Each weighted pair is formed as 16 left + (right - left) fx, one product instead of two.
+  // Each pair is weighted as left (16 - fx) + right fx with unsigned products, which keeps
+  // the multipliers at 8 x 5 bits.
   function automatic logic [11:0] blend_row(input logic [7:0] left, input logic [7:0] right,
                                             input logic [4:0] weight);
-    logic signed [12:0] step;
-    step = (13'($signed({1'b0, right})) - 13'($signed({1'b0, left}))) * $signed({8'd0, weight});
-    return 12'(13'({left, 4'd0}) + step);
+    logic [4:0] complement;
+    complement = 5'd16 - weight;
+    return 12'(13'(left) * 13'(complement) + 13'(right) * 13'(weight));
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -563,11 +564,10 @@ module tg_lane #(
   logic [15:0] value;
   logic        dark;
 
-  logic signed [16:0] vertical_step;
+  logic [4:0]  weight_y_complement;
 
-  assign vertical_step = (17'($signed({1'b0, lower_13})) - 17'($signed({1'b0, upper_13})))
-      * $signed({12'd0, weight_y_13});
-  assign value = 16'(17'({upper_13, 4'd0}) + vertical_step);
+  assign weight_y_complement = 5'd16 - weight_y_13;
+  assign value = 16'(17'(upper_13) * 17'(weight_y_complement) + 17'(lower_13) * 17'(weight_y_13));
   assign dark = value < {threshold_13, 7'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
