@@ -47,8 +47,9 @@ define run
 endef
 
 PICTURE_SETTINGS := PICTURE_WIDTH
+CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS PICTURE_WIDTH THREADS
 
-.PHONY: synth floorplan pdn place report picture ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan pdn place report picture congestion ci ci-flow check-constraints check-floorplan early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -57,6 +58,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
 report: $(FLOW_DIR)/reports/placed_timing.txt
 picture: $(FLOW_DIR)/reports/placement.png
+congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 # Synthesis
 $(STAMPS)/synth.digest: FORCE
@@ -115,6 +117,13 @@ $(STAMPS)/picture.digest: $(FLOW_DIR)/placed.odb FORCE
 $(FLOW_DIR)/reports/placement.png: $(STAMPS)/picture.digest
 	$(call run,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
+# Global-route congestion estimate
+$(STAMPS)/congestion.digest: $(FLOW_DIR)/placed.odb FORCE
+	$(call digest,flow/congestion.tcl $(FLOW_DIR)/placed.odb,$(CONGESTION_SETTINGS))
+
+$(FLOW_DIR)/reports/congestion.rpt: $(STAMPS)/congestion.digest
+	$(call run,congestion,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion.tcl)
+
 # Checks
 check-constraints: $(FLOW_DIR)/spares.odb
 	$(call run,check_func,CHECK_DB=$(FLOW_DIR)/spares.odb CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/check_constraints.tcl)
@@ -131,7 +140,7 @@ ci-flow: $(FLOW_DIR)/spares.odb check-constraints
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb
 
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 12
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

@@ -38,7 +38,6 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 12,
     "plusargs": ["+test=workload", "+test=refine", "+test=edges", "+test=degenerate", "+test=backpressure",
                  "+test=registers", "+test=reset_core", "+test=reset_lite", "+test=reset_min", "+test=prio",
                  "+test=rect"]

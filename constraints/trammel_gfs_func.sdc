@@ -25,8 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk lite_clk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
 # Budgets from the mean clock arrival

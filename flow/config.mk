@@ -66,6 +66,7 @@ export SPARE_REACH := 75
 export SPARE_LIMIT := 78
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
+export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Report
 export PICTURE_WIDTH := 700

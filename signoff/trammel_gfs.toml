@@ -7,6 +7,29 @@ patience = 4
 # lite_clk is clk divided by two in functional mode, and both clocks run in phase from the tester while shifting
 related_clocks = [["clk", "lite_clk"]]
 
+# Port budgets that the specification leaves to the block
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

@@ -1,0 +1,521 @@
+Trammel-GFS specification
+=========================
+
+Trammel-GFS is the perspective grid fitter and module sampler of a matrix-code
+reader. It receives a located symbol's four corners and its cropped 256 x 192 pixel
+region of interest, fits a homography from the corners, refines it by least squares
+on the edges of the timing patterns, samples every module center and sends the
+module bits to the decoder. It is one flat block, level ``trammel_gfs``, in IHP
+SG13G2 with 16 SRAM macros, clocked at 117.5 MHz. Because the block is flat, its own
+timing is the flat timing, and no partition has views of its own.
+
+The ports, registers, stream formats, job sequence and reset behaviour are given in
+the *Trammel-GFS interface* document. This document gives the structure behind them,
+the arithmetic, the clocking and the physical plan, with the sizes and margins
+derived.
+
+.. contents::
+   :local:
+
+Data flow
+---------
+
+A job runs through the units below in this order. The loader fills the pixel banks
+and the tile copies while the corner word is taken. The solver fits the first
+homography from the corners. Each refinement round lets the lanes sample the timing
+patterns, the edge finder writes the edges to the edge list, and the solver builds
+and solves the normal equations. The lanes then walk the whole grid, and the output
+packer sends the rows in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Loader
+     - ``tg_loader``
+     - Takes the pixel stream and the corner word, writes the twelve banks and
+       records each 16 x 16 tile's minimum and maximum in every tile copy.
+   * - Pixel banks
+     - ``tg_bank`` (x12)
+     - 512 x 64 SRAM with its read-capture register beside the macro.
+   * - Bank arbiter and crossbar
+     - ``tg_fetch``
+     - Conflict check, grant, lane stall and bank address drive, and the read
+       crossbar from 12 banks to 8 fetch slots.
+   * - Sample lane
+     - ``tg_lane`` (x ``LANES``)
+     - Walks module centers through the homography, fetches 2 x 2 pixels,
+       interpolates and thresholds against the tile midpoint.
+   * - Edge finder
+     - ``tg_edge``
+     - Turns timing-pattern samples into subpixel edge positions in the edge list.
+   * - Geometry solver
+     - ``tg_solver``
+     - Job sequencing, corner check, normal equations around one shared
+       multiply-accumulate, LDL\ :sup:`T` solve with a pivot floor.
+   * - Output packer
+     - ``tg_outpack``
+     - Reorder window of four grid rows and the module stream.
+   * - Registers
+     - ``tg_regs``
+     - AXI4-Lite slave, control, status and interrupt.
+   * - Wrappers
+     - ``tg_clock_gate``, ``tg_reset_sync``, ``tg_sram_*``
+     - Kit clock gate, reset synchronizer and SRAM macros.
+
+``LANES`` sets the number of sample lanes. The RTL elaborates for 1 to 3 lanes, and
+the block is built with 2. Only two lanes give the 16 macros and 8 fetch slots of the
+plan and a priority toggle that alternates between two lanes (revision B).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Pixel banks
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 12
+     - 784.48 x 191.34
+     - 48 KiB image, one word of 8 pixels per address
+   * - Tile copies
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2
+     - 236.8 x 118.78
+     - tile minimum and maximum, one copy per lane, 192 words used
+   * - Edge list
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.64 x 118.78
+     - up to 256 edges
+   * - Normal equations
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+     - symmetric 8 x 8 system, right-hand side and solution
+
+The macros add up to 1.957 mm\ :sup:`2`. Every macro reads in one cycle with a
+clock-to-output of 6.48 ns at the slow corner, so each output is registered by a row
+of flip-flops next to its pins before any other logic. Each wrapper ties the write
+mask ``A_BM`` to all ones (the mask enables a bit's write), ties the BIST pins
+inactive and ``A_DLY`` to 1, and holds ``A_MEN`` low while ``scan_en`` is high.
+
+Bank interleave
+~~~~~~~~~~~~~~~
+
+For pixel (x, y), let k = 32 (y >> 2) + (x >> 3), which runs from 0 to 1535 within
+each row phase. The pixel lies in bank 3 (y mod 4) + (k mod 3) at address k / 3, in
+byte x mod 8 of the word. A 2 x 2 fetch reads rows y and y + 1, which lie in
+different row phases, and words k and k + 1 of each row, which lie in different
+banks. It therefore reads each bank at most once, and reads only two banks when
+x mod 8 is not 7.
+
+The fetch base is clamped so that a 2 x 2 fetch never reaches past the region. Let
+``xi`` be the integer part of the center's x. If x < 0 the base is 0 with fraction 0.
+If ``xi`` >= 255 the base is 254 with the whole weight on pixel 255. Otherwise the
+base is ``xi``. The same rule holds in y with 190 and 191. The clamp is separate from
+the outside flag.
+
+Sample lane
+-----------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Grid index
+   * - 1
+     - Numerator and denominator step
+   * - 2 to 6
+     - Reciprocal of the denominator
+   * - 7 to 8
+     - x and y products
+   * - 9
+     - Outside flag, fetch clamp, bank index, address and fraction, tile index
+   * - 10
+     - Conflict check, grant, lane stall, bank address and tile address drive
+   * - 11
+     - SRAM read, captured at the bank, and tile copy read
+   * - 12
+     - Crossbar to the lane's four fetch slots, tile capture
+   * - 13
+     - Pixel select and horizontal interpolation
+   * - 14
+     - Vertical interpolation and threshold against the tile midpoint
+   * - 15
+     - Module bit into the reorder window, whose beat register drives the port
+
+Latency is counted from the cycle in which a grid index is registered in stage 0 to
+the cycle in which its bit stands in the beat register that drives
+``m_axis_mod_tdata``. It is 15 cycles without conflicts. The reorder window is sized
+for at most 16, and an assertion in the RTL checks every module against that bound
+in every simulation.
+
+Stage 10 is the critical control path. From both lanes' registered bank indices, the
+conflict check, the grant and the stall reach the bank address pins and the clock
+gate of every lane register of stages 0 to 10 in one cycle. A stall closes that
+clock gate, so no register of the held stages needs a hold multiplexer. Stages 11 to
+15 never stall.
+
+Walk order
+~~~~~~~~~~
+
+The lanes use row interleave. Lane ``l`` starts at column 0 of row ``l`` and issues
+one grid index a cycle, left to right, and then moves on to row ``j + LANES``. Both
+lanes issue their first index in the same cycle. With an odd row count, lane 0 walks
+the last row alone. The numerators and the denominator are stepped by additions
+along the walk, and the row-start values are stepped by additions at each row
+change.
+
+A lane does not issue a module whose row lies four or more rows past the oldest row
+not yet sent. It waits instead, and such a wait is no conflict. Back-pressure on the
+module stream holds the oldest row, so the lanes stop once they are four rows ahead.
+
+The order was chosen by a cycle model of the lanes, the arbiter and the reorder
+window, which swept pitch from 3 to 24 px, rotation from 0 to 90 degrees and four
+sub-pixel offsets for thirteen candidate orders under fixed and under alternating
+priority. The run record *Walk order sweep* in runs/ has the method and the tables.
+No order had a better worst case than row interleave (0.530). Among the orders
+within 0.01 of it, row interleave lost the fewest cycles below the 0.75 pace. On the
+workload geometry (32 x 32 grid, 4.5 px pitch, 20 degrees, 10 % keystone) the model
+gives 1.000 under both rules.
+
+Limits of the interleave
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slower lane stays below 0.75 modules a cycle on these swept geometries, under
+fixed or alternating priority or both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Share of its swept geometries
+     - Worst lane rate
+     - Where
+   * - 10 x 10
+     - 79 %
+     - 0.543
+     - pitch 11 to 18 px, any rotation
+   * - 12 x 12
+     - 41 %
+     - 0.567
+     - pitch 9.25 to 15 px
+   * - 14 x 14
+     - 36 %
+     - 0.530
+     - pitch 8.5 to 13 px
+   * - 16 x 16
+     - 13 %
+     - 0.598
+     - 7.5 to 8.9 px at 19 to 32 degrees, 8.6 to 9.5 px at 11 to 14 degrees
+   * - 18 x 18
+     - 0.2 %
+     - 0.740
+     - 7.5 px at 20 degrees, 8 px at 18 degrees
+   * - 22 x 22
+     - 0.5 %
+     - 0.733
+     - 8 px at 1 degree
+
+Most of the small-grid cases come from the four-row window alone. Without any
+conflict, a walk of 10 columns runs at 0.769, 12 columns at 0.867, 14 at 0.907, 16 at
+0.970 and 18 or more at 1.000. Grids whose 2 x 2 fetches all straddle a word
+boundary, such as an upright grid at 16 px, need four of the three banks of a row
+phase under any order.
+
+Lane rate
+~~~~~~~~~
+
+The lane rate of a walk is the slower lane's module count divided by the cycles from
+the first to the last grid index issued in the walk, both included, without pipeline
+fill. ``WALK_CYCLES`` gives that cycle count. With two lanes and an even row count,
+each lane walks ``cols x rows / 2`` modules. The specification requires at least 0.75
+on the workload geometry.
+
+Arithmetic
+----------
+
+All shifts below are arithmetic (towards minus infinity), and all numbers are two's
+complement. The Python reference model in model/ computes exactly these integers.
+
+Lane center
+~~~~~~~~~~~
+
+Every sample point lies on the lattice u' = m / 256, v' = n / 256 with integer m and
+n. A module center (i, j) is m = 8i + 4, n = 8j + 4. The timing row is sampled at
+m = 2k + 1, n = 4 (v = 0.5 module) for k = 0 to 4 cols - 1, and the timing column at
+m = 8 cols - 4, n = 2k + 1 for k = 0 to 4 rows - 1, four points a module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Operation
+   * - 1
+     - Each parameter is cut to Q4.20 (p' = p >> 8). The accumulators are
+       NX = a'm + b'n + (c' << 8), NY = d'm + e'n + (f' << 8) and
+       ND = g'm + h'n + 2\ :sup:`28`, 34 bits, exact. They are reached by additions
+       only: the start point from c', a' and b' terms, a step of a' x 8 along a row of
+       the walk (a' << 1 along the timing row, b' << 1 along the timing column), and
+       a step of the row-start values at each row change.
+   * - 2
+     - A denominator outside [2\ :sup:`24`, 2\ :sup:`32`) (1/16 to 16) marks the
+       sample invalid. Otherwise k = 31 - floor(log2 ND), M = (ND << k) >> 14 (1.17,
+       in [1, 2)), Xn = NX >> (14 - k) and Yn = NY >> (14 - k). Xn outside
+       [-2\ :sup:`20`, 2\ :sup:`20`) is an overflow.
+   * - 3
+     - Seed r0 = SEED[M[16:9]], SEED[i] = floor((floor(2\ :sup:`21` / (513 + 2i)) + 1) / 2),
+       from 1025 to 2044.
+   * - 4 and 5
+     - Newton residue delta = (2\ :sup:`28` - M r0) >> 9 (12 bits) and seeded
+       ratios XR = (Xn r0) >> 10, YR = (Yn r0) >> 10 (22 bits). Each product is split
+       over the two stages.
+   * - 6 and 7
+     - One Newton step on the ratio: x = ((XR << 10) + (XR >> 9) delta + 2\ :sup:`11`) >> 12,
+       likewise y, each product split over the two stages.
+   * - 8
+     - Saturation to 20 bits. An invalid denominator gives -2\ :sup:`19` for both
+       coordinates, which reads as outside. An overflow gives the limit of the
+       numerator's sign.
+
+The result x_c, y_c is in pixels with 8 fractional bits. Against floating point, on
+1000 random geometries with denominators from 0.5 to 2 (569,874 points), the worst
+error is 0.0061 px.
+
+Sample, threshold and outside flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch base and fractions come from the clamp of the bank-interleave section, with
+4-bit fractions fx = x_c[7:4] and fy = y_c[7:4]. The sample value is
+((p00 (16 - fx) + p10 fx) (16 - fy) + (p01 (16 - fx) + p11 fx) fy), an 8.8 number.
+The tile of the center is t = 16 (py >> 4) + (px >> 4) with px and py the integer
+parts clamped to the region. The module bit is 1 (dark) when 2 value < (min + max) 256
+for the tile's minimum and maximum. In the grid walk, a center with x_c < 0,
+x_c >= 256, y_c < 0 or y_c >= 192 raises ``outside`` and reads 0.
+
+Edge finder
+~~~~~~~~~~~
+
+Samples of one timing pattern arrive in order. A sample is dark when
+value < threshold x 128, with threshold = min + max. Where samples k and k + 1
+differ, an edge is recorded at boundary b = (k + 3) >> 2, if b lies in 1 to N - 1
+(N = cols for the row, rows for the column) and the boundary has no edge yet. The
+crossing level is the mean of the two samples' thresholds. The position fraction
+t = (level - s\ :sub:`k`) / (s\ :sub:`k+1` - s\ :sub:`k`), on values truncated to
+8.4, is a 6-bit quotient saturated to 0 to 63/64, computed by a divider per lane at
+two bits a cycle. The edge is x = x\ :sub:`k` + t (x\ :sub:`k+1` - x\ :sub:`k`) and
+likewise y, truncated to 1/32 pixel and clamped to 0 to 255.96875. The edge word is
+{axis, boundary[4:0], y[12:0], x[12:0]}. Row edges are stored from address 0 and
+column edges from address 128, so the list order does not depend on which lane ends
+first.
+
+Solver
+~~~~~~
+
+The solver fits p = (a, ..., h) by least squares on the rows
+[u' v' 1 0 0 0 -u'x' -v'x'] p = x' and [0 0 0 u' v' 1 -u'y' -v'y'] p = y' of every
+point. Points are the four corners at grid (0, 0), (cols, 0), (cols, rows) and
+(0, rows), and in each refinement round also every edge, at grid (b, 0.5) for a row
+edge and (cols - 0.5, b) for a column edge. Grid coordinates are held as
+u' = U / 64, v' = V / 64 with 7-bit U and V, and pixels as x' = X / 65536 with 18-bit
+X.
+
+The normal equations are built from 23 distinct moments, each accumulated exactly
+at 2\ :sup:`-44` in a 56-bit accumulator, so the result does not depend on the order
+of the points. Each moment is then stored in the normal-equation memory as a number
+m 2\ :sup:`e` with a 25-bit mantissa and a 10-bit exponent, normalized with
+truncation. The one multiply-accumulate has a 25 x 14 radix-4 Booth multiplier over
+two stages and forms a 25-bit by 25-bit product in two passes (high and low limb of
+one operand). Its accumulator adds in two 29-bit halves one cycle apart.
+
+The system is solved by LDL\ :sup:`T` without square roots, with the pivot reciprocal
+from a sequential divider (one bit a cycle), then by forward and back substitution.
+A pivot D\ :sub:`j` is accepted only if it is positive and its exponent is at least
+the exponent of M\ :sub:`jj` minus 16, so D\ :sub:`j` must be at least about
+2\ :sup:`-17` of its diagonal entry. A rejected pivot, an accumulator overflow or a
+result outside Q4.28 rejects the round. In round 0 that ends the job with
+``STATUS.CORNERS``, in a refinement round it sets ``STATUS.PIVOT`` and keeps the
+previous homography.
+
+The corner check runs before round 0 in exact integer arithmetic on the corner word:
+each of the four cross products of consecutive edge vectors (top-left to top-right,
+top-right to bottom-right, and so on) must be positive.
+
+Round 0 takes 2,420 cycles including the corner check, and a refinement round
+2,312 + 72 E cycles for E edges, about 4,600 cycles for 32 edges. On 200 random
+geometries the corner fit lies within 0.0054 px of the true homography, and the fit
+on clean edges within 0.015 px.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 8.51 ns. ``lite_clk`` comes from the chip's divider at the southwest
+corner as ``clk`` divided by two, and every rising edge of it coincides with a rising
+edge of ``clk`` at the ports. The two clocks are timed together as one clock and its
+generated clock. A signal from the ``lite_clk`` domain is captured by the core one
+``clk`` cycle later over a timed path. A core event that the ``lite_clk`` domain must
+see is stretched to exactly two ``clk`` cycles, so exactly one ``lite_clk`` edge
+samples it. Multi-bit core values (counters and the homography) are read by the
+``lite_clk`` domain over timed paths and need no handshake.
+
+The ``lite_clk`` tree is balanced to the mean ``clk`` insertion delay within the
+0.7 ns skew cap, so that hold and setup between the two clocks are met without
+delay cells on every crossing path.
+
+Each reset asserts asynchronously and releases through a two-stage synchronizer of
+its own domain. In ``test_mode`` the synchronizers are bypassed. The minimum lengths
+and the effect of each reset alone are given in the interface document.
+
+Every flip-flop is a scan flip-flop. Clock gates are ``sg13g2_slgcp_1`` behind
+``tg_clock_gate``, with the test enable on ``scan_en``. The eight chains hold one
+clock domain each, so no lockup latch is needed, and none ends on a synchronizer's
+first stage. The ``shift`` mode runs both clock ports at 25 MHz with ``scan_en`` and
+``test_mode`` high.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C), with 5 % derate on cells and
+nets, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Register to register
+     - 7.86 ns of undrated delay
+     - (8.51 - 0.26) / 1.05
+   * - SRAM clock to capture register
+     - 1.45 ns for skew, wire and setup
+     - 8.51 - 0.26 - 6.48 x 1.05
+   * - Pixel and corner inputs, their ready outputs
+     - 4.45 ns inside the block
+     - 8.51 - 0.26 - 3.8, so the port is registered next to its pin
+   * - Module stream outputs and its ready input
+     - 3.95 ns inside the block
+     - 8.51 - 0.26 - 4.3, registered next to its pin
+   * - AXI4-Lite and ``irq``
+     - 8.26 ns inside the block
+     - 17.02 - 0.26 - 8.5
+   * - Hold
+     - 50 ps uncertainty at both corners
+     - SRAM ``A_DIN`` and ``A_ADDR`` hold is worst at the slow corner (1.05 and
+       0.97 ns), so the write path needs about two delay cells a pin or an earlier
+       SRAM clock within the skew cap
+
+The port budgets count from the mean clock arrival at the registers. Every
+multiplier is pipelined over at least two stages, and no adder wider than 40 bits
+shares a stage with other arithmetic.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area. The first full-size synthesis gives
+0.809 mm\ :sup:`2` of standard cells (scan flip-flops counted) and the sixteen macros
+1.957 mm\ :sup:`2`. At 52 % starting utilization the core needs
+(0.809 + 1.957) / 0.52 = 5.32 mm\ :sup:`2`, which at 3:2 is a core of about
+2,825 x 1,886 um inside a die of 2,849 x 1,916 um. The outline is fixed at RTL
+freeze from the area measured then.
+
+The data flow runs west to east. The loader sits in a strip about 200 um wide along
+the west edge, facing the pixel and corner pins at mid-height. The twelve banks stand
+west of center in two columns of six rows, 30 um apart. The rows pair off face to
+face across a horizontal channel of about 170 um, with the macro mirrored (MX) below
+the channel and upright (R0) above it, so that the pins of both rows, which lie on
+the bottom edge of the macro, face the channel. The three channels hold the capture
+registers, the write-data and address drivers and the hold buffers. Write data enters
+them from the west end and read data leaves at the east end.
+
+The crossbar takes a column of about 260 um along the east side of the bank array,
+where the channels open. The lanes and their tile copies lie east of it, lane 0 north
+of lane 1. The solver, the edge list and the normal-equation macro fill the northeast
+corner. The output packer sits at the east edge at mid-height, and the registers and
+reset synchronizers at the southwest corner. Each macro has a 12 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``s_axis_pix_*``, ``corner_*``
+     - west, at mid-height
+   * - ``m_axis_mod_*``
+     - east, at mid-height
+   * - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``, ``s_axil_*``, ``irq``
+     - south, at the southwest corner
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south, east of the AXI4-Lite group
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so a route
+across them uses Metal5 between the grid's Metal5 straps.
+
+The floorplan check in scripts/ holds the placed database to these rules in every CI
+run: utilization, halos, pin sides, macro orientation, scan flip-flops and clock-gate
+test enables, and routing layers.
+
+Power and clock distribution
+----------------------------
+
+Standard cells take Metal1 rails. The grid uses Metal5 straps, which also cross the
+SRAM supply pins on Metal4, and TopMetal1 straps, with the block's supply pins on
+TopMetal1. TopMetal2 belongs to the chip. At least half of the Metal5 tracks over
+each macro stay free for signals. Static IR drop must stay within 3 % per rail,
+fed at the points where the chip's TopMetal2 straps cross the block's TopMetal1
+straps.
+
+The clock enters at the southwest corner. A placed trunk of clock buffers on Metal4
+and Metal5, at double width and spacing, runs from the pin to the middle of the
+block, and the tree builder fills in below it. It must reach the sixteen macro clock
+pins and the far lanes with an insertion delay of at most 3.0 ns and a skew of at
+most 0.7 ns at the slow corner.
+
+Revision B hooks
+----------------
+
+Revision B is a metal-only respin with two changes, each under 30 gates, made from
+spare cells on the routed revision A database without adding or moving any instance.
+Conflicts then alternate priority through a toggle flip-flop that flips on each
+conflict, and a sticky ``STATUS.OUTSIDE`` bit records any module center outside the
+stored region. Revision A therefore provides these hooks:
+
+* ``CTRL.PRIO`` reaches the arbiter as one live net.
+* The net ``conflict`` in ``tg_fetch`` is high exactly in the cycles with a conflict,
+  not on window waits or back-pressure, and is kept through synthesis.
+* The net ``outside`` in each ``tg_lane`` is computed at stage 9 from the unclamped
+  center and qualified by grid-walk valid, so refinement samples never raise it.
+  In revision A it forces the module bit to 0, so the net is live.
+* ``STATUS.OUTSIDE`` is reserved beside the other write-one-to-clear bits and reads 0.
+* Spare cells near 2 % of the cell area, with each kind (NAND2, NOR2, inverter, mux,
+  scan flip-flop and tie) within 80 um of every instance, and spare scan flip-flops
+  on ``clk`` leaves near the arbiter, the lanes and the registers, stitched into the
+  chains.
+
+Verification
+------------
+
+The Python reference model in model/ is bit-exact with the RTL for the bank image,
+the tile minimum and maximum, the lane's center, sample and bit, the edge finder and
+the solver. It draws synthetic test regions (symbols of known module bits through a
+homography, with blur and noise) and writes the vectors in tests/cases/ that the
+testbench reads.
+
+The top-level testbench in tb/ checks module bits, the fitted homography, the edge
+count, the status bits and every register against those vectors, through the ports
+alone. Its runs are listed in the run table of the README. One run, ``workload``,
+walks the workload geometry, prints ``FIGURE lane_rate`` and gives the activity for
+power.

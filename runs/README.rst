@@ -1,0 +1,42 @@
+Implementation runs
+===================
+
+This folder keeps the runs of the Trammel-GFS flow that decided something, failed ones included. Each row of
+``runs.csv`` is one such run, and each has a short record beside this file with the tool's own lines, the cause, the
+fix and the figures before and after.
+
+The flow runs from the repository root with ``make synth``, ``make floorplan``, ``make pdn``, ``make place`` and
+``make report``. Every stage reads the previous stage's checkpoint under ``build/flow/`` and reruns only when the
+content of its inputs changes. All runs use 8 threads.
+
+Columns
+-------
+
+========== ================================================================================================
+column     meaning
+========== ================================================================================================
+run        name of the record (``NAME.rst``)
+stage      last stage the run reached
+wns_ns     worst setup slack at the slow corner (1.08 V, 125 C), ideal clocks, placement parasitics
+tns_ns     total negative setup slack, same conditions
+hold_ns    worst hold slack, same conditions; before the clock tree it only shows the SRAM input hold
+overflow   global-route overflow, where a global route was run
+drc        router violations, where a detailed route was run
+area_um2   standard-cell area; for synthesis the Liberty area, after placement the placed area without macros
+========== ================================================================================================
+
+Timing before the clock tree is an estimate: clocks are ideal, wires are estimated from placement, and the SRAM
+views are the kit's Liberty models. An empty cell means the figure was not measured in that run.
+
+Records
+-------
+
+- ``walk_order_sweep.rst``: the cycle-model sweep that chose the lanes' walk order.
+- ``synth_first.rst``: the first synthesis count of the integrated RTL and the lane decision.
+- ``place_slew.rst``: the first placement, ruined by unbuffered scan and slow SRAM enable nets.
+- ``place_repair.rst``: setup repair at placement, and the paths that are left.
+- ``place_interpolation.rst``: the lane's interpolation products narrowed, which closed placed setup.
+- ``spares_reach.rst``: spare cells that legalization moved out of reach.
+- ``check_floorplan_fault.rst``: the floorplan and scan check failing on a damaged database.
+- ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.
+- ``ci_time.rst``: the time of the continuous-integration run.

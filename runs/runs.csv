@@ -1,0 +1,11 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+walk_order_sweep,model,,,,,,
+synth_first,synth,,,,,,846973
+place_slew,detail_place,-9.29,,,,,
+place_repair,detail_place,-3.42,-651.5,-0.71,,,
+place_repair,detail_place,-0.83,-2.53,-0.72,,,912922
+spares_reach,detail_place,,,,,,
+check_floorplan_fault,detail_place,,,,,,
+early_sdc,spares,,,,,,
+ci_time,spares,,,,,,
+place_interpolation,detail_place,-0.001,-0.001,-0.71,,,

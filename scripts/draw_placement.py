@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# Placement picture from instance boxes
+
+import struct
+import sys
+import zlib
+
+import numpy
+
+UNIT_COLORS = {
+    "lane[0]": (230, 120, 40),
+    "lane[1]": (240, 200, 40),
+    "u_fetch": (220, 60, 60),
+    "u_solver": (80, 170, 240),
+    "u_edge": (60, 200, 200),
+    "u_loader": (160, 100, 220),
+    "u_outpack": (240, 90, 200),
+    "u_regs": (200, 200, 200),
+}
+BANK_COLOR = (110, 200, 90)
+SPARE_COLOR = (255, 255, 255)
+OTHER_COLOR = (120, 120, 120)
+MACRO_COLOR = (70, 80, 100)
+BACKGROUND = (15, 15, 20)
+
+
+def color_of(unit):
+    if unit.startswith("bank["):
+        return BANK_COLOR
+    if unit.startswith("spare"):
+        return SPARE_COLOR
+    return UNIT_COLORS.get(unit, OTHER_COLOR)
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+                  + chunk(b"IEND", b""))
+
+
+def main():
+    boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    with open(boxes_path) as boxes:
+        lines = [line.split() for line in boxes]
+    _, x_min, y_min, x_max, y_max, _ = lines[0]
+    x_min, y_min, x_max, y_max = (int(value) for value in (x_min, y_min, x_max, y_max))
+    scale = width / (x_max - x_min)
+    height = int(round((y_max - y_min) * scale))
+    image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    image[:, :] = BACKGROUND
+
+    # Paint macros first, then cells over the halos
+    for wanted in ("macro", "cell"):
+        for kind, unit, *corners in lines[1:]:
+            if kind != wanted:
+                continue
+            left, bottom, right, top = (int(value) for value in corners)
+            column_0 = int((left - x_min) * scale)
+            column_1 = max(column_0 + 1, int((right - x_min) * scale))
+            row_0 = height - max(1, int((top - y_min) * scale))
+            row_1 = max(row_0 + 1, height - int((bottom - y_min) * scale))
+            image[row_0:row_1, column_0:column_1] = MACRO_COLOR if kind == "macro" else color_of(unit)
+
+    write_png(png_path, image)
+    print(f"draw_placement: {len(lines) - 1} instances drawn, {width} x {height} px")
+
+
+if __name__ == "__main__":
+    main()
