@@ -39,4 +39,5 @@ Records
 - ``spares_reach.rst``: spare cells that legalization moved out of reach.
 - ``check_floorplan_fault.rst``: the floorplan and scan check failing on a damaged database.
 - ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.
+- ``gatesim_synth.rst``: every bench run on the synthesized netlist.
 - ``ci_time.rst``: the time of the continuous-integration run.

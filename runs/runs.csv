@@ -9,3 +9,4 @@ check_floorplan_fault,detail_place,,,,,,
 early_sdc,spares,,,,,,
 ci_time,spares,,,,,,
 place_interpolation,detail_place,-0.001,-0.001,-0.71,,,
+gatesim_synth,synth,,,,,,

@@ -33,6 +33,7 @@ repeats on every landing.
 | Outline | near 3:2 at 52 % starting utilization | 2,825 x 1,886 um core, 51.9 % | floorplan check |
 | Spare cells | near 2 %, each kind within 80 um | 3.3 % of cell area, every kind within 80 um | floorplan check |
 | Insertion delay, skew | 3.0 ns, 0.7 ns | not measured (no clock tree yet) | |
+| Gate-level simulation | every bench run passes | all 11 runs pass on the synthesized netlist from 4 start states; final netlist not yet built | runs/gatesim_synth.rst |
 | Hold | met at slow and fast | not measured (no clock tree yet) | |
 | Static IR drop | within 3 % per rail | not measured | |
 | DRC, LVS | clean | not run | |
@@ -58,6 +59,9 @@ repeats on every landing.
   latency assertion, and the per-column clock gates of the loader's tile registers),
   so it ends with LINT FAIL.
 - Coverage is not yet measured.
+- The CI run of commit fd76e58 (`make ci` from a clean clone, empty `HOME`) passed
+  in 12 minutes: lock, design, bench and mutants passed, and the flow's checks and
+  early sign-off passed on the placed database.
 
 ## Layout of the repository
 
