@@ -36,6 +36,7 @@ Records
 - ``place_slew.rst``: the first placement, ruined by unbuffered scan and slow SRAM enable nets.
 - ``place_repair.rst``: setup repair at placement, and the paths that are left.
 - ``place_interpolation.rst``: the lane's interpolation products narrowed, which closed placed setup.
+- ``congestion_channels.rst``: the global-route congestion map and the overloaded middle channel.
 - ``spares_reach.rst``: spare cells that legalization moved out of reach.
 - ``check_floorplan_fault.rst``: the floorplan and scan check failing on a damaged database.
 - ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.

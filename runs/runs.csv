@@ -10,3 +10,5 @@ early_sdc,spares,,,,,,
 ci_time,spares,,,,,,
 place_interpolation,detail_place,-0.001,-0.001,-0.71,,,
 gatesim_synth,synth,,,,,,
+congestion_channels,global_route_estimate,-0.83,-2.53,-0.72,21718,,912922
+congestion_channels,global_route_estimate,-0.001,-0.001,-0.71,21604,,921016

@@ -43,6 +43,10 @@ repeats on every landing.
 - The design is placed but not yet built to GDS. Clock tree, routing, parasitic
   extraction and the full sign-off in both modes are still to come, so
   `signoff run signoff/trammel_gfs.toml` does not pass yet.
+- A global-route estimate of the placed design overflows by 21,604, most of it in the
+  middle bank channel, where the placer pulls loader logic in from its west strip
+  (runs/congestion_channels.rst). The floorplan needs a loader region or wider pin
+  spread before any detailed route.
 - Before the clock tree, hold misses by up to 0.71 ns at the data inputs of the
   normal-equation SRAM, whose hold time is 1.0 ns at the slow corner. Hold is
   repaired after the clock tree, where the arrivals are known.
