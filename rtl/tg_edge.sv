@@ -15,7 +15,10 @@ module tg_edge #(
   input  logic [LANES-1:0][19:0] sample_y,
   input  logic [LANES-1:0][7:0]  sample_index,
   input  logic [LANES-1:0]       sample_axis,
+  // The sample index bounds each run, so the last-sample flags go unread
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES-1:0]       sample_last,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]             edge_count,
   output logic [7:0]             edge_count_row,
   output logic [7:0]             edge_count_column,
@@ -39,13 +42,13 @@ module tg_edge #(
   logic [7:0]             write_addr;
   logic [31:0]            list_rdata;
 
-  function automatic logic [12:0] clamp_position(input logic [23:0] scaled);
-    if (scaled[23]) begin
+  function automatic logic [12:0] clamp_position(input logic [17:0] scaled);
+    if (scaled[17]) begin
       return '0;
-    end else if (scaled[22:19] != '0) begin
+    end else if (scaled[16:13] != '0) begin
       return '1;
     end else begin
-      return scaled[18:6];
+      return scaled[12:0];
     end
   endfunction
 
@@ -94,8 +97,8 @@ module tg_edge #(
     logic [11:0] engine_remainder;
     logic [11:0] engine_divisor;
     logic [1:0]  engine_quotient;
-    logic [23:0] engine_x;
-    logic [23:0] engine_y;
+    logic [21:0] engine_x;
+    logic [21:0] engine_y;
     logic [17:0] engine_dx;
     logic [17:0] engine_dy;
     logic [19:0] engine_triple_dx;
@@ -114,11 +117,16 @@ module tg_edge #(
     logic [31:0] result_data;
 
     logic [12:0] shifted_high;
+    // Bit 12 of a fitting trial is always zero, because the remainder stays below the divisor
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [13:0] trial_high;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        fits_high;
     logic [11:0] remainder_high;
     logic [12:0] shifted_low;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [13:0] trial_low;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        fits_low;
     logic [11:0] remainder_low;
     logic [23:0] step_dx;
@@ -265,8 +273,8 @@ module tg_edge #(
       endcase
     end
 
-    assign next_x = {engine_x[21:0], 2'b00} + step_dx;
-    assign next_y = {engine_y[21:0], 2'b00} + step_dy;
+    assign next_x = {engine_x, 2'b00} + step_dx;
+    assign next_y = {engine_y, 2'b00} + step_dy;
 
     tg_clock_gate load_gate (
       .clk         (clk),
@@ -329,11 +337,11 @@ module tg_edge #(
         engine_x <= '0;
         engine_y <= '0;
       end else if (engine_load) begin
-        engine_x <= {{7{pending_x[16]}}, pending_x};
-        engine_y <= {{7{pending_y[16]}}, pending_y};
+        engine_x <= {{5{pending_x[16]}}, pending_x};
+        engine_y <= {{5{pending_y[16]}}, pending_y};
       end else begin
-        engine_x <= next_x;
-        engine_y <= next_y;
+        engine_x <= next_x[21:0];
+        engine_y <= next_y[21:0];
       end
     end
 
@@ -363,7 +371,7 @@ module tg_edge #(
       if (!rst_n) begin
         result_data <= '0;
       end else begin
-        result_data <= {engine_axis, engine_boundary, clamp_position(next_y), clamp_position(next_x)};
+        result_data <= {engine_axis, engine_boundary, clamp_position(next_y[23:6]), clamp_position(next_x[23:6])};
       end
     end
 

@@ -22,6 +22,8 @@ module tg_fetch #(
   output logic [LANES-1:0][3:0][63:0]   slot_data
 );
 
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
   logic [LANES-1:0][3:0]      slot_live;
   logic [LANES-1:0][11:0]     wants;
   logic [LANES-1:0][11:0][8:0] wanted_addr;
@@ -34,25 +36,33 @@ module tg_fetch #(
   // Qualify slots with the request
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        slot_live[lane][slot] = request_valid[lane] & request_slot_valid[lane][slot];
-      end
+      slot_live[lane] = request_slot_valid[lane] & {4{request_valid[lane]}};
     end
   end
 
   // Map slots onto banks
   always_comb begin
+    logic [3:0]       live;
+    logic [3:0][3:0]  slot_bank;
+    logic [3:0][8:0]  slot_addr;
+    logic [11:0]      lane_wants;
+    logic [11:0][8:0] lane_addr;
     for (int lane = 0; lane < LANES; lane++) begin
+      live = slot_live[lane];
+      slot_bank = request_bank[lane];
+      slot_addr = request_addr[lane];
+      lane_wants = '0;
+      lane_addr = '0;
       for (int bank = 0; bank < 12; bank++) begin
-        wants[lane][bank] = 1'b0;
-        wanted_addr[lane][bank] = '0;
         for (int slot = 0; slot < 4; slot++) begin
-          if (slot_live[lane][slot] && request_bank[lane][slot] == 4'(bank)) begin
-            wants[lane][bank] = 1'b1;
-            wanted_addr[lane][bank] = wanted_addr[lane][bank] | request_addr[lane][slot];
+          if (live[slot] && slot_bank[slot] == 4'(bank)) begin
+            lane_wants[bank] = 1'b1;
+            lane_addr[bank] = lane_addr[bank] | slot_addr[slot];
           end
         end
       end
+      wants[lane] = lane_wants;
+      wanted_addr[lane] = lane_addr;
     end
   end
 
@@ -60,30 +70,46 @@ module tg_fetch #(
   // Slot pairs are compared directly rather than through the per-bank view above,
   // because this is the short path from the request registers to the stall.
   always_comb begin
+    logic [3:0]       live;
+    logic [3:0][3:0]  slot_bank;
+    logic [3:0][8:0]  slot_addr;
+    logic [3:0]       other_live;
+    logic [3:0][3:0]  other_bank;
+    logic [3:0][8:0]  other_addr;
+    logic [LANES-1:0] lane_clash;
     for (int lane = 0; lane < LANES; lane++) begin
+      live = slot_live[lane];
+      slot_bank = request_bank[lane];
+      slot_addr = request_addr[lane];
+      lane_clash = '0;
       for (int other = 0; other < LANES; other++) begin
-        clash[lane][other] = 1'b0;
+        other_live = slot_live[other];
+        other_bank = request_bank[other];
+        other_addr = request_addr[other];
         if (lane != other) begin
           for (int slot = 0; slot < 4; slot++) begin
             for (int other_slot = 0; other_slot < 4; other_slot++) begin
-              if (slot_live[lane][slot] && slot_live[other][other_slot]
-                  && request_bank[lane][slot] == request_bank[other][other_slot]
-                  && request_addr[lane][slot] != request_addr[other][other_slot]) begin
-                clash[lane][other] = 1'b1;
+              if (live[slot] && other_live[other_slot]
+                  && slot_bank[slot] == other_bank[other_slot]
+                  && slot_addr[slot] != other_addr[other_slot]) begin
+                lane_clash[other] = 1'b1;
               end
             end
           end
         end
       end
+      clash[lane] = lane_clash;
     end
   end
 
   // Flag a conflict cycle
   always_comb begin
+    logic [LANES-1:0] lane_clash;
     conflict = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_clash = clash[lane];
       for (int other = lane + 1; other < LANES; other++) begin
-        conflict = conflict | clash[lane][other];
+        conflict = conflict | lane_clash[other];
       end
     end
   end
@@ -98,14 +124,16 @@ module tg_fetch #(
   // Grant all or nothing in rank order
   always_comb begin
     int lane;
-    int earlier;
+    logic [LANE_BITS-1:0] earlier;
+    logic [LANES-1:0] lane_clash;
     granted = '0;
     for (int rank = 0; rank < LANES; rank++) begin
       lane = ranked(leader, rank);
+      lane_clash = clash[lane];
       granted[lane] = 1'b1;
       for (int higher = 0; higher < rank; higher++) begin
-        earlier = ranked(leader, higher);
-        if (granted[earlier] && clash[lane][earlier]) begin
+        earlier = LANE_BITS'(ranked(leader, higher));
+        if (granted[earlier] && lane_clash[earlier]) begin
           granted[lane] = 1'b0;
         end
       end
@@ -121,20 +149,51 @@ module tg_fetch #(
   // address pins off the conflict path.
   always_comb begin
     int lane;
+    logic [11:0]      lane_wants;
+    logic [11:0][8:0] lane_addr;
     for (int bank = 0; bank < 12; bank++) begin
       bank_read_en[bank] = 1'b0;
       bank_read_addr[bank] = '0;
       for (int rank = LANES - 1; rank >= 0; rank--) begin
         lane = ranked(leader, rank);
-        if (wants[lane][bank] && (rank == 0 || rank == LANES - 1 || granted[lane])) begin
-          bank_read_addr[bank] = wanted_addr[lane][bank];
+        lane_wants = wants[lane];
+        lane_addr = wanted_addr[lane];
+        if (lane_wants[bank] && (rank == 0 || rank == LANES - 1 || granted[lane])) begin
+          bank_read_addr[bank] = lane_addr[bank];
         end
-        if (wants[lane][bank] && granted[lane]) begin
+        if (lane_wants[bank] && granted[lane]) begin
           bank_read_en[bank] = 1'b1;
         end
       end
     end
   end
+
+  // Decode each slot's bank select one-hot
+  function automatic logic [3:0][11:0] decode(input logic [3:0][3:0] slot_bank);
+    logic [3:0][11:0] onehot;
+    logic [11:0]      decoded;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int bank = 0; bank < 12; bank++) begin
+        decoded[bank] = slot_bank[slot] == 4'(bank);
+      end
+      onehot[slot] = decoded;
+    end
+    return onehot;
+  endfunction
+
+  // Pick each slot's word from the banks
+  function automatic logic [3:0][63:0] route(input logic [3:0][11:0] select, input logic [11:0][63:0] words);
+    logic [3:0][63:0] routed;
+    logic [11:0]      slot_select;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_select = select[slot];
+      routed[slot] = '0;
+      for (int bank = 0; bank < 12; bank++) begin
+        routed[slot] = routed[slot] | (words[bank] & {64{slot_select[bank]}});
+      end
+    end
+    return routed;
+  endfunction
 
   // Delay and decode the bank select
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,11 +203,7 @@ module tg_fetch #(
     end else begin
       select_read <= request_bank;
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          for (int bank = 0; bank < 12; bank++) begin
-            select_onehot[lane][slot][bank] <= select_read[lane][slot] == 4'(bank);
-          end
-        end
+        select_onehot[lane] <= decode(select_read[lane]);
       end
     end
   end
@@ -159,20 +214,9 @@ module tg_fetch #(
       slot_data <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          slot_data[lane][slot] <= route(select_onehot[lane][slot], bank_rdata);
-        end
+        slot_data[lane] <= route(select_onehot[lane], bank_rdata);
       end
     end
   end
-
-  function automatic logic [63:0] route(input logic [11:0] select, input logic [11:0][63:0] words);
-    logic [63:0] word;
-    word = '0;
-    for (int bank = 0; bank < 12; bank++) begin
-      word = word | (words[bank] & {64{select[bank]}});
-    end
-    return word;
-  endfunction
 
 endmodule

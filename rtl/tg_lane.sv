@@ -198,7 +198,7 @@ module tg_lane #(
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      parameter_cut[index] = h[index][31:8];
+      parameter_cut[index] = 24'(h[index] >> 8);
     end
   end
 
@@ -241,17 +241,25 @@ module tg_lane #(
 
   always_ff @(posedge accumulate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current <= '{default: '0};
+      for (int index = 0; index < 3; index++) begin
+        current[index] <= '0;
+      end
     end else begin
-      current <= sum;
+      for (int index = 0; index < 3; index++) begin
+        current[index] <= sum[index];
+      end
     end
   end
 
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
-      line <= '{default: '0};
+      for (int index = 0; index < 3; index++) begin
+        line[index] <= '0;
+      end
     end else begin
-      line <= sum;
+      for (int index = 0; index < 3; index++) begin
+        line[index] <= sum[index];
+      end
     end
   end
 
@@ -299,8 +307,8 @@ module tg_lane #(
   logic       edge_y;
   logic [7:0] base_x;
   logic [7:0] base_y;
-  logic [7:0] tile_x;
-  logic [7:0] tile_y;
+  logic [3:0] tile_x;
+  logic [3:0] tile_y;
   logic [4:0] weight_x;
   logic [4:0] weight_y;
 
@@ -333,18 +341,18 @@ module tg_lane #(
 
   // Find the tile of the center
   always_comb begin
-    tile_x = center_x_8[15:8];
+    tile_x = center_x_8[15:12];
     if (negative_x) begin
-      tile_x = 8'd0;
+      tile_x = 4'd0;
     end else if (center_x_8 >= 20'sd65536) begin
-      tile_x = 8'd255;
+      tile_x = 4'd15;
     end
 
-    tile_y = center_y_8[15:8];
+    tile_y = center_y_8[15:12];
     if (negative_y) begin
-      tile_y = 8'd0;
+      tile_y = 4'd0;
     end else if (center_y_8 >= 20'sd49152) begin
-      tile_y = 8'd191;
+      tile_y = 4'd11;
     end
   end
 
@@ -397,7 +405,7 @@ module tg_lane #(
       pixel_9 <= base_x[2:0];
       weight_x_9 <= weight_x;
       weight_y_9 <= weight_y;
-      tile_9 <= {tile_y[7:4], tile_x[7:4]};
+      tile_9 <= {tile_y, tile_x};
       outside_9 <= outside;
       center_x_9 <= center_x_8;
       center_y_9 <= center_y_8;
@@ -612,15 +620,23 @@ module tg_lane #(
   // Check the fixed latency: a grid index issued with ten free cycles ahead reaches the output
   // 14 cycles later, and the output packer adds the fifteenth
   // A reset in between flushes the pipeline, so such an index is left out.
+`ifndef SYNTHESIS
+  // Bit k of each history holds the value of k + 1 cycles ago. The reset is sampled as data here on purpose.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [13:0] issue_history;
+  logic [13:0] stall_history;
+  logic [13:0] reset_history;
+
+  always_ff @(posedge clk) begin
+    issue_history <= {issue_history[12:0], issue};
+    stall_history <= {stall_history[12:0], stall};
+    reset_history <= {reset_history[12:0], rst_n};
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-      !($past(issue, 14) && !$past(stall, 14) && !$past(stall, 13) && !$past(stall, 12)
-        && !$past(stall, 11) && !$past(stall, 10) && !$past(stall, 9) && !$past(stall, 8)
-        && !$past(stall, 7) && !$past(stall, 6) && !$past(stall, 5)
-        && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
-        && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
-        && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12)
-        && $past(rst_n, 13) && $past(rst_n, 14))
-      || module_valid)
+      !(issue_history[13] && stall_history[13:4] == '0 && reset_history == '1) || module_valid)
     else $error("grid index issued 14 cycles ago did not reach the module output");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -13,17 +13,11 @@ module tg_lane_project (
   // Tabulate 1/M at the middle of each mantissa interval, M = 1 + index / 256
   localparam int SEEDS = 256;
 
-  typedef logic [10:0] seed_table_t [SEEDS];
+  logic [10:0] seed_table [SEEDS];
 
-  function automatic seed_table_t seed_table();
-    seed_table_t table_value;
-    for (int index = 0; index < SEEDS; index++) begin
-      table_value[index] = 11'(((1 << 21) / (513 + 2 * index) + 1) / 2);
-    end
-    return table_value;
-  endfunction
-
-  localparam seed_table_t SEED = seed_table();
+  for (genvar index = 0; index < SEEDS; index++) begin : seed
+    assign seed_table[index] = 11'(((1 << 21) / (513 + 2 * index) + 1) / 2);
+  end
 
   logic               invalid_2;
   logic [16:0]        mantissa_2;
@@ -91,7 +85,7 @@ module tg_lane_project (
   logic        invalid;
   logic [7:0]  leading;
   logic [2:0]  shift;
-  logic [31:0] normalized;
+  logic [16:0] normalized;
 
   assign invalid = denominator[33:32] != 2'b00 || denominator[31:24] == 8'd0;
   assign leading = invalid ? 8'h80 : denominator[31:24];
@@ -105,13 +99,12 @@ module tg_lane_project (
     end
   end
 
-  assign normalized = {leading, denominator[23:0]} << shift;
+  // Keep bits 30 to 14 of the shifted value, below the leading one
+  assign normalized = 17'(({leading, denominator[23:0]} << shift) >> 14);
 
   // Scale both numerators by the same power of two
   function automatic logic signed [20:0] scaled(input logic signed [33:0] numerator, input logic [2:0] amount);
-    logic signed [33:0] shifted;
-    shifted = numerator >>> (5'd14 - 5'(amount));
-    return shifted[20:0];
+    return 21'(numerator >>> (5'd14 - 5'(amount)));
   endfunction
 
   function automatic logic overflows(input logic signed [33:0] numerator, input logic [2:0] amount);
@@ -132,7 +125,7 @@ module tg_lane_project (
       negative_y_2 <= 1'b0;
     end else begin
       invalid_2 <= invalid;
-      mantissa_2 <= normalized[30:14];
+      mantissa_2 <= normalized;
       scaled_x_2 <= scaled(numerator_x, shift);
       scaled_y_2 <= scaled(numerator_y, shift);
       overflow_x_2 <= overflows(numerator_x, shift);
@@ -157,7 +150,7 @@ module tg_lane_project (
     end else begin
       invalid_3 <= invalid_2;
       mantissa_3 <= mantissa_2;
-      seed_3 <= SEED[mantissa_2[16:9]];
+      seed_3 <= seed_table[mantissa_2[16:9]];
       scaled_x_3 <= scaled_x_2;
       scaled_y_3 <= scaled_y_2;
       overflow_x_3 <= overflow_x_2;
@@ -205,15 +198,15 @@ module tg_lane_project (
   // Add the high seed bits (stage 5)
   // The Newton residue 1 - M r0 is kept to 2**-19 and the ratios to 2**-18.
   logic [17:0]        mantissa_full_4;
-  logic signed [29:0] residue;
-  logic signed [31:0] ratio_x;
-  logic signed [31:0] ratio_y;
+  logic signed [11:0] residue;
+  logic signed [21:0] ratio_x;
+  logic signed [21:0] ratio_y;
 
   assign mantissa_full_4 = {1'b1, mantissa_4};
-  assign residue = 30'sd268435456 - $signed(30'(check_low_4))
-      - $signed(30'(30'(mantissa_full_4) * 30'(seed_high_4)) << 5);
-  assign ratio_x = 32'(ratio_x_low_4) + (32'(scaled_x_4) * $signed(32'(seed_high_4)) <<< 5);
-  assign ratio_y = 32'(ratio_y_low_4) + (32'(scaled_y_4) * $signed(32'(seed_high_4)) <<< 5);
+  assign residue = 12'((30'sd268435456 - $signed(30'(check_low_4))
+      - $signed(30'(30'(mantissa_full_4) * 30'(seed_high_4)) << 5)) >>> 9);
+  assign ratio_x = 22'((32'(ratio_x_low_4) + (32'(scaled_x_4) * $signed(32'(seed_high_4)) <<< 5)) >>> 10);
+  assign ratio_y = 22'((32'(ratio_y_low_4) + (32'(scaled_y_4) * $signed(32'(seed_high_4)) <<< 5)) >>> 10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,9 +220,9 @@ module tg_lane_project (
       negative_y_5 <= 1'b0;
     end else begin
       invalid_5 <= invalid_4;
-      delta_5 <= residue[20:9];
-      ratio_x_5 <= ratio_x[31:10];
-      ratio_y_5 <= ratio_y[31:10];
+      delta_5 <= residue;
+      ratio_x_5 <= ratio_x;
+      ratio_y_5 <= ratio_y;
       overflow_x_5 <= overflow_x_4;
       overflow_y_5 <= overflow_y_4;
       negative_x_5 <= negative_x_4;
@@ -266,13 +259,13 @@ module tg_lane_project (
   end
 
   // Apply the correction and round (stage 7)
-  logic signed [32:0] full_x;
-  logic signed [32:0] full_y;
+  logic signed [20:0] full_x;
+  logic signed [20:0] full_y;
 
-  assign full_x = (33'(ratio_x_6) <<< 10) + 33'(fix_x_low_6)
-      + (33'($signed(ratio_x_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048;
-  assign full_y = (33'(ratio_y_6) <<< 10) + 33'(fix_y_low_6)
-      + (33'($signed(ratio_y_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048;
+  assign full_x = 21'(((33'(ratio_x_6) <<< 10) + 33'(fix_x_low_6)
+      + (33'($signed(ratio_x_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048) >>> 12);
+  assign full_y = 21'(((33'(ratio_y_6) <<< 10) + 33'(fix_y_low_6)
+      + (33'($signed(ratio_y_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048) >>> 12);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,8 +278,8 @@ module tg_lane_project (
       negative_y_7 <= 1'b0;
     end else begin
       invalid_7 <= invalid_6;
-      rounded_x_7 <= full_x[32:12];
-      rounded_y_7 <= full_y[32:12];
+      rounded_x_7 <= full_x;
+      rounded_y_7 <= full_y;
       overflow_x_7 <= overflow_x_6;
       overflow_y_7 <= overflow_y_6;
       negative_x_7 <= negative_x_6;

@@ -126,7 +126,11 @@ module tg_lane_walker #(
           state <= TERM_SECOND;
         end
         TERM_SECOND: begin
-          state <= (repeat_count == 5'd0) ? RUN : REPEAT;
+          if (repeat_count == 5'd0) begin
+            state <= RUN;
+          end else begin
+            state <= REPEAT;
+          end
           col <= '0;
           row <= 5'(LANE);
           index <= '0;

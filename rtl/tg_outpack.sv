@@ -57,6 +57,8 @@ module tg_outpack #(
   // Four rows are enough: a lane issues a row only below row_limit and the head never moves back, so every
   // bit in flight belongs to a row from the head to three rows past it.
   always_comb begin
+    logic [31:0] row;
+    row = '0;
     merged_data = '0;
     merged_count = '0;
     for (int position = 0; position < WINDOW; position++) begin
@@ -67,7 +69,9 @@ module tg_outpack #(
       offset[lane] = {1'b0, module_row[lane]} - head_row;
       for (int position = 0; position < WINDOW; position++) begin
         if (module_valid[lane] && offset[lane] == 6'(position)) begin
-          merged_data[position][module_col[lane]] = module_bit[lane];
+          row = merged_data[position];
+          row[module_col[lane]] = module_bit[lane];
+          merged_data[position] = row;
           merged_count[position] = merged_count[position] + 6'd1;
         end
       end
@@ -160,6 +164,8 @@ module tg_outpack #(
   assign m_axis_mod_tdata = row_data[0];
 
   // Check window bounds
+  // The checks read the reset as a qualifier, not as flop data.
+  /* verilator lint_off SYNCASYNCNET */
   for (genvar lane = 0; lane < LANES; lane++) begin : check_lane
     window_hit: assert property (@(posedge clk) disable iff (!rst_n)
       !module_valid[lane] || (walking && offset[lane] < 6'(WINDOW) && module_row[lane] <= last_row[4:0]
@@ -171,5 +177,6 @@ module tg_outpack #(
     row_bound: assert property (@(posedge clk) disable iff (!rst_n) !walking || merged_count[position] <= width)
       else $error("row %0d received more than %0d bits", head_row + 6'(position), width);
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

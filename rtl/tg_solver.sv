@@ -193,7 +193,10 @@ module tg_solver #(
   logic        memory_write;
   logic [5:0]  memory_addr;
   logic [34:0] memory_wdata;
+  // The macro is 64 bits wide and a word uses the low 35
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] memory_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [34:0] read_word;
   tag_t        request_tag;
   logic        request_read;
@@ -239,7 +242,10 @@ module tg_solver #(
   logic [1:0]         product_capture;
   logic               overflow_clear;
   logic               overflow;
+  // The store and the range check read the accumulator from bit 12 up
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [55:0] accumulator;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [24:0] result_mantissa;
   logic signed [9:0]  result_exponent;
   logic               result_positive;
@@ -684,11 +690,17 @@ module tg_solver #(
         if (step == STEP_READ) begin
           if (read_count == 4'd0) begin
             request_read = init_present;
-            request_tag = init_present ? TAG_INIT : TAG_ZERO;
+            request_tag = TAG_ZERO;
+            if (init_present) begin
+              request_tag = TAG_INIT;
+            end
             request_addr = init_address;
           end else begin
             request_read = 1'b1;
-            request_tag = read_count[0] ? TAG_A : TAG_B;
+            request_tag = TAG_B;
+            if (read_count[0]) begin
+              request_tag = TAG_A;
+            end
             request_addr = read_count[0] ? a_address : b_address;
           end
         end else if (step == STEP_RESULT) begin
@@ -1064,7 +1076,11 @@ module tg_solver #(
             index_i <= '0;
             fetch_count <= '0;
             fetch_timer <= '0;
-            phase <= fit_corners ? FIT_CORNERS : FIT_MOMENT;
+            if (fit_corners) begin
+              phase <= FIT_CORNERS;
+            end else begin
+              phase <= FIT_MOMENT;
+            end
           end
         end
 

@@ -75,7 +75,7 @@ module tg_solver_mac (
 
   logic [5:0]         leading;
   logic [5:0]         leading_q;
-  logic signed [55:0] shifted;
+  logic signed [24:0] shifted;
 
   // Register the operation; flags travel as {capture, accumulate, subtract, clear}
   always_ff @(posedge clk or negedge rst_n) begin
@@ -310,7 +310,7 @@ module tg_solver_mac (
     end
   end
 
-  assign shifted = accumulator <<< leading_q;
+  assign shifted = 25'((accumulator <<< leading_q) >>> 31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,7 +320,7 @@ module tg_solver_mac (
       result_mantissa <= '0;
       result_exponent <= -10'sd512;
     end else begin
-      result_mantissa <= shifted[55:31];
+      result_mantissa <= shifted;
       result_exponent <= 10'(accumulator_window + 12'sd31 - 12'(leading_q));
     end
   end

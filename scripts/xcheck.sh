@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/bench/xcheck
+out=${BUILD_DIR:-build/bench/xcheck}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
@@ -13,6 +13,18 @@ if [ $# -gt 0 ]; then
 else
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
+
+# Stop on an empty or broken file list, since process substitution hides a failed listing
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "XCHECK FAIL: no RTL files found"
+  exit 1
+fi
+for file in "${rtl[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "XCHECK FAIL: missing RTL file $file"
+    exit 1
+  fi
+done
 
 cat > "$out/xcheck_tb.sv" <<'EOF'
 `timescale 1ns/1ps
@@ -109,11 +121,14 @@ module xcheck_tb;
 
   initial begin
     // Apply both resets with the clocks running
+    // Both resets are synchronized on assertion as well, so the outputs are defined only from just
+    // after the third lite_clk edge that samples lite_rst_n low.
     #1.0;
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
     $display("xcheck: rst_n and lite_rst_n asserted");
-    repeat (2) @(negedge clk);
+    repeat (3) @(posedge lite_clk);
+    @(negedge clk);
     checking = 1'b1;
     repeat (10) @(negedge clk);
     while (lite_clk)
