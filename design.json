@@ -39,8 +39,8 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=refine", "+test=edges", "+test=degenerate", "+test=backpressure",
-                 "+test=registers", "+test=reset_core", "+test=reset_lite", "+test=reset_min", "+test=prio",
-                 "+test=rect"]
+                 "+test=registers", "+test=settings", "+test=reset_core", "+test=reset_lite", "+test=reset_min",
+                 "+test=prio", "+test=rect"]
   },
   "spec": "doc/specification.rst",
   "model": "model/job.py",

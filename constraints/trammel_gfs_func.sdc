@@ -12,6 +12,14 @@ create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Port skew between the clocks
+# The chip may deliver the two clock edges up to 0.2 ns apart either way, so every path between the clocks carries
+# that skew on top of its own margin.
+foreach {from to} {clk lite_clk lite_clk clk} {
+  set_clock_uncertainty -setup 0.46 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.25 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,8 +81,8 @@ set_output_delay {*}$lite_clock -max 8.5 [get_ports {scan_out[7]}]
 set_output_delay {*}$lite_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Reset ports
-# Each reset asserts asynchronously and is released by a two-stage synchronizer in its own domain, so the ports are
-# bounded by a maximum delay to the synchronizer clear pins and carry no hold check.
+# Each reset port is sampled, on assertion and on release, by the first stage of a three-stage synchronizer in its
+# own domain, so the ports are bounded by a maximum delay to that stage and carry no hold check.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$lite_clock 0.0 [get_ports lite_rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n lite_rst_n}]

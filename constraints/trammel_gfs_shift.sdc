@@ -9,6 +9,14 @@ create_clock -name lite_clk -period 40.0 [get_ports lite_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Port skew between the clocks
+# The chip may deliver the two clock edges up to 0.2 ns apart either way, so every path between the clocks carries
+# that skew on top of its own margin.
+foreach {from to} {clk lite_clk lite_clk clk} {
+  set_clock_uncertainty -setup 0.46 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.25 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and
-worked only from the requirements and the plan. Each finding below gives a failing
-case they could show, the fix that is now in the specification, and the test or run
-that covers it. "Bench run" names a run of the top-level testbench by its ``+test``
+The findings below come from two readings of the plan against the requirements, the
+first before design work (R1 to R11) and the second after the trial netlist (S1 to
+S4). Each gives a failing case, the fix that is now in the specification, and the
+test or run that covers it. "Bench run" names a run of the top-level testbench by its ``+test``
 argument. The last column gives the stage of the project by which the cover must
 exist: the trial netlist (placed full-size design) or the first full pass (routed
 design with sign-off in every mode).
@@ -117,3 +117,43 @@ design with sign-off in every mode).
      - Each SRAM wrapper ties ``A_BM`` to all ones.
      - Every bench run that loads a region, and gate-level simulation of the
        netlist (trial netlist).
+   * - S1
+     - The corner word is the only job input, so the grid size and refinement
+       rounds come from registers that software writes after ``irq``. The next
+       region loads at once, and a job can start on the previous symbol's settings
+       with no status to show it.
+     - high
+     - ``CTRL.START`` lets the corner port take one word. The core copies ``GRID``
+       and ``REFINE`` in the cycle it takes the word and uses only the copies.
+     - Bench run ``settings`` (region sent first, settings and ``START`` written
+       late, settings written during a job), and the loader and register unit
+       benches (first full pass).
+   * - S2
+     - A reset of one domain cleared its flip-flops at any moment relative to the
+       other clock, so the running domain could sample control bits while they
+       changed, and static timing does not time a clear pin into the other domain.
+     - high
+     - Each reset is synchronized on assertion as well as release. The other
+       domain holds or blocks every value from the resetting one from one cycle
+       before its flip-flops clear until they are released.
+     - Bench runs ``reset_core``, ``reset_lite`` and ``reset_min`` (each reset
+       alone in mid-job at several phases of the other clock, and both at their
+       minimum length), and the register unit bench (first full pass).
+   * - S3
+     - After a core reset in mid-region the loader counted the rest of the cut-off
+       region as a new one, so every later region stayed misaligned.
+     - high
+     - A region counts only if ``tlast`` falls on beat 6143 alone. Other beats are
+       dropped up to and including the next ``tlast``, and ``STATUS.LAST`` is set.
+     - Bench runs ``reset_core`` (stream continued after the reset) and ``rect``
+       (early and missing ``tlast``), and the loader unit bench with the model's
+       framed stream (first full pass).
+   * - S4
+     - Paths between ``clk`` and ``lite_clk`` were timed with both clocks ideal at
+       their ports, although the chip's divider cannot place the two edges exactly
+       together.
+     - medium
+     - The interface allows 0.2 ns of port skew either way, and both SDCs add it to
+       the setup and hold uncertainty between the two clocks.
+     - Sign-off setup and hold between the clocks in ``func`` (first full pass).
+

@@ -21,16 +21,17 @@ Clocks and resets
    * - ``lite_clk``
      - in
      - AXI4-Lite clock, ``clk`` divided by two (17.02 ns). Every rising edge of
-       ``lite_clk`` coincides with a rising edge of ``clk`` at the ports. The two
-       clocks are timed together, and no crossing between them uses a synchronizer.
+       ``lite_clk`` coincides with a rising edge of ``clk`` at the ports, within the
+       port skew given under Integration. The two clocks are timed together, and no
+       crossing between them uses a synchronizer.
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserts asynchronously and releases through a
-       two-stage synchronizer clocked by ``clk``.
+     - Core reset, active low. Synchronized to ``clk`` on assertion and on release,
+       see Resets.
    * - ``lite_rst_n``
      - in
-     - AXI4-Lite domain reset, active low. Asserts asynchronously and releases through
-       a two-stage synchronizer clocked by ``lite_clk``.
+     - AXI4-Lite domain reset, active low. Synchronized to ``lite_clk`` on assertion
+       and on release, see Resets.
 
 Pixel stream
 ------------
@@ -58,9 +59,28 @@ The pixel port is an AXI4-Stream slave on ``clk``. It is placed on the west edge
 
 A region is 6,144 beats, sent row by row. Beat ``b`` holds pixels
 ``x = 8 (b mod 32)`` to ``x + 7`` of row ``y = b / 32``, with pixel ``x + p`` in
-bits ``8p + 7`` to ``8p``. The region always ends after beat 6143. If ``tlast`` is
-high on another beat, or low on beat 6143, ``STATUS.LAST`` is set and the beat count
-still decides where the region ends.
+bits ``8p + 7`` to ``8p``. The stream has no start marker, so ``tlast`` frames the
+regions. A region is taken only when ``tlast`` is high on beat 6143 and on no earlier
+beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Outcome
+   * - ``tlast`` on beat 6143 alone
+     - The region is complete.
+   * - ``tlast`` on an earlier beat
+     - The beats up to and including that beat are dropped, ``STATUS.LAST`` is set
+       in the next cycle, and the next beat is beat 0 of a new region.
+   * - ``tlast`` low on beat 6143
+     - That beat and every later one up to and including the next beat with
+       ``tlast`` are dropped, ``STATUS.LAST`` is set in the cycle after beat 6143,
+       and the beat after the ``tlast`` is beat 0 of a new region.
+
+Dropped beats are accepted with ``tready`` high, and a corner word already taken is
+kept for the next region. A stream that was cut off, for example by a core reset in
+mid-region, therefore falls back into step at its next ``tlast``.
 
 Corner port
 -----------
@@ -282,6 +302,11 @@ register shows core state.
    * - 1
      - ``PRIO``
      - Lane that wins a bank conflict. The arbiter reads it in every cycle.
+   * - 2
+     - ``START``
+     - Write 1 to let the corner port take the corner word of one job. Reads 1 from
+       the write until the corner word has been taken. Writing 0, or 1 while the bit
+       reads 1, has no effect. A core reset clears it.
 
 ``STATUS`` fields. The W1C bits are set by the core and cleared by writing 1.
 
@@ -323,7 +348,7 @@ register shows core state.
    * - 6
      - ``LAST``
      - W1C
-     - ``s_axis_pix_tlast`` was not high on beat 6143 alone.
+     - ``s_axis_pix_tlast`` was not high on beat 6143 alone, and beats were dropped.
 
 Homography format
 ~~~~~~~~~~~~~~~~~
@@ -342,22 +367,29 @@ is a 32-bit two's complement number with 28 fractional bits.
 Job sequence
 ------------
 
-1. Software sets ``GRID``, ``REFINE`` and ``IRQ_EN``, then sets ``CTRL.ENABLE``.
-2. While ``ENABLE`` is set and no job runs, ``s_axis_pix_tready`` and
-   ``corner_ready`` are high. The pixel port takes exactly 6,144 beats and then holds
-   ``tready`` low. The corner port takes corner words until the job starts, and the
-   last word taken is used.
-3. The job starts in the cycle after both the region and a corner word are complete.
-   ``GRID`` and ``REFINE`` are sampled at that point, and ``STATUS.BUSY`` rises.
-4. The corners are checked and the homography is fitted from them. A corner set that
+1. Software sets ``IRQ_EN`` and ``CTRL.ENABLE``.
+2. While ``ENABLE`` is set and no job runs, ``s_axis_pix_tready`` is high until a
+   region is complete, and then low until the job that uses it has ended.
+3. For each job, software writes ``GRID`` and ``REFINE`` and then writes 1 to
+   ``CTRL.START``. It may do so before, during or after the region's pixels.
+4. While ``ENABLE`` and ``START`` are set and no job runs, ``corner_ready`` is high
+   until one corner word has been taken. In the cycle that takes the word, the core
+   copies ``GRID`` and ``REFINE``, and the job uses only these copies. ``START`` then
+   reads 0.
+5. The job starts in the cycle after both the region and the corner word are
+   complete, and ``STATUS.BUSY`` rises.
+6. The corners are checked and the homography is fitted from them. A corner set that
    fails ends the job with ``STATUS.CORNERS`` and ``STATUS.DONE`` and no beat.
-5. Each refinement round samples the top timing row and the right timing column at
+7. Each refinement round samples the top timing row and the right timing column at
    four points a module, finds the edges and solves the normal equations of the
    corners and the edges.
-6. The lanes walk every module center, and the module stream sends one beat per grid
+8. The lanes walk every module center, and the module stream sends one beat per grid
    row.
-7. When the last beat has been accepted, ``STATUS.DONE`` is set, ``JOBS`` counts up,
-   ``BUSY`` falls and the ports take the next region.
+9. When the last beat has been accepted, ``STATUS.DONE`` is set, ``JOBS`` counts up,
+   ``BUSY`` falls and the pixel port takes the next region.
+
+The next region can therefore load while software answers ``irq``. A job never starts
+on settings that software has not confirmed with ``START``.
 
 The symbol is expected in this orientation: the left column and bottom row are dark,
 the top row alternates starting with a dark module at column 0, and the right column
@@ -384,11 +416,15 @@ Requests that meet
    * - ``CTRL.PRIO`` written while a job runs
      - Takes effect in the arbiter two ``clk`` cycles after the write response
        at the latest. Module bits are unchanged.
-   * - ``GRID`` or ``REFINE`` written while a job runs
-     - Used from the next job on.
+   * - ``GRID`` or ``REFINE`` written while a job runs, or after ``START``
+     - Used by the first job whose corner word is taken after the write.
+   * - ``CTRL.START`` written while a job runs
+     - The corner port takes the next job's word once the running job has ended.
+   * - ``CTRL.ENABLE`` cleared while ``START`` reads 1
+     - No corner word is taken, and ``START`` stays set until one is.
    * - Corner word before, during or after the pixels
-     - The order is free. A later corner word replaces an earlier one until the job
-       starts.
+     - The order is free. The port takes one word for each ``START``, and holds
+       ``corner_ready`` low after it until the job has ended.
    * - A new region offered while a job runs
      - ``s_axis_pix_tready`` stays low until the job has ended.
    * - ``m_axis_mod_tready`` held low during a walk
@@ -402,7 +438,13 @@ Requests that meet
 Resets
 ------
 
-Each reset can be applied alone or with the other one.
+Each reset can be applied alone or with the other one, at any time relative to
+either clock. Each is synchronized to its own clock on assertion as well as on
+release. Its first synchronizer stage samples the port, the second raises a
+request one cycle later, and the third clears the domain's flip-flops one cycle
+after that. While the request or the clear of one domain is asserted, the other
+domain holds or blocks every value it takes from it, so a flip-flop that keeps
+running never samples one that is being cleared.
 
 .. list-table::
    :header-rows: 1
@@ -411,28 +453,43 @@ Each reset can be applied alone or with the other one.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 3 ``clk`` cycles
+     - 4 ``clk`` cycles
      - Aborts the running job and resets the loader, lanes, arbiter, solver and
        module stream. Pixel banks keep their contents, which the next job
-       overwrites. A partly loaded region is dropped, and the next region starts
-       at beat 0. ``m_axis_mod_tvalid`` falls at once, so a grid can end without
-       ``tlast``, and the decoder must be reset with the core. Registers of the
-       AXI4-Lite domain keep their values. ``JOBS``, ``CONFLICTS``,
-       ``WALK_CYCLES``, ``H0`` to ``H7`` and ``STATUS.BUSY`` read 0.
+       overwrites. A partly loaded region is dropped, and the loader counts the next
+       beat as beat 0, so a stream cut off in mid-region is dropped up to its next
+       ``tlast`` (see Pixel stream). A corner word already taken and a pending
+       ``CTRL.START`` are dropped. ``m_axis_mod_tvalid`` falls, so a grid can end
+       without ``tlast``, and the decoder must be reset with the core. Registers of
+       the AXI4-Lite domain keep their values, and no ``STATUS`` bit is set by the
+       reset. ``EDGES``, ``JOBS``, ``CONFLICTS``, ``WALK_CYCLES``, ``H0`` to ``H7``
+       and ``STATUS.BUSY`` read 0 from the first ``lite_clk`` edge that sees the
+       request.
    * - ``lite_rst_n`` alone
-     - 3 ``lite_clk`` cycles
+     - 4 ``lite_clk`` cycles
      - Returns every AXI4-Lite register to its reset value and drops a transfer in
-       progress. ``CTRL.ENABLE`` is then 0, so a running job completes but no new
-       region is taken. A status event that the core raises during the reset is
-       lost.
+       progress. From the request on, the core takes ``CTRL.ENABLE`` and
+       ``CTRL.START`` as 0 and keeps the last value of ``CTRL.PRIO``, so a running
+       job completes but no new region or corner word is taken. A status event that
+       the core raises during the reset is lost.
 
-While a reset is asserted, and until its synchronizer has released it, the ports
-behind it take no transfer: ``s_axis_pix_tready`` and ``corner_ready`` stay low for
-``rst_n``, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for
-``lite_rst_n``. The first transfer can be taken in the cycle after the ready output
-rises. The minimum lengths cover the two synchronizer stages and one cycle of margin;
-every other flip-flop resets asynchronously. A core event that has been stretched to
-two ``clk`` cycles for the AXI4-Lite domain is lost if either reset asserts during it.
+From just after the third edge of the domain's clock that samples the reset low
+until its synchronizer has released it, the ports behind it take no transfer:
+``s_axis_pix_tready`` and ``corner_ready`` stay low for ``rst_n``, and
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for ``lite_rst_n``. A
+transfer taken at one of the first three edges is dropped by the reset. The first
+transfer after the reset can be taken in the cycle after the ready output rises. The minimum length covers the three synchronizer stages and one cycle with the
+clear asserted. A core event that has been stretched to two ``clk`` cycles for the
+AXI4-Lite domain is lost if either reset asserts during it.
 
-The resets must be released with the clocks running. In ``test_mode`` the
-synchronizers are bypassed.
+The resets must be applied with the clocks running. In ``test_mode`` each port
+drives its domain's clear directly and no value is held, so scan controls every
+flip-flop.
+
+Integration
+-----------
+
+The chip's divider drives ``clk`` and ``lite_clk`` to their ports with rising edges
+that coincide within 0.2 ns either way (port skew). The block is signed off with this
+skew added to the uncertainty of every path between the two clocks, for setup and
+for hold.

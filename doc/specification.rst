@@ -375,9 +375,21 @@ The ``lite_clk`` tree is balanced to the mean ``clk`` insertion delay within the
 0.7 ns skew cap, so that hold and setup between the two clocks are met without
 delay cells on every crossing path.
 
-Each reset asserts asynchronously and releases through a two-stage synchronizer of
-its own domain. In ``test_mode`` the synchronizers are bypassed. The minimum lengths
-and the effect of each reset alone are given in the interface document.
+Each reset passes a three-stage synchronizer of its own domain on assertion as well
+as on release, so a domain's flip-flops clear and restart only just after one of its
+own clock edges. The second stage is a request that the other domain sees one cycle
+before the third stage clears the flip-flops. While the request or the clear is
+asserted, the core takes ``CTRL.ENABLE`` and ``CTRL.START`` as 0 and keeps its copy
+of ``CTRL.PRIO``, and the ``lite_clk`` domain drops core events and reads every core
+value as 0. No flip-flop of a running domain therefore samples one that is being
+cleared, which static timing would not show, because it does not time a clear pin
+through to the other domain. In ``test_mode`` the synchronizers are bypassed and
+nothing is held. The minimum lengths and the effect of each reset alone are given in
+the interface document.
+
+The clock ports may be up to 0.2 ns apart either way (see Integration in the
+interface document). The constraints add this port skew to the setup and hold
+uncertainty between ``clk`` and ``lite_clk``.
 
 Every flip-flop is a scan flip-flop. Clock gates are ``sg13g2_slgcp_1`` behind
 ``tg_clock_gate``, with the test enable on ``scan_en``. The eight chains hold one

@@ -74,16 +74,86 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def frame(stream):
+    """Frame a stream of (word, tlast, reset) beats as the loader does.
+
+    Gives the first beat of each complete region, and for every beat whether it completes a
+    region and whether it raises STATUS.LAST. A reset before a beat makes it beat 0.
+    """
+    starts = []
+    marks = []
+    count = 0
+    skipping = False
+    for index, (_, tlast, reset) in enumerate(stream):
+        if reset:
+            count = 0
+            skipping = False
+        complete = False
+        last = False
+        if skipping:
+            skipping = not tlast
+        elif tlast or count == BEATS - 1:
+            complete = tlast and count == BEATS - 1
+            last = not complete
+            skipping = not tlast
+            if complete:
+                starts.append(index - count)
+            count = 0
+        else:
+            count += 1
+        marks.append((complete, last))
+    return starts, marks
+
+
+def framed_stream(images, rng):
+    # Precede the regions with streams that break the framing in each way
+    stream = []
+    for region, image in enumerate(images):
+        words = beats(image)
+        kind = region % 4
+        if kind == 1:
+            # Run past beat 6143 without tlast, then 20 more beats up to a tlast
+            stream += [(rng.getrandbits(64), index == BEATS + 19, False) for index in range(BEATS + 20)]
+        elif kind == 2:
+            # Cut a region off with tlast on beat 99, then cut the region itself by a core reset
+            # before its beat 3000, so its own tlast comes early
+            stream += [(rng.getrandbits(64), index == 99, False) for index in range(100)]
+            stream += [(word, index == BEATS - 1, index == 3000) for index, word in enumerate(words)]
+        elif kind == 3:
+            # Give tlast on a single beat
+            stream.append((rng.getrandbits(64), True, False))
+        stream += [(word, index == BEATS - 1, False) for index, word in enumerate(words)]
+    return stream
+
+
 def write_vectors(directory, seed, regions):
     rng = random.Random(seed)
     os.makedirs(directory, exist_ok=True)
+    images = []
     for region in range(regions):
         image = test_image(region % 4, rng)
+        images.append(image)
         write_hex(os.path.join(directory, f"region{region}_beats.hex"), beats(image), 16)
         flat = [word for bank in bank_words(image) for word in bank]
         write_hex(os.path.join(directory, f"region{region}_banks.hex"), flat, 16)
         write_hex(os.path.join(directory, f"region{region}_tiles.hex"), tile_words(image), 4)
         print(f"loader model: region {region} written (image kind {region % 4})", flush=True)
+
+    # Write the framed stream with flags in bits 67:64: reset before the beat, LAST, complete, tlast
+    stream = framed_stream(images, rng)
+    starts, marks = frame(stream)
+    if len(starts) != regions:
+        raise AssertionError(f"{len(starts)} complete regions in the stream, expected {regions}")
+    for region, start in enumerate(starts):
+        if [word for word, _, _ in stream[start:start + BEATS]] != beats(images[region]):
+            raise AssertionError(f"region {region} is not framed at its own beats")
+    words = []
+    for (word, tlast, reset), (complete, last) in zip(stream, marks):
+        flags = (int(reset) << 3) | (int(last) << 2) | (int(complete) << 1) | int(tlast)
+        words.append((flags << 64) | word)
+    write_hex(os.path.join(directory, "stream.hex"), words, 17)
+    print(f"loader model: stream of {len(stream)} beats written, {len(starts)} complete regions, "
+          f"{sum(last for _, last in marks)} LAST events", flush=True)
 
 
 def self_check():
@@ -104,6 +174,20 @@ def self_check():
             assert len({bank for bank, _ in fetch}) == len(fetch)
     print("loader model: interleave covers every bank word once, 2x2 fetches hit distinct banks",
           flush=True)
+
+    # Check the framing rules on short cases
+    region = [(0, index == BEATS - 1, False) for index in range(BEATS)]
+    assert frame(region) == ([0], [(False, False)] * (BEATS - 1) + [(True, False)])
+    early = [(0, True, False)] + region
+    starts, marks = frame(early)
+    assert starts == [1] and marks[0] == (False, True)
+    overrun = [(0, False, False)] * (BEATS + 2) + [(0, True, False)] + region
+    starts, marks = frame(overrun)
+    assert starts == [BEATS + 3] and sum(last for _, last in marks) == 1 and marks[BEATS - 1] == (False, True)
+    cut = region[:10] + [(0, False, True)] + region[1:]
+    starts, marks = frame(cut)
+    assert starts == [10] and not any(last for _, last in marks)
+    print("loader model: framing by tlast drops early, late and cut-off regions", flush=True)
 
 
 def main():

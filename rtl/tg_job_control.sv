@@ -63,7 +63,6 @@ module tg_job_control #(
 
   state_t     state;
   state_t     state_next;
-  logic [1:0] refine;
   logic [1:0] round;
   logic       settle;
   logic       quiet;
@@ -92,7 +91,7 @@ module tg_job_control #(
         if (fit_done) begin
           if (fit_corner_fail || fit_pivot_fail) begin
             state_next = IDLE;
-          end else if (refine == 2'd0) begin
+          end else if (refine_cfg == 2'd0) begin
             state_next = WALK_START;
           end else begin
             state_next = ROUND_OPEN;
@@ -120,7 +119,11 @@ module tg_job_control #(
       end
       ROUND_WAIT: begin
         if (fit_done) begin
-          state_next = (round == refine) ? WALK_START : ROUND_OPEN;
+          if (round == refine_cfg) begin
+            state_next = WALK_START;
+          end else begin
+            state_next = ROUND_OPEN;
+          end
         end
       end
       WALK_START: begin
@@ -137,15 +140,17 @@ module tg_job_control #(
     endcase
   end
 
-  // Step the job and sample the grid at its start
+  // Run the job on the settings that the loader took with its corner word
+  // They change only when the corner port takes a word, which it does only between jobs.
+  assign cols = cols_cfg;
+  assign rows = rows_cfg;
+
+  // Step the job
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       accept <= 1'b0;
       busy <= 1'b0;
-      cols <= 6'd32;
-      rows <= 6'd32;
-      refine <= 2'd0;
       round <= 2'd0;
       settle <= 1'b0;
       quiet_q <= 1'b0;
@@ -157,9 +162,6 @@ module tg_job_control #(
       settle <= state == SAMPLE_START;
       quiet_q <= quiet && state == SAMPLE_WAIT;
       if (state == IDLE && state_next == CORNER_FIT) begin
-        cols <= cols_cfg;
-        rows <= rows_cfg;
-        refine <= refine_cfg;
         round <= 2'd0;
       end
       if (state == ROUND_OPEN) begin

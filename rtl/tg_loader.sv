@@ -11,6 +11,10 @@ module tg_loader (
   input  logic         corner_valid,
   output logic         corner_ready,
   input  logic         accept,
+  input  logic         start,
+  input  logic [5:0]   grid_cols,
+  input  logic [5:0]   grid_rows,
+  input  logic [1:0]   refine,
   input  logic         job_start,
   output logic [11:0]  load_we,
   output logic [8:0]   load_addr,
@@ -21,6 +25,10 @@ module tg_loader (
   output logic         region_ready,
   output logic         corners_ready,
   output logic [143:0] corners,
+  output logic [5:0]   job_cols,
+  output logic [5:0]   job_rows,
+  output logic [1:0]   job_refine,
+  output logic         start_taken,
   output logic         ev_last
 );
 
@@ -29,6 +37,11 @@ module tg_loader (
   logic [7:0] beat_row;
   logic [4:0] beat_column;
   logic       final_beat;
+  logic       skipping;
+  logic       beat_take;
+  logic       region_done;
+  logic       frame_early;
+  logic       frame_overrun;
   logic [1:0] word_phase;
   logic [8:0] word_addr;
   logic [1:0] group_phase;
@@ -39,21 +52,21 @@ module tg_loader (
   logic       region_full;
   logic       region_full_next;
   logic       corners_held_next;
+  logic       start_used;
+  logic       start_used_next;
+  logic       taken_first;
   logic       corner_clk;
 
   logic       beat_valid;
-  logic       beat_tlast;
-  logic       beat_final;
+  logic       beat_complete;
   logic [7:0] beat_tile;
   logic       beat_opens;
   logic       beat_closes;
-  logic       last_error;
-  logic       last_mismatch;
 
   logic [7:0] span_min;
   logic [7:0] span_max;
   logic       span_valid;
-  logic       span_final;
+  logic       span_complete;
   logic [7:0] span_tile;
   logic       span_opens;
   logic       span_closes;
@@ -62,9 +75,9 @@ module tg_loader (
   logic [7:0] beat_min;
   logic [7:0] beat_max;
 
-  logic [15:0][7:0] band_min;
-  logic [15:0][7:0] band_max;
-  logic [15:0]      band_clk;
+  wire  [127:0] band_min;
+  wire  [127:0] band_max;
+  logic [15:0]  band_clk;
   logic [7:0] tile_min;
   logic [7:0] tile_max;
 
@@ -80,6 +93,24 @@ module tg_loader (
   assign pixel_take = s_axis_pix_tvalid & s_axis_pix_tready;
   assign corner_take = corner_valid & corner_ready;
   assign final_beat = (beat_row == 8'd191) && (beat_column == 5'd31);
+
+  // Frame the region by tlast
+  // Only beat 6143 with tlast completes a region. An earlier tlast, or a beat 6143 without it,
+  // restarts the count, and beats after such a beat 6143 are dropped up to the next tlast.
+  assign beat_take = pixel_take & ~skipping;
+  assign region_done = beat_take & final_beat & s_axis_pix_tlast;
+  assign frame_early = beat_take & ~final_beat & s_axis_pix_tlast;
+  assign frame_overrun = beat_take & final_beat & ~s_axis_pix_tlast;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipping <= 1'b0;
+    end else if (frame_overrun) begin
+      skipping <= 1'b1;
+    end else if (pixel_take && s_axis_pix_tlast) begin
+      skipping <= 1'b0;
+    end
+  end
 
   // Step the word counters for k = 32 (py >> 2) + px / 8
   always_comb begin
@@ -104,8 +135,8 @@ module tg_loader (
       word_addr <= '0;
       group_phase <= '0;
       group_addr <= '0;
-    end else if (pixel_take) begin
-      if (final_beat) begin
+    end else if (beat_take) begin
+      if (final_beat || s_axis_pix_tlast) begin
         beat_row <= '0;
         beat_column <= '0;
         word_phase <= '0;
@@ -135,26 +166,44 @@ module tg_loader (
   end
 
   // Decide the next ready levels
-  assign region_full_next = (region_full | (pixel_take & final_beat)) & ~job_start;
+  assign region_full_next = (region_full | region_done) & ~job_start;
   assign corners_held_next = (corners_ready | corner_take) & ~job_start;
 
-  // Register both readies. The corner port closes as soon as a region and a corner
-  // word are both held, so the job always uses the last word taken.
+  // Remember a take until START reads 0
+  // START clears in the lite domain up to two clk cycles after the take, and the port must not
+  // take a second word on the old START in between.
+  assign start_used_next = (start_used | corner_take) & start;
+
+  // Register both readies. The corner port takes one word for each START and then waits for
+  // the job that uses it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       region_full <= 1'b0;
       corners_ready <= 1'b0;
+      start_used <= 1'b0;
       s_axis_pix_tready <= 1'b0;
       corner_ready <= 1'b0;
     end else begin
       region_full <= region_full_next;
       corners_ready <= corners_held_next;
+      start_used <= start_used_next;
       s_axis_pix_tready <= accept & ~job_start & ~region_full_next;
-      corner_ready <= accept & ~job_start & ~(region_full_next & corners_held_next);
+      corner_ready <= accept & start & ~job_start & ~corners_held_next & ~start_used_next;
     end
   end
 
-  // Keep the newest corner word
+  // Stretch each take to two clk cycles, so that exactly one lite_clk edge clears START
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_first <= 1'b0;
+      start_taken <= 1'b0;
+    end else begin
+      taken_first <= corner_take;
+      start_taken <= corner_take | taken_first;
+    end
+  end
+
+  // Keep the corner word with the grid and refinement settings of its cycle
   tg_clock_gate corner_gate (
     .clk         (clk),
     .enable      (corner_take),
@@ -165,8 +214,14 @@ module tg_loader (
   always_ff @(posedge corner_clk or negedge rst_n) begin
     if (!rst_n) begin
       corners <= '0;
+      job_cols <= 6'd32;
+      job_rows <= 6'd32;
+      job_refine <= 2'd2;
     end else begin
       corners <= corner_data;
+      job_cols <= grid_cols;
+      job_rows <= grid_rows;
+      job_refine <= refine;
     end
   end
 
@@ -177,21 +232,21 @@ module tg_loader (
       load_we <= '0;
       load_addr <= '0;
       beat_valid <= 1'b0;
-      beat_tlast <= 1'b0;
-      beat_final <= 1'b0;
+      beat_complete <= 1'b0;
       beat_tile <= '0;
       beat_opens <= 1'b0;
       beat_closes <= 1'b0;
+      ev_last <= 1'b0;
     end else begin
       load_wdata <= s_axis_pix_tdata;
-      load_we <= pixel_take ? (12'd1 << bank) : 12'd0;
+      load_we <= beat_take ? (12'd1 << bank) : 12'd0;
       load_addr <= word_addr;
-      beat_valid <= pixel_take;
-      beat_tlast <= s_axis_pix_tlast;
-      beat_final <= final_beat;
+      beat_valid <= beat_take;
+      beat_complete <= region_done;
       beat_tile <= {beat_row[7:4], beat_column[4:1]};
       beat_opens <= (beat_row[3:0] == 4'd0) && !beat_column[0];
       beat_closes <= (beat_row[3:0] == 4'd15) && beat_column[0];
+      ev_last <= frame_early | frame_overrun;
     end
   end
 
@@ -210,37 +265,24 @@ module tg_loader (
     beat_max = larger(larger(pair_max[0], pair_max[1]), larger(pair_max[2], pair_max[3]));
   end
 
-  // Check tlast against beat 6143
-  assign last_mismatch = beat_valid && (beat_tlast != beat_final);
-
+  // Carry the beat extremes to the band stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
-      span_final <= 1'b0;
+      span_complete <= 1'b0;
       span_min <= '0;
       span_max <= '0;
       span_tile <= '0;
       span_opens <= 1'b0;
       span_closes <= 1'b0;
-      last_error <= 1'b0;
-      ev_last <= 1'b0;
     end else begin
       span_valid <= beat_valid;
-      span_final <= beat_valid & beat_final;
+      span_complete <= beat_complete;
       span_min <= beat_min;
       span_max <= beat_max;
       span_tile <= beat_tile;
       span_opens <= beat_opens;
       span_closes <= beat_closes;
-
-      // Report a tlast error once, when the region ends
-      if (beat_valid && beat_final) begin
-        ev_last <= last_error | last_mismatch;
-        last_error <= 1'b0;
-      end else begin
-        ev_last <= 1'b0;
-        last_error <= last_error | last_mismatch;
-      end
     end
   end
 
@@ -250,12 +292,16 @@ module tg_loader (
       tile_min = span_min;
       tile_max = span_max;
     end else begin
-      tile_min = smaller(span_min, band_min[span_tile[3:0]]);
-      tile_max = larger(span_max, band_max[span_tile[3:0]]);
+      tile_min = smaller(span_min, band_min[{span_tile[3:0], 3'b000} +: 8]);
+      tile_max = larger(span_max, band_max[{span_tile[3:0], 3'b000} +: 8]);
     end
   end
 
+  // Hold one tile of the band per column, each on its own gated clock
   for (genvar column = 0; column < 16; column++) begin : band
+    logic [7:0] low;
+    logic [7:0] high;
+
     tg_clock_gate band_gate (
       .clk         (clk),
       .enable      (span_valid && (span_tile[3:0] == 4'(column))),
@@ -265,13 +311,16 @@ module tg_loader (
 
     always_ff @(posedge band_clk[column] or negedge rst_n) begin
       if (!rst_n) begin
-        band_min[column] <= '0;
-        band_max[column] <= '0;
+        low <= '0;
+        high <= '0;
       end else begin
-        band_min[column] <= tile_min;
-        band_max[column] <= tile_max;
+        low <= tile_min;
+        high <= tile_max;
       end
     end
+
+    assign band_min[8*column +: 8] = low;
+    assign band_max[8*column +: 8] = high;
   end
 
   // Write the tile word on its last beat
@@ -287,13 +336,13 @@ module tg_loader (
     end
   end
 
-  // Raise region_ready with the last tile write
+  // Raise region_ready with the last tile write of a complete region
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       region_ready <= 1'b0;
     end else if (job_start) begin
       region_ready <= 1'b0;
-    end else if (span_final) begin
+    end else if (span_complete) begin
       region_ready <= 1'b1;
     end
   end

@@ -5,6 +5,8 @@ module tg_regs (
   input  logic             rst_n,
   input  logic             lite_clk,
   input  logic             lite_rst_n,
+  input  logic             core_hold,
+  input  logic             lite_hold,
 
   // Let protection, byte offset and unmapped data bits go unread
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,18 +32,20 @@ module tg_regs (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic             irq,
 
-  output logic             ctrl_enable,
-  output logic             ctrl_prio,
+  output logic             core_enable,
+  output logic             core_start,
+  output logic             core_prio,
   output logic [5:0]       grid_cols,
   output logic [5:0]       grid_rows,
   output logic [1:0]       refine,
 
+  input  logic             start_taken,
   input  logic             busy,
   input  logic [8:0]       edge_count,
   input  logic [15:0]      job_count,
   input  logic [15:0]      conflict_count,
   input  logic [15:0]      walk_cycles,
-  input  logic [7:0][31:0] h,
+  input  logic [255:0]     h,
 
   input  logic             ev_done,
   input  logic             ev_corners,
@@ -67,6 +71,7 @@ module tg_regs (
   logic [6:1] event_pulse;
   logic [6:1] event_delayed;
   logic [6:1] event_stretched;
+  logic [6:1] event_seen;
 
   logic       aw_held;
   logic [9:0] aw_word;
@@ -88,9 +93,14 @@ module tg_regs (
   logic       bvalid_next;
   logic       rvalid_next;
 
+  logic       ctrl_enable;
+  logic       ctrl_prio;
+  logic       ctrl_start;
+  logic       start_write;
   logic [6:1] status;
   logic [6:1] irq_enable;
   logic [6:1] status_clear;
+  logic [31:0] core_value;
   logic [31:0] read_value;
 
   // Collect core events
@@ -111,6 +121,22 @@ module tg_regs (
     end else begin
       event_delayed <= event_pulse;
       event_stretched <= event_pulse | event_delayed;
+    end
+  end
+
+  // Drop core events while the core is held
+  assign event_seen = event_stretched & {6{~core_hold}};
+
+  // Pass ENABLE and START to the core as 0 while the lite domain is held
+  assign core_enable = ctrl_enable & ~lite_hold;
+  assign core_start = ctrl_start & ~lite_hold;
+
+  // Keep the core copy of PRIO while the lite domain is held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_prio <= 1'b0;
+    end else if (!lite_hold) begin
+      core_prio <= ctrl_prio;
     end
   end
 
@@ -200,6 +226,21 @@ module tg_regs (
     end
   end
 
+  // Hold START from a write of 1 until the core takes the corner word
+  // The take wins over a write in the same cycle, because START still reads 1 then. A held core
+  // drops its word, so START is cleared for as long as the hold lasts.
+  assign start_write = write_go && write_word == WORD_CTRL && write_strb[0] && write_data[2];
+
+  always_ff @(posedge lite_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
+      ctrl_start <= 1'b0;
+    end else if (core_hold || start_taken) begin
+      ctrl_start <= 1'b0;
+    end else if (start_write) begin
+      ctrl_start <= 1'b1;
+    end
+  end
+
   // Set and clear status bits
   // A core event and a write of one to the same bit in one lite_clk cycle leave the bit set, so no
   // event is lost. Nothing sets STATUS.OUTSIDE in this revision.
@@ -208,30 +249,42 @@ module tg_regs (
       status <= '0;
       irq <= 1'b0;
     end else begin
-      status <= event_stretched | (status & ~status_clear);
+      status <= event_seen | (status & ~status_clear);
       irq <= |(status & irq_enable);
+    end
+  end
+
+  // Select the core value, read as 0 while the core is held
+  always_comb begin
+    core_value = '0;
+    case (s_axil_araddr[11:2])
+      WORD_STATUS: core_value[0] = busy;
+      WORD_EDGES: core_value[8:0] = edge_count;
+      WORD_JOBS: core_value[15:0] = job_count;
+      WORD_CONFLICTS: core_value[15:0] = conflict_count;
+      WORD_WALK_CYCLES: core_value[15:0] = walk_cycles;
+      default: begin
+        if (s_axil_araddr[11:5] == WORD_H0[9:3]) begin
+          core_value = h[{s_axil_araddr[4:2], 5'b00000} +: 32];
+        end
+      end
+    endcase
+    if (core_hold) begin
+      core_value = '0;
     end
   end
 
   // Select the read word
   always_comb begin
-    read_value = '0;
+    read_value = core_value;
     case (s_axil_araddr[11:2])
       WORD_ID: read_value = BLOCK_ID;
-      WORD_CTRL: read_value[1:0] = {ctrl_prio, ctrl_enable};
-      WORD_STATUS: read_value[6:0] = {status[6], 1'b0, status[4:1], busy};
+      WORD_CTRL: read_value[2:0] = {ctrl_start, ctrl_prio, ctrl_enable};
+      WORD_STATUS: read_value[6:1] = {status[6], 1'b0, status[4:1]};
       WORD_IRQ_EN: read_value[6:1] = irq_enable;
       WORD_GRID: read_value[13:0] = {grid_rows, 2'b00, grid_cols};
       WORD_REFINE: read_value[1:0] = refine;
-      WORD_EDGES: read_value[8:0] = edge_count;
-      WORD_JOBS: read_value[15:0] = job_count;
-      WORD_CONFLICTS: read_value[15:0] = conflict_count;
-      WORD_WALK_CYCLES: read_value[15:0] = walk_cycles;
-      default: begin
-        if (s_axil_araddr[11:5] == WORD_H0[9:3]) begin
-          read_value = h[s_axil_araddr[4:2]];
-        end
-      end
+      default: read_value = core_value;
     endcase
   end
 

@@ -55,14 +55,23 @@ module trammel_gfs #(
 
   localparam int BANKS = 12;
 
-  // Reset and configuration
+  // Resets and holds
   logic                         core_rst_n;
   logic                         lite_domain_rst_n;
+  logic                         core_hold;
+  logic                         lite_hold;
+
+  // Configuration
   logic                         ctrl_enable;
+  logic                         ctrl_start;
   logic                         ctrl_prio;
   logic [5:0]                   grid_cols;
   logic [5:0]                   grid_rows;
   logic [1:0]                   refine;
+  logic [5:0]                   job_cols;
+  logic [5:0]                   job_rows;
+  logic [1:0]                   job_refine;
+  logic                         start_taken;
 
   // Loader to banks, tile copies and solver
   logic [BANKS-1:0]             load_we;
@@ -144,14 +153,16 @@ module trammel_gfs #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .hold      (core_hold)
   );
 
   tg_reset_sync u_lite_reset (
     .clk       (lite_clk),
     .rst_n_in  (lite_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (lite_domain_rst_n)
+    .rst_n_out (lite_domain_rst_n),
+    .hold      (lite_hold)
   );
 
   // Loader
@@ -167,6 +178,10 @@ module trammel_gfs #(
     .corner_valid      (corner_valid),
     .corner_ready      (corner_ready),
     .accept            (accept),
+    .start             (ctrl_start),
+    .grid_cols         (grid_cols),
+    .grid_rows         (grid_rows),
+    .refine            (refine),
     .job_start         (job_start),
     .load_we           (load_we),
     .load_addr         (load_addr),
@@ -177,6 +192,10 @@ module trammel_gfs #(
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
     .corners           (corners),
+    .job_cols          (job_cols),
+    .job_rows          (job_rows),
+    .job_refine        (job_refine),
+    .start_taken       (start_taken),
     .ev_last           (ev_last)
   );
 
@@ -293,9 +312,9 @@ module trammel_gfs #(
     .region_ready   (region_ready),
     .corners_ready  (corners_ready),
     .ctrl_enable    (ctrl_enable),
-    .cols_cfg       (grid_cols),
-    .rows_cfg       (grid_rows),
-    .refine_cfg     (refine),
+    .cols_cfg       (job_cols),
+    .rows_cfg       (job_rows),
+    .refine_cfg     (job_refine),
     .accept         (accept),
     .job_start      (job_start),
     .busy           (busy),
@@ -353,6 +372,8 @@ module trammel_gfs #(
     .rst_n          (core_rst_n),
     .lite_clk       (lite_clk),
     .lite_rst_n     (lite_domain_rst_n),
+    .core_hold      (core_hold),
+    .lite_hold      (lite_hold),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awprot  (s_axil_awprot),
     .s_axil_awvalid (s_axil_awvalid),
@@ -373,11 +394,13 @@ module trammel_gfs #(
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
-    .ctrl_enable    (ctrl_enable),
-    .ctrl_prio      (ctrl_prio),
+    .core_enable    (ctrl_enable),
+    .core_start     (ctrl_start),
+    .core_prio      (ctrl_prio),
     .grid_cols      (grid_cols),
     .grid_rows      (grid_rows),
     .refine         (refine),
+    .start_taken    (start_taken),
     .busy           (busy),
     .edge_count     (edge_count),
     .job_count      (job_count),

@@ -66,7 +66,7 @@ reason = "scan flip-flops replace the plain ones after global placement and the 
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
-reason = "outside pins; each reset asserts at once and is released by tg_reset_sync in its own domain"
+reason = "outside pins; tg_reset_sync samples each reset in its own domain, on assertion and on release, through three stages"
 
 [[crossing]]
 scheme = "other"

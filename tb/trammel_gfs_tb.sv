@@ -46,11 +46,21 @@ module trammel_gfs_tb;
   localparam logic [31:0] STATUS_EVENTS = 32'h0000_007E;
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_PRIO = 32'h0000_0002;
+  localparam logic [31:0] CTRL_START = 32'h0000_0004;
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_PRESSURE = 2;
+  localparam int SINK_HOLD_LAST = 3;
 
+  // Pixel stream framing
+  localparam int TLAST_GOOD = 0;
+  localparam int TLAST_EARLY = 1;
+  localparam int TLAST_MISSING = 2;
+  localparam int EARLY_TLAST_BEAT = 2999;
+  localparam int LATE_TLAST_BEAT = 2 * BEATS - 1;
+
+  localparam int RESET_CYCLES = 4;
   localparam int LITE_TIMEOUT = 5000;
   localparam int PORT_TIMEOUT = 400000;
   localparam int DONE_TIMEOUT = 4000;
@@ -177,6 +187,9 @@ module trammel_gfs_tb;
   logic [143:0] case_corners = '0;
   int case_cols = 0;
   int case_rows = 0;
+  logic [31:0] next_words [0:CASE_WORDS-1];
+  string next_name = "";
+  logic [143:0] next_corners = '0;
 
   int region_beats = 0;
   int beat_count = 0;
@@ -192,6 +205,8 @@ module trammel_gfs_tb;
   int sink_hold = 0;
   bit sink_next = 1'b0;
   int sink_holds_done = 0;
+  int sink_hold_at = 0;
+  bit sink_release = 1'b0;
   bit stream_held = 1'b0;
   logic [33:0] stream_beat = '0;
   bit b_held = 1'b0;
@@ -202,11 +217,38 @@ module trammel_gfs_tb;
   int aw_cycle = 0;
   int w_cycle = 0;
   int ar_cycle = 0;
+  real ar_time = 0.0;
 
   logic [31:0] shadow_ctrl = '0;
   logic [31:0] shadow_irq_en = '0;
   logic [31:0] shadow_grid = GRID_RESET;
   logic [31:0] shadow_refine = REFINE_RESET;
+
+  // Synchronizer models hold each stage as it is after the last edge of its clock
+  logic [2:0] core_stages = '0;
+  logic [2:0] lite_stages = '0;
+  int core_clear_age = 100;
+  int lite_clear_age = 100;
+  real core_assert_time = -1.0;
+
+  // Region framing as the loader must see it
+  int pixel_handshakes = 0;
+  int frame_beat = 0;
+  bit frame_dropping = 1'b0;
+  bit frame_complete = 1'b0;
+  int frames_dropped = 0;
+  bit job_walks = 1'b0;
+
+  // Corner port and CTRL.START
+  int corner_handshakes = 0;
+  int corner_cycle = 0;
+  bit corner_held = 1'b0;
+  bit start_armed = 1'b0;
+  int start_writes_open = 0;
+  int start_grace = 0;
+  bit lite_was_released = 1'b1;
+  bit shadow_start = 1'b0;
+  bit start_known = 1'b1;
 
   function automatic void fail(input string reason);
     if (!failed) begin
@@ -224,11 +266,12 @@ module trammel_gfs_tb;
 
     if (live) begin
 
-      // Check ports held off during reset and synchronizer release
-      if ((!rst_n || core_release < 2) && (s_axis_pix_tready || corner_ready))
-        fail($sformatf("pixel or corner ready high %0d cycles after rst_n release", core_release));
-      if (!rst_n && m_axis_mod_tvalid)
-        fail("m_axis_mod_tvalid high during rst_n");
+      // Check the ports take nothing while the rst_n clear is asserted
+      if (core_clear_age > 0 && (s_axis_pix_tready || corner_ready))
+        fail($sformatf("pixel or corner ready high during the rst_n clear, %0d cycles after the port release",
+                       core_release));
+      if (core_clear_age > 1 && m_axis_mod_tvalid)
+        fail("m_axis_mod_tvalid high a cycle after the core clear asserted");
 
       // Check ready stays low while a job runs
       if (!rst_n)
@@ -236,13 +279,61 @@ module trammel_gfs_tb;
       if (window_on && cycle >= window_from && (s_axis_pix_tready || corner_ready))
         fail("pixel or corner ready high while a job runs");
 
-      // Count pixel beats of the region being loaded
-      if (!rst_n)
+      // Follow the framing of the pixel stream
+      if (!rst_n) begin
         region_beats = 0;
+        frame_beat = 0;
+        frame_dropping = 1'b0;
+        frame_complete = 1'b0;
+      end
+      if (frame_complete && s_axis_pix_tready)
+        fail("pixel port ready with a complete region waiting for its job");
       if (rst_n && s_axis_pix_tvalid && s_axis_pix_tready) begin
         if (region_beats == 0)
           first_pixel_cycle = cycle;
         region_beats = region_beats + 1;
+        pixel_handshakes = pixel_handshakes + 1;
+        if (frame_dropping) begin
+          if (s_axis_pix_tlast)
+            frame_dropping = 1'b0;
+        end else if (frame_beat == BEATS - 1) begin
+          frame_beat = 0;
+          if (s_axis_pix_tlast)
+            frame_complete = job_walks;
+          else begin
+            frame_dropping = 1'b1;
+            frames_dropped = frames_dropped + 1;
+          end
+        end else if (s_axis_pix_tlast) begin
+          frame_beat = 0;
+          frames_dropped = frames_dropped + 1;
+        end else
+          frame_beat = frame_beat + 1;
+      end
+
+      // Check the corner port takes one word for each CTRL.START
+      // The core may act on CTRL.START for up to five clk edges after lite_rst_n asserts, until it sees
+      // the request of the lite_rst_n synchronizer.
+      if (!lite_rst_n && lite_was_released)
+        start_grace = 5;
+      if ((!rst_n || !lite_rst_n) && start_writes_open == 0)
+        start_armed = 1'b0;
+      if (!rst_n) begin
+        corner_held = 1'b0;
+        if (start_writes_open == 0)
+          shadow_start = 1'b0;
+      end
+      if (rst_n && corner_ready && !start_armed && start_grace == 0)
+        fail("corner_ready high without CTRL.START");
+      if (rst_n && corner_ready && corner_held)
+        fail("corner_ready high again before the job of the last corner word ended");
+      if (rst_n && corner_valid && corner_ready) begin
+        corner_handshakes = corner_handshakes + 1;
+        corner_cycle = cycle;
+        corner_held = 1'b1;
+        shadow_start = 1'b0;
+        if (start_writes_open == 0)
+          start_armed = 1'b0;
       end
 
       // Check the module stream holds a waiting beat
@@ -255,6 +346,8 @@ module trammel_gfs_tb;
 
       // Record module beats
       if (rst_n && m_axis_mod_tvalid && m_axis_mod_tready) begin
+        if (!frame_complete)
+          fail("module beat accepted with no complete region behind it");
         if (beat_count < 64) begin
           beat_data[beat_count] = m_axis_mod_tdata;
           beat_user[beat_count] = m_axis_mod_tuser;
@@ -262,22 +355,17 @@ module trammel_gfs_tb;
         end
         beat_count = beat_count + 1;
         last_beat_cycle = cycle;
-        if (m_axis_mod_tlast)
+        if (m_axis_mod_tlast) begin
           window_on = 1'b0;
+          corner_held = 1'b0;
+          frame_complete = 1'b0;
+        end
       end
     end
     stream_held = live && rst_n && m_axis_mod_tvalid && !m_axis_mod_tready;
     stream_beat = {m_axis_mod_tdata, m_axis_mod_tlast, m_axis_mod_tuser};
 
-    if (!rst_n)
-      core_release = 0;
-    else if (core_release < 8)
-      core_release = core_release + 1;
-  end
-
-  // Module sink
-  // Choose tready at the strobe and apply it after the edge, so that every falling-edge reader sees it settled.
-  always @(posedge strobe) begin
+    // Choose tready for the next edge
     case (sink_mode)
       SINK_RANDOM: sink_next = ($urandom_range(0, 3) != 0);
       SINK_PRESSURE: begin
@@ -295,10 +383,27 @@ module trammel_gfs_tb;
         end else
           sink_next = !sink_next;
       end
+      SINK_HOLD_LAST: sink_next = sink_release || beat_count < sink_hold_at;
       default: sink_next = 1'b1;
     endcase
+
+    // Follow the rst_n synchronizer
+    core_stages = {core_stages[1:0], rst_n};
+    if (core_stages[2])
+      core_clear_age = 0;
+    else if (core_clear_age < 100)
+      core_clear_age = core_clear_age + 1;
+    if (!rst_n)
+      core_release = 0;
+    else if (core_release < 8)
+      core_release = core_release + 1;
+    lite_was_released = lite_rst_n;
+    if (start_grace > 0)
+      start_grace = start_grace - 1;
   end
 
+  // Module sink
+  // Apply tready after the edge, so that every falling-edge reader sees it settled.
   always @(posedge clk)
     m_axis_mod_tready <= sink_next;
 
@@ -308,11 +413,12 @@ module trammel_gfs_tb;
       lite_cycle = lite_cycle + 1;
       if (live) begin
 
-        // Check the slave takes nothing during reset and release
-        if ((!lite_rst_n || lite_release < 2) && (s_axil_awready || s_axil_wready || s_axil_arready))
-          fail($sformatf("AXI4-Lite ready high %0d lite cycles after lite_rst_n release", lite_release));
-        if (!lite_rst_n && (s_axil_bvalid || s_axil_rvalid || irq))
-          fail("bvalid, rvalid or irq high during lite_rst_n");
+        // Check the slave takes nothing while the lite_rst_n clear is asserted
+        if (lite_clear_age > 0 && (s_axil_awready || s_axil_wready || s_axil_arready))
+          fail($sformatf("AXI4-Lite ready high during the lite_rst_n clear, %0d lite cycles after the port release",
+                         lite_release));
+        if (lite_clear_age > 1 && (s_axil_bvalid || s_axil_rvalid || irq))
+          fail("bvalid, rvalid or irq high a lite cycle after the AXI4-Lite clear asserted");
 
         // Check responses are held until taken
         if (lite_rst_n && b_held && (!s_axil_bvalid || s_axil_bresp != b_response))
@@ -325,6 +431,12 @@ module trammel_gfs_tb;
       r_held = live && lite_rst_n && s_axil_rvalid && !s_axil_rready;
       r_response = {s_axil_rdata, s_axil_rresp};
 
+      // Follow the lite_rst_n synchronizer
+      lite_stages = {lite_stages[1:0], lite_rst_n};
+      if (lite_stages[2])
+        lite_clear_age = 0;
+      else if (lite_clear_age < 100)
+        lite_clear_age = lite_clear_age + 1;
       if (!lite_rst_n)
         lite_release = 0;
       else if (lite_release < 8)
@@ -347,12 +459,20 @@ module trammel_gfs_tb;
     while (lite_clk);
   endtask
 
+  // Take the time through a variable, because Verilator drops the fraction of $realtime inside an
+  // arithmetic expression.
+  function automatic real now_ns();
+    real value;
+    value = $realtime;
+    return value;
+  endfunction
+
   // Falling edges of clk fall on multiples of the period, those before a lite_clk rise on even multiples
   function automatic bit at_step(input int clk_cycles);
     longint now;
     longint step;
-    now = longint'($realtime * 1000.0 + 0.5);
-    step = longint'(period_ns * 1000.0 * clk_cycles + 0.5);
+    now = longint'($floor(now_ns() * 1000.0 + 0.5));
+    step = longint'($floor(period_ns * 1000.0 * clk_cycles + 0.5));
     return now > 0 && now % step == 0;
   endfunction
 
@@ -449,17 +569,30 @@ module trammel_gfs_tb;
     shadow_irq_en = '0;
     shadow_grid = GRID_RESET;
     shadow_refine = REFINE_RESET;
+    shadow_start = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] ctrl_expected();
+    return shadow_ctrl | (shadow_start ? CTRL_START : 32'h0);
   endfunction
 
   // Write with W held back by data_delay lite cycles after AW (AW held back when negative)
+  // A write of CTRL.START counts as armed from its start, because the core may see the bit as soon as
+  // the slave takes the write.
   task automatic lite_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe_bits,
                             input int data_delay, input int response_delay, output bit dropped);
     bit address_dropped;
     bit data_dropped;
     bit response_dropped;
+    bit start_write;
     int epoch;
     lite_align();
     epoch = lite_resets;
+    start_write = addr == REG_CTRL && strobe_bits[0] && data[2];
+    if (start_write) begin
+      start_writes_open = start_writes_open + 1;
+      start_armed = 1'b1;
+    end
     fork
       begin
         if (data_delay < 0)
@@ -483,8 +616,13 @@ module trammel_gfs_tb;
       s_axil_awvalid = 1'b0;
       s_axil_wvalid = 1'b0;
       s_axil_bready = 1'b0;
-    end else
+    end else begin
       shadow_write(addr, data, strobe_bits);
+      if (start_write)
+        shadow_start = 1'b1;
+    end
+    if (start_write)
+      start_writes_open = start_writes_open - 1;
   endtask
 
   task automatic lite_read(input logic [11:0] addr, input int response_delay, output logic [31:0] data, output bit dropped);
@@ -503,6 +641,7 @@ module trammel_gfs_tb;
         fail($sformatf("read address 0x%03x not accepted", addr));
     end
     ar_cycle = lite_cycle;
+    ar_time = now_ns() + period_ns / 2.0;
     lite_tick();
     s_axil_arvalid = 1'b0;
     repeat (response_delay)
@@ -583,29 +722,56 @@ module trammel_gfs_tb;
       fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, addr, data, value));
   endtask
 
+  // Compare CTRL with the shadow, START included only where the bench knows it
+  task automatic expect_ctrl(input string what);
+    logic [31:0] data;
+    read_register(REG_CTRL, data);
+    if (start_known ? data !== ctrl_expected() : (data & ~CTRL_START) !== shadow_ctrl)
+      fail($sformatf("%s: CTRL reads 0x%08x, expected 0x%08x", what, data, ctrl_expected()));
+  endtask
+
+  // Write CTRL.START and keep ENABLE and PRIO
+  task automatic start_job();
+    write_register(REG_CTRL, shadow_ctrl | CTRL_START);
+  endtask
+
   // Case vectors
-  task automatic load_case(input string name);
-    logic [31:0] sum;
+  task automatic read_words(input string name);
     for (int index = 0; index < CASE_WORDS; index++)
-      case_words[index] = '0;
+      next_words[index] = '0;
+    $readmemh({"tests/cases/", name, ".txt"}, next_words);
+    if (next_words[CASE_MARKER] != MARKER)
+      fail($sformatf("tests/cases/%s.txt is missing or short", name));
+    next_name = name;
+    next_corners = {next_words[4][15:0], next_words[3], next_words[2], next_words[1], next_words[0]};
+  endtask
+
+  // Load the pixels of the case last read, and check them against its checksum
+  task automatic load_pixels();
+    logic [31:0] sum;
     for (int index = 0; index < BEATS; index++)
       pixels[index] = '0;
-    $readmemh({"tests/cases/", name, ".txt"}, case_words);
-    $readmemh({"tests/cases/", name, ".hex"}, pixels);
-    if (case_words[CASE_MARKER] != MARKER)
-      fail($sformatf("tests/cases/%s.txt is missing or short", name));
-
-    // Check the pixel file against its checksum
+    $readmemh({"tests/cases/", next_name, ".hex"}, pixels);
     sum = '0;
     for (int index = 0; index < BEATS; index++)
       sum = sum + pixels[index][31:0] + pixels[index][63:32];
-    if (sum != case_words[CASE_CHECKSUM])
-      fail($sformatf("tests/cases/%s.hex is missing or damaged", name));
+    if (sum != next_words[CASE_CHECKSUM])
+      fail($sformatf("tests/cases/%s.hex is missing or damaged", next_name));
+  endtask
 
-    case_name = name;
-    case_corners = {case_words[4][15:0], case_words[3], case_words[2], case_words[1], case_words[0]};
+  task automatic take_words();
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words[index] = next_words[index];
+    case_name = next_name;
+    case_corners = next_corners;
     case_cols = int'(case_words[CASE_GRID][5:0]);
     case_rows = int'(case_words[CASE_GRID][13:8]);
+  endtask
+
+  task automatic load_case(input string name);
+    read_words(name);
+    load_pixels();
+    take_words();
   endtask
 
   function automatic logic [31:0] case_row(input int row);
@@ -617,31 +783,32 @@ module trammel_gfs_tb;
   endfunction
 
   // Pixel and corner drivers
-  task automatic feed_pixels(input int first, input int gap_percent, input bit bad_tlast, output bit aborted);
+  // Send pixels[first] to pixels[last], with tlast on beat tlast_beat and every beat past 6143 inverted.
+  // A beat counts as sent when the strobe has seen it taken. Unless through_reset is set, rst_n ends the
+  // stream.
+  task automatic send_beats(input int first, input int last, input int tlast_beat, input int gap_percent,
+                            input bit through_reset, output bit aborted);
     int waited;
+    int taken;
     aborted = 1'b0;
     align();
-    for (int beat = first; beat < BEATS; beat++) begin
+    for (int beat = first; beat <= last; beat++) begin
       while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent) begin
         s_axis_pix_tvalid = 1'b0;
         tick();
       end
-      s_axis_pix_tdata = pixels[beat];
-      s_axis_pix_tlast = bad_tlast ? (beat == 1000) : (beat == BEATS - 1);
+      s_axis_pix_tdata = beat < BEATS ? pixels[beat] : ~pixels[beat % BEATS];
+      s_axis_pix_tlast = (beat == tlast_beat);
       s_axis_pix_tvalid = 1'b1;
+      taken = pixel_handshakes;
       waited = 0;
-      while (!s_axis_pix_tready && rst_n) begin
+      do begin
         tick();
         waited = waited + 1;
         if (waited > PORT_TIMEOUT)
           fail($sformatf("pixel beat %0d of %s not accepted", beat, case_name));
-      end
-      if (!rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      tick();
-      if (!rst_n) begin
+      end while (pixel_handshakes == taken && (rst_n || through_reset));
+      if (pixel_handshakes == taken) begin
         aborted = 1'b1;
         break;
       end
@@ -650,23 +817,45 @@ module trammel_gfs_tb;
     s_axis_pix_tlast = 1'b0;
   endtask
 
+  // Send a region from beat first, after a framing fault that the loader must drop
+  task automatic feed_pixels(input int first, input int gap_percent, input int tlast_fault, output bit aborted);
+    aborted = 1'b0;
+    if (tlast_fault == TLAST_EARLY)
+      send_beats(0, EARLY_TLAST_BEAT, EARLY_TLAST_BEAT, gap_percent, 1'b0, aborted);
+    else if (tlast_fault == TLAST_MISSING)
+      send_beats(0, LATE_TLAST_BEAT, LATE_TLAST_BEAT, gap_percent, 1'b0, aborted);
+    if (!aborted)
+      send_beats(first, BEATS - 1, BEATS - 1, gap_percent, 1'b0, aborted);
+  endtask
+
   task automatic feed_corner(input logic [143:0] word, output bit aborted);
     int waited = 0;
-    aborted = 1'b0;
+    int taken;
     align();
     corner_data = word;
     corner_valid = 1'b1;
-    while (!corner_ready && rst_n) begin
+    taken = corner_handshakes;
+    do begin
       tick();
       waited = waited + 1;
       if (waited > PORT_TIMEOUT)
         fail($sformatf("corner word of %s not accepted", case_name));
-    end
-    if (!rst_n)
-      aborted = 1'b1;
-    else
-      tick();
+    end while (corner_handshakes == taken && rst_n);
+    aborted = corner_handshakes == taken;
     corner_valid = 1'b0;
+  endtask
+
+  // Offer a corner word for the given cycles and fail if the port takes it
+  task automatic offer_corner_refused(input logic [143:0] word, input int cycles, input string what);
+    int taken;
+    align();
+    corner_data = word;
+    corner_valid = 1'b1;
+    taken = corner_handshakes;
+    ticks(cycles);
+    corner_valid = 1'b0;
+    if (corner_handshakes != taken)
+      fail({"corner word taken ", what});
   endtask
 
   // Offer a beat of the next region until the job has sent its last beat
@@ -688,9 +877,10 @@ module trammel_gfs_tb;
   // Job flow
   typedef struct {
     int corner_at;
+    int start_at;
     bit decoy;
     int gap_percent;
-    bit bad_tlast;
+    int tlast_fault;
     bit next_region;
     int sink;
     bit prio;
@@ -700,9 +890,10 @@ module trammel_gfs_tb;
   function automatic job_options_t plain_job();
     job_options_t options;
     options.corner_at = 0;
+    options.start_at = 0;
     options.decoy = 1'b0;
     options.gap_percent = 0;
-    options.bad_tlast = 1'b0;
+    options.tlast_fault = TLAST_GOOD;
     options.next_region = 1'b1;
     options.sink = SINK_READY;
     options.prio = 1'b0;
@@ -722,30 +913,52 @@ module trammel_gfs_tb;
     jobs_before = data[15:0];
     beat_count = 0;
     region_beats = 0;
+    job_walks = case_walks();
   endtask
 
-  // Feed the region and the corner word, and probe BUSY while the job runs
+  // Feed the region and the corner word after START, and probe BUSY while the job runs
   task automatic feed_job(input job_options_t options);
     bit pixels_done = 1'b0;
     bit corner_done = 1'b0;
-    bit aborted;
+    bit pixels_aborted;
+    bit corner_aborted;
     sink_mode = options.sink;
     sink_hold = 0;
     sink_holds_done = 0;
+    sink_hold_at = case_rows - 1;
+    sink_release = 1'b0;
     fork
       begin
-        feed_pixels(0, options.gap_percent, options.bad_tlast, aborted);
+        feed_pixels(0, options.gap_percent, options.tlast_fault, pixels_aborted);
         pixels_done = 1'b1;
         if (options.next_region && case_walks())
           offer_next_region();
       end
       begin
+        int taken;
         if (options.decoy)
-          feed_corner(~case_corners, aborted);
+          offer_corner_refused(~case_corners, 200, "before CTRL.START");
+        while (region_beats < options.start_at)
+          tick();
+        start_job();
         while (region_beats < options.corner_at)
           tick();
-        feed_corner(case_corners, aborted);
+        feed_corner(case_corners, corner_aborted);
         corner_done = 1'b1;
+
+        // Offer another word and check the port holds it off until the job has ended
+        if (options.decoy) begin
+          align();
+          corner_data = ~case_corners;
+          corner_valid = 1'b1;
+          taken = corner_handshakes;
+          while (case_walks() && beat_count < case_rows && rst_n)
+            tick();
+          ticks(50);
+          corner_valid = 1'b0;
+          if (corner_handshakes != taken)
+            fail("a second corner word taken after one CTRL.START");
+        end
       end
       begin
         logic [31:0] data;
@@ -782,6 +995,12 @@ module trammel_gfs_tb;
       if (waited > DONE_TIMEOUT)
         fail($sformatf("STATUS.DONE of %s never set", case_name));
     end
+
+    // A job without a walk ends where the bench cannot see it
+    if (!case_walks()) begin
+      corner_held = 1'b0;
+      frame_complete = 1'b0;
+    end
   endtask
 
   task automatic wait_beats(input int count);
@@ -791,6 +1010,17 @@ module trammel_gfs_tb;
       waited = waited + 1;
       if (waited > PORT_TIMEOUT)
         fail($sformatf("%s sent %0d of %0d beats", case_name, beat_count, count));
+    end
+  endtask
+
+  // Wait for the edge that takes the last module beat
+  task automatic wait_last_beat();
+    int waited = 0;
+    while (!(m_axis_mod_tvalid && m_axis_mod_tready && m_axis_mod_tlast)) begin
+      tick();
+      waited = waited + 1;
+      if (waited > PORT_TIMEOUT)
+        fail("last module beat never came");
     end
   endtask
 
@@ -854,6 +1084,7 @@ module trammel_gfs_tb;
     end
 
     expect_register(REG_JOBS, {16'b0, jobs_before + 16'd1}, {case_name, " job count"});
+    expect_ctrl({case_name, " CTRL after the job"});
 
     read_register(REG_WALK_CYCLES, walk_cycles);
     read_register(REG_CONFLICTS, conflicts);
@@ -872,7 +1103,7 @@ module trammel_gfs_tb;
 
   task automatic run_job(input string name, input job_options_t options);
     load_case(name);
-    if (options.bad_tlast)
+    if (options.tlast_fault != TLAST_GOOD)
       case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
     prepare_job(options.prio);
     $display("bench: job %s starts", name);
@@ -881,21 +1112,34 @@ module trammel_gfs_tb;
   endtask
 
   // Resets
+  // Check the ready outputs fall just after the third edge of their clock that samples the reset port low, when the
+  // clear asserts. The check runs beside the caller, so the reset keeps its length.
   task automatic check_core_held(input string what);
-    #0.1;
-    if (s_axis_pix_tready || corner_ready || m_axis_mod_tvalid)
-      fail($sformatf("%s: core port outputs not low at once", what));
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        #0.02;
+        if (s_axis_pix_tready || corner_ready)
+          fail($sformatf("%s: pixel or corner ready not low after the third clk edge of the reset", what));
+      end
+    join_none
   endtask
 
   task automatic check_lite_held(input string what);
-    #0.1;
-    if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
-      fail($sformatf("%s: AXI4-Lite outputs or irq not low at once", what));
+    fork
+      begin
+        repeat (3) @(posedge lite_clk);
+        #0.02;
+        if (s_axil_awready || s_axil_wready || s_axil_arready)
+          fail($sformatf("%s: AXI4-Lite ready outputs not low after the third lite_clk edge of the reset", what));
+      end
+    join_none
   endtask
 
   // Assert rst_n now and release it the given number of clk cycles later
   task automatic core_reset(input int cycles);
     rst_n = 1'b0;
+    core_assert_time = $realtime;
     check_core_held("rst_n");
     ticks(cycles);
     rst_n = 1'b1;
@@ -915,11 +1159,69 @@ module trammel_gfs_tb;
     lite_rst_n = 1'b1;
   endtask
 
+  // Reset phases against the other clock: mid-cycle, 50 ps before and 50 ps after a rising clk edge, once
+  // where lite_clk rises with clk and once where clk rises alone
+  function automatic bit phase_shared(input int phase);
+    return phase < 3;
+  endfunction
+
+  function automatic real phase_delay(input int phase);
+    if (phase % 3 == 1)
+      return period_ns / 2.0 - 0.05;
+    if (phase % 3 == 2)
+      return period_ns / 2.0 + 0.05;
+    return 0.0;
+  endfunction
+
+  function automatic string phase_name(input int phase);
+    string edge_kind = phase_shared(phase) ? "an edge of clk and lite_clk" : "an edge of clk alone";
+    if (phase % 3 == 1)
+      return {"50 ps before ", edge_kind};
+    if (phase % 3 == 2)
+      return {"50 ps after ", edge_kind};
+    return {"half a clk cycle before ", edge_kind};
+  endfunction
+
+  // Move to the phase, counted from a falling clk edge
+  task automatic phase_align(input int phase);
+    tick();
+    while (lite_clk == phase_shared(phase))
+      tick();
+    #(phase_delay(phase));
+  endtask
+
+  // Assert rst_n at a phase, hold it over the given rising clk edges and release it at a falling edge
+  task automatic core_reset_phase(input int phase, input int cycles);
+    phase_align(phase);
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    check_core_held("rst_n");
+    repeat (cycles) @(posedge strobe);
+    tick();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic lite_reset_phase(input int phase, input int lite_cycles);
+    phase_align(phase);
+    lite_rst_n = 1'b0;
+    lite_resets = lite_resets + 1;
+    shadow_reset();
+    check_lite_held("lite_rst_n");
+    repeat (lite_cycles) begin
+      do
+        @(posedge strobe);
+      while (lite_clk);
+    end
+    tick();
+    lite_rst_n = 1'b1;
+  endtask
+
   task automatic check_core_cleared(input string what);
     logic [31:0] data;
     read_register(REG_STATUS, data);
     if (data[STATUS_BUSY])
       fail({what, ": STATUS.BUSY set after rst_n"});
+    expect_register(REG_EDGES, 0, {what, ": EDGES after rst_n"});
     expect_register(REG_JOBS, 0, {what, ": JOBS after rst_n"});
     expect_register(REG_CONFLICTS, 0, {what, ": CONFLICTS after rst_n"});
     expect_register(REG_WALK_CYCLES, 0, {what, ": WALK_CYCLES after rst_n"});
@@ -928,7 +1230,7 @@ module trammel_gfs_tb;
   endtask
 
   task automatic check_lite_registers(input string what);
-    expect_register(REG_CTRL, shadow_ctrl, {what, ": CTRL"});
+    expect_ctrl({what, ": CTRL"});
     expect_register(REG_IRQ_EN, shadow_irq_en, {what, ": IRQ_EN"});
     expect_register(REG_GRID, shadow_grid, {what, ": GRID"});
     expect_register(REG_REFINE, shadow_refine, {what, ": REFINE"});
@@ -1001,6 +1303,7 @@ module trammel_gfs_tb;
 
   task automatic test_refine();
     job_options_t options = plain_job();
+    options.start_at = BEATS;
     options.corner_at = BEATS;
     options.sink = SINK_RANDOM;
     run_job("refine", options);
@@ -1040,14 +1343,144 @@ module trammel_gfs_tb;
     run_job("prio", options);
   endtask
 
+  // Early tlast, with the corner word taken during the dropped beats and kept
   task automatic test_rect();
     job_options_t options = plain_job();
     options.corner_at = 2500;
     options.decoy = 1'b1;
     options.gap_percent = 20;
-    options.bad_tlast = 1'b1;
+    options.tlast_fault = TLAST_EARLY;
     options.sink = SINK_RANDOM;
     run_job("rect", options);
+    if (frames_dropped != 1)
+      fail($sformatf("the bench saw %0d dropped regions, expected 1", frames_dropped));
+  endtask
+
+  // Job settings written after the pixels, during a job and after START
+  task automatic test_settings();
+    job_options_t options = plain_job();
+    logic [31:0] data;
+    logic [143:0] corners;
+    bit aborted;
+    bit corner_aborted;
+    int taken;
+    int first_taken;
+    int end_cycle;
+    int corner_taken_at;
+
+    // Run a small job and send the next region as soon as the job has ended
+    $display("bench: tiny job, then the next region at once");
+    load_case("tiny");
+    prepare_job(1'b0);
+    options.next_region = 1'b0;
+    feed_job(options);
+    read_words("rect");
+    load_pixels();
+    fork
+      begin
+        wait_last_beat();
+        end_cycle = cycle;
+        taken = pixel_handshakes;
+        fork
+          send_beats(0, BEATS - 1, BEATS - 1, 0, 1'b0, aborted);
+          begin
+            wait (pixel_handshakes != taken);
+            first_taken = cycle;
+          end
+        join
+        $display("bench: next region started %0d cycles after the last module beat", first_taken - end_cycle);
+      end
+      check_job();
+    join
+
+    // Offer the corner word before START, then write the settings some microseconds after the pixels
+    take_words();
+    write_register(REG_STATUS, STATUS_EVENTS);
+    read_register(REG_JOBS, data);
+    jobs_before = data[15:0];
+    beat_count = 0;
+    $display("bench: region of %s loaded, corner word offered, settings written 5 us later", case_name);
+    align();
+    taken = corner_handshakes;
+    corner_data = case_corners;
+    corner_valid = 1'b1;
+    s_axis_pix_tdata = 64'hA5A5_5A5A_C3C3_3C3C;
+    s_axis_pix_tvalid = 1'b1;
+    ticks(600);
+    write_register(REG_GRID, case_words[CASE_GRID]);
+    write_register(REG_REFINE, case_words[CASE_REFINE]);
+    ticks(120);
+    read_register(REG_STATUS, data);
+    corner_valid = 1'b0;
+    s_axis_pix_tvalid = 1'b0;
+    if (corner_handshakes != taken)
+      fail("corner word taken before CTRL.START");
+    if (data[STATUS_BUSY] || beat_count != 0)
+      fail($sformatf("a job started before CTRL.START (STATUS 0x%02x, %0d beats)", data, beat_count));
+    start_job();
+    feed_corner(case_corners, corner_aborted);
+
+    // Write the next job's settings and START while this job runs
+    read_words("prio");
+    corners = next_corners;
+    ticks(100);
+    write_register(REG_GRID, next_words[CASE_GRID]);
+    write_register(REG_REFINE, next_words[CASE_REFINE]);
+    start_job();
+    expect_ctrl("CTRL with START written while a job runs");
+    if (beat_count >= case_rows)
+      fail("the job ended before the settings of the next one were written");
+    $display("bench: settings of %s and START written while %s runs", next_name, case_name);
+    load_pixels();
+    fork
+      begin
+        feed_corner(corners, corner_aborted);
+        corner_taken_at = corner_cycle;
+      end
+      begin
+        wait_last_beat();
+        end_cycle = cycle;
+        region_beats = 0;
+        send_beats(0, BEATS - 1, BEATS - 1, 0, 1'b0, aborted);
+      end
+      begin
+        check_job();
+        write_register(REG_STATUS, STATUS_EVENTS);
+        read_register(REG_JOBS, data);
+        jobs_before = data[15:0];
+        take_words();
+        beat_count = 0;
+      end
+    join
+    if (corner_taken_at <= end_cycle + 1)
+      fail($sformatf("next corner word taken in cycle %0d, before the job ended in cycle %0d", corner_taken_at,
+                     end_cycle + 1));
+    check_job();
+
+    // Rewrite GRID and REFINE after START and before the corner word
+    $display("bench: GRID and REFINE rewritten after START");
+    load_case("tiny");
+    write_register(REG_STATUS, STATUS_EVENTS);
+    write_register(REG_GRID, 32'h0000_1010);
+    write_register(REG_REFINE, 3);
+    start_job();
+    write_register(REG_GRID, case_words[CASE_GRID]);
+    write_register(REG_REFINE, case_words[CASE_REFINE]);
+    read_register(REG_JOBS, data);
+    jobs_before = data[15:0];
+    beat_count = 0;
+    region_beats = 0;
+    job_walks = case_walks();
+    feed_corner(case_corners, corner_aborted);
+
+    // Write START again while the word waits for its region, and check the port takes no second word
+    // Wait first, because START reads 1 for a few cycles after the take and a write of 1 then does nothing.
+    $display("bench: START written again while a corner word waits for its region");
+    ticks(10);
+    start_job();
+    offer_corner_refused(~case_corners, 200, "while the last word waits for its region");
+    feed_pixels(0, 0, TLAST_GOOD, aborted);
+    check_job();
   endtask
 
   int same_cycle_seen = 0;
@@ -1109,7 +1542,7 @@ module trammel_gfs_tb;
 
     // Check field widths of the RW registers
     $display("bench: read-write registers");
-    write_register(REG_CTRL, 32'hFFFF_FFFC);
+    write_register(REG_CTRL, 32'hFFFF_FFF8);
     expect_register(REG_CTRL, 0, "CTRL unused bits");
     write_register(REG_IRQ_EN, 32'hFFFF_FFFF);
     expect_register(REG_IRQ_EN, 32'h0000_007E, "IRQ_EN");
@@ -1148,6 +1581,8 @@ module trammel_gfs_tb;
     expect_register(REG_GRID, 32'h0000_0C14, "GRID with strobe 0000");
     lite_write(REG_CTRL, 32'h0000_0002, 4'b1110, 0, 0, dropped);
     expect_register(REG_CTRL, 0, "CTRL with strobe 1110");
+    lite_write(REG_CTRL, CTRL_START, 4'b1110, 0, 0, dropped);
+    expect_register(REG_CTRL, 0, "CTRL with START and strobe 1110");
     lite_write(REG_IRQ_EN, 32'h0000_00FE, 4'b0001, 0, 0, dropped);
     expect_register(REG_IRQ_EN, 32'h0000_007E, "IRQ_EN with strobe 0001");
     lite_write(REG_REFINE, 32'h0000_0103, 4'b1110, 0, 0, dropped);
@@ -1170,12 +1605,24 @@ module trammel_gfs_tb;
       fail("the slave never took a write and a read in the same cycle");
     $display("bench: %0d of 6 write and read pairs taken in the same cycle", same_cycle_seen);
 
-    // Run a job with tlast early and missing, changing CTRL and GRID during the walk
-    $display("bench: job with register writes during the walk");
+    // Check START stays set with ENABLE clear and ignores writes of 0 and of 1 while set
+    $display("bench: CTRL.START");
+    write_register(REG_CTRL, CTRL_START);
+    expect_register(REG_CTRL, CTRL_START, "CTRL after writing START");
+    write_register(REG_CTRL, 0);
+    expect_register(REG_CTRL, CTRL_START, "CTRL after writing 0 with START set");
+    write_register(REG_CTRL, CTRL_START | CTRL_PRIO);
+    expect_register(REG_CTRL, CTRL_START | CTRL_PRIO, "CTRL after writing START twice");
+    offer_corner_refused(~144'h0, 200, "with CTRL.ENABLE clear");
+    expect_register(REG_CTRL, CTRL_START | CTRL_PRIO, "CTRL after a corner word offered with ENABLE clear");
+    write_register(REG_CTRL, 0);
+
+    // Run a job with tlast missing on beat 6143, changing CTRL and GRID during the walk
+    $display("bench: job with register writes during the walk, START pending from before");
     write_register(REG_IRQ_EN, 0);
     load_case("workload");
     prepare_job(1'b0);
-    options.bad_tlast = 1'b1;
+    options.tlast_fault = TLAST_MISSING;
     options.next_region = 1'b0;
     fork
       feed_job(options);
@@ -1191,6 +1638,8 @@ module trammel_gfs_tb;
     join
     case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
     check_job();
+    if (frames_dropped != 1)
+      fail($sformatf("the bench saw %0d dropped regions, expected 1", frames_dropped));
     expect_register(REG_CTRL, 0, "CTRL after the job");
     expect_register(REG_GRID, 32'h0000_0C14, "GRID after the job");
 
@@ -1259,43 +1708,161 @@ module trammel_gfs_tb;
       fail("irq high after DONE was cleared");
   endtask
 
+  // Read the registers around rst_n
+  // Rising clk edge k falls at (k + 0.5) periods, and lite_clk rises with the even ones. The request of
+  // the synchronizer rises after the second edge that samples rst_n low, so the first lite_clk edge after
+  // that edge is the first to see it. One read of JOBS is timed to take its address at that edge.
+  bit reader_stop = 1'b0;
+
+  task automatic read_through_core_reset();
+    logic [11:0] addresses [0:3];
+    logic [11:0] addr;
+    logic [31:0] data;
+    bit dropped;
+    longint first_edge;
+    longint seeing_edge;
+    real seeing_time;
+    int reads = 0;
+    addresses = '{REG_JOBS, REG_GRID, REG_H0, REG_CTRL};
+
+    // Take the address of a JOBS read at the first lite_clk edge that sees the request
+    wait (core_assert_time >= 0.0);
+    first_edge = longint'($floor(core_assert_time / period_ns - 0.5)) + 1;
+    seeing_edge = (first_edge + 1) % 2 == 0 ? first_edge + 3 : first_edge + 2;
+    seeing_time = (real'(seeing_edge) + 0.5) * period_ns;
+    while (now_ns() < seeing_time - period_ns / 2.0 - 0.001)
+      tick();
+    lite_read(REG_JOBS, 0, data, dropped);
+    if (ar_time > seeing_time + 0.001)
+      $display("bench: JOBS read taken %0.2f ns after the edge that first sees the rst_n request", ar_time - seeing_time);
+    if (data != 0)
+      fail($sformatf("JOBS reads %0d at the first lite_clk edge that sees the rst_n request", data));
+
+    // Read on through the reset
+    while (!reader_stop) begin
+      addr = addresses[reads % 4];
+      read_register(addr, data);
+      case (addr)
+        REG_JOBS: if (data != 0)
+          fail($sformatf("JOBS reads %0d during rst_n", data));
+        REG_H0: if (data != 0)
+          fail($sformatf("H0 reads 0x%08x during rst_n", data));
+        REG_GRID: if (data !== shadow_grid)
+          fail($sformatf("GRID reads 0x%08x during rst_n, expected 0x%08x", data, shadow_grid));
+        default: if ((data & ~CTRL_START) !== shadow_ctrl)
+          fail($sformatf("CTRL reads 0x%08x during rst_n, expected ENABLE and PRIO 0x%08x", data, shadow_ctrl));
+      endcase
+      reads = reads + 1;
+    end
+    $display("bench: JOBS read 0 at the edge %0d cycles after rst_n, then %0d reads during the reset",
+             seeing_edge - first_edge + 1, reads);
+  endtask
+
+  // Reset the core alone at a phase against lite_clk, in the fit or in the walk of a job
+  task automatic core_reset_in_job(input int phase, input bit in_walk);
+    logic [31:0] data;
+    logic [31:0] jobs_value;
+    bit aborted;
+    bit corner_aborted;
+    string stage = "fit";
+
+    if (in_walk)
+      stage = "walk";
+    $display("bench: rst_n %s, in the %s", phase_name(phase), stage);
+    read_register(REG_JOBS, jobs_value);
+    if (jobs_value == 0)
+      fail("no job before the rst_n phase test");
+    load_case("tiny");
+    write_register(REG_IRQ_EN, 32'h0000_0044);
+    prepare_job(1'b0);
+    start_job();
+    fork
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
+
+    // Leave START pending for the next job, which the reset must drop
+    start_job();
+    expect_ctrl("CTRL with START written while a job runs");
+    if (in_walk)
+      wait_beats(3);
+    else
+      ticks(200);
+    expect_register(REG_JOBS, jobs_value, "JOBS before rst_n");
+    if (beat_count >= case_rows)
+      fail("the job ended before rst_n");
+    core_assert_time = -1.0;
+    reader_stop = 1'b0;
+    fork
+      read_through_core_reset();
+      begin
+        core_reset_phase(phase, RESET_CYCLES);
+        ticks(30);
+        reader_stop = 1'b1;
+      end
+    join
+    core_assert_time = -1.0;
+
+    // Check the core cleared, the registers kept and no STATUS bit set by the reset
+    ticks(20);
+    expect_register(REG_STATUS, 0, "STATUS after rst_n in a job");
+    check_core_cleared("rst_n in a job");
+    check_lite_registers("lite registers kept over rst_n in a job");
+
+    // Run the next job
+    prepare_job(1'b0);
+    start_job();
+    fork
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
+    jobs_before = '0;
+    check_job();
+  endtask
+
   // Reset of one domain during loading and during the walk
   task automatic test_reset_core();
     job_options_t options = plain_job();
     logic [31:0] data;
     bit aborted;
+    bit corner_aborted;
     bit dropped;
     int rows_at_reset;
+    int beats_at_reset;
 
-    // Reset the core during loading
+    // Reset the core during loading, with a corner word already taken
     $display("bench: rst_n during loading");
     write_register(REG_IRQ_EN, 32'h0000_0044);
     write_register(REG_STATUS, STATUS_EVENTS);
     load_case("workload");
     prepare_job(1'b0);
+    start_job();
     fork
-      feed_pixels(0, 10, 1'b0, aborted);
-      feed_corner(case_corners, aborted);
+      feed_pixels(0, 10, TLAST_GOOD, aborted);
+      feed_corner(~case_corners, corner_aborted);
       begin
         wait (region_beats >= 3000);
         tick();
-        core_reset(8);
+        core_reset(RESET_CYCLES);
       end
     join
     if (!aborted)
       fail("region finished before rst_n");
+    if (corner_aborted)
+      fail("corner word not taken before rst_n");
 
     // Offer a read and the first beat in the first cycle after the release
-    region_beats = 0;
     beat_count = 0;
     fork
       begin
         lite_read(REG_ID, 0, data, dropped);
         if (data !== ID_VALUE)
           fail($sformatf("ID read right after rst_n returns 0x%08x", data));
+        expect_ctrl("CTRL after rst_n dropped the corner word");
+        start_job();
+        feed_corner(case_corners, corner_aborted);
       end
-      feed_pixels(0, 0, 1'b0, aborted);
-      feed_corner(case_corners, aborted);
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
     join
     $display("bench: reloaded region after rst_n");
     check_lite_registers("lite registers kept over rst_n");
@@ -1312,13 +1879,13 @@ module trammel_gfs_tb;
         wait (beat_count >= 10);
         tick();
         rows_at_reset = beat_count;
-        core_reset(8);
+        core_reset(RESET_CYCLES);
       end
     join
     fork
       begin
         lite_read(REG_STATUS, 0, data, dropped);
-        if (data[STATUS_DONE] || data[STATUS_BUSY])
+        if (data != 0)
           fail($sformatf("STATUS 0x%02x after rst_n during the walk", data));
       end
       begin
@@ -1340,11 +1907,94 @@ module trammel_gfs_tb;
     // Run a whole job after the aborted one
     beat_count = 0;
     fork
-      feed_pixels(1, 0, 1'b0, aborted);
-      feed_corner(case_corners, aborted);
+      feed_pixels(1, 0, TLAST_GOOD, aborted);
+      begin
+        start_job();
+        feed_corner(case_corners, corner_aborted);
+      end
     join
     jobs_before = '0;
     check_job();
+
+    // Pulse rst_n in mid-region and let the stream go on, so that its rest is dropped up to tlast
+    $display("bench: rst_n in mid-region, stream goes on");
+    load_case("prio");
+    prepare_job(1'b0);
+    start_job();
+    frames_dropped = 0;
+    fork
+      send_beats(0, BEATS - 1, BEATS - 1, 0, 1'b1, aborted);
+      feed_corner(~case_corners, corner_aborted);
+      begin
+        wait (region_beats >= BEATS / 2);
+        tick();
+        beats_at_reset = region_beats;
+        core_reset(RESET_CYCLES);
+      end
+    join
+    if (corner_aborted)
+      fail("corner word not taken before rst_n");
+    ticks(20);
+    read_register(REG_STATUS, data);
+    if (data != (32'h1 << STATUS_LAST))
+      fail($sformatf("STATUS 0x%02x after the rest of a region cut by rst_n, expected LAST alone", data));
+    if (beat_count != 0 || frames_dropped != 1)
+      fail($sformatf("%0d module beats and %0d dropped regions after the cut region", beat_count, frames_dropped));
+    $display("bench: %0d beats after rst_n dropped with STATUS.LAST", region_beats);
+    expect_ctrl("CTRL after rst_n dropped the corner word");
+
+    // Check the next complete region and the corner word written after the reset give the job
+    start_job();
+    region_beats = 0;
+    fork
+      send_beats(0, BEATS - 1, BEATS - 1, 0, 1'b0, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
+    case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
+    jobs_before = '0;
+    check_job();
+
+    // Reset the core alone at every phase, in the fit and in the walk
+    for (int in_walk = 0; in_walk < 2; in_walk++)
+      for (int phase = 0; phase < 6; phase++)
+        core_reset_in_job(phase, in_walk != 0);
+  endtask
+
+  // Reset the register domain alone at a phase against clk, in the fit or in the walk of a job
+  task automatic lite_reset_in_job(input int phase, input bit in_walk);
+    logic [31:0] data;
+    bit aborted;
+    bit corner_aborted;
+    int beats_before;
+    string stage = "fit";
+
+    if (in_walk)
+      stage = "walk";
+    $display("bench: lite_rst_n %s, in the %s", phase_name(phase), stage);
+    load_case(in_walk ? "prio" : "tiny");
+    prepare_job(1'b0);
+    start_job();
+    fork
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
+
+    // Leave START pending for the next job, which the reset must clear
+    start_job();
+    if (in_walk)
+      wait_beats(3);
+    else
+      ticks(200);
+    beats_before = beat_count;
+    lite_reset_phase(phase, RESET_CYCLES);
+    if (beat_count >= case_rows)
+      fail("the job ended during lite_rst_n");
+    $display("bench: %0d module beats during lite_rst_n", beat_count - beats_before);
+
+    // Check the job completes with DONE and counts, and the core no longer sees START
+    check_job();
+    write_register(REG_CTRL, CTRL_ENABLE);
+    offer_corner_refused(case_corners, 100, "after lite_rst_n cleared CTRL.START");
   endtask
 
   task automatic test_reset_lite();
@@ -1352,22 +2002,27 @@ module trammel_gfs_tb;
     logic [31:0] data;
     bit aborted;
     bit dropped;
+    int beats_at_assert;
     int beats_at_reset;
 
     // Reset the register domain during loading
     $display("bench: lite_rst_n during loading");
     load_case("workload");
     prepare_job(1'b0);
+    start_job();
     fork
       begin
-        feed_pixels(0, 10, 1'b0, aborted);
+        feed_pixels(0, 10, TLAST_GOOD, aborted);
         feed_corner(case_corners, aborted);
       end
       begin
         wait (region_beats >= 3000);
         tick();
+        beats_at_assert = region_beats;
         lite_reset(6);
         beats_at_reset = region_beats;
+        if (beats_at_reset - beats_at_assert > 5)
+          fail($sformatf("%0d pixel beats taken after lite_rst_n asserted", beats_at_reset - beats_at_assert));
 
         // Offer a read in the first lite cycle after the release
         lite_read(REG_GRID, 0, data, dropped);
@@ -1380,6 +2035,7 @@ module trammel_gfs_tb;
         write_register(REG_GRID, case_words[CASE_GRID]);
         write_register(REG_REFINE, case_words[CASE_REFINE]);
         write_register(REG_CTRL, CTRL_ENABLE);
+        start_job();
       end
     join
     $display("bench: region finished after lite_rst_n");
@@ -1394,7 +2050,7 @@ module trammel_gfs_tb;
       begin
         wait (beat_count >= 8);
         tick();
-        lite_reset(4);
+        lite_reset(RESET_CYCLES);
         if (beat_count >= case_rows)
           fail("the walk ended during lite_rst_n");
       end
@@ -1414,6 +2070,11 @@ module trammel_gfs_tb;
         fail("pixel port ready after lite_rst_n cleared CTRL.ENABLE");
     end
     s_axis_pix_tvalid = 1'b0;
+
+    // Reset the register domain alone at every phase, in the fit and in the walk
+    for (int in_walk = 0; in_walk < 2; in_walk++)
+      for (int phase = 0; phase < 6; phase++)
+        lite_reset_in_job(phase, in_walk != 0);
   endtask
 
   // Random traffic on every port, ending before the region is complete
@@ -1437,13 +2098,23 @@ module trammel_gfs_tb;
     s_axis_pix_tlast = 1'b0;
   endtask
 
+  // Offer corner words with all four corners on one random point, which the corner check rejects, and take
+  // each back after a while if the port has not taken it
   task automatic random_corners(input int cycles);
-    bit aborted;
+    logic [35:0] point;
+    int taken;
     int end_cycle = cycle + cycles;
     while (cycle < end_cycle && rst_n) begin
       ticks($urandom_range(50, 400));
-      if (rst_n)
-        feed_corner(144'({$urandom, $urandom, $urandom, $urandom, $urandom}), aborted);
+      if (!rst_n)
+        break;
+      point = 36'({$urandom, $urandom});
+      corner_data = {4{point}};
+      corner_valid = 1'b1;
+      taken = corner_handshakes;
+      for (int waited = $urandom_range(1, 60); waited > 0 && corner_handshakes == taken && rst_n; waited--)
+        tick();
+      corner_valid = 1'b0;
     end
   endtask
 
@@ -1463,8 +2134,8 @@ module trammel_gfs_tb;
         lite_write(addr, data, 4'($urandom), int'($urandom_range(0, 4)) - 2, $urandom_range(0, 3), dropped);
       end else begin
         lite_read(addr, $urandom_range(0, 3), data, dropped);
-        if (!dropped && addr == REG_CTRL && data !== shadow_ctrl)
-          fail($sformatf("CTRL reads 0x%08x during random traffic, expected 0x%08x", data, shadow_ctrl));
+        if (!dropped && addr == REG_CTRL && (data & ~CTRL_START) !== shadow_ctrl)
+          fail($sformatf("CTRL reads 0x%08x during random traffic, expected ENABLE and PRIO 0x%08x", data, shadow_ctrl));
         if (!dropped && addr == REG_GRID && data !== shadow_grid)
           fail($sformatf("GRID reads 0x%08x during random traffic, expected 0x%08x", data, shadow_grid));
       end
@@ -1476,24 +2147,36 @@ module trammel_gfs_tb;
     ended = 1'b1;
   endtask
 
-  // Finish a partly loaded region with corners that fail, so the next job starts clean
+  // Drop a partly loaded region with a beat that carries tlast, and finish the job of a corner word taken
+  // during the traffic, so the next job starts clean
   task automatic flush_region();
     logic [31:0] status;
+    logic [31:0] data;
     bit aborted;
     write_register(REG_CTRL, CTRL_ENABLE);
-    if (region_beats == 0)
-      return;
-    $display("bench: flushing %0d beats of a random region", BEATS - region_beats);
     for (int index = 0; index < BEATS; index++)
       pixels[index] = 64'h8080_8080_8080_8080;
-    fork
-      feed_pixels(region_beats, 0, 1'b0, aborted);
-      feed_corner(144'h0, aborted);
-    join
-    wait_done(status);
-    if (!status[STATUS_CORNERS])
-      fail($sformatf("flush job with corners at one point gave STATUS 0x%02x", status));
+    job_walks = 1'b0;
+    if (frame_beat != 0 || frame_dropping) begin
+      $display("bench: dropping %0d beats of a random region", frame_beat);
+      send_beats(0, 0, 0, 0, 1'b0, aborted);
+    end
+    if (corner_held) begin
+      $display("bench: running the job of a random corner word");
+      send_beats(0, BEATS - 1, BEATS - 1, 0, 1'b0, aborted);
+      corner_held = 1'b0;
+      status = '0;
+      while (!status[STATUS_DONE])
+        read_register(REG_STATUS, status);
+      if (!status[STATUS_CORNERS])
+        fail($sformatf("job with corners at one point gave STATUS 0x%02x", status));
+    end
     write_register(REG_STATUS, STATUS_EVENTS);
+
+    // Learn START, now that no write or corner word is under way
+    read_register(REG_CTRL, data);
+    shadow_start = data[2];
+    start_known = 1'b1;
   endtask
 
   // Random traffic, then one or both resets at their minimum length while it runs
@@ -1503,6 +2186,7 @@ module trammel_gfs_tb;
     $display("bench: random traffic, then %s", what);
     region_beats = 0;
     sink_mode = SINK_RANDOM;
+    start_known = 1'b0;
     fork
       random_pixels(cycles);
       random_corners(cycles);
@@ -1515,13 +2199,13 @@ module trammel_gfs_tb;
           lite_resets = lite_resets + 1;
           shadow_reset();
           check_lite_held("both resets");
-          core_reset(3);
+          core_reset(RESET_CYCLES);
           ticks(3);
           lite_rst_n = 1'b1;
         end else if (core)
-          core_reset(3);
+          core_reset(RESET_CYCLES);
         else
-          lite_reset(3);
+          lite_reset(RESET_CYCLES);
 
         // Check the register domain, then let pending transfers finish
         if (lite != 0) begin
@@ -1541,66 +2225,83 @@ module trammel_gfs_tb;
     run_job("tiny", plain_job());
   endtask
 
-  // Wait for the edge that takes the last module beat
-  task automatic wait_last_beat();
+  // Hold the last module beat, then let it go so that a reset asserts at the given clk cycle counted from
+  // the edge that takes it (0 is the cycle after that edge, -2 two cycles before it)
+  task automatic reset_at_job_end(input int offset, input bit lite);
     int waited = 0;
-    while (!(m_axis_mod_tvalid && m_axis_mod_tready && m_axis_mod_tlast)) begin
+    while (!(m_axis_mod_tvalid && m_axis_mod_tlast && !m_axis_mod_tready)) begin
       tick();
       waited = waited + 1;
       if (waited > PORT_TIMEOUT)
-        fail("last module beat never came");
+        fail("last module beat never held");
+    end
+    if (offset >= -2) begin
+      sink_release = 1'b1;
+      ticks(offset + 2);
+      if (lite)
+        lite_reset(RESET_CYCLES);
+      else
+        core_reset(RESET_CYCLES);
+    end else begin
+      fork
+        begin
+          ticks(-2 - offset);
+          sink_release = 1'b1;
+        end
+        if (lite)
+          lite_reset(RESET_CYCLES);
+        else
+          core_reset(RESET_CYCLES);
+      join
     end
   endtask
 
-  // Start a reset in each clk cycle after the last beat of a job
+  // Start a reset in each clk cycle around the last beat of a job
+  // With rst_n two cycles before the edge of the last beat, the AXI4-Lite domain sees the request before
+  // the core can raise DONE, so the sweep is known to start before the event.
   task automatic sweep_event_transfer();
     job_options_t options = plain_job();
     logic [31:0] data;
-    bit delivered [0:15];
-    int first_delivered = -1;
+    bit delivered [0:17];
+    int first_delivered = -3;
+    int lite_first;
     string outcomes = "";
 
     options.next_region = 1'b0;
-    for (int offset = 0; offset < 16; offset++) begin
+    options.sink = SINK_HOLD_LAST;
+    for (int offset = -2; offset < 16; offset++) begin
       load_case("tiny");
       prepare_job(1'b0);
       fork
         feed_job(options);
-        begin
-          wait_last_beat();
-          ticks(1 + offset);
-          core_reset(3);
-        end
+        reset_at_job_end(offset, 1'b0);
       join
       ticks(8);
       read_register(REG_STATUS, data);
-      delivered[offset] = data[STATUS_DONE];
+      delivered[offset + 2] = data[STATUS_DONE];
       outcomes = {outcomes, data[STATUS_DONE] ? "1" : "0"};
-      check_core_cleared("rst_n after the last beat");
-      if (offset > 0 && !delivered[offset] && delivered[offset - 1])
+      check_core_cleared("rst_n at the job end");
+      if (offset > -2 && !delivered[offset + 2] && delivered[offset + 1])
         fail($sformatf("DONE lost with rst_n %0d cycles after the last beat but kept at %0d", offset, offset - 1));
-      if (delivered[offset] && first_delivered < 0)
+      if (delivered[offset + 2] && first_delivered < -2)
         first_delivered = offset;
-      if (offset > 0 && delivered[offset] && delivered[offset - 1])
+      if (offset > -2 && delivered[offset + 2] && delivered[offset + 1])
         break;
     end
-    $display("bench: DONE kept with rst_n k cycles after the last beat, k = 0..: %s", outcomes);
+    $display("bench: DONE kept with rst_n k cycles after the last beat, k = -2..: %s", outcomes);
     if (delivered[0])
-      fail("DONE kept with rst_n in the cycle of the last beat");
-    if (first_delivered < 0)
+      fail("DONE kept with rst_n two cycles before the edge of the last beat");
+    if (first_delivered < -2)
       fail("DONE lost with rst_n up to 15 cycles after the last beat");
 
     // Start lite_rst_n in the same cycles, which loses or clears the event
-    for (int offset = (first_delivered > 5 ? first_delivered - 5 : 0); offset <= first_delivered + 1; offset++) begin
+    lite_first = first_delivered - 5 > -4 ? first_delivered - 5 : -4;
+    for (int offset = lite_first; offset <= first_delivered + 1; offset++) begin
       load_case("tiny");
       prepare_job(1'b0);
       fork
         feed_job(options);
-        begin
-          wait_last_beat();
-          ticks(1 + offset);
-          lite_reset(3);
-        end
+        reset_at_job_end(offset, 1'b1);
       join
       ticks(8);
       read_register(REG_STATUS, data);
@@ -1610,7 +2311,7 @@ module trammel_gfs_tb;
       for (int index = 0; index < 8; index++)
         expect_register(REG_H0 + 12'(4 * index), case_words[CASE_H + index], "H after lite_rst_n at the job end");
     end
-    $display("bench: lite_rst_n at the job end passed for offsets up to %0d", first_delivered + 1);
+    $display("bench: lite_rst_n at the job end passed for offsets %0d to %0d", lite_first, first_delivered + 1);
   endtask
 
   // Start a reset in each clk cycle of a CTRL write reaching the core
@@ -1624,14 +2325,19 @@ module trammel_gfs_tb;
         fork
           lite_write(REG_CTRL, CTRL_ENABLE, 4'hF, 0, 0, dropped);
           begin
-            do
+            int waited = 0;
+            wait (s_axil_wvalid);
+            while (lite_clk || !(s_axil_wvalid && s_axil_wready)) begin
               tick();
-            while (lite_clk || !(s_axil_wvalid && s_axil_wready));
+              waited = waited + 1;
+              if (waited > LITE_TIMEOUT)
+                fail("CTRL write data never taken");
+            end
             ticks(offset);
             if (lite != 0)
-              lite_reset(3);
+              lite_reset(RESET_CYCLES);
             else
-              core_reset(3);
+              core_reset(RESET_CYCLES);
           end
         join
         ticks(6);
@@ -1654,7 +2360,8 @@ module trammel_gfs_tb;
   endtask
 
   task automatic test_reset_min();
-    $display("bench: minimum resets are 3 clk cycles of rst_n and 3 lite_clk cycles of lite_rst_n");
+    $display("bench: minimum resets are %0d clk cycles of rst_n and %0d lite_clk cycles of lite_rst_n",
+             RESET_CYCLES, RESET_CYCLES);
     random_then_reset(1'b1, 1'b0, "rst_n alone");
     random_then_reset(1'b0, 1'b1, "lite_rst_n alone");
     random_then_reset(1'b1, 1'b1, "both resets together");
@@ -1679,6 +2386,7 @@ module trammel_gfs_tb;
       "degenerate": test_degenerate();
       "backpressure": test_backpressure();
       "registers": test_registers();
+      "settings": test_settings();
       "reset_core": test_reset_core();
       "reset_lite": test_reset_lite();
       "reset_min": test_reset_min();

@@ -50,4 +50,23 @@ fi
 cp "$build/banks.saved" "$vectors/region0_banks.hex"
 grep "ERROR" "$build/sim_bad.log" | head -3
 echo "loader bench: corrupted expectation rejected as it should be"
+
+# Remove one LAST mark from the framed stream and make sure the bench notices
+echo "== loader bench, missing LAST expectation must fail"
+cp "$vectors/stream.hex" "$build/stream.saved"
+python3 - "$build/stream.saved" "$vectors/stream.hex" <<'PYTHON'
+import sys
+lines = open(sys.argv[1]).read().split()
+index = next(index for index, line in enumerate(lines) if int(line, 16) >> 66 & 1)
+lines[index] = f"{int(lines[index], 16) & ~(1 << 66):017x}"
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PYTHON
+if "$build/obj/sim" +vectors="$vectors" | tee "$build/sim_framing.log" | grep -q "loader bench: PASS"; then
+  cp "$build/stream.saved" "$vectors/stream.hex"
+  echo "loader bench: FAIL, missing LAST expectation passed"
+  exit 1
+fi
+cp "$build/stream.saved" "$vectors/stream.hex"
+grep "ERROR" "$build/sim_framing.log" | head -3
+echo "loader bench: missing LAST expectation rejected as it should be"
 echo "loader bench: all runs passed"

@@ -67,7 +67,9 @@ expect_fail "outpack_row_limit_ignored" "$build/outpack_lanes2/tg_outpack_tb" +i
 expect_fail "outpack_flipped_bit" "$build/outpack_lanes2/tg_outpack_tb" +inject=data
 
 # Check the register block
-if build_bench regs tg_regs_tb rtl/tg_regs.sv tb/unit/tg_regs_tb.sv; then
+# Keep each process in one C++ function, because Verilator 5.046 otherwise splits the long initial
+# block between a fork and its join and fails to compile it.
+if build_bench regs tg_regs_tb --output-split-cfuncs 0 rtl/tg_reset_sync.sv rtl/tg_regs.sv tb/unit/tg_regs_tb.sv; then
   for seed in 1 2; do
     expect_pass "regs_seed$seed" "$build/regs/tg_regs_tb" +verilator+seed+$seed
   done

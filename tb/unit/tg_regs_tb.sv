@@ -18,8 +18,12 @@ module tg_regs_tb;
 
   logic clk = 1'b0;
   logic lite_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic lite_rst_n = 1'b0;
+  logic raw_rst_n = 1'b0;
+  logic raw_lite_rst_n = 1'b0;
+  logic rst_n;
+  logic lite_rst_n;
+  logic core_hold;
+  logic lite_hold;
 
   logic [11:0] s_axil_awaddr = '0;
   logic [2:0]  s_axil_awprot = '0;
@@ -42,8 +46,9 @@ module tg_regs_tb;
   logic        s_axil_rready = 1'b0;
   logic        irq;
 
-  logic        ctrl_enable;
-  logic        ctrl_prio;
+  logic        core_enable;
+  logic        core_start;
+  logic        core_prio;
   logic [5:0]  grid_cols;
   logic [5:0]  grid_rows;
   logic [1:0]  refine;
@@ -55,6 +60,7 @@ module tg_regs_tb;
   logic [15:0] walk_cycles = '0;
   logic [7:0][31:0] h = '0;
   logic [4:0]  events = '0;
+  logic        start_taken = 1'b0;
 
   // Start both clocks on a common rising edge
   always #4.255 clk = ~clk;
@@ -67,11 +73,29 @@ module tg_regs_tb;
     end
   end
 
+  tg_reset_sync core_sync (
+    .clk(clk),
+    .rst_n_in(raw_rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(rst_n),
+    .hold(core_hold)
+  );
+
+  tg_reset_sync lite_sync (
+    .clk(lite_clk),
+    .rst_n_in(raw_lite_rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(lite_rst_n),
+    .hold(lite_hold)
+  );
+
   tg_regs dut (
     .clk(clk),
     .rst_n(rst_n),
     .lite_clk(lite_clk),
     .lite_rst_n(lite_rst_n),
+    .core_hold(core_hold),
+    .lite_hold(lite_hold),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awprot(s_axil_awprot),
     .s_axil_awvalid(s_axil_awvalid),
@@ -92,11 +116,13 @@ module tg_regs_tb;
     .s_axil_rvalid(s_axil_rvalid),
     .s_axil_rready(s_axil_rready),
     .irq(irq),
-    .ctrl_enable(ctrl_enable),
-    .ctrl_prio(ctrl_prio),
+    .core_enable(core_enable),
+    .core_start(core_start),
+    .core_prio(core_prio),
     .grid_cols(grid_cols),
     .grid_rows(grid_rows),
     .refine(refine),
+    .start_taken(start_taken),
     .busy(busy),
     .edge_count(edge_count),
     .job_count(job_count),
@@ -129,6 +155,16 @@ module tg_regs_tb;
       if (dut.event_stretched[bit_index == 4 ? 6 : bit_index + 1]) begin
         seen[bit_index]++;
       end
+    end
+  end
+
+  // Count the lite_clk edges that see a take, and expect each to clear START
+  int taken_seen = 0;
+  always @(posedge lite_clk) begin
+    if (start_taken) begin
+      taken_seen++;
+      #0.5;
+      check("START at the lite_clk edge that sees the take", 32'(dut.ctrl_start), 0);
     end
   end
 
@@ -236,6 +272,16 @@ module tg_regs_tb;
     events[index] = 1'b0;
   endtask
 
+  // Raise start_taken for two clk cycles as the loader does
+  task automatic take_corner();
+    taken_seen = 0;
+    start_taken = 1'b1;
+    clk_step(2);
+    start_taken = 1'b0;
+    lite_step(2);
+    check("lite_clk edges seeing the take", 32'(taken_seen), 1);
+  endtask
+
   // Sequence the tests
   initial begin
     logic [31:0] data;
@@ -245,13 +291,13 @@ module tg_regs_tb;
     void'($value$plusargs("inject=%s", inject));
 
     $display("readies low in reset");
-    lite_step(3);
+    lite_step(5);
     check("awready in reset", 32'(s_axil_awready), 0);
     check("wready in reset", 32'(s_axil_wready), 0);
     check("arready in reset", 32'(s_axil_arready), 0);
-    rst_n = 1'b1;
-    lite_rst_n = 1'b1;
-    lite_step();
+    raw_rst_n = 1'b1;
+    raw_lite_rst_n = 1'b1;
+    lite_step(4);
 
     $display("reset values");
     expect_read("ID", ADDR_ID, 32'h5447_0001);
@@ -260,25 +306,28 @@ module tg_regs_tb;
     expect_read("IRQ_EN", ADDR_IRQ_EN, 32'h0);
     expect_read("GRID", ADDR_GRID, 32'h0000_2020);
     expect_read("REFINE", ADDR_REFINE, 32'h2);
-    check("outputs", 32'({ctrl_enable, ctrl_prio, grid_cols, grid_rows, refine}), 32'({1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
+    check("outputs", 32'({core_enable, core_start, core_prio, grid_cols, grid_rows, refine}),
+          32'({1'b0, 1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
     check("irq", 32'(irq), 0);
 
     $display("control writes in every channel order");
     axi_write(ADDR_CTRL, 32'h1, 4'hF, 0);
-    check("ctrl_enable", 32'(ctrl_enable), 1);
+    check("core_enable", 32'(core_enable), 1);
     axi_write(ADDR_CTRL, 32'h3, 4'hF, 1);
-    check("ctrl_prio", 32'({ctrl_prio, ctrl_enable}), 3);
+    check("core_prio", 32'({core_prio, core_enable}), 3);
     axi_write(ADDR_CTRL, 32'hFFFF_FFFE, 4'hF, 2, 3);
-    expect_read("CTRL", ADDR_CTRL, 32'h2);
+    expect_read("CTRL", ADDR_CTRL, 32'h6);
     if (inject == "strobe") begin
       axi_write(ADDR_CTRL, 32'h1, 4'h0);
       expect_read("CTRL after an unstrobed write", ADDR_CTRL, 32'h1);
     end else begin
       axi_write(ADDR_CTRL, 32'h1, 4'h0);
-      expect_read("CTRL after an unstrobed write", ADDR_CTRL, 32'h2);
+      expect_read("CTRL after an unstrobed write", ADDR_CTRL, 32'h6);
     end
     axi_write(ADDR_CTRL, 32'h1, 4'hE);
-    expect_read("CTRL after an upper-byte write", ADDR_CTRL, 32'h2);
+    expect_read("CTRL after an upper-byte write", ADDR_CTRL, 32'h6);
+
+    test_start();
 
     $display("grid field limits");
     axi_write(ADDR_GRID, 32'h0000_1008, 4'h3);
@@ -435,29 +484,32 @@ module tg_regs_tb;
     lite_step();
     s_axil_awvalid = 1'b0;
     check("address held without data", 32'(s_axil_awready | s_axil_bvalid), 0);
+    raw_lite_rst_n = 1'b0;
+    lite_step(3);
     pulse_event(1);
-    #1;
-    lite_rst_n = 1'b0;
-    #1;
     check("readies in lite reset", 32'({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}), 0);
-    check("configuration in lite reset", 32'({ctrl_enable, ctrl_prio, grid_cols, grid_rows, refine}),
-          32'({1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
-    lite_step(3);
-    lite_rst_n = 1'b1;
+    check("configuration in lite reset", 32'({grid_cols, grid_rows, refine}), 32'({6'd32, 6'd32, 2'd2}));
     lite_step();
-    check("awready at the first edge after reset", 32'(s_axil_awready), 1);
-    expect_read("STATUS after lite reset", ADDR_STATUS, 32'h0);
-    axi_write(ADDR_CTRL, 32'h3, 4'hF);
-    expect_read("CTRL after lite reset", ADDR_CTRL, 32'h3);
-
-    $display("core reset alone");
-    pulse_event(0);
-    rst_n = 1'b0;
-    clk_step(3);
-    rst_n = 1'b1;
+    raw_lite_rst_n = 1'b1;
     lite_step(3);
+    check("awready in the synchronizer release", 32'(s_axil_awready), 0);
+    lite_step();
+    check("awready at the fourth lite edge after the release", 32'(s_axil_awready), 1);
+    expect_read("STATUS after lite reset", ADDR_STATUS, 32'h0);
+
+    test_lite_hold();
+    test_core_hold();
+
+    $display("core reset of the minimum length");
+    axi_write(ADDR_CTRL, 32'h7, 4'hF);
+    raw_rst_n = 1'b0;
+    clk_step(4);
+    raw_rst_n = 1'b1;
+    lite_step(4);
     expect_read("CTRL kept through core reset", ADDR_CTRL, 32'h3);
-    expect_read("STATUS after core reset", ADDR_STATUS, 32'h0);
+    expect_read("STATUS kept through core reset", ADDR_STATUS, 32'h3);
+    busy = 1'b0;
+    axi_write(ADDR_STATUS, 32'h7E, 4'hF);
     pulse_event(4);
     lite_step(3);
     expect_read("STATUS event after core reset", ADDR_STATUS, 32'h40);
@@ -470,6 +522,164 @@ module tg_regs_tb;
     end
     $finish;
   end
+
+  // Check START from its write to the take
+  task automatic test_start();
+    $display("START kept until the take, on both clk phases");
+    check("core_start while pending", 32'(core_start), 1);
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_write(ADDR_CTRL, 32'h2, 4'hF);
+      expect_read("CTRL after writing START 0", ADDR_CTRL, 32'h6);
+      axi_write(ADDR_CTRL, 32'h6, 4'hF);
+      expect_read("CTRL after writing START 1 again", ADDR_CTRL, 32'h6);
+      lite_step();
+      clk_step(phase);
+      take_corner();
+      expect_read("CTRL after the take", ADDR_CTRL, 32'h2);
+      check("core_start after the take", 32'(core_start), 0);
+      axi_write(ADDR_CTRL, 32'h6, 4'hF);
+      expect_read("CTRL after a new START", ADDR_CTRL, 32'h6);
+    end
+    take_corner();
+
+    $display("take and a write of START in one lite_clk cycle");
+    axi_write(ADDR_CTRL, 32'h4, 4'hF);
+    check("core controls with START alone", 32'({core_enable, core_start}), 1);
+    lite_step();
+    check("write taken at the next edge", 32'(s_axil_awready & s_axil_wready), 1);
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'h6;
+    s_axil_wstrb = 4'h1;
+    s_axil_wvalid = 1'b1;
+    start_taken = 1'b1;
+    clk_step(2);
+    start_taken = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    check("write response", 32'(s_axil_bvalid), 1);
+    s_axil_bready = 1'b1;
+    lite_step();
+    s_axil_bready = 1'b0;
+    expect_read("CTRL after a take beside a write of START", ADDR_CTRL, 32'h2);
+
+    $display("ENABLE cleared while START reads 1");
+    axi_write(ADDR_CTRL, 32'h5, 4'hF);
+    axi_write(ADDR_CTRL, 32'h0, 4'hF);
+    expect_read("CTRL with START kept", ADDR_CTRL, 32'h4);
+    check("core controls with START kept", 32'({core_enable, core_start}), 1);
+    take_corner();
+    expect_read("CTRL after the take", ADDR_CTRL, 32'h0);
+    axi_write(ADDR_CTRL, 32'h2, 4'hF);
+  endtask
+
+  // Check what the core takes from the lite domain while it is held
+  task automatic test_lite_hold();
+    int request_at;
+    int clear_at;
+    bit hold_before;
+    $display("lite reset holds ENABLE, START and PRIO for the core");
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_write(ADDR_CTRL, 32'h7, 4'hF);
+      clk_step(2);
+      check("core controls before the lite reset", 32'({core_enable, core_start, core_prio}), 32'h7);
+      lite_step();
+      clk_step(phase);
+      raw_lite_rst_n = 1'b0;
+      request_at = -1;
+      clear_at = -1;
+      hold_before = 1'b0;
+      for (int cycle = 1; cycle <= 40; cycle++) begin
+        clk_step();
+        if (lite_hold && request_at < 0) begin
+          request_at = cycle;
+        end
+        if (!lite_rst_n && clear_at < 0) begin
+          clear_at = cycle;
+        end
+        if (lite_hold) begin
+          check("core ENABLE and START in the lite hold", 32'({core_enable, core_start}), 0);
+          check("core PRIO in the lite hold", 32'(core_prio), 1);
+        end else if (cycle < 8) begin
+          check("core controls before the lite request", 32'({core_enable, core_start, core_prio}), 32'h7);
+        end else if (!hold_before) begin
+          check("core PRIO one clk cycle after the lite hold", 32'(core_prio), 0);
+        end
+        hold_before = lite_hold;
+        if (cycle == 8 - phase) begin
+          raw_lite_rst_n = 1'b1;
+        end
+        if (cycle == 10) begin
+          pulse_event(0);
+        end
+      end
+      check("clk cycles from lite_rst_n to the request", 32'(request_at), 32'(4 - phase));
+      check("clk cycles from lite_rst_n to the clear", 32'(clear_at), 32'(6 - phase));
+      expect_read("STATUS after an event in the lite reset", ADDR_STATUS, 32'h0);
+      expect_read("CTRL after lite reset", ADDR_CTRL, 32'h0);
+    end
+  endtask
+
+  // Check what the lite domain takes from the core while it is held
+  task automatic test_core_hold();
+    $display("core reset holds every core value at 0 for the lite domain");
+    busy = 1'b1;
+    edge_count = 9'h0C3;
+    job_count = 16'h8001;
+    conflict_count = 16'h0042;
+    walk_cycles = 16'h0400;
+    for (int index = 0; index < 8; index++) begin
+      h[index] = $urandom() | 32'h1;
+    end
+    axi_write(ADDR_STATUS, 32'h7E, 4'hF);
+    pulse_event(0);
+    lite_step(2);
+    expect_read("STATUS before the core reset", ADDR_STATUS, 32'h3);
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_write(ADDR_CTRL, 32'h5, 4'hF);
+      lite_step();
+      clk_step(phase);
+      raw_rst_n = 1'b0;
+
+      // Raise an event whose stretched pulse overlaps the request, so that it is lost
+      clk_step();
+      events[2] = 1'b1;
+      clk_step();
+      events[2] = 1'b0;
+      check("core hold two clk cycles after rst_n", 32'(core_hold), 1);
+
+      // Read in the first lite_clk edge that sees the request
+      s_axil_araddr = ADDR_JOBS;
+      s_axil_arvalid = 1'b1;
+      @(posedge lite_clk);
+      #1;
+      s_axil_arvalid = 1'b0;
+      check("JOBS read at the first lite edge of the request", s_axil_rdata, 32'h0);
+      s_axil_rready = 1'b1;
+      lite_step();
+      s_axil_rready = 1'b0;
+
+      pulse_event(3);
+      expect_read("STATUS in the core hold", ADDR_STATUS, 32'h2);
+      expect_read("EDGES in the core hold", ADDR_EDGES, 32'h0);
+      expect_read("CONFLICTS in the core hold", ADDR_CONFLICTS, 32'h0);
+      expect_read("WALK_CYCLES in the core hold", ADDR_WALK_CYCLES, 32'h0);
+      for (int index = 0; index < 8; index++) begin
+        expect_read($sformatf("H%0d in the core hold", index), ADDR_H0 + 12'(4 * index), 32'h0);
+      end
+      expect_read("CTRL with START cleared by the core hold", ADDR_CTRL, 32'h1);
+      axi_write(ADDR_CTRL, 32'h5, 4'hF);
+      expect_read("CTRL after writing START in the core hold", ADDR_CTRL, 32'h1);
+      raw_rst_n = 1'b1;
+      while (core_hold) begin
+        clk_step();
+      end
+      lite_step();
+      expect_read("STATUS after the core reset", ADDR_STATUS, 32'h3);
+      expect_read("JOBS after the core reset", ADDR_JOBS, 32'(job_count));
+      expect_read("H7 after the core reset", ADDR_H0 + 12'd28, h[7]);
+    end
+  endtask
 
   // Check unmapped reads and writes
   task automatic write_unmapped();

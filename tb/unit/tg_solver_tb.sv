@@ -220,6 +220,17 @@ module tg_solver_tb;
     outpack_done <= 1'b0;
   endtask
 
+  // Take a corner word with its job settings
+  // The loader copies GRID and REFINE in the cycle that takes the corner word, and the copies
+  // hold until the next word, so the previous job's settings stay on the ports until then.
+  task automatic take_corners(input logic [162:0] word);
+    corners <= word[143:0];
+    cols_cfg <= word[149:144];
+    rows_cfg <= word[155:150];
+    refine_cfg <= word[157:156];
+    corners_ready <= 1'b1;
+  endtask
+
   // Run one job and compare it with the model
   task automatic run_job(input int number);
     logic [162:0] word;
@@ -252,19 +263,14 @@ module tg_solver_tb;
              word[155:150], refine);
 
     // Offer the region and the corners in either order
-    cols_cfg <= word[149:144];
-    rows_cfg <= word[155:150];
-    refine_cfg <= word[157:156];
     if (number % 2 == 0) begin
-      corners <= word[143:0];
-      corners_ready <= 1'b1;
+      take_corners(word);
       repeat ($urandom % 6) @(posedge clk);
       region_ready <= 1'b1;
     end else begin
       region_ready <= 1'b1;
       repeat ($urandom % 6) @(posedge clk);
-      corners <= word[143:0];
-      corners_ready <= 1'b1;
+      take_corners(word);
     end
     @(posedge clk iff job_start);
     region_ready <= 1'b0;
@@ -273,9 +279,9 @@ module tg_solver_tb;
     if (!busy || accept) begin
       fail("busy low or accept high while the job runs");
     end
-    cols_cfg <= 6'd8;
-    rows_cfg <= 6'd8;
-    refine_cfg <= 2'd0;
+    if (cols !== word[149:144] || rows !== word[155:150]) begin
+      fail($sformatf("grid %0dx%0d, job %0dx%0d", cols, rows, word[149:144], word[155:150]));
+    end
 
     if (expect_corners != 0) begin
       wait (done_seen != done_before);

@@ -114,8 +114,9 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 | `edges` | centers on and beyond every edge and corner of the region |
 | `degenerate` | edges on one line, fewer than four edges, non-convex and misordered corners |
 | `backpressure` | module stream held for over 100 cycles and toggled in mid-walk |
-| `registers` | every register, same-cycle accesses, writes while a job runs, interrupt |
-| `reset_core`, `reset_lite` | each reset alone in mid-traffic, access in the first cycle after it |
+| `registers` | every register, same-cycle accesses, writes while a job runs, interrupt, a region without `tlast` on its last beat |
+| `settings` | region sent before the settings, `GRID` and `REFINE` written late and during a job, one corner word for each `CTRL.START` |
+| `reset_core`, `reset_lite` | each reset alone in mid-job at six phases of the other clock, access in the first cycle after it, a cut-off region dropped up to its `tlast` |
 | `reset_min` | both resets at minimum length, alone and together, in each cycle of a crossing |
 | `prio` | priority to lane 1 and changed in mid-walk |
-| `rect` | 12 x 20 grid, corner word replaced, gaps, wrong `tlast` |
+| `rect` | 12 x 20 grid, gaps, early `tlast` with the corner word kept |
