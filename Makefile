@@ -17,18 +17,28 @@ export CHECK_DB
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Settings that each stage reads
-SYNTH_SETTINGS := DESIGN_NAME LANES SLOW_LIB SRAM_SLOW_LIBS CLOCK_PERIOD_PS KEEP_NETS SYNTH_DONT_USE \
+SYNTH_SETTINGS := DESIGN_NAME LANES SYNTH_UNITS SLOW_LIB SRAM_SLOW_LIBS CLOCK_PERIOD_PS KEEP_NETS SYNTH_DONT_USE \
   ABC_DRIVER ABC_LOAD_PF
 FLOORPLAN_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIB SRAM_SLOW_LIBS CORE_UTILIZATION ASPECT_RATIO \
   CORE_MARGIN SITE SCAN_FLOP_MAP LOADER_STRIP BANK_CHANNEL BANK_COLUMN_GAP BANK_PAIR_GAP CROSSBAR_COLUMN \
   MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL THREADS
 PDN_SETTINGS := SRAMS RAIL_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET TOP_STRAP_WIDTH \
   TOP_STRAP_PITCH TOP_STRAP_OFFSET THREADS
-GLOBAL_PLACE_SETTINGS := SCAN_FLOP_MAP PLACE_DENSITY KEEP_NETS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS SLEW_MARGIN \
+GLOBAL_PLACE_SETTINGS := LOADER_CELLS CROSSBAR_CELLS CHANNEL_BUFFER CROSSBAR_COLUMN BANK_CHANNEL MACRO_HALO SCAN_FLOP_MAP PLACE_DENSITY \
+  KEEP_NETS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS SLEW_MARGIN \
   CAP_MARGIN THREADS
 SPARES_SETTINGS := MACRO_HALO SPARE_REACH SPARE_LIMIT SCAN_CHAINS LITE_CHAINS SYNC_FIRST_STAGE THREADS
 DETAIL_PLACE_SETTINGS := SIGNAL_RC_LAYERS CLOCK_RC_LAYERS SLEW_MARGIN CAP_MARGIN THREADS
 REPORT_SETTINGS := SIGNAL_RC_LAYERS CLOCK_RC_LAYERS THREADS
+CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS \
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE LITE_BALANCE_BUFFER LITE_BALANCE_STEP \
+  LITE_BALANCE_LIMIT THREADS
+POST_CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS SETUP_MARGIN \
+  HOLD_MARGIN THREADS
+GLOBAL_ROUTE_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS ROUTE_LAYERS \
+  ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM ANTENNA_CELL THREADS
+DETAIL_ROUTE_SETTINGS := FILL_CELLS ROUTE_LAYERS DETAIL_ROUTE_ITERATIONS THREADS
+FINAL_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS CELL_GDS SRAM_GDS THREADS
 
 # Write a stage's input digest, touching it only when the content changes
 # Stages depend on these digests rather than on file dates, so a rebuilt but identical checkpoint or a touched
@@ -47,9 +57,10 @@ define run
 endef
 
 PICTURE_SETTINGS := PICTURE_WIDTH
-CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS PICTURE_WIDTH THREADS
+CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
-.PHONY: synth floorplan pdn place report picture congestion ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan pdn place report picture congestion cts post-cts global-route detail-route final signoff \
+  skew scan ci ci-flow check-constraints check-floorplan early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -59,6 +70,11 @@ place: $(FLOW_DIR)/placed.odb
 report: $(FLOW_DIR)/reports/placed_timing.txt
 picture: $(FLOW_DIR)/reports/placement.png
 congestion: $(FLOW_DIR)/reports/congestion.rpt
+cts: $(FLOW_DIR)/cts.odb
+post-cts: $(FLOW_DIR)/post_cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
+detail-route: $(FLOW_DIR)/detail_route.odb
+final: $(FLOW_DIR)/final.gds
 
 # Synthesis
 $(STAMPS)/synth.digest: FORCE
@@ -102,6 +118,41 @@ $(STAMPS)/detail_place.digest: $(FLOW_DIR)/spares.odb FORCE
 $(FLOW_DIR)/placed.odb: $(STAMPS)/detail_place.digest
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+# Clock tree
+$(STAMPS)/cts.digest: $(FLOW_DIR)/placed.odb FORCE
+	$(call digest,flow/cts.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(CTS_SETTINGS))
+
+$(FLOW_DIR)/cts.odb: $(STAMPS)/cts.digest
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+# Timing repair after the tree
+$(STAMPS)/post_cts.digest: $(FLOW_DIR)/cts.odb FORCE
+	$(call digest,flow/post_cts.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/cts.odb,$(POST_CTS_SETTINGS))
+
+$(FLOW_DIR)/post_cts.odb: $(STAMPS)/post_cts.digest
+	$(call run,post_cts,$(OPENROAD) flow/post_cts.tcl)
+
+# Global route
+$(STAMPS)/global_route.digest: $(FLOW_DIR)/post_cts.odb FORCE
+	$(call digest,flow/global_route.tcl flow/views.tcl flow/macro_routing.tcl $(FUNC_SDC) $(FLOW_DIR)/post_cts.odb,$(GLOBAL_ROUTE_SETTINGS))
+
+$(FLOW_DIR)/global_route.odb: $(STAMPS)/global_route.digest
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed route
+$(STAMPS)/detail_route.digest: $(FLOW_DIR)/global_route.odb FORCE
+	$(call digest,flow/detail_route.tcl $(FLOW_DIR)/global_route.odb,$(DETAIL_ROUTE_SETTINGS))
+
+$(FLOW_DIR)/detail_route.odb: $(STAMPS)/detail_route.digest
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# Final views
+$(STAMPS)/final.digest: $(FLOW_DIR)/detail_route.odb FORCE
+	$(call digest,flow/final.tcl scripts/def_to_gds.py $(FLOW_DIR)/detail_route.odb,$(FINAL_SETTINGS))
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/final.digest
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
 # Placement timing report
 $(STAMPS)/report.digest: $(FLOW_DIR)/placed.odb FORCE
 	$(call digest,flow/report.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(REPORT_SETTINGS))
@@ -119,7 +170,7 @@ $(FLOW_DIR)/reports/placement.png: $(STAMPS)/picture.digest
 
 # Global-route congestion estimate
 $(STAMPS)/congestion.digest: $(FLOW_DIR)/placed.odb FORCE
-	$(call digest,flow/congestion.tcl $(FLOW_DIR)/placed.odb,$(CONGESTION_SETTINGS))
+	$(call digest,flow/congestion.tcl flow/macro_routing.tcl $(FLOW_DIR)/placed.odb,$(CONGESTION_SETTINGS))
 
 $(FLOW_DIR)/reports/congestion.rpt: $(STAMPS)/congestion.digest
 	$(call run,congestion,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion.tcl)
@@ -135,12 +186,24 @@ check-floorplan:
 early: $(FLOW_DIR)/spares.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/spares.odb
 
+# Clock insertion delay and skew
+skew:
+	$(call run,clock_skew,$(OPENROAD) scripts/clock_skew.tcl)
+
+# Scan shift through every chain of the final netlist
+scan:
+	BUILD_DIR=build/scan scripts/scan_shift.sh $(FLOW_DIR)/final.v
+
+# Sign-off
+signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG)
+
 # Continuous integration
 ci-flow: $(FLOW_DIR)/spares.odb check-constraints
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb
 
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 12
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

@@ -11,10 +11,14 @@ export KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
   RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 export SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export SRAM_GDS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+export CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 export FUNC_SDC := constraints/trammel_gfs_func.sdc
 export SHIFT_SDC := constraints/trammel_gfs_shift.sdc
@@ -22,6 +26,7 @@ export SHIFT_SDC := constraints/trammel_gfs_shift.sdc
 # Synthesis
 export CLOCK_PERIOD_PS := 8510
 export KEEP_NETS := outside conflict
+export SYNTH_UNITS := tg_loader$$* tg_bank$$* tg_fetch$$* tg_lane$$* tg_edge$$* tg_solver$$* tg_outpack$$* tg_regs$$*
 export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_sdfbbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
   sg13g2_antennanp sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \
@@ -37,6 +42,9 @@ export SITE := CoreSite
 export SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 export LOADER_STRIP := 200
+export LOADER_CELLS := u_loader.*
+export CROSSBAR_CELLS := u_fetch.*
+export CHANNEL_BUFFER := sg13g2_buf_4
 export BANK_CHANNEL := 170
 export BANK_COLUMN_GAP := 30
 export BANK_PAIR_GAP := 24
@@ -67,6 +75,28 @@ export SPARE_LIMIT := 78
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export MACRO_CLOSED_LAYERS := Metal2 Metal3 Metal4
+export MACRO_RIM := 8
+
+# Clock tree
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUFFER_DISTANCE := 120
+export LITE_BALANCE_BUFFER := sg13g2_buf_2
+export LITE_BALANCE_STEP := 0.12
+export LITE_BALANCE_LIMIT := 40
+
+# Timing repair after the tree
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.08
+
+# Routing
+export ROUTE_LAYERS := Metal2-Metal5
+export ANTENNA_CELL := sg13g2_antennanp
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+export DETAIL_ROUTE_ITERATIONS := 64
 
 # Report
 export PICTURE_WIDTH := 700

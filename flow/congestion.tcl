@@ -1,6 +1,7 @@
 # Global-route congestion estimate
 set_thread_count $::env(THREADS)
 set out_dir $::env(FLOW_DIR)
+source flow/macro_routing.tcl
 read_db $out_dir/placed.odb
 file mkdir $out_dir/reports
 
@@ -11,6 +12,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+close_macros
 
 # Route globally and report the overflow
 global_route -congestion_iterations 10 -allow_congestion -verbose \

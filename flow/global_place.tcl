@@ -44,7 +44,143 @@ puts "global_place: $replaced flip-flops replaced by scan flip-flops"
 
 # Place the cells
 read_sdc $::env(FUNC_SDC)
+
+# Close the channels while the placer runs
+# Only the banks' own cells and their drivers belong in the channels. Left open, the channels take lane and solver
+# logic whose nets then cross the bank rows, which the macros close to every vertical layer. The blockages go again
+# once the units are placed, and each bank's cells are then moved in beside its pins.
+set dbu [$block getDefUnits]
+set closed {}
+foreach inst [$block getInsts] {
+  if {[string match *_512x64_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+      [expr {[$box yMax] + round($::env(BANK_CHANNEL) * $dbu)}]]
+  }
+}
 global_placement -density $::env(PLACE_DENSITY)
+foreach blockage $closed {
+  odb::dbBlockage_destroy $blockage
+}
+puts "global_place: [llength $closed] channel blockages held during placement"
+
+# Move the loader and the crossbar to their areas
+# Left free, the placer draws the loader toward the pixel pins and the crossbar toward the middle of the twelve banks
+# it reads. Each unit is spread evenly, keeping its cells' order along each axis, over its own area over the height
+# of the bank array: the loader over the strip west of the array and the crossbar over the column east of it. The
+# channels then carry write data in from their west ends and read data out at their east ends.
+set array_west 1e12
+set array_east 0
+set array_south 1e12
+set array_north 0
+foreach inst [$block getInsts] {
+  if {[string match *_512x64_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set array_west [expr {min($array_west, [$box xMin])}]
+    set array_east [expr {max($array_east, [$box xMax])}]
+    set array_south [expr {min($array_south, [$box yMin])}]
+    set array_north [expr {max($array_north, [$box yMax])}]
+  }
+}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+proc move_unit {pattern x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    error "global_place: no cell matches $pattern"
+  }
+  set count [llength $cells]
+  set by_x [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 0}]]
+  set by_y [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 1}]]
+  set step_x [expr {double($x1 - $x0 - 4000) / max(1, $count - 1)}]
+  set step_y [expr {double($y1 - $y0) / max(1, $count - 1)}]
+  for {set rank 0} {$rank < $count} {incr rank} {
+    set inst [lindex $cells [lindex $by_x $rank]]
+    $inst setLocation [expr {round($x0 + $rank * $step_x)}] [lindex [$inst getLocation] 1]
+  }
+  for {set rank 0} {$rank < $count} {incr rank} {
+    set inst [lindex $cells [lindex $by_y $rank]]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y0 + $rank * $step_y)}]
+  }
+  puts "global_place: [llength $cells] cells of $pattern moved to their area"
+}
+move_unit $::env(LOADER_CELLS) [$core xMin] $array_south [expr {$array_west - $halo}] $array_north
+move_unit $::env(CROSSBAR_CELLS) [expr {$array_east + $halo}] $array_south \
+  [expr {$array_east + round(($::env(CROSSBAR_COLUMN) - $::env(MACRO_HALO)) * $dbu)}] $array_north
+
+# Move each bank's own cells to its half of the channel
+# The capture registers and the address and write-data drivers follow the crossbar into the middle channel, and
+# their nets to the banks of the other two channels then cross bank rows, which the macros close to every vertical
+# layer. Each bank's cells go to the half of the channel that its pins face, over the bank's width.
+set half [expr {round($::env(BANK_CHANNEL) / 2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match *_512x64_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set prefix [string range [$inst getName] 0 [string first .u_bank [$inst getName]]]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    move_unit "$prefix*" [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $half}]
+  } else {
+    move_unit "$prefix*" [$box xMin] [expr {[$box yMin] - $half}] [$box xMax] [expr {[$box yMin] - $halo}]
+  }
+}
+
+# Give each channel its own write-data drivers
+# The loader's write data reach a column of banks in all three channels on one net, so its route climbs straight
+# over the bank rows between them. A buffer at the west end of each channel takes that channel's pins, so that the
+# nets from the loader climb in the west strip and run along the channels.
+set channels {}
+foreach inst [$block getInsts] {
+  if {[string match *_512x64_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+    lappend channels [expr {[[$inst getBBox] yMax] + round($::env(BANK_CHANNEL) / 2.0 * $dbu)}]
+  }
+}
+set channels [lsort -unique -integer $channels]
+set buffer_master [$db findMaster $::env(CHANNEL_BUFFER)]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![string match *_512x64_* [[[$iterm getInst] getMaster] getName]] || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest [lindex [lsort -integer -index 1 [lmap center $channels {list $center [expr {abs($center - $y)}]}]] 0 0]
+    dict lappend groups $nearest $iterm
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  dict for {center members} $groups {
+    set buffer [odb::dbInst_create $block $buffer_master channel_write_$split]
+    set branch [odb::dbNet_create $block channel_write_net_$split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach member $members {
+      $member disconnect
+      $member connect $branch
+    }
+    $buffer setLocation [expr {$array_west + $halo}] $center
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+puts "global_place: $split channel write-data buffers added"
 
 # Split the tie nets
 # Each tie cell keeps at most 8 nearby loads, sorted along 50 um bands, so the nets stay short and within the

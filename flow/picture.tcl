@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  set unit [lindex [split [$inst getName] "."] 0]
+  set unit [lindex [split [string map {\\ {}} [$inst getName]] "."] 0]
   puts $boxes "$kind $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $boxes

@@ -302,6 +302,7 @@ if {$total != $scan_flops} {
 
 # Stitch the chains
 # No chain may end on the first stage of a reset synchronizer, whose output must feed only the second stage there.
+# The last flip-flop drives the scan_out port buffer in place of the tie cell that held the port low.
 set chain 0
 foreach order $chains {
   set flops [lmap point $order {lindex $point 0}]
@@ -318,9 +319,17 @@ foreach order $chains {
     }
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net

@@ -17,7 +17,7 @@ foreach sram_lib $::env(SRAM_SLOW_LIBS) {
 set handle [open $::env(DESIGN_JSON)]
 set design [json::json2dict [read $handle]]
 close $handle
-set slang_args [list --top $top -G LANES=$::env(LANES)]
+set slang_args [list --keep-hierarchy --top $top -G LANES=$::env(LANES)]
 foreach dir [dict get $design inc] {
   lappend slang_args -I $dir
 }
@@ -29,11 +29,19 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print t:\$check
 
-# Elaborate and flatten
+# Elaborate, keeping one module for each unit of the top
+# The units are synthesized apart and flattened after mapping, so that every cell's name starts with its unit's
+# instance path. The floorplan places by those names, and the placement picture colours by them.
 proc kept_wires {} {
   return [lsort [tee -q -s result.string select -list a:keep w:* %i]]
 }
-set kept_before [kept_wires]
+proc wire_names {wires} {
+  return [lsort -unique [lmap wire $wires {lindex [split [lindex [split $wire /] end] .] end}]]
+}
+set kept_before [wire_names [kept_wires]]
+foreach pattern $::env(SYNTH_UNITS) {
+  setattr -mod -set keep_hierarchy 1 $pattern
+}
 synth -top $top -flatten -booth -noabc
 opt -purge
 select -assert-none t:\$dlatch t:\$adlatch t:\$_DLATCH_* t:\$_DLATCHSR_*
@@ -61,6 +69,14 @@ setundef -zero
 abc -liberty $lib {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS) \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
+# Flatten the units
+# Give every mapped cell a public name first, so that flattening prefixes it with its unit's instance path and
+# the netlist keeps that prefix.
+yosys rename -enumerate -pattern cell_% t:*
+setattr -mod -unset keep_hierarchy *
+flatten
+select -assert-none t:tg_*
+
 # Tidy the netlist
 splitnets
 opt_clean -purge
@@ -69,15 +85,16 @@ insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped
 
 # Check the kept nets
-set kept_after [kept_wires]
-puts "synth: [llength $kept_after] kept nets: [join [lmap wire $kept_after {lindex [split $wire /] end}]]"
-foreach wire $kept_before {
-  if {[lindex [split $wire /] end] ni [lmap name $kept_after {lindex [split $name /] end}]} {
-    error "kept net $wire did not survive synthesis"
+set kept_full [kept_wires]
+set kept_after [wire_names $kept_full]
+puts "synth: [llength $kept_full] kept nets: [join [lmap wire $kept_full {lindex [split $wire /] end}]]"
+foreach name $kept_before {
+  if {$name ni $kept_after} {
+    error "kept net $name did not survive synthesis"
   }
 }
 foreach name $::env(KEEP_NETS) {
-  if {![llength [lsearch -all -glob $kept_after *.$name]]} {
+  if {![llength [lsearch -all -glob $kept_full *.$name]]} {
     error "no kept net named $name"
   }
 }

@@ -38,6 +38,10 @@ Records
 - ``place_interpolation.rst``: the lane's interpolation products narrowed, which closed placed setup.
 - ``congestion_channels.rst``: the global-route congestion map and the overloaded middle channel.
 - ``spares_reach.rst``: spare cells that legalization moved out of reach.
+- ``synth_units.rst``: synthesis with unit boundaries, so that every cell keeps its unit's name.
+- ``channel_congestion.rst``: the causes of the channel overflow and the placement steps that removed most of it.
+- ``cts_trunk.rst``: a placed clock trunk with the gated nets as separate roots, and why it missed skew.
+- ``scan_out_buffers.rst``: the scan-out port buffers kept while the chains are stitched.
 - ``check_floorplan_fault.rst``: the floorplan and scan check failing on a damaged database.
 - ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.
 - ``gatesim_synth.rst``: every bench run on the synthesized netlist.

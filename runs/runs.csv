@@ -12,3 +12,8 @@ place_interpolation,detail_place,-0.001,-0.001,-0.71,,,
 gatesim_synth,synth,,,,,,
 congestion_channels,global_route_estimate,-0.83,-2.53,-0.72,21718,,912922
 congestion_channels,global_route_estimate,-0.001,-0.001,-0.71,21604,,921016
+synth_units,synth,,,,,,
+channel_congestion,global_route_estimate,-0.12,-0.54,,24063,,
+channel_congestion,global_route_estimate,-0.42,-1.41,,8443,,
+channel_congestion,global_route_estimate,-0.004,-0.004,,3120,,
+cts_trunk,cts,,,,,,

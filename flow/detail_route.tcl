@@ -1,0 +1,25 @@
+# Detailed route
+set_thread_count $::env(THREADS)
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/global_route.odb
+set block [ord::get_db_block]
+
+# Fill the rows
+# Only plain fill cells go in: the kit's decap cells break its Metal1 rule M1.b beside some cells.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route
+detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1] \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+
+# Check the antennas again
+check_antennas -report_file $out_dir/reports/detail_route_antennas.rpt
+
+# Save the route
+write_db $out_dir/detail_route.odb.tmp
+file rename -force $out_dir/detail_route.odb.tmp $out_dir/detail_route.odb
+puts "detail_route: wrote $out_dir/detail_route.odb"

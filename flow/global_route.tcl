@@ -1,0 +1,59 @@
+# Global route
+set_thread_count $::env(THREADS)
+set out_dir $::env(FLOW_DIR)
+source flow/macro_routing.tcl
+read_db $out_dir/post_cts.odb
+source flow/views.tcl
+read_views {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layers $::env(SIGNAL_RC_LAYERS)
+set_wire_rc -clock -layers $::env(CLOCK_RC_LAYERS)
+set block [ord::get_db_block]
+file mkdir $out_dir/reports
+
+# Keep signals off the top metals
+# Metal1 carries the cell rails and TopMetal1 the supply straps, so signals route on Metal2 to Metal5 only.
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+
+# Reserve room for the detailed router
+# Metal2 is cut hardest because the cell pins and the rails' vias crowd it, which slows the detailed route.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+close_macros
+
+# Route
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
+
+# Repair antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
+global_connect
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+puts "global_route: slow and fast corners, global-route parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save the guides
+write_db $out_dir/global_route.odb.tmp
+file rename -force $out_dir/global_route.odb.tmp $out_dir/global_route.odb
+puts "global_route: wrote $out_dir/global_route.odb"
+
+# Stop on overflow
+# Detailed routing starts only from a global route without overflow.
+set overflow 0
+set handle [open $out_dir/reports/global_route_congestion.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {violation type: (\S+)} $line]} {
+    incr overflow
+  }
+}
+close $handle
+puts "global_route: $overflow congested gcells in the report"

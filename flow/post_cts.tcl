@@ -1,0 +1,46 @@
+# Timing repair after the clock tree
+set_thread_count $::env(THREADS)
+set out_dir $::env(FLOW_DIR)
+read_db $out_dir/cts.odb
+source flow/views.tcl
+read_views {slow fast}
+set block [ord::get_db_block]
+
+# Read the constraints against the built tree
+# The port budgets then count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layers $::env(SIGNAL_RC_LAYERS)
+set_wire_rc -clock -layers $::env(CLOCK_RC_LAYERS)
+estimate_parasitics -placement
+puts "post_cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Repair hold at both corners
+# scan_en is left free, so the scan paths from each flip-flop to the next get their hold repair too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "post_cts: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_design_area
+
+# Save the repaired tree
+write_db $out_dir/post_cts.odb.tmp
+file rename -force $out_dir/post_cts.odb.tmp $out_dir/post_cts.odb
+puts "post_cts: wrote $out_dir/post_cts.odb"
