@@ -5,8 +5,8 @@ This folder keeps the runs of the Trammel-GFS flow that decided something, faile
 ``runs.csv`` is one such run, and each has a short record beside this file with the tool's own lines, the cause, the
 fix and the figures before and after.
 
-The flow runs from the repository root with ``make synth``, ``make floorplan``, ``make pdn``, ``make place`` and
-``make report``. Every stage reads the previous stage's checkpoint under ``build/flow/`` and reruns only when the
+The flow runs from the repository root with ``make synth``, ``make floorplan``, ``make pdn``, ``make place``,
+``make report``, ``make cts``, ``make post-cts``, ``make global-route``, ``make detail-route`` and ``make final``. Every stage reads the previous stage's checkpoint under ``build/flow/`` and reruns only when the
 content of its inputs changes. All runs use 8 threads.
 
 Columns
@@ -42,6 +42,8 @@ Records
 - ``channel_congestion.rst``: the causes of the channel overflow and the placement steps that removed most of it.
 - ``cts_trunk.rst``: a placed clock trunk with the gated nets as separate roots, and why it missed skew.
 - ``scan_out_buffers.rst``: the scan-out port buffers kept while the chains are stitched.
+- ``post_cts.rst``: the first clock tree and the repair after it.
+- ``mutant_survivors.rst``: the surviving mutants and the checks that catch them.
 - ``check_floorplan_fault.rst``: the floorplan and scan check failing on a damaged database.
 - ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.
 - ``gatesim_synth.rst``: every bench run on the synthesized netlist.

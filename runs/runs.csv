@@ -17,3 +17,4 @@ channel_congestion,global_route_estimate,-0.12,-0.54,,24063,,
 channel_congestion,global_route_estimate,-0.42,-1.41,,8443,,
 channel_congestion,global_route_estimate,-0.004,-0.004,,3120,,
 cts_trunk,cts,,,,,,
+post_cts,post_cts,0.02,0.00,0.07,,,

@@ -387,9 +387,9 @@ module trammel_gfs_tb;
       default: sink_next = 1'b1;
     endcase
 
-    // Follow the rst_n synchronizer
+    // Follow the rst_n synchronizer, which test_mode bypasses
     core_stages = {core_stages[1:0], rst_n};
-    if (core_stages[2])
+    if (test_mode ? rst_n : core_stages[2])
       core_clear_age = 0;
     else if (core_clear_age < 100)
       core_clear_age = core_clear_age + 1;
@@ -431,9 +431,9 @@ module trammel_gfs_tb;
       r_held = live && lite_rst_n && s_axil_rvalid && !s_axil_rready;
       r_response = {s_axil_rdata, s_axil_rresp};
 
-      // Follow the lite_rst_n synchronizer
+      // Follow the lite_rst_n synchronizer, which test_mode bypasses
       lite_stages = {lite_stages[1:0], lite_rst_n};
-      if (lite_stages[2])
+      if (test_mode ? lite_rst_n : lite_stages[2])
         lite_clear_age = 0;
       else if (lite_clear_age < 100)
         lite_clear_age = lite_clear_age + 1;
@@ -489,6 +489,8 @@ module trammel_gfs_tb;
   // AXI4-Lite master
   // Count lite resets where they are asserted, and drop a transfer when the count moves under it,
   // because a reset can start and end between two looks at lite_rst_n.
+  // Invert the address, data and strobe lines once valid falls, so that a slave which samples them
+  // outside the handshake stores the wrong value.
   int lite_resets = 0;
 
   function automatic bit lite_reset_since(input int epoch);
@@ -509,6 +511,8 @@ module trammel_gfs_tb;
     aw_cycle = lite_cycle;
     lite_tick();
     s_axil_awvalid = 1'b0;
+    s_axil_awaddr = ~addr;
+    s_axil_awprot = ~s_axil_awprot;
     dropped = lite_reset_since(epoch);
   endtask
 
@@ -527,6 +531,8 @@ module trammel_gfs_tb;
     w_cycle = lite_cycle;
     lite_tick();
     s_axil_wvalid = 1'b0;
+    s_axil_wdata = ~data;
+    s_axil_wstrb = ~strobe_bits;
     dropped = lite_reset_since(epoch);
   endtask
 
@@ -644,6 +650,8 @@ module trammel_gfs_tb;
     ar_time = now_ns() + period_ns / 2.0;
     lite_tick();
     s_axil_arvalid = 1'b0;
+    s_axil_araddr = ~addr;
+    s_axil_arprot = ~s_axil_arprot;
     repeat (response_delay)
       lite_tick();
     s_axil_rready = 1'b1;
@@ -1250,6 +1258,58 @@ module trammel_gfs_tb;
       fail({what, ": irq high after lite_rst_n"});
   endtask
 
+  // Apply one reset with test_mode high, so that its port drives the clear without the synchronizer
+  // The reset falls 0.5 ns after a falling clk edge and the ready outputs are read 0.25 ns before the next
+  // rising edge, so only a direct clear can have lowered them.
+  task automatic reset_in_test_mode(input bit lite);
+    int waited = 0;
+    string port = lite ? "lite_rst_n" : "rst_n";
+    $display("bench: %s with test_mode high", port);
+    write_register(REG_CTRL, CTRL_ENABLE);
+
+    // Wait for the idle ports to be ready
+    while (lite ? !(s_axil_awready && s_axil_wready && s_axil_arready) : !s_axis_pix_tready) begin
+      tick();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail($sformatf("ports behind %s not ready before the reset in test mode", port));
+    end
+
+    // Assert the reset between two clock edges
+    if (lite)
+      lite_align();
+    else
+      align();
+    test_mode = 1'b1;
+    #0.5;
+    if (lite) begin
+      lite_rst_n = 1'b0;
+      lite_resets = lite_resets + 1;
+      shadow_reset();
+    end else
+      rst_n = 1'b0;
+    #(period_ns / 2.0 - 0.75);
+    if (lite && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail("AXI4-Lite ready outputs still high after lite_rst_n fell in test mode, with no clock edge between");
+    if (!lite && (s_axis_pix_tready || corner_ready))
+      fail("pixel port still ready after rst_n fell in test mode, with no clock edge between");
+
+    // Release the reset, and leave test mode once the synchronizer has seen the release
+    ticks(2 * RESET_CYCLES);
+    if (lite) begin
+      lite_align();
+      lite_rst_n = 1'b1;
+    end else
+      rst_n = 1'b1;
+    ticks(8);
+    test_mode = 1'b0;
+    ticks(8);
+    if (lite)
+      check_lite_reset_values("lite_rst_n in test mode");
+    else
+      check_core_cleared("rst_n in test mode");
+  endtask
+
   // Bypass the synchronizers while the first reset asserts, so that it reaches every flop before the
   // first clock edge. A synchronizer that starts low in simulation gives no reset edge, and flops on
   // gated clocks would then keep their start values.
@@ -1316,6 +1376,17 @@ module trammel_gfs_tb;
     run_job("edges_near", options);
   endtask
 
+  // Run the region and expectations of the nonconvex case with other corners, which must end the same way
+  task automatic run_corners(input logic [143:0] corners, input string name);
+    load_case("nonconvex");
+    case_name = name;
+    case_corners = corners;
+    prepare_job(1'b0);
+    $display("bench: job %s starts", name);
+    feed_job(plain_job());
+    check_job();
+  endtask
+
   task automatic test_degenerate();
     job_options_t options = plain_job();
     run_job("one_line", options);
@@ -1323,6 +1394,13 @@ module trammel_gfs_tb;
     run_job("nonconvex", options);
     run_job("wrong_order", options);
     run_job("tiny", options);
+
+    // Check convex corners that the corner fit rejects at the pivot floor
+    // The reference model rejects both on the 16 x 16 grid at pivot 6: a sliver from (20, 100) to (230, 100) px,
+    // 1/256 px high, with a negative pivot, and a quadrilateral about 0.22 px across at (36, 23) px, with a
+    // positive pivot whose exponent is 18 below that of its diagonal entry.
+    run_corners(144'h19004140019008e60019000e600190001400, "sliver");
+    run_corners(144'h05cd8240205cd8243b05c04243b05c002400, "small_square");
   endtask
 
   task automatic test_backpressure();
@@ -1334,13 +1412,54 @@ module trammel_gfs_tb;
       fail("the long m_axis_mod_tready holds did not happen during the walk");
   endtask
 
+  // Read what a finished job shows as one line
+  task automatic job_outcome(output string outcome);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    outcome = $sformatf("STATUS 0x%02x", data);
+    read_register(REG_EDGES, data);
+    outcome = {outcome, $sformatf(", EDGES %0d, H", data)};
+    for (int index = 0; index < 8; index++) begin
+      read_register(REG_H0 + 12'(4 * index), data);
+      outcome = {outcome, $sformatf(" %08x", data)};
+    end
+    outcome = {outcome, ", rows"};
+    for (int row = 0; row < beat_count && row < 64; row++)
+      outcome = {outcome, $sformatf(" %08x", beat_data[row])};
+  endtask
+
   task automatic test_prio();
     job_options_t options = plain_job();
+    logic [31:0] status;
+    string outcomes [0:1];
     options.prio = 1'b1;
     run_job("prio", options);
     options.prio = 1'b0;
     options.prio_toggle = 1'b1;
     run_job("prio", options);
+
+    // Fit 15 grid rows to the 20 drawn ones under each PRIO, and compare the outcomes
+    // The timing column then changes colour every three samples, so lane 1 finds column edges as close as
+    // three cycles apart, while its edge engine still works on the one before.
+    for (int prio = 1; prio >= 0; prio--) begin
+      load_case("prio");
+      case_words[CASE_GRID][13:8] = 6'd15;
+      case_rows = 15;
+      options = plain_job();
+      options.prio = prio[0];
+      prepare_job(prio[0]);
+      $display("bench: prio region with 15 grid rows, PRIO %0d", prio);
+      feed_job(options);
+      wait_beats(case_rows);
+      wait_done(status);
+      ticks(60);
+      if (beat_count != case_rows || !beat_last[case_rows - 1])
+        fail($sformatf("prio region with 15 grid rows sent %0d beats", beat_count));
+      job_outcome(outcomes[prio]);
+      $display("bench: %s", outcomes[prio]);
+    end
+    if (outcomes[0] != outcomes[1])
+      fail("the outcome of the 15-row job depends on CTRL.PRIO");
   endtask
 
   // Early tlast, with the corner word taken during the dropped beats and kept
@@ -1958,6 +2077,10 @@ module trammel_gfs_tb;
     for (int in_walk = 0; in_walk < 2; in_walk++)
       for (int phase = 0; phase < 6; phase++)
         core_reset_in_job(phase, in_walk != 0);
+
+    // Reset the core in test mode, then run a job
+    reset_in_test_mode(1'b0);
+    run_job("tiny", plain_job());
   endtask
 
   // Reset the register domain alone at a phase against clk, in the fit or in the walk of a job
@@ -2003,6 +2126,7 @@ module trammel_gfs_tb;
     bit aborted;
     bit dropped;
     int beats_at_assert;
+    int beats_limit;
     int beats_at_reset;
 
     // Reset the register domain during loading
@@ -2019,10 +2143,15 @@ module trammel_gfs_tb;
         wait (region_beats >= 3000);
         tick();
         beats_at_assert = region_beats;
+
+        // Allow a beat at every clk edge up to the second one after the second lite_clk edge, after which tready
+        // is low. That is five edges, or six when the next clk edge does not raise lite_clk.
+        beats_limit = lite_clk ? 6 : 5;
         lite_reset(6);
         beats_at_reset = region_beats;
-        if (beats_at_reset - beats_at_assert > 5)
-          fail($sformatf("%0d pixel beats taken after lite_rst_n asserted", beats_at_reset - beats_at_assert));
+        if (beats_at_reset - beats_at_assert > beats_limit)
+          fail($sformatf("%0d pixel beats taken after lite_rst_n asserted, at most %0d expected",
+                         beats_at_reset - beats_at_assert, beats_limit));
 
         // Offer a read in the first lite cycle after the release
         lite_read(REG_GRID, 0, data, dropped);
@@ -2075,6 +2204,10 @@ module trammel_gfs_tb;
     for (int in_walk = 0; in_walk < 2; in_walk++)
       for (int phase = 0; phase < 6; phase++)
         lite_reset_in_job(phase, in_walk != 0);
+
+    // Reset the register domain in test mode, then run a job
+    reset_in_test_mode(1'b1);
+    run_job("tiny", plain_job());
   endtask
 
   // Random traffic on every port, ending before the region is complete

@@ -9,63 +9,65 @@ macros, clocked at 117.5 MHz.
 
 <img src="doc/images/placement.png" width="420" alt="Placed Trammel-GFS">
 
-The picture shows the placed design (grey-blue macros, cells coloured by unit where
-their names keep it: solver blue, edge finder cyan, output packer magenta, loader
-purple, arbiter red, lanes orange and yellow, spare cells white, unnamed logic grey).
-Twelve pixel banks stand in two columns west of center, facing each other across three
-channels, with the lanes, tile copies and solver memories to the east. It is drawn by
-`make picture` (flow/picture.tcl and scripts/draw_placement.py) from the run of
-runs/place_interpolation.rst.
+The picture shows the placed design, every cell coloured by its unit: solver blue,
+edge finder cyan, output packer magenta, loader purple, crossbar red, lanes orange
+and yellow, the banks' own cells green, spare cells white, macros grey-blue. Twelve
+pixel banks stand in two columns west of center, facing each other across three
+channels, with the loader in the strip west of them, the crossbar in the column east
+of them, and the lanes, tile copies and solver memories further east. It is drawn by
+`make picture` (flow/picture.tcl and scripts/draw_placement.py) from the placement of
+runs/channel_congestion.rst.
 
 ## Status
 
-The design is at the trial-netlist stage: the full-size RTL passes its testbench and
-mutation tests, and is synthesized with scan flip-flops and clock gates and placed on
-its floorplan. It is not routed and not signed off. The placement figures come from
-commit 20c395e, and the lane rate from the bench run of the same commit, which CI
-repeats on every landing.
+The design has a clock tree and is repaired at both corners, but it is not yet
+routed and not signed off. The RTL of commit 688f1ed passes its testbench (12 runs),
+coverage and mutation tests, lint and the four-state check. The placement and
+clock-tree figures come from the flow of commit 8b6c55c on that RTL; the lane rate
+comes from the bench run of the same RTL, which CI repeats on every landing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | placed WNS -0.001 ns, TNS -0.001 ns, one endpoint (ideal clocks, placement parasitics) | runs/place_interpolation.rst |
+| Core clock | 8.51 ns at the slow corner | after the clock tree and repair: WNS +0.02 ns, TNS 0, both corners, estimated parasitics; placed WNS -0.004 ns with ideal clocks | runs/post_cts.rst |
+| Hold | met at slow and fast | +0.07 ns after repair, both corners, estimated parasitics, 1,380 hold buffers | runs/post_cts.rst |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` 2.836 ns, skew 0.302 ns; `lite_clk` mean 0.100 ns from the `clk` mean (no derate, estimated parasitics) | runs/post_cts.rst |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
-| Size | about 33,000 placed instances | 48,791 synthesized cells and 16 macros, 59,300 placed instances | runs/synth_first.rst |
-| Outline | near 3:2 at 52 % starting utilization | 2,825 x 1,886 um core, 51.9 % | floorplan check |
-| Spare cells | near 2 %, each kind within 80 um | 3.3 % of cell area, every kind within 80 um | floorplan check |
-| Insertion delay, skew | 3.0 ns, 0.7 ns | not measured (no clock tree yet) | |
-| Gate-level simulation | every bench run passes | all 11 runs pass on the synthesized netlist from 4 start states; final netlist not yet built | runs/gatesim_synth.rst |
-| Hold | met at slow and fast | not measured (no clock tree yet) | |
+| Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 60,000 placed instances | runs/synth_units.rst |
+| Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,894 um core, 51.9 % | floorplan check |
+| Spare cells | near 2 %, each kind within 80 um | 3.8 % of cell area, every kind within 80 um | floorplan check |
+| Routability | no global-route overflow | estimate at placement 3,120 (from 21,604) | runs/channel_congestion.rst |
+| Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
+| Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair | runs/post_cts.rst |
 | Static IR drop | within 3 % per rail | not measured | |
 | DRC, LVS | clean | not run | |
 
 ## Open items
 
-- The design is placed but not yet built to GDS. Clock tree, routing, parasitic
-  extraction and the full sign-off in both modes are still to come, so
-  `signoff run signoff/trammel_gfs.toml` does not pass yet.
-- A global-route estimate of the placed design overflows by 21,604, most of it in the
-  middle bank channel, where the placer pulls loader logic in from its west strip
-  (runs/congestion_channels.rst). The floorplan needs a loader region or wider pin
-  spread before any detailed route.
-- Before the clock tree, hold misses by up to 0.71 ns at the data inputs of the
-  normal-equation SRAM, whose hold time is 1.0 ns at the slow corner. Hold is
-  repaired after the clock tree, where the arrivals are known.
-- The placed instance count (59,300) is well above the plan's 33,000, because the
-  lanes synthesize to about 12,900 cells each against 5,500 planned.
-- The synthesized size is about 1.7 times the planned 28,500 cells, mostly in the
-  lanes' reciprocal and products. `LANES` stays 2, because only two lanes give the
-  16 macros, the 8 fetch slots and the revision B priority toggle. The specification
-  corrects the planned size.
-- `scripts/xcheck.sh` (the four-state Icarus check of the control outputs after
-  reset) fails on the RTL, because Icarus Verilog 13 cannot compile several
-  constructs the RTL uses. It has been seen to pass and fail on a reduced top only.
-- `scripts/lint.sh` reports 31 Verilator warnings (unused bits, the depth of the
-  latency assertion, and the per-column clock gates of the loader's tile registers),
-  so it ends with LINT FAIL.
-- Coverage is not yet measured.
-- The CI run of commit fd76e58 (`make ci` from a clean clone, empty `HOME`) passed
-  in 12 minutes: lock, design, bench and mutants passed, and the flow's checks and
-  early sign-off passed on the placed database.
+- Routing, GDS and the full sign-off in both modes are still to come, so
+  `signoff run signoff/trammel_gfs.toml` does not pass yet and `signoff/pending` is
+  not written. The global-route, detailed-route and final-view stages exist
+  (flow/global_route.tcl, flow/detail_route.tcl, flow/final.tcl); the detailed-route
+  and final-view stages have not yet run, and the global route's result is not yet
+  recorded.
+- The congestion estimate still overflows by 3,120, in the west strip and over the
+  banks between the middle and top channels (runs/channel_congestion.rst).
+- The plan's placed clock trunk is set aside: with the gated nets as separate roots
+  it gave 1.44 ns of skew and 3.1 ns of insertion (runs/cts_trunk.rst). The tree is
+  built from the clock port instead.
+- The placed instance count (about 60,000 before routing) is well above the plan's
+  33,000, because the lanes synthesize to about 12,800 cells each against 5,500
+  planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
+  slots and the revision B priority toggle. The specification corrects the planned
+  size.
+- Spare cells take 3.8 % of the cell area against the target of about 2 %, because
+  the 80 um reach sets their number.
+- Two mutants survive the bench; neither changes a behaviour that the specification
+  defines (runs/mutant_survivors.rst). The `prio` check of priority independence
+  compares two runs with each other, not with model vectors.
+- RTL freeze is not declared, and the outline is not yet fixed.
+- The CI run of commit 8b6c55c (`make ci` from a clean clone, empty `HOME`) passed in
+  9 minutes: lock, design, bench, coverage and mutants passed, and the flow's checks,
+  the floorplan check and early sign-off passed on the placed database.
 
 ## Layout of the repository
 
@@ -78,7 +80,7 @@ repeats on every landing.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `scripts/` | own checks: floorplan and scan, four-state simulation, lint, bench runner |
+| `scripts/` | own checks: floorplan and scan, four-state simulation, lint, clock skew, scan shift, bench runner, GDS stream-out |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records of the runs that decided something |
 
@@ -95,14 +97,19 @@ Verilator 5, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit under
 make ci
 ```
 
-runs `signoff run signoff/trammel_gfs.toml --only lock,design,bench,mutants`, the
+runs `signoff run signoff/trammel_gfs.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement and spare cells with its checks (every endpoint
 constrained, no constraint that matches nothing, legal macros, every supply pin
 connected), the floorplan and scan check, and `signoff run --early` on the placed
 database. `.ci/run` checks the tools and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make report` (slow-corner timing of the placed design) and `make picture`.
+`make report` (slow-corner timing of the placed design), `make picture`,
+`make congestion` (global-route estimate), `make cts`, `make post-cts`,
+`make global-route`, `make detail-route`, `make final` (database, DEF, netlist and
+GDS), `make skew` (insertion delay and skew of `CHECK_DB`), `make scan` (scan shift
+through every chain of the final netlist) and `make signoff`.
+`scripts/lint.sh` and `scripts/xcheck.sh` run the lint and the four-state check.
 `bash scripts/bench.sh [NAME ...]` builds the testbench and runs its runs.
 
 ## Testbench runs
