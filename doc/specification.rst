@@ -444,7 +444,7 @@ The outline is derived from the synthesized area. The first full-size synthesis 
 2,825 x 1,886 um inside a die of 2,849 x 1,916 um. The outline is fixed at RTL
 freeze from the area measured then.
 
-The data flow runs west to east. The loader sits in a strip about 200 um wide along
+The data flow runs west to east. The loader sits in a strip about 260 um wide along
 the west edge, facing the pixel and corner pins at mid-height. The twelve banks stand
 west of center in two columns of six rows, 30 um apart. The rows pair off face to
 face across a horizontal channel of about 170 um, with the macro mirrored (MX) below
@@ -458,6 +458,15 @@ where the channels open. The lanes and their tile copies lie east of it, lane 0 
 of lane 1. The solver, the edge list and the normal-equation macro fill the northeast
 corner. The output packer sits at the east edge at mid-height, and the registers and
 reset synchronizers at the southwest corner. Each macro has a 12 um halo.
+
+The placer does not find this arrangement by itself: it draws the crossbar and the
+loader into the middle channel, and the lanes and the solver into all three. The
+channels are therefore closed while the global placer runs. The loader's cells are
+then spread over the west strip and the crossbar's over its column, in their own
+order, and each bank's own cells over the half channel its pins face. The write data
+reach every bank of a column on one net, so each channel gets its own buffer for each
+write-data bit at its west end, and the nets from the loader climb in the strip
+rather than over the banks.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +483,9 @@ reset synchronizers at the southwest corner. Each macro has a 12 um halo.
      - south, east of the AXI4-Lite group
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so a route
-across them uses Metal5 between the grid's Metal5 straps.
+across them uses Metal5 between the grid's Metal5 straps. The SRAM views obstruct
+those layers only in pieces, so global routing is given no capacity on Metal2 to
+Metal4 over a macro except a rim of one routing cell along its edges.
 
 The floorplan check in scripts/ holds the placed database to these rules in every CI
 run: utilization, halos, pin sides, macro orientation, scan flip-flops and clock-gate
@@ -490,11 +501,17 @@ each macro stay free for signals. Static IR drop must stay within 3 % per rail,
 fed at the points where the chip's TopMetal2 straps cross the block's TopMetal1
 straps.
 
-The clock enters at the southwest corner. A placed trunk of clock buffers on Metal4
-and Metal5, at double width and spacing, runs from the pin to the middle of the
-block, and the tree builder fills in below it. It must reach the sixteen macro clock
+The clock enters at the southwest corner. It must reach the sixteen macro clock
 pins and the far lanes with an insertion delay of at most 3.0 ns and a skew of at
-most 0.7 ns at the slow corner.
+most 0.7 ns at the slow corner, measured without the on-chip variation derate. The
+plan places a trunk of clock buffers on Metal4 and Metal5, at double width and
+spacing, from the pin to the middle of the block, with the tree builder below it.
+That trunk is not used yet: with the clock-gate outputs given to the builder as roots
+of their own, the gated branches were not balanced against the free ones. The tree is
+built from the clock port, with the clock gates inside it. ``lite_clk`` gets its own
+tree and then buffers at its pin until its mean arrival lies within half a buffer of
+the ``clk`` mean, so that paths between the two clocks need no delay cells of their
+own.
 
 Revision B hooks
 ----------------

@@ -41,7 +41,7 @@ export CORE_MARGIN := 12
 export SITE := CoreSite
 export SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
-export LOADER_STRIP := 200
+export LOADER_STRIP := 260
 export LOADER_CELLS := u_loader.*
 export CROSSBAR_CELLS := u_fetch.*
 export CHANNEL_BUFFER := sg13g2_buf_4

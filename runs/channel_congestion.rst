@@ -56,6 +56,7 @@ loader and crossbar mapped, macros closed                 41,651       -0.36    
 plus each bank's cells mapped into its channel            16,617       -0.50         -1.46
 plus one buffer a channel, beside the pins                 8,443        -0.42         -1.41
 plus the channels closed while placing, units spread       3,120        -0.004        -0.004
+plus a west strip of 260 um in place of 200 um             1,680        -0.20         -0.36
 ======================================================== ============ ============= ========
 
 What the tool said for the last row::
@@ -72,8 +73,18 @@ in a narrow band of the column and overflowed there, which the even spread remov
 What is left
 ------------
 
-The remaining 3,120 lie in the west strip and over the banks between the middle and the top channel, at mid-array
-width. The floorplan check passes on this placement (utilization 51.9 %, spare cells 3.8 % of the cell area with
-every kind within 80 um). The global route with 50 rip-up iterations comes next, and detailed routing starts only
-from a route without overflow.
+With the 200 um strip the remaining 3,120 lay in the west strip and over the banks between the middle and the top
+channel, at the strip's edge. The global route of that placement after the clock tree and repair (50 rip-up
+iterations, ``flow/global_route.tcl``) named the nets: the loader's write data on their way to the channel buffers,
+and the corner word and grid settings on their way from the loader to the solver in the northeast, all climbing
+out of the strip and over the banks where the strip ran out of vertical tracks::
 
+   Metal2          315225        171537           54.42%             1 /  4 / 1195
+   Metal3          549421        387054           70.45%             4 /  1 / 346
+   Metal4          780286        332435           42.60%             1 / 14 / 3652
+   Metal5          930380        471725           50.70%             4 /  1 / 485
+
+The strip was then widened to 260 um, which moves the array, the crossbar column and the lanes 60 um east, and the
+estimate fell to 1,680 with placed WNS -0.20 ns. The floorplan check passes on that placement (utilization 51.9 %,
+spare cells 3.9 % of the cell area, every kind within 80 um). The clock tree, the repair and the global route have
+not yet run on it, and detailed routing starts only from a global route without overflow.

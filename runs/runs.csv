@@ -18,3 +18,5 @@ channel_congestion,global_route_estimate,-0.42,-1.41,,8443,,
 channel_congestion,global_route_estimate,-0.004,-0.004,,3120,,
 cts_trunk,cts,,,,,,
 post_cts,post_cts,0.02,0.00,0.07,,,
+channel_congestion,global_route,0.02,0.00,0.07,5678,,
+channel_congestion,global_route_estimate,-0.20,-0.36,,1680,,

@@ -16,15 +16,18 @@ pixel banks stand in two columns west of center, facing each other across three
 channels, with the loader in the strip west of them, the crossbar in the column east
 of them, and the lanes, tile copies and solver memories further east. It is drawn by
 `make picture` (flow/picture.tcl and scripts/draw_placement.py) from the placement of
-runs/channel_congestion.rst.
+runs/channel_congestion.rst, with the 260 um west strip.
 
 ## Status
 
 The design has a clock tree and is repaired at both corners, but it is not yet
 routed and not signed off. The RTL of commit 688f1ed passes its testbench (12 runs),
 coverage and mutation tests, lint and the four-state check. The placement and
-clock-tree figures come from the flow of commit 8b6c55c on that RTL; the lane rate
-comes from the bench run of the same RTL, which CI repeats on every landing.
+clock-tree figures come from the flow of commit 8b6c55c on that RTL, with a 200 um
+west strip; the committed flow widens the strip to 260 um, whose placement is
+measured (placed WNS -0.20 ns, estimate overflow 1,680) but has not yet been taken
+through the clock tree. The lane rate comes from the bench run of the same RTL, which
+CI repeats on every landing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,8 +37,8 @@ comes from the bench run of the same RTL, which CI repeats on every landing.
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
 | Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 60,000 placed instances | runs/synth_units.rst |
 | Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,894 um core, 51.9 % | floorplan check |
-| Spare cells | near 2 %, each kind within 80 um | 3.8 % of cell area, every kind within 80 um | floorplan check |
-| Routability | no global-route overflow | estimate at placement 3,120 (from 21,604) | runs/channel_congestion.rst |
+| Spare cells | near 2 %, each kind within 80 um | 3.9 % of cell area, every kind within 80 um | floorplan check |
+| Routability | no global-route overflow | estimate at placement 1,680 (from 21,604) with the 260 um west strip; global route after the clock tree 5,678 with the earlier 200 um strip | runs/channel_congestion.rst |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
 | Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair | runs/post_cts.rst |
 | Static IR drop | within 3 % per rail | not measured | |
@@ -49,8 +52,10 @@ comes from the bench run of the same RTL, which CI repeats on every landing.
   (flow/global_route.tcl, flow/detail_route.tcl, flow/final.tcl); the detailed-route
   and final-view stages have not yet run, and the global route's result is not yet
   recorded.
-- The congestion estimate still overflows by 3,120, in the west strip and over the
-  banks between the middle and top channels (runs/channel_congestion.rst).
+- The global route after the clock tree still overflows (5,678 with the 200 um
+  strip); the congestion estimate of the 260 um strip is 1,680. Both lie where the
+  loader's nets leave the west strip (runs/channel_congestion.rst). Detailed routing
+  has not started.
 - The plan's placed clock trunk is set aside: with the gated nets as separate roots
   it gave 1.44 ns of skew and 3.1 ns of insertion (runs/cts_trunk.rst). The tree is
   built from the clock port instead.
@@ -59,7 +64,7 @@ comes from the bench run of the same RTL, which CI repeats on every landing.
   planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
   slots and the revision B priority toggle. The specification corrects the planned
   size.
-- Spare cells take 3.8 % of the cell area against the target of about 2 %, because
+- Spare cells take 3.9 % of the cell area against the target of about 2 %, because
   the 80 um reach sets their number.
 - Two mutants survive the bench; neither changes a behaviour that the specification
   defines (runs/mutant_survivors.rst). The `prio` check of priority independence
