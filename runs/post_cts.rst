@@ -53,3 +53,27 @@ What was not checked
 All figures use parasitics estimated from the placement, not extracted ones, and the skew script measures the tree
 without the on-chip variation derate, which the timing checks carry. No sign-off run has been made on this
 database. The next stage is the global route.
+
+Second run, 260 um strip
+------------------------
+
+The same stages on the placement with the 260 um west strip (commit cbdd910, placed WNS -0.20 ns, estimate
+overflow 1,680)::
+
+   clock_skew: clk         6913    2.448    2.681    2.912    0.464  bank[6].u_bank.rdata[57]$_DFF_PN0_/CLK
+   clock_skew: lite_clk      97    2.818    2.853    2.881    0.063  u_regs.aw_word[8]$_DFFE_PN0P_/CLK
+   clock_skew: lite_clk mean +0.172 ns from the clk mean, farthest lite_clk sink 0.200 ns from it
+   SKEW PASS
+
+====================================== ============ ============
+figure (slow and fast corners)          before       after
+====================================== ============ ============
+worst setup slack (ns)                               -0.03
+total negative setup slack (ns)         -43.40       -0.09
+worst hold slack (ns)                   -1.08        +0.04
+hold buffers inserted                                1,275
+design area with macros (um2)                        3,037,803
+====================================== ============ ============
+
+Setup misses by 0.03 ns on estimated parasitics; the last paths are left to the repair after global routing and
+the routed ECO. The scan shift simulation was not repeated on this run.

@@ -20,27 +20,26 @@ runs/channel_congestion.rst, with the 260 um west strip.
 
 ## Status
 
-The design has a clock tree and is repaired at both corners, but it is not yet
-routed and not signed off. The RTL of commit 688f1ed passes its testbench (12 runs),
+The design has a clock tree and has been through timing repair at both corners
+(setup still 0.03 ns short), but it is not yet routed and not signed off. The RTL of commit 688f1ed passes its testbench (12 runs),
 coverage and mutation tests, lint and the four-state check. The placement and
-clock-tree figures come from the flow of commit 8b6c55c on that RTL, with a 200 um
-west strip; the committed flow widens the strip to 260 um, whose placement is
-measured (placed WNS -0.20 ns, estimate overflow 1,680) but has not yet been taken
-through the clock tree. The lane rate comes from the bench run of the same RTL, which
-CI repeats on every landing.
+clock-tree figures come from the flow of commit cbdd910 on that RTL, with the 260 um
+west strip; the scan shift and the global route come from the same stages with the
+earlier 200 um strip (commit 8b6c55c). The lane rate comes from the bench run of the
+same RTL, which CI repeats on every landing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | after the clock tree and repair: WNS +0.02 ns, TNS 0, both corners, estimated parasitics; placed WNS -0.004 ns with ideal clocks | runs/post_cts.rst |
-| Hold | met at slow and fast | +0.07 ns after repair, both corners, estimated parasitics, 1,380 hold buffers | runs/post_cts.rst |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` 2.836 ns, skew 0.302 ns; `lite_clk` mean 0.100 ns from the `clk` mean (no derate, estimated parasitics) | runs/post_cts.rst |
+| Core clock | 8.51 ns at the slow corner | after the clock tree and repair: WNS -0.03 ns, TNS -0.09 ns, both corners, estimated parasitics; placed WNS -0.20 ns with ideal clocks | runs/post_cts.rst (second run) |
+| Hold | met at slow and fast | +0.04 ns after repair, both corners, estimated parasitics, 1,275 hold buffers | runs/post_cts.rst (second run) |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` 2.912 ns, skew 0.464 ns; `lite_clk` mean 0.172 ns from the `clk` mean (no derate, estimated parasitics) | runs/post_cts.rst (second run) |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
 | Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 60,000 placed instances | runs/synth_units.rst |
 | Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,894 um core, 51.9 % | floorplan check |
 | Spare cells | near 2 %, each kind within 80 um | 3.9 % of cell area, every kind within 80 um | floorplan check |
 | Routability | no global-route overflow | estimate at placement 1,680 (from 21,604) with the 260 um west strip; global route after the clock tree 5,678 with the earlier 200 um strip | runs/channel_congestion.rst |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
-| Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair | runs/post_cts.rst |
+| Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair (200 um strip) | runs/post_cts.rst |
 | Static IR drop | within 3 % per rail | not measured | |
 | DRC, LVS | clean | not run | |
 
@@ -70,9 +69,9 @@ CI repeats on every landing.
   defines (runs/mutant_survivors.rst). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
 - RTL freeze is not declared, and the outline is not yet fixed.
-- The CI run of commit 8b6c55c (`make ci` from a clean clone, empty `HOME`) passed in
-  9 minutes: lock, design, bench, coverage and mutants passed, and the flow's checks,
-  the floorplan check and early sign-off passed on the placed database.
+- The CI run of commit cbdd910 (`make ci` from a clean clone, empty `HOME`) passed
+  in 12 minutes: lock, design, bench, coverage and mutants passed, and the flow's
+  checks, the floorplan check and early sign-off passed on the placed database.
 
 ## Layout of the repository
 
