@@ -21,8 +21,10 @@ runs/channel_congestion.rst, with the 260 um west strip.
 ## Status
 
 The design has a clock tree and has been through timing repair at both corners
-(setup still 0.03 ns short), but it is not yet routed and not signed off. The RTL of commit 688f1ed passes its testbench (12 runs),
-coverage and mutation tests, lint and the four-state check. The placement and
+(setup still 0.03 ns short), but it is not yet routed and not signed off. The RTL of
+commit 688f1ed passes its testbench (12 runs), coverage and mutation tests, lint and
+the four-state check; it adds the start command, the synchronized resets, the `tlast`
+framing and the clock port skew of design review findings S1 to S4. The placement and
 clock-tree figures come from the flow of commit cbdd910 on that RTL, with the 260 um
 west strip; the scan shift and the global route come from the same stages with the
 earlier 200 um strip (commit 8b6c55c). The lane rate comes from the bench run of the
@@ -49,8 +51,7 @@ same RTL, which CI repeats on every landing.
   `signoff run signoff/trammel_gfs.toml` does not pass yet and `signoff/pending` is
   not written. The global-route, detailed-route and final-view stages exist
   (flow/global_route.tcl, flow/detail_route.tcl, flow/final.tcl); the detailed-route
-  and final-view stages have not yet run, and the global route's result is not yet
-  recorded.
+  and final-view stages have not yet run.
 - The global route after the clock tree still overflows (5,678 with the 200 um
   strip); the congestion estimate of the 260 um strip is 1,680. Both lie where the
   loader's nets leave the west strip (runs/channel_congestion.rst). Detailed routing
