@@ -86,5 +86,14 @@ out of the strip and over the banks where the strip ran out of vertical tracks::
 
 The strip was then widened to 260 um, which moves the array, the crossbar column and the lanes 60 um east, and the
 estimate fell to 1,680 with placed WNS -0.20 ns. The floorplan check passes on that placement (utilization 51.9 %,
-spare cells 3.9 % of the cell area, every kind within 80 um). The clock tree, the repair and the global route have
-not yet run on it, and detailed routing starts only from a global route without overflow.
+spare cells 3.9 % of the cell area, every kind within 80 um). After the clock tree and repair (``post_cts.rst``),
+its global route with 50 rip-up iterations still overflows by 5,528, barely below the 200 um strip's 5,678::
+
+   Metal2          315255        180667           57.31%             1 /  5 / 1195
+   Metal3          546853        397044           72.61%             8 /  1 / 572
+   Metal4          780264        333868           42.79%             1 /  7 / 2962
+   Metal5          928663        456765           49.19%             9 /  1 / 799
+
+The estimate at placement therefore understates the route after the tree: the 1,275 hold buffers, the clock tree
+and the repaired nets add about 20 % of Metal3 and Metal4 demand. The nets of this route have not been sorted yet,
+and detailed routing starts only from a global route without overflow.

@@ -21,3 +21,4 @@ post_cts,post_cts,0.02,0.00,0.07,,,
 channel_congestion,global_route,0.02,0.00,0.07,5678,,
 channel_congestion,global_route_estimate,-0.20,-0.36,,1680,,
 post_cts,post_cts,-0.03,-0.09,0.04,,,
+channel_congestion,global_route,-0.03,-0.09,0.04,5528,,

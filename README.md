@@ -26,8 +26,8 @@ commit 688f1ed passes its testbench (12 runs), coverage and mutation tests, lint
 the four-state check; it adds the start command, the synchronized resets, the `tlast`
 framing and the clock port skew of design review findings S1 to S4. The placement and
 clock-tree figures come from the flow of commit cbdd910 on that RTL, with the 260 um
-west strip; the scan shift and the global route come from the same stages with the
-earlier 200 um strip (commit 8b6c55c). The lane rate comes from the bench run of the
+west strip; the scan shift comes from the same stages with the earlier 200 um strip
+(commit 8b6c55c). The lane rate comes from the bench run of the
 same RTL, which CI repeats on every landing.
 
 | Target | Specification | Measured | Run |
@@ -39,7 +39,7 @@ same RTL, which CI repeats on every landing.
 | Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 60,000 placed instances | runs/synth_units.rst |
 | Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,894 um core, 51.9 % | floorplan check |
 | Spare cells | near 2 %, each kind within 80 um | 3.9 % of cell area, every kind within 80 um | floorplan check |
-| Routability | no global-route overflow | estimate at placement 1,680 (from 21,604) with the 260 um west strip; global route after the clock tree 5,678 with the earlier 200 um strip | runs/channel_congestion.rst |
+| Routability | no global-route overflow | estimate at placement 1,680 (from 21,604); global route after the clock tree 5,528, both with the 260 um west strip | runs/channel_congestion.rst |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
 | Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair (200 um strip) | runs/post_cts.rst |
 | Static IR drop | within 3 % per rail | not measured | |
@@ -52,10 +52,10 @@ same RTL, which CI repeats on every landing.
   not written. The global-route, detailed-route and final-view stages exist
   (flow/global_route.tcl, flow/detail_route.tcl, flow/final.tcl); the detailed-route
   and final-view stages have not yet run.
-- The global route after the clock tree still overflows (5,678 with the 200 um
-  strip); the congestion estimate of the 260 um strip is 1,680. Both lie where the
-  loader's nets leave the west strip (runs/channel_congestion.rst). Detailed routing
-  has not started.
+- The global route after the clock tree still overflows by 5,528 (5,678 with the
+  earlier 200 um strip), against a congestion estimate of 1,680 at placement; with
+  the 200 um strip the overflow lay where the loader's nets leave the west strip
+  (runs/channel_congestion.rst). Detailed routing has not started.
 - The plan's placed clock trunk is set aside: with the gated nets as separate roots
   it gave 1.44 ns of skew and 3.1 ns of insertion (runs/cts_trunk.rst). The tree is
   built from the clock port instead.
