@@ -24,7 +24,8 @@ module tg_loader (
   output logic [15:0]  tile_wdata,
   output logic         region_ready,
   output logic         corners_ready,
-  output logic [143:0] corners,
+  input  logic [1:0]   corner_pick,
+  output logic [35:0]  corner_word,
   output logic [5:0]   job_cols,
   output logic [5:0]   job_rows,
   output logic [1:0]   job_refine,
@@ -58,6 +59,7 @@ module tg_loader (
   logic       corner_clk;
 
   logic       beat_valid;
+  logic [143:0] corners;
   logic       beat_complete;
   logic [7:0] beat_tile;
   logic       beat_opens;
@@ -224,6 +226,10 @@ module tg_loader (
       job_refine <= refine;
     end
   end
+
+  // Select the corner that the solver reads
+  // The solver takes one corner at a time, so only the selected word runs to it across the die.
+  assign corner_word = corners[36 * corner_pick +: 36];
 
   // Register the beat and its bank write at the pins
   always_ff @(posedge clk or negedge rst_n) begin

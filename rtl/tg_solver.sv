@@ -7,7 +7,8 @@ module tg_solver #(
   input  logic                  scan_en,
 
   // Loader and configuration
-  input  logic [143:0]          corners,
+  output logic [1:0]            corner_pick,
+  input  logic [35:0]           corner_word,
   input  logic                  region_ready,
   input  logic                  corners_ready,
   input  logic                  ctrl_enable,
@@ -163,7 +164,6 @@ module tg_solver #(
   logic signed [17:0] point_y;
   logic [6:0]  point_u;
   logic [6:0]  point_v;
-  logic [1:0]  corner_pick;
   logic signed [17:0] corner_x;
   logic signed [17:0] corner_y;
 
@@ -455,8 +455,8 @@ module tg_solver #(
 
   // Select a corner for the point loader and the corner store
   assign corner_pick = (phase == FIT_CORNERS) ? read_count[2:1] : fetch_corner[2];
-  assign corner_x = corners[36 * corner_pick +: 18];
-  assign corner_y = corners[36 * corner_pick + 18 +: 18];
+  assign corner_x = corner_word[17:0];
+  assign corner_y = corner_word[35:18];
 
   // Map the point count onto the edge list
   // Row edges sit from address 0 and column edges from 128.

@@ -82,7 +82,8 @@ module trammel_gfs #(
   logic [15:0]                  tile_wdata;
   logic                         region_ready;
   logic                         corners_ready;
-  logic [143:0]                 corners;
+  logic [1:0]                   corner_pick;
+  logic [35:0]                  corner_word;
   logic                         accept;
   logic                         job_start;
 
@@ -191,7 +192,8 @@ module trammel_gfs #(
     .tile_wdata        (tile_wdata),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
-    .corners           (corners),
+    .corner_pick       (corner_pick),
+    .corner_word       (corner_word),
     .job_cols          (job_cols),
     .job_rows          (job_rows),
     .job_refine        (job_refine),
@@ -308,7 +310,8 @@ module trammel_gfs #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .corners        (corners),
+    .corner_pick    (corner_pick),
+    .corner_word    (corner_word),
     .region_ready   (region_ready),
     .corners_ready  (corners_ready),
     .ctrl_enable    (ctrl_enable),

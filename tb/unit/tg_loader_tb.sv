@@ -36,6 +36,8 @@ module tg_loader_tb;
   logic         region_ready;
   logic         corners_ready;
   logic [143:0] corners;
+  logic [1:0]   corner_pick = 2'd0;
+  logic [35:0]  corner_word;
   logic [5:0]   job_cols;
   logic [5:0]   job_rows;
   logic [1:0]   job_refine;
@@ -108,7 +110,8 @@ module tg_loader_tb;
     .tile_wdata        (tile_wdata),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
-    .corners           (corners),
+    .corner_pick       (corner_pick),
+    .corner_word       (corner_word),
     .job_cols          (job_cols),
     .job_rows          (job_rows),
     .job_refine        (job_refine),
@@ -236,6 +239,17 @@ module tg_loader_tb;
       clk_step();
     end
   endtask
+
+  // Read the held corner word, and check the solver's select on it every cycle
+  assign corners = dut.corners;
+  always @(posedge clk) begin
+    if (rst_n && corner_word !== corners[36 * corner_pick +: 36]) begin
+      errors++;
+      $display("ERROR corner select %0d gives %h, the held word has %h", corner_pick, corner_word,
+               corners[36 * corner_pick +: 36]);
+    end
+    corner_pick <= corner_pick + 2'd1;
+  end
 
   // Check the settings and the corner word that the job uses
   task automatic check_job_settings(input string when);

@@ -12,6 +12,7 @@ module tg_solver_tb;
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
   logic [143:0]         corners = '0;
+  logic [1:0]           corner_pick;
   logic                 region_ready = 1'b0;
   logic                 corners_ready = 1'b0;
   logic                 ctrl_enable = 1'b0;
@@ -76,7 +77,8 @@ module tg_solver_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .corners        (corners),
+    .corner_pick    (corner_pick),
+    .corner_word    (corners[36 * corner_pick +: 36]),
     .region_ready   (region_ready),
     .corners_ready  (corners_ready),
     .ctrl_enable    (ctrl_enable),
