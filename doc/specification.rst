@@ -36,7 +36,8 @@ packer sends the rows in order.
    * - Loader
      - ``tg_loader``
      - Takes the pixel stream and the corner word, writes the twelve banks and
-       records each 16 x 16 tile's minimum and maximum in every tile copy.
+       records each 16 x 16 tile's minimum and maximum in every tile copy. Holds
+       the corner word and returns the one corner that the solver selects.
    * - Pixel banks
      - ``tg_bank`` (x12)
      - 512 x 64 SRAM with its read-capture register beside the macro.
@@ -350,6 +351,11 @@ result outside Q4.28 rejects the round. In round 0 that ends the job with
 ``STATUS.CORNERS``, in a refinement round it sets ``STATUS.PIVOT`` and keeps the
 previous homography.
 
+The solver reads the corners one at a time from the loader, which holds the corner
+word beside the corner pins and returns the 36-bit corner that the solver selects in
+the same cycle. Only that corner and the 2-bit select cross the die, rather than
+the whole 144-bit word.
+
 The corner check runs before round 0 in exact integer arithmetic on the corner word:
 each of the four cross products of consecutive edge vectors (top-left to top-right,
 top-right to bottom-right, and so on) must be positive.
@@ -444,9 +450,9 @@ The outline is derived from the synthesized area. The first full-size synthesis 
 2,825 x 1,886 um inside a die of 2,849 x 1,916 um. The outline is fixed at RTL
 freeze from the area measured then.
 
-The data flow runs west to east. The loader sits in a strip about 260 um wide along
+The data flow runs west to east. The loader sits in a strip about 200 um wide along
 the west edge, facing the pixel and corner pins at mid-height. The twelve banks stand
-west of center in two columns of six rows, 30 um apart. The rows pair off face to
+west of center in two columns of six rows, 90 um apart. The rows pair off face to
 face across a horizontal channel of about 170 um, with the macro mirrored (MX) below
 the channel and upright (R0) above it, so that the pins of both rows, which lie on
 the bottom edge of the macro, face the channel. The three channels hold the capture
@@ -463,10 +469,12 @@ The placer does not find this arrangement by itself: it draws the crossbar and t
 loader into the middle channel, and the lanes and the solver into all three. The
 channels are therefore closed while the global placer runs. The loader's cells are
 then spread over the west strip and the crossbar's over its column, in their own
-order, and each bank's own cells over the half channel its pins face. The write data
-reach every bank of a column on one net, so each channel gets its own buffer for each
-write-data bit at its west end, and the nets from the loader climb in the strip
-rather than over the banks.
+order, and each bank's own cells over the half channel its pins face. A net that
+reaches banks or bank cells in more than one channel, such as a write-data bit, gets
+one buffer for each channel at the channel's end on its driver's side, so that the net
+climbs in the strip or the crossbar column rather than over the banks. The gap
+between the two bank columns takes no cells: apart from the strip and the crossbar
+column it is the only vertical way through the array.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ export DESIGN_NAME := trammel_gfs
 export DESIGN_JSON ?= design.json
 export LANES ?= 2
 export FLOW_DIR ?= build/flow
-export THREADS := 8
+export THREADS := 7
 
 export KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -41,12 +41,12 @@ export CORE_MARGIN := 12
 export SITE := CoreSite
 export SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
-export LOADER_STRIP := 260
+export LOADER_STRIP := 200
 export LOADER_CELLS := u_loader.*
 export CROSSBAR_CELLS := u_fetch.*
 export CHANNEL_BUFFER := sg13g2_buf_4
 export BANK_CHANNEL := 170
-export BANK_COLUMN_GAP := 30
+export BANK_COLUMN_GAP := 90
 export BANK_PAIR_GAP := 24
 export CROSSBAR_COLUMN := 260
 export MACRO_HALO := 12
@@ -70,11 +70,11 @@ export SLEW_MARGIN := 50
 export CAP_MARGIN := 20
 export SCAN_CHAINS := 8
 export LITE_CHAINS := 1
-export SPARE_REACH := 75
+export SPARE_REACH := 77
 export SPARE_LIMIT := 78
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
-export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_ADJUSTMENTS := Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export MACRO_CLOSED_LAYERS := Metal2 Metal3 Metal4
 export MACRO_RIM := 8
 

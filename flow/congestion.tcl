@@ -6,8 +6,8 @@ read_db $out_dir/placed.odb
 file mkdir $out_dir/reports
 
 # Set the routing layers and their derating
-# Metal2 carries most pin access and the macro pins, so it keeps the least capacity; the figures follow the kit's
-# notes for blocks of this size.
+# Metal2 carries most pin access and the macro pins, so it keeps the least capacity. The vertical layers are the
+# scarce ones, since the macros close them across most of the array, so the cuts stay moderate.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment

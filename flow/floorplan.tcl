@@ -178,6 +178,14 @@ puts "floorplan: [llength $macros] macros placed legally"
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
 
+# Keep the gap between the bank columns for routing
+# The macros close Metal2 to Metal4, so apart from the west strip and the crossbar column this gap is the only
+# vertical way through the array. No cell may take it.
+set gap_x0 [expr {round(($margin_x + $array_x + $bank_width) * $dbu)}]
+set gap_x1 [expr {round(($margin_x + $array_x + $bank_width + $::env(BANK_COLUMN_GAP)) * $dbu)}]
+odb::dbBlockage_create $block $gap_x0 [expr {round(($margin_y + $array_y) * $dbu)}] \
+  $gap_x1 [expr {round(($margin_y + $array_y + $array_height) * $dbu)}]
+
 # Place the pins
 proc ports {args} {
   set names {}

@@ -132,21 +132,54 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each channel its own write-data drivers
-# The loader's write data reach a column of banks in all three channels on one net, so its route climbs straight
-# over the bank rows between them. A buffer at the west end of each channel takes that channel's pins, so that the
-# nets from the loader climb in the west strip and run along the channels.
+# Find the channels
+# Each channel runs between a mirrored bank row below and an upright one above; its cells and the banks' pins lie
+# between the two rows, over the width of the array.
 set channels {}
 foreach inst [$block getInsts] {
   if {[string match *_512x64_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
-    lappend channels [expr {[[$inst getBBox] yMax] + round($::env(BANK_CHANNEL) / 2.0 * $dbu)}]
+    lappend channels [[$inst getBBox] yMax]
   }
 }
 set channels [lsort -unique -integer $channels]
+set channel_height [expr {round($::env(BANK_CHANNEL) * $dbu)}]
+proc channel_of {x y} {
+  global channels channel_height array_west array_east halo
+  if {$x < $array_west || $x > $array_east} {
+    return ""
+  }
+  foreach south $channels {
+    if {$y >= $south - $halo && $y <= $south + $channel_height + $halo} {
+      return $south
+    }
+  }
+  return ""
+}
+proc load_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK GCLK}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give each channel its own branch of a shared net
+# A net that reaches banks or bank cells in several channels, such as the loader's write data, would climb
+# straight over the bank rows between them. A buffer at the channel's end on the driver's side takes that
+# channel's loads, so that the trunk climbs in the strip or the crossbar column and the branches run along the
+# channels.
 set buffer_master [$db findMaster $::env(CHANNEL_BUFFER)]
 set split 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [clock_net $net]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -155,17 +188,20 @@ foreach net [$block getNets] {
   }
   set groups [dict create]
   foreach iterm [$net getITerms] {
-    if {![string match *_512x64_* [[[$iterm getInst] getMaster] getName]] || ![$iterm isInputSignal]} {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set nearest [lindex [lsort -integer -index 1 [lmap center $channels {list $center [expr {abs($center - $y)}]}]] 0 0]
-    dict lappend groups $nearest $iterm
+    set channel [channel_of {*}[load_point $iterm]]
+    if {$channel ne ""} {
+      dict lappend groups $channel $iterm
+    }
   }
   if {[dict size $groups] < 2} {
     continue
   }
-  dict for {center members} $groups {
+  set driver_x [lindex [[$driver getInst] getLocation] 0]
+  set west [expr {$driver_x < ($array_west + $array_east) / 2}]
+  dict for {south members} $groups {
     set buffer [odb::dbInst_create $block $buffer_master channel_write_$split]
     set branch [odb::dbNet_create $block channel_write_net_$split]
     [$buffer findITerm A] connect $net
@@ -174,24 +210,22 @@ foreach net [$block getNets] {
       $member disconnect
       $member connect $branch
     }
-    $buffer setLocation [expr {$array_west + $halo}] $center
+    set y [expr {$south + $channel_height / 2 + ($split % 16 - 8) * round(3.78 * $dbu)}]
+    if {$west} {
+      $buffer setLocation [expr {$array_west - $halo - round(4 * $dbu) - [$buffer_master getWidth]}] $y
+    } else {
+      $buffer setLocation [expr {$array_east + $halo + round(4 * $dbu)}] $y
+    }
     $buffer setPlacementStatus PLACED
     incr split
   }
 }
 global_connect
-puts "global_place: $split channel write-data buffers added"
+puts "global_place: $split channel branch buffers added"
 
 # Split the tie nets
 # Each tie cell keeps at most 8 nearby loads, sorted along 50 um bands, so the nets stay short and within the
 # kit's fanout limit.
-proc load_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
 set band [expr {50 * [$block getDefUnits]}]
 set added 0
 foreach inst [$block getInsts] {

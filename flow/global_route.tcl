@@ -18,15 +18,45 @@ file mkdir $out_dir/reports
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 
 # Reserve room for the detailed router
-# Metal2 is cut hardest because the cell pins and the rails' vias crowd it, which slows the detailed route.
+# Metal2 is cut hardest because the cell pins and the rails' vias crowd it, which slows the detailed route. The cuts
+# stay moderate because the macros close the vertical layers across most of the array; at 65 % on Metal2 and 50 % on
+# Metal3 the route overflowed in the few vertical passages left.
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 close_macros
 
 # Route
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
+# A report left by an earlier run would be read as this run's overflow.
+set report $out_dir/reports/global_route_congestion.rpt
+file delete -force $report
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report -verbose
+
+# Repair on the routed wires
+# The placement estimate runs a net straight over the macros, where its route has to go round them, so slew,
+# capacitance and timing are repaired again on the global route's parasitics, and the changed nets routed again.
+proc reroute_changed {} {
+  global report
+  file delete -force $report
+  global_route -end_incremental -congestion_report_file $report
+}
+estimate_parasitics -global_routing
+puts "global_route: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+reroute_changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+reroute_changed
 
 # Repair antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
@@ -41,19 +71,26 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Stop on overflow
+# Detailed routing starts only from a global route without overflow. The router writes no report when nothing
+# overflows.
+set overflow 0
+if {[file exists $report]} {
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {violation type: (\S+)} $line]} {
+      incr overflow
+    }
+  }
+  close $handle
+}
+puts "global_route: $overflow congested gcells in the report"
+if {$overflow} {
+  write_db $out_dir/global_route_congested.odb
+  error "global_route: the global route overflows, see $out_dir/global_route_congested.odb"
+}
+
 # Save the guides
 write_db $out_dir/global_route.odb.tmp
 file rename -force $out_dir/global_route.odb.tmp $out_dir/global_route.odb
 puts "global_route: wrote $out_dir/global_route.odb"
-
-# Stop on overflow
-# Detailed routing starts only from a global route without overflow.
-set overflow 0
-set handle [open $out_dir/reports/global_route_congestion.rpt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {violation type: (\S+)} $line]} {
-    incr overflow
-  }
-}
-close $handle
-puts "global_route: $overflow congested gcells in the report"

@@ -4,6 +4,7 @@ read_db $::env(FLOW_DIR)/placed.odb
 # Write every instance box with its unit
 set block [ord::get_db_block]
 set die [$block getDieArea]
+file mkdir $::env(FLOW_DIR)/reports
 set boxes [open $::env(FLOW_DIR)/reports/placement_boxes.txt w]
 puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDefUnits]"
 foreach inst [$block getInsts] {

@@ -45,123 +45,433 @@ proc nearest_leaf {x y column} {
 }
 puts "spares: [llength $neighbours] clk flip-flops to borrow reset and scan enable leaves from"
 
-# Collect the macro keep-outs
-# A keep-out is the macro and its halo; spare sites stay outside it.
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set keep_outs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+# Collect the row spans
+# The rows are cut under the macros and their halos, so a group standing on three spans is clear of every keep-out.
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+set origin_x [[$first_row getBBox] xMin]
+set origin_y [[$first_row getBBox] yMin]
+set spans [dict create]
+set orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set orients [$box yMin] [$row getOrient]
+}
+
+# Lay out a group
+# The flip-flop takes the middle of three rows and the gates and ties are centered above and below it, so every kind
+# stays within 5 um of the flip-flop's center. A site is the lower left corner of the flip-flop.
+set kinds {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 tielo sg13g2_tielo
+  tiehi sg13g2_tiehi flop sg13g2_sdfrbpq_1}
+set group_width [[$db findMaster sg13g2_sdfrbpq_1] getWidth]
+set layout {}
+set centers {}
+foreach names {{nand2 nor2 inv tielo} flop {mux2 tiehi}} line {-1 0 1} {
+  set width 0
+  foreach kind $names {
+    incr width [[$db findMaster [dict get $kinds $kind]] getWidth]
+  }
+  set x [expr {($group_width - $width) / 2 / $site_width * $site_width}]
+  foreach kind $names {
+    set master [$db findMaster [dict get $kinds $kind]]
+    lappend layout [list $kind $master $x $line]
+    lappend centers [expr {$x + [$master getWidth] / 2.0}] [expr {($line + 0.5) * $row_height}]
+    incr x [$master getWidth]
   }
 }
-proc keep_out_at {x y} {
-  foreach box $::keep_outs {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return $box
+set flop_x [expr {$group_width / 2.0}]
+set flop_y [expr {$row_height / 2.0}]
+set spread 0.0
+foreach {x y} $centers {
+  set spread [expr {max($spread, hypot($x - $flop_x, $y - $flop_y))}]
+}
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set inner [expr {$reach - $spread}]
+puts [format "spares: every kind within %.1f um of the flip-flop's center" [expr {$spread / $dbu}]]
+
+# Find the points a site serves
+# A site serves a point when every kind of its group lies within the reach.
+proc bin_of {x y} {
+  return [list [expr {int($x / $::reach)}] [expr {int($y / $::reach)}]]
+}
+proc bin_keys {x y} {
+  lassign [bin_of $x $y] column line
+  set keys {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      lappend keys [list [expr {$column + $dx}] [expr {$line + $dy}]]
+    }
+  }
+  return $keys
+}
+proc served_by {x y} {
+  global point_x point_y point_bins reach inner flop_x flop_y
+  set center_x [expr {$x + $flop_x}]
+  set center_y [expr {$y + $flop_y}]
+  set served {}
+  foreach key [bin_keys $center_x $center_y] {
+    if {![dict exists $point_bins $key]} {
+      continue
+    }
+    foreach index [dict get $point_bins $key] {
+      set distance [expr {hypot([lindex $point_x $index] - $center_x, [lindex $point_y $index] - $center_y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      if {$distance > $inner && ![serves $x $y $index]} {
+        continue
+      }
+      lappend served $index
+    }
+  }
+  return $served
+}
+proc serves {x y index} {
+  global point_x point_y centers reach
+  set dx [expr {[lindex $point_x $index] - $x}]
+  set dy [expr {[lindex $point_y $index] - $y}]
+  foreach {center_x center_y} $centers {
+    if {hypot($dx - $center_x, $dy - $center_y) > $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Check that a group fits at a site
+set site_bins [dict create]
+proc fits {x y {ignore {}}} {
+  global spans row_height group_width site_bins flop_x flop_y
+  foreach line {-1 0 1} {
+    set row_y [expr {$y + $line * $row_height}]
+    if {![dict exists $spans $row_y]} {
+      return 0
+    }
+    set inside 0
+    foreach span [dict get $spans $row_y] {
+      if {$x >= [lindex $span 0] && $x + $group_width <= [lindex $span 1]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  foreach key [bin_keys [expr {$x + $flop_x}] [expr {$y + $flop_y}]] {
+    if {![dict exists $site_bins $key]} {
+      continue
+    }
+    foreach site [dict get $site_bins $key] {
+      if {$site ni $ignore && abs([lindex $site 0] - $x) < $group_width &&
+          abs([lindex $site 1] - $y) < 3 * $row_height} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc add_site {site} {
+  dict lappend ::site_bins [bin_of [expr {[lindex $site 0] + $::flop_x}] [expr {[lindex $site 1] + $::flop_y}]] $site
+}
+proc remove_site {site} {
+  set key [bin_of [expr {[lindex $site 0] + $::flop_x}] [expr {[lindex $site 1] + $::flop_y}]]
+  set sites [dict get $::site_bins $key]
+  dict set ::site_bins $key [lreplace $sites [lsearch -exact $sites $site] [lsearch -exact $sites $site]]
+}
+
+# Find the best site for a point
+# The candidates lie on a grid of 16 sites by 2 rows. Every third one is tried first and then the grid around the
+# best of those, and the site serving the most uncovered points wins.
+set step_x [expr {16 * $site_width}]
+set step_y [expr {2 * $row_height}]
+proc best_site {index} {
+  global point_x point_y covered reach flop_x flop_y step_x step_y origin_x origin_y
+  set low_x [expr {[lindex $point_x $index] - $reach - $flop_x}]
+  set low_y [expr {[lindex $point_y $index] - $reach - $flop_y}]
+  set columns [expr {int(2 * $reach / $step_x) + 2}]
+  set lines [expr {int(2 * $reach / $step_y) + 2}]
+  set first_column [expr {int(floor(($low_x - $origin_x) / $step_x))}]
+  set first_line [expr {int(floor(($low_y - $origin_y) / $step_y))}]
+  set candidates {}
+  for {set column 0} {$column <= $columns} {incr column 3} {
+    for {set line 0} {$line <= $lines} {incr line 3} {
+      lappend candidates [expr {$first_column + $column}] [expr {$first_line + $line}]
+    }
+  }
+  set best {}
+  set best_gain 0
+  foreach pass {coarse fine} {
+    if {$pass eq "fine"} {
+      if {[llength $best]} {
+        lassign $best best_column best_line
+        set radius 2
+      } else {
+        set best_column [expr {$first_column + $columns / 2}]
+        set best_line [expr {$first_line + $lines / 2}]
+        set radius [expr {max($columns, $lines) / 2 + 1}]
+      }
+      set candidates {}
+      for {set column -$radius} {$column <= $radius} {incr column} {
+        for {set line -$radius} {$line <= $radius} {incr line} {
+          lappend candidates [expr {$best_column + $column}] [expr {$best_line + $line}]
+        }
+      }
+    }
+    foreach {column line} $candidates {
+      set x [expr {$origin_x + $column * $step_x}]
+      set y [expr {$origin_y + $line * $step_y}]
+      if {![serves $x $y $index] || ![fits $x $y]} {
+        continue
+      }
+      set gain 0
+      foreach served [served_by $x $y] {
+        if {![lindex $covered $served]} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best [list $column $line]
+        set best_gain $gain
+      }
+    }
+  }
+  if {![llength $best]} {
+    error [format "spares: no site for the cell at %.1f %.1f um" \
+      [expr {[lindex $point_x $index] / $::dbu}] [expr {[lindex $point_y $index] / $::dbu}]]
+  }
+  lassign $best column line
+  return [list [expr {$origin_x + $column * $step_x}] [expr {$origin_y + $line * $step_y}]]
+}
+
+# Find a site that serves a set of points
+proc site_for {points ignore} {
+  global point_x point_y reach flop_x flop_y origin_x origin_y site_width row_height
+  set xs [lmap point $points {lindex $point_x $point}]
+  set ys [lmap point $points {lindex $point_y $point}]
+  set low_x [expr {[tcl::mathfunc::max {*}$xs] - $reach - $flop_x}]
+  set high_x [expr {[tcl::mathfunc::min {*}$xs] + $reach - $flop_x}]
+  set low_y [expr {[tcl::mathfunc::max {*}$ys] - $reach - $flop_y}]
+  set high_y [expr {[tcl::mathfunc::min {*}$ys] + $reach - $flop_y}]
+  set step [expr {4 * $site_width}]
+  set first_x [expr {$origin_x + int(ceil(($low_x - $origin_x) / $step)) * $step}]
+  for {set y [expr {$origin_y + int(ceil(($low_y - $origin_y) / $row_height)) * $row_height}]} {$y <= $high_y} \
+      {incr y $row_height} {
+    for {set x $first_x} {$x <= $high_x} {incr x $step} {
+      set all 1
+      foreach point $points {
+        if {![serves $x $y $point]} {
+          set all 0
+          break
+        }
+      }
+      if {$all && [fits $x $y $ignore]} {
+        return [list $x $y]
+      }
     }
   }
   return {}
 }
 
-# Lay out a hexagonal lattice of sites
-# The lattice spacing covers the plane with discs of the reach. A site that falls on a macro moves to the nearest
-# edge of its keep-out, where the channel cells are.
-set reach [expr {$::env(SPARE_REACH) * $dbu}]
-set pitch_x [expr {round(sqrt(3.0) * $reach)}]
-set pitch_y [expr {round(1.5 * $reach)}]
-set core [$block getCoreArea]
-set sites {}
-set row 0
-for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
-  set start [expr {[$core xMin] + ($row % 2 ? $pitch_x : $pitch_x / 2)}]
-  for {set x $start} {$x < [$core xMax] + $pitch_x / 2} {incr x $pitch_x} {
-    set x [expr {min($x, [$core xMax] - 1)}]
-    set box [keep_out_at $x $y]
-    if {$box eq ""} {
-      lappend sites [list $x $y]
+# Count the sites serving each point
+proc release {site} {
+  global counts served
+  set freed {}
+  foreach point [dict get $served $site] {
+    set count [expr {[lindex $counts $point] - 1}]
+    lset counts $point $count
+    if {!$count} {
+      lappend freed $point
+    }
+  }
+  return $freed
+}
+proc hold {site} {
+  global counts served
+  foreach point [dict get $served $site] {
+    lset counts $point [expr {[lindex $counts $point] + 1}]
+  }
+}
+proc claim {site} {
+  global served
+  add_site $site
+  dict set served $site [served_by {*}$site]
+  hold $site
+}
+proc drop {site} {
+  global served
+  dict unset served $site
+  remove_site $site
+}
+
+# Move neighbours to take over the points only a site serves
+# Each point goes to the nearest neighbour, which must still serve the points that only it serves.
+proc take_over {site others own} {
+  global point_x point_y served flop_x flop_y
+  set needs [dict create]
+  foreach other $others {
+    dict set needs $other {}
+  }
+  foreach point $own {
+    set nearest {}
+    set nearest_distance 1e18
+    foreach other $others {
+      set distance [expr {hypot([lindex $point_x $point] - [lindex $other 0] - $flop_x,
+        [lindex $point_y $point] - [lindex $other 1] - $flop_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    dict lappend needs $nearest $point
+  }
+  foreach other $others {
+    dict lappend needs $other {*}[release $other]
+  }
+  set ignore [concat [list $site] $others]
+  set targets {}
+  foreach other $others {
+    set need [dict get $needs $other]
+    set target [expr {[llength $need] ? [site_for $need $ignore] : $other}]
+    if {![llength $target]} {
+      break
+    }
+    add_site $target
+    lappend targets $target
+  }
+  foreach target $targets {
+    remove_site $target
+  }
+  if {[llength $targets] < [llength $others]} {
+    foreach other $others {
+      hold $other
+    }
+    return 0
+  }
+  foreach other $others {
+    drop $other
+  }
+  foreach target $targets {
+    claim $target
+  }
+  return 1
+}
+
+# Cover a set of points with sites
+# The points are swept from west to east, and the first one left uncovered gets the best site that serves it.
+# Then every site that one or two moved neighbours can take over is dropped, starting with the sites that serve
+# the fewest points alone.
+proc cover {points} {
+  global point_x point_y point_bins covered counts served reach
+  set point_x {}
+  set point_y {}
+  set point_bins [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend point_bins [bin_of $x $y] [llength $point_x]
+    lappend point_x $x
+    lappend point_y $y
+  }
+  set covered [lrepeat [llength $point_x] 0]
+  set counts [lrepeat [llength $point_x] 0]
+  set served [dict create]
+
+  # Sweep the points
+  set order {}
+  foreach x $point_x {
+    lappend order [list $x [llength $order]]
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    set index [lindex $entry 1]
+    if {[lindex $covered $index]} {
       continue
     }
-    lassign $box x0 y0 x1 y1
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance moved_x moved_y
-    if {$moved_x > [$core xMin] && $moved_x < [$core xMax] && $moved_y > [$core yMin] && $moved_y < [$core yMax] &&
-        [keep_out_at $moved_x $moved_y] eq ""} {
-      lappend sites [list $moved_x $moved_y]
+    set site [best_site $index]
+    claim $site
+    foreach point [dict get $served $site] {
+      lset covered $point 1
     }
   }
-  incr row
-}
+  puts "spares: [dict size $served] sites cover [llength $point_x] cells"
 
-# Keep the sites that serve a cell, and add one wherever a cell is out of reach
-# Sites are binned by the reach, so a cell looks only at the nine bins around it.
-proc bin_of {x y} {
-  return [list [expr {int($x / $::reach)}] [expr {int($y / $::reach)}]]
-}
-set bins [dict create]
-foreach site $sites {
-  dict lappend bins [bin_of {*}$site] $site
-}
-set used [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [bin_of $x $y] column line
-  set best {}
-  set best_distance $reach
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [list [expr {$column + $dx}] [expr {$line + $dy}]]
-      if {![dict exists $bins $key]} {
-        continue
-      }
-      foreach site [dict get $bins $key] {
-        set distance [expr {hypot([lindex $site 0] - $x, [lindex $site 1] - $y)}]
-        if {$distance < $best_distance} {
-          set best $site
-          set best_distance $distance
+  # Drop the sites that neighbours can take over
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ranked {}
+    dict for {site points} $served {
+      set own 0
+      foreach point $points {
+        if {[lindex $counts $point] == 1} {
+          incr own
         }
       }
+      lappend ranked [list $own $site]
+    }
+    set dropped 0
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set site [lindex $entry 1]
+      if {![dict exists $served $site]} {
+        continue
+      }
+      set own [release $site]
+      set neighbours {}
+      dict for {other -} $served {
+        set distance [expr {hypot([lindex $other 0] - [lindex $site 0], [lindex $other 1] - [lindex $site 1])}]
+        if {$other ne $site && $distance < 2 * $reach} {
+          lappend neighbours [list $distance $other]
+        }
+      }
+      set neighbours [lmap entry [lrange [lsort -real -index 0 $neighbours] 0 7] {lindex $entry 1}]
+      set taken [expr {![llength $own]}]
+      foreach other $neighbours {
+        if {$taken} {
+          break
+        }
+        set taken [take_over $site [list $other] $own]
+      }
+      foreach first $neighbours {
+        foreach second [lrange $neighbours [lsearch -exact $neighbours $first]+1 end] {
+          if {!$taken} {
+            set taken [take_over $site [list $first $second] $own]
+          }
+        }
+      }
+      if {$taken} {
+        drop $site
+        incr dropped
+      } else {
+        hold $site
+      }
+    }
+    puts "spares: [dict size $served] sites after dropping $dropped"
+    if {!$dropped} {
+      break
     }
   }
-  if {$best eq ""} {
-    set best [list $x $y]
-    dict lappend bins [bin_of $x $y] $best
-  }
-  dict set used $best 1
+  return [dict keys $served]
 }
-set used [dict keys $used]
-puts "spares: [llength $used] sites in use of [llength $sites] lattice sites"
 
 # Place a group of spare cells at a site
-# The group is laid out in a row centered on the site. The gates' inputs are tied low, and the flip-flop's data input high; the gates and ties are dont_touch, the
-# flip-flop is left free for the clock tree builder.
-set kinds {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 tielo sg13g2_tielo
-  tiehi sg13g2_tiehi flop sg13g2_sdfrbpq_1}
+# The gates' inputs are tied low, and the flip-flop's data input high; the gates and ties are dont_touch, the
+# flip-flop is left free for the clock tree builder. The cells stay FIRM while the spare stage legalizes, so that
+# they keep the positions the sites were chosen for.
 set group_count 0
+set spare_insts {}
 set fixed_spares {}
 proc place_group {x y} {
-  global block db kinds clock_net group_count fixed_spares
+  global block layout orients row_height clock_net group_count spare_insts fixed_spares flop_x flop_y
   set index $group_count
   set cells [dict create]
-  set site_x $x
-  foreach {kind master_name} $kinds {
-    set x [expr {$x - [[$db findMaster $master_name] getWidth] / 2}]
-  }
-  foreach {kind master_name} $kinds {
-    set master [$db findMaster $master_name]
+  foreach cell $layout {
+    lassign $cell kind master offset line
+    set row_y [expr {$y + $line * $row_height}]
     set inst [odb::dbInst_create $block $master "spare_${index}_$kind"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $orients $row_y]
+    $inst setLocation [expr {$x + $offset}] $row_y
+    $inst setPlacementStatus FIRM
     dict set cells $kind $inst
-    incr x [$master getWidth]
+    lappend spare_insts $inst
   }
   set low [odb::dbNet_create $block "spare_${index}_low"]
   set high [odb::dbNet_create $block "spare_${index}_high"]
@@ -171,10 +481,12 @@ proc place_group {x y} {
     [[dict get $cells $kind] findITerm $pin] connect $low
   }
   set flop [dict get $cells flop]
+  set center_x [expr {round($x + $flop_x)}]
+  set center_y [expr {round($y + $flop_y)}]
   [$flop findITerm D] connect $high
   [$flop findITerm CLK] connect $clock_net
-  [$flop findITerm RESET_B] connect [nearest_leaf $site_x $y 2]
-  [$flop findITerm SCE] connect [nearest_leaf $site_x $y 3]
+  [$flop findITerm RESET_B] connect [nearest_leaf $center_x $center_y 2]
+  [$flop findITerm SCE] connect [nearest_leaf $center_x $center_y 3]
   dict unset cells flop
   lappend fixed_spares {*}[dict values $cells]
   incr group_count
@@ -225,37 +537,35 @@ proc uncovered_cells {limit} {
   return $far
 }
 
-# Place the groups and legalize them
-# Legalizing moves a group's cells apart, so every kind is measured again against the looser limit, and any cell
-# left out of it gets a group of its own.
+# Place the groups and legalize the cells around them
+# Legalizing can push a cell past the reach of a group, so every kind is measured again against the looser limit,
+# and the cells left out of it are covered by new groups.
 set limit [expr {$::env(SPARE_LIMIT) * $dbu}]
-foreach site $used {
+set points {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach site [cover $points] {
   place_group {*}$site
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {1} {incr round} {
   detailed_placement
   set far [uncovered_cells $limit]
   puts "spares: $group_count groups, [llength $far] cells out of reach"
-  if {![llength $far]} {
+  if {![llength $far] || $round == 3} {
     break
   }
-  set added {}
-  foreach cell $far {
-    lassign $cell x y
-    set served 0
-    foreach site $added {
-      if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
-        set served 1
-        break
-      }
-    }
-    if {!$served} {
-      lappend added $cell
-      place_group $x $y
-    }
+  foreach site [cover $far] {
+    place_group {*}$site
   }
 }
 global_connect
+foreach inst $spare_insts {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $fixed_spares {
   $inst setDoNotTouch 1
 }

@@ -48,3 +48,5 @@ Records
 - ``early_sdc.rst``: the early sign-off run and the port budgets it asked for.
 - ``gatesim_synth.rst``: every bench run on the synthesized netlist.
 - ``ci_time.rst``: the time of the continuous-integration run.
+- ``spares_share.rst``: spare groups laid by a cover of the cells rather than a lattice.
+- ``loader_band.rst``: a packed loader and drivers at the channel ends, which made the global route worse.

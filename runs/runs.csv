@@ -22,3 +22,5 @@ channel_congestion,global_route,0.02,0.00,0.07,5678,,
 channel_congestion,global_route_estimate,-0.20,-0.36,,1680,,
 post_cts,post_cts,-0.03,-0.09,0.04,,,
 channel_congestion,global_route,-0.03,-0.09,0.04,5528,,
+loader_band,global_route,-0.13,-0.84,0.04,18174,,
+loader_band,global_route,-0.10,-0.10,0.06,15454,,

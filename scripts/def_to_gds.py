@@ -30,12 +30,13 @@ def main():
     print(f"def_to_gds: read {def_path} with {len(cell_gds_paths)} cell libraries")
 
     # Check that every placed cell has a layout
+    # Only the cells placed in the top are checked: some of the SRAMs' own subcells are empty in the kit's views.
     top = layout.top_cells()
     if len(top) != 1:
         sys.exit(f"def_to_gds: expected one top cell, found {len(top)}")
     top = top[0]
     empty = []
-    for index in top.called_cells():
+    for index in top.each_child_cell():
         cell = layout.cell(index)
         if cell.bbox().empty():
             empty.append(cell.name)
