@@ -36,7 +36,7 @@ CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS \
 POST_CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS SETUP_MARGIN \
   HOLD_MARGIN THREADS
 GLOBAL_ROUTE_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS ROUTE_LAYERS \
-  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
+  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN \
   ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM ANTENNA_CELL THREADS
 DETAIL_ROUTE_SETTINGS := FILL_CELLS ROUTE_LAYERS DETAIL_ROUTE_ITERATIONS THREADS
 FINAL_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS CELL_GDS SRAM_GDS THREADS
@@ -61,7 +61,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture congestion cts post-cts global-route detail-route final signoff \
-  skew scan ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+  skew scan power-sources ci ci-flow check-constraints check-floorplan early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -194,6 +194,11 @@ skew:
 # Scan shift through every chain of the final netlist
 scan:
 	BUILD_DIR=build/scan scripts/scan_shift.sh $(FLOW_DIR)/final.v
+
+# Supply feed points for the sign-off's IR drop
+power-sources:
+	$(call run,power_sources,CHECK_DB=$(FLOW_DIR)/final.odb SOURCES_FILE=signoff/trammel_gfs.power.toml \
+	  $(OPENROAD) scripts/power_sources.tcl)
 
 # Sign-off
 signoff: $(FLOW_DIR)/final.gds

@@ -507,7 +507,9 @@ SRAM supply pins on Metal4, and TopMetal1 straps, with the block's supply pins o
 TopMetal1. TopMetal2 belongs to the chip. At least half of the Metal5 tracks over
 each macro stay free for signals. Static IR drop must stay within 3 % per rail,
 fed at the points where the chip's TopMetal2 straps cross the block's TopMetal1
-straps.
+straps. The chip's straps are taken to run east-west every 150 um for each rail,
+with VSS half a pitch above VDD, until the chip's integration sets their pitch; a
+rail is fed only where one of them crosses a TopMetal1 strap of the same net.
 
 The clock enters at the southwest corner. It must reach the sixteen macro clock
 pins and the far lanes with an insertion delay of at most 3.0 ns and a skew of at

@@ -61,6 +61,7 @@ export MACRO_STRAP_OFFSET := 28.0
 export TOP_STRAP_WIDTH := 2.2
 export TOP_STRAP_PITCH := 75.6
 export TOP_STRAP_OFFSET := 13.6
+export FEED_PITCH := 150
 
 # Placement
 export PLACE_DENSITY := 0.62
@@ -95,7 +96,7 @@ export HOLD_MARGIN := 0.08
 # Routing
 export ROUTE_LAYERS := Metal2-Metal5
 export ANTENNA_CELL := sg13g2_antennanp
-export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAIL_ROUTE_ITERATIONS := 64
 
 # Report

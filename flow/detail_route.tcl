@@ -11,9 +11,8 @@ global_connect
 check_placement -verbose
 
 # Route
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt \
-  -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1] \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
 # Check the antennas again

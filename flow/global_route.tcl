@@ -34,11 +34,12 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 
 # Repair on the routed wires
 # The placement estimate runs a net straight over the macros, where its route has to go round them, so slew,
-# capacitance and timing are repaired again on the global route's parasitics, and the changed nets routed again.
+# capacitance and setup are repaired again on the global route's parasitics, and the changed nets routed again.
+# Hold stays with the repair after the tree: here the hold repair stopped the incremental route (GRT-0232).
 proc reroute_changed {} {
   global report
   file delete -force $report
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
 }
 estimate_parasitics -global_routing
 puts "global_route: before repair"
@@ -52,9 +53,6 @@ reroute_changed
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 reroute_changed
 

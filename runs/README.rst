@@ -50,3 +50,4 @@ Records
 - ``ci_time.rst``: the time of the continuous-integration run.
 - ``spares_share.rst``: spare groups laid by a cover of the cells rather than a lattice.
 - ``loader_band.rst``: a packed loader and drivers at the channel ends, which made the global route worse.
+- ``route_capacity.rst``: the layer capacity cuts and the routing gap that gave a global route without overflow.

@@ -1,4 +1,4 @@
-include = "signoff/trammel_gfs.limits.toml"
+include = ["signoff/trammel_gfs.limits.toml", "signoff/trammel_gfs.power.toml"]
 design = "design.json"
 
 # Flat block of about 60,000 cells and 16 SRAMs: give every tool four times its usual time
