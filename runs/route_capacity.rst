@@ -41,7 +41,9 @@ What follows
 
 Setup at the global route is 0.9 ns worse than the estimate after the tree. Nets that the placement estimate ran
 straight over a macro are routed round it, and the worst paths are the lanes' accumulator adders. The global-route
-stage now repairs slew, capacitance, setup and hold on the global route's parasitics and routes the changed nets
-again; the first try of that stopped in the incremental route (``GRT-0232``, congestion too high) after the hold
-repair, which is now allowed to leave congestion for the overflow check to catch. C3 went on to detailed routing
-without that repair.
+stage now repairs slew, capacitance and setup on the global route's parasitics and routes the changed nets again.
+A first try that repaired hold there too stopped inside the hold repair's incremental route (``GRT-0232``,
+congestion too high), so hold stays with the repair after the tree. On C3's placement the repair took setup from
+-1.23 to -0.81 ns and TNS from -71.09 to -8.93 ns, with no overflow; hold read -0.69 ns (slow and fast corners
+together, not repaired there). C3 went on to detailed routing without that repair (run C3), and the repaired route
+followed (run C3r).
