@@ -26,8 +26,14 @@ survivor   mutant                                                            ans
                                                                              outside and clamped either way
 99         bit 5 of the column edge count stuck at 0                         no test: a round finds at most 31 column
                                                                              edges, so that bit is never set
+5          reset of the multiply-accumulate's ``distance_s1`` removed        no test: the register is loaded in every
+                                                                             cycle, and its value is only used with
+                                                                             ``valid_s1``, which is reset
 ========== ================================================================ =========================================
 
 The ``prio`` check compares the two priorities with each other, not with model vectors; a model-written case for
 the 15-row geometry would pin the values too. ``reset_lite``'s count of pixel beats taken after the reset now
 follows the reset's phase against ``lite_clk`` (at most 5 or 6), which the synchronized reset makes exact.
+
+Survivor 5 appeared with the draw of commit 5fae8f3, whose edit of the solver moved the mutants' draw; the CI run of
+commit 4d98015 reported it and still passed.

@@ -1313,6 +1313,8 @@ module trammel_gfs_tb;
   // Bypass the synchronizers while the first reset asserts, so that it reaches every flop before the
   // first clock edge. A synchronizer that starts low in simulation gives no reset edge, and flops on
   // gated clocks would then keep their start values.
+  // The checks start only once the reset has passed the synchronizers: their stages start in any
+  // state, and until the asserted reset reaches the last one a domain can look released.
   task automatic power_on();
     #1.0;
     test_mode = 1'b1;
@@ -1322,8 +1324,9 @@ module trammel_gfs_tb;
     lite_resets = lite_resets + 1;
     #1.0;
     test_mode = 1'b0;
-    live = 1'b1;
     ticks(10);
+    lite_tick();
+    live = 1'b1;
     lite_tick();
     lite_rst_n = 1'b1;
     rst_n = 1'b1;
