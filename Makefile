@@ -201,8 +201,19 @@ power-sources:
 	  $(OPENROAD) scripts/power_sources.tcl)
 
 # Sign-off
+# signoff judges the layout; the own checks then cover the scan chains, the four-state start, the clock tree
+# against its limits on the sign-off parasitics, and the starting floorplan and spare cells. Every one runs, and
+# the target fails if any of them does.
 signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory power-sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory scan || status=1; \
+	scripts/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory skew CHECK_DB=$(FLOW_DIR)/final.odb \
+	  CHECK_SPEF=build/signoff/trammel_gfs/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb || status=1; \
+	exit $$status
 
 # Continuous integration
 ci-flow: $(FLOW_DIR)/spares.odb check-constraints

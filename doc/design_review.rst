@@ -91,6 +91,9 @@ design with sign-off in every mode).
      - Hold at the SRAM pins is budgeted at both corners, with about two delay
        cells a pin or an earlier SRAM clock within the skew cap.
      - Sign-off hold at the slow and fast corners in ``func`` (first full pass).
+       The first run misses it: -0.014 ns at a tile copy's ``A_ADDR`` at the
+       slow corner and -0.305 ns at a bank's ``A_ADDR`` at the fast corner
+       (run record *First full pass*).
    * - R9
      - Only ``clk`` had a latency target, so a small ``lite_clk`` tree would run
        about 1.8 ns ahead and miss hold into the core by about 1.3 ns.
@@ -98,7 +101,10 @@ design with sign-off in every mode).
      - The ``lite_clk`` tree is balanced to the mean ``clk`` insertion within the
        skew cap, and the skew script reports the skew between the two clocks.
      - Sign-off hold and setup between the clocks in ``func``, and the insertion
-       and skew script (first full pass).
+       and skew script (first full pass). The first run misses hold from
+       ``u_regs`` into the loader by 0.69 ns at the fast corner, with the
+       ``lite_clk`` mean 0.30 ns ahead of the ``clk`` mean once routed (run
+       record *First full pass*).
    * - R10
      - The bit reached the port register at cycle 17, one over the 16 that the
        reorder window is sized for, and a 10 x 10 grid measured 0.746 without a

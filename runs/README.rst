@@ -7,7 +7,7 @@ fix and the figures before and after.
 
 The flow runs from the repository root with ``make synth``, ``make floorplan``, ``make pdn``, ``make place``,
 ``make report``, ``make cts``, ``make post-cts``, ``make global-route``, ``make detail-route`` and ``make final``. Every stage reads the previous stage's checkpoint under ``build/flow/`` and reruns only when the
-content of its inputs changes. All runs use 8 threads.
+content of its inputs changes. Runs up to the repair after the clock tree used 8 threads until commit 4d98015 and 7 since; a record says where a stage ran at another count.
 
 Columns
 -------
@@ -26,7 +26,10 @@ area_um2   standard-cell area; for synthesis the Liberty area, after placement t
 ========== ================================================================================================
 
 Timing before the clock tree is an estimate: clocks are ideal, wires are estimated from placement, and the SRAM
-views are the kit's Liberty models. An empty cell means the figure was not measured in that run.
+views are the kit's Liberty models. After the tree the clocks are propagated; a global-route row reads the global
+route's parasitics with the slow and fast corners together, and a sign-off row (stage ``signoff``) the extracted
+parasitics one corner at a time, with hold at its worst corner. An empty cell means the figure was not measured in
+that run.
 
 Records
 -------
@@ -51,3 +54,4 @@ Records
 - ``spares_share.rst``: spare groups laid by a cover of the cells rather than a lattice.
 - ``loader_band.rst``: a packed loader and drivers at the channel ends, which made the global route worse.
 - ``route_capacity.rst``: the layer capacity cuts and the routing gap that gave a global route without overflow.
+- ``first_signoff.rst``: the first run to GDS and the whole sign-off on it, with every miss.

@@ -1,7 +1,7 @@
 Loader band and channel-end drivers
 ===================================
 
-The global route after the clock tree overflowed by 5,528 on the 260 um strip (``channel_congestion.rst``). Sorting
+The global route after the clock tree overflowed by 5,528 on the 260 um strip (*Channel congestion*). Sorting
 the congestion report by region and net showed three groups of overflow:
 
 - 3,197 in gcells over the banks, almost all vertical and on capacity 0, which the macros leave only on Metal5. The

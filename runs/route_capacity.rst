@@ -1,8 +1,8 @@
 Global route without overflow
 =============================
 
-After ``loader_band.rst`` the loader is spread over the whole strip again, the corner word stays in the loader (the
-solver reads one selected corner), the spare groups come from the cover of ``spares_share.rst``, and every net that
+After *Loader band and channel-end drivers* the loader is spread over the whole strip again, the corner word stays in the loader (the
+solver reads one selected corner), the spare groups come from the cover of *Spare cell share*, and every net that
 reaches more than one channel gets a buffer for each channel. Three runs of the global route after the clock tree
 then decided the routing capacity and the floorplan. Placement through the repair after the clock tree ran at
 7 threads, the global route at 7.

@@ -81,7 +81,7 @@ The share stays above 2 %, which would allow about 160 groups. Because the group
 77 um. On this database that gives 222 groups (2.80 %), and 78 um gave 215 groups (2.71 %), both with every kind
 within 78 um. The cover is greedy, and small changes to its candidate grid move the count by about ten groups either
 way (an 8-site grid gave 235). In the flow run with the corner select in the loader and the loader spread over the
-whole strip again (``loader_band.rst``), the stage placed 240 groups, and the floorplan check reported::
+whole strip again (*Loader band and channel-end drivers*), the stage placed 240 groups, and the floorplan check reported::
 
    PASS spares: 240 groups, every kind within 80 um of every cell, 3.0% of the cell area
 

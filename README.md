@@ -7,72 +7,75 @@ timing-pattern edges, samples every module center with two lanes and sends the m
 bits to the decoder over AXI4-Stream. It is one flat block in IHP SG13G2 with 16 SRAM
 macros, clocked at 117.5 MHz.
 
-<img src="doc/images/placement.png" width="420" alt="Placed Trammel-GFS">
+<img src="doc/images/placement.png" width="420" alt="Placed Trammel-GFS"> <img src="doc/images/routed.png" width="420" alt="Routed Trammel-GFS">
 
-The picture shows the placed design, every cell coloured by its unit: solver blue,
+The left picture shows the placed design, every cell coloured by its unit: solver blue,
 edge finder cyan, output packer magenta, loader purple, crossbar red, lanes orange
 and yellow, the banks' own cells green, spare cells white, macros grey-blue. Twelve
 pixel banks stand in two columns west of center, facing each other across three
-channels, with the loader in the strip west of them, the crossbar in the column east
-of them, and the lanes, tile copies and solver memories further east. It is drawn by
-`make picture` (flow/picture.tcl and scripts/draw_placement.py) from the placement of
-runs/channel_congestion.rst, with the 260 um west strip.
+channels, with the loader in the strip west of them, a routing gap between the
+columns, the crossbar in the column east of them, and the lanes, tile copies and
+solver memories further east. It is drawn by `make picture` (flow/picture.tcl and
+scripts/draw_placement.py). The right picture is the routed layout's GDS, Metal2 to
+TopMetal1, drawn with KLayout. Both come from run C3 of run record *First full pass*.
 
 ## Status
 
-The design has a clock tree and has been through timing repair at both corners
-(setup still 0.03 ns short), but it is not yet routed and not signed off. The RTL of
-commit 688f1ed passes its testbench (12 runs), coverage and mutation tests, lint and
-the four-state check; it adds the start command, the synchronized resets, the `tlast`
-framing and the clock port skew of design review findings S1 to S4. The placement and
-clock-tree figures come from the flow of commit cbdd910 on that RTL, with the 260 um
-west strip; the scan shift comes from the same stages with the earlier 200 um strip
-(commit 8b6c55c). The lane rate comes from the bench run of the
-same RTL, which CI repeats on every landing.
+The design has been through the whole flow to GDS once and through a whole
+sign-off run, which does not pass: `signoff run signoff/trammel_gfs.toml` fails on
+timing, clocks, electrical limits and antennas, and every miss is listed in
+signoff/pending. The layout figures below come from run C3 of
+run record *First full pass*: the RTL of commit 5fae8f3 and the flow of commit 4d98015,
+with the detailed-route fix of commit 30622ac, run stage by stage. The bench fix and
+the interface list of commit 3ad2bdd were checked on that run's netlists and layout
+by the `gatesim` and `structure` checks alone. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | after the clock tree and repair: WNS -0.03 ns, TNS -0.09 ns, both corners, estimated parasitics; placed WNS -0.20 ns with ideal clocks | runs/post_cts.rst (second run) |
-| Hold | met at slow and fast | +0.04 ns after repair, both corners, estimated parasitics, 1,275 hold buffers | runs/post_cts.rst (second run) |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` 2.912 ns, skew 0.464 ns; `lite_clk` mean 0.172 ns from the `clk` mean (no derate, estimated parasitics) | runs/post_cts.rst (second run) |
+| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.75 ns (1,661 of 14,700 endpoints), recovery -3.04 ns (reset tree); typical corner -0.24 ns | run record *First full pass*, run C3 |
+| Hold | met at slow and fast | -0.69 ns at the fast corner, 674 endpoints | run record *First full pass*, run C3 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` 5.131 ns, skew 1.595 ns; `lite_clk` 3.709 ns (extracted, no derate) | run record *First full pass*, run C3 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
-| Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 60,000 placed instances | runs/synth_units.rst |
-| Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,894 um core, 51.9 % | floorplan check |
-| Spare cells | near 2 %, each kind within 80 um | 3.9 % of cell area, every kind within 80 um | floorplan check |
-| Routability | no global-route overflow | estimate at placement 1,680 (from 21,604); global route after the clock tree 5,528, both with the 260 um west strip | runs/channel_congestion.rst |
+| Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 65,000 placed instances before fill | run record *Synthesis by unit* |
+| Outline | near 3:2 at 52 % starting utilization | 2,835 x 1,890 um core, 52.0 % | floorplan check |
+| Spare cells | near 2 %, each kind within 80 um | 3.1 % of cell area (243 groups), every kind within 80 um | run record *Spare cell share*, floorplan check |
+| Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations after 21 iterations; `signoff` routing passes | run records *Global route without overflow* and *First full pass* |
+| Static IR drop | within 3 % per rail | 0.43 % on VDD, 0.27 % on VSS at 80.5 mW (typical corner), fed at assumed chip strap crossings | run record *First full pass*, run C3 |
+| DRC, LVS | clean | LVS passes; DRC see run record *First full pass* | run record *First full pass*, run C3 |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
-| Scan | a pattern through every chain | 8 chains pass on the netlist after the clock tree and hold repair (200 um strip) | runs/post_cts.rst |
-| Static IR drop | within 3 % per rail | not measured | |
-| DRC, LVS | clean | not run | |
+| Scan | a pattern through every chain | 8 chains pass on the final netlist | run record *First full pass*, run C3 |
 
 ## Open items
 
-- Routing, GDS and the full sign-off in both modes are still to come, so
-  `signoff run signoff/trammel_gfs.toml` does not pass yet and `signoff/pending` is
-  not written. The global-route, detailed-route and final-view stages exist
-  (flow/global_route.tcl, flow/detail_route.tcl, flow/final.tcl); the detailed-route
-  and final-view stages have not yet run.
-- The global route after the clock tree still overflows by 5,528 (5,678 with the
-  earlier 200 um strip), against a congestion estimate of 1,680 at placement; with
-  the 200 um strip the overflow lay where the loader's nets leave the west strip
-  (runs/channel_congestion.rst). Detailed routing has not started.
-- The plan's placed clock trunk is set aside: with the gated nets as separate roots
-  it gave 1.44 ns of skew and 3.1 ns of insertion (runs/cts_trunk.rst). The tree is
-  built from the clock port instead.
-- The placed instance count (about 60,000 before routing) is well above the plan's
+- Timing is far from closed on the routed design. The worst setup paths run from the
+  crossbar's select registers to its slot registers and from the bank capture
+  registers, whose read-data nets reach the crossbar column with up to 720 fF; the
+  reset tree misses recovery by 3.04 ns, and hold misses by up to 0.69 ns. The run
+  C3 had no repair on the global route's parasitics; the flow now has it (commit
+  30622ac), and its first routed run (C3r) is recorded in run record *First full pass*.
+- The clock tree built from the southwest port reaches 5.1 ns of insertion and 1.6 ns
+  of skew once routed round the banks; the plan's trunk is set aside
+  (run record *Clock tree with a placed trunk*), and the tree needs a new structure.
+- 89 nets break an antenna rule after detailed routing; the flow repairs antennas only
+  after the global route.
+- The lanes' accumulator adders and pixel interpolation are the deepest logic paths,
+  and need RTL restructuring before RTL freeze.
+- The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
+  every 150 um for each rail (specification, power and clock distribution).
+- The placed instance count (about 65,000 before fill) is well above the plan's
   33,000, because the lanes synthesize to about 12,800 cells each against 5,500
   planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
   slots and the revision B priority toggle. The specification corrects the planned
   size.
-- Spare cells take 3.9 % of the cell area against the target of about 2 %, because
-  the 80 um reach sets their number.
-- Two mutants survive the bench; neither changes a behaviour that the specification
-  defines (runs/mutant_survivors.rst). The `prio` check of priority independence
+- Spare cells take 3.1 % of the cell area against about 2 %: with the 80 um reach,
+  about 160 groups would be needed for 2 %, and the cell area needs more
+  (run record *Spare cell share*).
+- Three mutants survive the bench; none changes a behaviour that the specification
+  defines (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
 - RTL freeze is not declared, and the outline is not yet fixed.
-- The CI run of commit cbdd910 (`make ci` from a clean clone, empty `HOME`) passed
-  in 12 minutes: lock, design, bench, coverage and mutants passed, and the flow's
-  checks, the floorplan check and early sign-off passed on the placed database.
+- The CI run of commit 4d98015 (`make ci` from a clean clone, empty `HOME`) passed
+  in 12 minutes.
 
 ## Layout of the repository
 
@@ -113,7 +116,12 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make congestion` (global-route estimate), `make cts`, `make post-cts`,
 `make global-route`, `make detail-route`, `make final` (database, DEF, netlist and
 GDS), `make skew` (insertion delay and skew of `CHECK_DB`), `make scan` (scan shift
-through every chain of the final netlist) and `make signoff`.
+through every chain of the final netlist), `make power-sources` (the IR-drop feed
+points, written into signoff/trammel_gfs.power.toml from the final database) and
+`make signoff`, which runs `signoff run signoff/trammel_gfs.toml` and then the own
+checks: scan shift through every chain, the four-state start, insertion delay and
+skew on the sign-off parasitics, and the starting floorplan, pin sides and spare
+cells.
 `scripts/lint.sh` and `scripts/xcheck.sh` run the lint and the four-state check.
 `bash scripts/bench.sh [NAME ...]` builds the testbench and runs its runs.
 
