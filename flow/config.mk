@@ -96,6 +96,7 @@ export HOLD_MARGIN := 0.08
 # Routing
 export ROUTE_LAYERS := Metal2-Metal5
 export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_ROUNDS := 3
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAIL_ROUTE_ITERATIONS := 64
 

@@ -93,9 +93,17 @@ Diagnosis
 - Antennas: 89 nets, almost all on Metal4, made by the detailed route; the flow's antenna repair runs after the
   global route only.
 
+Antenna repair after the route
+------------------------------
+
+On a copy of the routed database, one round of ``repair_antennas`` (one iteration, as the tool asks when the
+source is the detailed route) put 169 diodes beside the gates of the 89 nets; ``detailed_placement`` and an
+incremental ``detailed_route`` then took 20 minutes at 4 threads and ended with no violations, and
+``check_antennas`` found 6 nets still over the ratio. The detailed-route stage now runs such rounds until no net
+breaks the rule, at most three.
+
 What follows
 ------------
 
-The repair on the global route's parasitics, a clock tree built for the floorplan, antenna repair after the
-detailed route, hold repair on the routed design (``flow/eco.tcl`` as a scripted stage) and RTL restructuring of the
+The repair on the global route's parasitics, a clock tree built for the floorplan, hold repair on the routed design (``flow/eco.tcl`` as a scripted stage) and RTL restructuring of the
 lanes' deepest paths.
