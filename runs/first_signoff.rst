@@ -55,6 +55,10 @@ The run's lines, shortened:
    fail slew/func/typ_1p20V_25C: 1169.6 ps (at most 150), bank[1].u_bank.rdata[52]$_DFF_PN0_/CLK
    fail nets: 89 nets break an antenna rule: _11698_ on Metal4 (ratio 343.12, at most 200.00) ...
 
+The ``drc`` check splits the kit's decks into eight KLayout runs. Seven had ended with no marker (``Number of DRC
+errors for maximum rule set: 0``), the longest after 77 minutes; the eighth was still running after 1 h 50 min when
+this record was written, so the check has no verdict here.
+
 Static IR drop, fed at 481 VDD and 456 VSS points where chip straps assumed every 150 um cross the block's
 TopMetal1 straps, was 0.43 % on VDD and 0.27 % on VSS at 80.5 mW (typical corner). LVS passed. The own checks on
 the same layout:
@@ -84,7 +88,7 @@ Diagnosis
   round them, two or three times as long, and no repair saw those lengths. The bank read data reach the crossbar
   column with up to 720 fF, the crossbar's select nets and slot registers follow, and the reset tree's buffers
   (``sg13g2_buf_1``, up to 293 fF) pass slews of 1.8 ns. The flow now repairs slew, capacitance and setup on the
-  global route's parasitics (run C3r below).
+  global route's parasitics (run C3r).
 - Clock: the tree from the southwest port reaches 5.1 ns at the far banks; ``clk`` itself drives 625 fF from the
   port, and leaves whose sinks sit in two channels are routed round a bank row, which gives the 1.17 ns clock slew.
   The tree needs its own structure (channel subtrees or the plan's trunk), which the flow does not have.
@@ -92,6 +96,15 @@ Diagnosis
   0.9 ns after the mean; hold was repaired only after the tree, on estimated parasitics.
 - Antennas: 89 nets, almost all on Metal4, made by the detailed route; the flow's antenna repair runs after the
   global route only.
+
+Run C3r
+-------
+
+C3r is C3's placement and clock tree with the repair on the global route's parasitics. Its global route had no
+overflow, and the repair took setup from -1.23 to -0.81 ns and TNS from -71.09 to -8.93 ns on those parasitics,
+with hold at -0.69 ns (slow and fast corners together, not repaired there). Its detailed route, at 8 threads and
+with the larger fill cells, was still running when this record was written (247 violations after its 11th
+iteration), so it has no sign-off figures here.
 
 Antenna repair after the route
 ------------------------------

@@ -41,7 +41,7 @@ by the `gatesim` and `structure` checks alone. RTL freeze is not declared.
 | Spare cells | near 2 %, each kind within 80 um | 3.1 % of cell area (243 groups), every kind within 80 um | run record *Spare cell share*, floorplan check |
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations after 21 iterations; `signoff` routing passes | run records *Global route without overflow* and *First full pass* |
 | Static IR drop | within 3 % per rail | 0.43 % on VDD, 0.27 % on VSS at 80.5 mW (typical corner), fed at assumed chip strap crossings | run record *First full pass*, run C3 |
-| DRC, LVS | clean | LVS passes; DRC see run record *First full pass* | run record *First full pass*, run C3 |
+| DRC, LVS | clean | LVS passes; seven of the eight DRC runs ended with no marker, the eighth had not ended | run record *First full pass*, run C3 |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run record *First full pass*, run C3 |
 
@@ -56,8 +56,9 @@ by the `gatesim` and `structure` checks alone. RTL freeze is not declared.
 - The clock tree built from the southwest port reaches 5.1 ns of insertion and 1.6 ns
   of skew once routed round the banks; the plan's trunk is set aside
   (run record *Clock tree with a placed trunk*), and the tree needs a new structure.
-- 89 nets break an antenna rule after detailed routing; the flow repairs antennas only
-  after the global route.
+- 89 nets break an antenna rule after detailed routing. The detailed-route stage now
+  repairs antennas after the route too (commit 93bd51d); one such round on a copy of
+  the routed database left 6 nets, and no run of the flow has used it yet.
 - The lanes' accumulator adders and pixel interpolation are the deepest logic paths,
   and need RTL restructuring before RTL freeze.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
