@@ -34,7 +34,7 @@ The run's lines, shortened:
 ::
 
    PASS  design, size, equiv, crossings, placement, grid, power, bench, parasitics, corners, coverage,
-         lvs, constrained, exceptions, sdc, routing, macros, ir, rtl, mutants
+         lvs, constrained, exceptions, sdc, routing, macros, ir, rtl, mutants, drc, goals
    FAIL  structure    4 of 6 items passed
    FAIL  antenna      0 of 1 items passed
    FAIL  electrical   6 of 19 items passed
@@ -55,9 +55,19 @@ The run's lines, shortened:
    fail slew/func/typ_1p20V_25C: 1169.6 ps (at most 150), bank[1].u_bank.rdata[52]$_DFF_PN0_/CLK
    fail nets: 89 nets break an antenna rule: _11698_ on Metal4 (ratio 343.12, at most 200.00) ...
 
-The ``drc`` check splits the kit's decks into eight KLayout runs. Seven had ended with no marker (``Number of DRC
-errors for maximum rule set: 0``), the longest after 77 minutes; the eighth was still running after 1 h 50 min when
-this record was written, so the check has no verdict here.
+The ``drc`` check ran the kit's decks in eight KLayout runs, all without a marker (``Number of DRC errors for
+maximum rule set: 0``), and passed after 2 h 10 min; the SRAMs' insides are the kit's black boxes, and density was
+not checked. The run ended::
+
+   PASS  drc          3 of 3 items passed, 7794 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... die_area_um2=5.4907e+06 core_area_um2=5.3588e+06 cell_area_um2=1.0725e+06
+            wire_length_um=7.329e+06 power_mw=80.465 period_ns=8.51 setup_slack_ns=-6.754 hold_slack_ns=-0.69314
+   SIGNOFF FAIL trammel_gfs (not signed off): 22 passed; failed: gatesim, structure, antenna, slack, clocks,
+   electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` was not applicable because the run's copy of the project had no lock folder beside it; CI checks the lock.
+``record`` has no reference row yet.
 
 Static IR drop, fed at 481 VDD and 456 VSS points where chip straps assumed every 150 um cross the block's
 TopMetal1 straps, was 0.43 % on VDD and 0.27 % on VSS at 80.5 mW (typical corner). LVS passed. The own checks on

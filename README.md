@@ -23,8 +23,8 @@ TopMetal1, drawn with KLayout. Both come from run C3 of run record *First full p
 
 The design has been through the whole flow to GDS once and through a whole
 sign-off run, which does not pass: `signoff run signoff/trammel_gfs.toml` fails on
-timing, clocks, electrical limits and antennas, and every miss is listed in
-signoff/pending. The layout figures below come from run C3 of
+timing, clocks, electrical limits and antennas (22 checks pass, DRC and LVS among
+them), and every miss is listed in signoff/pending. The layout figures below come from run C3 of
 run record *First full pass*: the RTL of commit 5fae8f3 and the flow of commit 4d98015,
 with the detailed-route fix of commit 30622ac, run stage by stage. The bench fix and
 the interface list of commit 3ad2bdd were checked on that run's netlists and layout
@@ -41,7 +41,7 @@ by the `gatesim` and `structure` checks alone. RTL freeze is not declared.
 | Spare cells | near 2 %, each kind within 80 um | 3.1 % of cell area (243 groups), every kind within 80 um | run record *Spare cell share*, floorplan check |
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations after 21 iterations; `signoff` routing passes | run records *Global route without overflow* and *First full pass* |
 | Static IR drop | within 3 % per rail | 0.43 % on VDD, 0.27 % on VSS at 80.5 mW (typical corner), fed at assumed chip strap crossings | run record *First full pass*, run C3 |
-| DRC, LVS | clean | LVS passes; seven of the eight DRC runs ended with no marker, the eighth had not ended | run record *First full pass*, run C3 |
+| DRC, LVS | clean | both pass (the kit's decks, SRAM insides as the kit's black boxes; density not checked) | run record *First full pass*, run C3 |
 | Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run record *First full pass*, run C3 |
 
@@ -75,8 +75,8 @@ by the `gatesim` and `structure` checks alone. RTL freeze is not declared.
   defines (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
 - RTL freeze is not declared, and the outline is not yet fixed.
-- The CI run of commit 4d98015 (`make ci` from a clean clone, empty `HOME`) passed
-  in 12 minutes.
+- The CI run of commit 730208e (`make ci` from a clean clone, empty `HOME`) passed
+  in 10 minutes; the spare-cell check there placed the same 243 groups as run C3.
 
 ## Layout of the repository
 
