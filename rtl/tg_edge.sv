@@ -96,7 +96,7 @@ module tg_edge #(
     logic        engine_full;
     logic [11:0] engine_remainder;
     logic [11:0] engine_divisor;
-    logic [1:0]  engine_quotient;
+    logic [2:0]  engine_select;
     logic [21:0] engine_x;
     logic [21:0] engine_y;
     logic [17:0] engine_dx;
@@ -129,6 +129,8 @@ module tg_edge #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic        fits_low;
     logic [11:0] remainder_low;
+    logic [1:0]  quotient;
+    logic [2:0]  quotient_select;
     logic [23:0] step_dx;
     logic [23:0] step_dy;
     logic [23:0] next_x;
@@ -251,27 +253,18 @@ module tg_edge #(
     assign fits_low = !trial_low[13];
     assign remainder_low = fits_low ? trial_low[11:0] : shifted_low[11:0];
 
+    // Decode the quotient pair into one-hot multiples of dx
+    assign quotient = {engine_full | fits_high, engine_full | fits_low};
+    assign quotient_select = {quotient == 2'd3, quotient == 2'd2, quotient == 2'd1};
+
     // Accumulate 64 x_k + t dx, two quotient bits a cycle, most significant first
-    always_comb begin
-      case (engine_quotient)
-        2'd0: begin
-          step_dx = '0;
-          step_dy = '0;
-        end
-        2'd1: begin
-          step_dx = {{6{engine_dx[17]}}, engine_dx};
-          step_dy = {{6{engine_dy[17]}}, engine_dy};
-        end
-        2'd2: begin
-          step_dx = {{5{engine_dx[17]}}, engine_dx, 1'b0};
-          step_dy = {{5{engine_dy[17]}}, engine_dy, 1'b0};
-        end
-        default: begin
-          step_dx = {{4{engine_triple_dx[19]}}, engine_triple_dx};
-          step_dy = {{4{engine_triple_dy[19]}}, engine_triple_dy};
-        end
-      endcase
-    end
+    // The quotient pair is held one-hot, so that no decode stands between its register and the adders.
+    assign step_dx = ({24{engine_select[0]}} & {{6{engine_dx[17]}}, engine_dx})
+                   | ({24{engine_select[1]}} & {{5{engine_dx[17]}}, engine_dx, 1'b0})
+                   | ({24{engine_select[2]}} & {{4{engine_triple_dx[19]}}, engine_triple_dx});
+    assign step_dy = ({24{engine_select[0]}} & {{6{engine_dy[17]}}, engine_dy})
+                   | ({24{engine_select[1]}} & {{5{engine_dy[17]}}, engine_dy, 1'b0})
+                   | ({24{engine_select[2]}} & {{4{engine_triple_dy[19]}}, engine_triple_dy});
 
     assign next_x = {engine_x, 2'b00} + step_dx;
     assign next_y = {engine_y, 2'b00} + step_dy;
@@ -323,12 +316,12 @@ module tg_edge #(
     always_ff @(posedge divide_clk or negedge rst_n) begin
       if (!rst_n) begin
         engine_remainder <= '0;
-        engine_quotient <= '0;
+        engine_select <= '0;
       end else if (engine_load) begin
         engine_remainder <= (quotient_zero || quotient_full) ? 12'd0 : pending_numerator[11:0];
       end else begin
         engine_remainder <= remainder_low;
-        engine_quotient <= {engine_full | fits_high, engine_full | fits_low};
+        engine_select <= quotient_select;
       end
     end
 
