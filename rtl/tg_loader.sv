@@ -49,6 +49,14 @@ module tg_loader (
   logic [8:0] group_addr;
   logic [1:0] next_phase;
   logic [8:0] next_addr;
+  logic       last_step;
+  logic       last_restart;
+  logic [7:0] last_row;
+  logic [4:0] last_column;
+  logic [1:0] last_word_phase;
+  logic [8:0] last_word_addr;
+  logic [1:0] last_group_phase;
+  logic [8:0] last_group_addr;
   logic [3:0] bank;
   logic       region_full;
   logic       region_full_next;
@@ -72,10 +80,20 @@ module tg_loader (
   logic [7:0] span_tile;
   logic       span_opens;
   logic       span_closes;
-  logic [3:0][7:0] pair_min;
-  logic [3:0][7:0] pair_max;
   logic [7:0] beat_min;
   logic [7:0] beat_max;
+  logic [7:0][7:0] pixel;
+  logic [7:0][7:0] pixel_larger;
+  logic [7:0]      pixel_is_min;
+  logic [7:0]      pixel_is_max;
+  logic       beat_odd;
+  logic       span_odd;
+  logic [7:0] span_band_min;
+  logic [7:0] span_band_max;
+  logic [7:0] merged_min;
+  logic [7:0] merged_max;
+  logic [7:0] prior_min;
+  logic [7:0] prior_max;
 
   wire  [127:0] band_min;
   wire  [127:0] band_max;
@@ -94,7 +112,6 @@ module tg_loader (
   // Detect transfers at the pins
   assign pixel_take = s_axis_pix_tvalid & s_axis_pix_tready;
   assign corner_take = corner_valid & corner_ready;
-  assign final_beat = (beat_row == 8'd191) && (beat_column == 5'd31);
 
   // Frame the region by tlast
   // Only beat 6143 with tlast completes a region. An earlier tlast, or a beat 6143 without it,
@@ -116,54 +133,77 @@ module tg_loader (
 
   // Step the word counters for k = 32 (py >> 2) + px / 8
   always_comb begin
-    if (word_phase == 2'd2) begin
+    if (last_word_phase == 2'd2) begin
       next_phase = 2'd0;
-      next_addr = word_addr + 9'd1;
+      next_addr = last_word_addr + 9'd1;
     end else begin
-      next_phase = word_phase + 2'd1;
-      next_addr = word_addr;
+      next_phase = last_word_phase + 2'd1;
+      next_addr = last_word_addr;
+    end
+  end
+
+  // Apply the last taken beat to the counters
+  // The counters step a cycle late from the registered beat, and the values of this cycle are formed from them,
+  // so that the late pixel valid and tlast only reach the registers of the beat itself.
+  always_comb begin
+    beat_row = last_row;
+    beat_column = last_column;
+    word_phase = last_word_phase;
+    word_addr = last_word_addr;
+    group_phase = last_group_phase;
+    group_addr = last_group_addr;
+    if (last_restart) begin
+      beat_row = '0;
+      beat_column = '0;
+      word_phase = '0;
+      word_addr = '0;
+      group_phase = '0;
+      group_addr = '0;
+    end else if (last_step) begin
+      beat_column = last_column + 5'd1;
+      if (last_column == 5'd31) begin
+        beat_row = last_row + 8'd1;
+      end
+
+      // Rewind to the row group start except after its fourth row
+      if (last_column != 5'd31 || last_row[1:0] == 2'd3) begin
+        word_phase = next_phase;
+        word_addr = next_addr;
+      end else begin
+        word_phase = last_group_phase;
+        word_addr = last_group_addr;
+      end
+      if (last_column == 5'd31 && last_row[1:0] == 2'd3) begin
+        group_phase = next_phase;
+        group_addr = next_addr;
+      end
     end
   end
 
   // Pick the bank from the row phase and k mod 3
   assign bank = {beat_row[1:0], 1'b0} + {2'b00, beat_row[1:0]} + {2'b00, word_phase};
+  assign final_beat = (beat_row == 8'd191) && (beat_column == 5'd31);
 
-  // Count beats and words
+  // Keep the counters and how the last beat moves them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_row <= '0;
-      beat_column <= '0;
-      word_phase <= '0;
-      word_addr <= '0;
-      group_phase <= '0;
-      group_addr <= '0;
-    end else if (beat_take) begin
-      if (final_beat || s_axis_pix_tlast) begin
-        beat_row <= '0;
-        beat_column <= '0;
-        word_phase <= '0;
-        word_addr <= '0;
-        group_phase <= '0;
-        group_addr <= '0;
-      end else begin
-        beat_column <= beat_column + 5'd1;
-        if (beat_column == 5'd31) begin
-          beat_row <= beat_row + 8'd1;
-        end
-
-        // Rewind to the row group start except after its fourth row
-        if (beat_column != 5'd31 || beat_row[1:0] == 2'd3) begin
-          word_phase <= next_phase;
-          word_addr <= next_addr;
-        end else begin
-          word_phase <= group_phase;
-          word_addr <= group_addr;
-        end
-        if (beat_column == 5'd31 && beat_row[1:0] == 2'd3) begin
-          group_phase <= next_phase;
-          group_addr <= next_addr;
-        end
-      end
+      last_step <= 1'b0;
+      last_restart <= 1'b0;
+      last_row <= '0;
+      last_column <= '0;
+      last_word_phase <= '0;
+      last_word_addr <= '0;
+      last_group_phase <= '0;
+      last_group_addr <= '0;
+    end else begin
+      last_step <= beat_take & ~final_beat & ~s_axis_pix_tlast;
+      last_restart <= beat_take & (final_beat | s_axis_pix_tlast);
+      last_row <= beat_row;
+      last_column <= beat_column;
+      last_word_phase <= word_phase;
+      last_word_addr <= word_addr;
+      last_group_phase <= group_phase;
+      last_group_addr <= group_addr;
     end
   end
 
@@ -242,6 +282,7 @@ module tg_loader (
       beat_tile <= '0;
       beat_opens <= 1'b0;
       beat_closes <= 1'b0;
+      beat_odd <= 1'b0;
       ev_last <= 1'b0;
     end else begin
       load_wdata <= s_axis_pix_tdata;
@@ -252,26 +293,53 @@ module tg_loader (
       beat_tile <= {beat_row[7:4], beat_column[4:1]};
       beat_opens <= (beat_row[3:0] == 4'd0) && !beat_column[0];
       beat_closes <= (beat_row[3:0] == 4'd15) && beat_column[0];
+      beat_odd <= beat_column[0];
       ev_last <= frame_early | frame_overrun;
     end
   end
 
-  // Sort pixel pairs, then reduce both halves as trees
+  // Compare every pixel pair of the beat
   always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      if (load_wdata[16*pair +: 8] < load_wdata[16*pair+8 +: 8]) begin
-        pair_min[pair] = load_wdata[16*pair +: 8];
-        pair_max[pair] = load_wdata[16*pair+8 +: 8];
-      end else begin
-        pair_min[pair] = load_wdata[16*pair+8 +: 8];
-        pair_max[pair] = load_wdata[16*pair +: 8];
+    for (int first = 0; first < 8; first++) begin
+      pixel[first] = load_wdata[8*first +: 8];
+    end
+    for (int first = 0; first < 8; first++) begin
+      for (int second = 0; second < 8; second++) begin
+        if (second > first) begin
+          pixel_larger[first][second] = pixel[first] >= pixel[second];
+        end else if (second < first) begin
+          pixel_larger[first][second] = !pixel_larger[second][first];
+        end else begin
+          pixel_larger[first][second] = 1'b1;
+        end
       end
     end
-    beat_min = smaller(smaller(pair_min[0], pair_min[1]), smaller(pair_min[2], pair_min[3]));
-    beat_max = larger(larger(pair_max[0], pair_max[1]), larger(pair_max[2], pair_max[3]));
+  end
+
+  // Pick the extremes one-hot from the pair results
+  // Of equal extremes the first pixel is the maximum and the last one the minimum, so exactly one is picked.
+  always_comb begin
+    for (int first = 0; first < 8; first++) begin
+      pixel_is_max[first] = &pixel_larger[first];
+      pixel_is_min[first] = 1'b1;
+      for (int second = 0; second < 8; second++) begin
+        if (second != first) begin
+          pixel_is_min[first] = pixel_is_min[first] & pixel_larger[second][first];
+        end
+      end
+    end
+    beat_min = '0;
+    beat_max = '0;
+    for (int first = 0; first < 8; first++) begin
+      beat_min = beat_min | (pixel[first] & {8{pixel_is_min[first]}});
+      beat_max = beat_max | (pixel[first] & {8{pixel_is_max[first]}});
+    end
   end
 
   // Carry the beat extremes to the band stage
+  // The band entry of the beat's tile is read here, a cycle ahead of its merge. An even beat's entry was last
+  // written a row earlier, and an odd beat merges with the even beat just before it, which the merged registers
+  // hold, so the early read never misses a write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
@@ -281,6 +349,9 @@ module tg_loader (
       span_tile <= '0;
       span_opens <= 1'b0;
       span_closes <= 1'b0;
+      span_odd <= 1'b0;
+      span_band_min <= '0;
+      span_band_max <= '0;
     end else begin
       span_valid <= beat_valid;
       span_complete <= beat_complete;
@@ -289,17 +360,34 @@ module tg_loader (
       span_tile <= beat_tile;
       span_opens <= beat_opens;
       span_closes <= beat_closes;
+      span_odd <= beat_odd;
+      span_band_min <= band_min[{beat_tile[3:0], 3'b000} +: 8];
+      span_band_max <= band_max[{beat_tile[3:0], 3'b000} +: 8];
     end
   end
 
   // Merge the beat into its tile of the band
+  assign prior_min = span_odd ? merged_min : span_band_min;
+  assign prior_max = span_odd ? merged_max : span_band_max;
+
   always_comb begin
     if (span_opens) begin
       tile_min = span_min;
       tile_max = span_max;
     end else begin
-      tile_min = smaller(span_min, band_min[{span_tile[3:0], 3'b000} +: 8]);
-      tile_max = larger(span_max, band_max[{span_tile[3:0], 3'b000} +: 8]);
+      tile_min = smaller(span_min, prior_min);
+      tile_max = larger(span_max, prior_max);
+    end
+  end
+
+  // Hold the last merge for the odd beat that follows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged_min <= '0;
+      merged_max <= '0;
+    end else if (span_valid) begin
+      merged_min <= tile_min;
+      merged_max <= tile_max;
     end
   end
 
