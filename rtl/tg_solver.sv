@@ -166,6 +166,10 @@ module tg_solver #(
   logic [6:0]  point_v;
   logic signed [17:0] corner_x;
   logic signed [17:0] corner_y;
+  logic        corners_next;
+  logic        corner_store_x;
+  logic        corner_store_y;
+  logic [34:0] corner_wdata;
 
   // Dot product description
   logic [2:0]  term_total;
@@ -454,9 +458,35 @@ module tg_solver #(
   end
 
   // Select a corner for the point loader and the corner store
-  assign corner_pick = (phase == FIT_CORNERS) ? read_count[2:1] : fetch_corner[2];
+  // The pick and the store selects are registered from the next phase and count, so that the corner word
+  // crosses to the loader and back with only its own mux on the way.
+  assign corners_next = (phase == FIT_IDLE && fit_start && fit_corners)
+                     || (phase == FIT_CORNERS && read_count != 4'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corner_pick <= '0;
+      corner_store_x <= 1'b0;
+      corner_store_y <= 1'b0;
+    end else begin
+      corner_pick <= fetch_corner[1];
+      corner_store_x <= 1'b0;
+      corner_store_y <= 1'b0;
+      if (corners_next) begin
+        corner_pick <= (phase == FIT_CORNERS) ? 2'((read_count + 4'd1) >> 1) : 2'd0;
+        corner_store_x <= (phase != FIT_CORNERS) || read_count[0];
+        corner_store_y <= (phase == FIT_CORNERS) && !read_count[0];
+      end
+    end
+  end
+
   assign corner_x = corner_word[17:0];
   assign corner_y = corner_word[35:18];
+
+  // Form the corner store word apart from the other requests
+  assign corner_wdata = {(corner_store_x | corner_store_y) ? -10'sd23 : 10'sd0,
+                         (corner_x & {18{corner_store_x}}) | (corner_y & {18{corner_store_y}}),
+                         7'd0};
 
   // Map the point count onto the edge list
   // Row edges sit from address 0 and column edges from 128.
@@ -663,7 +693,6 @@ module tg_solver #(
       FIT_CORNERS: begin
         request_write = 1'b1;
         request_addr = 6'd23 + {2'd0, read_count[2:0]};
-        request_wdata = {-10'sd23, read_count[0] ? corner_y : corner_x, 7'd0};
       end
       FIT_MOMENT: begin
         if (step == STEP_RESULT) begin
@@ -746,7 +775,7 @@ module tg_solver #(
       memory_enable <= request_read | request_write;
       memory_write <= request_write;
       memory_addr <= request_addr;
-      memory_wdata <= request_wdata;
+      memory_wdata <= request_wdata | corner_wdata;
       tag <= {tag[1:0], request_tag};
       tag_negative <= {tag_negative[1:0], (read_count == 4'd0) ? init_negative : term_negative};
       tag_single <= {tag_single[1:0], single};
