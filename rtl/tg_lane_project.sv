@@ -3,8 +3,12 @@
 module tg_lane_project (
   input  logic               clk,
   input  logic               rst_n,
+
+  // Let the numerator bits below every scaled value go unread
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [33:0] numerator_x,
   input  logic signed [33:0] numerator_y,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [33:0] denominator,
   output logic signed [19:0] center_x,
   output logic signed [19:0] center_y
@@ -19,18 +23,24 @@ module tg_lane_project (
     assign seed_table[index] = 11'(((1 << 21) / (513 + 2 * index) + 1) / 2);
   end
 
+  // Tabulate the residue of the interval start, 1 - (1 + index / 256) r0, to 2**-19
+  // The residue of M then only lacks the seed times the nine mantissa bits below the index.
+  logic signed [11:0] residue_table [SEEDS];
+
+  for (genvar index = 0; index < SEEDS; index++) begin : base
+    assign residue_table[index] = 12'((1 << 19) - (256 + index) * seed_table[index]);
+  end
+
   logic               invalid_2;
   logic [16:0]        mantissa_2;
-  logic signed [20:0] scaled_x_2;
-  logic signed [20:0] scaled_y_2;
-  logic               overflow_x_2;
-  logic               overflow_y_2;
-  logic               negative_x_2;
-  logic               negative_y_2;
+  logic [2:0]         shift_2;
+  logic signed [26:0] numerator_x_2;
+  logic signed [26:0] numerator_y_2;
 
   logic               invalid_3;
-  logic [16:0]        mantissa_3;
+  logic [8:0]         mantissa_low_3;
   logic [10:0]        seed_3;
+  logic signed [11:0] residue_base_3;
   logic signed [20:0] scaled_x_3;
   logic signed [20:0] scaled_y_3;
   logic               overflow_x_3;
@@ -39,13 +49,13 @@ module tg_lane_project (
   logic               negative_y_3;
 
   logic               invalid_4;
-  logic [16:0]        mantissa_4;
-  logic [5:0]         seed_high_4;
-  logic [22:0]        check_low_4;
-  logic signed [25:0] ratio_x_low_4;
-  logic signed [25:0] ratio_y_low_4;
-  logic signed [20:0] scaled_x_4;
-  logic signed [20:0] scaled_y_4;
+  logic signed [11:0] residue_base_4;
+  logic [10:0]        check_high_4;
+  logic               check_inexact_4;
+  logic signed [20:0] ratio_x_low_4;
+  logic signed [20:0] ratio_y_low_4;
+  logic signed [26:0] ratio_x_high_4;
+  logic signed [26:0] ratio_y_high_4;
   logic               overflow_x_4;
   logic               overflow_y_4;
   logic               negative_x_4;
@@ -61,11 +71,12 @@ module tg_lane_project (
   logic               negative_y_5;
 
   logic               invalid_6;
-  logic signed [5:0]  delta_high_6;
-  logic signed [21:0] ratio_x_6;
-  logic signed [21:0] ratio_y_6;
-  logic signed [18:0] fix_x_low_6;
-  logic signed [18:0] fix_y_low_6;
+  logic signed [22:0] biased_x_6;
+  logic signed [22:0] biased_y_6;
+  logic signed [12:0] fix_x_low_6;
+  logic signed [12:0] fix_y_low_6;
+  logic signed [18:0] fix_x_high_6;
+  logic signed [18:0] fix_y_high_6;
   logic               overflow_x_6;
   logic               overflow_y_6;
   logic               negative_x_6;
@@ -102,45 +113,44 @@ module tg_lane_project (
   // Keep bits 30 to 14 of the shifted value, below the leading one
   assign normalized = 17'(({leading, denominator[23:0]} << shift) >> 14);
 
-  // Scale both numerators by the same power of two
-  function automatic logic signed [20:0] scaled(input logic signed [33:0] numerator, input logic [2:0] amount);
-    return 21'(numerator >>> (5'd14 - 5'(amount)));
-  endfunction
-
-  function automatic logic overflows(input logic signed [33:0] numerator, input logic [2:0] amount);
-    logic signed [33:0] shifted;
-    shifted = numerator >>> (5'd14 - 5'(amount));
-    return shifted < -34'sd1048576 || shifted >= 34'sd1048576;
-  endfunction
-
+  // Hold the numerators for scaling at stage 3
+  // Their shift waits a stage so that the shift amount drives only the mantissa here;
+  // bits 6 to 0 fall below every scaled value and are dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalid_2 <= 1'b0;
       mantissa_2 <= '0;
-      scaled_x_2 <= '0;
-      scaled_y_2 <= '0;
-      overflow_x_2 <= 1'b0;
-      overflow_y_2 <= 1'b0;
-      negative_x_2 <= 1'b0;
-      negative_y_2 <= 1'b0;
+      shift_2 <= '0;
+      numerator_x_2 <= '0;
+      numerator_y_2 <= '0;
     end else begin
       invalid_2 <= invalid;
       mantissa_2 <= normalized;
-      scaled_x_2 <= scaled(numerator_x, shift);
-      scaled_y_2 <= scaled(numerator_y, shift);
-      overflow_x_2 <= overflows(numerator_x, shift);
-      overflow_y_2 <= overflows(numerator_y, shift);
-      negative_x_2 <= numerator_x[33];
-      negative_y_2 <= numerator_y[33];
+      shift_2 <= shift;
+      numerator_x_2 <= numerator_x[33:7];
+      numerator_y_2 <= numerator_y[33:7];
     end
   end
 
-  // Look up the seed (stage 3)
+  // Scale both numerators by the same power of two (stage 3)
+  logic signed [26:0] shifted_x;
+  logic signed [26:0] shifted_y;
+
+  assign shifted_x = numerator_x_2 >>> (3'd7 - shift_2);
+  assign shifted_y = numerator_y_2 >>> (3'd7 - shift_2);
+
+  // Flag a scaled numerator whose bits 26 to 20 are not all equal
+  function automatic logic overflows(input logic [6:0] upper);
+    return upper != {7{upper[0]}};
+  endfunction
+
+  // Look up the seed and the interval residue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalid_3 <= 1'b0;
-      mantissa_3 <= '0;
+      mantissa_low_3 <= '0;
       seed_3 <= '0;
+      residue_base_3 <= '0;
       scaled_x_3 <= '0;
       scaled_y_3 <= '0;
       overflow_x_3 <= 1'b0;
@@ -149,45 +159,65 @@ module tg_lane_project (
       negative_y_3 <= 1'b0;
     end else begin
       invalid_3 <= invalid_2;
-      mantissa_3 <= mantissa_2;
+      mantissa_low_3 <= mantissa_2[8:0];
       seed_3 <= seed_table[mantissa_2[16:9]];
-      scaled_x_3 <= scaled_x_2;
-      scaled_y_3 <= scaled_y_2;
-      overflow_x_3 <= overflow_x_2;
-      overflow_y_3 <= overflow_y_2;
-      negative_x_3 <= negative_x_2;
-      negative_y_3 <= negative_y_2;
+      residue_base_3 <= residue_table[mantissa_2[16:9]];
+      scaled_x_3 <= shifted_x[20:0];
+      scaled_y_3 <= shifted_y[20:0];
+      overflow_x_3 <= overflows(shifted_x[26:20]);
+      overflow_y_3 <= overflows(shifted_y[26:20]);
+      negative_x_3 <= numerator_x_2[26];
+      negative_y_3 <= numerator_y_2[26];
     end
   end
 
-  // Multiply by the low seed bits (stage 4)
-  logic [17:0] mantissa_full_3;
+  // Multiply by a factor of up to six bits as a sum of shifted rows
+  // The Booth mapping widens both operands to the longer one, so a narrow factor written
+  // with the operator gets a deeper tree than these rows give.
+  function automatic logic signed [26:0] rows(input logic signed [20:0] value, input logic [5:0] factor);
+    logic signed [26:0] sum;
+    sum = '0;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      sum = sum + ((27'(value) <<< bit_index) & {27{factor[bit_index]}});
+    end
+    return sum;
+  endfunction
 
-  assign mantissa_full_3 = {1'b1, mantissa_3};
+  // Form the partial products of the seed (stage 4)
+  // The low ratio products lose their five low bits, which cannot carry into the sum
+  // with the high products.
+  logic [19:0] check;
+
+  always_comb begin
+    check = '0;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      check = check + ((20'(seed_3) << bit_index) & {20{mantissa_low_3[bit_index]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalid_4 <= 1'b0;
-      mantissa_4 <= '0;
-      seed_high_4 <= '0;
-      check_low_4 <= '0;
+      residue_base_4 <= '0;
+      check_high_4 <= '0;
+      check_inexact_4 <= 1'b0;
       ratio_x_low_4 <= '0;
       ratio_y_low_4 <= '0;
-      scaled_x_4 <= '0;
-      scaled_y_4 <= '0;
+      ratio_x_high_4 <= '0;
+      ratio_y_high_4 <= '0;
       overflow_x_4 <= 1'b0;
       overflow_y_4 <= 1'b0;
       negative_x_4 <= 1'b0;
       negative_y_4 <= 1'b0;
     end else begin
       invalid_4 <= invalid_3;
-      mantissa_4 <= mantissa_3;
-      seed_high_4 <= seed_3[10:5];
-      check_low_4 <= 23'(mantissa_full_3) * 23'(seed_3[4:0]);
-      ratio_x_low_4 <= 26'(scaled_x_3) * $signed(26'(seed_3[4:0]));
-      ratio_y_low_4 <= 26'(scaled_y_3) * $signed(26'(seed_3[4:0]));
-      scaled_x_4 <= scaled_x_3;
-      scaled_y_4 <= scaled_y_3;
+      residue_base_4 <= residue_base_3;
+      check_high_4 <= check[19:9];
+      check_inexact_4 <= check[8:0] != 9'd0;
+      ratio_x_low_4 <= 21'(rows(scaled_x_3, {1'b0, seed_3[4:0]}) >>> 5);
+      ratio_y_low_4 <= 21'(rows(scaled_y_3, {1'b0, seed_3[4:0]}) >>> 5);
+      ratio_x_high_4 <= rows(scaled_x_3, seed_3[10:5]);
+      ratio_y_high_4 <= rows(scaled_y_3, seed_3[10:5]);
       overflow_x_4 <= overflow_x_3;
       overflow_y_4 <= overflow_y_3;
       negative_x_4 <= negative_x_3;
@@ -195,18 +225,16 @@ module tg_lane_project (
     end
   end
 
-  // Add the high seed bits (stage 5)
-  // The Newton residue 1 - M r0 is kept to 2**-19 and the ratios to 2**-18.
-  logic [17:0]        mantissa_full_4;
+  // Sum the partial products (stage 5)
+  // The Newton residue 1 - M r0 is kept to 2**-19 and the ratios to 2**-18. The residue
+  // subtracts the check product rounded up, which equals the floor of the full difference.
   logic signed [11:0] residue;
   logic signed [21:0] ratio_x;
   logic signed [21:0] ratio_y;
 
-  assign mantissa_full_4 = {1'b1, mantissa_4};
-  assign residue = 12'((30'sd268435456 - $signed(30'(check_low_4))
-      - $signed(30'(30'(mantissa_full_4) * 30'(seed_high_4)) << 5)) >>> 9);
-  assign ratio_x = 22'((32'(ratio_x_low_4) + (32'(scaled_x_4) * $signed(32'(seed_high_4)) <<< 5)) >>> 10);
-  assign ratio_y = 22'((32'(ratio_y_low_4) + (32'(scaled_y_4) * $signed(32'(seed_high_4)) <<< 5)) >>> 10);
+  assign residue = residue_base_4 - $signed(12'(check_high_4)) - $signed(12'(check_inexact_4));
+  assign ratio_x = 22'(($signed(27'(ratio_x_low_4)) + ratio_x_high_4) >>> 5);
+  assign ratio_y = 22'(($signed(27'(ratio_y_low_4)) + ratio_y_high_4) >>> 5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,27 +258,39 @@ module tg_lane_project (
     end
   end
 
-  // Multiply by the low residue bits (stage 6)
+  // Multiply by both halves of the residue (stage 6)
   // The correction only needs the top 13 bits of the ratio, because the residue is below 2**-8.
+  // The low product drops six bits that nothing else overlaps, and the ratio takes the
+  // rounding half, 2**-19 in its units, ahead of the sum.
+  logic signed [20:0] top_x;
+  logic signed [20:0] top_y;
+
+  assign top_x = 21'($signed(ratio_x_5[21:9]));
+  assign top_y = 21'($signed(ratio_y_5[21:9]));
+
+  // Weigh the sign bit of the high half by -32: its row enters once as +32, so it is
+  // subtracted twice over.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalid_6 <= 1'b0;
-      delta_high_6 <= '0;
-      ratio_x_6 <= '0;
-      ratio_y_6 <= '0;
+      biased_x_6 <= '0;
+      biased_y_6 <= '0;
       fix_x_low_6 <= '0;
       fix_y_low_6 <= '0;
+      fix_x_high_6 <= '0;
+      fix_y_high_6 <= '0;
       overflow_x_6 <= 1'b0;
       overflow_y_6 <= 1'b0;
       negative_x_6 <= 1'b0;
       negative_y_6 <= 1'b0;
     end else begin
       invalid_6 <= invalid_5;
-      delta_high_6 <= delta_5[11:6];
-      ratio_x_6 <= ratio_x_5;
-      ratio_y_6 <= ratio_y_5;
-      fix_x_low_6 <= 19'($signed(ratio_x_5[21:9])) * $signed(19'(delta_5[5:0]));
-      fix_y_low_6 <= 19'($signed(ratio_y_5[21:9])) * $signed(19'(delta_5[5:0]));
+      biased_x_6 <= 23'(ratio_x_5) + 23'sd2;
+      biased_y_6 <= 23'(ratio_y_5) + 23'sd2;
+      fix_x_low_6 <= 13'(rows(top_x, delta_5[5:0]) >>> 6);
+      fix_y_low_6 <= 13'(rows(top_y, delta_5[5:0]) >>> 6);
+      fix_x_high_6 <= 19'(rows(top_x, delta_5[11:6]) - ((27'(top_x) <<< 6) & {27{delta_5[11]}}));
+      fix_y_high_6 <= 19'(rows(top_y, delta_5[11:6]) - ((27'(top_y) <<< 6) & {27{delta_5[11]}}));
       overflow_x_6 <= overflow_x_5;
       overflow_y_6 <= overflow_y_5;
       negative_x_6 <= negative_x_5;
@@ -259,13 +299,13 @@ module tg_lane_project (
   end
 
   // Apply the correction and round (stage 7)
+  // The sum runs six bits above the units of the full product, whose low six bits only
+  // the low product had and already shed.
   logic signed [20:0] full_x;
   logic signed [20:0] full_y;
 
-  assign full_x = 21'(((33'(ratio_x_6) <<< 10) + 33'(fix_x_low_6)
-      + (33'($signed(ratio_x_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048) >>> 12);
-  assign full_y = 21'(((33'(ratio_y_6) <<< 10) + 33'(fix_y_low_6)
-      + (33'($signed(ratio_y_6[21:9])) * 33'(delta_high_6) <<< 6) + 33'sd2048) >>> 12);
+  assign full_x = 21'(((27'(biased_x_6) <<< 4) + 27'(fix_x_low_6) + 27'(fix_x_high_6)) >>> 6);
+  assign full_y = 21'(((27'(biased_y_6) <<< 4) + 27'(fix_y_low_6) + 27'(fix_y_high_6)) >>> 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
