@@ -43,8 +43,7 @@ module tg_lane #(
   output logic             issue
 );
 
-  // Step m by 8 along a row and n by 8 LANES to the next row, the row interleave of the walk order
-  localparam int WALK_STEP = 8;
+  // Step n by 8 LANES to the next row, the row interleave of the walk order
   localparam int ROW_STEP = 8 * LANES;
 
   // Number the held stage registers
@@ -64,9 +63,9 @@ module tg_lane #(
   logic       along_step_0;
   logic       add_term_0;
   logic       clear_0;
-  logic       term_second_0;
-  logic [2:0] term_shift_0;
-  logic       along_second_0;
+  logic       from_line_0;
+  logic [3:0] first_select_0;
+  logic [4:0] second_select_0;
   logic [9:0] tag_0;
 
   logic       valid_held [FIRST_HELD:LAST_HELD];
@@ -112,8 +111,8 @@ module tg_lane #(
   logic               valid_12;
   logic               walk_12;
   logic [9:0]         tag_12;
-  logic [7:0]         pixel_select_12;
-  logic [4:0]         weight_x_12;
+  logic [4:0][7:0]    left_select_12;
+  logic [4:0][7:0]    right_select_12;
   logic [4:0]         weight_y_12;
   logic               outside_12;
   logic signed [19:0] center_x_12;
@@ -123,7 +122,8 @@ module tg_lane #(
   logic               valid_13;
   logic               walk_13;
   logic [9:0]         tag_13;
-  logic [4:0]         weight_y_13;
+  logic [4:0]         upper_weight_13;
+  logic [4:0]         lower_weight_13;
   logic               outside_13;
   logic signed [19:0] center_x_13;
   logic signed [19:0] center_y_13;
@@ -174,10 +174,10 @@ module tg_lane #(
     .walk         (walk_0),
     .along_step   (along_step_0),
     .add_term     (add_term_0),
-    .clear        (clear_0),
-    .term_second  (term_second_0),
-    .term_shift   (term_shift_0),
-    .along_second (along_second_0),
+    .clear         (clear_0),
+    .from_line     (from_line_0),
+    .first_select  (first_select_0),
+    .second_select (second_select_0),
     .tag          (tag_0)
   );
 
@@ -209,32 +209,20 @@ module tg_lane #(
   always_comb begin
     logic signed [33:0] first;
     logic signed [33:0] second;
-    logic signed [33:0] term;
-    logic signed [33:0] along;
     logic signed [33:0] base;
     logic signed [33:0] addend;
     for (int index = 0; index < 3; index++) begin
       first = 34'(parameter_cut[3 * index]);
       second = 34'(parameter_cut[3 * index + 1]);
-      term = (term_second_0 ? second : first) <<< term_shift_0;
-
-      // Step LANES rows at a grid row change
-      if (walk_0 && valid_0) begin
-        term = second * 34'(ROW_STEP);
-      end
-
-      // Choose the step along the sequence
-      if (walk_0) begin
-        along = first * 34'(WALK_STEP);
-      end else begin
-        along = (along_second_0 ? second : first) <<< 1;
-      end
 
       // Select the base and the addend
-      // The selects are separate flip-flops so that no decode sits in front of the adder.
-      base = (current[index] & {34{along_step_0}}) | (line[index] & {34{!along_step_0 && !clear_0}});
-      addend = (along & {34{along_step_0}}) | (term & {34{add_term_0}})
-          | ((constant[index] <<< 8) & {34{clear_0}});
+      // The walker registers one select for each operand, so no decode or shift sits in front of the adder.
+      base = (current[index] & {34{along_step_0}}) | (line[index] & {34{from_line_0}});
+      addend = ((constant[index] <<< 8) & {34{clear_0}}) | ((second * 34'(ROW_STEP)) & {34{second_select_0[4]}});
+      for (int shift = 0; shift < 4; shift++) begin
+        addend = addend | ((first <<< shift) & {34{first_select_0[shift]}})
+            | ((second <<< shift) & {34{second_select_0[shift]}});
+      end
       sum[index] = base + addend;
     end
   end
@@ -305,8 +293,7 @@ module tg_lane #(
   logic       negative_y;
   logic       edge_x;
   logic       edge_y;
-  logic [7:0] base_x;
-  logic [7:0] base_y;
+  logic [2:0] base_pixel;
   logic [3:0] tile_x;
   logic [3:0] tile_y;
   logic [4:0] weight_x;
@@ -318,23 +305,20 @@ module tg_lane #(
   assign edge_y = !negative_y && center_y_8 >= 20'sd48896;
 
   always_comb begin
-    base_x = center_x_8[15:8];
+    base_pixel = center_x_8[10:8];
     weight_x = {1'b0, center_x_8[7:4]};
     if (negative_x) begin
-      base_x = 8'd0;
+      base_pixel = 3'd0;
       weight_x = 5'd0;
     end else if (edge_x) begin
-      base_x = 8'd254;
+      base_pixel = 3'd6;
       weight_x = 5'd16;
     end
 
-    base_y = center_y_8[15:8];
     weight_y = {1'b0, center_y_8[7:4]};
     if (negative_y) begin
-      base_y = 8'd0;
       weight_y = 5'd0;
     end else if (edge_y) begin
-      base_y = 8'd190;
       weight_y = 5'd16;
     end
   end
@@ -358,31 +342,63 @@ module tg_lane #(
 
   // Locate the banks and addresses of the four slots
   // Word k = 32 (row >> 2) + column word lies in bank 3 (row mod 4) + k mod 3 at address k / 3.
-  // The divisions by 3 are split on row groups of three so that they stay 7-input functions.
-  function automatic logic [12:0] locate(input logic [7:0] row, input logic [4:0] word);
-    logic [5:0] group;
+  // The address divides on row groups of three so that it stays a 7-input function. The bank takes
+  // k mod 3 = 2 (group mod 3) + word mod 3 from residues that add pairs of bits, since 4 = 1 mod 3.
+  function automatic logic [1:0] add_residue(input logic [1:0] first, input logic [1:0] second);
+    return 2'((3'(first) + 3'(second)) % 3'd3);
+  endfunction
+
+  function automatic logic [1:0] residue(input logic [5:0] value);
+    logic [1:0] pair [3];
+    for (int index = 0; index < 3; index++) begin
+      pair[index] = value[2 * index +: 2] == 2'd3 ? 2'd0 : value[2 * index +: 2];
+    end
+    return add_residue(add_residue(pair[0], pair[1]), pair[2]);
+  endfunction
+
+  // Split a row into its phase, its group's residue and its group's quotient by 3
+  function automatic logic [7:0] row_place(input logic [7:0] row);
+    return {row[1:0], residue(row[7:2]), 4'(row[7:2] / 6'd3)};
+  endfunction
+
+  function automatic logic [12:0] locate(input logic [7:0] place, input logic [4:0] word);
+    logic [1:0] phase;
+    logic [1:0] remainder;
+    logic [3:0] quotient;
     logic [6:0] offset;
     logic [3:0] bank;
-    logic [8:0] addr;
-    group = row[7:2];
-    offset = 7'(7'(group % 6'd3) * 7'd32 + 7'(word));
-    addr = {4'(group / 6'd3), 5'(offset / 7'd3)};
-    bank = 4'(4'(row[1:0]) * 4'd3 + 4'(offset % 7'd3));
-    return {bank, addr};
+    {phase, remainder, quotient} = place;
+    offset = 7'(7'(remainder) * 7'd32 + 7'(word));
+    bank = 4'(4'(phase) * 4'd3 + 4'(add_residue(add_residue(remainder, remainder), residue(6'(word)))));
+    return {bank, quotient, 5'(offset / 7'd3)};
   endfunction
 
   logic [3:0]       slot_live;
   logic [3:0][3:0]  slot_bank;
   logic [3:0][8:0]  slot_addr;
 
+  // Place the rows and words from the unclamped center, then substitute the clamped ones
+  // The clamp compares run beside the row arithmetic instead of in front of it.
   always_comb begin
-    logic [7:0] row;
+    logic [7:0] place;
     logic [4:0] word;
     for (int slot = 0; slot < 4; slot++) begin
-      row = base_y + 8'(slot >> 1);
-      word = base_x[7:3] + 5'(slot & 1);
-      {slot_bank[slot], slot_addr[slot]} = locate(row, word);
-      slot_live[slot] = (slot & 1) == 0 || base_x[2:0] == 3'd7;
+      place = row_place(center_y_8[15:8] + 8'(slot >> 1));
+      if (negative_y) begin
+        place = row_place(8'(slot >> 1));
+      end else if (edge_y) begin
+        place = row_place(8'd190 + 8'(slot >> 1));
+      end
+
+      word = center_x_8[15:11] + 5'(slot & 1);
+      if (negative_x) begin
+        word = 5'(slot & 1);
+      end else if (edge_x) begin
+        word = 5'd31 + 5'(slot & 1);
+      end
+
+      {slot_bank[slot], slot_addr[slot]} = locate(place, word);
+      slot_live[slot] = (slot & 1) == 0 || base_pixel == 3'd7;
     end
   end
 
@@ -402,7 +418,7 @@ module tg_lane #(
       request_slot_valid <= slot_live;
       request_bank <= slot_bank;
       request_addr <= slot_addr;
-      pixel_9 <= base_x[2:0];
+      pixel_9 <= base_pixel;
       weight_x_9 <= weight_x;
       weight_y_9 <= weight_y;
       tile_9 <= {tile_y, tile_x};
@@ -477,14 +493,20 @@ module tg_lane #(
     end
   end
 
-  // Form the tile midpoint and byte select (stage 12)
+  // Form the tile midpoint and the weighted byte selects (stage 12)
+  // Bit k of a select row picks the byte whose pixel takes weight bit k, left pixels by 16 - fx and
+  // right pixels by fx, so that stage 13 starts with an AND-OR on the late slot data.
+  logic [4:0] weight_x_complement;
+
+  assign weight_x_complement = 5'd16 - weight_x_11;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_12 <= 1'b0;
       walk_12 <= 1'b0;
       tag_12 <= '0;
-      pixel_select_12 <= '0;
-      weight_x_12 <= '0;
+      left_select_12 <= '0;
+      right_select_12 <= '0;
       weight_y_12 <= '0;
       outside_12 <= 1'b0;
       center_x_12 <= '0;
@@ -494,8 +516,12 @@ module tg_lane #(
       valid_12 <= valid_11;
       walk_12 <= walk_11;
       tag_12 <= tag_11;
-      pixel_select_12 <= 8'd1 << pixel_11;
-      weight_x_12 <= weight_x_11;
+      for (int power = 0; power < 5; power++) begin
+        for (int position = 0; position < 8; position++) begin
+          left_select_12[power][position] <= pixel_11 == 3'(position) && weight_x_complement[power];
+          right_select_12[power][position] <= pixel_11 == 3'(position) && weight_x_11[power];
+        end
+      end
       weight_y_12 <= weight_y_11;
       outside_12 <= outside_11;
       center_x_12 <= center_x_11;
@@ -504,49 +530,52 @@ module tg_lane #(
     end
   end
 
-  // Pick the four pixels (stage 13)
-  // The byte position arrives one-hot from stage 12 to keep the select fanout off the adders.
-  // A base pixel in byte 7 takes its right neighbour from byte 0 of the next word (slots 1 and 3).
-  logic [7:0] upper_left;
-  logic [7:0] upper_right;
-  logic [7:0] lower_left;
-  logic [7:0] lower_right;
+  // Interpolate along the rows (stage 13)
+  // Each pair is weighted as left (16 - fx) + right fx. A base pixel in byte 7 takes its right
+  // neighbour from byte 0 of the next word (slots 1 and 3). A weight of 16 leaves the other
+  // weight zero, so bit 4 of both weights adds as one term.
+  function automatic logic [11:0] blend_row(input logic [63:0] word, input logic [7:0] next_byte,
+                                            input logic [4:0][7:0] left_select,
+                                            input logic [4:0][7:0] right_select);
+    logic [71:0] pixels;
+    logic [7:0]  left_term [5];
+    logic [7:0]  right_term [5];
+    logic [11:0] total;
+    pixels = {next_byte, word};
 
-  always_comb begin
-    upper_left = '0;
-    lower_left = '0;
-    upper_right = pixel_select_12[7] ? slot_data[1][7:0] : 8'd0;
-    lower_right = pixel_select_12[7] ? slot_data[3][7:0] : 8'd0;
-    for (int position = 0; position < 8; position++) begin
-      if (pixel_select_12[position]) begin
-        upper_left = upper_left | slot_data[0][8 * position +: 8];
-        lower_left = lower_left | slot_data[2][8 * position +: 8];
+    // Pick the weighted pixel bytes
+    for (int power = 0; power < 5; power++) begin
+      left_term[power] = '0;
+      right_term[power] = '0;
+      for (int position = 0; position < 8; position++) begin
+        if (left_select[power][position]) begin
+          left_term[power] = left_term[power] | pixels[8 * position +: 8];
+        end
+        if (right_select[power][position]) begin
+          right_term[power] = right_term[power] | pixels[8 * position + 8 +: 8];
+        end
       end
     end
-    for (int position = 0; position < 7; position++) begin
-      if (pixel_select_12[position]) begin
-        upper_right = upper_right | slot_data[0][8 * position + 8 +: 8];
-        lower_right = lower_right | slot_data[2][8 * position + 8 +: 8];
-      end
-    end
-  end
 
-  // Interpolate along the rows
-  // Each pair is weighted as left (16 - fx) + right fx with unsigned products, which keeps
-  // the multipliers at 8 x 5 bits.
-  function automatic logic [11:0] blend_row(input logic [7:0] left, input logic [7:0] right,
-                                            input logic [4:0] weight);
-    logic [4:0] complement;
-    complement = 5'd16 - weight;
-    return 12'(13'(left) * 13'(complement) + 13'(right) * 13'(weight));
+    // Add the terms
+    total = {left_term[4] | right_term[4], 4'd0};
+    for (int power = 0; power < 4; power++) begin
+      total = total + (12'(left_term[power]) << power) + (12'(right_term[power]) << power);
+    end
+    return total;
   endfunction
+
+  logic [4:0] weight_y_complement;
+
+  assign weight_y_complement = 5'd16 - weight_y_12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_13 <= 1'b0;
       walk_13 <= 1'b0;
       tag_13 <= '0;
-      weight_y_13 <= '0;
+      upper_weight_13 <= '0;
+      lower_weight_13 <= '0;
       outside_13 <= 1'b0;
       center_x_13 <= '0;
       center_y_13 <= '0;
@@ -557,26 +586,48 @@ module tg_lane #(
       valid_13 <= valid_12;
       walk_13 <= walk_12;
       tag_13 <= tag_12;
-      weight_y_13 <= weight_y_12;
+      upper_weight_13 <= weight_y_complement;
+      lower_weight_13 <= weight_y_12;
       outside_13 <= outside_12;
       center_x_13 <= center_x_12;
       center_y_13 <= center_y_12;
       threshold_13 <= threshold_12;
-      upper_13 <= blend_row(upper_left, upper_right, weight_x_12);
-      lower_13 <= blend_row(lower_left, lower_right, weight_x_12);
+      upper_13 <= blend_row(slot_data[0], slot_data[1][7:0], left_select_12, right_select_12);
+      lower_13 <= blend_row(slot_data[2], slot_data[3][7:0], left_select_12, right_select_12);
     end
   end
 
   // Interpolate down and threshold (stage 14)
-  // The bit is dark when 2 value < (min + max) 256, that is value < (min + max) 128.
+  // The bit is dark when 2 value < (min + max) 256, that is value < (min + max) 128. The compare
+  // takes the sign of a second sum of the same terms that starts from the negated threshold, so it
+  // does not wait for the carries of the value.
+  logic [11:0] upper_term [5];
+  logic [11:0] lower_term [5];
+  logic [16:0] total;
+  logic [16:0] balance;
+
   logic [15:0] value;
   logic        dark;
 
-  logic [4:0]  weight_y_complement;
+  always_comb begin
+    for (int power = 0; power < 5; power++) begin
+      upper_term[power] = upper_13 & {12{upper_weight_13[power]}};
+      lower_term[power] = lower_13 & {12{lower_weight_13[power]}};
+    end
+  end
 
-  assign weight_y_complement = 5'd16 - weight_y_13;
-  assign value = 16'(17'(upper_13) * 17'(weight_y_complement) + 17'(lower_13) * 17'(weight_y_13));
-  assign dark = value < {threshold_13, 7'd0};
+  always_comb begin
+    total = {1'b0, upper_term[4] | lower_term[4], 4'd0};
+    balance = 17'd0 - {1'b0, threshold_13, 7'd0};
+    balance = balance + {1'b0, upper_term[4] | lower_term[4], 4'd0};
+    for (int power = 0; power < 4; power++) begin
+      total = total + (17'(upper_term[power]) << power) + (17'(lower_term[power]) << power);
+      balance = balance + (17'(upper_term[power]) << power) + (17'(lower_term[power]) << power);
+    end
+  end
+
+  assign value = total[15:0];
+  assign dark = balance[16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

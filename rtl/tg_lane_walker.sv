@@ -21,9 +21,9 @@ module tg_lane_walker #(
   output logic       along_step,
   output logic       add_term,
   output logic       clear,
-  output logic       term_second,
-  output logic [2:0] term_shift,
-  output logic       along_second,
+  output logic       from_line,
+  output logic [3:0] first_select,
+  output logic [4:0] second_select,
   output logic [9:0] tag
 );
 
@@ -52,19 +52,23 @@ module tg_lane_walker #(
   logic       row_end;
   logic       grid_end;
   logic       run_end;
+  logic       along_next;
+  logic       row_term_next;
 
   // Build each start point from shifted parameters
   // The start points are (4, 8 LANE + 4) for the grid, (1, 4) for the timing row and
   // (8 cols - 4, 1) for the timing column, reached by adding a, b and 8 b or 8 a terms after c.
-  function automatic logic [2:0] first_shift(input sequence_t sequence_kind);
-    return sequence_kind == TIMING_ROW ? 3'd0 : 3'd2;
+  // Each select bit adds one operand: first_select[k] adds a << k, second_select[k] adds b << k
+  // and second_select[4] adds the row step 8 LANES b.
+  function automatic logic [3:0] first_term(input sequence_t sequence_kind);
+    return sequence_kind == TIMING_ROW ? 4'b0001 : 4'b0100;
   endfunction
 
-  function automatic logic [2:0] second_shift(input sequence_t sequence_kind);
+  function automatic logic [4:0] second_term(input sequence_t sequence_kind);
     case (sequence_kind)
-      TIMING_ROW:    return 3'd2;
-      TIMING_COLUMN: return 3'd0;
-      default:       return 3'd2;
+      TIMING_ROW:    return 5'b00100;
+      TIMING_COLUMN: return 5'b00001;
+      default:       return 5'b00100;
     endcase
   endfunction
 
@@ -97,6 +101,10 @@ module tg_lane_walker #(
 
   // Issue a grid row only inside the output window
   assign advance = state == RUN && (kind != GRID || 6'(row) < row_limit);
+
+  // Decide the next step along the sequence or down to a new grid row
+  assign along_next = advance && ((kind == GRID) ? col != 5'd0 : index != 8'd0);
+  assign row_term_next = advance && kind == GRID && col == 5'd0 && row != 5'(LANE);
 
   assign active = state != IDLE;
   assign grid = kind == GRID;
@@ -167,6 +175,8 @@ module tg_lane_walker #(
   end
 
   // Register the stage 0 operation
+  // The operand selects are one-hot and registered apart from the clock enables, so that stage 0
+  // is an AND-OR in front of the adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -174,36 +184,45 @@ module tg_lane_walker #(
       along_step <= 1'b0;
       add_term <= 1'b0;
       clear <= 1'b0;
-      term_second <= 1'b0;
-      term_shift <= '0;
-      along_second <= 1'b0;
+      from_line <= 1'b0;
+      first_select <= '0;
+      second_select <= '0;
       tag <= '0;
     end else begin
       valid <= advance;
       walk <= kind == GRID;
-      along_step <= 1'b0;
+      along_step <= along_next;
       add_term <= state == TERM_FIRST || state == TERM_SECOND
-          || (state == REPEAT && (kind != GRID || repeat_count <= 5'(LANE)));
+          || (state == REPEAT && (kind != GRID || repeat_count <= 5'(LANE))) || row_term_next;
       clear <= state == CLEAR;
-      term_second <= state == TERM_SECOND || (state == REPEAT && kind == GRID);
-      term_shift <= 3'd3;
-      along_second <= kind == TIMING_COLUMN;
+      from_line <= state != CLEAR && !along_next;
+      first_select <= '0;
+      second_select <= '0;
       case (state)
         TERM_FIRST: begin
-          term_shift <= first_shift(kind);
+          first_select <= first_term(kind);
         end
         TERM_SECOND: begin
-          term_shift <= second_shift(kind);
+          second_select <= second_term(kind);
+        end
+        REPEAT: begin
+          if (kind == GRID && repeat_count <= 5'(LANE)) begin
+            second_select <= 5'b01000;
+          end else if (kind != GRID) begin
+            first_select <= 4'b1000;
+          end
         end
         RUN: begin
-          term_second <= 1'b1;
           if (kind == GRID) begin
-            along_step <= advance && col != 5'd0;
-            add_term <= advance && col == 5'd0 && row != 5'(LANE);
+            first_select <= {along_next, 3'b000};
+            second_select <= {row_term_next, 4'b0000};
             tag <= {row, col};
+          end else if (kind == TIMING_COLUMN) begin
+            second_select <= {3'b000, along_next, 1'b0};
+            tag <= {1'b1, index == index_last, index};
           end else begin
-            along_step <= advance && index != 8'd0;
-            tag <= {kind == TIMING_COLUMN, index == index_last, index};
+            first_select <= {2'b00, along_next, 1'b0};
+            tag <= {1'b0, index == index_last, index};
           end
         end
         default: begin
