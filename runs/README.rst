@@ -60,5 +60,8 @@ Records
 - ``wire_estimate.rst``: runs D2 and E1, the fitted wire estimate through the clock tree and the global route, the
   resizer's buffer chains, the routing capacity that ended the overflow, and the ECO stage on run D1's layout.
 
+- ``path_shortening.rst``: run F1, the RTL changes that brought placed setup within 5 % of the period with the
+  fitted estimate, and the spare cells' reach after the placement's repairs.
+
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

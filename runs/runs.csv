@@ -32,3 +32,4 @@ clean_signoff,global_route,-0.68,-5.41,-0.41,0,,
 clean_signoff,signoff,-6.981,-1516,-0.545,0,0,
 wire_estimate,post_cts,-1.73,-103.47,0.08,,,1127862
 wire_estimate,global_route,-4.84,-886.35,-0.81,4,,
+path_shortening,detail_place,-0.26,-0.27,-0.67,,,1042547
