@@ -5,8 +5,7 @@ With the fitted wire estimate (record *Fitted wire estimate*), run D2's placemen
 slack of -1.063 ns with ideal clocks, against the bound of -0.43 ns (5 % of the 8.51 ns period). Nearly every
 failing path was logic depth, not wire: the worst ran through 35 cells, 14 of them XOR and XNOR gates at about
 0.3 ns each. This record covers the RTL changes that followed and run F1, the flow from synthesis to the repair
-after the tree with those changes, in the build folder of the repository at 7 threads (commit b0b2861 with the
-flow changes named below).
+after the tree with those changes, in the build folder of the repository at 7 threads (commit 11435a2).
 
 The paths
 ---------

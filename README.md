@@ -17,7 +17,7 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. Some of each lane's cells lie in the strips north and south
 of the bank array. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run F1 (commit b0b2861, run record *Path
+scripts/draw_placement.py) and comes from run F1 (commit 11435a2, run record *Path
 shortening at placement*). The right picture is the routed layout's GDS, Metal2 to
 TopMetal1, drawn with KLayout, from run C3 of run record *First full pass*.
 
