@@ -82,9 +82,10 @@ export SPARE_REACH := 77
 export SPARE_LIMIT := 78
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
-# With the fitted wire estimate the placement carries 7 % more cell area, and cuts of 40, 30, 15 and 15 % left 859
-# gcells' worth of overflow in the middle bank channel and the crossbar column (run record *Fitted wire estimate*)
-export ROUTE_ADJUSTMENTS := Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1
+# The macros already close the vertical layers over most of the array, so any cut above that sends routes round
+# it: with cuts of 35, 20, 10 and 10 % the global route of run D2 made 1,569 nets of over 200 um at least twice
+# their bounding box, and with 20 and 10 % on Metal2 and Metal3 alone 549 (run record *Global-route detours*)
+export ROUTE_ADJUSTMENTS := Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0
 export MACRO_CLOSED_LAYERS := Metal2 Metal3 Metal4
 export MACRO_RIM := 8
 

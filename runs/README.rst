@@ -63,5 +63,8 @@ Records
 - ``path_shortening.rst``: run F1, the RTL changes that brought placed setup within 5 % of the period with the
   fitted estimate, and the spare cells' reach after the placement's repairs.
 
+- ``route_detours.rst``: the global route's detours round the bank rows, the lighter capacity cuts, and run F1's
+  clock tree and global route.
+
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -33,3 +33,5 @@ clean_signoff,signoff,-6.981,-1516,-0.545,0,0,
 wire_estimate,post_cts,-1.73,-103.47,0.08,,,1127862
 wire_estimate,global_route,-4.84,-886.35,-0.81,4,,
 path_shortening,detail_place,-0.26,-0.27,-0.67,,,1042547
+path_shortening,post_cts,0.03,0.00,0.07,,,1180374
+route_detours,global_route,-0.62,-28.56,-1.05,0,,

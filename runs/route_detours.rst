@@ -1,0 +1,99 @@
+Global-route detours
+====================
+
+Run D2's global-route stage read -4.84 ns of setup before its repair, 3.1 ns worse than after the clock tree
+(record *Fitted wire estimate*), and the cause was not traced there. This record traces it on run D2's database
+and follows the fix into run F1.
+
+Trace
+-----
+
+A global route of run D2's database after the repair of the tree (``post_cts.odb``), with the stage's layer cuts
+(35, 20, 10 and 10 % on Metal2 to Metal5) and the macros closed to Metal2 to Metal4, but without the trunk's
+double width, read at the slow corner alone::
+
+   === placement estimate
+   worst slack max -1.73
+   === global route estimate
+   worst slack max -9.30
+
+The failing families on the global route's parasitics were mostly not on the placement's list. The worst, by
+start and end register (both lanes and all banks together):
+
+============================================================ ========== =========
+path family                                                  endpoints  worst ns
+============================================================ ========== =========
+``u_solver.tag`` to the commit clock gate's enable           8          -9.301
+``s_axil_araddr`` to ``u_regs.s_axil_rdata``                 26         -8.023
+bank SRAM clock to ``bank.u_bank.rdata``                     424        -6.519
+``u_fetch.slot_data`` to ``lane.u_lane.lower_13``            18         -6.316
+``pixel_select_12`` to ``upper_13``                          22         -4.799
+``bank.u_bank.rdata`` to ``u_fetch.slot_data``               12         -4.261
+``u_solver.h`` to ``lane.u_lane.line`` and ``current``       106        -3.076
+============================================================ ========== =========
+
+These are the long nets between units: the read data from the banks to the crossbar and on to the lanes, the
+solver's results to the lanes and the registers, and the reset tree. Their wires were longer on the global route
+than on the placement. Summed over the 20,026 nets with a bounding box of at least 50 um, the global route's guides
+ran 1.85 times the bounding boxes' half perimeter, and 1,569 nets of over 200 um ran at least twice their bounding
+box. The worst ran nine times theirs: a 2-pin net of 520 um from ``wire1054`` at (1664, 1464) to ``wire1055`` at
+(1742, 1022) took about 4.9 mm of guides. These nets lie between x = 1,500 and 2,150 um and y = 750 and 1,470 um,
+the east bank column and the crossbar column, where the macros close the vertical layers and the crossbar's own
+nets fill the rest. Several of the worst join repair buffers (``wire*``) that stand in different channels, so the
+net has to cross a bank row.
+
+The macros already take the vertical layers out of most of the array. Cutting the remaining capacity by a further
+35 % on Metal2 made the router spend its rip-up iterations moving nets out of the few vertical passages left.
+Routes of the same database with lighter cuts, 50 iterations each, 4 threads:
+
+===================================== ================ ================ ================
+figure                                35/20/10/10 %    10/10/10/10 %    20/10/0/0 %
+===================================== ================ ================ ================
+overflow                              0                0                0
+guides over half perimeter            2.04             1.71             1.70
+nets over 200 um at twice their box   1,569            554              549
+===================================== ================ ================ ================
+
+(The guide total here counts every guide of every signal net with two pins or more, so its ratio differs from the
+one above.) The flow now cuts Metal2 by 20 % and Metal3 by 10 % and leaves Metal4 and Metal5 whole. Run D1's
+detailed route, with cuts of 40, 30, 15 and 15 %, took 3 h 06 min; the lighter cuts may make the detailed route
+slower, which is not yet measured.
+
+Run F1: clock tree and global route
+-----------------------------------
+
+Run F1 (record *Path shortening at placement*) went on through the clock tree, the repair after it and the global
+route with the lighter cuts, in the build folder at 7 threads:
+
+===================================== ================ ================
+figure                                run D2           run F1
+===================================== ================ ================
+clock tree: latest sink, earliest     3.016, 2.334 ns  3.078, 2.576 ns
+after the tree, before repair         -3.77 ns         -3.37 ns
+after the tree, after repair          -1.73 ns         +0.03 ns
+hold after the tree                   +0.08 ns         +0.07 ns
+TNS after the tree                    -103.47 ns       0.00 ns
+standard-cell area after the tree     1,127,862 um2    1,180,374 um2
+global route: overflow                4 (Metal5)       0
+global route: wirelength              9,062,596 um     8,918,928 um
+global route, before repair           -4.84 ns         -1.40 ns
+global route, after repair            setup repair     -0.62 ns, TNS -28.56 ns
+                                      stopped
+hold on the global route              -0.81 ns         -1.05 ns (185 endpoints)
+===================================== ================ ================
+
+The setup repair on the global route ended in minutes. Two faults are left in run F1's global route:
+
+- Hold: 185 endpoints, the worst at the slow corner, ``bank[8].u_bank.sram.memory/A_DIN[6]`` (-1.050 ns, hold
+  time 0.81 ns). The bank's clock pin arrives at 4.375 ns on the global route against 3.379 ns on the placement
+  estimate. Its branch runs through a chain of five balancing buffers, and the chain's nets load 107 to 109 fF on
+  the placement estimate and 256 to 262 fF on the global route: the chain stands on both sides of a bank row, and
+  every link goes round it.
+- Slew: the scan-enable tree's last nets (``fanout9338``, the clock gates' ``SCE`` pins in ``lane[1]``) read
+  3.94 ns against the kit's 2.51 ns. The stage repaired slew with ``scan_en`` and ``test_mode`` held by the
+  constraints' case analysis, and the antenna diodes came after the repair.
+
+The clock-tree stage now puts the delay buffers of a branch that only drives macro clock pins at the pins, and a
+buffer ahead of a single delay buffer beside it, so that the chain stays in the channel the pins face. The
+global-route stage repairs slew and capacitance with both test inputs free, and once more after the antenna
+repair.
