@@ -274,12 +274,12 @@ m = 8 cols - 4, n = 2k + 1 for k = 0 to 4 rows - 1, four points a module.
        a step of the row-start values at each row change.
    * - 2
      - A denominator outside [2\ :sup:`24`, 2\ :sup:`32`) (1/16 to 16) marks the
-       sample invalid. Otherwise k = 31 - floor(log2 ND), M = (ND << k) >> 14 (1.17,
-       in [1, 2)), Xn = NX >> (14 - k) and Yn = NY >> (14 - k). Xn outside
-       [-2\ :sup:`20`, 2\ :sup:`20`) is an overflow.
+       sample invalid. Otherwise k = 31 - floor(log2 ND) and M = (ND << k) >> 14 (1.17,
+       in [1, 2)).
    * - 3
      - Seed r0 = SEED[M[16:9]], SEED[i] = floor((floor(2\ :sup:`21` / (513 + 2i)) + 1) / 2),
-       from 1025 to 2044.
+       from 1025 to 2044. Xn = NX >> (14 - k) and Yn = NY >> (14 - k). Xn outside
+       [-2\ :sup:`20`, 2\ :sup:`20`) is an overflow.
    * - 4 and 5
      - Newton residue delta = (2\ :sup:`28` - M r0) >> 9 (12 bits) and seeded
        ratios XR = (Xn r0) >> 10, YR = (Yn r0) >> 10 (22 bits). Each product is split

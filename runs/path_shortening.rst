@@ -95,7 +95,11 @@ up to five rounds run. In run F1 they moved 35, 15, 7 and 1 cells, and the check
 
    PASS spares: 270 groups, every kind within 80 um of every cell, 3.0% of the cell area
 
-The share stays at 3.0 %, above the target of about 2 % (record *Spare cell share*).
+The share stays at 3.0 %, above the target of about 2 % (record *Spare cell share*). For scale: the placed cells
+occupy 6,057 bins of 20 x 20 um (2.42 mm2), and a perfect hexagonal cover of that area by discs of 80 um would
+take at least 146 groups, 1.6 % of the cell area. The real region is cut into channels of 170 um between the bank
+rows, strips and the lane area's ragged edge, which such a bound ignores, so it only shows that the reach alone
+does not rule out the target.
 
 Not adopted
 -----------
@@ -106,3 +110,7 @@ shows (for example 11.0 ns for a lane, 23.4 ns for the output packer, where an u
 figure). A trial synthesis with a target of 5.4 ns in the mapping step gave 55,795 cells, and its detailed
 placement stopped on ``ODB-0372`` (the resizer tried to disconnect the kept ``conflict`` net). It was not pursued
 further; the flow is unchanged there.
+
+The placement picture shows some 2,400 cells of ``lane[0]`` in the strip north of the bank array and about 700 of
+``lane[1]`` in the strip south of it, far from the rest of their lanes. A trial placement at a density of 0.70
+instead of 0.62 did not bring them back (1,959 north, 1,506 south) and read -0.42 ns, so the density stays.
