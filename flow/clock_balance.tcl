@@ -84,6 +84,40 @@ proc balance::delay {net buffer loads} {
   }
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+
+  # Put the buffers of a macro's own branch at the macro's clock pin
+  # A driver beside a bank row has free sites on both sides of it, and legalization spread a chain of delay buffers
+  # over both, so every link of the chain crossed the bank row, which the global route can only go round. The pin
+  # faces a channel with room to spare.
+  set pins [expr {[llength $loads] ? $loads : [get_pins -quiet -of_objects $net -filter "direction==input"]}]
+  set pin_x 0.0
+  set pin_y 0.0
+  set macro_pins 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found px py
+      if {$found} {
+        set pin_x [expr {$pin_x + $px}]
+        set pin_y [expr {$pin_y + $py}]
+        incr macro_pins
+      }
+    }
+  }
+  if {$macro_pins && $macro_pins == [llength $pins]} {
+    set x [expr {$pin_x / $macro_pins / [$block getDefUnits]}]
+    set y [expr {$pin_y / $macro_pins / [$block getDefUnits]}]
+  }
+
+  # Keep a chain together: a buffer ahead of a single delay buffer goes where that one is
+  if {[llength $pins] == 1} {
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pins]]
+    if {[string match clk_balance_* [$load getName]]} {
+      set load_box [$load getBBox]
+      set x [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / [$block getDefUnits]}]
+      set y [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / [$block getDefUnits]}]
+    }
+  }
   set name clk_balance_$count
   incr count
   if {[llength $loads]} {

@@ -50,18 +50,27 @@ puts "global_route: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
-reroute_changed
-estimate_parasitics -global_routing
+# scan_en and test_mode are left free while slew and capacitance are repaired, so that their trees are repaired too.
+proc repair_nets {} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  reroute_changed
+  estimate_parasitics -global_routing
+}
+repair_nets
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 reroute_changed
 
 # Repair antennas
+# The diodes load their nets, so slew and capacitance are repaired once more after them.
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_nets
 check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
 global_connect
 

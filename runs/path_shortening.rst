@@ -98,8 +98,11 @@ up to five rounds run. In run F1 they moved 35, 15, 7 and 1 cells, and the check
 The share stays at 3.0 %, above the target of about 2 % (record *Spare cell share*). For scale: the placed cells
 occupy 6,057 bins of 20 x 20 um (2.42 mm2), and a perfect hexagonal cover of that area by discs of 80 um would
 take at least 146 groups, 1.6 % of the cell area. The real region is cut into channels of 170 um between the bank
-rows, strips and the lane area's ragged edge, which such a bound ignores, so it only shows that the reach alone
-does not rule out the target.
+rows, strips and the lane area's ragged edge, which such a bound ignores. A trial cover outside the flow, a plain
+greedy choice over every legal group site on an 8 um grid for run F1's placed cells in 4 um bins, needed 306 groups
+at the stage's reach of 77 um and 274 at the full 80 um, more than the stage's 270, so a better cover of this
+placement is not where the share can come from. Against the standard-cell area after the clock tree
+(1,180,374 um2), the same groups are 2.65 %.
 
 Not adopted
 -----------

@@ -97,3 +97,36 @@ The clock-tree stage now puts the delay buffers of a branch that only drives mac
 buffer ahead of a single delay buffer beside it, so that the chain stays in the channel the pins face. The
 global-route stage repairs slew and capacitance with both test inputs free, and once more after the antenna
 repair.
+
+Run F2: macro branches and test-input slew
+------------------------------------------
+
+Run F2 reran the clock tree, the repair after it and the global route with those two changes, from run F1's
+placement, in the build folder at 7 threads:
+
+===================================== ================ ================
+figure                                run F1           run F2
+===================================== ================ ================
+clock tree: latest sink, earliest     3.078, 2.576 ns  3.078, 2.580 ns
+after the tree, after repair          +0.03 ns, hold   +0.01 ns, hold
+                                      +0.07 ns         +0.07 ns
+``bank[8]`` clock pin, global route   4.375 ns         3.921 ns
+global route: overflow, wirelength    0, 8,918,928 um  0, 8,914,665 um
+global route, before repair           -1.40 ns         -1.43 ns
+global route, after repair            -0.62 ns, TNS    -0.90 ns, TNS
+                                      -28.56 ns        -69.46 ns
+hold on the global route              -1.05 ns (185)   -0.59 ns (100)
+slew and fanout misses in the report  91               10
+===================================== ================ ================
+
+The bank's clock pin comes 0.45 ns earlier and the hold misses fell by almost half; the worst is still
+``bank[8]``'s write data (-0.59 ns at the slow corner). The test inputs' slew misses are gone. The ten misses left
+are the SRAMs' tied mask and test-data pins (0.64 ns against their 0.38 ns, from the shared tie cells) and the
+fanout of three clock buffers (32 on the loader's corner clock and on a ``lite_clk`` branch, 13 on one ``clk``
+leaf), which the repair does not touch.
+
+Setup came out 0.28 ns worse. The worst families on run F2's global route are the core reset's release to
+``u_fetch.slot_data`` (recovery, -0.90 ns, 61 endpoints), the lanes' bank pick (``center_x_8`` to
+``request_bank``, -0.83 ns) and the stall path from ``request_bank`` through the crossbar's conflict check to the
+lanes' clock-gate enables (-0.83 ns) and to ``u_solver.conflict_count`` (-0.81 ns). These are long nets between
+units and the reset tree, not logic depth. Neither run was routed in detail.
