@@ -57,6 +57,9 @@ def case_table():
     cases.append(dict(name="edges_near", cols=20, rows=20, pitch=7.0, angle=2.0, keystone=0.0, center=(187.5, 67.0),
                       seed=4, refine=2,
                       about="20 x 20 grid at 7 px with the timing row near y = 0 and the timing column near x = 255"))
+    cases.append(dict(name="edges_below", cols=20, rows=20, pitch=7.0, angle=-3.0, keystone=0.0, center=(120.0, 162.0),
+                      seed=12, refine=1, glare=[(17.4, 6.9, 21.5, 10.9)],
+                      about="20 x 20 grid at 7 px past the bottom edge, glare on tile row 9 beside the timing column"))
     cases.append(dict(name="one_line", cols=24, rows=24, pitch=6.0, angle=15.0, keystone=0.05, seed=5, refine=2,
                       glare=[(-1.0, -1.0, 25.0, 1.0)],
                       about="24 x 24 grid, the timing row hidden by glare, so every edge lies on the timing column"))
@@ -126,6 +129,10 @@ def check_case(case, result):
         assert all(round_["edges"] >= 4 for round_ in result["rounds"]), result["rounds"]
     if name == "edges_near":
         assert result["edges"] >= 20, result["edges"]
+    if name == "edges_below":
+        below = [center for center in result["centers"] if center[3] >= 192 * 256]
+        assert below and all(center[4] and center[5] == 0 for center in below)
+        notes.append(f"{len(below)} centers below the region")
     if name == "edges_beyond":
         outside = [center for center in result["centers"] if center[4]]
         clamped_x = [center for center in result["centers"] if 255 * 256 <= center[2] < 256 * 256 and not center[4]]

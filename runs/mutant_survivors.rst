@@ -37,3 +37,40 @@ follows the reset's phase against ``lite_clk`` (at most 5 or 6), which the synch
 
 Survivor 5 appeared with the draw of commit 5fae8f3, whose edit of the solver moved the mutants' draw; the CI run of
 commit 4d98015 reported it and still passed.
+
+Draw of commit a1cb052
+----------------------
+
+The CI run on commit a1cb052 reported three new survivors beside 99. The bench now catches two of them; the third
+changes a value that no legal input was found to reach. Each new check was run against a private copy of the RTL
+with the mutant applied by hand: the named run failed on it, and the whole bench passed on the real RTL (12 runs).
+
+========== ================================================================ =========================================
+survivor   mutant                                                            answer
+========== ================================================================ =========================================
+8          reset of the loader's ``last_word_phase`` removed                 ``reset_core`` stops the stream after
+                                                                             3,001 beats, where the next word is in
+                                                                             bank phase 2, resets the core and loads
+                                                                             ``edges_near``, whose timing row reads
+                                                                             pixel row 0; the mutant shifts that row
+                                                                             by two words (EDGES 37, model 38)
+36         bit 1 of the lane's bottom tile row inverted (11 to 9)            ``edges`` adds ``edges_below``, whose
+                                                                             timing column runs past y = 192 beside
+                                                                             glare on tile row 9; samples there read
+                                                                             dark on the mutant (EDGES 32, model 31)
+11         sign of the saturated y center stuck at 0 in the projection       no test: see below
+========== ================================================================ =========================================
+
+Survivor 11 changes ``center_y`` only when the scaled y numerator overflows with a valid denominator, that is for a
+point 1,024 to 2,048 px (by the mantissa) above the region. The RTL then gives -2\ :sup:`19`, which fetches rows 0
+and 1 from tile row 0; the mutant gives 2\ :sup:`19` - 1, which fetches rows 190 and 191 from tile row 11. In the
+grid walk both are outside and read 0, and only the fetch banks differ, which could move ``CONFLICTS`` and
+``WALK_CYCLES``; in a timing pattern the sample value and the edge position would differ. Legal use does not get
+there through the corner fit: corners lie within 512 px of the origin and form a convex quadrilateral, and every
+module center and timing point lies inside the unit grid square, so it maps inside the corners (on 48,290 random
+convex corner sets the lowest point was -510.6 px). Only a refined fit can leave the corners, and the reference model
+with the mutant applied found no job that differs at the ports: 2,969 jobs with random legal corners, grids of 8 to
+32 and random two-level pixels, three rounds each. The lowest valid y seen in a shorter search of the same kind was
+-1,071 px, without an overflow. The mutant is therefore unreached rather than proven equivalent;
+a test would need a refined fit that throws a timing point more than 1,024 px above the region, and the walk effect
+a model of the arbiter's conflict count, which the bench does not compare.

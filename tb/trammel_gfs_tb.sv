@@ -1377,6 +1377,11 @@ module trammel_gfs_tb;
     run_job("edges_beyond", options);
     options.corner_at = 3000;
     run_job("edges_near", options);
+
+    // Sample the timing column past the bottom edge, where the tile of row 11 gives the threshold
+    // Glare fills tile row 9 of that column, so a sample that took any other tile row would read dark.
+    options.corner_at = 0;
+    run_job("edges_below", options);
   endtask
 
   // Run the region and expectations of the nonconvex case with other corners, which must end the same way
@@ -1951,6 +1956,8 @@ module trammel_gfs_tb;
     bit dropped;
     int rows_at_reset;
     int beats_at_reset;
+    int paused_beats;
+    int paused_word;
 
     // Reset the core during loading, with a corner word already taken
     $display("bench: rst_n during loading");
@@ -2073,6 +2080,31 @@ module trammel_gfs_tb;
       feed_corner(case_corners, corner_aborted);
     join
     case_words[CASE_EVENTS] = case_words[CASE_EVENTS] | (32'h1 << STATUS_LAST);
+    jobs_before = '0;
+    check_job();
+
+    // Pause the stream where the next word's bank phase is 2, then reset the core and send a whole region
+    // The loader must start that region at phase 0. The edges_near timing row reads pixel row 0, whose words
+    // would land in the wrong banks if the word counters kept the phase of the cut region.
+    paused_beats = 3001;
+    paused_word = 32 * (paused_beats / 128) + paused_beats % 32;
+    $display("bench: rst_n with the stream paused after %0d beats, next word %0d in bank phase %0d", paused_beats,
+             paused_word, paused_word % 3);
+    if (paused_word % 3 == 0)
+      fail("the paused stream leaves the word counters at phase 0");
+    load_case("edges_near");
+    prepare_job(1'b0);
+    send_beats(0, paused_beats - 1, -1, 0, 1'b0, aborted);
+    if (aborted || region_beats != paused_beats)
+      fail($sformatf("%0d of %0d beats taken before the pause", region_beats, paused_beats));
+    ticks(10);
+    core_reset(RESET_CYCLES);
+    ticks(20);
+    start_job();
+    fork
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
     jobs_before = '0;
     check_job();
 
