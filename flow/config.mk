@@ -82,10 +82,11 @@ export SPARE_REACH := 77
 export SPARE_LIMIT := 78
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
-# The macros already close the vertical layers over most of the array, so any cut above that sends routes round
-# it: with cuts of 35, 20, 10 and 10 % the global route of run D2 made 1,569 nets of over 200 um at least twice
-# their bounding box, and with 20 and 10 % on Metal2 and Metal3 alone 549 (run record *Global-route detours*)
-export ROUTE_ADJUSTMENTS := Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0
+# The macros already close the vertical layers over most of the array, and a cut on Metal4 and Metal5 sends the
+# long routes round the bank rows. Metal2 and Metal3 keep the cuts of run D1, whose detailed route ended clean:
+# with 20 and 10 % there the detailed route's first pass left 94,000 violations, most of them on Metal2
+# (run record *Global-route detours*)
+export ROUTE_ADJUSTMENTS := Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
 export MACRO_CLOSED_LAYERS := Metal2 Metal3 Metal4
 export MACRO_RIM := 8
 

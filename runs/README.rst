@@ -21,7 +21,7 @@ wns_ns     worst setup slack at the slow corner (1.08 V, 125 C), ideal clocks, p
 tns_ns     total negative setup slack, same conditions
 hold_ns    worst hold slack, same conditions; before the clock tree it only shows the SRAM input hold
 overflow   global-route overflow, where a global route was run
-drc        router violations, where a detailed route was run
+drc        router violations of a detailed route, or of its first pass where the route was stopped
 area_um2   standard-cell area; for synthesis the Liberty area, after placement the placed area without macros
 ========== ================================================================================================
 

@@ -130,3 +130,55 @@ Setup came out 0.28 ns worse. The worst families on run F2's global route are th
 ``request_bank``, -0.83 ns) and the stall path from ``request_bank`` through the crossbar's conflict check to the
 lanes' clock-gate enables (-0.83 ns) and to ``u_solver.conflict_count`` (-0.81 ns). These are long nets between
 units and the reset tree, not logic depth. Neither run was routed in detail.
+
+Run F2: detailed route
+----------------------
+
+Run F2's detailed route (``make detail-route``, 14 threads) was stopped in its second pass. Its first pass took
+28 min and left 93,977 violations, against 7 min and 42,685 in run D1, whose cuts on Metal2 and Metal3 were 40 and
+30 %::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  14339      0   1064      0    833      0    461
+   Short                0    100  37495    212  18664     33   3759    167   1858
+
+Shorts and spacing on Metal2 and Metal3 make most of them: the lighter cuts let the global route fill the layers
+that the cell pins and the rails' vias already crowd. Routes of run F2's database after the tree, without the
+trunk's rule, 50 iterations, 4 threads, compare the cuts (the detour count as above):
+
+===================================== ================ ================ ================
+figure                                40/30/0/0 %      35/20/0/0 %      20/10/0/0 %
+===================================== ================ ================ ================
+overflow                              0                0                0
+Metal2, Metal3 usage                  37.2, 49.8 %     37.5, 46.8 %     33.5, 43.8 %
+wirelength                            9,065,894 um     9,003,103 um     8,863,783 um
+nets over 200 um at twice their box   825              758              600
+===================================== ================ ================ ================
+
+With Metal4 and Metal5 whole, the cuts of run D1 on Metal2 and Metal3 give about half the detours of the stage's
+old cuts of 35, 20, 10 and 10 % (1,569 on run D2's database), and leave Metal2 and Metal3 as full as in run D1.
+
+Run F3: the global route and the first detailed pass with 40, 30, 0 and 0 %
+------------------------------------------------------------------------------
+
+Run F3 reran the global-route stage from run F2's database after the tree with those cuts, and started the
+detailed route, which was stopped in its second pass:
+
+===================================== ================ ================
+figure                                run F2           run F3
+===================================== ================ ================
+cuts on Metal2 to Metal5              20/10/0/0 %      40/30/0/0 %
+global route: wirelength              8,914,665 um     9,135,972 um
+global route, before repair           -1.43 ns         -2.53 ns
+global route, after repair            -0.90 ns, TNS    -1.64 ns, TNS
+                                      -69.46 ns        -723.26 ns
+hold on the global route              -0.59 ns         -0.76 ns
+detailed route, first pass            93,977 in 28 min 56,380 in 20 min
+===================================== ================ ================
+
+The cuts trade the detailed route against the global route's timing: run D1's cuts on Metal2 and Metal3 roughly
+halve the first pass's violations, but the global route then reads 0.74 ns and 654 ns of TNS worse. Even so the
+first pass is slower and dirtier than run D1's (42,685 in 7 min), with more shorts on Metal4 and Metal5 (4,481 and
+3,013 against 1,264 and 742), which now carry the routes that the cuts used to send round. Neither setting is
+settled. The flow keeps 40, 30, 0 and 0 %, because a detailed route has to end; the long nets between units that
+set the global route's slack (above) need shorter wires, not more capacity.

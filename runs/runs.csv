@@ -36,3 +36,6 @@ path_shortening,detail_place,-0.26,-0.27,-0.67,,,1042547
 path_shortening,post_cts,0.03,0.00,0.07,,,1180374
 route_detours,global_route,-0.62,-28.56,-1.05,0,,
 route_detours,global_route,-0.90,-69.46,-0.59,0,,
+route_detours,detail_route,,,,,93977,
+route_detours,global_route,-1.64,-723.26,-0.76,0,,
+route_detours,detail_route,,,,,56380,

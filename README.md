@@ -44,19 +44,34 @@ reads setup -1.73 ns, TNS -103.47 ns and hold +0.08 ns, where run D1's estimate 
 -0.22 ns, and its global route needed wider routing capacity. Run D2 has not been
 routed yet, so the sign-off figures below are still run D1's.
 
+After the freeze the RTL changed once, for timing (commit e195056; its reason is run D2's
+placed timing report, run record *Path shortening at placement*): stages of the lane
+projection, the lanes, the loader, the edge finder and the solver were rebalanced, and
+every unit keeps its port behaviour cycle for cycle (all bench runs, unit benches and
+mutants pass). Run F1 (commit 11435a2) placed that RTL at a slow-corner WNS of -0.264 ns
+with the fitted estimate, inside the bound of -0.43 ns, and met setup and hold after the
+clock tree on the placement estimate (+0.03 ns, +0.07 ns). Its global route, with lighter
+layer cuts that stopped most detours round the bank rows, read -0.62 ns of setup and
+-1.05 ns of hold. Run F2 (commit a1cb052) kept the macros' clock branches in the channels
+they face: -0.90 ns of setup and -0.59 ns of hold on its global route, with no overflow
+(run record *Global-route detours*). Its detailed route choked on Metal2 and Metal3, so run
+F3 (commit RUNF3) went back to run D1's cuts on those layers: -1.64 ns and -0.76 ns on the
+global route. Runs F2 and F3 were stopped in their detailed route's second pass; no run
+of the current RTL has been routed in detail.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint | run D1, commit fb6ddab |
-| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3) | run D1, commit fb6ddab |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes | run D1, commit fb6ddab |
+| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed -0.264 ns (ideal clocks); after the tree +0.01 ns; global route -0.90 ns, TNS -69.46 ns with cuts of 20/10/0/0 %, and -1.64 ns, TNS -723.26 ns with the current 40/30/0/0 % | run D1, commit fb6ddab; runs F1, F2 and F3, commits 11435a2, a1cb052 and RUNF3 |
+| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.07 ns after the tree; global route -0.59 ns (100 endpoints, SRAM write data of bank[8] at the slow corner) | run D1, commit fb6ddab; run F2, commit a1cb052 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.078 ns, earliest 2.580 ns on the placement estimate | run D1, commit fb6ddab; run F2, commit a1cb052 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
-| Size | about 33,000 placed instances | 50,071 synthesized cells and 16 macros, about 65,000 placed instances before fill | run record *Synthesis by unit* |
+| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros, 74,559 instances at the global route before fill | run F2, commit a1cb052 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core, 51.99 % (fixed at RTL freeze) | run D1, commit fb6ddab |
-| Spare cells | near 2 %, each kind within 80 um | 3.1 % of cell area (243 groups), every kind within 80 um | run record *Spare cell share*, run D1 |
+| Spare cells | near 2 %, each kind within 80 um | 270 groups, every kind within 80 um: 3.0 % of the placed cell area, 2.66 % of the cell area after the tree | run F1, commit 11435a2 |
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
 | Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1, commit fb6ddab |
-| Coverage | 90 % of lines and branches | 98.97 % of lines, 97.55 % of branches (`signoff` coverage check) | CI |
+| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit a1cb052 |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1, commit fb6ddab |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
@@ -66,40 +81,52 @@ wires in red, from the clock pin at the south edge to 64 taps.
 
 ## Open items
 
-- Timing is not closed on the routed design. In run D1 the flow's wire estimate (the
-  technology LEF's layer values) gave about 0.09 fF/um where the extraction gives about
-  0.19, and the router detours long nets over the macro area on Metal4 and Metal5, so the
-  repairs left single-strength cells on nets of 400 to 760 fF. The flow now reads layer
-  values fitted to the sign-off extraction (flow/wire_rc.tcl). With them the repair after
-  the tree ends at -1.73 ns (run D2), on the lanes' projection arithmetic (35 cells from
-  `seed_high_4` to `delta_5`), which needs a shorter path. Its global route reads -4.84 ns
-  before repair, 3.1 ns worse than after the tree; the stage's setup repair ran for over an
-  hour without ending and was stopped, and run D2 is not yet routed.
+- Timing is not closed on a routed design. Run D1, on the RTL before the timing change,
+  signed off at -6.98 ns of setup, because the flow's wire estimate then gave about half
+  the extracted capacitance. The current RTL meets setup and hold after the clock tree on
+  the fitted placement estimate (runs F1 and F2), but run F2's global route reads
+  -0.90 ns of setup and -0.59 ns of hold. The setup misses are long nets between units and
+  the reset tree: the core reset's release to the crossbar's slot registers, the lanes'
+  bank pick, and the stall path from the bank requests through the crossbar's conflict
+  check to the lanes' clock-gate enables and the conflict counter. The hold misses are
+  SRAM write data, where a bank's clock pin arrives up to 1.1 ns after the loader's
+  registers.
+- The clock tree's latest sink is 3.078 ns on the placement estimate (run F2), above the
+  3.0 ns insertion limit; run D1's extracted tree reached 4.076 ns at bank[2]'s clock pin.
+- On run F2's global route the SRAMs' tied mask and test-data pins read 0.64 ns of slew
+  against their 0.38 ns limit (shared tie cells), and two clock buffers drive 32 loads and
+  one 13, against the kit's fanout limit of 8.
+- About 2,400 cells of lane[0] and 700 of lane[1] are placed in the strips north and south
+  of the bank array, far from the rest of their lanes (run F1); a placement density of
+  0.70 did not bring them back.
 - The ECO stage (`make eco`) repaired run D1's routed layout on its own extraction from
   -7.11 to -1.72 ns of setup and from -0.58 to +0.08 ns of hold (run E1), but its 3,097 new
   cells cost a whole new detailed route, which did not end within the session; run E1 has
   no routed result (run record *Fitted wire estimate*).
-- The clock tree's latest sink reaches 3.016 ns on the placement estimate with the fitted
-  values (run D2), at the 3.0 ns insertion limit before any extraction.
-- The `clk` tree's latest sink, bank[2]'s clock pin, arrives 1.3 ns after the mean once
-  extracted, which sets the 1.964 ns skew and the hold misses at the SRAM inputs; the
-  placed estimate was 0.726 ns.
 - The detailed route of run D1 took 3 h 06 min and its antenna rounds 49 min; with the
-  36 minutes of the sign-off run, a rebuild and sign-off takes about 5 h 10 min.
-- The flow has no ECO stage yet: the resizer's repair on the routed database stopped on
-  RSZ-0074 or crashed (run record *Sign-off from a clean checkout*).
+  36 minutes of the sign-off run, a rebuild and sign-off takes about 5 h 10 min. The
+  global route's layer cuts trade the detailed route against timing: with cuts of 20 and
+  10 % on Metal2 and Metal3 (run F2) the detailed route's first pass left 93,977
+  violations, with run D1's 40 and 30 % (run F3) 56,380 against
+  run D1's 42,685, but the global route then read -1.64 ns instead of -0.90 ns. Both
+  routes were stopped in their second pass. The flow keeps 40, 30, 0 and 0 % (run record
+  *Global-route detours*).
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- The placed instance count (about 65,000 before fill) is well above the plan's
-  33,000, because the lanes synthesize to about 12,800 cells each against 5,500
+- The instance count (74,559 at run F2's global route, before fill) is well above the
+  plan's 33,000, because the lanes synthesize to about 15,000 cells each against 5,500
   planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
   slots and the revision B priority toggle. The specification corrects the planned
   size.
-- Spare cells take 3.1 % of the cell area against about 2 %: with the 80 um reach,
-  about 160 groups would be needed for 2 %, and the cell area needs more
-  (run record *Spare cell share*).
-- Three mutants survive the bench; none changes a behaviour that the specification
-  defines (run record *Surviving mutants*). The `prio` check of priority independence
+- Spare cells take 3.0 % of the placed cell area and 2.66 % of the cell area after the
+  tree, against about 2 % (270 groups, run F1). A plain greedy cover of the same
+  placement needed more groups than the spare stage's cover, at the stage's reach and
+  at the full 80 um, so the reach over this placement sets the count (run records
+  *Spare cell share* and *Path shortening at placement*).
+- Of the mutants drawn for commit a1cb052, the bench now catches survivors 8 and 36;
+  survivor 11 (a lane's negative y overflow sign stuck at 0) has no test, because no legal
+  job that was searched reaches a y numerator overflow, and survivor 99 changes no defined
+  behaviour (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
 - The CI run of commit 4b958c0 (`.ci/run` from a clean clone, empty `HOME`) passed in
   11 minutes, beside the sign-off run of run D1; the later commits add a script that CI
