@@ -55,13 +55,13 @@ layer cuts that stopped most detours round the bank rows, read -0.62 ns of setup
 -1.05 ns of hold. Run F2 (commit a1cb052) kept the macros' clock branches in the channels
 they face: -0.90 ns of setup and -0.59 ns of hold on its global route, with no overflow
 (run record *Global-route detours*). Its detailed route choked on Metal2 and Metal3, so run
-F3 (commit RUNF3) went back to run D1's cuts on those layers: -1.64 ns and -0.76 ns on the
+F3 (commit 97394dc) went back to run D1's cuts on those layers: -1.64 ns and -0.76 ns on the
 global route. Runs F2 and F3 were stopped in their detailed route's second pass; no run
 of the current RTL has been routed in detail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed -0.264 ns (ideal clocks); after the tree +0.01 ns; global route -0.90 ns, TNS -69.46 ns with cuts of 20/10/0/0 %, and -1.64 ns, TNS -723.26 ns with the current 40/30/0/0 % | run D1, commit fb6ddab; runs F1, F2 and F3, commits 11435a2, a1cb052 and RUNF3 |
+| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed -0.264 ns (ideal clocks); after the tree +0.01 ns; global route -0.90 ns, TNS -69.46 ns with cuts of 20/10/0/0 %, and -1.64 ns, TNS -723.26 ns with the current 40/30/0/0 % | run D1, commit fb6ddab; runs F1, F2 and F3, commits 11435a2, a1cb052 and 97394dc |
 | Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.07 ns after the tree; global route -0.59 ns (100 endpoints, SRAM write data of bank[8] at the slow corner) | run D1, commit fb6ddab; run F2, commit a1cb052 |
 | Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.078 ns, earliest 2.580 ns on the placement estimate | run D1, commit fb6ddab; run F2, commit a1cb052 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
