@@ -116,4 +116,8 @@ further; the flow is unchanged there.
 
 The placement picture shows some 2,400 cells of ``lane[0]`` in the strip north of the bank array and about 700 of
 ``lane[1]`` in the strip south of it, far from the rest of their lanes. A trial placement at a density of 0.70
-instead of 0.62 did not bring them back (1,959 north, 1,506 south) and read -0.42 ns, so the density stays.
+instead of 0.62 did not bring them back (1,959 north, 1,506 south) and read -0.42 ns, so the density stays. Their
+nets show the cause: most are the lanes' stage 12 and 13 blend, fed by the crossbar's slot registers
+(``u_fetch.slot_data``), and the crossbar stage put lane[0]'s slot registers at the north end of its column (median
+y = 1,797 um) and lane[1]'s at the south end (median y = 123 um), so each blend filled the empty strip beside its
+registers.
