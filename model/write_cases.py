@@ -8,7 +8,11 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import numpy as np
+
+import edge
 import job
+import loader
 import scene
 import solver
 
@@ -60,6 +64,10 @@ def case_table():
     cases.append(dict(name="edges_below", cols=20, rows=20, pitch=7.0, angle=-3.0, keystone=0.0, center=(120.0, 162.0),
                       seed=12, refine=1, glare=[(17.4, 6.9, 21.5, 10.9)],
                       about="20 x 20 grid at 7 px past the bottom edge, glare on tile row 9 beside the timing column"))
+    cases.append(dict(name="edges_below_row", cols=20, rows=20, pitch=7.0, angle=177.0, keystone=0.0,
+                      center=(120.0, 127.0), seed=13, refine=1, glare=[(-1.0, 4.6, 21.0, 8.4)],
+                      about="20 x 20 grid at 7 px turned 177 degrees, its timing row past the bottom edge, "
+                            "glare on tile row 9 above it"))
     cases.append(dict(name="one_line", cols=24, rows=24, pitch=6.0, angle=15.0, keystone=0.05, seed=5, refine=2,
                       glare=[(-1.0, -1.0, 25.0, 1.0)],
                       about="24 x 24 grid, the timing row hidden by glare, so every edge lies on the timing column"))
@@ -115,8 +123,21 @@ def symbol_errors(case, result, bits):
     return errors
 
 
+# Count the timing-row samples below the region, and those that the tile of row 9 would turn
+def row_samples_below(image, corner_word, cols, rows):
+    image = job.stored_image(np.asarray(image, dtype=np.uint8))
+    tiles = loader.tiles(image.tolist())
+    h, _ = solver.solve_round(solver.corner_coordinates(corner_word), None, cols, rows)
+    below = [sample for sample in job.timing_samples(h, cols, rows, image, tiles)[0] if sample[3] >= 192 * 256]
+    turned = 0
+    for value, threshold, x_c, _ in below:
+        low, high = tiles[16 * 9 + (min(max(x_c >> 8, 0), 255) >> 4)]
+        turned += edge.dark(value, threshold) != edge.dark(value, low + high)
+    return len(below), turned
+
+
 # Check what each kind of case is there to show
-def check_case(case, result):
+def check_case(case, result, image, corner_word):
     name = case["name"]
     notes = []
     if name in ("nonconvex", "wrong_order"):
@@ -133,6 +154,11 @@ def check_case(case, result):
         below = [center for center in result["centers"] if center[3] >= 192 * 256]
         assert below and all(center[4] and center[5] == 0 for center in below)
         notes.append(f"{len(below)} centers below the region")
+    if name == "edges_below_row":
+        below, turned = row_samples_below(image, corner_word, case["cols"], case["rows"])
+        assert below and turned >= 8, (below, turned)
+        notes.append(f"round 1: {below} timing-row samples below the region, {turned} of them read the other way "
+                     f"with the threshold of tile row 9")
     if name == "edges_beyond":
         outside = [center for center in result["centers"] if center[4]]
         clamped_x = [center for center in result["centers"] if 255 * 256 <= center[2] < 256 * 256 and not center[4]]
@@ -156,7 +182,7 @@ def write_case(directory, case):
     if "corner_change" in case:
         corner_word = case["corner_change"](corner_word)
     result = job.run(picture["image"], corner_word, case["cols"], case["rows"], case["refine"])
-    notes = check_case(case, result)
+    notes = check_case(case, result, picture["image"], corner_word)
 
     flags = 0
     if result["walk"]:

@@ -54,12 +54,25 @@ survivor   mutant                                                            ans
                                                                              ``edges_near``, whose timing row reads
                                                                              pixel row 0; the mutant shifts that row
                                                                              by two words (EDGES 37, model 38)
-36         bit 1 of the lane's bottom tile row inverted (11 to 9)            ``edges`` adds ``edges_below``, whose
-                                                                             timing column runs past y = 192 beside
-                                                                             glare on tile row 9; samples there read
-                                                                             dark on the mutant (EDGES 32, model 31)
+36         bit 1 of the lane's bottom tile row inverted (11 to 9), in        ``edges`` adds ``edges_below_row``, a
+           lane 0 only                                                       symbol turned 177 degrees whose timing
+                                                                             row runs past y = 192 under glare on
+                                                                             tile row 9; lane 0 samples that row,
+                                                                             and the mutant reads 25 of the 55
+                                                                             samples below the region the other way
+                                                                             (EDGES 20, model 31); see below
 11         sign of the saturated y center stuck at 0 in the projection       no test: see below
 ========== ================================================================ =========================================
+
+The first check of survivor 36, ``edges_below``, runs the timing column past the bottom edge. It caught the mutant
+applied by hand to the RTL line, which changes both lanes, but not the drawn one, which changes the logic of
+``lane[0]`` alone: in a refinement round lane 0 samples the timing row and lane 1 the timing column (the walker's
+start sequence), so that case reaches only lane 1's tile row. ``edges_below_row`` gives lane 0 the same test with
+the timing row below the region; 55 of its 80 row samples in round 1 lie below y = 192, and the model's case check
+requires at least 8 of them to read the other way with the threshold of tile row 9. ``edges_below`` stays for lane 1.
+On a private copy whose ``tile_y`` takes 4'd9 for ``LANE == 0`` only, ``bench.sh edges`` passed ``edges_below`` and
+failed on ``edges_below_row`` (8 H registers differ, EDGES 20, model 31); on the real RTL the whole bench passed
+(12 runs, 20.1 s) and so did ``lint.sh``.
 
 Survivor 11 changes ``center_y`` only when the scaled y numerator overflows with a valid denominator, that is for a
 point 1,024 to 2,048 px (by the mantissa) above the region. The RTL then gives -2\ :sup:`19`, which fetches rows 0

@@ -1382,6 +1382,10 @@ module trammel_gfs_tb;
     // Glare fills tile row 9 of that column, so a sample that took any other tile row would read dark.
     options.corner_at = 0;
     run_job("edges_below", options);
+
+    // Sample the timing row past the bottom edge, the same test for the lane that walks the row
+    // Lane 0 samples the timing row in a refinement round and lane 1 the timing column, so each needs its own case.
+    run_job("edges_below_row", options);
   endtask
 
   // Run the region and expectations of the nonconvex case with other corners, which must end the same way
