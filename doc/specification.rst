@@ -458,7 +458,8 @@ the core needs (828,716 + 1,957,461) / 0.52 = 5,358,033 um\ :sup:`2`. At 3:2 tha
 inside a die of 2,859.36 x 1,920.24 um (a 12.00 um margin in x and 15.12 um in y, whole
 sites and rows). The flow's settings give this outline as numbers, so that a later RTL
 change no longer moves it; the floorplan stage prints the starting utilization that
-results.
+results. With the RTL of the later timing change (commit e195056) the standard cells take
+887,115 um\ :sup:`2` and the fixed core starts at 53.08 %.
 
 The data flow runs west to east. The loader sits in a strip about 200 um wide along
 the west edge, facing the pixel and corner pins at mid-height. The twelve banks stand

@@ -62,11 +62,11 @@ of the current RTL has been routed in detail.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed -0.264 ns (ideal clocks); after the tree +0.01 ns; global route -0.90 ns, TNS -69.46 ns with cuts of 20/10/0/0 %, and -1.64 ns, TNS -723.26 ns with the current 40/30/0/0 % | run D1, commit fb6ddab; runs F1, F2 and F3, commits 11435a2, a1cb052 and 97394dc |
-| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.07 ns after the tree; global route -0.59 ns (100 endpoints, SRAM write data of bank[8] at the slow corner) | run D1, commit fb6ddab; run F2, commit a1cb052 |
+| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.07 ns after the tree; global route -0.59 ns (100 endpoints, SRAM write data of bank[8] at the slow corner), -0.76 ns with the current cuts | run D1, commit fb6ddab; runs F2 and F3, commits a1cb052 and 97394dc |
 | Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.078 ns, earliest 2.580 ns on the placement estimate | run D1, commit fb6ddab; run F2, commit a1cb052 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
 | Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros, 74,559 instances at the global route before fill | run F2, commit a1cb052 |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core, 51.99 % (fixed at RTL freeze) | run D1, commit fb6ddab |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL | run D1, commit fb6ddab; run F1, commit 11435a2 |
 | Spare cells | near 2 %, each kind within 80 um | 270 groups, every kind within 80 um: 3.0 % of the placed cell area, 2.66 % of the cell area after the tree | run F1, commit 11435a2 |
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
 | Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
