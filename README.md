@@ -71,7 +71,7 @@ of the current RTL has been routed in detail.
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
 | Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1, commit fb6ddab |
-| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit a1cb052 |
+| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit 65efd97 |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1, commit fb6ddab |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
@@ -128,9 +128,9 @@ wires in red, from the clock pin at the south edge to 64 taps.
   job that was searched reaches a y numerator overflow, and survivor 99 changes no defined
   behaviour (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
-- The CI run of commit 4b958c0 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  11 minutes, beside the sign-off run of run D1; the later commits add a script that CI
-  does not call and documents.
+- The CI run of commit 65efd97 (`.ci/run` from a clean clone, empty `HOME`) passed in
+  21 minutes, with 29 of 30 mutants caught; the later commits change only the
+  specification's floorplan text and the README.
 
 ## Layout of the repository
 
