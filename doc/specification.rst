@@ -480,12 +480,17 @@ The placer does not find this arrangement by itself: it draws the crossbar and t
 loader into the middle channel, and the lanes and the solver into all three. The
 channels are therefore closed while the global placer runs. The loader's cells are
 then spread over the west strip and the crossbar's over its column, in their own
-order, and each bank's own cells over the half channel its pins face. A net that
+order, and each bank's own cells over the half channel its pins face. Those cells are
+then held in place and the rest are placed again, so that the lanes' logic that talks
+to the crossbar gathers at the column and not where the crossbar stood during the first
+placement. A net that
 reaches banks or bank cells in more than one channel, such as a write-data bit, gets
 one buffer for each channel at the channel's end on its driver's side, so that the net
 climbs in the strip or the crossbar column rather than over the banks. The gap
 between the two bank columns takes no cells: apart from the strip and the crossbar
-column it is the only vertical way through the array.
+column it is the only vertical way through the array. The strips north and south of
+the bank array take no cells either: they serve as routing, and cells there would need
+spare cells of every kind along both strips.
 
 .. list-table::
    :header-rows: 1

@@ -78,8 +78,8 @@ export SLEW_MARGIN := 50
 export CAP_MARGIN := 20
 export SCAN_CHAINS := 8
 export LITE_CHAINS := 1
-export SPARE_REACH := 77
-export SPARE_LIMIT := 78
+export SPARE_REACH := 79
+export SPARE_LIMIT := 80
 export SYNC_FIRST_STAGE := *first_stage*
 export SIGNAL_LAYERS := Metal2-Metal5
 # The macros already close the vertical layers over most of the array, and a cut on Metal4 and Metal5 sends the

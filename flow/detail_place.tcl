@@ -26,7 +26,19 @@ repair_timing -setup
 global_connect
 
 # Legalize
+# The spare groups stay where the spare stage put them: left free, the legalizer moved one group's cells up to 55 um
+# apart to make room for the repairs' buffers.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 
 # Pull stray cells back into the spares' reach

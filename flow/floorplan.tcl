@@ -196,6 +196,17 @@ set gap_x1 [expr {round(($margin_x + $array_x + $bank_width + $::env(BANK_COLUMN
 odb::dbBlockage_create $block $gap_x0 [expr {round(($margin_y + $array_y) * $dbu)}] \
   $gap_x1 [expr {round(($margin_y + $array_y + $array_height) * $dbu)}]
 
+# Keep the strips north and south of the bank array free of cells
+# Left open, they take the lanes' blend logic beside the crossbar's slot registers, 1,000 to 1,700 um from the rest
+# of each lane, and every kind of spare cell must then stand within reach along both strips. The loader strip and
+# the crossbar column keep their full height.
+set array_x0 [expr {round(($margin_x + $array_x) * $dbu)}]
+set array_x1 [expr {round(($margin_x + $array_x + $array_width) * $dbu)}]
+odb::dbBlockage_create $block $array_x0 [expr {round($margin_y * $dbu)}] \
+  $array_x1 [expr {round(($margin_y + $array_y) * $dbu)}]
+odb::dbBlockage_create $block $array_x0 [expr {round(($margin_y + $array_y + $array_height) * $dbu)}] \
+  $array_x1 [expr {round(($margin_y + $core_height) * $dbu)}]
+
 # Place the pins
 proc ports {args} {
   set names {}

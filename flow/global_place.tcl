@@ -50,19 +50,24 @@ read_sdc $::env(FUNC_SDC)
 # logic whose nets then cross the bank rows, which the macros close to every vertical layer. The blockages go again
 # once the units are placed, and each bank's cells are then moved in beside its pins.
 set dbu [$block getDefUnits]
-set closed {}
-foreach inst [$block getInsts] {
-  if {[string match *_512x64_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
-    set box [$inst getBBox]
-    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
-      [expr {[$box yMax] + round($::env(BANK_CHANNEL) * $dbu)}]]
+proc place_closed {} {
+  set block [ord::get_db_block]
+  set closed {}
+  foreach inst [$block getInsts] {
+    if {[string match *_512x64_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+      set box [$inst getBBox]
+      lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+        [expr {[$box yMax] + round($::env(BANK_CHANNEL) * [$block getDefUnits])}]]
+    }
   }
+  global_placement -density $::env(PLACE_DENSITY)
+  foreach blockage $closed {
+    odb::dbBlockage_destroy $blockage
+  }
+  return [llength $closed]
 }
-global_placement -density $::env(PLACE_DENSITY)
-foreach blockage $closed {
-  odb::dbBlockage_destroy $blockage
-}
-puts "global_place: [llength $closed] channel blockages held during placement"
+set closed [place_closed]
+puts "global_place: $closed channel blockages held during placement"
 
 # Move the loader and the crossbar to their areas
 # Left free, the placer draws the loader toward the pixel pins and the crossbar toward the middle of the twelve banks
@@ -84,6 +89,7 @@ foreach inst [$block getInsts] {
 }
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set core [$block getCoreArea]
+set moved {}
 proc move_unit {pattern x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set cells {}
@@ -108,6 +114,7 @@ proc move_unit {pattern x0 y0 x1 y1} {
     set inst [lindex $cells [lindex $by_y $rank]]
     $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y0 + $rank * $step_y)}]
   }
+  lappend ::moved {*}$cells
   puts "global_place: [llength $cells] cells of $pattern moved to their area"
 }
 move_unit $::env(LOADER_CELLS) [$core xMin] $array_south [expr {$array_west - $halo}] $array_north
@@ -131,6 +138,19 @@ foreach inst [$block getInsts] {
     move_unit "$prefix*" [$box xMin] [expr {[$box yMin] - $half}] [$box xMax] [expr {[$box yMin] - $halo}]
   }
 }
+
+# Place the other cells again around the moved units
+# The first placement put the crossbar and the loader near the middle of the banks, and the logic that talks to
+# them, the lanes' blend logic above all, next to them. Once the moved cells stand FIRM in their areas, the other
+# cells are placed again, with the channels closed as before.
+foreach inst $moved {
+  $inst setPlacementStatus FIRM
+}
+place_closed
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+puts "global_place: [llength $moved] moved cells held while the others were placed again"
 
 # Find the channels
 # Each channel runs between a mirrored bank row below and an upright one above; its cells and the banks' pins lie

@@ -45,6 +45,17 @@ proc nearest_leaf {x y column} {
 }
 puts "spares: [llength $neighbours] clk flip-flops to borrow reset and scan enable leaves from"
 
+# Collect the placement blockages
+# The rows run on under the gap between the bank columns and the strips beside the bank array, which blockages keep
+# free of cells.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Collect the row spans
 # The rows are cut under the macros and their halos, so a group standing on three spans is clear of every keep-out.
 set first_row [lindex [$block getRows] 0]
@@ -143,7 +154,13 @@ proc serves {x y index} {
 # Check that a group fits at a site
 set site_bins [dict create]
 proc fits {x y {ignore {}}} {
-  global spans row_height group_width site_bins flop_x flop_y
+  global spans row_height group_width site_bins flop_x flop_y blockages
+  foreach box $blockages {
+    if {$x < [lindex $box 2] && $x + $group_width > [lindex $box 0] &&
+        $y - $row_height < [lindex $box 3] && $y + 2 * $row_height > [lindex $box 1]} {
+      return 0
+    }
+  }
   foreach line {-1 0 1} {
     set row_y [expr {$y + $line * $row_height}]
     if {![dict exists $spans $row_y]} {

@@ -66,5 +66,8 @@ Records
 - ``route_detours.rst``: the global route's detours round the bank rows, the lighter capacity cuts, and run F1's
   clock tree and global route.
 
+- ``anchored_placement.rst``: run G1, the strips beside the bank array closed, the other cells placed again around
+  the moved units, and the spare groups kept off blockages: placed setup met and 237 spare groups.
+
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -39,3 +39,6 @@ route_detours,global_route,-0.90,-69.46,-0.59,0,,
 route_detours,detail_route,,,,,93977,
 route_detours,global_route,-1.64,-723.26,-0.76,0,,
 route_detours,detail_route,,,,,56380,
+anchored_placement,spares,,,,,,
+anchored_placement,detail_place,-0.01,-0.02,-0.67,,,
+anchored_placement,detail_place,0.00,0.00,-0.67,,,1035745

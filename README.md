@@ -15,10 +15,9 @@ and yellow, the banks' own cells green, spare cells white, macros grey-blue. Twe
 pixel banks stand in two columns west of center, facing each other across three
 channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
-solver memories further east. Some of each lane's cells lie in the strips north and south
-of the bank array. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run F1 (commit 11435a2, run record *Path
-shortening at placement*). The right picture is the routed layout's GDS, Metal2 to
+solver memories further east. The strips north and south of the bank array are kept
+free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
+scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is the routed layout's GDS, Metal2 to
 TopMetal1, drawn with KLayout, from run C3 of run record *First full pass*.
 
 ## Status
@@ -96,9 +95,6 @@ wires in red, from the clock pin at the south edge to 64 taps.
 - On run F2's global route the SRAMs' tied mask and test-data pins read 0.64 ns of slew
   against their 0.38 ns limit (shared tie cells), and two clock buffers drive 32 loads and
   one 13, against the kit's fanout limit of 8.
-- About 2,400 cells of lane[0] and 700 of lane[1] are placed in the strips north and south
-  of the bank array, far from the rest of their lanes (run F1); a placement density of
-  0.70 did not bring them back.
 - The ECO stage (`make eco`) repaired run D1's routed layout on its own extraction from
   -7.11 to -1.72 ns of setup and from -0.58 to +0.08 ns of hold (run E1), but its 3,097 new
   cells cost a whole new detailed route, which did not end within the session; run E1 has
