@@ -140,14 +140,14 @@ $(FLOW_DIR)/post_cts.odb: $(STAMPS)/post_cts.digest
 
 # Global route
 $(STAMPS)/global_route.digest: $(FLOW_DIR)/post_cts.odb FORCE
-	$(call digest,flow/global_route.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl $(FUNC_SDC) $(FLOW_DIR)/post_cts.odb,$(GLOBAL_ROUTE_SETTINGS))
+	$(call digest,flow/global_route.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl $(FUNC_SDC) $(FLOW_DIR)/post_cts.odb,$(GLOBAL_ROUTE_SETTINGS))
 
 $(FLOW_DIR)/global_route.odb: $(STAMPS)/global_route.digest
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 # Detailed route
 $(STAMPS)/detail_route.digest: $(FLOW_DIR)/global_route.odb FORCE
-	$(call digest,flow/detail_route.tcl $(FLOW_DIR)/global_route.odb,$(DETAIL_ROUTE_SETTINGS))
+	$(call digest,flow/detail_route.tcl flow/antennas.tcl $(FLOW_DIR)/global_route.odb,$(DETAIL_ROUTE_SETTINGS))
 
 $(FLOW_DIR)/detail_route.odb: $(STAMPS)/detail_route.digest
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
@@ -161,7 +161,7 @@ $(FLOW_DIR)/eco_extract.spef: $(STAMPS)/extract.digest
 
 # Timing ECO on the routed database
 $(STAMPS)/eco.digest: $(FLOW_DIR)/eco_extract.spef FORCE
-	$(call digest,flow/eco.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl $(FUNC_SDC) \
+	$(call digest,flow/eco.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl $(FUNC_SDC) \
 	  $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_extract.spef,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.digest

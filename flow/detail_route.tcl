@@ -3,6 +3,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set out_dir $::env(FLOW_DIR)
 read_db $out_dir/global_route.odb
 set block [ord::get_db_block]
+source flow/antennas.tcl
 
 # Fill the rows
 # Only plain fill cells go in: the kit's decap cells break its Metal1 rule M1.b beside some cells.
@@ -26,7 +27,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+  repair_antennas_kept $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
   detailed_placement
   detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1

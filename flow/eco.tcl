@@ -9,6 +9,7 @@ source flow/macro_routing.tcl
 source flow/wire_rc.tcl
 read_db $out_dir/detail_route.odb
 source flow/views.tcl
+source flow/antennas.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -140,7 +141,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {!$broken} {
     break
   }
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+  repair_antennas_kept $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
   detailed_placement
   detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }

@@ -4,6 +4,7 @@ set out_dir $::env(FLOW_DIR)
 source flow/macro_routing.tcl
 read_db $out_dir/post_cts.odb
 source flow/views.tcl
+source flow/antennas.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -68,7 +69,7 @@ reroute_changed
 
 # Repair antennas
 # The diodes load their nets, so slew and capacitance are repaired once more after them.
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+repair_antennas_kept $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 repair_nets
 check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
