@@ -32,12 +32,12 @@ DETAIL_PLACE_SETTINGS := SPARE_REACH SPARE_LIMIT SIGNAL_RC_LAYERS CLOCK_RC_LAYER
 REPORT_SETTINGS := SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE THREADS
 CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE \
   CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_H_LEVELS CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_LIMIT LITE_BALANCE_BUFFER LITE_BALANCE_STEP \
-  LITE_BALANCE_LIMIT THREADS
+  LITE_BALANCE_LIMIT CLOCK_FANOUT_LIMIT SPARE_REACH SPARE_LIMIT THREADS
 POST_CTS_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE SETUP_MARGIN \
-  HOLD_MARGIN THREADS
+  HOLD_MARGIN SPARE_REACH SPARE_LIMIT THREADS
 GLOBAL_ROUTE_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE ROUTE_LAYERS \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN \
-  ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM ANTENNA_CELL TRUNK_NDR_LAYERS TRUNK_NDR_WIDTH TRUNK_NDR_SPACING THREADS
+  ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM ANTENNA_CELL TRUNK_NDR_LAYERS TRUNK_NDR_WIDTH TRUNK_NDR_SPACING SPARE_REACH SPARE_LIMIT THREADS
 DETAIL_ROUTE_SETTINGS := FILL_CELLS ROUTE_LAYERS DETAIL_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS ROUTE_THREADS
 EXTRACT_SETTINGS := RCX_RULES WIRE_CAP_SCALE THREADS
 ECO_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE \
@@ -119,28 +119,28 @@ $(FLOW_DIR)/spares.odb: $(STAMPS)/spares.digest
 
 # Detailed placement
 $(STAMPS)/detail_place.digest: $(FLOW_DIR)/spares.odb FORCE
-	$(call digest,flow/detail_place.tcl flow/wire_rc.tcl $(FUNC_SDC) $(FLOW_DIR)/spares.odb,$(DETAIL_PLACE_SETTINGS))
+	$(call digest,flow/detail_place.tcl flow/wire_rc.tcl flow/spare_reach.tcl $(FUNC_SDC) $(FLOW_DIR)/spares.odb,$(DETAIL_PLACE_SETTINGS))
 
 $(FLOW_DIR)/placed.odb: $(STAMPS)/detail_place.digest
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # Clock tree
 $(STAMPS)/cts.digest: $(FLOW_DIR)/placed.odb FORCE
-	$(call digest,flow/cts.tcl flow/wire_rc.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(CTS_SETTINGS))
+	$(call digest,flow/cts.tcl flow/wire_rc.tcl flow/spare_reach.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts.digest
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 # Timing repair after the tree
 $(STAMPS)/post_cts.digest: $(FLOW_DIR)/cts.odb FORCE
-	$(call digest,flow/post_cts.tcl flow/wire_rc.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/cts.odb,$(POST_CTS_SETTINGS))
+	$(call digest,flow/post_cts.tcl flow/wire_rc.tcl flow/spare_reach.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/cts.odb,$(POST_CTS_SETTINGS))
 
 $(FLOW_DIR)/post_cts.odb: $(STAMPS)/post_cts.digest
 	$(call run,post_cts,$(OPENROAD) flow/post_cts.tcl)
 
 # Global route
 $(STAMPS)/global_route.digest: $(FLOW_DIR)/post_cts.odb FORCE
-	$(call digest,flow/global_route.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl $(FUNC_SDC) $(FLOW_DIR)/post_cts.odb,$(GLOBAL_ROUTE_SETTINGS))
+	$(call digest,flow/global_route.tcl flow/wire_rc.tcl flow/spare_reach.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl $(FUNC_SDC) $(FLOW_DIR)/post_cts.odb,$(GLOBAL_ROUTE_SETTINGS))
 
 $(FLOW_DIR)/global_route.odb: $(STAMPS)/global_route.digest
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)

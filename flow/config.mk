@@ -94,6 +94,8 @@ export MACRO_RIM := 8
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
+# The kit's fanout limit, which every clock net is split to after the tree is built
+export CLOCK_FANOUT_LIMIT := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 120
 export CTS_TRUNK_BUFFER := sg13g2_buf_16

@@ -6,6 +6,7 @@ source flow/views.tcl
 read_views slow
 read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
+source flow/spare_reach.tcl
 set_wire_estimate
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -24,6 +25,63 @@ clock_tree_synthesis -clk_nets [join [lmap net $roots {$net getName}] " "] \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# Split the clock nets over the fanout limit
+# The builder leaves some tree roots without buffers on the upper levels, and one loader clock-gate root drove 32
+# buffers, against the kit's fanout limit of 8. The loads of such a net are halved along the longer side of their
+# box until each part is within the limit, and each part gets a buffer of the driver's cell at its centre; the
+# balancing below then evens out the added level.
+proc halve_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [halve_loads [lrange $sorted $half end] $limit]]
+}
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set name [get_name [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
+    foreach part [halve_loads $loads $limit] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
+      insert_buffer -net $name -load_pins [lmap load $part {get_pins [lindex $load 2]}] -buffer_cell $master \
+        -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list $x $y]
+      incr split
+    }
+  }
+  puts "cts: $split buffers added to clock nets over $limit loads"
+}
+split_clock_fanout $::env(CLOCK_FANOUT_LIMIT)
 estimate_parasitics -placement
 
 # Balance the branches with delay buffers
@@ -54,7 +112,8 @@ for {set index 1} {$index <= $::env(LITE_BALANCE_LIMIT)} {incr index} {
     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 20}]]
   estimate_parasitics -placement
 }
-detailed_placement
+legalize_holding_spares
+pull_into_spare_reach cts
 check_placement -verbose
 
 # Report the tree

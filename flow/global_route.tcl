@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
+source flow/spare_reach.tcl
 set_wire_estimate {slow fast}
 set block [ord::get_db_block]
 file mkdir $out_dir/reports
@@ -57,14 +58,16 @@ proc repair_nets {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  detailed_placement
+  legalize_holding_spares
+  pull_into_spare_reach global_route
   reroute_changed
   estimate_parasitics -global_routing
 }
 repair_nets
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+legalize_holding_spares
+pull_into_spare_reach global_route
 reroute_changed
 
 # Repair antennas

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
+source flow/spare_reach.tcl
 set_wire_estimate {slow fast}
 estimate_parasitics -placement
 puts "post_cts: before repair"
@@ -25,7 +26,7 @@ report_tns
 # -1.05 ns read -3.66 ns (run record *Fitted wire estimate*). So the cells are legalized, every resizer buffer that
 # a buffer drives alone is removed, and a second repair only sizes cells and swaps pins.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+legalize_holding_spares
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -47,7 +48,7 @@ puts "post_cts: [llength $chained] resizer buffers driven alone by a buffer remo
 if {[llength $chained]} {
   remove_buffers {*}$chained
 }
-detailed_placement
+legalize_holding_spares
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
 
@@ -59,7 +60,8 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legalize
-detailed_placement
+legalize_holding_spares
+pull_into_spare_reach post_cts
 check_placement -verbose
 estimate_parasitics -placement
 puts "post_cts: after repair"
