@@ -59,7 +59,6 @@ proc repair_nets {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   legalize_holding_spares
-  pull_into_spare_reach global_route
   reroute_changed
   estimate_parasitics -global_routing
 }
@@ -67,7 +66,6 @@ repair_nets
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 legalize_holding_spares
-pull_into_spare_reach global_route
 reroute_changed
 
 # Repair antennas
