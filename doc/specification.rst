@@ -574,7 +574,11 @@ stored region. Revision A therefore provides these hooks:
 * Spare cells near 2 % of the cell area, with each kind (NAND2, NOR2, inverter, mux,
   scan flip-flop and tie) within 80 um of every instance, and spare scan flip-flops
   on ``clk`` leaves near the arbiter, the lanes and the registers, stitched into the
-  chains.
+  chains. A group holds one cell of each kind (the tie as one tie-low and one tie-high
+  cell) within 4.6 um of its flip-flop, 116.1 um\ :sup:`2` in all. The groups stand
+  where a cover of the placed cells puts them, never under a placement blockage, and
+  every later stage that legalizes cells holds them in place and pulls any cell that ends
+  beyond their reach back toward the nearest group.
 
 Verification
 ------------

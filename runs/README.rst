@@ -67,7 +67,8 @@ Records
   clock tree and global route.
 
 - ``anchored_placement.rst``: run G1, the strips beside the bank array closed, the other cells placed again around
-  the moved units, and the spare groups kept off blockages: placed setup met and 237 spare groups.
+  the moved units, and the spare groups kept off blockages: placed setup met and 237 spare groups; runs G2 and G3,
+  the spares' reach held through the clock tree, clock nets split to the fanout limit, and the global route.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -182,3 +182,12 @@ first pass is slower and dirtier than run D1's (42,685 in 7 min), with more shor
 3,013 against 1,264 and 742), which now carry the routes that the cuts used to send round. Neither setting is
 settled. The flow keeps 40, 30, 0 and 0 %, because a detailed route has to end; the long nets between units that
 set the global route's slack (above) need shorter wires, not more capacity.
+
+Run F3's detailed route, taken further
+--------------------------------------
+
+Run F3's detailed route was started again from its global-route database (``make detail-route`` at 14 threads) and
+left to run. Its passes ended with 56,380, 33,954, 33,108, 14,163, 10,069, 8,880 and 7,986 violations. From the
+fourth pass on, the router kept only one or two cores busy and each pass took about 40 minutes; the route was
+stopped 3 h 40 min in, during its eighth pass, with no routed database written. Run D1's route, on the earlier RTL
+with the same cuts on Metal2 and Metal3, had ended clean in 3 h 06 min.

@@ -42,3 +42,9 @@ route_detours,detail_route,,,,,56380,
 anchored_placement,spares,,,,,,
 anchored_placement,detail_place,-0.01,-0.02,-0.67,,,
 anchored_placement,detail_place,0.00,0.00,-0.67,,,1035745
+anchored_placement,post_cts,-0.16,-0.16,0.01,,,1164727
+anchored_placement,global_route,-1.89,-36.69,-0.32,0,,1184774
+anchored_placement,post_cts,-0.16,-0.16,0.06,,,1164498
+anchored_placement,global_route,-3.02,-144.63,-0.31,0,,
+anchored_placement,global_route,-2.20,-79.70,-0.31,0,,1185037
+route_detours,detail_route,,,,,7986,

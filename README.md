@@ -55,22 +55,35 @@ layer cuts that stopped most detours round the bank rows, read -0.62 ns of setup
 they face: -0.90 ns of setup and -0.59 ns of hold on its global route, with no overflow
 (run record *Global-route detours*). Its detailed route choked on Metal2 and Metal3, so run
 F3 (commit 97394dc) went back to run D1's cuts on those layers: -1.64 ns and -0.76 ns on the
-global route. Runs F2 and F3 were stopped in their detailed route's second pass; no run
-of the current RTL has been routed in detail.
+global route. Run F2 was stopped in its detailed route's second pass; run F3's detailed route
+is described under open items.
+
+Run G1 (commits 924bc8b and e68499c, run record *Anchored placement*) keeps the strips north
+and south of the bank array free of cells and places the other cells a second time once the
+loader, crossbar and bank cells stand in their areas. The lanes' logic now stays east of
+the array: placed setup is met (0.00 ns, no failing endpoint), and the spare stage needs
+237 groups in place of 270, 2.66 % of the placed cell area. After the tree it reads
+-0.16 ns of setup and +0.01 ns of hold, and on its global route -1.89 ns of setup (TNS
+-36.69 ns, against run F3's -723.26 ns) and -0.32 ns of hold, with no overflow. Runs G2 and
+G3 (commits f949643 and a1d6db3) took the same placement through a tree stage that
+keeps every cell within the spares' reach and splits clock nets to the fanout limit: the
+floorplan check passes after the tree (2.4 % spare share), and run G3's global route reads
+-2.20 ns (TNS -79.70 ns) and -0.31 ns of hold. No run of the current placement flow is
+routed in detail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed -0.264 ns (ideal clocks); after the tree +0.01 ns; global route -0.90 ns, TNS -69.46 ns with cuts of 20/10/0/0 %, and -1.64 ns, TNS -723.26 ns with the current 40/30/0/0 % | run D1, commit fb6ddab; runs F1, F2 and F3, commits 11435a2, a1cb052 and 97394dc |
-| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.07 ns after the tree; global route -0.59 ns (100 endpoints, SRAM write data of bank[8] at the slow corner), -0.76 ns with the current cuts | run D1, commit fb6ddab; runs F2 and F3, commits a1cb052 and 97394dc |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.078 ns, earliest 2.580 ns on the placement estimate | run D1, commit fb6ddab; run F2, commit a1cb052 |
+| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed 0.00 ns (ideal clocks, no failing endpoint); after the tree -0.16 ns; global route -1.89 ns, TNS -36.69 ns (the lanes' stall path into their clock-gate copies) | run D1, commit fb6ddab; run G1, commits 924bc8b and e68499c |
+| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.01 ns after the tree; global route -0.32 ns | run D1, commit fb6ddab; run G1, commits 924bc8b and e68499c |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.036 ns, earliest 2.474 ns on the placement estimate | run D1, commit fb6ddab; run G1, commit 924bc8b |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
-| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros, 74,559 instances at the global route before fill | run F2, commit a1cb052 |
+| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros, 74,051 instances at the global route before fill | run G1, commits 924bc8b and e68499c |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL | run D1, commit fb6ddab; run F1, commit 11435a2 |
-| Spare cells | near 2 %, each kind within 80 um | 270 groups, every kind within 80 um: 3.0 % of the placed cell area, 2.66 % of the cell area after the tree | run F1, commit 11435a2 |
+| Spare cells | near 2 %, each kind within 80 um | 237 groups, every kind within 80 um of every cell at placement and after the tree: 2.66 % of the placed cell area, 2.36 % after the tree, 2.32 % at the global route; at the global route 17 cells lie up to 19 um beyond the reach | runs G1 and G3, commits 924bc8b, f949643 and a1d6db3 |
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
 | Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1, commit fb6ddab |
-| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit 65efd97 |
+| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit f949643 |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1, commit fb6ddab |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
@@ -82,19 +95,20 @@ wires in red, from the clock pin at the south edge to 64 taps.
 
 - Timing is not closed on a routed design. Run D1, on the RTL before the timing change,
   signed off at -6.98 ns of setup, because the flow's wire estimate then gave about half
-  the extracted capacitance. The current RTL meets setup and hold after the clock tree on
-  the fitted placement estimate (runs F1 and F2), but run F2's global route reads
-  -0.90 ns of setup and -0.59 ns of hold. The setup misses are long nets between units and
-  the reset tree: the core reset's release to the crossbar's slot registers, the lanes'
-  bank pick, and the stall path from the bank requests through the crossbar's conflict
-  check to the lanes' clock-gate enables and the conflict counter. The hold misses are
-  SRAM write data, where a bank's clock pin arrives up to 1.1 ns after the loader's
-  registers.
-- The clock tree's latest sink is 3.078 ns on the placement estimate (run F2), above the
+  the extracted capacitance. The current RTL meets setup at placement and nearly after the
+  clock tree (run G1: 0.00 ns and -0.16 ns), but run G1's global route reads -1.89 ns of
+  setup (TNS -36.69 ns) and -0.32 ns of hold. The setup misses are the stall path: a lane's
+  request address through the crossbar's conflict compare to the enables of the lane's
+  clock-gate copies, whose clock pins arrive about 1.0 ns before the launching registers',
+  through single-strength buffers that the placement's fanout repair left on long nets
+  (run record *Anchored placement*).
+- The clock tree's latest sink is 3.034 ns on the placement estimate (run G3), above the
   3.0 ns insertion limit; run D1's extracted tree reached 4.076 ns at bank[2]'s clock pin.
 - On run F2's global route the SRAMs' tied mask and test-data pins read 0.64 ns of slew
-  against their 0.38 ns limit (shared tie cells), and two clock buffers drive 32 loads and
-  one 13, against the kit's fanout limit of 8.
+  against their 0.38 ns limit (shared tie cells). A loader clock-gate root drove 32
+  buffers against the kit's fanout limit of 8 (runs F2 and G1); the tree stage now splits
+  every clock net to the limit (run G3: none over 8 after the tree), and on run F2's route
+  antenna diodes took two clock leaves to 10 and 13 loads.
 - The ECO stage (`make eco`) repaired run D1's routed layout on its own extraction from
   -7.11 to -1.72 ns of setup and from -0.58 to +0.08 ns of hold (run E1), but its 3,097 new
   cells cost a whole new detailed route, which did not end within the session; run E1 has
@@ -104,29 +118,38 @@ wires in red, from the clock pin at the south edge to 64 taps.
   global route's layer cuts trade the detailed route against timing: with cuts of 20 and
   10 % on Metal2 and Metal3 (run F2) the detailed route's first pass left 93,977
   violations, with run D1's 40 and 30 % (run F3) 56,380 against
-  run D1's 42,685, but the global route then read -1.64 ns instead of -0.90 ns. Both
-  routes were stopped in their second pass. The flow keeps 40, 30, 0 and 0 % (run record
-  *Global-route detours*).
+  run D1's 42,685, but the global route then read -1.64 ns instead of -0.90 ns. Run F2's
+  route was stopped in its second pass. Run F3's detailed route was taken up again at 14
+  threads: its passes left 56,380, 33,954, 33,108, 14,163, 10,069, 8,880 and 7,986
+  violations, with the later passes running on one or two cores for about 40 minutes each,
+  and it was stopped after 3 h 40 min in its eighth pass. The flow keeps 40, 30, 0 and 0 %
+  (run record *Global-route detours*).
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- The instance count (74,559 at run F2's global route, before fill) is well above the
+- The instance count (74,051 at run G1's global route, before fill) is well above the
   plan's 33,000, because the lanes synthesize to about 15,000 cells each against 5,500
   planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
   slots and the revision B priority toggle. The specification corrects the planned
   size.
-- Spare cells take 3.0 % of the placed cell area and 2.66 % of the cell area after the
-  tree, against about 2 % (270 groups, run F1). A plain greedy cover of the same
-  placement needed more groups than the spare stage's cover, at the stage's reach and
-  at the full 80 um, so the reach over this placement sets the count (run records
-  *Spare cell share* and *Path shortening at placement*).
+- Spare cells take 2.66 % of the placed cell area and 2.32 % of the cell area at the
+  global route, against about 2 % (237 groups, run G1). Closing the strips beside the bank
+  array and the second placement took the count from 270; the shape of the floorplan (the
+  east region, three channels and the loader strip at a working reach of about 74 um) sets
+  it near 220 to 230 groups, where 2 % of the placed cell area allows about 178 (run
+  records *Spare cell share* and *Anchored placement*). The tree stage and the repair
+  after it now pull cells back within the reach as detailed placement does, and the check
+  passes after the tree; at run G3's global route 17 cells are beyond it, 11 of them in the
+  northwest corner of the loader strip, by up to 18.7 um. Pulling in the global-route stage
+  did not settle and cost setup (run G2), and was taken out.
 - Of the mutants drawn for commit a1cb052, the bench now catches survivors 8 and 36;
   survivor 11 (a lane's negative y overflow sign stuck at 0) has no test, because no legal
   job that was searched reaches a y numerator overflow, and survivor 99 changes no defined
   behaviour (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
-- The CI run of commit 65efd97 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  21 minutes, with 29 of 30 mutants caught; the later commits change only the
-  specification's floorplan text and the README.
+- The CI run of commit f949643 (`.ci/run` from a clean clone, empty `HOME`) passed in
+  24 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
+  covered; the later commits change the global-route stage, which CI does not run, and
+  the documents.
 
 ## Layout of the repository
 
