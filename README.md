@@ -83,7 +83,7 @@ routed in detail.
 | Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
 | Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1, commit fb6ddab |
-| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit f949643 |
+| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit b23094c |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1, commit fb6ddab |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
@@ -146,10 +146,9 @@ wires in red, from the clock pin at the south edge to 64 taps.
   job that was searched reaches a y numerator overflow, and survivor 99 changes no defined
   behaviour (run record *Surviving mutants*). The `prio` check of priority independence
   compares two runs with each other, not with model vectors.
-- The CI run of commit f949643 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  24 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
-  covered; the later commits change the global-route stage, which CI does not run, and
-  the documents.
+- The CI run of commit b23094c (`.ci/run` from a clean clone, empty `HOME`) passed in
+  19 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
+  covered; the later commits change only the README.
 
 ## Layout of the repository
 
