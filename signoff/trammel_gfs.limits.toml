@@ -66,3 +66,10 @@ output_ns = [0.0, 8.5]
 [[goal]]
 figure = "bench_lane_rate"
 min = 0.75
+
+# Outline fixed at RTL freeze: the 2,835.36 x 1,890.00 um core that 52 % starting utilization and 3:2 gave, with its
+# 12 um margin on each side (die 2,859.36 x 1,920.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5490000
+max = 5491300
