@@ -82,8 +82,9 @@ set_output_delay {*}$lite_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Reset ports
 # Each reset port is sampled, on assertion and on release, by the first stage of a three-stage synchronizer in its
-# own domain, so the ports are bounded by a maximum delay to that stage and carry no hold check.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$lite_clock 0.0 [get_ports lite_rst_n]
+# own domain, so the ports are bounded by a maximum delay to that stage and carry no hold check. The bound counts
+# from the port, since the registers' clock arrival is no part of a path into a synchronizer.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock lite_clk 0.0 [get_ports lite_rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n lite_rst_n}]
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

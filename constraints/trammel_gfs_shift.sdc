@@ -71,7 +71,7 @@ set_output_delay {*}$lite_clock -min 0.0 $lite_outputs
 # Reset ports
 # test_mode passes each reset port straight to its domain's clear pins, which the tester holds through whole shift
 # cycles, so the ports are bounded by half a period to those pins and carry no hold check.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$lite_clock 0.0 [get_ports lite_rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock lite_clk 0.0 [get_ports lite_rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n lite_rst_n}]
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -10,8 +10,49 @@ proc repair_antennas_kept {args} {
       lappend kept $net
     }
   }
+  # The repair legalizes the cells beside its diodes; the spare groups stay where the spare stage put them.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   repair_antennas {*}$args
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   foreach net $kept {
     $net setDoNotTouch 1
+  }
+  remove_clock_diodes
+}
+
+# No diodes on clock nets
+# A diode adds a load to a clock net: in run F2 the diodes took two clock leaves to 10 and 13 loads, past the kit's
+# fanout limit of 8, and each adds capacitance and delay to its leaf. The repair's layer jumps serve clock nets;
+# a diode that the repair puts on one is taken out again, and a clock net that still breaks the rule is named,
+# so that check_antennas and the sign-off report it.
+proc remove_clock_diodes {} {
+  set removed 0
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::env(ANTENNA_CELL)} {
+        odb::dbInst_destroy $inst
+        incr removed
+        if {[lsearch -exact $nets [$net getName]] < 0} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  puts "antennas: $removed diodes taken off [llength $nets] clock nets"
+  foreach name $nets {
+    puts "antennas: clock net $name keeps its antenna ratio without a diode"
   }
 }

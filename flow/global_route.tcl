@@ -69,10 +69,26 @@ legalize_holding_spares
 reroute_changed
 
 # Repair antennas
-# The diodes load their nets, so slew and capacitance are repaired once more after them.
+# The diodes load their nets and can take a driver past the fanout limit, so slew, capacitance and fanout are
+# repaired once more after them, and setup again after that: in run G3 the fanout repair after the diodes put
+# single-strength buffers on the stall path's nets and took the slack from -0.31 to -2.20 ns with no timing repair
+# after it. Antenna repair straight after a parasitics estimate stopped on EST-0104, so it follows the timing
+# repair and its incremental route.
 repair_antennas_kept $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 repair_nets
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+legalize_holding_spares
+reroute_changed
+
+# Pull the last stray cells into the spares' reach
+# The repairs' buffers land where their nets need them, and in run H1 a few cells stood up to 10 um beyond the reach
+# of some kind (repair buffers, loader cells in the strip's northwest corner). Only those cells move, by a few
+# micrometres, and their nets are routed again.
+global_route -start_incremental
+pull_into_spare_reach global_route
+reroute_changed
 check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
 global_connect
 

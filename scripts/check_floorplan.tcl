@@ -169,7 +169,7 @@ proc driver_through_buffers {net {gates 0}} {
     set master [[$inst getMaster] getName]
     if {$gates && [string match sg13g2_slgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [$inst getName]
@@ -185,7 +185,9 @@ proc sinks_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    # Hold repair puts delay cells on the shift paths, which pass the chain on like buffers
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       lappend sinks {*}[sinks_through_buffers [[$inst findITerm X] getNet]]
     } else {
       lappend sinks [list [[$iterm getMTerm] getName] $inst]
