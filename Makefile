@@ -24,7 +24,8 @@ FLOORPLAN_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIB SRAM_SLOW_LIBS CORE_U
   MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL THREADS
 PDN_SETTINGS := SRAMS RAIL_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET TOP_STRAP_WIDTH \
   TOP_STRAP_PITCH TOP_STRAP_OFFSET THREADS
-GLOBAL_PLACE_SETTINGS := LOADER_CELLS CROSSBAR_CELLS CHANNEL_BUFFER CROSSBAR_COLUMN BANK_CHANNEL MACRO_HALO SCAN_FLOP_MAP PLACE_DENSITY \
+GLOBAL_PLACE_SETTINGS := LOADER_CELLS CROSSBAR_CELLS CHANNEL_BUFFER MACRO_TIE_LOADS RESET_TREE_MIN_LOADS \
+  RESET_TREE_LEAF_BUFFER RESET_TREE_BUFFER RESET_TREE_ROOT_BUFFER CLOCK_FANOUT_LIMIT CROSSBAR_COLUMN BANK_CHANNEL MACRO_HALO SCAN_FLOP_MAP PLACE_DENSITY \
   KEEP_NETS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE SLEW_MARGIN \
   CAP_MARGIN THREADS
 SPARES_SETTINGS := SPARE_REACH SPARE_LIMIT SCAN_CHAINS LITE_CHAINS SYNC_FIRST_STAGE THREADS
@@ -65,7 +66,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture clock-picture congestion cts post-cts global-route detail-route eco final signoff \
-  skew scan power-sources ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+  skew scan power-sources drc-map ci ci-flow check-constraints check-floorplan early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -105,7 +106,7 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.digest
 
 # Scan replacement and global placement
 $(STAMPS)/global_place.digest: $(FLOW_DIR)/pdn.odb FORCE
-	$(call digest,flow/global_place.tcl flow/wire_rc.tcl $(FUNC_SDC) $(FLOW_DIR)/pdn.odb,$(GLOBAL_PLACE_SETTINGS))
+	$(call digest,flow/global_place.tcl flow/reset_tree.tcl flow/halve_loads.tcl flow/wire_rc.tcl $(FUNC_SDC) $(FLOW_DIR)/pdn.odb,$(GLOBAL_PLACE_SETTINGS))
 
 $(FLOW_DIR)/global_place.odb: $(STAMPS)/global_place.digest
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -126,7 +127,7 @@ $(FLOW_DIR)/placed.odb: $(STAMPS)/detail_place.digest
 
 # Clock tree
 $(STAMPS)/cts.digest: $(FLOW_DIR)/placed.odb FORCE
-	$(call digest,flow/cts.tcl flow/wire_rc.tcl flow/spare_reach.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(CTS_SETTINGS))
+	$(call digest,flow/cts.tcl flow/halve_loads.tcl flow/wire_rc.tcl flow/spare_reach.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_DIR)/placed.odb,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts.digest
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -184,7 +185,7 @@ $(FLOW_DIR)/reports/placed_timing.txt: $(STAMPS)/report.digest
 # Placement picture
 # The image is drawn without a display, by the offscreen Qt platform.
 $(STAMPS)/picture.digest: $(FLOW_DIR)/placed.odb FORCE
-	$(call digest,flow/picture.tcl $(FLOW_DIR)/placed.odb,$(PICTURE_SETTINGS))
+	$(call digest,flow/picture.tcl flow/boxes.tcl $(FLOW_DIR)/placed.odb,$(PICTURE_SETTINGS))
 
 $(FLOW_DIR)/reports/placement.png: $(STAMPS)/picture.digest
 	$(call run,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
@@ -212,6 +213,11 @@ skew:
 	$(call run,clock_skew,$(OPENROAD) scripts/clock_skew.tcl)
 
 # Picture of the clock tree of CHECK_DB
+# Routing-violation map of a detailed route (CHECK_DB, DRC_REPORT)
+drc-map:
+	$(call run,drc_map,QT_QPA_PLATFORM=offscreen CHECK_DB=$(or $(CHECK_DB_ROUTED),$(FLOW_DIR)/detail_route.odb) \
+	  DRC_REPORT=$(or $(DRC_REPORT),$(FLOW_DIR)/reports/detail_route_drc.rpt) $(OPENROAD) flow/drc_map.tcl)
+
 clock-picture:
 	$(call run,clock_picture,$(OPENROAD) flow/clock_picture.tcl)
 

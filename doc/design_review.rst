@@ -1,9 +1,10 @@
 Design review
 =============
 
-The findings below come from two readings of the plan against the requirements, the
-first before design work (R1 to R11) and the second after the trial netlist (S1 to
-S4). Each gives a failing case, the fix that is now in the specification, and the
+The findings below come from three readings against the requirements: of the plan
+before design work (R1 to R11), of the plan after the trial netlist (S1 to S4), and
+of the reset trees that replaced the repair's buffering of the reset nets during
+closure (C1 and C2). Each gives a failing case, the fix that is now in the specification, and the
 test or run that covers it. "Bench run" names a run of the top-level testbench by its ``+test``
 argument. The last column gives the stage of the project by which the cover must
 exist: the trial netlist (placed full-size design) or the first full pass (routed
@@ -172,4 +173,22 @@ design with sign-off in every mode).
      - The interface allows 0.2 ns of port skew either way, and both SDCs add it to
        the setup and hold uncertainty between the two clocks.
      - Sign-off setup and hold between the clocks in ``func`` (first full pass).
-
+   * - C1
+     - The reset tree filled every leaf to the fanout limit of 8, and a spare
+       flip-flop joins only a leaf below it. Of the spare flip-flops in the bank
+       channels, 64 then took a leaf in another channel, up to 1,428 um away across
+       two bank rows.
+     - medium
+     - Leaves take at most 7 loads, so each keeps one place for the spare flip-flop
+       nearby.
+     - Run P1's placement (run record *Reset trees and tie cells*): every spare
+       flip-flop is on a tree leaf, at most 178 um from its buffer.
+   * - C2
+     - Halving at the median count grouped one bank register beside the array with
+       five loader flip-flops 1,670 um away, and the leaf net crossed the bank
+       array.
+     - medium
+     - The reset trees halve at the middle of the loads' box, and fall back to the
+       median only where the middle leaves one side empty.
+     - Run P1's placement (run record *Reset trees and tie cells*): the longest leaf
+       net spans 254 um (half-perimeter).

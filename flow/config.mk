@@ -48,6 +48,13 @@ export LOADER_STRIP := 200
 export LOADER_CELLS := u_loader.*
 export CROSSBAR_CELLS := u_fetch.*
 export CHANNEL_BUFFER := sg13g2_buf_4
+# Most tied SRAM pins one tie cell drives, each macro with tie cells of its own
+export MACRO_TIE_LOADS := 4
+# Reset trees: each net over RESET_TREE_MIN_LOADS clear pins gets a tree within the fanout limit
+export RESET_TREE_MIN_LOADS := 64
+export RESET_TREE_LEAF_BUFFER := sg13g2_buf_4
+export RESET_TREE_BUFFER := sg13g2_buf_8
+export RESET_TREE_ROOT_BUFFER := sg13g2_buf_16
 export BANK_CHANNEL := 170
 export BANK_COLUMN_GAP := 90
 export BANK_PAIR_GAP := 24

@@ -31,19 +31,7 @@ repair_clock_nets
 # buffers, against the kit's fanout limit of 8. The loads of such a net are halved along the longer side of their
 # box until each part is within the limit, and each part gets a buffer of the driver's cell at its centre; the
 # balancing below then evens out the added level.
-proc halve_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [halve_loads [lrange $sorted $half end] $limit]]
-}
+source flow/halve_loads.tcl
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]

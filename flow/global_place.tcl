@@ -191,6 +191,13 @@ proc clock_net {net} {
   return 0
 }
 
+# Plan the reset trees (flow/reset_tree.tcl)
+source flow/reset_tree.tcl
+set trees [reset_tree::build_all $::env(RESET_TREE_MIN_LOADS) $::env(CLOCK_FANOUT_LIMIT) \
+  $::env(RESET_TREE_LEAF_BUFFER) $::env(RESET_TREE_BUFFER) $::env(RESET_TREE_ROOT_BUFFER)]
+global_connect
+puts "global_place: $trees reset trees planned"
+
 # Give each channel its own branch of a shared net
 # A net that reaches banks or bank cells in several channels, such as the loader's write data, would climb
 # straight over the bank rows between them. A buffer at the channel's end on the driver's side takes that
@@ -245,7 +252,9 @@ puts "global_place: $split channel branch buffers added"
 
 # Split the tie nets
 # Each tie cell keeps at most 8 nearby loads, sorted along 50 um bands, so the nets stay short and within the
-# kit's fanout limit.
+# kit's fanout limit. The SRAMs' tied mask and test pins get tie cells of their own macro, each at the middle of
+# at most MACRO_TIE_LOADS neighbouring pins on the macro's edge: with 8 pins shared across the 50 um bands, run G3
+# read 0.68 ns of slew at bank[10] A_BIST_DIN[0] against the pin's 0.38 ns.
 set band [expr {50 * [$block getDefUnits]}]
 set added 0
 foreach inst [$block getInsts] {
@@ -260,18 +269,35 @@ foreach inst [$block getInsts] {
   }
   set net [$output getNet]
   set loads {}
+  set macro_loads [dict create]
   foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lassign [load_point $iterm] x y
-      set row [expr {$y / $band}]
-      lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $iterm $x $y]
+    if {$iterm eq $output} {
+      continue
     }
+    lassign [load_point $iterm] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macro_loads [[$iterm getInst] getName] [list 0 $x $iterm $x $y]
+      continue
+    }
+    set row [expr {$y / $band}]
+    lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $iterm $x $y]
   }
+  set groups {}
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
+    lappend groups [lrange $loads $first [expr {$first + 7}]]
+  }
+  set size $::env(MACRO_TIE_LOADS)
+  dict for {macro members} $macro_loads {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      lappend groups [lrange $members $first [expr {$first + $size - 1}]]
+    }
+  }
+  set first 1
+  foreach group $groups {
     set tie $inst
-    if {$first > 0} {
+    if {!$first} {
       set tie [odb::dbInst_create $block $master "tie_split_$added"]
       set tie_net [odb::dbNet_create $block "tie_split_net_$added"]
       [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
@@ -281,6 +307,7 @@ foreach inst [$block getInsts] {
       }
       incr added
     }
+    set first 0
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 4}]] / [llength $group]}]
     $tie setLocation $x $y

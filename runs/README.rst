@@ -23,6 +23,7 @@ hold_ns    worst hold slack, same conditions; before the clock tree it only show
 overflow   global-route overflow, where a global route was run
 drc        router violations of a detailed route, or of its first pass where the route was stopped
 area_um2   standard-cell area; for synthesis the Liberty area, after placement the placed area without macros
+minutes    wall-clock time of the row's stage, at the thread count that its record names
 ========== ================================================================================================
 
 Timing before the clock tree is an estimate: clocks are ideal, wires are estimated from placement, and the SRAM
@@ -69,6 +70,9 @@ Records
 - ``anchored_placement.rst``: run G1, the strips beside the bank array closed, the other cells placed again around
   the moved units, and the spare groups kept off blockages: placed setup met and 237 spare groups; runs G2 and G3,
   the spares' reach held through the clock tree, clock nets split to the fanout limit, and the global route.
+- ``route_repair_order.rst``: run H1, setup repaired again after the antenna repair at the global route, and the
+  reset ports' budget counted from the port.
+- ``reset_trees.rst``: run P1, planned reset trees and each macro's own tie cells, to the global route.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

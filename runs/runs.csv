@@ -1,50 +1,56 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-walk_order_sweep,model,,,,,,
-synth_first,synth,,,,,,846973
-place_slew,detail_place,-9.29,,,,,
-place_repair,detail_place,-3.42,-651.5,-0.71,,,
-place_repair,detail_place,-0.83,-2.53,-0.72,,,912922
-spares_reach,detail_place,,,,,,
-check_floorplan_fault,detail_place,,,,,,
-early_sdc,spares,,,,,,
-ci_time,spares,,,,,,
-place_interpolation,detail_place,-0.001,-0.001,-0.71,,,
-gatesim_synth,synth,,,,,,
-congestion_channels,global_route_estimate,-0.83,-2.53,-0.72,21718,,912922
-congestion_channels,global_route_estimate,-0.001,-0.001,-0.71,21604,,921016
-synth_units,synth,,,,,,
-channel_congestion,global_route_estimate,-0.12,-0.54,,24063,,
-channel_congestion,global_route_estimate,-0.42,-1.41,,8443,,
-channel_congestion,global_route_estimate,-0.004,-0.004,,3120,,
-cts_trunk,cts,,,,,,
-post_cts,post_cts,0.02,0.00,0.07,,,
-channel_congestion,global_route,0.02,0.00,0.07,5678,,
-channel_congestion,global_route_estimate,-0.20,-0.36,,1680,,
-post_cts,post_cts,-0.03,-0.09,0.04,,,
-channel_congestion,global_route,-0.03,-0.09,0.04,5528,,
-loader_band,global_route,-0.13,-0.84,0.04,18174,,
-loader_band,global_route,-0.10,-0.10,0.06,15454,,
-route_capacity,global_route,-1.23,-74.83,-0.41,0,,
-first_signoff,signoff,-6.754,-2019,-0.693,0,0,
-clock_htree,cts,,,,,,
-clean_signoff,post_cts,-0.22,-1.03,0.08,,,
-clean_signoff,global_route,-0.68,-5.41,-0.41,0,,
-clean_signoff,signoff,-6.981,-1516,-0.545,0,0,
-wire_estimate,post_cts,-1.73,-103.47,0.08,,,1127862
-wire_estimate,global_route,-4.84,-886.35,-0.81,4,,
-path_shortening,detail_place,-0.26,-0.27,-0.67,,,1042547
-path_shortening,post_cts,0.03,0.00,0.07,,,1180374
-route_detours,global_route,-0.62,-28.56,-1.05,0,,
-route_detours,global_route,-0.90,-69.46,-0.59,0,,
-route_detours,detail_route,,,,,93977,
-route_detours,global_route,-1.64,-723.26,-0.76,0,,
-route_detours,detail_route,,,,,56380,
-anchored_placement,spares,,,,,,
-anchored_placement,detail_place,-0.01,-0.02,-0.67,,,
-anchored_placement,detail_place,0.00,0.00,-0.67,,,1035745
-anchored_placement,post_cts,-0.16,-0.16,0.01,,,1164727
-anchored_placement,global_route,-1.89,-36.69,-0.32,0,,1184774
-anchored_placement,post_cts,-0.16,-0.16,0.06,,,1164498
-anchored_placement,global_route,-3.02,-144.63,-0.31,0,,
-anchored_placement,global_route,-2.20,-79.70,-0.31,0,,1185037
-route_detours,detail_route,,,,,7986,
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,minutes
+walk_order_sweep,model,,,,,,,
+synth_first,synth,,,,,,846973,
+place_slew,detail_place,-9.29,,,,,,
+place_repair,detail_place,-3.42,-651.5,-0.71,,,,
+place_repair,detail_place,-0.83,-2.53,-0.72,,,912922,
+spares_reach,detail_place,,,,,,,
+check_floorplan_fault,detail_place,,,,,,,
+early_sdc,spares,,,,,,,
+ci_time,spares,,,,,,,
+place_interpolation,detail_place,-0.001,-0.001,-0.71,,,,
+gatesim_synth,synth,,,,,,,
+congestion_channels,global_route_estimate,-0.83,-2.53,-0.72,21718,,912922,
+congestion_channels,global_route_estimate,-0.001,-0.001,-0.71,21604,,921016,
+synth_units,synth,,,,,,,
+channel_congestion,global_route_estimate,-0.12,-0.54,,24063,,,
+channel_congestion,global_route_estimate,-0.42,-1.41,,8443,,,
+channel_congestion,global_route_estimate,-0.004,-0.004,,3120,,,
+cts_trunk,cts,,,,,,,
+post_cts,post_cts,0.02,0.00,0.07,,,,
+channel_congestion,global_route,0.02,0.00,0.07,5678,,,
+channel_congestion,global_route_estimate,-0.20,-0.36,,1680,,,
+post_cts,post_cts,-0.03,-0.09,0.04,,,,
+channel_congestion,global_route,-0.03,-0.09,0.04,5528,,,
+loader_band,global_route,-0.13,-0.84,0.04,18174,,,
+loader_band,global_route,-0.10,-0.10,0.06,15454,,,
+route_capacity,global_route,-1.23,-74.83,-0.41,0,,,
+first_signoff,signoff,-6.754,-2019,-0.693,0,0,,
+clock_htree,cts,,,,,,,
+clean_signoff,post_cts,-0.22,-1.03,0.08,,,,
+clean_signoff,global_route,-0.68,-5.41,-0.41,0,,,
+clean_signoff,signoff,-6.981,-1516,-0.545,0,0,,
+wire_estimate,post_cts,-1.73,-103.47,0.08,,,1127862,
+wire_estimate,global_route,-4.84,-886.35,-0.81,4,,,
+path_shortening,detail_place,-0.26,-0.27,-0.67,,,1042547,
+path_shortening,post_cts,0.03,0.00,0.07,,,1180374,
+route_detours,global_route,-0.62,-28.56,-1.05,0,,,
+route_detours,global_route,-0.90,-69.46,-0.59,0,,,
+route_detours,detail_route,,,,,93977,,
+route_detours,global_route,-1.64,-723.26,-0.76,0,,,
+route_detours,detail_route,,,,,56380,,
+anchored_placement,spares,,,,,,,
+anchored_placement,detail_place,-0.01,-0.02,-0.67,,,,
+anchored_placement,detail_place,0.00,0.00,-0.67,,,1035745,
+anchored_placement,post_cts,-0.16,-0.16,0.01,,,1164727,
+anchored_placement,global_route,-1.89,-36.69,-0.32,0,,1184774,
+anchored_placement,post_cts,-0.16,-0.16,0.06,,,1164498,
+anchored_placement,global_route,-3.02,-144.63,-0.31,0,,,
+anchored_placement,global_route,-2.20,-79.70,-0.31,0,,1185037,
+route_detours,detail_route,,,,,7986,,
+route_repair_order,global_route,-0.33,-0.41,-0.21,0,,,11
+route_repair_order,global_route,-0.05,-0.08,-0.21,0,,,
+reset_trees,detail_place,-0.00,-0.01,-0.64,,,1058285,
+reset_trees,cts,,,,,,,17
+reset_trees,post_cts,-0.02,-0.03,0.06,,,,3
+reset_trees,global_route,-0.03,-0.05,-0.18,0,,1201004,11
