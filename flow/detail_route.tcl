@@ -13,7 +13,8 @@ check_placement -verbose
 
 # Route
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
-detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt \
+# Each pass writes its violations, so that the first pass's map (make drc-map) can be read while the route runs.
+detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
 # Repair the antennas that the route made

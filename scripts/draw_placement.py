@@ -23,19 +23,29 @@ OTHER_COLOR = (120, 120, 120)
 MACRO_COLOR = (70, 80, 100)
 BACKGROUND = (15, 15, 20)
 
-# Clock-tree picture: the tree's own cells and wires by part
-CLOCK_COLORS = {
+# Clock-tree picture: the tree's own cells and wires by part. Routing-violation map: cells dimmed, each violation
+# coloured by its layer.
+PART_COLORS = {
     "clock_cell": (60, 60, 66),
     "clock_trunk": (255, 70, 60),
     "clock_builder": (240, 200, 40),
     "clock_balance": (60, 220, 230),
     "clock_gate": (230, 90, 230),
+    "drc_cell": (45, 45, 50),
+    "drc_Metal1": (255, 255, 255),
+    "drc_Metal2": (255, 60, 60),
+    "drc_Metal3": (60, 230, 60),
+    "drc_Metal4": (70, 140, 255),
+    "drc_Metal5": (255, 220, 40),
+    "drc_TopMetal1": (255, 120, 255),
 }
 
 
 def color_of(unit):
-    if unit in CLOCK_COLORS:
-        return CLOCK_COLORS[unit]
+    if unit in PART_COLORS:
+        return PART_COLORS[unit]
+    if unit.startswith("drc_"):
+        return (255, 140, 0)
     if unit.startswith("bank["):
         return BANK_COLOR
     if unit.startswith("spare"):
@@ -57,10 +67,7 @@ def write_png(path, image):
                   + chunk(b"IEND", b""))
 
 
-def main():
-    boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    with open(boxes_path) as boxes:
-        lines = [line.split() for line in boxes]
+def draw(lines, png_path, width):
     _, x_min, y_min, x_max, y_max, _ = lines[0]
     x_min, y_min, x_max, y_max = (int(value) for value in (x_min, y_min, x_max, y_max))
     scale = width / (x_max - x_min)
@@ -94,6 +101,12 @@ def main():
 
     write_png(png_path, image)
     print(f"draw_placement: {len(lines) - 1} instances drawn, {width} x {height} px")
+
+
+def main():
+    boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    with open(boxes_path) as boxes:
+        draw([line.split() for line in boxes], png_path, width)
 
 
 if __name__ == "__main__":
