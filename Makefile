@@ -250,3 +250,56 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Revision B
+# Revision B's RTL, testbench and model changes are patches in eco/ on the frozen sources. They are applied to a
+# copy in ECO_DIR, so that rtl/, tb/ and model/ go on building revision A exactly.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+DESIGN_JSON_B := designs/trammel_gfs_b.json
+CONFIG_B := signoff/trammel_gfs_b.toml
+FROZEN_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py scripts/*)
+
+.PHONY: eco-sources bench-b cases-b sweep-b synth-b gates-b ci-b
+
+eco-sources: $(ECO_DIR)/sources.stamp
+
+$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(DESIGN_JSON_B) $(FROZEN_SOURCES)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model scripts $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_DIR) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	ln -s $(CURDIR)/tests $(ECO_DIR)/tests
+	sed 's|build/eco/||g' $(DESIGN_JSON_B) > $(ECO_DIR)/design.json
+	touch $@
+
+# Testbench runs of revision B, all or those named in RUNS
+bench-b: $(ECO_DIR)/sources.stamp
+	$(ECO_DIR)/scripts/bench.sh $(RUNS)
+
+# Case vectors of revision B, written by the patched model into tests/cases
+cases-b: $(ECO_DIR)/sources.stamp
+	cd $(ECO_DIR) && python3 model/write_cases.py --revision b --out $(CURDIR)/tests/cases
+
+# Walk order sweep of the chosen order under alternating priority
+sweep-b: $(ECO_DIR)/sources.stamp
+	cd $(ECO_DIR) && python3 model/sweep.py --orders row --rules toggle --workers 2 --csv $(CURDIR)/build/sweep_b.csv
+
+# Synthesis of the patched RTL for files.synth of revision B
+synth-b: $(ECO_DIR)/sources.stamp
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(DESIGN_JSON_B) FLOW_DIR=build/flow_b
+
+# Gates of each change, mapped onto the NAND2, NOR2 and inverter spares
+gates-b:
+	mkdir -p build/gates
+	for change in toggle_change outside_change; do \
+	  $(YOSYS) -q -p "read_verilog eco/spare_logic.v; synth -top $$change -flatten; abc -g NAND,NOR; opt_clean; \
+	    tee -q -o build/gates/$$change.txt stat" || exit 1; \
+	  echo "eco: $$change:$$(grep -E '[$$]_(NAND|NOR|NOT)_' build/gates/$$change.txt | tr -s ' ' | tr '\n' ' ')"; \
+	done
+
+ci-b: $(ECO_DIR)/sources.stamp
+	$(SIGNOFF) run $(CONFIG_B) --only lock,design,bench,coverage,mutants -j 12

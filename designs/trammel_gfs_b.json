@@ -1,0 +1,57 @@
+{
+  "top": "trammel_gfs",
+  "files": [
+    "build/eco/rtl/tg_reset_sync.sv",
+    "build/eco/rtl/tg_clock_gate.sv",
+    "build/eco/rtl/tg_sram_512x64.sv",
+    "build/eco/rtl/tg_sram_256x16.sv",
+    "build/eco/rtl/tg_sram_256x32.sv",
+    "build/eco/rtl/tg_sram_64x64.sv",
+    "build/eco/rtl/tg_bank.sv",
+    "build/eco/rtl/tg_loader.sv",
+    "build/eco/rtl/tg_fetch.sv",
+    "build/eco/rtl/tg_lane_walker.sv",
+    "build/eco/rtl/tg_lane_project.sv",
+    "build/eco/rtl/tg_lane.sv",
+    "build/eco/rtl/tg_edge.sv",
+    "build/eco/rtl/tg_divider.sv",
+    "build/eco/rtl/tg_solver_multiplier.sv",
+    "build/eco/rtl/tg_solver_mac.sv",
+    "build/eco/rtl/tg_job_control.sv",
+    "build/eco/rtl/tg_solver.sv",
+    "build/eco/rtl/tg_outpack.sv",
+    "build/eco/rtl/tg_regs.sv",
+    "build/eco/rtl/trammel_gfs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "lite_clk", "period_ns": 17.02, "target_ns": 17.02}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lite_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "trammel_gfs_tb",
+    "files": ["build/eco/tb/trammel_gfs_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=refine", "+test=edges", "+test=degenerate", "+test=backpressure",
+                 "+test=registers", "+test=settings", "+test=reset_core", "+test=reset_lite", "+test=reset_min",
+                 "+test=prio", "+test=rect"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/model/job.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/trammel_gfs_func.sdc"]},
+  "goal": {"figure": "bench_lane_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
