@@ -486,6 +486,86 @@ The resets must be applied with the clocks running. In ``test_mode`` each port
 drives its domain's clear directly and no value is held, so scan controls every
 flip-flop.
 
+Revision B
+----------
+
+Revision B has the ports, registers and job sequence of revision A, with two
+changes: bank conflicts alternate between the lanes, and ``STATUS.OUTSIDE`` records
+module centers outside the stored region. Everything above holds for both revisions
+except where this section says otherwise. Module bits and the fitted homography are
+the same in both revisions. ``CONFLICTS``, ``WALK_CYCLES`` and the length of a job can
+differ, because the conflicts fall differently.
+
+Alternating priority
+~~~~~~~~~~~~~~~~~~~~
+
+A one-bit priority toggle ``T`` in the core domain decides conflicts together with
+``CTRL.PRIO``. In a conflict cycle, lane ``CTRL.PRIO`` XOR ``T`` gets all its banks
+and the other lane holds and asks again in the next cycle, as in revision A. ``T``
+inverts at the end of every conflict cycle, so consecutive conflicts go to the two
+lanes in turn. Conflicts of the refinement rounds invert ``T`` as well, although
+``CONFLICTS`` counts only those of the grid walk. ``T`` is not cleared between jobs,
+so the lane that wins the first conflict of a walk depends on every conflict since
+the last core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Toggle ``T``
+   * - ``rst_n`` (alone or with ``lite_rst_n``)
+     - Cleared to 0 with the other core flip-flops. The first conflict after it goes
+       to lane ``CTRL.PRIO``.
+   * - ``lite_rst_n`` alone
+     - Kept, and it goes on inverting on conflicts during the reset. ``CTRL.PRIO``
+       returns to 0 once the core has seen the release, so from then on a conflict
+       goes to lane ``T``.
+   * - Conflict cycle
+     - Inverted at the end of the cycle.
+   * - Any other cycle, including window waits and back-pressure
+     - Kept.
+
+``CTRL.PRIO`` therefore selects which lane wins the first conflict after a core
+reset. Writing it while a job runs swaps the winner of every later conflict, two
+``clk`` cycles after the write response at the latest.
+
+STATUS.OUTSIDE
+~~~~~~~~~~~~~~
+
+``STATUS.OUTSIDE`` (bit 5, W1C) is set when a lane computes a grid-walk module center
+with x < 0, x >= 256, y < 0 or y >= 192 pixels, the same test that makes the
+module read 0. Samples of the refinement rounds never set it. A lane flags such a
+center in stage 9 of its pipeline, 8 cycles after the grid index is registered in
+stage 0 when the lane is not held, so the bit is set before the module's beat leaves.
+It stays set until software writes 1 to it. ``IRQ_EN`` bit 5 enables it onto ``irq``. In
+revision A nothing sets it and it reads 0.
+
+The flag crosses to the ``lite_clk`` domain like the other core events. The flags of
+both lanes are combined, stretched in the core to two ``clk`` cycles, and sampled by
+exactly one ``lite_clk`` edge into the sticky bit, which lives in the ``lite_clk``
+domain. The bit is set at the ``lite_clk`` edge that comes one or two ``clk`` cycles
+after the end of the cycle in which the lane flags the center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write of 1 to ``STATUS.OUTSIDE`` in the ``lite_clk`` cycle in which a center
+       sets it
+     - The set wins and the bit stays 1.
+   * - Write of 1 one ``lite_clk`` cycle before that set
+     - The bit is cleared and then set again.
+   * - Write of 0, or of 1 to other ``STATUS`` bits
+     - The bit is kept.
+   * - ``lite_rst_n``
+     - Clears the bit with the other ``STATUS`` bits. A center flagged after the
+       release sets it again.
+   * - ``rst_n`` alone
+     - The bit is kept. A flag that is being stretched when either reset asserts is
+       lost, as for every core event, and no flag reaches the bit while the core is
+       held in reset.
+
 Integration
 -----------
 

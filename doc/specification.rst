@@ -580,6 +580,153 @@ stored region. Revision A therefore provides these hooks:
   every later stage that legalizes cells holds them in place and pulls any cell that ends
   beyond their reach back toward the nearest group.
 
+Revision B
+----------
+
+Revision B makes the two changes of the hooks above and nothing else. What you see of
+them at the ports and registers is given under Revision B in the *Trammel-GFS
+interface* document. The RTL of revision A stays frozen in rtl/, so that the build
+still gives revision A exactly. Revision B's RTL, testbench and model changes are
+patches in eco/, and ``make eco-sources`` applies them to a copy in the build folder.
+``make bench-b`` runs revision B's testbench there, and ``make synth-b`` synthesizes
+its RTL.
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - RTL
+     - Spare cells
+   * - Priority toggle
+     - ``tg_fetch`` gains the flip-flop ``prio_toggle``, reset to 0 by the core
+       reset, which inverts in every cycle with ``conflict`` high. The arbiter ranks
+       the lanes from ``prio`` XOR ``prio_toggle`` instead of from ``prio``.
+     - 1 scan flip-flop and 8 gates
+   * - ``STATUS.OUTSIDE``
+     - ``tg_lane`` brings its kept ``outside`` net out as a port, and the top level
+       passes the OR of both lanes to ``tg_regs`` as core event 5. Event 5 is then
+       stretched and sampled like the other core events, and ``STATUS`` reads all of
+       bits 6 to 1.
+     - 2 scan flip-flops (``event_delayed[5]`` and ``event_stretched[5]``) and
+       12 gates
+
+The gate counts come from the logic of each change written over the nets that
+revision A's netlist already has and mapped by Yosys and ABC onto NAND2, NOR2 and
+inverters alone (``make gates-b``). A MUX2 spare can stand in for some of them: the
+toggle needs only one inverter and two MUX2 cells that way. A full resynthesis of the
+patched RTL is no measure of a change, because ABC then restructures whole units. It
+gave 56,250 cells against revision A's 56,488, with ``tg_fetch`` at one flip-flop and
+28 other cells more, ``tg_regs`` at two flip-flops and 36 more, and the two lanes,
+whose logic did not change, at 155 and 220 fewer (run record *Revision B bench*).
+
+The sticky bit itself needs no new flip-flop. In revision A's synthesized netlist the
+register ``status[5]`` of ``tg_regs`` survives, because its next state holds its own
+value and takes the write-one-to-clear, and its term of ``irq`` is there as well (run
+record *Revision B bench*).
+Revision B only adds the event to its next state and its bit to the read path of
+``STATUS``. This matters because every spare flip-flop sits on a ``clk`` leaf and
+takes the core reset, so revision B can add no flip-flop in the ``lite_clk`` domain.
+The two event flip-flops are in the core domain like the other event stretchers.
+
+The OR of the two ``outside`` nets is best placed by the lanes, so that one net
+crosses to the spare flip-flops next to the registers at the southwest corner. That
+path starts at the stage 8 registers and has a whole ``clk`` cycle, and it has not
+been timed yet.
+
+Lane rate under alternating priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B keeps the row interleave and the four-row window of revision A, because a
+metal-only change can alter neither. On the workload geometry the walk has no
+conflict under either rule, and revision B's bench run ``workload`` measures a lane
+rate of 1.0000 (512 modules of each lane in 512 cycles, run record *Revision B
+bench*), the same as revision A.
+
+The walk order sweep run with alternating priority alone puts 5,577 of its 20,372
+geometries below 0.75 (27.4 %), against 6,541 under either rule for the limits of the
+interleave above (run record *Revision B bench*). Its worst case is 0.530, a 14 x 14
+grid at 8.8 px and 25.25 degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Share of its swept geometries
+     - Worst lane rate
+     - Where
+   * - 10 x 10
+     - 66 %
+     - 0.549
+     - pitch 11 to 18 px
+   * - 12 x 12
+     - 37 %
+     - 0.567
+     - pitch 9.25 to 15 px
+   * - 14 x 14
+     - 30 %
+     - 0.530
+     - pitch 8.5 to 13 px
+   * - 16 x 16
+     - 13 %
+     - 0.598
+     - 8 to 8.9 px at 19 to 31 degrees, 8.5 to 8.65 px at 17 degrees, 8.6 to 9.5 px
+       at 11 to 14 degrees
+   * - 18 x 18
+     - 0.2 %
+     - 0.740
+     - 7.5 px at 20 degrees, 8 px at 18 degrees
+   * - 22 x 22
+     - 0.5 %
+     - 0.733
+     - 8 px at 1 degree
+
+Grids of 20 modules and of 24 or more pass everywhere. Note that the sweep's cycle
+model is not exact. On six of the bench cases its lane rates differ by up to 0.025
+either way from those of the cycle-exact model that the testbench checks, so the
+shares above are estimates.
+
+Verification of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model gains a cycle model of the lanes' issue, the arbiter and the
+reorder window (model/arbiter.py in the patched model), with the priority rule as an
+option: ``fixed`` for revision A and ``alternating`` for revision B. It replays the
+timing samples of every refinement round and the grid walk with the lanes'
+bank requests, so it follows the toggle through a whole job. Under the fixed rule it
+gives the ``CONFLICTS`` and ``WALK_CYCLES`` that revision A's testbench reads on the
+prio case (23 and 223 with ``PRIO`` 1). ``make cases-b`` writes, for every case and
+for each lane that may win its first conflict, the walk's ``CONFLICTS`` and
+``WALK_CYCLES``, the parity of all the job's conflicts, and the lanes with outside
+centers.
+
+Revision B's testbench follows the toggle from each core reset and compares
+``CONFLICTS`` and ``WALK_CYCLES`` of every walk with the model, as long as
+``CTRL.PRIO`` stays put during the job and the module stream holds no beat. It keeps
+the twelve runs of revision A, which now also check ``STATUS.OUTSIDE`` after every
+job, and adds to four of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision B checks
+   * - ``prio``
+     - The toggle over four jobs, across a ``lite_rst_n`` and a ``rst_n`` between
+       jobs.
+   * - ``edges``
+     - Set, hold and clear of ``STATUS.OUTSIDE`` from each lane alone, its ``irq``,
+       its hold over a job without outside centers, and a clear one ``lite_clk``
+       cycle before, in and after the cycle of its last set, timed from the first
+       beat with the model's cycle count.
+   * - ``reset_core``
+     - ``rst_n`` in a walk after ``STATUS.OUTSIDE`` was set, and the toggle after it.
+   * - ``reset_lite``
+     - ``lite_rst_n`` in walks before and after their outside centers, with the
+       toggle running on.
+
 Verification
 ------------
 

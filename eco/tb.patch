@@ -258,8 +258,8 @@
 +
 +  // Meet the set of STATUS.OUTSIDE by the last outside center of the walk with a clear in the same lite_clk cycle,
 +  // one cycle before and one cycle after
-+  // The model gives the cycle in which that center stands in stage 8, counted from the first beat. The core event
-+  // is high in the two clk cycles after it, and the lite_clk edge among the two ends that samples it sets the bit.
++  // The model gives the cycle in which the lane flags that center, counted from the first beat. The core event is
++  // high in the two clk cycles after it, and the lite_clk edge at the end of one of them sets the bit.
 +  task automatic outside_against_clear();
 +    job_options_t options = plain_job();
 +    string outcomes = "";
