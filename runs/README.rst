@@ -70,5 +70,8 @@ Records
   the moved units, and the spare groups kept off blockages: placed setup met and 237 spare groups; runs G2 and G3,
   the spares' reach held through the clock tree, clock nets split to the fanout limit, and the global route.
 
+- ``revb_bench.rst``: revision B's priority toggle and ``STATUS.OUTSIDE`` as patches, the model's alternating
+  priority checked against the RTL, the bench runs, the sweep under alternating priority and the size of each change.
+
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

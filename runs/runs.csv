@@ -48,3 +48,4 @@ anchored_placement,post_cts,-0.16,-0.16,0.06,,,1164498
 anchored_placement,global_route,-3.02,-144.63,-0.31,0,,
 anchored_placement,global_route,-2.20,-79.70,-0.31,0,,1185037
 route_detours,detail_route,,,,,7986,
+revb_bench,bench,,,,,,
