@@ -74,5 +74,8 @@ Records
   reset ports' budget counted from the port.
 - ``reset_trees.rst``: run P1, planned reset trees and each macro's own tie cells, to the global route.
 
+- ``revb_bench.rst``: revision B's priority toggle and ``STATUS.OUTSIDE`` as patches, the model's alternating
+  priority checked against the RTL, the bench runs, the sweep under alternating priority and the size of each change.
+
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -54,3 +54,4 @@ reset_trees,detail_place,-0.00,-0.01,-0.64,,,1058285,
 reset_trees,cts,,,,,,,17
 reset_trees,post_cts,-0.02,-0.03,0.06,,,,3
 reset_trees,global_route,-0.03,-0.05,-0.18,0,,1201004,11
+revb_bench,bench,,,,,,,
