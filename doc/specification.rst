@@ -515,6 +515,200 @@ The floorplan check in scripts/ holds the placed database to these rules in ever
 run: utilization, halos, pin sides, macro orientation, scan flip-flops and clock-gate
 test enables, and routing layers.
 
+Measured size by unit
+---------------------
+
+The plan budgeted the units at about 28,500 synthesized cells and the block at about
+33,000 placed instances. The table below gives the measured size instead, from run P1
+(placement of the synthesized netlist of the frozen RTL with the timing change), after
+detailed placement. The clock tree and the later repairs, hold repair among them, are
+not included. Synthesized areas are Liberty areas at the slow corner. Placed areas are
+the cell outlines in the placed database, with every flip-flop already a scan
+flip-flop. The sixteen SRAM macros are counted apart. The planned cells of the units are
+the budgets listed in the run record *First synthesis count* (section *Where the cells
+are*). Outside the units the plan allowed about 1,500 hold delay cells and 1,200 spare
+cells, and left the remaining 1,800 or so to the clock tree and timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or cells
+     - Planned cells
+     - Synthesized cells
+     - Synthesized area (um\ :sup:`2`)
+     - Placed instances
+     - Placed area (um\ :sup:`2`)
+   * - Sample lane 0 (``lane[0]``)
+     - 5,500
+     - 15,423
+     - 197,148
+     - 15,423
+     - 217,784
+   * - Sample lane 1 (``lane[1]``)
+     - 5,500
+     - 15,523
+     - 197,251
+     - 15,523
+     - 217,902
+   * - Bank arbiter and crossbar (``u_fetch``)
+     - 5,000
+     - 5,679
+     - 70,254
+     - 5,679
+     - 76,571
+   * - Loader (``u_loader``)
+     - 2,000
+     - 3,044
+     - 51,315
+     - 3,044
+     - 60,683
+   * - Pixel banks, own cells of all twelve (``bank[0]`` to ``bank[11]``)
+     - 1,500
+     - 1,128
+     - 40,367
+     - 1,128
+     - 52,728
+   * - Geometry solver (``u_solver``)
+     - 5,000
+     - 8,511
+     - 124,688
+     - 8,511
+     - 142,574
+   * - Edge finder (``u_edge``)
+     - 2,000
+     - 4,289
+     - 69,411
+     - 4,289
+     - 80,420
+   * - Output packer (``u_outpack``)
+     - 1,000
+     - 1,804
+     - 22,642
+     - 1,804
+     - 25,249
+   * - Registers (``u_regs``)
+     - 1,000
+     - 977
+     - 12,653
+     - 977
+     - 14,368
+   * - Top-level glue and reset synchronizers
+     - small
+     - 94
+     - 951
+     - 94
+     - 1,038
+   * - Units together
+     - 28,500
+     - 56,472
+     - 786,678
+     - 56,472
+     - 889,317
+   * - Spare cells (243 groups)
+     - about 1,200
+     -
+     -
+     - 1,701
+     - 28,221
+   * - Tie cells added at placement
+     -
+     -
+     -
+     - 759
+     - 5,509
+   * - Reset-tree buffers
+     -
+     -
+     -
+     - 1,724
+     - 27,944
+   * - Channel buffers
+     -
+     -
+     -
+     - 225
+     - 3,266
+   * - Repair buffers (fanout, long wires, slew and capacitance)
+     -
+     -
+     -
+     - 8,875
+     - 101,590
+   * - Port buffers
+     -
+     -
+     -
+     - 329
+     - 2,410
+   * - Tap and fill cells
+     -
+     -
+     -
+     - 0
+     - 0
+   * - Other (``scan_en`` and ``test_mode`` buffers)
+     -
+     -
+     -
+     - 2
+     - 29
+   * - Hold delay cells
+     - about 1,500
+     -
+     -
+     - not in run P1
+     -
+   * - Clock tree and the repairs after it
+     - about 1,800
+     -
+     -
+     - not in run P1
+     -
+   * - Outside the units together
+     - about 4,500
+     -
+     -
+     - 13,615
+     - 168,968
+   * - Standard cells
+     - about 33,000
+     - 56,472
+     - 786,678
+     - 70,087
+     - 1,058,285
+   * - SRAM macros
+     - 16
+     - 16
+     -
+     - 16
+     - 1,957,461
+   * - Instances with the macros
+     -
+     - 56,488
+     -
+     - 70,103
+     -
+
+At placement the block therefore holds 70,087 standard cells and 16 macros, about
+twice the planned count. The units synthesize to twice their budget, and the two lanes
+alone take 30,946 cells against 11,000 planned. Their area grows far less than their
+count, because the delay-oriented mapping builds the logic from small two-input gates
+and inverters (13.9 um\ :sup:`2` a cell on average), so the units' placed area of
+0.889 mm\ :sup:`2`, scan flip-flops included, is only 20 % above the plan's
+0.74 mm\ :sup:`2` of cells. Outside the units the placement adds 13,615 cells where
+the plan allowed about 4,500 for hold cells, spare cells, the clock tree and repair.
+Most of them are repair buffers that build the fanout trees (5,259) and drive long
+wires (3,479), because synthesis leaves the buffering to placement (the netlist holds
+79 buffers). The reset tree adds 1,724 buffers, the spare groups 1,701 cells, and the
+tie cells 759, of which 758 drive only the SRAM pins that the wrappers tie, about four
+pins each.
+
+The scan replacement of the 6,917 flip-flops adds no instance but 101,853 um\ :sup:`2`
+to the units, nearly all of the 102,639 um\ :sup:`2` between their synthesized and
+placed areas. The clock tree and the repairs after it will raise the placed count and
+area further. In run F1 they added 13 % to the cell area (run record *Anchored
+placement*).
+
 Power and clock distribution
 ----------------------------
 
@@ -554,6 +748,14 @@ own. ``lite_clk`` gets its own tree and then buffers at its pin until its mean
 arrival lies within half a buffer of the ``clk`` mean, so that paths between the two
 clocks need no delay cells of their own. The macros' clock pins may arrive earlier
 than the registers within the skew cap; that eases hold at their input pins.
+
+Each reset net that drives more than 64 clear pins gets a planned buffer tree at
+placement, in place of the fanout repair's chains: the clear pins are halved at the
+middle of their box until each part holds at most seven (one place in each leaf is
+left for the spare flip-flop nearby), each part gets a buffer at its centre, and the
+buffers are grouped the same way up to a root buffer beside the synchronizer. The
+tree adds no register, so the reset latencies are as given under Clocks, resets and
+modes.
 
 Revision B hooks
 ----------------
