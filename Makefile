@@ -66,7 +66,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture clock-picture congestion cts post-cts global-route detail-route eco final signoff \
-  skew scan power-sources drc-map ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+  skew scan power-sources drc-map unit-size ci ci-flow check-constraints check-floorplan early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -220,6 +220,10 @@ drc-map:
 
 clock-picture:
 	$(call run,clock_picture,$(OPENROAD) flow/clock_picture.tcl)
+
+# Size by unit: synthesized and placed cells and area of each unit
+unit-size: $(FLOW_DIR)/placed.odb
+	$(call run,unit_size,$(OPENROAD) scripts/unit_size.tcl)
 
 # Scan shift through every chain of the final netlist
 scan:
