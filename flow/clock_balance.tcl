@@ -109,10 +109,13 @@ proc balance::delay {net buffer loads} {
     set y [expr {$pin_y / $macro_pins / [$block getDefUnits]}]
   }
 
-  # Keep a chain together: a buffer ahead of a single delay buffer goes where that one is
+  # Keep a chain together at its load's end: a buffer ahead of a single buffer goes where that one is
+  # Placed at the driver, a chain ahead of an H-tree tap was split by legalization: in run C2 one link stood beside
+  # the tap and three beside the driver, 440 um away across a bank row, and bank[6]'s clock pin came 0.7 ns late on
+  # the global route.
   if {[llength $pins] == 1} {
     set load [sta::sta_to_db_inst [get_cells -of_objects $pins]]
-    if {[string match clk_balance_* [$load getName]]} {
+    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
       set load_box [$load getBBox]
       set x [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / [$block getDefUnits]}]
       set y [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / [$block getDefUnits]}]

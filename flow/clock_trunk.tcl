@@ -126,9 +126,43 @@ proc trunk::htree {x0 y0 x1 y1 levels net} {
   }
   foreach half $halves {
     lassign $half hx0 hy0 hx1 hy1
-    set child [wire $cx $cy [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}] $net]
+    set end [list [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]
+    if {$levels == 1} {
+      set end [sink_centre $hx0 $hy0 $hx1 $hy1 $end]
+    }
+    set child [wire $cx $cy {*}$end $net]
     htree $hx0 $hy0 $hx1 $hy1 [expr {$levels - 1}] $child
   }
+}
+
+# The centre of the sinks in a region, or the given point where it holds none
+# A region's middle often falls on a bank, and the nearest free spot could then lie in the channel beyond the bank
+# row from the region's sinks: in run C1 the tap of bank[8]'s region stood 446 um from its clock pin, across a bank
+# row, and the branch crossed that row three times. The tap goes where its sinks are instead.
+proc trunk::sink_centre {x0 y0 x1 y1 fallback} {
+  variable sink_points
+  set xs {}
+  set ys {}
+  foreach point $sink_points {
+    lassign $point x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return $fallback
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Where a sink pin stands: the pin itself where it has a shape, a macro's clock pin on its edge included
+proc trunk::point_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [center [$iterm getInst]]
 }
 
 # The region (leaf index) that holds a point
@@ -161,6 +195,20 @@ proc trunk::build {clock} {
   set sinks {}
   foreach iterm [$port_net getITerms] {
     lappend sinks $iterm
+  }
+  # Note where the sinks stand, the registers behind each clock gate in place of the gate
+  variable sink_points {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load getIoType] ne "OUTPUT"} {
+          lappend sink_points [point_of $load]
+        }
+      }
+    } else {
+      lappend sink_points [point_of $iterm]
+    }
   }
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -231,7 +279,7 @@ proc trunk::build {clock} {
   }
   set tap_nets {}
   foreach iterm $sinks {
-    set leaf [leaf_of {*}[center [$iterm getInst]]]
+    set leaf [leaf_of {*}[point_of $iterm]]
     set tap [lindex $leaves $leaf 4]
     $iterm disconnect
     $iterm connect $tap

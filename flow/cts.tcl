@@ -17,11 +17,15 @@ set dbu [$block getDefUnits]
 source flow/clock_trunk.tcl
 set roots [trunk::build clk]
 lappend roots [$block findNet lite_clk]
+# With its obstruction handling the builder moved the leaf buffers of the channels' registers out of the bank array
+# to its east edge, up to 750 um from their sinks (run P1: 105 builder nets with a load over 200 um away; run G3:
+# bank read-data clock pins at 0.17 ns of slew). Without it the leaves stand among their sinks, and detailed
+# placement legalizes them (run C1: 11 such nets).
 clock_tree_synthesis -clk_nets [join [lmap net $roots {$net getName}] " "] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

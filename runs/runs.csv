@@ -55,3 +55,6 @@ reset_trees,cts,,,,,,,17
 reset_trees,post_cts,-0.02,-0.03,0.06,,,,3
 reset_trees,global_route,-0.03,-0.05,-0.18,0,,1201004,11
 revb_bench,bench,,,,,,,
+clock_branches,global_route,-0.21,-5.49,-0.32,0,,,
+clock_branches,global_route,-0.07,-0.07,-0.22,0,,,8
+clock_branches,global_route,-0.05,-0.05,0.01,0,,,6
