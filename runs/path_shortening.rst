@@ -12,23 +12,23 @@ The paths
 
 ``make report`` on run D2's placement, failing endpoints grouped by start and end register (both lanes together):
 
-========================================================== ========== =========
-path family                                                endpoints  worst ns
-========================================================== ========== =========
-``u_project.seed_high_4`` to ``delta_5``, ``ratio_x/y_5``  51         -1.063
-``pixel_select_12``, ``weight_x_12`` to ``upper/lower_13``  18         -0.913
-``u_project.delta_high_6`` to ``rounded_x/y_7``            44         -0.857
-``along_step_0``, ``term_*_0``, walker to ``current/line`` 106        -0.810
-``weight_y_13`` to ``module_bit``                          2          -0.784
-``u_project.seed_3`` to ``ratio_x/y_low_4``, ``check_low_4`` 32       -0.725
-``u_edge`` quotient to ``result_data``                     26         -0.674
-``u_loader.load_wdata`` to ``span_max``                    7          -0.660
-``lane.current`` to ``u_project.overflow_x/y_2``           3          -0.549
-``u_solver.read_count``, ``fetch_corner`` to memory data   10         -0.540
-``u_loader.span_tile`` to ``band.high``                    15         -0.532
-``s_axis_pix_tvalid`` to the loader's group counters       11         -0.531
-``center_y_8`` to ``request_bank``                         22         -0.515
-========================================================== ========== =========
+============================================================= ========== =========
+path family                                                   endpoints  worst ns
+============================================================= ========== =========
+``u_project.seed_high_4`` to ``delta_5``, ``ratio_x/y_5``     51         -1.063
+``pixel_select_12``, ``weight_x_12`` to ``upper/lower_13``    18         -0.913
+``u_project.delta_high_6`` to ``rounded_x/y_7``               44         -0.857
+``along_step_0``, ``term_*_0``, walker to ``current/line``    106        -0.810
+``weight_y_13`` to ``module_bit``                             2          -0.784
+``u_project.seed_3`` to ``ratio_x/y_low_4``, ``check_low_4``  32         -0.725
+``u_edge`` quotient to ``result_data``                        26         -0.674
+``u_loader.load_wdata`` to ``span_max``                       7          -0.660
+``lane.current`` to ``u_project.overflow_x/y_2``              3          -0.549
+``u_solver.read_count``, ``fetch_corner`` to memory data      10         -0.540
+``u_loader.span_tile`` to ``band.high``                       15         -0.532
+``s_axis_pix_tvalid`` to the loader's group counters          11         -0.531
+``center_y_8`` to ``request_bank``                            22         -0.515
+============================================================= ========== =========
 
 Below those, ``u_solver.conflict_count`` (-0.450 ns), the AXI4-Lite read data (-0.427 ns) and the module stream's
 ``tready`` paths (-0.358 ns) were already within the bound.
@@ -115,7 +115,7 @@ placement stopped on ``ODB-0372`` (the resizer tried to disconnect the kept ``co
 further; the flow is unchanged there.
 
 The placement picture shows some 2,400 cells of ``lane[0]`` in the strip north of the bank array and about 700 of
-``lane[1]`` in the strip south of it, far from the rest of their lanes. A trial placement at a density of 0.70
+``lane[1]`` in the strip south of it, far from the rest of their lanes. A trial placement at a density of         0.70
 instead of 0.62 did not bring them back (1,959 north, 1,506 south) and read -0.42 ns, so the density stays. Their
 nets show the cause: most are the lanes' stage 12 and 13 blend, fed by the crossbar's slot registers
 (``u_fetch.slot_data``), and the crossbar stage put lane[0]'s slot registers at the north end of its column (median

@@ -14,15 +14,15 @@ The sweep's cycle model approximates the lanes. To check the toggle, the patched
 them, the timing samples of every refinement round included. Under the fixed rule it gives the figures that revision
 A's testbench reads on the prio case, and under the alternating rule those of revision B:
 
-========================== ========================= ========================= ======================
-prio case (20 x 20, 7 px)  revision A, fixed, PRIO 1 revision B, lane 1 first revision B, lane 0 first
-========================== ========================= ========================= ======================
-``CONFLICTS``, model       23                        15                        37
-``CONFLICTS``, RTL         23                        15                        37
-``WALK_CYCLES``, model     223                       208                       217
-``WALK_CYCLES``, RTL       223                       208                       217
-conflicts of the whole job 62                        73                        97
-========================== ========================= ========================= ======================
+========================== =========================== =========================== ===========================
+prio case (20 x 20, 7 px)  revision A, fixed, PRIO 1   revision B, lane 1 first    revision B, lane 0 first
+========================== =========================== =========================== ===========================
+``CONFLICTS``, model       23                          15                          37
+``CONFLICTS``, RTL         23                          15                          37
+``WALK_CYCLES``, model     223                         208                         217
+``WALK_CYCLES``, RTL       223                         208                         217
+conflicts of the whole job 62                          73                          97
+========================== =========================== =========================== ===========================
 
 On six cases the sweep's model gave lane rates that differ from this one by up to 0.025 either way (rect 0.851
 against 0.876, edges_below_row 0.893 against 0.885 under fixed priority), and up to 4 conflicts fewer. Its
@@ -78,14 +78,14 @@ workers):
     row: 5577 of 20372 geometries below 0.75 under either rule
       16 x 16: 12.7 % of its geometries (pitch 7.5-11 px), worst 0.598
 
-========================== ===================== ======================
-figure                     fixed or alternating  alternating alone
-========================== ===================== ======================
-workload lane rate (model) 1.000                 1.000
-workload lane rate (bench) 1.0000 (revision A)   1.0000 (revision B)
-swept geometries below 0.75 6,541 of 20,372      5,577 of 20,372
-worst swept lane rate      0.530                 0.530
-========================== ===================== ======================
+============================ ===================== ======================
+figure                       fixed or alternating  alternating alone
+============================ ===================== ======================
+workload lane rate (model)   1.000                 1.000
+workload lane rate (bench)   1.0000 (revision A)   1.0000 (revision B)
+swept geometries below 0.75  6,541 of 20,372       5,577 of 20,372
+worst swept lane rate        0.530                 0.530
+============================ ===================== ======================
 
 Size of the changes
 -------------------
@@ -95,16 +95,16 @@ NOR2 and inverters: 8 gates for the toggle (2 NAND2, 4 NOR2, 2 inverters) and 12
 3 NOR2, 5 inverters), beside one and two scan flip-flops. ``make synth`` and ``make synth-b`` gave these cells for
 the whole design:
 
-============ ================== ================== =====================================
-unit         revision A         revision B         note
-============ ================== ================== =====================================
-total        56,488             56,250
-``u_fetch``  416 flops, 5,263   417 flops, 5,291   ``prio_toggle`` added
-``u_regs``   105 flops, 872     107 flops, 908     ``event_delayed[5]``,
-                                                   ``event_stretched[5]`` added
+============ =================== =================== =====================================
+unit         revision A          revision B          note
+============ =================== =================== =====================================
+total        56,488              56,250
+``u_fetch``  416 flops, 5,263    417 flops, 5,291    ``prio_toggle`` added
+``u_regs``   105 flops, 872      107 flops, 908      ``event_delayed[5]``,
+                                                     ``event_stretched[5]`` added
 ``lane[0]``  1,418 flops, 14,005 1,418 flops, 13,850 logic unchanged
 ``lane[1]``  1,418 flops, 14,105 1,418 flops, 13,885 logic unchanged
-============ ================== ================== =====================================
+============ =================== =================== =====================================
 
 The lanes lost up to 220 cells with no change of logic, so a resynthesis says little about a change of a few gates.
 Revision A's netlist keeps ``u_regs.status[5]`` with its clear and its ``irq`` term, and both netlists keep the nets
