@@ -105,6 +105,24 @@ for {set index 1} {$index <= $::env(LITE_BALANCE_LIMIT)} {incr index} {
   estimate_parasitics -placement
 }
 legalize_holding_spares
+
+# Trim the lite_clk chain on the legalized tree
+# The chain's buffers stand at one point while it is built, with no wire between them. Legalized, they spread over
+# about 30 um, and in run C3 lite_clk then arrived 0.37 ns after clk; buffers come off the chain until it lies within
+# half a buffer again.
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match lite_clk_delay* [$inst getName]] ? [$inst getName] : [continue]}}]]
+estimate_parasitics -placement
+while {[llength $chain]} {
+  set late [expr {[clock_mean lite_clk] - [clock_mean clk]}]
+  puts [format "cts: lite_clk mean arrival %.3f ns after clk, legalized" $late]
+  if {$late < $::env(LITE_BALANCE_STEP) / 2.0} {
+    break
+  }
+  remove_buffers [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  estimate_parasitics -placement
+}
 pull_into_spare_reach cts
 check_placement -verbose
 
