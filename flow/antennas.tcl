@@ -56,3 +56,22 @@ proc remove_clock_diodes {} {
     puts "antennas: clock net $name keeps its antenna ratio without a diode"
   }
 }
+
+# Antenna repair on a routed layout
+# The repair puts diodes beside the gates and legalizes them by moving neighbouring cells, and the detailed route
+# that follows cannot reach a moved pin that its guides miss: in run H1 the first antenna round's route stopped on
+# DRT-0206 with 133 nets broken, spare flip-flop outputs, two clock leaves and repair buffers among them. Every
+# placed cell is locked while the repair runs, so that only the diodes take free sites, beside their gates.
+proc repair_antennas_routed {args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas_kept {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -17,6 +17,9 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
+# Save the route ahead of the antenna rounds
+write_db $out_dir/detail_route_main.odb
+
 # Repair the antennas that the route made
 # The repair after the global route sees only the guides, and the routed wires break the ratio again on some long
 # Metal4 nets. Each round puts diodes beside the gates that still break it and routes their nets again; a round
@@ -28,8 +31,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   remove_fillers
-  repair_antennas_kept $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
-  detailed_placement
+  repair_antennas_routed $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
   detailed_route -output_drc $out_dir/reports/detail_route_drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
   filler_placement $::env(FILL_CELLS)

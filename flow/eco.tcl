@@ -141,8 +141,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {!$broken} {
     break
   }
-  repair_antennas_kept $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
-  detailed_placement
+  repair_antennas_routed $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
   detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
