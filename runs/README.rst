@@ -73,6 +73,8 @@ Records
 - ``route_repair_order.rst``: run H1, setup repaired again after the antenna repair at the global route, and the
   reset ports' budget counted from the port.
 - ``reset_trees.rst``: run P1, planned reset trees and each macro's own tie cells, to the global route.
+- ``closure_route.rst``: run H1's detailed route, its violations by pass and by area, the heavier cuts east of the
+  array (run R1), and the antenna round that stopped on DRT-0206.
 - ``clock_branches.rst``: runs C1 to C3, the clock tree's leaves, taps and balancing chains kept beside their sinks
   in the bank array, which met hold on the global route.
 

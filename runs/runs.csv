@@ -58,3 +58,5 @@ revb_bench,bench,,,,,,,
 clock_branches,global_route,-0.21,-5.49,-0.32,0,,,
 clock_branches,global_route,-0.07,-0.07,-0.22,0,,,8
 clock_branches,global_route,-0.05,-0.05,0.01,0,,,6
+closure_route,detail_route,,,,,17,,122
+closure_route,global_route,,,,,,,52
