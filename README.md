@@ -23,68 +23,68 @@ TopMetal1, drawn with KLayout, from run C3 of run record *First full pass*.
 ## Status
 
 RTL freeze is declared: the RTL of commit 5fae8f3 is frozen, with the outline fixed at
-2,835.36 x 1,890.00 um (commit fb6ddab; specification, Floorplan). From here an RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+2,835.36 x 1,890.00 um (commit fb6ddab; specification, Floorplan), and the outline is now a
+locked goal on the die area. After the freeze the RTL changed once, for timing (commit
+e195056, run record *Path shortening at placement*); every unit keeps its port behaviour
+cycle for cycle. From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
-`make signoff` from a clean checkout of commit fb6ddab (run D1, run record *Sign-off from a
-clean checkout*) reached GDS and ran the whole sign-off in both modes: every stage rebuilt
-from an empty build folder, with the trunk and H-tree clock, and the detailed route ended
-with no violations and no antenna fault. Its verdict is **SIGNOFF FAIL**: 24 groups passed
-(DRC, LVS, routing, IR drop, gate-level simulation, equivalence, mutants and coverage among
-them); slack, electrical limits and clocks are open, each listed in signoff/pending with its
-figure; antenna and record failed only on two pending rows that commit fb6ddab still
-carried and that are removed since. The run wrote runs/signoff.csv. The layout figures
-below come from run D1 (commit fb6ddab) unless the row names another run. The cause of
-most misses is known: the flow estimated about half the wire capacitance that the
-sign-off extraction finds, so no repair saw the loads of the long routed nets (run record
-*Sign-off from a clean checkout*). The flow now estimates wires with layer values fitted
-to that extraction (run D2, commits a41f5ab and 91e7b22, run record *Fitted wire estimate*): after the clock tree it
-reads setup -1.73 ns, TNS -103.47 ns and hold +0.08 ns, where run D1's estimate said
--0.22 ns, and its global route needed wider routing capacity. Run D2 has not been
-routed yet, so the sign-off figures below are still run D1's.
+**The design is not signed off.** The last whole sign-off is run D1 (`make signoff` from a
+clean checkout of commit fb6ddab, on the RTL before the timing change, run record
+*Sign-off from a clean checkout*): **SIGNOFF FAIL**, with DRC, LVS, routing, IR drop,
+gate-level simulation, equivalence, mutants and coverage passing and slack, electrical
+limits and clocks open. The flow then estimated about half the extracted wire
+capacitance; it now estimates with layer values fitted to the extraction (run record
+*Fitted wire estimate*). No run of the current flow has been routed to the end or signed
+off yet.
 
-After the freeze the RTL changed once, for timing (commit e195056; its reason is run D2's
-placed timing report, run record *Path shortening at placement*): stages of the lane
-projection, the lanes, the loader, the edge finder and the solver were rebalanced, and
-every unit keeps its port behaviour cycle for cycle (all bench runs, unit benches and
-mutants pass). Run F1 (commit 11435a2) placed that RTL at a slow-corner WNS of -0.264 ns
-with the fitted estimate, inside the bound of -0.43 ns, and met setup and hold after the
-clock tree on the placement estimate (+0.03 ns, +0.07 ns). Its global route, with lighter
-layer cuts that stopped most detours round the bank rows, read -0.62 ns of setup and
--1.05 ns of hold. Run F2 (commit a1cb052) kept the macros' clock branches in the channels
-they face: -0.90 ns of setup and -0.59 ns of hold on its global route, with no overflow
-(run record *Global-route detours*). Its detailed route choked on Metal2 and Metal3, so run
-F3 (commit 97394dc) went back to run D1's cuts on those layers: -1.64 ns and -0.76 ns on the
-global route. Run F2 was stopped in its detailed route's second pass; run F3's detailed route
-is described under open items.
+The closure work of commits 9a0bc3b to this one acts on the causes that the global
+routes of the current flow showed (figures on the global route's parasitics, slow and
+fast corners together):
 
-Run G1 (commits 924bc8b and e68499c, run record *Anchored placement*) keeps the strips north
-and south of the bank array free of cells and places the other cells a second time once the
-loader, crossbar and bank cells stand in their areas. The lanes' logic now stays east of
-the array: placed setup is met (0.00 ns, no failing endpoint), and the spare stage needs
-237 groups in place of 270, 2.66 % of the placed cell area. After the tree it reads
--0.16 ns of setup and +0.01 ns of hold, and on its global route -1.89 ns of setup (TNS
--36.69 ns, against run F3's -723.26 ns) and -0.32 ns of hold, with no overflow. Runs G2 and
-G3 (commits f949643 and a1d6db3) took the same placement through a tree stage that
-keeps every cell within the spares' reach and splits clock nets to the fanout limit: the
-floorplan check passes after the tree (2.4 % spare share), and run G3's global route reads
--2.20 ns (TNS -79.70 ns) and -0.31 ns of hold. No run of the current placement flow is
-routed in detail.
+- The global-route stage repairs setup again after the antenna repair. In run G3 the
+  fanout repair after the diodes had put single-strength buffers on the stall path, and
+  setup read -2.20 ns (TNS -79.70 ns); run H1 reads -0.33 ns, and -0.05 ns once the
+  reset ports' budget no longer counts `lite_clk`'s mean latency (run record *Repair
+  order at the global route*).
+- The placement plans a buffer tree for each reset net and gives each SRAM its own tie
+  cells: recovery slack +3.90 ns against +0.10 ns, no slew, capacitance or fanout miss at
+  the global route (run P1, run record *Reset trees and tie cells*; review findings C1
+  and C2 on the trees are fixed).
+- The clock tree keeps its leaves, taps and balancing chains beside their sinks in the
+  bank array: hold on the global route +0.01 ns against -0.18 ns, bank clock pins within
+  2.96 to 3.26 ns (run C3, run record *Clock branches through the bank array*). The
+  `lite_clk` delay chain is trimmed on the legalized tree.
+- Run H1's detailed route went from 43,293 to 17 violations in 20 passes (2 h 02 min at 8
+  threads); 90 % of the violations after the second pass lie in the crossbar column and
+  east of it, on Metal2 (run record *Detailed route of the closure flow*). Its first
+  antenna round stopped on DRT-0206 and lost the route; the stage now saves the route
+  before the antenna rounds and places their diodes with every other cell locked.
+- Revision B's two changes are patches on the frozen sources with their own testbench,
+  model option and sign-off configuration (run record *Revision B bench*).
+
+Run C3's global route is the best state of the current flow: setup -0.05 ns (one
+endpoint, TNS -0.05 ns), hold +0.01 ns, recovery +4.03 ns, no overflow, no slew,
+capacitance or fanout miss, and the floorplan check passes with every spare kind within
+80 um of every cell. Its detailed route was started from commit 9703d16's stage and had
+not ended at this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns (reset tree); typical corner -0.28 ns on one endpoint. Current RTL, not yet routed: placed 0.00 ns (ideal clocks, no failing endpoint); after the tree -0.16 ns; global route -1.89 ns, TNS -36.69 ns (the lanes' stall path into their clock-gate copies) | run D1, commit fb6ddab; run G1, commits 924bc8b and e68499c |
-| Hold | met at slow and fast | -0.54 ns at the fast corner (78 endpoints, SRAM write data of bank[2] and bank[9]); -0.41 ns at the slow corner (3). Current RTL: +0.01 ns after the tree; global route -0.32 ns | run D1, commit fb6ddab; run G1, commits 924bc8b and e68499c |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | `clk` mean 2.764 ns, latest 4.076 ns (bank[2] clock pin), skew 1.964 ns; `lite_clk` mean 0.052 ns from the `clk` mean (extracted, no derate); sign-off port skew passes. Current RTL: latest sink 3.036 ns, earliest 2.474 ns on the placement estimate | run D1, commit fb6ddab; run G1, commit 924bc8b |
-| Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles) | bench run `workload` |
-| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros, 74,051 instances at the global route before fill | run G1, commits 924bc8b and e68499c |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL | run D1, commit fb6ddab; run F1, commit 11435a2 |
-| Spare cells | near 2 %, each kind within 80 um | 237 groups, every kind within 80 um of every cell at placement and after the tree: 2.66 % of the placed cell area, 2.36 % after the tree, 2.32 % at the global route; at the global route 17 cells lie up to 19 um beyond the reach | runs G1 and G3, commits 924bc8b, f949643 and a1d6db3 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; detailed route 0 violations; no antenna fault after three repair rounds; `signoff` routing passes and its antenna check finds no net (its one failing item was the stale pending row, now removed) | run D1, commit fb6ddab |
-| Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1, commit fb6ddab |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1, commit fb6ddab |
+| Core clock | 8.51 ns at the slow corner | Sign-off, routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns; typical corner -0.28 ns on one endpoint. Current flow, global route: setup -0.05 ns on one endpoint (stall path), TNS -0.05 ns, recovery +4.03 ns | run D1, commit fb6ddab; run C3, commit 0c30d50 |
+| Hold | met at slow and fast | Sign-off: -0.54 ns at the fast corner, -0.14 ns in shift. Current flow, global route: +0.01 ns | run D1; run C3 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | Sign-off parasitics: latest 4.076 ns, skew 1.964 ns. Current flow: latest sink 3.38 ns on the global route; on the placement estimate 2.229 to 3.026 ns (skew 0.797 ns), `lite_clk` mean 0.63 ns after the `clk` mean before the chain trim | run D1; run C3 |
+| Clock-pin slew | 150 ps | Sign-off: 193 ps at the typical corner. Current flow: no clock pin over 150 ps at the slow corner on the global route | run D1; runs C2 and C3 |
+| Electrical | no slew, capacitance or fanout miss | Sign-off: 1,093 slew and 698 capacitance pins. Current flow: none on the global route | run D1; runs P1 and C3 |
+| Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
+| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros; 70,103 instances placed and 74,979 at the global route; measured size by unit in the specification | run P1; run C3 |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.4 % with the current RTL and flow | run D1; run C3 |
+| Spare cells | near 2 %, each kind within 80 um | 243 groups, 2.35 % of the cell area at the global route, every kind within 80 um of every cell up to the global route (listed miss on the share) | runs P1 and C3 |
+| Routability | no global-route overflow, clean route | Sign-off: clean route, no antenna fault. Current flow: global route 0 overflow; detailed route 17 violations after 20 passes, antenna round not completed | run D1; runs C3 and H1 |
+| Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1 |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1 |
 | Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit b23094c |
-| Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1, commit fb6ddab |
+| Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -93,62 +93,38 @@ wires in red, from the clock pin at the south edge to 64 taps.
 
 ## Open items
 
-- Timing is not closed on a routed design. Run D1, on the RTL before the timing change,
-  signed off at -6.98 ns of setup, because the flow's wire estimate then gave about half
-  the extracted capacitance. The current RTL meets setup at placement and nearly after the
-  clock tree (run G1: 0.00 ns and -0.16 ns), but run G1's global route reads -1.89 ns of
-  setup (TNS -36.69 ns) and -0.32 ns of hold. The setup misses are the stall path: a lane's
-  request address through the crossbar's conflict compare to the enables of the lane's
-  clock-gate copies, whose clock pins arrive about 1.0 ns before the launching registers',
-  through single-strength buffers that the placement's fanout repair left on long nets
-  (run record *Anchored placement*).
-- The clock tree's latest sink is 3.034 ns on the placement estimate (run G3), above the
-  3.0 ns insertion limit; run D1's extracted tree reached 4.076 ns at bank[2]'s clock pin.
-- On run F2's global route the SRAMs' tied mask and test-data pins read 0.64 ns of slew
-  against their 0.38 ns limit (shared tie cells). A loader clock-gate root drove 32
-  buffers against the kit's fanout limit of 8 (runs F2 and G1); the tree stage now splits
-  every clock net to the limit (run G3: none over 8 after the tree), and on run F2's route
-  antenna diodes took two clock leaves to 10 and 13 loads.
-- The ECO stage (`make eco`) repaired run D1's routed layout on its own extraction from
-  -7.11 to -1.72 ns of setup and from -0.58 to +0.08 ns of hold (run E1), but its 3,097 new
-  cells cost a whole new detailed route, which did not end within the session; run E1 has
-  no routed result (run record *Fitted wire estimate*).
-- The detailed route of run D1 took 3 h 06 min and its antenna rounds 49 min; with the
-  36 minutes of the sign-off run, a rebuild and sign-off takes about 5 h 10 min. The
-  global route's layer cuts trade the detailed route against timing: with cuts of 20 and
-  10 % on Metal2 and Metal3 (run F2) the detailed route's first pass left 93,977
-  violations, with run D1's 40 and 30 % (run F3) 56,380 against
-  run D1's 42,685, but the global route then read -1.64 ns instead of -0.90 ns. Run F2's
-  route was stopped in its second pass. Run F3's detailed route was taken up again at 14
-  threads: its passes left 56,380, 33,954, 33,108, 14,163, 10,069, 8,880 and 7,986
-  violations, with the later passes running on one or two cores for about 40 minutes each,
-  and it was stopped after 3 h 40 min in its eighth pass. The flow keeps 40, 30, 0 and 0 %
-  (run record *Global-route detours*).
+- Nothing of the current flow is routed to the end or signed off; run D1's sign-off
+  figures above are the last ones. Run C3's detailed route is the next step, then the
+  extraction, the ECO stage and `make signoff` from a clean checkout.
+- Setup on run C3's global route misses by 0.046 ns on one stall-path endpoint (a lane's
+  request address through the crossbar's conflict compare to a hold-gate copy's enable).
+  The clock-gate copies still take their clock from the tap's macro tree, about 1.0 ns
+  before the registers behind them; no change of the gating level was made.
+- The clock tree's latest sink reads 3.38 ns on run C3's global route against the 3.0 ns
+  insertion limit, and its earliest sink lies 0.80 ns before its latest on the placement
+  estimate against the 0.7 ns skew limit. The taps are reached between 0.96 and 2.80 ns,
+  balancing buffers included. No extracted measurement of the current tree exists yet.
+- The `lite_clk` chain trim was tried on run C3's tree database only; a whole tree run
+  with it is pending.
+- The detailed route took 2 h 02 min for its 20 passes in run H1 at 8 threads; its antenna
+  rounds have not yet run with the new diode placement. A clean-checkout rebuild and
+  sign-off is not yet measured against the 4.5 h aim. Heavier cuts east of the array
+  (run R1) overflowed the global route.
+- The ECO stage has not run on a routed database of the current flow.
+- Spare cells take 2.35 % of the cell area at the global route against near 2 % (listed
+  miss `spare_share`, three attempts made); the shape of the floorplan sets the count
+  near 220 to 240 groups.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- The instance count (74,051 at run G1's global route, before fill) is well above the
-  plan's 33,000, because the lanes synthesize to about 15,000 cells each against 5,500
-  planned. `LANES` stays 2, because only two lanes give the 16 macros, the 8 fetch
-  slots and the revision B priority toggle. The specification corrects the planned
-  size.
-- Spare cells take 2.66 % of the placed cell area and 2.32 % of the cell area at the
-  global route, against about 2 % (237 groups, run G1). Closing the strips beside the bank
-  array and the second placement took the count from 270; the shape of the floorplan (the
-  east region, three channels and the loader strip at a working reach of about 74 um) sets
-  it near 220 to 230 groups, where 2 % of the placed cell area allows about 178 (run
-  records *Spare cell share* and *Anchored placement*). The tree stage and the repair
-  after it now pull cells back within the reach as detailed placement does, and the check
-  passes after the tree; at run G3's global route 17 cells are beyond it, 11 of them in the
-  northwest corner of the loader strip, by up to 18.7 um. Pulling in the global-route stage
-  did not settle and cost setup (run G2), and was taken out.
-- Of the mutants drawn for commit a1cb052, the bench now catches survivors 8 and 36;
-  survivor 11 (a lane's negative y overflow sign stuck at 0) has no test, because no legal
-  job that was searched reaches a y numerator overflow, and survivor 99 changes no defined
-  behaviour (run record *Surviving mutants*). The `prio` check of priority independence
-  compares two runs with each other, not with model vectors.
-- The CI run of commit b23094c (`.ci/run` from a clean clone, empty `HOME`) passed in
-  19 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
-  covered; the later commits change only the README.
+- Revision B: the ECO script, its spare-cell map, the XOR and the `[frozen]` sign-off wait
+  for a routed revision A; its sweep figures come from a cycle model that differs from
+  the exact one by up to 0.025 (run record *Revision B bench*). It keeps the sticky
+  bit in `u_regs.status[5]`, a register of revision A that no keep attribute holds.
+- Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
+  sign stuck at 0) has no test, because no legal job that was searched reaches a y
+  numerator overflow, and survivor 99 changes no defined behaviour (run record
+  *Surviving mutants*).
+- The CI run of this commit is recorded in the next one.
 
 ## Layout of the repository
 
@@ -196,6 +172,11 @@ points, written into signoff/trammel_gfs.power.toml from the final database) and
 checks: scan shift through every chain, the four-state start, insertion delay and
 skew on the sign-off parasitics, and the starting floorplan, pin sides and spare
 cells.
+`make drc-map` draws a detailed route's violations over its layout and counts them by
+area and layer, and `make unit-size` gives the synthesized and placed size of each unit.
+Revision B's changes are patches in `eco/`: `make bench-b` applies them to a copy in
+`build/eco` and runs revision B's testbench, and `make ci-b` runs its sign-off checks
+up to mutants; neither is part of `make ci`.
 `scripts/lint.sh` and `scripts/xcheck.sh` run the lint and the four-state check.
 `bash scripts/bench.sh [NAME ...]` builds the testbench and runs its runs.
 
