@@ -62,3 +62,48 @@ took the nets breaking the rule from 17 to 1.
 
 Run C3's detailed route (record *Clock branches through the bank array*) was started with the changed stage at 12
 threads; its first pass left 42,890 violations.
+
+Run C3: the first complete route of the current flow
+----------------------------------------------------
+
+Run C3's global route (record *Clock branches through the bank array*) was routed in detail by the changed stage at
+12 threads. Its passes::
+
+   42890 22423 20922 2458 708 347 203 136 52 46 16 15 15 4 4 4 0
+
+The route ended clean after 17 passes in 46 minutes, with 7,085,500 um of wire. 104 nets then broke an antenna rule.
+The rounds placed 208, 10 and 2 diodes with every other cell locked, and their routes started from 5,997, 604 and 99
+violations and ended clean each time; one net still breaks the rule after the third round. The stage took 1 h 13 min
+in all. ``make final`` wrote its GDS from the routed database, with no ECO.
+
+The flow's own extraction (OpenRCX with the kit's rules, slow corner scaled by 1.12, fast by 0.88) gives:
+
+========================================== ==================== =========================
+figure                                     run D1 (sign-off)    run C3 (own extraction)
+========================================== ==================== =========================
+setup, slow corner                         -6.98 ns             -0.52 ns (TNS -7.52 ns)
+hold                                       -0.54 ns             -0.06 ns (3 endpoints)
+clock insertion, latest sink               4.076 ns             3.167 ns
+clock skew                                 1.964 ns             1.003 ns
+``lite_clk`` mean from the ``clk`` mean                         +0.716 ns
+trunk, pin to its last buffer                                   0.902 ns
+slew, capacitance, fanout misses           1,093, 698, 3        0, 1, 19
+========================================== ==================== =========================
+
+The setup misses are the crossbar's select to its slot registers (-0.52 ns, 7 endpoints), the stall path into the
+clock-gate copies (-0.45 ns), a lane's bank pick to the SRAM address (-0.34 ns, 12), the AXI4-Lite read address to
+the read data (-0.21 ns) and a lane's first select to its current and line registers (-0.20 ns). The fanout misses
+are diodes of the antenna rounds on nets that the repairs had already filled to 8 loads (up to 13). The trunk reads
+faster on the extraction than on the placement estimate (0.965 ns); the skew comes from one early sink, lane 1's tile
+memory at 2.164 ns, which the balancing left 0.84 ns early on the legalized tree. The ECO stage, which repairs on the
+extraction and routes the changed nets, was not run on it.
+
+Clock runs C4 and C5
+--------------------
+
+Run C4 is the full tree stage of this commit, the ``lite_clk`` trim included, on run P1's placement, to the global
+route: setup -0.04 ns, hold +0.02 ns, the floorplan check passing, and on the placement estimate ``clk`` from 2.229 to
+3.026 ns with ``lite_clk`` 0.21 ns after the ``clk`` mean (0.63 ns before the trim). Run C5 added a second balancing
+pass on the legalized tree: the skew on the estimate fell to 0.213 ns, but setup on the global route fell to -0.22
+ns on the stall path, because the pass lifted the registers that launch it while the clock-gate copies that capture
+it stay on their taps' macro trees, about 1 ns earlier. The pass was not kept; the gating level is the next change.

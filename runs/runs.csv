@@ -60,3 +60,7 @@ clock_branches,global_route,-0.07,-0.07,-0.22,0,,,8
 clock_branches,global_route,-0.05,-0.05,0.01,0,,,6
 closure_route,detail_route,,,,,17,,122
 closure_route,global_route,,,,,,,52
+closure_route,detail_route,,,,,0,,73
+closure_route,extract,-0.52,-7.52,-0.06,,,,
+clock_branches,global_route,-0.04,-0.04,0.02,0,,,
+clock_branches,global_route,-0.22,-0.45,0.02,0,,,
