@@ -107,3 +107,35 @@ route: setup -0.04 ns, hold +0.02 ns, the floorplan check passing, and on the pl
 pass on the legalized tree: the skew on the estimate fell to 0.213 ns, but setup on the global route fell to -0.22
 ns on the stall path, because the pass lifted the registers that launch it while the clock-gate copies that capture
 it stay on their taps' macro trees, about 1 ns earlier. The pass was not kept; the gating level is the next change.
+
+Sign-off run on run C3
+----------------------
+
+``signoff run signoff/trammel_gfs.toml`` was run on run C3's routed database (final views written from the routed
+database without the ECO, in run C3's build folder, not from a clean checkout and not recorded). Its verdicts::
+
+   PASS  lock, design, size, structure, placement, grid, equiv, bench, crossings, coverage, parasitics, power,
+         corners, gatesim, macros, exceptions, constrained, sdc, routing, ir, mutants, lvs, rtl
+   OPEN  electrical   16 of 19 items passed
+   OPEN  slack        36 of 39 items passed
+   FAIL  antenna      0 of 1 items passed
+   FAIL  clocks       16 of 17 items passed (only on the pending row, which nothing fails under)
+   PASS  drc          3 of 3 items passed (30 min; SRAM insides as black boxes, density not checked)
+   FAIL  record       10 of 17 items passed (runs/signoff.csv holds run D1's figures)
+
+Its misses:
+
+- slack: setup -0.43 ns at the slow corner, ``u_fetch.select_onehot[56]`` to ``u_fetch.slot_data[316]``, 19 of
+  15,306 endpoints, 2.61 ns in all; hold -0.015 ns at the fast corner at ``bank[5]``'s write data (2 endpoints) and
+  -0.003 ns in shift at a scan input; the typical corner meets setup.
+- electrical: ``fanout10435/X`` at 309 fF against 300 fF in both modes, and ``scan_in[2]`` to ``scan_in[6]`` meet
+  the shift hold repair's delay cells with no port buffer between. No slew miss, and the antenna diodes count as
+  capacitance rather than fanout.
+- antenna: ``net4119`` on Metal4 at ``fanout4117/A``, ratio 217.17 against 200.
+- clocks: every clock item passes, so the pending row on clock-pin slew is removed.
+
+The ECO stage on run C3 (``make eco`` at 6 threads, beside the sign-off run) repaired on the flow's extraction:
+109 buffers in 146 nets and 106 resized cells for slew, capacitance and fanout, then 6 buffers and 61 resized cells
+for setup; setup -0.52 -> +0.05 ns and hold -0.06 -> +0.08 ns on the repair's estimate, 242 new cells, 159 cells
+resized or moved and 823 nets to route again. Its route went from 10,925 violations to 4 in about 35 minutes and
+was still running when this record was written; it has no sign-off.

@@ -64,3 +64,4 @@ closure_route,detail_route,,,,,0,,73
 closure_route,extract,-0.52,-7.52,-0.06,,,,
 clock_branches,global_route,-0.04,-0.04,0.02,0,,,
 clock_branches,global_route,-0.22,-0.45,0.02,0,,,
+closure_route,signoff,-0.430,-2.61,-0.015,0,0,1202400,39

@@ -29,14 +29,17 @@ e195056, run record *Path shortening at placement*); every unit keeps its port b
 cycle for cycle. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-**The design is not signed off.** The last whole sign-off is run D1 (`make signoff` from a
-clean checkout of commit fb6ddab, on the RTL before the timing change, run record
-*Sign-off from a clean checkout*): **SIGNOFF FAIL**, with DRC, LVS, routing, IR drop,
-gate-level simulation, equivalence, mutants and coverage passing and slack, electrical
-limits and clocks open. The flow then estimated about half the extracted wire
-capacitance; it now estimates with layer values fitted to the extraction (run record
-*Fitted wire estimate*). No run of the current flow has been routed to the end or signed
-off yet.
+**The design is not signed off.** The last whole sign-off from a clean checkout is run D1
+(commit fb6ddab, on the RTL before the timing change, run record *Sign-off from a clean
+checkout*): **SIGNOFF FAIL**, with slack, electrical limits and clocks open. Run C3 is the
+first layout of the current flow routed to the end: its detailed route ended clean, and
+`signoff run` on it (routed database, no ECO, built by hand in a build folder of its own
+rather than by `make signoff` from a clean checkout) gives **SIGNOFF FAIL** with 25 checks
+passing: it fails slack
+(setup -0.43 ns on 19 endpoints, hold -0.015 ns), electrical limits (one capacitance pin,
+five scan inputs without a port buffer), antenna (one net at a ratio of 217 against 200)
+and the record of figures, which still holds run D1's (run record *Detailed route of the
+closure flow*). DRC and LVS pass. Its clock checks pass, so their pending row is removed.
 
 The closure work of commits 9a0bc3b to this one acts on the causes that the global
 routes of the current flow showed (figures on the global route's parasitics, slow and
@@ -57,34 +60,37 @@ fast corners together):
   `lite_clk` delay chain is trimmed on the legalized tree.
 - Run H1's detailed route went from 43,293 to 17 violations in 20 passes (2 h 02 min at 8
   threads); 90 % of the violations after the second pass lie in the crossbar column and
-  east of it, on Metal2 (run record *Detailed route of the closure flow*). Its first
-  antenna round stopped on DRT-0206 and lost the route; the stage now saves the route
-  before the antenna rounds and places their diodes with every other cell locked.
+  east of it, on Metal2. Its first antenna round moved cells to fit its diodes and stopped
+  on DRT-0206. The stage now saves the route before the antenna rounds and places their
+  diodes with every other cell locked; run C3's route then ended clean in 17 passes and
+  three antenna rounds, 1 h 13 min at 12 threads (run record *Detailed route of the
+  closure flow*).
 - Revision B's two changes are patches on the frozen sources with their own testbench,
   model option and sign-off configuration (run record *Revision B bench*).
 
-Run C3's global route is the best state of the current flow: setup -0.05 ns (one
-endpoint, TNS -0.05 ns), hold +0.01 ns, recovery +4.03 ns, no overflow, no slew,
-capacitance or fanout miss, and the floorplan check passes with every spare kind within
-80 um of every cell. Its detailed route was started from commit 9703d16's stage and had
-not ended at this commit.
+On the flow's own extraction run C3 reads setup -0.52 ns and hold -0.06 ns, and its clock
+tree 3.167 ns of insertion and 1.003 ns of skew (run D1: 4.076 and 1.964 ns). The ECO
+stage on it (242 new cells, 159 resized or moved, 823 nets routed again) brought setup to
++0.05 ns and hold to +0.08 ns on its repair estimate; its route had 4 violations left and
+was still running at this commit, so no sign-off of the ECO result exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | Sign-off, routed and extracted: setup -6.98 ns (1,436 of 14,810 endpoints), recovery -2.04 ns; typical corner -0.28 ns on one endpoint. Current flow, global route: setup -0.05 ns on one endpoint (stall path), TNS -0.05 ns, recovery +4.03 ns | run D1, commit fb6ddab; run C3, commit 0c30d50 |
-| Hold | met at slow and fast | Sign-off: -0.54 ns at the fast corner, -0.14 ns in shift. Current flow, global route: +0.01 ns | run D1; run C3 |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | Sign-off parasitics: latest 4.076 ns, skew 1.964 ns. Current flow: latest sink 3.38 ns on the global route; on the placement estimate 2.229 to 3.026 ns (skew 0.797 ns), `lite_clk` mean 0.63 ns after the `clk` mean before the chain trim | run D1; run C3 |
-| Clock-pin slew | 150 ps | Sign-off: 193 ps at the typical corner. Current flow: no clock pin over 150 ps at the slow corner on the global route | run D1; runs C2 and C3 |
-| Electrical | no slew, capacitance or fanout miss | Sign-off: 1,093 slew and 698 capacitance pins. Current flow: none on the global route | run D1; runs P1 and C3 |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup -0.43 ns on 19 of 15,306 endpoints (TNS -2.61 ns), typical corner met. Run D1's sign-off: -6.98 ns | run C3, commits 0c30d50 and 9703d16; run D1 |
+| Hold | met at slow and fast | `signoff run`: -0.015 ns at the fast corner (2 endpoints), -0.003 ns in shift (1) | run C3 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the flow's extraction: latest 3.167 ns, skew 1.003 ns (one early tile memory); `lite_clk` mean 0.716 ns after the `clk` mean before the chain trim, 0.21 ns after it on run C4's global route (placement estimate) | runs C3 and C4 |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes | run C3 |
+| Electrical | no slew, capacitance or fanout miss | `signoff run`: no slew miss, 1 pin at 309 fF against 300 fF, 5 scan inputs without a port buffer | run C3 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
-| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros; 70,103 instances placed and 74,979 at the global route; measured size by unit in the specification | run P1; run C3 |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.4 % with the current RTL and flow | run D1; run C3 |
+| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros; 70,103 instances placed, 74,979 at the global route; measured size by unit in the specification | runs P1 and C3 |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.4 % with the current RTL and flow | runs D1 and C3 |
 | Spare cells | near 2 %, each kind within 80 um | 243 groups, 2.35 % of the cell area at the global route, every kind within 80 um of every cell up to the global route (listed miss on the share) | runs P1 and C3 |
-| Routability | no global-route overflow, clean route | Sign-off: clean route, no antenna fault. Current flow: global route 0 overflow; detailed route 17 violations after 20 passes, antenna round not completed | run D1; runs C3 and H1 |
-| Static IR drop | within 3 % per rail | 0.25 % on VDD, 0.20 % on VSS at 81.2 mW (typical corner), fed at assumed chip strap crossings | run D1 |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run D1 |
-| Coverage | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches (`signoff` coverage check) | CI of commit b23094c |
-| Scan | a pattern through every chain | 8 chains pass on the final netlist | run D1 |
+| Routability | no global-route overflow, clean route | global route 0 overflow; detailed route clean after 17 passes and three antenna rounds (1 h 13 min at 12 threads); `signoff` routing passes; one net at an antenna ratio of 217 | run C3 |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes | run C3 |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run C3 |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass | run C3 |
+| Coverage, mutants | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches; 29 of 30 mutants caught | CI of commit d10b558 |
+| Scan | a pattern through every chain | 8 chains pass on run D1's final netlist; not yet run on run C3's | run D1 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -93,38 +99,42 @@ wires in red, from the clock pin at the south edge to 64 taps.
 
 ## Open items
 
-- Nothing of the current flow is routed to the end or signed off; run D1's sign-off
-  figures above are the last ones. Run C3's detailed route is the next step, then the
-  extraction, the ECO stage and `make signoff` from a clean checkout.
-- Setup on run C3's global route misses by 0.046 ns on one stall-path endpoint (a lane's
-  request address through the crossbar's conflict compare to a hold-gate copy's enable).
-  The clock-gate copies still take their clock from the tap's macro tree, about 1.0 ns
-  before the registers behind them; no change of the gating level was made.
-- The clock tree's latest sink reads 3.38 ns on run C3's global route against the 3.0 ns
-  insertion limit, and its earliest sink lies 0.80 ns before its latest on the placement
-  estimate against the 0.7 ns skew limit. The taps are reached between 0.96 and 2.80 ns,
-  balancing buffers included. No extracted measurement of the current tree exists yet.
-- The `lite_clk` chain trim was tried on run C3's tree database only; a whole tree run
-  with it is pending.
-- The detailed route took 2 h 02 min for its 20 passes in run H1 at 8 threads; its antenna
-  rounds have not yet run with the new diode placement. A clean-checkout rebuild and
-  sign-off is not yet measured against the 4.5 h aim. Heavier cuts east of the array
-  (run R1) overflowed the global route.
-- The ECO stage has not run on a routed database of the current flow.
+- The design is not signed off: no `make signoff` from a clean checkout of the current
+  flow has run (run D1's took 5 h 10 min; run C3's route stages took about 2 h 40 min
+  by hand, so the 4.5 h aim looks in reach but is not measured).
+- Setup on run C3's routed layout misses by 0.43 ns on 19 endpoints before any ECO. The
+  stall path into the clock-gate copies is one family: the copies take their clock from
+  their taps' macro trees, about 1.0 ns before the registers they gate, and no change of
+  the gating level was made. A second balancing pass on the legalized tree brought the
+  skew on the placement estimate from 0.80 to 0.21 ns but cost the stall path 0.18 ns
+  (run C5), and was not kept.
+- The clock tree reads 3.167 ns of insertion and 1.003 ns of skew on run C3's extraction,
+  against 3.0 and 0.7 ns (listed `clock_skew`). The taps are reached between 0.90 and
+  2.80 ns, balancing buffers included, and the trunk alone takes 0.90 ns.
+- The ECO stage on run C3 repaired setup and hold on its estimate with 242 new cells;
+  its route and a sign-off of its result are not finished.
+- One net breaks the antenna rule after the third antenna round (listed), and the antenna
+  rounds' diodes take some nets past a fanout of 8, which the ECO's design repair splits.
+- Five scan inputs meet the hold repair's delay cells with no port buffer between, and one
+  pin reads 309 fF against 300 fF (listed `trammel_gfs:electrical`).
+- The `lite_clk` chain trim and the changes after run C3 have not yet been routed.
 - Spare cells take 2.35 % of the cell area at the global route against near 2 % (listed
   miss `spare_share`, three attempts made); the shape of the floorplan sets the count
-  near 220 to 240 groups.
+  near 220 to 240 groups. The reach is not yet measured after the route and the ECO.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
 - Revision B: the ECO script, its spare-cell map, the XOR and the `[frozen]` sign-off wait
   for a routed revision A; its sweep figures come from a cycle model that differs from
-  the exact one by up to 0.025 (run record *Revision B bench*). It keeps the sticky
-  bit in `u_regs.status[5]`, a register of revision A that no keep attribute holds.
+  the exact one by up to 0.025 (run record *Revision B bench*). It keeps the sticky bit in
+  `u_regs.status[5]`, a register of revision A that no keep attribute holds.
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- The CI run of this commit is recorded in the next one.
+- The CI run of commit d10b558 (`.ci/run` from a clean clone, empty `HOME`) passed in
+  19 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
+  covered; the later commits change scripts of the route stages, records and documents
+  only.
 
 ## Layout of the repository
 
