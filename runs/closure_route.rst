@@ -137,5 +137,17 @@ Its misses:
 The ECO stage on run C3 (``make eco`` at 6 threads, beside the sign-off run) repaired on the flow's extraction:
 109 buffers in 146 nets and 106 resized cells for slew, capacitance and fanout, then 6 buffers and 61 resized cells
 for setup; setup -0.52 -> +0.05 ns and hold -0.06 -> +0.08 ns on the repair's estimate, 242 new cells, 159 cells
-resized or moved and 823 nets to route again. Its route went from 10,925 violations to 4 in about 35 minutes and
-was still running when this record was written; it has no sign-off.
+resized or moved and 823 nets to route again. Its route went from 10,925 violations to none in 13 passes (about
+38 minutes), and two antenna rounds took 30 nets to none. ``signoff run --only
+parasitics,slack,electrical,clocks,antenna,routing`` on its final views:
+
+- slack: setup -0.20 ns on 5 endpoints (a lane's bank pick to ``bank[11]``'s address), hold -0.012 ns on one
+  endpoint in both modes (``u_regs.event_stretched[1]`` to ``u_regs.status[1]``);
+- electrical: ``bank[1]``'s ``A_DOUT[52]`` at 64.1 fF against 64 fF, and ``scan_in[5]`` without a port buffer;
+- clocks and antenna pass;
+- routing fails: 42 clock trunk and H-tree nets are open (``clk_trunk_0_net``: ``clk_trunk_1/A`` does not reach
+  ``clk_trunk_0/X``) with 72 minimum-area faults on them, and the parasitics check fails on the same 42 nets.
+
+The ECO's route broke the trunk nets, which carry the double-width rule: the router of the ECO session rerouted
+parts of them and left them open. The ECO stage must keep those nets out of its route (or route them with their
+rule) before its result can be signed off.

@@ -71,8 +71,10 @@ fast corners together):
 On the flow's own extraction run C3 reads setup -0.52 ns and hold -0.06 ns, and its clock
 tree 3.167 ns of insertion and 1.003 ns of skew (run D1: 4.076 and 1.964 ns). The ECO
 stage on it (242 new cells, 159 resized or moved, 823 nets routed again) brought setup to
-+0.05 ns and hold to +0.08 ns on its repair estimate; its route had 4 violations left and
-was still running at this commit, so no sign-off of the ECO result exists.
++0.05 ns and hold to +0.08 ns on its repair estimate and routed clean; `signoff run` on
+its slack, electrical, clock, antenna and routing checks reads setup -0.20 ns on 5
+endpoints and hold -0.012 ns, clocks and antenna pass, but 42 clock trunk nets are left
+open by the ECO's route, so the ECO result cannot stand.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,7 +91,7 @@ was still running at this commit, so no sign-off of the ECO result exists.
 | Static IR drop | within 3 % per rail | `signoff` IR check passes | run C3 |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run C3 |
 | Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass | run C3 |
-| Coverage, mutants | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches; 29 of 30 mutants caught | CI of commit d10b558 |
+| Coverage, mutants | 90 % of lines and branches | 99.19 % of lines, 98.03 % of branches; 29 of 30 mutants caught | CI of commit a298afe |
 | Scan | a pattern through every chain | 8 chains pass on run D1's final netlist; not yet run on run C3's | run D1 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
@@ -111,8 +113,8 @@ wires in red, from the clock pin at the south edge to 64 taps.
 - The clock tree reads 3.167 ns of insertion and 1.003 ns of skew on run C3's extraction,
   against 3.0 and 0.7 ns (listed `clock_skew`). The taps are reached between 0.90 and
   2.80 ns, balancing buffers included, and the trunk alone takes 0.90 ns.
-- The ECO stage on run C3 repaired setup and hold on its estimate with 242 new cells;
-  its route and a sign-off of its result are not finished.
+- The ECO stage's route leaves the 42 clock trunk and H-tree nets (double-width rule) open
+  (run C3's ECO); the stage must hold those nets or route them with their rule.
 - One net breaks the antenna rule after the third antenna round (listed), and the antenna
   rounds' diodes take some nets past a fanout of 8, which the ECO's design repair splits.
 - Five scan inputs meet the hold repair's delay cells with no port buffer between, and one
@@ -131,10 +133,9 @@ wires in red, from the clock pin at the south edge to 64 taps.
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- The CI run of commit d10b558 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  19 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
-  covered; the later commits change scripts of the route stages, records and documents
-  only.
+- The CI run of commit a298afe (`.ci/run` from a clean clone, empty `HOME`) passed in
+  15 minutes, with 29 of 30 mutants caught and 99.19 % of lines and 98.03 % of branches
+  covered; the later commits change the README and run records only.
 
 ## Layout of the repository
 
