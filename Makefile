@@ -42,8 +42,8 @@ GLOBAL_ROUTE_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_
 DETAIL_ROUTE_SETTINGS := FILL_CELLS ROUTE_LAYERS DETAIL_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS ROUTE_THREADS
 EXTRACT_SETTINGS := RCX_RULES WIRE_CAP_SCALE THREADS
 ECO_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE \
-  ROUTE_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN FILL_CELLS \
-  ECO_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS ROUTE_THREADS
+  ROUTE_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM ECO_SLEW_MARGINS ECO_CAP_MARGINS ECO_SETUP_MARGINS ECO_HOLD_MARGINS FILL_CELLS \
+  ECO_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS SPARE_REACH SPARE_LIMIT ROUTE_THREADS
 FINAL_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS CELL_GDS SRAM_GDS THREADS
 
 # Write a stage's input digest, touching it only when the content changes
@@ -66,7 +66,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture clock-picture congestion cts post-cts global-route detail-route eco final signoff \
-  skew scan power-sources drc-map unit-size ci ci-flow check-constraints check-floorplan early clean-flow FORCE
+  skew scan power-sources drc-map unit-size ci ci-flow check-constraints check-floorplan check-spares early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -160,13 +160,32 @@ $(STAMPS)/extract.digest: $(FLOW_DIR)/detail_route.odb FORCE
 $(FLOW_DIR)/eco_extract.spef: $(STAMPS)/extract.digest
 	$(call run,extract,EXTRACT_DB=$(FLOW_DIR)/detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-# Timing ECO on the routed database
-$(STAMPS)/eco.digest: $(FLOW_DIR)/eco_extract.spef FORCE
-	$(call digest,flow/eco.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl $(FUNC_SDC) \
-	  $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_extract.spef,$(ECO_SETTINGS))
+# Timing ECO on the routed database, in two rounds
+# The first round repairs on the extraction of the detailed route with the margins that cover the gap between
+# its global-route estimate of the new nets and their routed wires; the second repairs on the extraction of the
+# first round's layout what is still short of the usual margins, and routes nothing when nothing is.
+ECO_SOURCES := flow/eco.tcl flow/hold_nets.tcl flow/spare_reach.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl \
+  $(FUNC_SDC)
+
+$(STAMPS)/eco1.digest: $(FLOW_DIR)/eco_extract.spef FORCE
+	$(call digest,$(ECO_SOURCES) $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_extract.spef,$(ECO_SETTINGS))
+
+$(FLOW_DIR)/eco1.odb: $(STAMPS)/eco1.digest
+	$(call run,eco1,ECO_ROUND=1 ECO_INPUT=$(FLOW_DIR)/detail_route.odb ECO_SPEF=$(FLOW_DIR)/eco_extract.spef \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+
+$(STAMPS)/extract_eco1.digest: $(FLOW_DIR)/eco1.odb FORCE
+	$(call digest,flow/extract.tcl $(FLOW_DIR)/eco1.odb,$(EXTRACT_SETTINGS))
+
+$(FLOW_DIR)/eco1_extract.spef: $(STAMPS)/extract_eco1.digest
+	$(call run,extract_eco1,EXTRACT_DB=$(FLOW_DIR)/eco1.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco.digest: $(FLOW_DIR)/eco1_extract.spef FORCE
+	$(call digest,$(ECO_SOURCES) $(FLOW_DIR)/eco1.odb $(FLOW_DIR)/eco1_extract.spef,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.digest
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco2,ECO_ROUND=2 ECO_INPUT=$(FLOW_DIR)/eco1.odb ECO_SPEF=$(FLOW_DIR)/eco1_extract.spef \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 # Final views
 $(STAMPS)/final.digest: $(FLOW_DIR)/eco.odb FORCE
@@ -204,6 +223,9 @@ check-constraints: $(FLOW_DIR)/spares.odb
 
 check-floorplan:
 	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+check-spares:
+	$(call run,check_spares,$(OPENROAD) scripts/check_spares.tcl)
 
 early: $(FLOW_DIR)/spares.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/spares.odb
@@ -247,6 +269,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory skew CHECK_DB=$(FLOW_DIR)/final.odb \
 	  CHECK_SPEF=build/signoff/trammel_gfs/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_DB=$(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
 
 # Continuous integration

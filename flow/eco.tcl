@@ -1,13 +1,17 @@
 # Timing ECO on the routed database
-# Reads the routed database with its own extraction at the slow and fast corners (flow/extract.tcl), repairs slew
-# and capacitance, setup and then hold on those parasitics, legalizes only the new and resized cells, and routes
-# again only the nets whose pins changed or moved. The repairs after the tree and at the global route work on
-# estimates; this stage sees the routed wires, detours over the macros included.
+# Reads the routed database ECO_INPUT with its own extraction ECO_SPEF at the slow and fast corners
+# (flow/extract.tcl), repairs slew and capacitance, setup and then hold on those parasitics, legalizes only the new
+# and resized cells, and routes again only the nets whose pins changed or moved; it writes ECO_OUTPUT. The repairs
+# after the tree and at the global route work on estimates; this stage sees the routed wires, detours over the macros
+# included. The clock trunk's nets are held through the route (flow/hold_nets.tcl).
 set_thread_count $::env(ROUTE_THREADS)
 set out_dir $::env(FLOW_DIR)
+set eco_round $::env(ECO_ROUND)
 source flow/macro_routing.tcl
 source flow/wire_rc.tcl
-read_db $out_dir/detail_route.odb
+source flow/hold_nets.tcl
+source flow/spare_reach.tcl
+read_db $::env(ECO_INPUT)
 source flow/views.tcl
 source flow/antennas.tcl
 read_views {slow fast}
@@ -25,18 +29,22 @@ set_route_capacity
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-set spef $out_dir/eco_extract.spef
+set spef $::env(ECO_SPEF)
 read_spef -corner slow [file rootname $spef]_slow.spef
 read_spef -corner fast [file rootname $spef]_fast.spef
 
 proc report_state {when} {
-  puts "eco: $when, extracted parasitics"
+  puts "eco: round $::eco_round, $when, extracted parasitics"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 report_state before
+
+# The clock trunk's nets keep their buffers and wires
+set rule_nets [rule_nets]
+set_dont_touch [lmap net $rule_nets {get_nets -quiet [$net getName]}]
 
 # Note each instance's cell and place, and each net's pins
 proc snapshot {} {
@@ -63,6 +71,7 @@ set pins_before [net_pins]
 
 # Legalize only the new and resized cells
 # Every cell that kept its cell type and place is locked while the placer runs, so the routed wires stay valid for it.
+# New cells beyond the spares' reach are then pulled in, as at the earlier stages.
 proc legalize_new {} {
   global cells_before
   set locked {}
@@ -76,6 +85,7 @@ proc legalize_new {} {
     }
   }
   detailed_placement
+  pull_into_spare_reach eco
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -86,13 +96,21 @@ proc legalize_new {} {
 # that the shift paths keep their hold too, all in the one incremental global route. The setup repair removes no
 # buffers: merging two nets that the design repair had just made stopped the global route on GRT-0013, and closing
 # and opening the incremental route between the repairs left a resized cell's net half routed (RSZ-0074).
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set index [expr {$eco_round - 1}]
+repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin [lindex $::env(ECO_CAP_MARGINS) $index]
 report_state "after the design repair"
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal
 report_state "after the setup repair"
+# The input ports' own nets are held, so that a delay cell never stands between a port and its port buffer.
+set port_nets [lmap bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  get_nets [[$bterm getNet] getName]
+}]
+set_dont_touch $port_nets
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin [lindex $::env(ECO_HOLD_MARGINS) $index]
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $port_nets
 report_state "after the hold repair"
 legalize_new
 global_connect
@@ -130,26 +148,41 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $new_cells new cells, $changed_cells cells resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-
-# Antennas on the new routes, as after the detailed route
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  set broken [check_antennas]
-  puts "eco: $broken nets break an antenna rule before round $round"
-  if {!$broken} {
-    break
+puts "eco: round $eco_round, $new_cells new cells, $changed_cells cells resized or moved,\
+  [dict size $touched] nets to route again"
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+    error "eco: the repairs changed the clock trunk's net $name"
   }
-  repair_antennas_routed $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+}
+global_route -end_incremental -allow_congestion
+if {[dict size $touched]} {
+  hold_nets $rule_nets
+  detailed_route -output_drc $out_dir/reports/eco${eco_round}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+
+  # Antennas on the new routes, as after the detailed route
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set broken [check_antennas]
+    puts "eco: $broken nets break an antenna rule before round $round"
+    if {!$broken} {
+      break
+    }
+    repair_antennas_routed $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $out_dir/reports/eco${eco_round}_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
+  release_nets
+} else {
+  puts "eco: round $eco_round changed nothing, no route"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $out_dir/reports/eco_antennas.rpt
+check_antennas -report_file $out_dir/reports/eco${eco_round}_antennas.rpt
 
 # Save the patched database
-write_db $out_dir/eco.odb.tmp
-file rename -force $out_dir/eco.odb.tmp $out_dir/eco.odb
-puts "eco: wrote $out_dir/eco.odb"
+set output $::env(ECO_OUTPUT)
+write_db $output.tmp
+file rename -force $output.tmp $output
+puts "eco: wrote $output"

@@ -54,9 +54,16 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_ga
 
 # Repair hold at both corners
 # scan_en is left free, so the scan paths from each flip-flop to the next get their hold repair too.
+# The input ports' own nets are held, so that a delay cell never stands between a port and its port buffer.
+set port_nets [lmap bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  get_nets [[$bterm getNet] getName]
+}]
+set_dont_touch $port_nets
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $port_nets
 global_connect
 
 # Legalize

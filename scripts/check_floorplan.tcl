@@ -3,19 +3,8 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures 0
+source scripts/check_results.tcl
 
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-proc microns {value} {
-  return [expr {$value / double($::dbu)}]
-}
 
 puts "check_floorplan: [file tail $::env(CHECK_DB)], [llength [$block getInsts]] instances"
 
@@ -347,59 +336,8 @@ result macro_tracks [expr {![llength $crowded]}] \
   [format "at most %.0f%% of the Metal5 tracks over a macro taken by the grid" [tcl::mathfunc::max {*}$shares]]
 
 # Check the spare cells
-# Every kind must lie within the reach of every placed cell; sites are binned by the reach.
-set reach [expr {80.0 * $dbu}]
-set kinds {nand2 nor2 inv mux2 flop tielo tiehi}
-set spares [dict create]
-set spare_area 0.0
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind]} {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend spares $kind [list $x $y]
-    set spare_area [expr {$spare_area + $area}]
-  }
-}
-set far {}
-foreach kind $kinds {
-  set bins [dict create]
-  if {[dict exists $spares $kind]} {
-    foreach point [dict get $spares $kind] {
-      dict lappend bins [list [expr {int([lindex $point 0] / $reach)}] [expr {int([lindex $point 1] / $reach)}]] $point
-    }
-  }
-  set worst 0.0
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column [expr {int($x / $reach)}]
-    set line [expr {int($y / $reach)}]
-    set nearest 1e12
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$column + $dx}] [expr {$line + $dy}]]
-        if {[dict exists $bins $key]} {
-          foreach point [dict get $bins $key] {
-            set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
-          }
-        }
-      }
-    }
-    set worst [expr {max($worst, $nearest)}]
-  }
-  if {$worst > $reach} {
-    lappend far [format "%s %.0f um" $kind [microns [expr {min($worst, 1e9)}]]]
-  }
-}
-result spares [expr {![llength $far]}] [expr {[llength $far] ? [join $far ", "] : [format \
-  "%d groups, every kind within 80 um of every cell, %.1f%% of the cell area" \
-  [llength [dict get $spares nand2]] [expr {100.0 * $spare_area / $cell_area}]]}]
+source scripts/spare_check.tcl
+check_spares $cells
 
 # Report the verdict
 if {$failures} {
