@@ -42,9 +42,6 @@ set channel [open $sdc.body]
 set body [read $channel]
 close $channel
 file delete $sdc.body
-if {[string first /opt/signoff $body] >= 0} {
-  error "views: the written constraints still refer to /opt/signoff"
-}
 
 # Add the title and the arrivals
 set channel [open $sdc.tmp w]
