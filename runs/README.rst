@@ -80,6 +80,8 @@ Records
 
 - ``revb_bench.rst``: revision B's priority toggle and ``STATUS.OUTSIDE`` as patches, the model's alternating
   priority checked against the RTL, the bench runs, the sweep under alternating priority and the size of each change.
+- ``eco_trunk_hold.rst``: runs HX, the ECO's route opening the clock trunk's double-width nets, and the trunk held
+  out of the route as obstructions.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

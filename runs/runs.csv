@@ -66,3 +66,4 @@ clock_branches,global_route,-0.04,-0.04,0.02,0,,,
 clock_branches,global_route,-0.22,-0.45,0.02,0,,,
 closure_route,signoff,-0.430,-2.61,-0.015,0,0,1202400,39
 closure_route,eco,-0.202,-0.39,-0.012,,0,,38
+eco_trunk_hold,detail_route,,,,,3,,15
