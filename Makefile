@@ -313,3 +313,5 @@ gates-b:
 
 ci-b: $(ECO_DIR)/sources.stamp
 	$(SIGNOFF) run $(CONFIG_B) --only lock,design,bench,coverage,mutants -j 12
+
+include flow/revb.mk

@@ -34,11 +34,11 @@ load_ff = 10
 # Revision B's RTL is revision A's with the patches in eco/ applied, built by make eco-sources and make synth-b
 synth = "build/flow_b/synth.v"
 
-# Not yet available: the ECO script on revision A's routed database will write these
+# make eco-b rewires spare cells on revision A's routed database and writes these
 odb = "build/flow_b/final.odb"
 gds = "build/flow_b/final.gds"
 
-# Metal-only change on revision A's routed database, which is not yet available either
+# Metal-only change on revision A's routed database
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

@@ -1,0 +1,757 @@
+# Revision B metal-only ECO
+set started [clock seconds]
+set threads [expr {[info exists ::env(REVB_THREADS)] ? $::env(REVB_THREADS) : 4}]
+set_thread_count $threads
+set input [expr {[info exists ::env(REVB_INPUT)] ? $::env(REVB_INPUT) : "build/flow/final.odb"}]
+set out_dir [expr {[info exists ::env(REVB_DIR)] ? $::env(REVB_DIR) : "build/flow_b"}]
+file mkdir $out_dir/reports
+source flow/macro_routing.tcl
+read_db $input
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+puts "revb_eco: read $input"
+
+# Open an incremental global route
+# The router notes every net whose pins change from here on and routes only those when the route is closed.
+set_route_capacity
+global_route -start_incremental
+puts "revb_eco: incremental global route opened after [expr {[clock seconds] - $started}] s"
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "revb_eco: no instance $name"
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "revb_eco: no net $name"
+  }
+  return $net
+}
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Name the revision A signals that the changes join
+# Each is a net of revision A's synthesized netlist, which the flow keeps by name. A gate may take the signal from
+# any net of the buffer tree below it, whichever is nearest.
+set signals {
+  conflict           u_fetch.conflict
+  prio               ctrl_prio
+  outside_lane_0     lane[0].u_lane.outside
+  outside_lane_1     lane[1].u_lane.outside
+  core_hold_n        _40694_
+  status_kept        _40158_
+  status_outside     u_regs.status[5]
+  status_or_irq_en_n _40289_
+  araddr_2           s_axil_araddr[2]
+  read_kept          _40327_
+}
+
+# Check the signals' drivers
+# The names are those of revision A's netlist, so a check on each driver stops the ECO on a netlist that differs.
+set drivers {
+  conflict           u_fetch.*
+  prio               u_regs.core_prio*
+  outside_lane_0     {lane\[0\].u_lane.*}
+  outside_lane_1     {lane\[1\].u_lane.*}
+  core_hold_n        u_regs.*
+  status_kept        u_regs.*
+  status_outside     {u_regs.status\[5\]$_DFF_PN0_}
+  status_or_irq_en_n u_regs.*
+  araddr_2           input*
+  read_kept          u_regs.*
+}
+proc driver_of {net} {
+  set iterm [$net getFirstOutput]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}]
+}
+dict for {signal name} $signals {
+  set net [find_net $name]
+  if {[$net getBTermCount]} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {[string match [dict get $drivers $signal] [plain_name [$iterm getInst]]]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "revb_eco: port net $name of $signal feeds no [dict get $drivers $signal]"
+    }
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match [dict get $drivers $signal] [plain_name $driver]]} {
+    error "revb_eco: $signal ($name) is not driven from [dict get $drivers $signal]"
+  }
+}
+puts "revb_eco: [dict size $signals] revision A signals found"
+
+# Nets of a signal's buffer tree
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      lappend nets {*}[buffer_tree [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+# Load pins of a buffer tree that lead only to instances matching a pattern
+# A buffer whose loads all match is taken whole at its input, so the tree below it stays as it is. Antenna diodes
+# count as matching everywhere.
+proc matching_loads {net pattern} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set below [matching_loads [[$inst findITerm X] getNet] $pattern]
+      if {[lindex $below 0]} {
+        lappend pins $iterm
+      } else {
+        lappend pins {*}[lindex $below 1]
+      }
+    } elseif {[string match $pattern [plain_name $inst]] && ![string match ANTENNA_* [plain_name $inst]]} {
+      lappend pins $iterm
+    }
+  }
+  set all 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match ANTENNA_* [plain_name $inst]] && $iterm ni $pins} {
+      set all 0
+    }
+  }
+  return [list $all $pins]
+}
+
+# Describe the changes
+# Each row is a role, the spare kind it takes, its input pins with the signal or role that drives each, the revision A
+# signal whose loads its output takes over (with the pattern those loads match), and the signals or roles that it is
+# placed near. A flip-flop's role is the net on its Q, which stays in its scan chain.
+set changes {
+  toggle_change {
+    toggle_next     mux2  {S conflict A0 toggle A1 toggle_n}               {}                      {conflict}
+    toggle          flop  {D toggle_next}                                  {}                      {toggle_next}
+    toggle_n        inv   {A toggle}                                       {}                      {toggle}
+    leader          mux2  {S prio A0 toggle A1 toggle_n}                   {prio u_fetch.*}        {prio u_fetch.*}
+  }
+  outside_change {
+    pulse_n         nor2  {A outside_lane_0 B outside_lane_1}              {}                      {outside_lane_0 outside_lane_1}
+    event_stretched flop  {D stretched_next}                               {}                      {status_outside}
+    event_delayed   flop  {D pulse}                                        {}                      {event_stretched}
+    pulse           inv   {A pulse_n}                                      {}                      {event_delayed}
+    delayed_n       inv   {A event_delayed}                                {}                      {event_delayed}
+    stretched_next  nand2 {A pulse_n B delayed_n}                          {}                      {event_stretched}
+    set_n           nand2 {A event_stretched B core_hold_n}                {}                      {event_stretched}
+    kept_n          inv   {A status_kept}                                  {}                      {status_kept}
+    status_next     nand2 {A kept_n B set_n}                               {status_kept *}         {status_outside}
+    status_select   nor2  {A status_or_irq_en_n B araddr_2}                {}                      {read_kept}
+    show_n          nand2 {A status_outside B status_select}               {}                      {read_kept}
+    read_low        nand2 {A read_kept B show_n}                           {}                      {read_kept}
+    read_next       inv   {A read_low}                                     {read_kept *}           {read_kept}
+  }
+}
+
+# Note every net's pins before the change
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# A wire's shapes as segments {layer x0 y0 x1 y1} and vias {via x y}
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+proc wire_signature {wire} {
+  return [lsort [lmap shape [wire_shapes $wire] {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
+}
+
+# Collect the free spare cells
+# A spare is free while every input that the change would use is still on its group's tie nets.
+set output_pins {nand2 Y nor2 Y inv Y mux2 X flop Q}
+set input_pins {nand2 {A B} nor2 {A B} inv A mux2 {A0 A1 S} flop D}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(nand2|nor2|inv|mux2|flop)$} [$inst getName] -> group kind]} {
+    continue
+  }
+  set tied 1
+  foreach pin [dict get $input_pins $kind] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match "spare_${group}_*" [$net getName]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict lappend free $kind $inst
+  }
+}
+dict for {kind insts} $free {
+  puts "revb_eco: [llength $insts] free spare $kind cells"
+}
+
+# Pass over gates whose output lies under other nets' Metal2
+# A gate's output was left open in revision A, so the route may run Metal2 over it, and a held wire there leaves no
+# room for a via (the first trial left five shorts on spare outputs). Its inputs were tied, so their vias stay
+# free once the tie wires go. Each output keeps the stretches of its height that no other net's Metal2 comes within
+# one spacing of, and needs one of at least a via's pad.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set margin [$metal2 getSpacing]
+set pad [expr {2 * [$metal2 getWidth]}]
+set bin_size [expr {20 * $dbu}]
+set pin_bins [dict create]
+dict for {kind insts} $free {
+  if {$kind eq "flop"} {
+    continue
+  }
+  foreach inst $insts {
+    set box [[$inst findITerm [dict get $output_pins $kind]] getBBox]
+    dict lappend pin_bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] \
+      [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set blocked_spans [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    if {[llength $shape] == 3} {
+      lassign $shape via x y
+      if {![regexp {^Via[12]} [$via getName]]} {
+        continue
+      }
+      set box [$via getBBox]
+      set x0 [expr {$x + [$box xMin]}]
+      set y0 [expr {$y + [$box yMin]}]
+      set x1 [expr {$x + [$box xMax]}]
+      set y1 [expr {$y + [$box yMax]}]
+    } else {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ne $metal2} {
+        continue
+      }
+    }
+    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+        if {![dict exists $pin_bins [list $bx $by]]} {
+          continue
+        }
+        foreach entry [dict get $pin_bins [list $bx $by]] {
+          lassign $entry inst px0 py0 px1 py1
+          if {$x0 < $px1 + $margin && $x1 > $px0 - $margin && $y0 < $py1 + $margin && $y1 > $py0 - $margin} {
+            dict lappend blocked_spans $inst [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+          }
+        }
+      }
+    }
+  }
+}
+set covered [dict create]
+dict for {kind insts} $free {
+  if {$kind eq "flop"} {
+    continue
+  }
+  foreach inst $insts {
+    if {![dict exists $blocked_spans $inst]} {
+      continue
+    }
+    set box [[$inst findITerm [dict get $output_pins $kind]] getBBox]
+    set low [$box yMin]
+    set longest 0
+    foreach span [lsort -integer -index 0 [dict get $blocked_spans $inst]] {
+      lassign $span y0 y1
+      set longest [expr {max($longest, min($y0, [$box yMax]) - $low)}]
+      set low [expr {max($low, $y1)}]
+    }
+    set longest [expr {max($longest, [$box yMax] - $low)}]
+    if {$longest < $pad} {
+      dict set covered $inst 1
+    }
+  }
+  dict set free $kind [lmap inst $insts {expr {[dict exists $covered $inst] ? [continue] : $inst}}]
+}
+puts "revb_eco: [dict size $covered] spare gates passed over for Metal2 over their outputs"
+
+# Find a reset, clock or scan-enable net's root through buffers
+proc root_of {net} {
+  while {1} {
+    if {[$net getBTermCount]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "undriven [$net getName]"
+    }
+    if {![is_buffer $driver]} {
+      return "[[$driver getMaster] getName] [plain_name $driver]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Check a spare flip-flop's clock, reset and scan enable
+# It must sit on an ungated clk leaf and take the core reset of the registers beside it, the one that
+# u_regs.event_stretched[4] takes, and scan_en on SCE.
+set reference [find_inst {u_regs.event_stretched[4]$_DFF_PN0_}]
+set core_reset [root_of [[$reference findITerm RESET_B] getNet]]
+proc flop_fits {inst} {
+  set clock [root_of [[$inst findITerm CLK] getNet]]
+  set reset [root_of [[$inst findITerm RESET_B] getNet]]
+  set enable [root_of [[$inst findITerm SCE] getNet]]
+  set fits [expr {$clock eq "port clk" && $reset eq $::core_reset && $enable eq "port scan_en"}]
+  if {!$fits} {
+    puts "revb_eco: [plain_name $inst] passed over: clock $clock, reset $reset, scan enable $enable"
+  }
+  return $fits
+}
+puts "revb_eco: core reset from $core_reset"
+
+# Locate a signal or a role
+proc anchor_point {name} {
+  global signals chosen
+  if {[dict exists $chosen $name]} {
+    return [center [dict get $chosen $name]]
+  }
+  set net [find_net [dict get $signals $name]]
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [center $driver]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Pick the nearest free spare of each role's kind
+# The anchor is the mean of the role's anchors; a takeover anchor is the mean of the loads it takes over.
+set chosen [dict create]
+set takeovers [dict create]
+dict for {change rows} $changes {
+  foreach {role kind inputs takeover anchors} $rows {
+    if {[llength $takeover]} {
+      lassign $takeover signal pattern
+      set pins [lindex [matching_loads [find_net [dict get $signals $signal]] $pattern] 1]
+      if {![llength $pins]} {
+        error "revb_eco: $role takes over no loads of $signal"
+      }
+      dict set takeovers $role $pins
+    }
+    set xs {}
+    set ys {}
+    if {[llength $takeover] && [lindex $anchors 0] eq [lindex $takeover 0]} {
+      foreach iterm [dict get $takeovers $role] {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    } else {
+      foreach anchor $anchors {
+        lassign [anchor_point $anchor] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best NULL
+    set best_distance 1e18
+    foreach inst [dict get $free $kind] {
+      lassign [center $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance && ($kind ne "flop" || [flop_fits $inst])} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "revb_eco: no free spare $kind for $role"
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set chosen $role $best
+    if {$kind eq "flop"} {
+      puts "revb_eco: [$best getName] on clock leaf [[[$best findITerm CLK] getNet] getName],\
+ reset [[[$best findITerm RESET_B] getNet] getName], scan enable [[[$best findITerm SCE] getNet] getName]"
+    }
+    puts [format "revb_eco: %-14s %-15s %-18s %7.1f um from %.1f %.1f" $change $role [$best getName] \
+      [expr {$best_distance / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# Write the spares that each change uses
+set table [open $out_dir/reports/revb_spares.rpt w]
+dict for {change rows} $changes {
+  foreach {role kind inputs takeover anchors} $rows {
+    set inst [dict get $chosen $role]
+    puts $table "$change $role [$inst getName] $kind [[$inst getMaster] getName]"
+  }
+}
+close $table
+
+# Make the role nets
+# A gate's output gets a new net named after its role; a flip-flop keeps the net on its Q.
+set role_nets [dict create]
+dict for {change rows} $changes {
+  foreach {role kind inputs takeover anchors} $rows {
+    set inst [dict get $chosen $role]
+    set output [$inst findITerm [dict get $output_pins $kind]]
+    if {$kind eq "flop"} {
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "revb_$role"]
+        $output connect $net
+      }
+    } else {
+      set net [odb::dbNet_create $block "revb_$role"]
+    }
+    dict set role_nets $role $net
+  }
+}
+
+# Nearest net of a signal's buffer tree to a pin
+proc nearest_copy {signal inst} {
+  global signals
+  lassign [center $inst] x y
+  set best NULL
+  set best_distance 1e18
+  foreach net [buffer_tree [find_net [dict get $signals $signal]]] {
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Connect the spares
+# The spares and the kept nets are dont_touch, which blocks any connection, so the flag is lifted while they are
+# rewired and set again after.
+set untouched {}
+foreach object [concat [dict values $chosen] [lmap {signal name} $signals {find_net $name}]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend untouched $object
+  }
+}
+dict for {role pins} $takeovers {
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect [dict get $role_nets $role]
+  }
+  puts "revb_eco: $role takes over [lmap iterm $pins {pin_name $iterm}]"
+}
+dict for {change rows} $changes {
+  foreach {role kind inputs takeover anchors} $rows {
+    set inst [dict get $chosen $role]
+    if {$kind ne "flop"} {
+      [$inst findITerm [dict get $output_pins $kind]] connect [dict get $role_nets $role]
+    }
+    foreach {pin source} $inputs {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      if {[dict exists $role_nets $source]} {
+        set net [dict get $role_nets $source]
+      } else {
+        set net [nearest_copy $source $inst]
+      }
+      $iterm connect $net
+      puts "revb_eco: $role [$inst getName]/$pin on [plain_name $net]"
+    }
+  }
+}
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
+
+# Find the changed nets
+set pins_after [net_pins]
+set changed {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set changed_sorted [lsort $changed]
+puts "revb_eco: [llength $changed] nets changed their pins: $changed_sorted"
+
+# Drop the changed nets' wires and route their guides
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "revb_eco: changed nets globally routed after [expr {[clock seconds] - $started}] s"
+
+
+# Hold every net but those being routed
+# The detailed router reroutes nets that the ECO did not touch, whatever their wire type or dont_touch flag, but
+# it never routes a special net and takes its special wires as obstacles. Each held net is therefore made special
+# for the route, with a special-wire copy of its shapes. Its guides go, because the router reads every net's guides
+# and stops on those of a special net (DRT-0218). As it writes its result, the router also empties the wire of
+# every special signal net, so each held wire is detached from its net for the route and attached again after.
+proc hold_nets {routed} {
+  set routed [lsort $routed]
+  set ::held [dict create]
+  set ::saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [lsearch -exact -sorted $routed [$net getName]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+    dict set ::held [$net getName] [lsort [lmap shape $shapes {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
+    if {[llength $shapes]} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        odb::dbSBox_create $swire {*}$shape NONE
+      }
+    }
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set ::saved [$net getName] $wire
+    }
+    $net clearGuides
+    $net setSpecial
+  }
+  puts "revb_eco: [dict size $::held] nets held as special nets after [expr {[clock seconds] - $::started}] s"
+}
+
+# Release the held nets and compare their wires
+proc release_nets {} {
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name signature} $::held {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[dict exists $::saved $name]} {
+      [dict get $::saved $name] attach $net
+    }
+    set wire [$net getWire]
+    if {[expr {$wire eq "NULL" ? {} : [wire_signature $wire]}] ne $signature} {
+      lappend moved $name
+    }
+  }
+  puts "revb_eco: [expr {[dict size $::held] - [llength $moved]}] of [dict size $::held] held nets kept their wires exactly"
+  if {[llength $moved]} {
+    error "revb_eco: [llength $moved] held nets lost their wires: [lrange $moved 0 9]"
+  }
+}
+
+# Clear the pin access catalog
+# The timing ECO's new cells have no access points beside the route's old ones, and with that mixed catalog the
+# router crashes as it writes its own back (dbITerm::setAccessPoint). The catalog is emptied so that the router
+# works out pin access afresh; no shape changes.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# Route some nets with every other net held
+set route_iterations [expr {[info exists ::env(REVB_ROUTE_ITERATIONS)] ? $::env(REVB_ROUTE_ITERATIONS) : 10}]
+proc route_nets {names report} {
+  hold_nets $names
+  clear_pin_access
+  detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
+  set handle [open $report]
+  set violations [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  puts "revb_eco: [llength $names] nets routed after [expr {[clock seconds] - $::started}] s,\
+ $violations routing violations left"
+  release_nets
+}
+
+# Find the changed nets that break an antenna rule
+# No diode may be added, so such a net has to be mended by its route.
+proc antenna_nets {names} {
+  set broken {}
+  foreach name $names {
+    if {[[[ord::get_db_block] findNet $name] getWire] ne "NULL" && [check_antennas -net $name]} {
+      lappend broken $name
+    }
+  }
+  puts "revb_eco: [llength $broken] of [llength $names] changed nets break an antenna rule: $broken"
+  return $broken
+}
+
+# Route the changed nets
+route_nets $changed $out_dir/reports/revb_drc.rpt
+set broken [antenna_nets $changed]
+
+# Mark a net for the incremental global route
+# The router notes a net when its pins change, not when its wire goes, so one pin is taken off and put back.
+proc mark_changed {net} {
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch [lindex $flags 0]
+  $net setDoNotTouch [lindex $flags 1]
+}
+
+# Lift a net's long guides to Metal4 and Metal5
+# Each guide on Metal2 or Metal3 longer than one routing cell moves up two layers, to Metal4 or Metal5 in the same
+# direction, and gets a stack of one-cell guides from its own layer up at each end, so that it stays joined to the
+# guides it met there.
+proc lift_guides {net} {
+  set tech [ord::get_db_tech]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set cell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set stacks {Metal2 {Metal2 Metal3 Metal4} Metal3 {Metal3 Metal4 Metal5}}
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  $net clearGuides
+  set lifted 0
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 congested
+    set long [expr {$x1 - $x0 > $cell || $y1 - $y0 > $cell}]
+    if {![dict exists $stacks $layer] || !$long} {
+      add_guide $net $layer [expr {$via eq "" ? $layer : $via}] $x0 $y0 $x1 $y1 $congested
+      continue
+    }
+    set stack [dict get $stacks $layer]
+    set top [lindex $stack end]
+    add_guide $net $top $top $x0 $y0 $x1 $y1 $congested
+    if {$x1 - $x0 > $cell} {
+      set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
+    } else {
+      set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
+    }
+    foreach end $ends {
+      foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+        add_guide $net $lower $upper {*}$end 0
+      }
+    }
+    incr lifted
+  }
+  return $lifted
+}
+proc add_guide {net layer via x0 y0 x1 y1 congested} {
+  set tech [ord::get_db_tech]
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect $congested
+}
+
+# Route the nets that break an antenna rule again over Metal4 and Metal5
+# The gate areas allow 200 times their area over Metal2 to Metal4 together and far more on Metal5, and the long
+# changed nets broke the rule on Metal3 and Metal4 runs that reach the gate before the driver. Their guides are
+# lifted, so that only the pin stacks stay on Metal2 and Metal3 and the long runs go to Metal4 and Metal5.
+if {[llength $broken]} {
+  global_route -start_incremental
+  foreach name $broken {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    mark_changed $net
+  }
+  global_route -end_incremental -allow_congestion
+  foreach name $broken {
+    puts "revb_eco: $name has [lift_guides [$block findNet $name]] guides lifted to Metal4 and Metal5"
+  }
+  route_nets $broken $out_dir/reports/revb_drc_antenna.rpt
+  set broken [antenna_nets $changed]
+}
+check_antennas -report_file $out_dir/reports/revb_antennas.rpt
+set handle [open $out_dir/reports/revb_antenna_nets.txt w]
+foreach name $broken {
+  puts $handle $name
+}
+close $handle
+
+# Write the database, the DEF and the netlist
+write_db $out_dir/final.odb.tmp
+file rename -force $out_dir/final.odb.tmp $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_verilog -include_pwr_gnd $out_dir/final_pg.v
+set handle [open $out_dir/reports/revb_changed_nets.txt w]
+puts $handle [join $changed_sorted \n]
+close $handle
+puts "revb_eco: wrote $out_dir/final.odb, final.def and final.v"
+
+# Stream out the layout
+exec $::env(PYTHON_EXE) scripts/def_to_gds.py $out_dir/final.def $out_dir/final.gds \
+  $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(SRAM_LEFS) -- $::env(CELL_GDS) {*}$::env(SRAM_GDS) >@ stdout
+puts "revb_eco: wrote $out_dir/final.gds after [expr {[clock seconds] - $started}] s"
