@@ -338,3 +338,4 @@ ci-b: $(ECO_DIR)/sources.stamp
 	$(SIGNOFF) run $(CONFIG_B) --only lock,design,bench,coverage,mutants -j 12
 
 include flow/handoff.mk
+include flow/revb.mk
