@@ -91,6 +91,25 @@ proc legalize_new {} {
   }
 }
 
+# Give each chain's scan input a port buffer
+# The chains are stitched after the ports are buffered, so a scan input drives its first flip-flop straight from the
+# pin, and with the ports' own nets held below, hold on that flip-flop could not be repaired.
+set dbu [$block getDefUnits]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"
+      || ![llength [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? 1 : [continue]}}]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [$bterm getName]
+  regsub -all {[^A-Za-z0-9]} $name _ label
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${label}_buffer \
+    -net_name ${label}_buffered -location [list [expr {[$box xCenter] / double($dbu)}] \
+      [expr {([$box yMax] + 2 * $dbu) / double($dbu)}]]
+  puts "eco: round $eco_round, port buffer on $name"
+}
+
 # Repair
 # Slew and capacitance first, then setup at the slow corner, then hold at both corners with scan_en left free so
 # that the shift paths keep their hold too, all in the one incremental global route. The setup repair removes no
