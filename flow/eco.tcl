@@ -44,7 +44,8 @@ report_state before
 
 # The clock trunk's nets keep their buffers and wires
 set rule_nets [rule_nets]
-set_dont_touch [lmap net $rule_nets {get_nets -quiet [$net getName]}]
+set rule_sta_nets [lmap net $rule_nets {get_nets [$net getName]}]
+set_dont_touch $rule_sta_nets
 
 # Note each instance's cell and place, and each net's pins
 proc snapshot {} {
@@ -176,6 +177,7 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -allow_congestion
 if {[dict size $touched]} {
+  unset_dont_touch $rule_sta_nets
   hold_nets $rule_nets
   detailed_route -output_drc $out_dir/reports/eco${eco_round}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -verbose 1
