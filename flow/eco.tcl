@@ -92,25 +92,6 @@ proc legalize_new {} {
   }
 }
 
-# Give each chain's scan input a port buffer
-# The chains are stitched after the ports are buffered, so a scan input drives its first flip-flop straight from the
-# pin, and with the ports' own nets held below, hold on that flip-flop could not be repaired.
-set dbu [$block getDefUnits]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"
-      || ![llength [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? 1 : [continue]}}]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set name [$bterm getName]
-  regsub -all {[^A-Za-z0-9]} $name _ label
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${label}_buffer \
-    -net_name ${label}_buffered -location [list [expr {[$box xCenter] / double($dbu)}] \
-      [expr {([$box yMax] + 2 * $dbu) / double($dbu)}]]
-  puts "eco: round $eco_round, port buffer on $name"
-}
-
 # Repair
 # Slew and capacitance first, then setup at the slow corner, then hold at both corners with scan_en left free so
 # that the shift paths keep their hold too, all in the one incremental global route. The setup repair removes no
@@ -121,6 +102,30 @@ repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin 
 report_state "after the design repair"
 repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal
 report_state "after the setup repair"
+
+# Give each chain's scan input a port buffer
+# The chains are stitched after the ports are buffered, so a scan input drives its first flip-flop straight from the
+# pin, and with the ports' own nets held below, hold on that flip-flop could not be repaired. The buffers go in after
+# the design repair, since inserting one before it stopped on a floating-point exception in the placer's
+# legalization of the new cell.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"
+      || ![llength [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? 1 : [continue]}}]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  set name [$bterm getName]
+  regsub -all {[^A-Za-z0-9]} $name _ label
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${label}_buffer \
+    -net_name ${label}_buffered -location [list $x $y]
+  puts "eco: round $eco_round, port buffer on $name"
+}
+
 # The input ports' own nets are held, so that a delay cell never stands between a port and its port buffer.
 set port_nets [lmap bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
