@@ -82,6 +82,8 @@ Records
   priority checked against the RTL, the bench runs, the sweep under alternating priority and the size of each change.
 - ``eco_trunk_hold.rst``: runs HX, the ECO's route opening the clock trunk's double-width nets, and the trunk held
   out of the route as obstructions.
+- ``closure_run_k1.rst``: run K1, ``make signoff`` from a clean checkout through the detailed route and into the
+  two-round ECO with the trunk held, stage by stage.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -67,3 +67,7 @@ clock_branches,global_route,-0.22,-0.45,0.02,0,,,
 closure_route,signoff,-0.430,-2.61,-0.015,0,0,1202400,39
 closure_route,eco,-0.202,-0.39,-0.012,,0,,38
 eco_trunk_hold,detail_route,,,,,3,,15
+closure_run_k1,post_cts,0.01,0.00,-0.11,,,,2
+closure_run_k1,global_route,0.05,0.00,-0.16,0,,,7
+closure_run_k1,detail_route,,,,,1,,74
+closure_run_k1,extract,-0.73,-8.41,-0.11,,,,
