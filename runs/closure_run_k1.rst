@@ -39,7 +39,16 @@ ECO route
 ---------
 
 The ECO's route started from 16,527 violations, more than run C3's ECO (10,925), and fell slowly: 4,025, 3,727,
-1,318, 933, 753, 656, then 474 twice, 278 and 235 by the 14th pass, most passes on one or two cores for 5 to 13
-minutes. A second run of the same ECO from the same database wrote the report of each pass: after the second
+1,318, 933, 753, 656, then 474 twice, 278 and 235 by the 14th pass, 42 by the 21st and 18 from the 26th to the
+28th at 22:48, most passes on one or two cores for 3 to 13 minutes. A second run of the same ECO from the same database wrote the report of each pass: after the second
 pass, 2,882 shorts and 845 spacing faults, all between signal and supply nets, none with the held trunk's
 obstructions, so the slow tail comes from the number of rerouted nets rather than from the hold.
+
+Not finished
+------------
+
+The session that ran K1 ended at about 23:00 with the ECO's first round still routing (18 violations after 28
+passes, 2 h 14 min into the stage), so the ECO's antenna rounds, its second round, the final stage, the sign-off and the own
+checks of run K1 did not run, and its figures are those above. The next run starts again from a clean checkout of
+one commit; the ECO's route time is the item to act on first (fewer rerouted nets, or a first round with smaller
+margins).

@@ -44,8 +44,8 @@ clone of commit ad151a9, with the ECO stage's script brought to commit f5d7028 b
 stage ran. Its stages up to the detailed route took 1 h 48 min beside other runs (place
 10 min, clock tree 14, global route 7, detailed route 74); the global route read setup
 +0.05 ns with no overflow, and the ECO's repairs took the flow's own extraction from
--0.73 to +0.12 ns of setup. Its ECO route was still converging (235 violations after 14
-passes) when this README was written, so run K1 has no sign-off figure yet.
+-0.73 to +0.12 ns of setup. Its ECO route was still converging when the session ended (18
+violations after 28 passes, 2 h 14 min into the stage), so run K1 has no sign-off figure.
 
 The ECO stage now:
 
@@ -103,7 +103,7 @@ the chip team how to use the block.
 
 - The design is not signed off, and no `make signoff` of one commit from a clean checkout
   has run to the end with the current flow: run K1's stages up to the detailed route took
-  1 h 48 min, and its ECO route was still converging.
+  1 h 48 min, and its ECO's first round had not finished its route after 2 h 14 min.
 - Setup on run C3's routed layout misses by 0.43 ns on 19 endpoints before any ECO. The
   stall path into the clock-gate copies is one family: the copies take their clock from
   their taps' macro trees, about 1.0 ns before the registers they gate, and no change of
