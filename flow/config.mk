@@ -133,9 +133,15 @@ export GRT_SETUP_MARGIN := 0.20
 # second round works on the extraction of the first round's routes and repairs only what falls short of the usual
 # margins. Slew and capacitance are repaired to sign-off's limits with a small margin: on run K1 the flow's margins
 # of 50 and 20 % took 132 buffers into 164 nets on the extraction and setup from -0.73 to -1.18 ns.
+# On run K3's detailed route the flow's own extraction read setup -0.11 ns where sign-off read +0.01 ns, so the
+# extraction already holds about 0.12 ns of the gap; with the first round at 0.30 ns that run's ECO changed 211 cells
+# and 473 nets, and its route then stalled in the crowded spot of the crossbar column. The first round aims at
+# 0.10 ns, about 0.22 ns over sign-off's reading.
 export ECO_SLEW_MARGINS := 10 0
 export ECO_CAP_MARGINS := 10 0
-export ECO_SETUP_MARGINS := 0.30 0.05
+export ECO_SETUP_MARGINS := 0.10 0.05
+# Buffer for the macro outputs over their capacitance limit (flow/macro_outputs.tcl)
+export MACRO_OUTPUT_BUFFER := sg13g2_buf_4
 export ECO_HOLD_MARGINS := 0.08 0.05
 
 # Routing

@@ -11,6 +11,7 @@ source flow/macro_routing.tcl
 source flow/wire_rc.tcl
 source flow/hold_nets.tcl
 source flow/spare_reach.tcl
+source flow/macro_outputs.tcl
 read_db $::env(ECO_INPUT)
 source flow/views.tcl
 source flow/antennas.tcl
@@ -144,6 +145,7 @@ proc legalize_new {} {
 # and opening the incremental route between the repairs left a resized cell's net half routed (RSZ-0074).
 set index [expr {$eco_round - 1}]
 repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin [lindex $::env(ECO_CAP_MARGINS) $index]
+buffer_macro_outputs $::env(MACRO_OUTPUT_BUFFER)
 report_state "after the design repair"
 repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal
 report_state "after the setup repair"
