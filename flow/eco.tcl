@@ -198,6 +198,103 @@ proc route_eco {} {
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
 
+# Violations of a route report, each as {sources box}, the box in database units
+proc route_violations {report} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set violations {}
+  if {![file exists $report]} {
+    return $violations
+  }
+  set handle [open $report]
+  set sources {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> found]} {
+      set sources [regexp -all -inline {\S+} $found]
+    } elseif {[regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line \
+                 -> x0 y0 x1 y1]} {
+      lappend violations [list $sources [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    }
+  }
+  close $handle
+  return $violations
+}
+
+# Move the cells whose pin a held wire covers
+# Runs K2 and K3 ended their ECO routes on the same two shorts, and run K4's first round too: net9351 at the pin B1 of
+# u_fetch.cell_5413 against the Metal2 wire of the trunk net clk_trunk_69_net, whose global route runs 240 um north
+# through the crossbar column past the bank array (run record *ECO on run K3's detailed route*). The trunk's wire is
+# held as an obstruction, and routing the signal net again from its guides made things worse (run K3), since the pin
+# itself lies under the trunk's wire. So each cell with a pin in the box of a violation against an obstruction moves
+# out: a placement blockage covers the box, widened by the cell's width on each side and by two rows above and below,
+# the cell is legalized with every other cell locked, the blockage goes again, and the cell's nets lose their wires
+# for the route that follows. Returns the number of cells moved.
+proc clear_blocked_pins {report} {
+  set block [ord::get_db_block]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set moves [dict create]
+  foreach violation [route_violations $report] {
+    lassign $violation sources box
+    if {[lsearch -exact $sources obstruction:] < 0} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name] || [set net [$block findNet $name]] eq "NULL"
+          || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [$iterm getBBox]
+        if {[[$inst getMaster] isBlock] || [$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0
+            || [$pin yMin] > $y1} {
+          continue
+        }
+        set width [[$inst getMaster] getWidth]
+        dict set moves [$inst getName] [list $inst [expr {$x0 - $width}] [expr {$y0 - 2 * $row_height}] \
+          [expr {$x1 + $width}] [expr {$y1 + 2 * $row_height}]]
+      }
+    }
+  }
+  if {![dict size $moves]} {
+    return 0
+  }
+  global_route -start_incremental
+  set blockages {}
+  dict for {name move} $moves {
+    lassign $move inst bx0 by0 bx1 by1
+    lappend blockages [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1]
+    $inst setPlacementStatus PLACED
+    puts "eco: round $::eco_round, $name moved off the held wire at\
+      [format %.2f,%.2f [expr {($bx0 + $bx1) / 2.0 / [$block getDefUnits]}] [expr {($by0 + $by1) / 2.0 / [$block getDefUnits]}]]"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moves [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  dict for {name move} $moves {
+    foreach iterm [[lindex $move 0] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return [dict size $moves]
+}
+
 # Route again the nets whose pins changed or whose cells moved or changed
 set touched [dict create]
 dict for {name pins} [net_pins] {
@@ -260,6 +357,18 @@ if {[dict size $touched]} {
   release_nets
 } else {
   puts "eco: round $eco_round changed nothing, no route"
+}
+
+# Clear the pins that the held wires cover, from this round's route or else the previous round's
+set report $out_dir/reports/eco${eco_round}_drc.rpt
+if {![dict size $touched]} {
+  set report $out_dir/reports/eco[expr {$eco_round - 1}]_drc.rpt
+}
+if {[clear_blocked_pins $report]} {
+  unset_dont_touch $rule_sta_nets
+  hold_nets $rule_nets
+  route_eco
+  release_nets
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
