@@ -63,11 +63,14 @@ proc reconnect_diodes {nets} {
   set ::detached_diodes $kept
 }
 
-# Open an incremental global route, as the global-route stage left it
+# Open an incremental global route on fresh guides
 # The global route's estimate is made first, so that a net that the repairs change gets that estimate; every net is
-# then annotated with its extracted parasitics.
+# then annotated with its extracted parasitics. The guides are made again rather than read from the database: run
+# K4's second round stopped in its design repair on RSZ-0074 (net3725: found route to 2 pins, expected 3), since the
+# first round's guides no longer reached a pin that its repairs had moved.
 set_route_capacity
 remove_fillers
+global_route -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 set spef $::env(ECO_SPEF)
