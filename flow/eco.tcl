@@ -63,16 +63,16 @@ proc reconnect_diodes {nets} {
   set ::detached_diodes $kept
 }
 
-# Open an incremental global route on fresh guides
-# The global route's estimate is made first, so that a net that the repairs change gets that estimate; every net is
-# then annotated with its extracted parasitics. The guides are made again rather than read from the database: run
-# K4's second round stopped in its design repair on RSZ-0074 (net3725: found route to 2 pins, expected 3), since the
-# first round's guides no longer reached a pin that its repairs had moved.
+# Open an incremental global route, as the previous stage left it
+# The estimate is made first, so that a net that the repairs change gets it; every net is then annotated with its
+# extracted parasitics. The first round estimates from the global route's guides. The second round's input carries
+# the guides of the first round's incremental route, which miss pins that the first round moved: run K4's second
+# round stopped in its design repair on RSZ-0074 (net3725: found route to 2 pins, expected 3), and again with the
+# guides routed afresh, so the second round estimates its new nets from the placement.
 set_route_capacity
 remove_fillers
-global_route -allow_congestion
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics [expr {$eco_round == 1 ? "-global_routing" : "-placement"}]
 set spef $::env(ECO_SPEF)
 read_spef -corner slow [file rootname $spef]_slow.spef
 read_spef -corner fast [file rootname $spef]_fast.spef
