@@ -59,14 +59,30 @@ proc rule_nets {} {
 }
 
 # Take each net out of the route, its wire's shapes left as obstructions
+# The kit's spacing table on Metal2 to Metal5 asks 0.24 um beside a wire 0.39 um wide or wider over a parallel run
+# of 1 um, and 0.21 um otherwise. The trunk's wires are 0.40 um wide, but the router keeps only the 0.21 um to an
+# obstruction: run K4's ECO routed two nets 0.22 um beside held trunk wires over 2 and 4 um, which sign-off's
+# routing check named (run record *ECO on run K3's detailed route*). So each routing-layer shape 0.39 um wide or
+# wider stands as an obstruction 0.03 um larger on every side.
 proc hold_nets {nets} {
   set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set wide [expr {round(0.39 * $dbu)}]
+  set extra [expr {round(0.03 * $dbu)}]
   set ::held_nets [dict create]
   set ::held_obstructions {}
+  set widened 0
   foreach net $nets {
     set wire [$net getWire]
     foreach box [wire_boxes $wire] {
       lassign $box layer x0 y0 x1 y1
+      if {[$layer getType] eq "ROUTING" && min($x1 - $x0, $y1 - $y0) >= $wide} {
+        set x0 [expr {$x0 - $extra}]
+        set y0 [expr {$y0 - $extra}]
+        set x1 [expr {$x1 + $extra}]
+        set y1 [expr {$y1 + $extra}]
+        incr widened
+      }
       lappend ::held_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
     }
     set iterms [$net getITerms]
@@ -76,7 +92,8 @@ proc hold_nets {nets} {
       $iterm disconnect
     }
   }
-  puts "hold_nets: [dict size $::held_nets] nets held, [llength $::held_obstructions] obstructions in their place"
+  puts "hold_nets: [dict size $::held_nets] nets held, [llength $::held_obstructions] obstructions in their place,\
+    $widened of them widened"
 }
 
 # Put the held nets back and check that their wires are as they were
