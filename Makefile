@@ -66,7 +66,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture clock-picture congestion cts post-cts global-route detail-route eco final signoff \
-  skew scan power-sources guide-fit drc-map unit-size ci ci-flow check-constraints check-floorplan check-spares early clean-flow FORCE
+  skew scan power-sources guide-fit drc-map routed-picture unit-size ci ci-flow check-constraints check-floorplan check-spares early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -250,6 +250,10 @@ drc-map:
 
 clock-picture:
 	$(call run,clock_picture,$(OPENROAD) flow/clock_picture.tcl)
+
+# Picture of the routed layout's GDS: Metal2 to TopMetal1 of the top cell, the cells and macros as outlines
+routed-picture:
+	$(PYTHON_EXE) scripts/draw_routed.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/routed.png $(PICTURE_WIDTH)
 
 # Size by unit: synthesized and placed cells and area of each unit
 unit-size: $(FLOW_DIR)/placed.odb

@@ -94,6 +94,10 @@ Records
   stage to the ECO's first round, whose route stalled on two violations; the machine was shut down before it ended.
 - ``closure_run_k3.rst``: run K3, ``make signoff`` from a clean checkout on a new machine through the detailed route
   and the ECO's first round, where the detailed route's tail sits, and the ECO route's rip-up tried and taken out.
+- ``route_time_l.rst``: runs L1 to L3, the global route's capacity on Metal2 and the pin-dense spots against the
+  detailed route's passes and time.
+- ``eco_k3_route.rst``: sign-off of run K3's detailed route as it was, runs K4 and K4b (the ECO stage and
+  ``make signoff`` on that route), the trunk wire in the crossbar column and the wide-metal spacing beside held wires.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -85,3 +85,13 @@ closure_run_k3,global_route,0.10,0.00,0.00,0,,,8
 closure_run_k3,detail_route,,,,,27,,189
 closure_run_k3,extract,-0.11,-0.28,-0.10,,,,1
 closure_run_k3,eco1,0.27,,0.08,,,,83
+route_time_l,global_route,,,,88,,,23
+route_time_l,global_route,-0.35,-2.44,-0.28,0,,,13
+route_time_l,detail_route,,,,,0,,86
+route_time_l,extract,-0.45,-2.33,-0.33,,,,
+route_time_l,global_route,0.12,0.00,0.03,0,,,
+route_time_l,detail_route,,,,,328,,
+eco_k3_route,signoff,0.0105,,-0.0735,,,1207300,35
+eco_k3_route,eco1,0.10,0.00,0.08,,6,,44
+eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
+eco_k3_route,signoff,0.11286,,0.071328,,,1209400,37

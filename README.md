@@ -17,8 +17,11 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is the routed layout's GDS, Metal2 to
-TopMetal1, drawn with KLayout, from run C3 of run record *First full pass*.
+scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is run K4b's signed-off GDS (run record *ECO on
+run K3's detailed route*): the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
+Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
+`make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
+since the SRAMs close Metal2 to Metal4.
 
 ## Status
 
@@ -29,62 +32,63 @@ e195056, run record *Path shortening at placement*); every unit keeps its port b
 cycle for cycle. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-**The design is not signed off.** The last whole sign-off from a clean checkout is run D1
-(commit fb6ddab, on the RTL before the timing change, run record *Sign-off from a clean
-checkout*): **SIGNOFF FAIL**. The latest sign-off of the current flow is `signoff run` on
-run C3's routed layout before any ECO (built by hand, run record *Detailed route of the
-closure flow*): **SIGNOFF FAIL** with 25 checks passing, DRC, LVS, routing, IR, clocks,
-equivalence and gate-level simulation among them; it misses slack (setup -0.43 ns on 19
-endpoints, hold -0.015 ns), electrical limits (one capacitance pin, five scan inputs without
-a port buffer), one antenna net (ratio 217 against 200) and the record of figures. The
-figures in the table below come from that run unless a row names another.
+**Revision A gives SIGNOFF PASS on run K4b's layout; the own checks do not all pass.** Run K4b
+(run record *ECO on run K3's detailed route*) is `make signoff` with the ECO stage of commit
+013a6a5 on the detailed route of run K3 (commit 9ecd25f, run record *Closure run K3 from a
+clean checkout*), its first ECO round from run K4 at commit 7ea6c78: `signoff run` gives
+**SIGNOFF PASS trammel_gfs: 28 passed**, with lock, frozen, rebuilt, levels, faults and
+record not applicable (the run's clone had no locked copy beside it; the lock check of the
+CI run of commit 013a6a5 passes). The stages up to the detailed route are run K3's from a
+clean checkout, so this is not yet the one clean-checkout `make signoff` of one commit that
+closure asks for. Of the own checks, scan shift and the floorplan check pass; the clock
+skew script (3.141 ns insertion, 1.011 ns skew against 3.0 and 0.7 ns), the spare cells'
+reach (two cells 87 um away) and the four-state start check (Icarus Verilog rejects the
+lanes' RTL since its timing change) fail, each listed in signoff/pending. Revision B's
+layout, built by the same `make signoff` from run K4b's final database, fails its own ECO
+check on one antenna net, and its sign-off fails slack, electrical and antenna (below). The figures in the table below come from run K4b unless a row names another.
 
-Run K3 (run record *Closure run K3 from a clean checkout*) is `make signoff` in a fresh
-clone on a new machine, at commit 9ecd25f for the stages before the ECO and c6f47be from
-the ECO on. Its stages up to the detailed route took 3 h 47 min (place 15 min, clock tree
-12, global route 8, detailed route 3 h 9 min, of which 70 min were the antenna rounds);
-the global route read setup +0.10 ns with no overflow, the detailed route's own
-extraction -0.11 ns (TNS -0.28 ns) and hold -0.10 ns, and the ECO's first round repaired
-to +0.27 ns setup and +0.08 ns hold on its estimate. The detailed route spends most of its
-time on one core in one spot of the crossbar column, where the solver's coefficient
-outputs fan out to both lanes and the solver's gated word clocks have their root buffers
-(run record *Closure run K3 from a clean checkout*). Run K3 was stopped for the hand-in
-during its first ECO round's antenna repair, 83 minutes into the stage, so it has no ECO
-database and no `make signoff` result.
+The ECO stage now, beside what runs K1 to K3 gave it (the trunk held out of its route as
+obstructions, two repair rounds, port buffers on the scan inputs, the spares' pull, route
+calls of 10 passes):
 
-The ECO stage now:
+- buffers the SRAM outputs that the capacitance check names, which the design repair
+  leaves as they are (run K3's route: two read-data pins at 67.8 and 66.2 fF against 64);
+- repairs its first round to 0.10 ns rather than 0.30 ns of setup margin, since the
+  flow's extraction reads about 0.12 ns worse than sign-off on the same wires;
+- moves a cell whose pin a held trunk wire covers, and routes its nets again: the short
+  that runs K2, K3 and K4 kept to the end was such a pin, under a trunk net whose global
+  route runs 240 um north on Metal2 through the crossbar column;
+- widens the held trunk wires' obstructions by 0.03 um, so that the router keeps the
+  kit's 0.24 um wide-metal spacing beside them (run K4's sign-off named two lines at
+  0.22 um);
+- estimates its second round's new nets from the placement, since the first round's
+  guides miss pins that it moved (RSZ-0074).
 
-- holds the clock trunk's double-width nets out of its route as obstructions. Run C3's
-  ECO had left 42 of them open; on run C3's layout with 47 nets rerouted, the held wires
-  came back unchanged and the routing check found no open (run record *Clock trunk held
-  through the ECO's route*).
-- repairs in two rounds, the first with margins that cover the gap seen on run C3's ECO
-  between its estimate and sign-off (setup +0.05 ns estimated, -0.20 ns signed off), the
-  second on the extraction of the first round's layout.
-- gives each chain's scan input a port buffer and keeps the input ports' own nets free of
-  hold delay cells (sign-off's port-buffer item).
-- pulls new cells into the spares' reach, and `make signoff` checks the reach on the final
-  database (`make check-spares`; run C3's ECO left two cells 80 and 81 um away).
-- stops each of its route calls after 10 passes (`ECO_ROUTE_ITERATIONS`): run K2's first
-  round reached 2 violations at its seventh pass and kept them through its 43rd.
+The detailed route is the flow's longest stage (run K3: 3 h 9 min with 27 violations
+left). Run L2 (run record *Detailed route time: Metal2 capacity and pin-dense spots*) left
+Metal2 more room at the global route (adjustment 0.6 in place of 0.4) and its detailed
+route ended clean at the tenth pass in 86 minutes, beside two other runs; it costs 0.34 ns
+of setup and 0.23 ns of hold on the routed wires, and the flow keeps 0.4 until the repairs
+win that back. Spreading the cells of pin-dense spots (run L3) gave no better passes, and
+the capacity cuts of the tool notes (run L1) overflowed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | `signoff run`: setup -0.43 ns on 19 of 15,306 endpoints (TNS -2.61 ns), typical corner met; run K3 on its own extraction before the ECO -0.11 ns (TNS -0.28 ns), +0.27 ns on the ECO's repair estimate | run C3, commits 0c30d50 and 9703d16; run K3 |
-| Hold | met at slow and fast | `signoff run`: -0.015 ns at the fast corner (2 endpoints), -0.003 ns in shift (1); run K3 on its own extraction before the ECO -0.10 ns, +0.08 ns on the ECO's repair estimate | runs C3 and K3 |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the flow's extraction: latest 3.167 ns, skew 1.003 ns (one early tile memory); `lite_clk` mean 0.009 ns ahead of the `clk` mean after the chain trim on run K1's tree (placement estimate) | runs C3 and K1 |
-| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes | run C3 |
-| Electrical | no slew, capacitance or fanout miss | `signoff run`: no slew miss, 1 pin at 309 fF against 300 fF, 5 scan inputs without a port buffer | run C3 |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.113 ns at the slow corner, +1.79 ns typical, +2.54 ns fast | run K4b, commit 013a6a5 |
+| Hold | met at slow and fast | `signoff run`: +0.071 ns at the fast corner, +0.162 ns typical, +0.257 ns slow; in shift +0.076 ns | run K4b |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: latest 3.141 ns, skew 1.010 ns (fails; listed `clock_skew`); `lite_clk` mean 0.115 ns after the `clk` mean | run K4b |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 44.6 ps at the typical corner) | run K4b |
+| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes (worst capacitance 63.71 fF against 64 at an SRAM output) | run K4b |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
-| Size | about 33,000 placed instances | 56,488 synthesized cells and 16 macros; 70,103 instances placed, 74,979 at the global route; measured size by unit in the specification | runs P1 and C3 |
+| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,103 instances placed, 74,979 at the global route (runs P1 and C3); measured size by unit in the specification | run K4b; runs P1 and C3 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.1 % with the current RTL and flow | run D1; run C3's spare stage |
-| Spare cells | near 2 %, each kind within 80 um | 243 groups, 2.68 % of the logic cell area at placement (2.35 % of the cell area at the global route), every kind within 80 um of every cell up to the global route (listed miss on the share) | run C3 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; run K3's detailed route 27 violations left after 20 passes and two antenna rounds (3 h 9 min), its ECO's first round 2 after ten passes; `signoff` routing passes on run C3 | runs C3 and K3 |
-| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.231 % on VDD) | run C3 |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run C3 |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass | run C3 |
-| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | CI of commit a376fc3 |
-| Scan | a pattern through every chain | 8 chains pass on run D1's final netlist; not yet run on a later one | run D1 |
+| Spare cells | near 2 %, each kind within 80 um | 239 groups, 2.62 % of the logic cell area at the spare stage (2.35 % of the cell area at the global route in run C3), every kind within 80 um of every cell at the spare stage; on the final database two cells stand 87 um from a nand2, nor2, inverter and tie-low, one 83 um from a flip-flop (fails; listed `spare_share` and the reach) | runs K4b and C3 |
+| Routability | no global-route overflow, clean route | global route 0 overflow; run K3's detailed route left 27 router violations after 3 h 9 min, the ECO 4 that the router names at a held trunk wire; `signoff` routing passes; with more room on Metal2 the route ends clean at its tenth pass (run L2) | runs K3, K4b and L2 |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes | run K4b |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K4b |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check does not compile the RTL (listed `xcheck`) | run K4b |
+| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K4b; CI of commit 013a6a5 |
+| Scan | a pattern through every chain | 8 chains pass on run K4b's final netlist | run K4b |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -108,56 +112,50 @@ the chip team how to use the block.
 
 ## Open items
 
-- The design is not signed off, and no `make signoff` of one commit from a clean checkout
-  has run to the end with the current flow. Run K3's stages up to the detailed route took
-  3 h 47 min, with only a CI run beside them for 24 minutes, against about 4.5 hours for the whole rebuild and
-  sign-off of revision A: its detailed route took 3 h 9 min, most of it on one core in one
-  spot of the crossbar column (x 2,000 to 2,200 um, y 400 to 640 um), where the solver's
-  coefficient outputs fan out to both lanes through single-drive repair buffers and ten
-  16-drive root and branch buffers of the solver's gated word clocks stand together. The same spot
-  holds the ECO's last violations. Spreading the clock roots and a planned buffer tree for
-  the coefficient outputs act on it; no run has tried them yet (run record *Closure run
-  K3 from a clean checkout*).
-- The ECO's first round on run K3 leaves violations in that spot: 2 after ten passes;
-  rerouting the nets around them from the same guides made 6 (run K3, taken out again).
-- The spares' reach pull moves the same two cells in each of its later rounds at the ECO
-  and three at the global route, so a cell can stay beyond the reach; `make check-spares`
-  reads it on the final database.
-- Setup on run C3's routed layout misses by 0.43 ns on 19 endpoints before any ECO. The
-  stall path into the clock-gate copies is one family: the copies take their clock from
-  their taps' macro trees, about 1.0 ns before the registers they gate, and no change of
-  the gating level was made. A second balancing pass on the legalized tree brought the
-  skew on the placement estimate from 0.80 to 0.21 ns but cost the stall path 0.18 ns
-  (run C5), and was not kept. The ECO is the only repair on routed wires.
-- The clock tree reads 3.167 ns of insertion and 1.003 ns of skew on run C3's extraction,
-  against 3.0 and 0.7 ns (listed `clock_skew`). The taps are reached between 0.90 and
-  2.80 ns, balancing buffers included, and the trunk alone takes 0.90 ns.
-- The held trunk keeps the layer's own spacing to the ECO's new wires, not its rule's
-  double spacing (run record *Clock trunk held through the ECO's route*).
-- One net broke the antenna rule after run C3's third antenna round (listed).
-- Spare cells take 2.35 % of the cell area at the global route against near 2 % (listed
-  miss `spare_share`, three attempts made); the shape of the floorplan sets the count
-  near 220 to 240 groups.
+- No clean-checkout `make signoff` of one commit has run to the end with the current flow.
+  Run K4b's sign-off rests on run K3's stages up to the detailed route (clean checkout,
+  commit 9ecd25f) and on the ECO stage of later commits. At run K3's route time a full
+  rebuild and sign-off does not fit one session: its detailed route took 3 h 9 min against
+  about 4.5 hours for the whole of revision A.
+- The detailed route's time: run L2's Metal2 adjustment ends the route clean in half the
+  time but starts the ECO 0.34 ns worse on setup and 0.23 ns worse on hold, and the ECO of
+  commit 3b4204c on it left 14 violations against held trunk wires (run record *Detailed
+  route time: Metal2 capacity and pin-dense spots*). Its repairs at the global route and
+  hold before the route are the open causes.
+- The clock trunk's global route detours on Metal2 through the crossbar column, where its
+  double-width wires pass over cell pins: 609 signal pins lie under held trunk wires on
+  run K3's route. The ECO moves a cell only when the router names a violation there; the
+  router still names 4 violations at the moved cell's old place, which sign-off's routing
+  check and LVS do not see.
+- The clock tree reads 3.141 ns of insertion and 1.011 ns of skew on the sign-off
+  parasitics of run K4, against 3.0 and 0.7 ns (listed `clock_skew`); the trunk and H-tree
+  have not been replanned from measured segment delays.
+- The four-state start check (`scripts/xcheck.sh`) has not compiled the RTL since its
+  timing change: Icarus Verilog 13 rejects the lanes' stage-12 select loops (listed
+  `xcheck`). `make ci` does not run it, so it went unseen until `make signoff` reached it.
+- The spares' reach: two cells stand 87 um from a nand2, nor2, inverter and tie-low and one
+  83 um from a spare flip-flop on the final database (`make check-spares`), and the pull
+  after legalization moves the same two cells back and forth in its later rounds. Spare
+  cells take 2.35 % of the cell area at the global route against near 2 % (listed miss
+  `spare_share`, three attempts made).
+- Revision B: `make signoff` builds it from revision A's final database. On run K4b's, its
+  ECO check fails on one changed net over the antenna rule (`u_regs.status[5]`, ratio 278
+  against 200 at spare_12_nand2/A), and its sign-off fails setup by 3.54 ns on 129 endpoints
+  (lane 1's `center_y_8` into `spare_215_flop/D`), electrical limits (spare_207_nor2/Y
+  driving 444 fF against 300, 5.67 ns of slew at spare inputs, one fanout of 9) and the
+  antenna net, while bench, equivalence, frozen, grid and crossings pass: the single-drive
+  spare cells drive long rerouted nets unbuffered (run record *ECO on run K3's detailed
+  route*). Revision B keeps the sticky bit in
+  `u_regs.status[5]`, a register of revision A that no keep attribute holds.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- Revision B: `make eco-b` (flow/revb_eco.tcl) builds revision B from revision A's final
-  database with 17 spare cells and 40 rerouted nets, every other wire unchanged. On run
-  C3's ECO layout it passes with no routing violation and no changed net over the
-  antenna rule (layer jumps on four nets, lifted guides on two, no diode), and the gate
-  count, the base-layer XOR and sign-off's `frozen` and `equiv` pass (run record
-  *Revision B ECO*). `make signoff` builds revision B from revision A's final database
-  beside revision A's sign-off and then signs it off (`make layout-b`), but no `make
-  signoff` has reached that step yet: revision B's timing and its layout checks at
-  sign-off have not run, and it has not run on a signed-off revision A. Revision B keeps
-  the sticky bit in
-  `u_regs.status[5]`, a register of revision A that no keep attribute holds.
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- The CI run of commit acc5453 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  20 minutes beside run K3's ECO; the later commits change only the README, the run
-  record of run K3 and its picture.
+- The CI run of commit 013a6a5 (`.ci/run` from a clean clone, empty `HOME`) passed in
+  22 minutes beside run K4b's ECO; the later commits change only the README, the run
+  records, the run table and the pending list.
 
 ## Layout of the repository
 
@@ -210,7 +208,7 @@ cells.
 and `make views-check` build and check the hand-off views, and `make eco-b`,
 `make gates-b-used` and `make xor-b` build revision B from revision A's final database,
 count the spare cells of each change and compare the layers below Metal1 of the two GDS.
-`make drc-map` draws a detailed route's violations over its layout and counts them by
+`make routed-picture` draws the final GDS, `make drc-map` draws a detailed route's violations over its layout and counts them by
 area and layer, and `make unit-size` gives the synthesized and placed size of each unit.
 Revision B's changes are patches in `eco/`: `make bench-b` applies them to a copy in
 `build/eco` and runs revision B's testbench, and `make ci-b` runs its sign-off checks
