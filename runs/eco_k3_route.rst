@@ -101,6 +101,9 @@ Revision B's layout, built beside the sign-off from run K4's final database, ran
 (every layer below Metal1 identical) but failed ``eco-b``: the changed net ``u_regs.status[5]`` breaks an antenna
 rule. Its sign-off was stopped, since revision A's layout was to change.
 
+The rows of ``runs.csv`` for this record are, in order, the sign-off of run K3's route, run K4's two ECO rounds and
+its sign-off, run K4b's second round and sign-off, and revision B's sign-off on run K4b's layout.
+
 The trunk wire in the crossbar column
 -------------------------------------
 
@@ -163,15 +166,28 @@ inverter and tie-low 87 um from two cells, a spare flip-flop 83 um from one); ``
 parasitics reads clk insertion 3.141 ns and skew 1.010 ns (latest sink bank[5] rdata[28], earliest at 2.130 ns),
 lite_clk 0.115 ns after the clk mean; the four-state start check fails to compile the RTL, as in run K4.
 
+``make views`` on run K4b's final database and sign-off run (in the same clone, 13:24 to 13:32) wrote the 12
+hand-off views and ``make views-check`` passes on them. Their own timing, on the kit's Liberty under
+``$PDK_ROOT``, reads setup +0.0007 ns at the slow corner and hold +0.0384 ns at the fast corner, against sign-off's
++0.113 and +0.071 ns on the same layout.
+
 Revision B's layout from run K4b's final database failed ``eco-b`` again on ``u_regs.status[5]``, and its sign-off
-(``signoff run signoff/trammel_gfs_b.toml --record``, read while its DRC and LVS were still running) fails:
+(``signoff run signoff/trammel_gfs_b.toml --record``, 13:19 to 13:53) gives **SIGNOFF FAIL trammel_gfs_b: 23
+passed; failed: routing, antenna, drc, lvs, slack, electrical**:
 
 - slack: setup -3.544 ns at the slow corner, lane[1].u_lane.center_y_8[14] to spare_215_flop/D, 129 of 15,305
   endpoints (TNS -133.4 ns);
 - electrical: spare_207_nor2/Y drives 444.1 fF against 300 fF, spare_215_inv/A and spare_225_nand2/A see 5.668 ns of
   slew against 2.507 ns, fanout2863/X drives 9 loads;
 - antenna: u_regs.status[5] on Metal4 at spare_12_nand2/A, ratio 278.38 against 200;
-- bench, equiv, frozen, grid, crossings, parasitics, placement, corners and structure pass.
+- routing: a Metal3 short of net6189 with revb_set_n at 136.805, 579.180 um, and two Metal2 spacing faults
+  (lane[0] center_y_8[14] beside lane[0] outside at 2290.080, 1172.405 um; spare_215_flop_q beside
+  u_regs.s_axil_rdata[25] at 168.960, 576.895 um);
+- LVS fails on that short, and DRC on the two spacing faults (M2.b, 0.21 um, at 169.02, 576.89 and 2290.14,
+  1172.40 um);
+- bench, equiv, frozen, gatesim, rtl, mutants, ir, clocks, grid, crossings, parasitics, placement, corners and
+  structure pass, and scan shift passes on revision B's final netlist. Its 15 figures are in ``runs/signoff.csv``
+  beside revision A's.
 
 The changed nets of revision B are driven by single-drive spare cells over the distances of the revision A
 layout; the ECO has no spare buffer on them. This is revision B's work, not revision A's.

@@ -95,3 +95,6 @@ eco_k3_route,signoff,0.0105,,-0.0735,,,1207300,35
 eco_k3_route,eco1,0.10,0.00,0.08,,6,,44
 eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
 eco_k3_route,signoff,0.11286,,0.071328,,,1209400,37
+eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
+eco_k3_route,signoff,0.11286,,0.071328,,,1209400,34
+eco_k3_route,signoff,-3.54416,-133.4,0.071328,,,1209400,34

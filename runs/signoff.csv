@@ -14,3 +14,18 @@ trammel_gfs,setup_slack_ns,0.112861
 trammel_gfs,synth_cells,56472
 trammel_gfs,timed_endpoints,44021
 trammel_gfs,wire_length_um,7.07578e+06
+trammel_gfs_b,bench_cycles,23083
+trammel_gfs_b,bench_lane_rate,1
+trammel_gfs_b,cell_area_um2,1.20941e+06
+trammel_gfs_b,core_area_um2,5.35883e+06
+trammel_gfs_b,die_area_um2,5.49066e+06
+trammel_gfs_b,excepted_endpoints,14324
+trammel_gfs_b,exceptions,8
+trammel_gfs_b,hold_slack_ns,0.071328
+trammel_gfs_b,max_delays_ns,24
+trammel_gfs_b,period_ns,8.51
+trammel_gfs_b,power_mw,80.8936
+trammel_gfs_b,setup_slack_ns,-3.54416
+trammel_gfs_b,synth_cells,56234
+trammel_gfs_b,timed_endpoints,44027
+trammel_gfs_b,wire_length_um,7.08522e+06

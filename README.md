@@ -38,14 +38,15 @@ failing test, named in its commit.
 clean checkout*), its first ECO round from run K4 at commit 7ea6c78: `signoff run` gives
 **SIGNOFF PASS trammel_gfs: 28 passed**, with lock, frozen, rebuilt, levels, faults and
 record not applicable (the run's clone had no locked copy beside it; the lock check of the
-CI run of commit 013a6a5 passes). The stages up to the detailed route are run K3's from a
+CI runs of commits 013a6a5 and 00a38b3 passes). The stages up to the detailed route are run K3's from a
 clean checkout, so this is not yet the one clean-checkout `make signoff` of one commit that
 closure asks for. Of the own checks, scan shift and the floorplan check pass; the clock
-skew script (3.141 ns insertion, 1.011 ns skew against 3.0 and 0.7 ns), the spare cells'
+skew script (3.141 ns insertion, 1.010 ns skew against 3.0 and 0.7 ns), the spare cells'
 reach (two cells 87 um away) and the four-state start check (Icarus Verilog rejects the
 lanes' RTL since its timing change) fail, each listed in signoff/pending. Revision B's
 layout, built by the same `make signoff` from run K4b's final database, fails its own ECO
-check on one antenna net, and its sign-off fails slack, electrical and antenna (below). The figures in the table below come from run K4b unless a row names another.
+check on one antenna net, and its sign-off fails slack, electrical, antenna, routing, LVS
+and DRC (below). The figures in the table below come from run K4b unless a row names another.
 
 The ECO stage now, beside what runs K1 to K3 gave it (the trunk held out of its route as
 obstructions, two repair rounds, port buffers on the scan inputs, the spares' pull, route
@@ -104,10 +105,11 @@ obstructions), Liberty at the slow, typical and fast corners (each written in an
 session of its own, from the SDC without `set_driving_cell`), SPEF for each corner from
 the sign-off extraction, a stand-alone SDC for each mode with the port budgets resolved,
 and a manifest; `make views-check` checks them against the manifest. None of these files
-is committed. It was tried on run C3's ECO layout (2 min 26 s); it has not yet run on a
-signed-off layout. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
-differ from the copies that `signoff` reads (on one endpoint of run C3's ECO, setup
--0.31 ns against sign-off's -0.20 ns). The integration notes (doc/integration.rst) tell
+is committed. On run K4b's signed-off layout `make views` built the 12 views in 8 minutes and
+`make views-check` passes on them. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
+differ from the copies that `signoff` reads: on run K4b's layout the views' own timing
+reads setup +0.0007 ns and hold +0.038 ns at the slow and fast corners, where sign-off
+reads +0.113 and +0.071 ns. The integration notes (doc/integration.rst) tell
 the chip team how to use the block.
 
 ## Open items
@@ -127,8 +129,8 @@ the chip team how to use the block.
   run K3's route. The ECO moves a cell only when the router names a violation there; the
   router still names 4 violations at the moved cell's old place, which sign-off's routing
   check and LVS do not see.
-- The clock tree reads 3.141 ns of insertion and 1.011 ns of skew on the sign-off
-  parasitics of run K4, against 3.0 and 0.7 ns (listed `clock_skew`); the trunk and H-tree
+- The clock tree reads 3.141 ns of insertion and 1.010 ns of skew on the sign-off
+  parasitics of run K4b, against 3.0 and 0.7 ns (listed `clock_skew`); the trunk and H-tree
   have not been replanned from measured segment delays.
 - The four-state start check (`scripts/xcheck.sh`) has not compiled the RTL since its
   timing change: Icarus Verilog 13 rejects the lanes' stage-12 select loops (listed
@@ -142,20 +144,25 @@ the chip team how to use the block.
   ECO check fails on one changed net over the antenna rule (`u_regs.status[5]`, ratio 278
   against 200 at spare_12_nand2/A), and its sign-off fails setup by 3.54 ns on 129 endpoints
   (lane 1's `center_y_8` into `spare_215_flop/D`), electrical limits (spare_207_nor2/Y
-  driving 444 fF against 300, 5.67 ns of slew at spare inputs, one fanout of 9) and the
-  antenna net, while bench, equivalence, frozen, grid and crossings pass: the single-drive
+  driving 444 fF against 300, 5.67 ns of slew at spare inputs, one fanout of 9), the
+  antenna net, routing, LVS and DRC (a Metal3 short of net6189 with `revb_set_n` and two
+  Metal2 spacing faults), while bench, equivalence, frozen, gate-level simulation, clocks,
+  IR and scan shift pass: the single-drive
   spare cells drive long rerouted nets unbuffered (run record *ECO on run K3's detailed
   route*). Revision B keeps the sticky bit in
   `u_regs.status[5]`, a register of revision A that no keep attribute holds.
+- The hand-off Liberty views, timed on the kit's libraries under `$PDK_ROOT`, read setup
+  +0.0007 ns at the slow corner on run K4b's layout, where sign-off's copies read
+  +0.113 ns: the block's margin as the chip's tools will see it is near zero.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- The CI run of commit 013a6a5 (`.ci/run` from a clean clone, empty `HOME`) passed in
-  22 minutes beside run K4b's ECO; the later commits change only the README, the run
-  records, the run table and the pending list.
+- The CI runs of commits 013a6a5 and 00a38b3 (`.ci/run` from a clean clone, empty `HOME`)
+  passed in 1,344 and 1,197 s, beside run K4b's ECO and revision B's sign-off; the commits
+  after 00a38b3 change only the README and the run records.
 
 ## Layout of the repository
 
