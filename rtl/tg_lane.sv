@@ -111,8 +111,8 @@ module tg_lane #(
   logic               valid_12;
   logic               walk_12;
   logic [9:0]         tag_12;
-  logic [4:0][7:0]    left_select_12;
-  logic [4:0][7:0]    right_select_12;
+  logic [39:0]        left_select_12;   // bit 8 * power + position
+  logic [39:0]        right_select_12;  // bit 8 * power + position
   logic [4:0]         weight_y_12;
   logic               outside_12;
   logic signed [19:0] center_x_12;
@@ -518,8 +518,8 @@ module tg_lane #(
       tag_12 <= tag_11;
       for (int power = 0; power < 5; power++) begin
         for (int position = 0; position < 8; position++) begin
-          left_select_12[power][position] <= pixel_11 == 3'(position) && weight_x_complement[power];
-          right_select_12[power][position] <= pixel_11 == 3'(position) && weight_x_11[power];
+          left_select_12[8 * power + position] <= pixel_11 == 3'(position) && weight_x_complement[power];
+          right_select_12[8 * power + position] <= pixel_11 == 3'(position) && weight_x_11[power];
         end
       end
       weight_y_12 <= weight_y_11;
@@ -535,8 +535,8 @@ module tg_lane #(
   // neighbour from byte 0 of the next word (slots 1 and 3). A weight of 16 leaves the other
   // weight zero, so bit 4 of both weights adds as one term.
   function automatic logic [11:0] blend_row(input logic [63:0] word, input logic [7:0] next_byte,
-                                            input logic [4:0][7:0] left_select,
-                                            input logic [4:0][7:0] right_select);
+                                            input logic [39:0] left_select,
+                                            input logic [39:0] right_select);
     logic [71:0] pixels;
     logic [7:0]  left_term [5];
     logic [7:0]  right_term [5];
@@ -548,10 +548,10 @@ module tg_lane #(
       left_term[power] = '0;
       right_term[power] = '0;
       for (int position = 0; position < 8; position++) begin
-        if (left_select[power][position]) begin
+        if (left_select[8 * power + position]) begin
           left_term[power] = left_term[power] | pixels[8 * position +: 8];
         end
-        if (right_select[power][position]) begin
+        if (right_select[8 * power + position]) begin
           right_term[power] = right_term[power] | pixels[8 * position + 8 +: 8];
         end
       end

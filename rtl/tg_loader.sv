@@ -83,7 +83,7 @@ module tg_loader (
   logic [7:0] beat_min;
   logic [7:0] beat_max;
   logic [7:0][7:0] pixel;
-  logic [7:0][7:0] pixel_larger;
+  logic [63:0]     pixel_larger;  // bit 8 * first + second: pixel first >= pixel second
   logic [7:0]      pixel_is_min;
   logic [7:0]      pixel_is_max;
   logic       beat_odd;
@@ -306,11 +306,11 @@ module tg_loader (
     for (int first = 0; first < 8; first++) begin
       for (int second = 0; second < 8; second++) begin
         if (second > first) begin
-          pixel_larger[first][second] = pixel[first] >= pixel[second];
+          pixel_larger[8*first + second] = pixel[first] >= pixel[second];
         end else if (second < first) begin
-          pixel_larger[first][second] = !pixel_larger[second][first];
+          pixel_larger[8*first + second] = !pixel_larger[8*second + first];
         end else begin
-          pixel_larger[first][second] = 1'b1;
+          pixel_larger[8*first + second] = 1'b1;
         end
       end
     end
@@ -320,11 +320,11 @@ module tg_loader (
   // Of equal extremes the first pixel is the maximum and the last one the minimum, so exactly one is picked.
   always_comb begin
     for (int first = 0; first < 8; first++) begin
-      pixel_is_max[first] = &pixel_larger[first];
+      pixel_is_max[first] = &pixel_larger[8*first +: 8];
       pixel_is_min[first] = 1'b1;
       for (int second = 0; second < 8; second++) begin
         if (second != first) begin
-          pixel_is_min[first] = pixel_is_min[first] & pixel_larger[second][first];
+          pixel_is_min[first] = pixel_is_min[first] & pixel_larger[8*second + first];
         end
       end
     end
