@@ -587,6 +587,79 @@ foreach inst $fixed_spares {
   $inst setDoNotTouch 1
 }
 
+# Block the row stretches that some kind does not reach
+# Later legalizations push cells into crowded corners of the core. In runs K3 and K4b two loader flip-flops ended
+# 83 and 87 um from the nearest group in the loader strip's northwest corner, after the spares' pull had moved them
+# back in five times. A hard blockage over every stretch of row where a cell's center would lie beyond the reach of
+# some kind keeps every later stage from placing a cell there.
+set kind_points [dict create]
+foreach inst $spare_insts {
+  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind]} {
+    set box [$inst getBBox]
+    dict lappend kind_points $kind [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set unreached 0
+set unreached_area 0.0
+dict for {row_y row_spans} $spans {
+  set center_y [expr {$row_y + $row_height / 2.0}]
+  set open {}
+
+  # Collect the stretches outside each kind's reach
+  dict for {kind points} $kind_points {
+    set covered {}
+    foreach point $points {
+      set dy [expr {abs([lindex $point 1] - $center_y)}]
+      if {$dy < $reach} {
+        set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+        lappend covered [list [expr {[lindex $point 0] - $half}] [expr {[lindex $point 0] + $half}]]
+      }
+    }
+    set covered [lsort -real -index 0 $covered]
+    foreach span $row_spans {
+      lassign $span left right
+      set x $left
+      foreach interval $covered {
+        lassign $interval from to
+        if {$to <= $x} {
+          continue
+        }
+        if {$from >= $right} {
+          break
+        }
+        if {$from > $x} {
+          lappend open [list $x $from]
+        }
+        set x [expr {max($x, $to)}]
+      }
+      if {$x < $right} {
+        lappend open [list $x $right]
+      }
+    }
+  }
+
+  # Merge the stretches and block them, widened to whole sites
+  set merged {}
+  foreach stretch [lsort -real -index 0 $open] {
+    lassign $stretch from to
+    if {[llength $merged] && $from <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $to)}]
+    } else {
+      lappend merged [list $from $to]
+    }
+  }
+  foreach stretch $merged {
+    lassign $stretch from to
+    set from [expr {$origin_x + int(floor(($from - $origin_x) / $site_width)) * $site_width}]
+    set to [expr {$origin_x + int(ceil(($to - $origin_x) / $site_width)) * $site_width}]
+    odb::dbBlockage_create $block $from $row_y $to [expr {$row_y + $row_height}]
+    incr unreached
+    set unreached_area [expr {$unreached_area + ($to - $from) * $row_height / double($dbu) / $dbu}]
+  }
+}
+puts [format "spares: %d row stretches beyond some kind's reach blocked, %.0f um2" $unreached $unreached_area]
+
 # Sort the flip-flops into chains by clock
 # Chains 0 to 6 take the clk flip-flops in vertical slices, chain 7 the lite_clk ones. Each chain climbs the west half
 # of its slice and comes down the east half, so it starts and ends near the scan pins on the south edge.

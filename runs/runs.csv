@@ -98,3 +98,5 @@ eco_k3_route,signoff,0.11286,,0.071328,,,1209400,37
 eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
 eco_k3_route,signoff,0.11286,,0.071328,,,1209400,34
 eco_k3_route,signoff,-3.54416,-133.4,0.071328,,,1209400,34
+spares_blockage,post_cts,0.00,0.00,0.08,,,,3
+spares_blockage,global_route,0.14,0.00,0.01,0,,,9
