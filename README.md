@@ -42,8 +42,9 @@ CI runs of commits 013a6a5 and 00a38b3 passes). The stages up to the detailed ro
 clean checkout, so this is not yet the one clean-checkout `make signoff` of one commit that
 closure asks for. Of the own checks, scan shift and the floorplan check pass; the clock
 skew script (3.141 ns insertion, 1.010 ns skew against 3.0 and 0.7 ns), the spare cells'
-reach (two cells 87 um away) and the four-state start check (Icarus Verilog rejects the
-lanes' RTL since its timing change) fail, each listed in signoff/pending. Revision B's
+reach (two cells 87 um away) fail, each listed in signoff/pending. The four-state start
+check failed there too, because Icarus Verilog rejected the lanes' RTL since its timing
+change; commit 54ef485 indexes those selects as flat vectors and the check passes on it. Revision B's
 layout, built by the same `make signoff` from run K4b's final database, fails its own ECO
 check on one antenna net, and its sign-off fails slack, electrical, antenna, routing, LVS
 and DRC (below). The figures in the table below come from run K4b unless a row names another.
@@ -87,7 +88,7 @@ the capacity cuts of the tool notes (run L1) overflowed.
 | Routability | no global-route overflow, clean route | global route 0 overflow; run K3's detailed route left 27 router violations after 3 h 9 min, the ECO 4 that the router names at a held trunk wire; `signoff` routing passes; with more room on Metal2 the route ends clean at its tenth pass (run L2) | runs K3, K4b and L2 |
 | Static IR drop | within 3 % per rail | `signoff` IR check passes | run K4b |
 | DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K4b |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check does not compile the RTL (listed `xcheck`) | run K4b |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes on the RTL of commit 54ef485 (`scripts/xcheck.sh`, 300 cycles) | run K4b; commit 54ef485 |
 | Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K4b; CI of commit 013a6a5 |
 | Scan | a pattern through every chain | 8 chains pass on run K4b's final netlist | run K4b |
 
@@ -132,12 +133,12 @@ the chip team how to use the block.
 - The clock tree reads 3.141 ns of insertion and 1.010 ns of skew on the sign-off
   parasitics of run K4b, against 3.0 and 0.7 ns (listed `clock_skew`); the trunk and H-tree
   have not been replanned from measured segment delays.
-- The four-state start check (`scripts/xcheck.sh`) has not compiled the RTL since its
-  timing change: Icarus Verilog 13 rejects the lanes' stage-12 select loops (listed
-  `xcheck`). `make ci` does not run it, so it went unseen until `make signoff` reached it.
 - The spares' reach: two cells stand 87 um from a nand2, nor2, inverter and tie-low and one
   83 um from a spare flip-flop on the final database (`make check-spares`), and the pull
-  after legalization moves the same two cells back and forth in its later rounds. Spare
+  after legalization moves the same two cells back and forth in its later rounds. Since
+  commit 9701451 the spare stage blocks the rows beyond the reach, and run M1 ends the
+  global route with every cell in reach (run record *Spares' reach: blocking the rows no
+  group reaches*); no detailed route has been built with it yet. Spare
   cells take 2.35 % of the cell area at the global route against near 2 % (listed miss
   `spare_share`, three attempts made).
 - Revision B: `make signoff` builds it from revision A's final database. On run K4b's, its
