@@ -66,7 +66,7 @@ PICTURE_SETTINGS := PICTURE_WIDTH
 CONGESTION_SETTINGS := SIGNAL_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM PICTURE_WIDTH THREADS
 
 .PHONY: synth floorplan pdn place report picture clock-picture congestion cts post-cts global-route detail-route eco final signoff \
-  skew scan power-sources guide-fit drc-map routed-picture unit-size ci ci-flow check-constraints check-floorplan check-spares early clean-flow FORCE
+  skew clock-parts clock-pins scan power-sources guide-fit drc-map routed-picture unit-size ci ci-flow check-constraints check-floorplan check-spares early clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -230,9 +230,20 @@ check-spares:
 early: $(FLOW_DIR)/spares.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/spares.odb
 
-# Clock insertion delay and skew
+# Clock insertion delay and skew of CHECK_DB: parasitics from CHECK_SPEF, from the global route's guides with
+# CHECK_GUIDES=1, or from the placement
 skew:
 	$(call run,clock_skew,$(OPENROAD) scripts/clock_skew.tcl)
+
+# Each clock sink's latency by part of the tree (trunk, H-tree, builder, gates, balancing, leaf wire), parasitics as
+# for skew
+clock-parts:
+	$(call run,clock_parts,$(OPENROAD) scripts/clock_parts.tcl)
+
+# Macro clock pins against the registers that feed them, clock-pin slew and clock fanout at the slow and fast corners
+# (CHECK_SPEF and CHECK_SPEF_FAST, CHECK_GUIDES=1, or the placement)
+clock-pins:
+	$(call run,clock_pins,$(OPENROAD) scripts/clock_pins.tcl)
 
 # Wire estimate against the extraction: guide lengths and estimate of the global route, fitted against the
 # extraction of the detailed route (scripts/fit_guide_rc.py prints the values for WIRE_CAP_FF_UM)

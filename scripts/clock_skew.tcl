@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
-# Reads CHECK_DB at the slow corner, with parasitics from CHECK_SPEF where given and from the placement otherwise,
-# and measures the rising-edge arrival at every register and macro clock pin, without derate.
+# Reads CHECK_DB at the slow corner, with parasitics from CHECK_SPEF where given, from the global route's guides
+# with CHECK_GUIDES = 1 and from the placement otherwise, and measures the rising-edge arrival at every register
+# and macro clock pin, without derate.
 set out_dir $::env(FLOW_DIR)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.7}]
@@ -17,6 +18,11 @@ unset_timing_derate
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   puts "clock_skew: parasitics from $::env(CHECK_SPEF)"
+} elseif {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES)} {
+  source flow/wire_rc.tcl
+  set_wire_estimate
+  estimate_parasitics -global_routing
+  puts "clock_skew: parasitics estimated from the global route's guides"
 } else {
   source flow/wire_rc.tcl
   set_wire_estimate
