@@ -8,6 +8,9 @@
 namespace eval balance {
   variable block [ord::get_db_block]
   variable count 0
+  variable macro_lead 0.0
+  variable macro_pins
+  array set macro_pins {}
 }
 
 
@@ -43,6 +46,23 @@ proc balance::sinks_below {net} {
   return $sinks
 }
 
+# A sink's arrival as the balancing reads it
+# A macro's clock pin counts one step later than it arrives, so that it is lifted to a step short of the
+# registers: its input hold then never rests on a clock that comes after the registers that feed it.
+proc balance::arrival {pin} {
+  variable macro_lead
+  variable macro_pins
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq ""} {
+    return ""
+  }
+  set name [get_full_name $pin]
+  if {![info exists macro_pins($name)]} {
+    set macro_pins($name) [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+  }
+  return [expr {$macro_pins($name) ? $value + $macro_lead : $value}]
+}
+
 proc balance::earliest {pins} {
   set earliest 1e9
   foreach pin $pins {
@@ -57,7 +77,7 @@ proc balance::earliest {pins} {
 proc balance::latest {pins} {
   set latest -1e9
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [arrival $pin]
     if {$arrival ne "" && $arrival > $latest} {
       set latest $arrival
     }
@@ -123,10 +143,12 @@ proc balance::delay {net buffer loads} {
   }
   set name clk_balance_$count
   incr count
+  # Take the new net from the buffer itself: insert_buffer appends a number to the names that it is given, and a
+  # lookup by the given name found nothing, so each early group got one buffer and was never lifted again
   if {[llength $loads]} {
-    insert_buffer -net $net -load_pins $loads -buffer_cell $buffer -buffer_name $name -net_name ${name}_net \
-      -location [list $x $y]
-    return [get_nets ${name}_net]
+    set inst [insert_buffer -net $net -load_pins $loads -buffer_cell $buffer -buffer_name $name \
+      -net_name ${name}_net -location [list $x $y]]
+    return [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
   }
   insert_buffer -net $net -buffer_cell $buffer -buffer_name $name -net_name ${name}_net -location [list $x $y]
   return $net
@@ -138,6 +160,7 @@ proc balance::delay {net buffer loads} {
 # whose net is then lifted the same way one level down.
 proc balance::run {root_name buffer step limit} {
   variable count
+  variable macro_lead $step
   set root [get_nets $root_name]
   set target [latest [sinks_below $root]]
   puts [format "clock_balance: %s latest sink %.3f ns" $root_name $target]
@@ -165,7 +188,7 @@ proc balance::run {root_name buffer step limit} {
       }
       set early {}
       foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [arrival $pin]
         if {$arrival ne "" && $target - $arrival >= $step} {
           lappend early $pin
         }
