@@ -67,14 +67,16 @@ proc trunk::free_point {x y} {
 }
 
 # Place one buffer centred on a point (dbu), driving a new clock net; returns the net
-proc trunk::add_buffer {x y input_net} {
+proc trunk::add_buffer {x y input_net {name ""}} {
   variable block
   variable master
   variable count
   variable nets
   lassign [free_point $x $y] x y
-  set name "clk_trunk_$count"
-  incr count
+  if {$name eq ""} {
+    set name "clk_trunk_$count"
+    incr count
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -278,11 +280,35 @@ proc trunk::build {clock} {
     }
   }
   set tap_nets {}
+  set gate_loads [dict create]
   foreach iterm $sinks {
     set leaf [leaf_of {*}[point_of $iterm]]
     set tap [lindex $leaves $leaf 4]
     $iterm disconnect
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gate_loads $leaf $iterm
+      continue
+    }
     $iterm connect $tap
+  }
+
+  # Clock the gates of each region from buffers of their own beside its tap
+  # On the tap's own net the builder put two of its levels ahead of each gate, and the gated registers, three or
+  # four levels below their gate, set the clock's latest arrival that every other branch was then delayed to. The
+  # gate buffers stand at the tap and take its input, so a gate is clocked one buffer below the H-tree.
+  set gate_buffers 0
+  dict for {leaf loads} $gate_loads {
+    set tap_driver [[[lindex $leaves $leaf 4] getFirstOutput] getInst]
+    set input_net [[$tap_driver findITerm A] getNet]
+    lassign [center $tap_driver] x y
+    set points [lmap iterm $loads {list {*}[point_of $iterm] $iterm}]
+    foreach part [halve_loads $points $::env(CLOCK_FANOUT_LIMIT)] {
+      set net [add_buffer $x $y $input_net clk_trunk_gates_$gate_buffers]
+      incr gate_buffers
+      foreach point $part {
+        [lindex $point 2] connect $net
+      }
+    }
   }
   # Drop the taps that received no sink, and the buffers that then drive nothing
   set used {}
@@ -310,6 +336,6 @@ proc trunk::build {clock} {
     }
   }
   puts "clock_trunk: [llength $tap_nets] taps with sinks, $removed unused buffers removed,\
-    [llength $gated] gated nets after copying the clock gates"
+    [llength $gated] gated nets after copying the clock gates, $gate_buffers gate buffers"
   return [concat $tap_nets $gated]
 }

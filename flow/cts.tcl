@@ -14,6 +14,7 @@ set dbu [$block getDefUnits]
 # Build the trunk and the H-tree, then the tree below their taps
 # The builder alone put its root at the middle of the sinks, 2 mm from the pin, and reached the far banks through
 # 22 buffers; the trunk and H-tree reach every region through a few widely spaced ones.
+source flow/halve_loads.tcl
 source flow/clock_trunk.tcl
 set roots [trunk::build clk]
 lappend roots [$block findNet lite_clk]
@@ -35,7 +36,6 @@ repair_clock_nets
 # buffers, against the kit's fanout limit of 8. The loads of such a net are halved along the longer side of their
 # box until each part is within the limit, and each part gets a buffer of the driver's cell at its centre; the
 # balancing below then evens out the added level.
-source flow/halve_loads.tcl
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
