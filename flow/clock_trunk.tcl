@@ -40,30 +40,55 @@ proc trunk::collect_obstacles {} {
 }
 
 # Move a point (dbu) to the nearest spot outside every keep-out box and inside the core
+# The two banks of a pair stand closer than their two halos, so a point pushed out of one bank's side landed in
+# the other's halo and was pushed back, and the detailed placer then took the buffer to whichever side of the pair
+# was nearer: in run K4b an H-tree buffer stood 470 um from its tap, across two bank rows. Every way out of each box
+# is followed instead, and the nearest point that no box holds is taken.
 proc trunk::free_point {x y} {
   variable block
   variable obstacles
   variable dbu
   set core [$block getCoreArea]
   set step [expr {round(2 * $dbu)}]
-  for {set round 0} {$round < 8} {incr round} {
-    set x [expr {max([$core xMin] + 10 * $step, min([$core xMax] - 10 * $step, $x))}]
-    set y [expr {max([$core yMin] + 2 * $step, min([$core yMax] - 2 * $step, $y))}]
-    set moved 0
-    foreach box $obstacles {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set choices [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
-          [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
-        lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
-        set moved 1
+  set x [expr {max([$core xMin] + 10 * $step, min([$core xMax] - 10 * $step, $x))}]
+  set y [expr {max([$core yMin] + 2 * $step, min([$core yMax] - 2 * $step, $y))}]
+  set best [list $x $y]
+  set best_distance inf
+  set points [list [list $x $y]]
+  for {set round 0} {$round < 5 && [llength $points]} {incr round} {
+    set next {}
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set holder {}
+      foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set holder $box
+          break
+        }
+      }
+      if {![llength $holder]} {
+        set best $point
+        set best_distance $distance
+        continue
+      }
+      lassign $holder x0 y0 x1 y1
+      foreach exit [list [list [expr {$x0 - $step}] $py] [list [expr {$x1 + $step}] $py] \
+          [list $px [expr {$y0 - $step}]] [list $px [expr {$y1 + $step}]]] {
+        lassign $exit ex ey
+        if {$ex >= [$core xMin] + 10 * $step && $ex <= [$core xMax] - 10 * $step &&
+            $ey >= [$core yMin] + 2 * $step && $ey <= [$core yMax] - 2 * $step} {
+          lappend next $exit
+        }
       }
     }
-    if {!$moved} {
-      break
-    }
+    set points $next
   }
-  return [list $x $y]
+  return $best
 }
 
 # Place one buffer centred on a point (dbu), driving a new clock net; returns the net
