@@ -2,17 +2,19 @@
 # Sourced by the clock-tree stage before the tree builder. A trunk of buffers runs from the clk pin at the southwest
 # corner to the middle of the core, and an H-tree of CTS_H_LEVELS levels spreads from there to one tap in each of
 # 2^levels equal regions. Each clock sink is moved to the tap of its region, each clock gate is copied once for each
-# region that holds its registers, and the tree builder then fills in below the taps only.
+# region that holds its registers and clocked from a buffer beside the tap, and the tree builder then fills in below
+# the taps only.
 #
-# The buffers stand CTS_TRUNK_SPACING apart. On Metal4 and Metal5 a buffer's own delay outweighs the wire's by far
-# at a few hundred um, so few, widely spaced buffers give the shortest insertion delay; each point is moved out of a
-# macro or a blockage to the nearest free spot, and the detailed placer legalizes it.
+# The buffers stand at most CTS_TRUNK_SPACING apart. On Metal4 and Metal5 a buffer's own delay outweighs the wire's
+# by far at a few hundred um, so few, widely spaced buffers give the shortest insertion delay; each point is moved
+# out of a macro or a blockage to the nearest free spot, and the detailed placer legalizes it.
 
 namespace eval trunk {
   variable block [ord::get_db_block]
   variable dbu [$block getDefUnits]
   variable master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
   variable obstacles {}
+  variable macro_boxes {}
   variable count 0
   variable nets {}
   variable leaves {}
@@ -23,6 +25,7 @@ proc trunk::collect_obstacles {} {
   variable block
   variable dbu
   variable obstacles
+  variable macro_boxes
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -31,6 +34,7 @@ proc trunk::collect_obstacles {} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
+  set macro_boxes $obstacles
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       set box [$blockage getBBox]
@@ -113,11 +117,55 @@ proc trunk::add_buffer {x y input_net {name ""}} {
   return $net
 }
 
-# A buffered straight or L-shaped wire from one point to another (dbu), one buffer at most every spacing and one at
-# the end; returns the net that the end buffer drives
+# Whether an upright run at x from y0 to y1 (dbu) stays clear of every macro
+proc trunk::upright_clear {x y0 y1} {
+  variable macro_boxes
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $low < $by1 && $high > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The x nearest to a point's (dbu) at which an upright run from y0 to y1 crosses no macro, inside the given range
+# of x where one is free there
+proc trunk::clear_column {x y0 y1 low high} {
+  variable macro_boxes
+  variable dbu
+  if {[upright_clear $x $y0 $y1]} {
+    return $x
+  }
+  set step [expr {round(2 * $dbu)}]
+  set best $x
+  set best_distance inf
+  set best_inside 0
+  foreach box $macro_boxes {
+    foreach column [list [expr {[lindex $box 0] - $step}] [expr {[lindex $box 2] + $step}]] {
+      if {![upright_clear $column $y0 $y1]} {
+        continue
+      }
+      set inside [expr {$column >= $low && $column <= $high}]
+      set distance [expr {abs($column - $x)}]
+      if {$inside > $best_inside || ($inside == $best_inside && $distance < $best_distance)} {
+        set best $column
+        set best_distance $distance
+        set best_inside $inside
+      }
+    }
+  }
+  return $best
+}
+
+# A buffered wire from one point to a free spot near another (dbu), upright first, one buffer at most every spacing
+# and one at the end; returns the net that the end buffer drives
 proc trunk::wire {x0 y0 x1 y1 input_net} {
   variable dbu
-  set spacing [expr {$::env(CTS_TRUNK_SPACING) * $dbu}]
+  set spacing [expr {double($::env(CTS_TRUNK_SPACING)) * $dbu}]
+  lassign [free_point $x1 $y1] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set stages [expr {max(1, int(ceil($length / $spacing)))}]
   set net $input_net
@@ -157,7 +205,16 @@ proc trunk::htree {x0 y0 x1 y1 levels net} {
     if {$levels == 1} {
       set end [sink_centre $hx0 $hy0 $hx1 $hy1 $end]
     }
-    set child [wire $cx $cy {*}$end $net]
+
+    # Stand a branch point whose branches run upright in a column free of macros
+    # The macros close Metal2 to Metal4 and Metal5 runs east-west only, so an upright H-tree wire over a bank row was
+    # routed round the row's end: on run K4b's extraction such wires read 0.05 to 0.09 ns where the placement
+    # estimate, which the balancing works on, read 0.02 ns, and their branches came out late.
+    if {$levels > 1 && $hy1 - $hy0 > $hx1 - $hx0} {
+      set quarter [expr {($hy1 - $hy0) / 4}]
+      lset end 0 [clear_column [lindex $end 0] [expr {$hy0 + $quarter}] [expr {$hy1 - $quarter}] $hx0 $hx1]
+    }
+    set child [wire {*}[center [[$net getFirstOutput] getInst]] {*}$end $net]
     htree $hx0 $hy0 $hx1 $hy1 [expr {$levels - 1}] $child
   }
 }

@@ -110,7 +110,10 @@ export CLOCK_FANOUT_LIMIT := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 120
 export CTS_TRUNK_BUFFER := sg13g2_buf_16
-export CTS_TRUNK_SPACING := 600
+# Longest trunk or H-tree wire between two buffers, um. The stage count was once taken in integers, so 600 placed
+# buffers up to 1,200 um apart; on run K4b's extraction a 700 um stage of sg13g2_buf_16 took 0.17 ns against 0.11
+# ns for a buffer with no wire, so the trunk keeps its three stages of about 725 um.
+export CTS_TRUNK_SPACING := 1000
 export CTS_H_LEVELS := 6
 export CTS_BALANCE_BUFFER := sg13g2_buf_8
 export CTS_BALANCE_STEP := 0.1
