@@ -729,25 +729,29 @@ The tree has three parts, all built by the clock-tree stage:
 
 - A trunk of ``sg13g2_buf_16`` from the pin north through the loader strip and east
   along the middle bank channel to the middle of the core, one buffer at most every
-  600 um. On Metal2 to Metal5 a buffer's own delay outweighs that of a few hundred
+  1,000 um. On Metal2 to Metal5 a buffer's own delay outweighs that of a few hundred
   um of wire, so few, widely spaced buffers give the shortest insertion delay.
 - An H-tree of six levels from the middle of the core, each level splitting its
   region along the longer side, to one tap in each of 64 regions of about 354 x
   236 um. Every point that falls on a macro or the routing gap moves to the nearest
-  free spot. Trunk and H-tree nets get double width and spacing in the global and
-  detailed route.
+  free spot. A branch point whose two branches run north and south stands in the
+  nearest column free of macros, because the macros close Metal2 to Metal4 and
+  Metal5 runs east-west, so a wire cannot cross a bank row northward. Trunk and
+  H-tree nets get double width and spacing in the global and detailed route.
 - Below each tap, the tree builder's own tree. Each clock gate is copied once for
-  every region that holds registers behind it, with the same enable inputs, and the
-  copy sits among those registers on that region's tap, so that no gated branch
-  crosses the die.
+  every region that holds registers behind it, with the same enable inputs. The
+  copy sits among those registers and is clocked from a buffer of its own beside
+  that region's tap, at most eight gates a buffer, so that no gated branch crosses
+  the die and the gated registers lie no deeper than the others.
 
 Delay buffers then balance the branches: going down the tree, a net whose every
 sink arrives at least 0.1 ns before the latest sink of the clock gets buffers after
 its driver, and sinks that share a net with later branches get a buffer of their
 own. ``lite_clk`` gets its own tree and then buffers at its pin until its mean
 arrival lies within half a buffer of the ``clk`` mean, so that paths between the two
-clocks need no delay cells of their own. The macros' clock pins may arrive earlier
-than the registers within the skew cap; that eases hold at their input pins.
+clocks need no delay cells of their own. The macros' clock pins are aimed 0.1 ns
+before the registers, so that no macro is clocked after the registers that feed it;
+that eases hold at their input pins.
 
 Each reset net that drives more than 64 clear pins gets a planned buffer tree at
 placement, in place of the fanout repair's chains: the clear pins are halved at the

@@ -101,3 +101,6 @@ Records
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.
+- ``clock_skew_plan.rst``: run K4b's clock latency split by part of the tree, and runs S0 to S4, the clock stage
+  with the balancing fix, the clock gates' own buffers, free points and upright branches in free columns, to the
+  global route.

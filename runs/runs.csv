@@ -98,3 +98,14 @@ eco_k3_route,signoff,0.11286,,0.071328,,,1209400,37
 eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
 eco_k3_route,signoff,0.11286,,0.071328,,,1209400,34
 eco_k3_route,signoff,-3.54416,-133.4,0.071328,,,1209400,34
+clock_skew_plan,post_cts,0.00,0.00,0.08,,,,
+clock_skew_plan,global_route,0.10,0.00,0.00,0,,,
+clock_skew_plan,post_cts,0.00,0.00,0.08,,,,
+clock_skew_plan,post_cts,0.02,0.00,0.08,,,,
+clock_skew_plan,global_route,0.02,0.00,0.05,0,,,
+clock_skew_plan,post_cts,0.03,0.00,0.08,,,,
+clock_skew_plan,global_route,-0.07,-0.24,-0.03,0,,,
+clock_skew_plan,post_cts,0.05,0.00,0.08,,,,
+clock_skew_plan,global_route,0.16,0.00,0.04,0,,,
+clock_skew_plan,post_cts,0.05,0.00,0.08,,,,
+clock_skew_plan,global_route,0.11,0.00,0.03,0,,,
