@@ -2,17 +2,19 @@
 # Sourced by the clock-tree stage before the tree builder. A trunk of buffers runs from the clk pin at the southwest
 # corner to the middle of the core, and an H-tree of CTS_H_LEVELS levels spreads from there to one tap in each of
 # 2^levels equal regions. Each clock sink is moved to the tap of its region, each clock gate is copied once for each
-# region that holds its registers, and the tree builder then fills in below the taps only.
+# region that holds its registers and clocked from a buffer beside the tap, and the tree builder then fills in below
+# the taps only.
 #
-# The buffers stand CTS_TRUNK_SPACING apart. On Metal4 and Metal5 a buffer's own delay outweighs the wire's by far
-# at a few hundred um, so few, widely spaced buffers give the shortest insertion delay; each point is moved out of a
-# macro or a blockage to the nearest free spot, and the detailed placer legalizes it.
+# The buffers stand at most CTS_TRUNK_SPACING apart. On Metal4 and Metal5 a buffer's own delay outweighs the wire's
+# by far at a few hundred um, so few, widely spaced buffers give the shortest insertion delay; each point is moved
+# out of a macro or a blockage to the nearest free spot, and the detailed placer legalizes it.
 
 namespace eval trunk {
   variable block [ord::get_db_block]
   variable dbu [$block getDefUnits]
   variable master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
   variable obstacles {}
+  variable macro_boxes {}
   variable count 0
   variable nets {}
   variable leaves {}
@@ -23,6 +25,7 @@ proc trunk::collect_obstacles {} {
   variable block
   variable dbu
   variable obstacles
+  variable macro_boxes
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -31,6 +34,7 @@ proc trunk::collect_obstacles {} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
+  set macro_boxes $obstacles
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       set box [$blockage getBBox]
@@ -40,41 +44,68 @@ proc trunk::collect_obstacles {} {
 }
 
 # Move a point (dbu) to the nearest spot outside every keep-out box and inside the core
+# The two banks of a pair stand closer than their two halos, so a point pushed out of one bank's side landed in
+# the other's halo and was pushed back, and the detailed placer then took the buffer to whichever side of the pair
+# was nearer: in run K4b an H-tree buffer stood 470 um from its tap, across two bank rows. Every way out of each box
+# is followed instead, and the nearest point that no box holds is taken.
 proc trunk::free_point {x y} {
   variable block
   variable obstacles
   variable dbu
   set core [$block getCoreArea]
   set step [expr {round(2 * $dbu)}]
-  for {set round 0} {$round < 8} {incr round} {
-    set x [expr {max([$core xMin] + 10 * $step, min([$core xMax] - 10 * $step, $x))}]
-    set y [expr {max([$core yMin] + 2 * $step, min([$core yMax] - 2 * $step, $y))}]
-    set moved 0
-    foreach box $obstacles {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set choices [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
-          [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
-        lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
-        set moved 1
+  set x [expr {max([$core xMin] + 10 * $step, min([$core xMax] - 10 * $step, $x))}]
+  set y [expr {max([$core yMin] + 2 * $step, min([$core yMax] - 2 * $step, $y))}]
+  set best [list $x $y]
+  set best_distance inf
+  set points [list [list $x $y]]
+  for {set round 0} {$round < 5 && [llength $points]} {incr round} {
+    set next {}
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set holder {}
+      foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set holder $box
+          break
+        }
+      }
+      if {![llength $holder]} {
+        set best $point
+        set best_distance $distance
+        continue
+      }
+      lassign $holder x0 y0 x1 y1
+      foreach exit [list [list [expr {$x0 - $step}] $py] [list [expr {$x1 + $step}] $py] \
+          [list $px [expr {$y0 - $step}]] [list $px [expr {$y1 + $step}]]] {
+        lassign $exit ex ey
+        if {$ex >= [$core xMin] + 10 * $step && $ex <= [$core xMax] - 10 * $step &&
+            $ey >= [$core yMin] + 2 * $step && $ey <= [$core yMax] - 2 * $step} {
+          lappend next $exit
+        }
       }
     }
-    if {!$moved} {
-      break
-    }
+    set points $next
   }
-  return [list $x $y]
+  return $best
 }
 
 # Place one buffer centred on a point (dbu), driving a new clock net; returns the net
-proc trunk::add_buffer {x y input_net} {
+proc trunk::add_buffer {x y input_net {name ""}} {
   variable block
   variable master
   variable count
   variable nets
   lassign [free_point $x $y] x y
-  set name "clk_trunk_$count"
-  incr count
+  if {$name eq ""} {
+    set name "clk_trunk_$count"
+    incr count
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -86,11 +117,55 @@ proc trunk::add_buffer {x y input_net} {
   return $net
 }
 
-# A buffered straight or L-shaped wire from one point to another (dbu), one buffer at most every spacing and one at
-# the end; returns the net that the end buffer drives
+# Whether an upright run at x from y0 to y1 (dbu) stays clear of every macro
+proc trunk::upright_clear {x y0 y1} {
+  variable macro_boxes
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $low < $by1 && $high > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The x nearest to a point's (dbu) at which an upright run from y0 to y1 crosses no macro, inside the given range
+# of x where one is free there
+proc trunk::clear_column {x y0 y1 low high} {
+  variable macro_boxes
+  variable dbu
+  if {[upright_clear $x $y0 $y1]} {
+    return $x
+  }
+  set step [expr {round(2 * $dbu)}]
+  set best $x
+  set best_distance inf
+  set best_inside 0
+  foreach box $macro_boxes {
+    foreach column [list [expr {[lindex $box 0] - $step}] [expr {[lindex $box 2] + $step}]] {
+      if {![upright_clear $column $y0 $y1]} {
+        continue
+      }
+      set inside [expr {$column >= $low && $column <= $high}]
+      set distance [expr {abs($column - $x)}]
+      if {$inside > $best_inside || ($inside == $best_inside && $distance < $best_distance)} {
+        set best $column
+        set best_distance $distance
+        set best_inside $inside
+      }
+    }
+  }
+  return $best
+}
+
+# A buffered wire from one point to a free spot near another (dbu), upright first, one buffer at most every spacing
+# and one at the end; returns the net that the end buffer drives
 proc trunk::wire {x0 y0 x1 y1 input_net} {
   variable dbu
-  set spacing [expr {$::env(CTS_TRUNK_SPACING) * $dbu}]
+  set spacing [expr {double($::env(CTS_TRUNK_SPACING)) * $dbu}]
+  lassign [free_point $x1 $y1] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set stages [expr {max(1, int(ceil($length / $spacing)))}]
   set net $input_net
@@ -130,7 +205,16 @@ proc trunk::htree {x0 y0 x1 y1 levels net} {
     if {$levels == 1} {
       set end [sink_centre $hx0 $hy0 $hx1 $hy1 $end]
     }
-    set child [wire $cx $cy {*}$end $net]
+
+    # Stand a branch point whose branches run upright in a column free of macros
+    # The macros close Metal2 to Metal4 and Metal5 runs east-west only, so an upright H-tree wire over a bank row was
+    # routed round the row's end: on run K4b's extraction such wires read 0.05 to 0.09 ns where the placement
+    # estimate, which the balancing works on, read 0.02 ns, and their branches came out late.
+    if {$levels > 1 && $hy1 - $hy0 > $hx1 - $hx0} {
+      set quarter [expr {($hy1 - $hy0) / 4}]
+      lset end 0 [clear_column [lindex $end 0] [expr {$hy0 + $quarter}] [expr {$hy1 - $quarter}] $hx0 $hx1]
+    }
+    set child [wire {*}[center [[$net getFirstOutput] getInst]] {*}$end $net]
     htree $hx0 $hy0 $hx1 $hy1 [expr {$levels - 1}] $child
   }
 }
@@ -278,11 +362,35 @@ proc trunk::build {clock} {
     }
   }
   set tap_nets {}
+  set gate_loads [dict create]
   foreach iterm $sinks {
     set leaf [leaf_of {*}[point_of $iterm]]
     set tap [lindex $leaves $leaf 4]
     $iterm disconnect
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gate_loads $leaf $iterm
+      continue
+    }
     $iterm connect $tap
+  }
+
+  # Clock the gates of each region from buffers of their own beside its tap
+  # On the tap's own net the builder put two of its levels ahead of each gate, and the gated registers, three or
+  # four levels below their gate, set the clock's latest arrival that every other branch was then delayed to. The
+  # gate buffers stand at the tap and take its input, so a gate is clocked one buffer below the H-tree.
+  set gate_buffers 0
+  dict for {leaf loads} $gate_loads {
+    set tap_driver [[[lindex $leaves $leaf 4] getFirstOutput] getInst]
+    set input_net [[$tap_driver findITerm A] getNet]
+    lassign [center $tap_driver] x y
+    set points [lmap iterm $loads {list {*}[point_of $iterm] $iterm}]
+    foreach part [halve_loads $points $::env(CLOCK_FANOUT_LIMIT)] {
+      set net [add_buffer $x $y $input_net clk_trunk_gates_$gate_buffers]
+      incr gate_buffers
+      foreach point $part {
+        [lindex $point 2] connect $net
+      }
+    }
   }
   # Drop the taps that received no sink, and the buffers that then drive nothing
   set used {}
@@ -310,6 +418,6 @@ proc trunk::build {clock} {
     }
   }
   puts "clock_trunk: [llength $tap_nets] taps with sinks, $removed unused buffers removed,\
-    [llength $gated] gated nets after copying the clock gates"
+    [llength $gated] gated nets after copying the clock gates, $gate_buffers gate buffers"
   return [concat $tap_nets $gated]
 }
