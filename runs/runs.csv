@@ -111,3 +111,5 @@ clock_skew_plan,post_cts,0.05,0.00,0.08,,,,
 clock_skew_plan,global_route,0.16,0.00,0.04,0,,,
 clock_skew_plan,post_cts,0.05,0.00,0.08,,,,
 clock_skew_plan,global_route,0.11,0.00,0.03,0,,,
+spares_blockage,post_cts,0.05,0.00,0.08,,,,
+spares_blockage,global_route,0.04,0.00,0.03,0,,,

@@ -41,3 +41,27 @@ global route setup, hold                  +0.10, 0.00 ns      +0.14, +0.01 ns
 
 Not checked: run M1 stopped at the global route, so the detailed route, the ECO and the final database were not
 built with the blockages. Run K5 (commit 54ef485) was started before this change and does not have it.
+
+With the replanned clock tree
+-----------------------------
+
+Run M2 continues run M1's placement with the clock stage of commit 843c6fc (record *Clock insertion delay and skew
+replanned at the tree*), whose trunk and H-tree points keep out of every hard blockage and so out of the new ones
+too. Through the global route, at four threads:
+
+::
+
+    clock_trunk: 4 trunk buffers, 126 H-tree buffers, 64 taps
+    global_route: 1 cells moved into the spares' reach in round 1
+    global_route: 0 cells moved into the spares' reach in round 2
+    clock_skew: clk         7075    2.492    2.629    2.708    0.215  lane[0].u_lane.second_select_0[4]$_DFF_PN0_/CLK
+    PASS spares: 239 groups, every kind within 80 um of every one of 74307 logic cells, 2.32% of the logic cell area
+
+========================================= =================== ===================
+figure (global route, slow corner)        run S4              run M2
+========================================= =================== ===================
+clk earliest, latest, skew (ns)           2.495, 2.736, 0.241 2.492, 2.708, 0.215
+lite_clk mean from the clk mean (ns)      +0.080              +0.086
+setup, hold (ns)                          +0.16, +0.04        +0.04, +0.03
+post-CTS setup, hold (ns)                 +0.05, +0.08        +0.05, +0.08
+========================================= =================== ===================
