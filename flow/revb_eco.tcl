@@ -215,6 +215,28 @@ proc wire_signature {wire} {
   return [lsort [lmap shape [wire_shapes $wire] {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
 }
 
+# Read the patch rectangles of every routed net from a DEF
+# The wire path iterator skips the detailed router's patches (the DEF's RECT entries, 123,320 in revision A), so
+# they are read from the DEF that was written with the database. A held net without them showed the router free
+# metal where its patches stand: the route on run K4b's layout left a Metal3 short against net6189's patch and a
+# Metal2 spacing fault against one of lane[0].u_lane.center_y_8[14], which only the sign-off's check found.
+proc read_patches {def} {
+  set table [file join $::out_dir reports revb_patches.txt]
+  exec $::env(PYTHON_EXE) scripts/def_patches.py $def $table >@ stdout
+  set tech [ord::get_db_tech]
+  set patches [dict create]
+  set handle [open $table]
+  while {[gets $handle line] >= 0} {
+    # Split the line as text: read as a list, a name's escaped brackets would lose their backslashes.
+    lassign [split $line] name layer x0 y0 x1 y1
+    dict lappend patches $name [list [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $handle
+  return $patches
+}
+set patches [read_patches "[file rootname $input].def"]
+puts "revb_eco: patches of [dict size $patches] nets read"
+
 # Collect the free spare cells
 # A spare is free while every input that the change would use is still on its group's tie nets.
 set output_pins {nand2 Y nor2 Y inv Y mux2 X flop Q}
@@ -243,10 +265,20 @@ dict for {kind insts} $free {
 # A gate's output was left open in revision A, so the route may run Metal2 over it, and a held wire there leaves no
 # room for a via (the first trial left five shorts on spare outputs). Its inputs were tied, so their vias stay
 # free once the tie wires go. Each output keeps the stretches of its height that no other net's Metal2 comes within
-# one spacing of, and needs one of at least a via's pad.
-set metal2 [[ord::get_db_tech] findLayer Metal2]
+# one spacing of, and needs one that holds a Via1 pad on Metal2 at two Metal1 tracks, so that the router has a
+# second access point. With room for one pad alone (0.4 um), a NAND2 output beside a clock wire's Via2 kept a
+# spacing fault through every pass of the route.
+set tech [ord::get_db_tech]
+set metal2 [$tech findLayer Metal2]
 set margin [$metal2 getSpacing]
-set pad [expr {2 * [$metal2 getWidth]}]
+set via_pad 0
+foreach box [[$tech findVia Via1_YY] getBoxes] {
+  if {[$box getTechLayer] eq $metal2} {
+    set via_pad [expr {[$box yMax] - [$box yMin]}]
+  }
+}
+set pad [expr {[[$tech findLayer Metal1] getPitch] + $via_pad}]
+puts "revb_eco: each spare output needs [expr {$pad / double($dbu)}] um of its height clear of other Metal2"
 set bin_size [expr {20 * $dbu}]
 set pin_bins [dict create]
 dict for {kind insts} $free {
@@ -265,7 +297,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [regexp {^spare_\d+_(low|high)$} [$net getName]]} {
     continue
   }
-  foreach shape [wire_shapes $wire] {
+  set shapes [wire_shapes $wire]
+  if {[dict exists $patches [$net getName]]} {
+    lappend shapes {*}[dict get $patches [$net getName]]
+  }
+  foreach shape $shapes {
     if {[llength $shape] == 3} {
       lassign $shape via x y
       if {![regexp {^Via[12]} [$via getName]]} {
@@ -545,6 +581,7 @@ puts "revb_eco: changed nets globally routed after [expr {[clock seconds] - $sta
 # and blocked free tracks beside the pins. Each held net's guides go, because the router reads every net's guides
 # and stops on those of a special net (DRT-0218). As it writes its result, the router also empties the wire of
 # every special signal net, so each held wire is detached from its net for the route and attached again after.
+# A held net's patches are copied as special boxes on their layers.
 proc hold_nets {routed} {
   set routed [lsort $routed]
   set ::held [dict create]
@@ -556,6 +593,9 @@ proc hold_nets {routed} {
     set wire [$net getWire]
     set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
     dict set ::held [$net getName] [lsort [lmap shape $shapes {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
+    if {[dict exists $::patches [$net getName]] && [llength $shapes]} {
+      lappend shapes {*}[dict get $::patches [$net getName]]
+    }
     if {[llength $shapes]} {
       set swire [odb::dbSWire_create $net ROUTED]
       foreach shape $shapes {
@@ -741,7 +781,12 @@ proc add_guide {net layer via x0 y0 x1 y1 congested} {
 # A jump goes two layers up in the same direction, so none can mend a net that breaks the rule on Metal4, and the
 # global route's estimate misses some nets that the detailed route makes longer on Metal2 and Metal3. Their long
 # guides are lifted instead, so that only the pin stacks stay on Metal2 and Metal3.
+# The nets of the first route are held with the patches that it left, so the patches are read again from a DEF of
+# the block as it stands.
 if {[llength $broken]} {
+  write_def $out_dir/revb_routed.def
+  set patches [read_patches $out_dir/revb_routed.def]
+  file delete $out_dir/revb_routed.def
   global_route -start_incremental
   foreach name $broken {
     set net [$block findNet $name]
