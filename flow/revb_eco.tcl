@@ -53,6 +53,8 @@ proc is_buffer {inst} {
 # any net of the buffer tree below it, whichever is nearest.
 set signals {
   conflict           u_fetch.conflict
+  conflict_a         net9389
+  conflict_b         net1029
   prio               ctrl_prio
   outside_lane_0     lane[0].u_lane.outside
   outside_lane_1     lane[1].u_lane.outside
@@ -68,6 +70,8 @@ set signals {
 # The names are those of revision A's netlist, so a check on each driver stops the ECO on a netlist that differs.
 set drivers {
   conflict           u_fetch.*
+  conflict_a         rebuffer*
+  conflict_b         wire*
   prio               u_regs.core_prio*
   outside_lane_0     {lane\[0\].u_lane.*}
   outside_lane_1     {lane\[1\].u_lane.*}
@@ -115,6 +119,22 @@ proc buffer_tree {net} {
   return $nets
 }
 
+# Check that the conflict is the NAND2 of the two compare outputs
+# The toggle forms its own copy of the conflict from the buffered compare outputs where they pass the channel under
+# banks 2 and 3, so that revision A's conflict net keeps its load and its route (routed again, it ran 1,198 um for
+# 782 and slowed the lanes' hold gates by 0.4 ns), and the copy starts 400 um nearer the toggle than the compare
+# does. Each input of the conflict's gate must therefore come from one of the two taps through buffers.
+set conflict_gate [driver_of [find_net [dict get $signals conflict]]]
+if {![string match sg13g2_nand2_* [[$conflict_gate getMaster] getName]]} {
+  error "revb_eco: the conflict comes from a [[$conflict_gate getMaster] getName], not a NAND2"
+}
+foreach pin {A B} signal {conflict_a conflict_b} {
+  if {[[$conflict_gate findITerm $pin] getNet] ni [buffer_tree [find_net [dict get $signals $signal]]]} {
+    error "revb_eco: input $pin of [plain_name $conflict_gate] is not a copy of $signal"
+  }
+}
+puts "revb_eco: the conflict is the NAND2 of [dict get $signals conflict_a] and [dict get $signals conflict_b]"
+
 # Load pins of a buffer tree that lead only to instances matching a pattern
 # A buffer whose loads all match is taken whole at its input, so the tree below it stays as it is. Antenna diodes
 # count as matching everywhere.
@@ -149,29 +169,47 @@ proc matching_loads {net pattern} {
 # Describe the changes
 # Each row is a role, the spare kind it takes, its input pins with the signal or role that drives each, the revision A
 # signal whose loads its output takes over (with the pattern those loads match), and the signals or roles that it is
-# placed near. A flip-flop's role is the net on its Q, which stays in its scan chain.
+# placed near (@ names an instance). A flip-flop's role is the net on its Q, which stays in its scan chain. An
+# inverter role may also take a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high
+# net of the cell's own group.
+# The toggle flip-flop sits beside the leader mux, since revision A's path from CTRL.PRIO through the arbiter to the
+# bank addresses keeps only 0.38 ns; its next state is formed there too, so that the conflict alone travels. The
+# OUTSIDE events are stretched beside lane 1, whose flag comes last, on MUX2s as OR gates: a NOR2 there drove a
+# detoured net with its slow rise and left 0.04 ns. Only the stretched event crosses to the registers.
 set changes {
   toggle_change {
-    toggle_next     mux2  {S conflict A0 toggle A1 toggle_n}               {}                      {conflict}
-    toggle          flop  {D toggle_next}                                  {}                      {toggle_next}
-    toggle_n        inv   {A toggle}                                       {}                      {toggle}
     leader          mux2  {S prio A0 toggle A1 toggle_n}                   {prio u_fetch.*}        {prio u_fetch.*}
+    toggle          flop  {D toggle_next}                                  {}                      {leader}
+    toggle_n        inv   {A toggle}                                       {}                      {toggle}
+    toggle_far_n    inv   {A toggle}                                       {}                      {toggle}
+    toggle_next     mux2  {S toggle_far_n A0 conflict_n A1 conflict_copy}  {}                      {toggle}
+    conflict_n      inv   {A conflict_copy}                                {}                      {toggle_next}
+    conflict_copy   nand2 {A conflict_a B conflict_b}                      {}                      {@u_fetch.cell_7363}
   }
   outside_change {
-    pulse_n         nor2  {A outside_lane_0 B outside_lane_1}              {}                      {outside_lane_0 outside_lane_1}
-    event_stretched flop  {D stretched_next}                               {}                      {status_outside}
-    event_delayed   flop  {D pulse}                                        {}                      {event_stretched}
-    pulse           inv   {A pulse_n}                                      {}                      {event_delayed}
-    delayed_n       inv   {A event_delayed}                                {}                      {event_delayed}
-    stretched_next  nand2 {A pulse_n B delayed_n}                          {}                      {event_stretched}
-    set_n           nand2 {A event_stretched B core_hold_n}                {}                      {event_stretched}
-    kept_n          inv   {A status_kept}                                  {}                      {status_kept}
-    status_next     nand2 {A kept_n B set_n}                               {status_kept *}         {status_outside}
-    status_select   nor2  {A status_or_irq_en_n B araddr_2}                {}                      {read_kept}
-    show_n          nand2 {A status_outside B status_select}               {}                      {read_kept}
+    pulse           mux2  {S outside_lane_1 A0 outside_lane_0 A1 high}     {}                      {outside_lane_1}
+    event_delayed   flop  {D pulse}                                        {}                      {pulse}
+    stretched_next  mux2  {S event_delayed A0 pulse A1 high}               {}                      {pulse}
+    event_stretched flop  {D stretched_next}                               {}                      {stretched_next}
+    set_n           nand2 {A event_stretched B core_hold_n}                {}                      {core_hold_n}
+    status_next     mux2  {S set_n A0 high A1 status_kept}                 {status_kept *}         {status_outside}
     read_low        nand2 {A read_kept B show_n}                           {}                      {read_kept}
-    read_next       inv   {A read_low}                                     {read_kept *}           {read_kept}
+    read_next       inv   {A read_low}                                     {read_kept *}           {read_low}
+    status_select   nor2  {A status_or_irq_en_n B araddr_2}                {}                      {read_low}
+    show_n          nand2 {A status_outside B status_select}               {}                      {status_outside read_low}
   }
+}
+
+# Describe the repeated nets
+# Each row is a change, the signal or role whose net runs far, the role pins that it feeds there, and the corners
+# of its path in um between its source and the first of those pins. An even number of inverters carry it along the
+# path, and the last one's net feeds the pins.
+# The conflict runs west along the channel between banks 0 and 1 and banks 2 and 3.
+# The stretched event runs north past bank 5, west along the channel between banks 4 and 5 and banks 6 and 7, then
+# south down the loader strip to the registers.
+set chains {
+  toggle_change  conflict_copy   {toggle_next A1 conflict_n A}          {}
+  outside_change event_stretched {set_n A}                              {{1900 960} {150 960}}
 }
 
 # Note every net's pins before the change
@@ -396,6 +434,9 @@ puts "revb_eco: core reset from $core_reset"
 # Locate a signal or a role
 proc anchor_point {name} {
   global signals chosen
+  if {[string index $name 0] eq "@"} {
+    return [center [find_inst [string range $name 1 end]]]
+  }
   if {[dict exists $chosen $name]} {
     return [center [dict get $chosen $name]]
   }
@@ -408,9 +449,62 @@ proc anchor_point {name} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Pick the nearest free spare of each role's kind
-# The anchor is the mean of the role's anchors; a takeover anchor is the mean of the loads it takes over.
+# Pick the nearest free spare of a kind to a point
+# An inverter may also be a NAND2 or a NOR2 with its other input tied. A NOR2 counts 40 um farther, since its rise
+# is the slowest of the three.
+set inverting {inv 0 nand2 0 nor2 40}
+proc pick_spare {role kind x y} {
+  global free dbu inverting
+  set kinds [expr {$kind eq "inv" ? [dict keys $inverting] : [list $kind]}]
+  set best NULL
+  set best_cost 1e18
+  foreach candidate $kinds {
+    set penalty [expr {$kind eq "inv" ? [dict get $inverting $candidate] * $dbu : 0}]
+    foreach inst [dict get $free $candidate] {
+      lassign [center $inst] spare_x spare_y
+      set cost [expr {abs($spare_x - $x) + abs($spare_y - $y) + $penalty}]
+      if {$cost < $best_cost && ($candidate ne "flop" || [flop_fits $inst])} {
+        set best $inst
+        set best_cost $cost
+        set best_kind $candidate
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "revb_eco: no free spare $kind for $role"
+  }
+  return [list $best $best_kind [expr {abs([lindex [center $best] 0] - $x) + abs([lindex [center $best] 1] - $y)}]]
+}
+
+# Place a role on a spare
+# The tied input of an inverter made from a NAND2 or a NOR2 is noted with its inputs.
 set chosen [dict create]
+set placed [dict create]
+proc claim_spare {change role kind inst actual inputs} {
+  global chosen placed free
+  dict set free $actual [lsearch -all -inline -not -exact [dict get $free $actual] $inst]
+  if {$kind eq "inv" && $actual eq "nand2"} {
+    lappend inputs B high
+  } elseif {$kind eq "inv" && $actual eq "nor2"} {
+    lappend inputs B low
+  }
+  dict set chosen $role $inst
+  dict set placed $role [list $change $actual $inputs]
+  if {$actual eq "flop"} {
+    puts "revb_eco: [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName],\
+ reset [[[$inst findITerm RESET_B] getNet] getName], scan enable [[[$inst findITerm SCE] getNet] getName]"
+  }
+  lassign [center $inst] x y
+  puts [format "revb_eco: %-14s %-17s %-18s at %.1f %.1f" $change $role [$inst getName] \
+    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc place_role {change role kind inputs x y} {
+  lassign [pick_spare $role $kind $x $y] inst actual distance
+  claim_spare $change $role $kind $inst $actual $inputs
+}
+
+# Pick the spares of the changes
+# The anchor is the mean of the role's anchors; a takeover anchor is the mean of the loads it takes over.
 set takeovers [dict create]
 dict for {change rows} $changes {
   foreach {role kind inputs takeover anchors} $rows {
@@ -437,69 +531,209 @@ dict for {change rows} $changes {
         lappend ys $y
       }
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set best NULL
-    set best_distance 1e18
+    place_role $change $role $kind $inputs [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+
+# Place the path of a repeated net
+# Each free inverter, NAND2 or NOR2 within repeat_corridor of the path counts by how far along the path it stands.
+# The repeaters are then the chain from the source to the first sink, an even number of them with no hop longer
+# than repeat_hop, that is quickest by a delay of repeat_stage a stage and, for each hop, its length times its
+# driver's delay a um. Those delays are the slow corner's Liberty figures for a stage that drives its own wire at
+# 0.2 fF/um: an inverter takes about 1.9 ps/um, a NAND2 2.5 and a NOR2 2.8 whatever the spacing, so a chain of
+# inverters is quickest, and the stages follow the spare groups rather than fixed points.
+set repeat_corridor 100
+set repeat_hop 300
+set repeat_stage 0.07
+set repeat_delays {source 2.0 inv 1.9 nand2 2.5 nor2 2.8}
+proc along_path {points x y} {
+  set best {1e18 0}
+  set passed 0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set part [expr {($dx * ($x - $x0) + $dy * ($y - $y0)) / double(max(1, $dx * $dx + $dy * $dy))}]
+    set part [expr {min(1.0, max(0.0, $part))}]
+    set offset [expr {abs($x0 + $part * $dx - $x) + abs($y0 + $part * $dy - $y)}]
+    if {$offset < [lindex $best 0]} {
+      set best [list $offset [expr {$passed + $part * $length}]]
+    }
+    set passed [expr {$passed + $length}]
+  }
+  return $best
+}
+proc hop {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc repeater_chain {source_point sink_point corners} {
+  global free dbu repeat_corridor repeat_hop repeat_stage repeat_delays
+  set points [list $source_point]
+  foreach corner $corners {
+    lappend points [lmap value $corner {expr {round($value * $dbu)}}]
+  }
+  lappend points $sink_point
+
+  # Collect the candidates in order along the path
+  set candidates {}
+  foreach kind {inv nand2 nor2} {
     foreach inst [dict get $free $kind] {
-      lassign [center $inst] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$distance < $best_distance && ($kind ne "flop" || [flop_fits $inst])} {
-        set best $inst
-        set best_distance $distance
+      set point [center $inst]
+      lassign [along_path $points {*}$point] offset distance
+      if {$offset <= $repeat_corridor * $dbu} {
+        lappend candidates [list $distance $inst $kind $point]
       }
     }
-    if {$best eq "NULL"} {
-      error "revb_eco: no free spare $kind for $role"
+  }
+  set nodes [concat [list [list 0 source source $source_point]] [lsort -real -index 0 $candidates]]
+
+  # Find the quickest chain with an even number of repeaters
+  # cost(node, parity) holds the delay to that node and the node before it.
+  set cost [dict create [list 0 0] [list 0.0 {}]]
+  set limit [expr {$repeat_hop * $dbu}]
+  for {set to 1} {$to < [llength $nodes]} {incr to} {
+    lassign [lindex $nodes $to] to_distance inst kind to_point
+    for {set from 0} {$from < $to} {incr from} {
+      lassign [lindex $nodes $from] from_distance - from_kind from_point
+      set length [hop $from_point $to_point]
+      if {$length > $limit || $from_distance >= $to_distance} {
+        continue
+      }
+      set delay [expr {$repeat_stage + [dict get $repeat_delays $from_kind] * $length / double($dbu) / 1000.0}]
+      foreach parity {0 1} {
+        if {![dict exists $cost [list $from $parity]]} {
+          continue
+        }
+        set total [expr {[lindex [dict get $cost [list $from $parity]] 0] + $delay}]
+        set key [list $to [expr {1 - $parity}]]
+        if {![dict exists $cost $key] || $total < [lindex [dict get $cost $key] 0]} {
+          dict set cost $key [list $total [list $from $parity]]
+        }
+      }
     }
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-    dict set chosen $role $best
-    if {$kind eq "flop"} {
-      puts "revb_eco: [$best getName] on clock leaf [[[$best findITerm CLK] getNet] getName],\
- reset [[[$best findITerm RESET_B] getNet] getName], scan enable [[[$best findITerm SCE] getNet] getName]"
+  }
+  set best {}
+  set best_total 1e18
+  for {set from 1} {$from < [llength $nodes]} {incr from} {
+    lassign [lindex $nodes $from] - - kind point
+    set length [hop $point $sink_point]
+    if {$length > $limit || ![dict exists $cost [list $from 0]]} {
+      continue
     }
-    puts [format "revb_eco: %-14s %-15s %-18s %7.1f um from %.1f %.1f" $change $role [$best getName] \
-      [expr {$best_distance / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set delay [expr {[dict get $repeat_delays $kind] * $length / double($dbu) / 1000.0}]
+    set total [expr {[lindex [dict get $cost [list $from 0]] 0] + $delay}]
+    if {$total < $best_total} {
+      set best [list $from 0]
+      set best_total $total
+    }
+  }
+  if {![llength $best]} {
+    error "revb_eco: no chain of repeaters within $repeat_hop um hops"
+  }
+
+  # Walk the chain back to the source
+  set chain {}
+  while {[lindex $best 0] != 0} {
+    lassign [lindex $nodes [lindex $best 0]] - inst kind
+    set chain [linsert $chain 0 [list $inst $kind]]
+    set best [lindex [dict get $cost $best] 1]
+  }
+  return [list $chain $best_total]
+}
+
+# Place the repeaters
+foreach {change source sinks corners} $chains {
+  set sink_point [center [dict get $chosen [lindex $sinks 0]]]
+  lassign [repeater_chain [anchor_point $source] $sink_point $corners] chain delay
+  puts [format "revb_eco: %s runs on %d repeaters, about %.2f ns" $source [llength $chain] $delay]
+  set previous $source
+  set index 0
+  foreach link $chain {
+    lassign $link inst kind
+    set role "${source}_[incr index]"
+    claim_spare $change $role inv $inst $kind [list A $previous]
+    set previous $role
+  }
+  foreach {role pin} $sinks {
+    lassign [dict get $placed $role] row_change kind inputs
+    dict set inputs $pin $previous
+    dict set placed $role [list $row_change $kind $inputs]
   }
 }
 
 # Write the spares that each change uses
 set table [open $out_dir/reports/revb_spares.rpt w]
-dict for {change rows} $changes {
-  foreach {role kind inputs takeover anchors} $rows {
-    set inst [dict get $chosen $role]
-    puts $table "$change $role [$inst getName] $kind [[$inst getMaster] getName]"
-  }
+dict for {role row} $placed {
+  lassign $row change kind inputs
+  set inst [dict get $chosen $role]
+  puts $table "$change $role [$inst getName] $kind [[$inst getMaster] getName]"
 }
 close $table
 
 # Make the role nets
 # A gate's output gets a new net named after its role; a flip-flop keeps the net on its Q.
 set role_nets [dict create]
-dict for {change rows} $changes {
-  foreach {role kind inputs takeover anchors} $rows {
-    set inst [dict get $chosen $role]
-    set output [$inst findITerm [dict get $output_pins $kind]]
-    if {$kind eq "flop"} {
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "revb_$role"]
-        $output connect $net
-      }
-    } else {
+dict for {role row} $placed {
+  lassign $row change kind inputs
+  set inst [dict get $chosen $role]
+  set output [$inst findITerm [dict get $output_pins $kind]]
+  if {$kind eq "flop"} {
+    set net [$output getNet]
+    if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "revb_$role"]
+      $output connect $net
     }
-    dict set role_nets $role $net
+  } else {
+    set net [odb::dbNet_create $block "revb_$role"]
+  }
+  dict set role_nets $role $net
+}
+
+# Count the loads that each net keeps after the takeovers
+# Antenna diodes do not count, as in the sign-off's fanout check.
+set loads [dict create]
+proc load_count {net} {
+  global loads
+  if {![dict exists $loads [$net getName]]} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match ANTENNA_* [plain_name [$iterm getInst]]]} {
+        incr count
+      }
+    }
+    dict set loads [$net getName] $count
+  }
+  return [dict get $loads [$net getName]]
+}
+dict for {role pins} $takeovers {
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    dict set loads [$net getName] [expr {[load_count $net] - 1}]
   }
 }
 
 # Nearest net of a signal's buffer tree to a pin
+# Only nets that stay within the fanout limit of 8 with one more load count. Each net's pins are those that
+# revision A left it, so that a load that a role takes over still marks where its net runs. The compare outputs
+# are taken from the named nets alone: other copies of them arrive later, and a net that gains a pin is routed
+# again.
+set exact_signals {conflict_a conflict_b}
 proc nearest_copy {signal inst} {
-  global signals
+  global signals loads exact_signals
   lassign [center $inst] x y
   set best NULL
   set best_distance 1e18
-  foreach net [buffer_tree [find_net [dict get $signals $signal]]] {
+  set nets [buffer_tree [find_net [dict get $signals $signal]]]
+  if {$signal in $exact_signals} {
+    set nets [lrange $nets 0 0]
+  }
+  foreach net $nets {
+    if {[load_count $net] >= 8} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       lassign [center [$iterm getInst]] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
@@ -509,14 +743,40 @@ proc nearest_copy {signal inst} {
       }
     }
   }
+  if {$best eq "NULL"} {
+    error "revb_eco: every net of $signal's tree has 8 loads"
+  }
+  dict set loads [$best getName] [expr {[load_count $best] + 1}]
   return $best
 }
 
+# Find each input's net before any pin moves
+set sources [dict create]
+dict for {role row} $placed {
+  lassign $row change kind inputs
+  set inst [dict get $chosen $role]
+  foreach {pin source} $inputs {
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    if {$source in {high low}} {
+      set net [$block findNet "spare_${group}_$source"]
+    } elseif {[dict exists $role_nets $source]} {
+      set net [dict get $role_nets $source]
+    } else {
+      set net [nearest_copy $source $inst]
+    }
+    dict set sources $role $pin $net
+  }
+}
+
 # Connect the spares
-# The spares and the kept nets are dont_touch, which blocks any connection, so the flag is lifted while they are
-# rewired and set again after.
+# The spares and the nets that they join are dont_touch, which blocks any connection, so the flag is lifted while
+# they are rewired and set again after.
 set untouched {}
-foreach object [concat [dict values $chosen] [lmap {signal name} $signals {find_net $name}]] {
+set objects [dict values $chosen]
+dict for {role pins} $sources {
+  lappend objects {*}[dict values $pins]
+}
+foreach object [lsort -unique $objects] {
   if {[$object isDoNotTouch]} {
     $object setDoNotTouch 0
     lappend untouched $object
@@ -529,23 +789,19 @@ dict for {role pins} $takeovers {
   }
   puts "revb_eco: $role takes over [lmap iterm $pins {pin_name $iterm}]"
 }
-dict for {change rows} $changes {
-  foreach {role kind inputs takeover anchors} $rows {
-    set inst [dict get $chosen $role]
-    if {$kind ne "flop"} {
-      [$inst findITerm [dict get $output_pins $kind]] connect [dict get $role_nets $role]
-    }
-    foreach {pin source} $inputs {
-      set iterm [$inst findITerm $pin]
+dict for {role row} $placed {
+  lassign $row change kind inputs
+  set inst [dict get $chosen $role]
+  if {$kind ne "flop"} {
+    [$inst findITerm [dict get $output_pins $kind]] connect [dict get $role_nets $role]
+  }
+  dict for {pin net} [dict get $sources $role] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $net} {
       $iterm disconnect
-      if {[dict exists $role_nets $source]} {
-        set net [dict get $role_nets $source]
-      } else {
-        set net [nearest_copy $source $inst]
-      }
       $iterm connect $net
-      puts "revb_eco: $role [$inst getName]/$pin on [plain_name $net]"
     }
+    puts "revb_eco: $role [$inst getName]/$pin on [plain_name $net]"
   }
 }
 foreach object $untouched {
