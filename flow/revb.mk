@@ -31,7 +31,7 @@ eco-b: $(REVB_DIR)/final.gds
 	if [ $$violations -gt 0 ] || [ -s $(REVB_DIR)/reports/revb_antenna_nets.txt ]; then exit 1; fi
 	@echo "eco-b: PASS no routing violation, and no changed net breaks an antenna rule"
 
-$(REVB_DIR)/final.gds: $(REVB_INPUT) $(basename $(REVB_INPUT)).def flow/revb_eco.tcl flow/macro_routing.tcl \
+$(REVB_DIR)/final.gds: $(REVB_INPUT) $(basename $(REVB_INPUT)).def flow/revb_eco.tcl flow/revb_check.tcl flow/macro_routing.tcl \
   scripts/def_patches.py scripts/def_to_gds.py
 	@mkdir -p $(REVB_DIR)/logs
 	@echo "flow: revb_eco started"

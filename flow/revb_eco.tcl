@@ -1057,6 +1057,81 @@ if {[llength $broken]} {
   route_held $broken $out_dir/reports/revb_drc_antenna.rpt
   set broken [antenna_nets $changed]
 }
+# Check the changed nets with every wire in place
+# The router reports only what it sees of the held nets. With the patches of the 8,204 nets whose names hold
+# brackets left out of the held copies, lane[0].u_lane.outside ended 0.17 um short of such a patch on Metal2,
+# against 0.21 um, in every route, and only the sign-off found it. So each tile of check_tile um that a changed
+# net's wire crosses is checked by flow/revb_check.tcl on the written database, and every fault that names a
+# changed net is kept. Each check costs about 3 s and 80 s a square millimetre, which tiles of 200 um balance.
+set check_tile 200
+proc check_routes {names report} {
+  set block [ord::get_db_block]
+  set size [expr {$::check_tile * [$block getDefUnits]}]
+  set margin [expr {2 * [$block getDefUnits]}]
+  set die [$block getDieArea]
+  set tiles [dict create]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      if {[llength $shape] == 3} {
+        lassign $shape via x0 y0
+        set x1 $x0
+        set y1 $y0
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+      }
+      for {set tx [expr {$x0 / $size}]} {$tx <= $x1 / $size} {incr tx} {
+        for {set ty [expr {$y0 / $size}]} {$ty <= $y1 / $size} {incr ty} {
+          dict set tiles [list $tx $ty] 1
+        }
+      }
+    }
+  }
+  set handle [open $report.boxes w]
+  foreach tile [dict keys $tiles] {
+    lassign $tile tx ty
+    puts $handle [list [expr {max([$die xMin], $tx * $size - $margin)}] \
+      [expr {max([$die yMin], $ty * $size - $margin)}] [expr {min([$die xMax], ($tx + 1) * $size + $margin)}] \
+      [expr {min([$die yMax], ($ty + 1) * $size + $margin)}]]
+  }
+  close $handle
+  write_db $::out_dir/revb_check.odb
+  exec env REVB_CHECK_DB=$::out_dir/revb_check.odb REVB_CHECK_BOXES=$report.boxes REVB_CHECK_REPORT=$report.all \
+    openroad -no_init -exit flow/revb_check.tcl 2>@ stderr | grep -E {^revb_check: |ERROR|Error} >@ stdout
+  file delete $::out_dir/revb_check.odb $report.boxes
+  set handle [open $report.all]
+  set text [read $handle]
+  close $handle
+  file delete $report.all
+  set markers [dict create]
+  foreach {- type srcs bbox} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} $text] {
+    set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
+    foreach net $nets {
+      if {$net in $names} {
+        dict set markers [list $type $srcs $bbox] $nets
+      }
+    }
+  }
+  set handle [open $report w]
+  dict for {marker nets} $markers {
+    lassign $marker type srcs bbox
+    puts $handle "violation type: $type\n\tsrcs: $srcs\n\tbbox = $bbox"
+  }
+  close $handle
+  puts "revb_eco: [dict size $tiles] tiles of $::check_tile um checked after [expr {[clock seconds] - $::started}] s,\
+ [dict size $markers] faults on changed nets"
+  return $markers
+}
+
+# Check the changed nets
+# make eco-b counts the faults of the check with those of the routes. A fault is not routed again here: an
+# obstruction over it did not move the next route of the same session, which laid lane[0].u_lane.outside on the
+# same wire three times over one, since the router keeps its own copy of the block.
+check_routes $changed $out_dir/reports/revb_drc_check.rpt
+
 check_antennas -report_file $out_dir/reports/revb_antennas.rpt
 set handle [open $out_dir/reports/revb_antenna_nets.txt w]
 foreach name $broken {
