@@ -98,6 +98,8 @@ Records
   detailed route's passes and time.
 - ``eco_k3_route.rst``: sign-off of run K3's detailed route as it was, runs K4 and K4b (the ECO stage and
   ``make signoff`` on that route), the trunk wire in the crossbar column and the wide-metal spacing beside held wires.
+- ``revb_timing.rst``: runs T1 to T8, revision B's ECO on run K4b's layout with the toggle beside the leader mux,
+  the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a route check.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
 compares its figures with them.

@@ -98,3 +98,6 @@ eco_k3_route,signoff,0.11286,,0.071328,,,1209400,37
 eco_k3_route,eco2,0.06,0.00,0.05,,4,,41
 eco_k3_route,signoff,0.11286,,0.071328,,,1209400,34
 eco_k3_route,signoff,-3.54416,-133.4,0.071328,,,1209400,34
+revb_timing,signoff,-1.5975,-1.5975,0.071328,,0,,
+revb_timing,signoff,-0.3358,-0.3358,0.071328,,0,,
+revb_timing,signoff,0.11232,,0.071328,,0,1209400,63

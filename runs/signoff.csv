@@ -24,8 +24,8 @@ trammel_gfs_b,exceptions,8
 trammel_gfs_b,hold_slack_ns,0.071328
 trammel_gfs_b,max_delays_ns,24
 trammel_gfs_b,period_ns,8.51
-trammel_gfs_b,power_mw,80.8936
-trammel_gfs_b,setup_slack_ns,-3.54416
+trammel_gfs_b,power_mw,80.8953
+trammel_gfs_b,setup_slack_ns,0.112324
 trammel_gfs_b,synth_cells,56234
 trammel_gfs_b,timed_endpoints,44027
-trammel_gfs_b,wire_length_um,7.08522e+06
+trammel_gfs_b,wire_length_um,7.08344e+06

@@ -44,9 +44,10 @@ closure asks for. Of the own checks, scan shift and the floorplan check pass; th
 skew script (3.141 ns insertion, 1.010 ns skew against 3.0 and 0.7 ns), the spare cells'
 reach (two cells 87 um away) and the four-state start check (Icarus Verilog rejects the
 lanes' RTL since its timing change) fail, each listed in signoff/pending. Revision B's
-layout, built by the same `make signoff` from run K4b's final database, fails its own ECO
-check on one antenna net, and its sign-off fails slack, electrical, antenna, routing, LVS
-and DRC (below). The figures in the table below come from run K4b unless a row names another.
+layout, built by `make layout-b` from run K4b's final database with the ECO of the run
+record *Revision B timing* (run T8), passes its own ECO check and gives **SIGNOFF PASS
+trammel_gfs_b: 30 passed**, and its scan shift passes; `make signoff` has not been run as a
+whole with that ECO. The figures in the table below come from run K4b unless a row names another.
 
 The ECO stage now, beside what runs K1 to K3 gave it (the trunk held out of its route as
 obstructions, two repair rounds, port buffers on the scan inputs, the spares' pull, route
@@ -141,15 +142,13 @@ the chip team how to use the block.
   cells take 2.35 % of the cell area at the global route against near 2 % (listed miss
   `spare_share`, three attempts made).
 - Revision B: `make signoff` builds it from revision A's final database. On run K4b's, its
-  ECO check fails on one changed net over the antenna rule (`u_regs.status[5]`, ratio 278
-  against 200 at spare_12_nand2/A), and its sign-off fails setup by 3.54 ns on 129 endpoints
-  (lane 1's `center_y_8` into `spare_215_flop/D`), electrical limits (spare_207_nor2/Y
-  driving 444 fF against 300, 5.67 ns of slew at spare inputs, one fanout of 9), the
-  antenna net, routing, LVS and DRC (a Metal3 short of net6189 with `revb_set_n` and two
-  Metal2 spacing faults), while bench, equivalence, frozen, gate-level simulation, clocks,
-  IR and scan shift pass: the single-drive
-  spare cells drive long rerouted nets unbuffered (run record *ECO on run K3's detailed
-  route*). Revision B keeps the sticky bit in
+  first ECO failed setup by 3.54 ns on 129 endpoints, the electrical limits, the antenna
+  rule, routing, DRC and LVS, because single-drive spare cells drove long nets unbuffered
+  (run record *ECO on run K3's detailed route*). The ECO now keeps the toggle beside the
+  leader mux and the OUTSIDE stretch beside the lanes, carries the two long nets on
+  inverters, and holds the router's patches; run T8 signs off with setup +0.112 ns
+  (revision A's own AXI4-Lite path), 11 and 20 spare cells for the two changes (run record
+  *Revision B timing*). Revision B keeps the sticky bit in
   `u_regs.status[5]`, a register of revision A that no keep attribute holds.
 - The hand-off Liberty views, timed on the kit's libraries under `$PDK_ROOT`, read setup
   +0.0007 ns at the slow corner on run K4b's layout, where sign-off's copies read
