@@ -818,7 +818,10 @@ RTL changes
 The gate counts come from the logic of each change written over the nets that
 revision A's netlist already has and mapped by Yosys and ABC onto NAND2, NOR2 and
 inverters alone (``make gates-b``). A MUX2 spare can stand in for some of them: the
-toggle needs only one inverter and two MUX2 cells that way. A full resynthesis of the
+toggle needs only one inverter and two MUX2 cells that way. The layout uses more spare
+cells than the logic needs, 11 for the toggle and 20 for ``STATUS.OUTSIDE``, because
+inverters carry the conflict and the stretched event across the block and the toggle
+takes its own copy of the conflict (run record *Revision B timing*). A full resynthesis of the
 patched RTL is no measure of a change, because ABC then restructures whole units. It
 gave 56,250 cells against revision A's 56,488, with ``tg_fetch`` at one flip-flop and
 28 other cells more, ``tg_regs`` at two flip-flops and 36 more, and the two lanes,
