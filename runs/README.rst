@@ -1,5 +1,4 @@
 Implementation runs
-===================
 
 This folder keeps the runs of the Trammel-GFS flow that decided something, failed ones included. Each row of
 ``runs.csv`` is one such run, and each has a short record beside this file with the tool's own lines, the cause, the
@@ -12,9 +11,7 @@ content of its inputs changes. Runs up to the repair after the clock tree used 8
 Columns
 -------
 
-========== ================================================================================================
 column     meaning
-========== ================================================================================================
 run        name of the record (``NAME.rst``)
 stage      last stage the run reached
 wns_ns     worst setup slack at the slow corner (1.08 V, 125 C), ideal clocks, placement parasitics
@@ -24,7 +21,6 @@ overflow   global-route overflow, where a global route was run
 drc        router violations of a detailed route, or of its first pass where the route was stopped
 area_um2   standard-cell area; for synthesis the Liberty area, after placement the placed area without macros
 minutes    wall-clock time of the row's stage, at the thread count that its record names
-========== ================================================================================================
 
 Timing before the clock tree is an estimate: clocks are ideal, wires are estimated from placement, and the SRAM
 views are the kit's Liberty models. After the tree the clocks are propagated; a global-route row reads the global
@@ -100,9 +96,11 @@ Records
   ``make signoff`` on that route), the trunk wire in the crossbar column and the wide-metal spacing beside held wires.
 - ``spares_blockage.rst``: run M1, hard blockages over the rows beyond the spares' reach, so that no stage pushes a
   cell out of it.
-
-``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
-compares its figures with them.
+- ``revb_timing.rst``: runs T1 to T8, revision B's ECO on run K4b's layout with the toggle beside the leader mux,
+  the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a route check.
 - ``clock_skew_plan.rst``: run K4b's clock latency split by part of the tree, and runs S0 to S4, the clock stage
   with the balancing fix, the clock gates' own buffers, free points and upright branches in free columns, to the
   global route.
+
+``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
+compares its figures with them.

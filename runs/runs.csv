@@ -113,3 +113,6 @@ clock_skew_plan,post_cts,0.05,0.00,0.08,,,,
 clock_skew_plan,global_route,0.11,0.00,0.03,0,,,
 spares_blockage,post_cts,0.05,0.00,0.08,,,,
 spares_blockage,global_route,0.04,0.00,0.03,0,,,
+revb_timing,signoff,-1.5975,-1.5975,0.071328,,0,,
+revb_timing,signoff,-0.3358,-0.3358,0.071328,,0,,
+revb_timing,signoff,0.11232,,0.071328,,0,1209400,63
