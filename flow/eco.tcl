@@ -150,7 +150,12 @@ set index [expr {$eco_round - 1}]
 repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin [lindex $::env(ECO_CAP_MARGINS) $index]
 buffer_macro_outputs $::env(MACRO_OUTPUT_BUFFER)
 report_state "after the design repair"
-repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal
+
+# Keep the second round's setup repair to sizing and swaps
+# Rebuffering builds its trees from the global routes, and the second round's guides miss pins that the first round
+# moved: run K5's second round stopped here on RSZ-0074 (net4300: found route to 1 pins, expected 3).
+set setup_moves [expr {$eco_round == 1 ? {} : {-skip_buffering}}]
+repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal {*}$setup_moves
 report_state "after the setup repair"
 
 # Give each chain's scan input a port buffer
