@@ -145,6 +145,9 @@ export ECO_CAP_MARGINS := 10 0
 export ECO_SETUP_MARGINS := 0.10 0.05
 # Buffer for the macro outputs over their capacitance limit (flow/macro_outputs.tcl)
 export MACRO_OUTPUT_BUFFER := sg13g2_buf_4
+# Capacitance limit at which a macro output gets that buffer, pF: 90 % of the SRAM outputs' 64 fF, since sign-off's
+# extraction of run K5's final layout read bank[1] A_DOUT[62] at 64.24 fF where the ECO's own had found none over
+export MACRO_OUTPUT_CAP_LIMIT := 0.0576
 export ECO_HOLD_MARGINS := 0.08 0.05
 
 # Routing

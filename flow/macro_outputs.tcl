@@ -1,8 +1,8 @@
-# Buffer the macro outputs over their capacitance limit
+# Buffer the macro outputs near their capacitance limit
 # The design repair leaves a net that an SRAM drives over the pin's limit as it was: on run K3's routed layout it
 # named 12 capacitance violations, repaired none, and sign-off read two SRAM read-data pins over their 64 fF limit
 # (bank[8] A_DOUT[13] at 67.8 fF, bank[11] A_DOUT[33] at 66.2 fF), whose wires run the length of the channel to their
-# registers. Each macro output that the slow corner's capacitance check names gets a buffer just outside the macro's
+# registers. Each macro output that the slow corner's capacitance check names against MACRO_OUTPUT_CAP_LIMIT gets a buffer just outside the macro's
 # edge at the pin, which then drives the wire; the timing repairs that follow see the new stage.
 proc buffer_macro_outputs {cell} {
   set block [ord::get_db_block]
@@ -19,7 +19,13 @@ proc buffer_macro_outputs {cell} {
       }
     }
   }
+
+  # Pick the outputs over a tighter limit
+  # The design-wide limit holds only while the outputs are picked. The tightest limit of a pin rules, so raising the
+  # design's limit again leaves the Liberty limits in force.
+  set_max_capacitance $::env(MACRO_OUTPUT_CAP_LIMIT) [current_design]
   with_output_to_variable report {report_check_types -max_capacitance -violators}
+  set_max_capacitance 1e6 [current_design]
   set count 0
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
