@@ -98,9 +98,11 @@ Records
   cell out of it.
 - ``revb_timing.rst``: runs T1 to T8, revision B's ECO on run K4b's layout with the toggle beside the leader mux,
   the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a route check.
+- ``closure_run_k5.rst``: runs K5 and K5b, a clean-checkout ``make signoff`` of commit 54ef485 with the second
+  ECO round of commit 0c14548: SIGNOFF FAIL on 0.021 ns of setup and one SRAM output's capacitance.
 - ``clock_skew_plan.rst``: run K4b's clock latency split by part of the tree, and runs S0 to S4, the clock stage
   with the balancing fix, the clock gates' own buffers, free points and upright branches in free columns, to the
   global route.
 
-``signoff.csv`` holds the figures that the last whole sign-off run wrote with ``--record`` (run D1); the next one
-compares its figures with them.
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K5b,
+revision B's from run T8 on run K4b's layout. The next run compares its figures with them.

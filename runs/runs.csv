@@ -116,3 +116,10 @@ spares_blockage,global_route,0.04,0.00,0.03,0,,,
 revb_timing,signoff,-1.5975,-1.5975,0.071328,,0,,
 revb_timing,signoff,-0.3358,-0.3358,0.071328,,0,,
 revb_timing,signoff,0.11232,,0.071328,,0,1209400,63
+closure_run_k5,global_route,0.20,0.00,0.00,0,,,8
+closure_run_k5,detail_route,,,,,10,,123
+closure_run_k5,extract,-0.53,-2.73,-0.04,,,,1
+closure_run_k5,eco1,0.08,0.00,0.08,,8,,63
+closure_run_k5,extract,-0.14,-0.30,0.05,,,,1
+closure_run_k5,eco2,0.06,0.00,0.05,,,,22
+closure_run_k5,signoff,-0.021309,-0.02131,0.084481,,0,1208930,42
