@@ -27,72 +27,72 @@ since the SRAMs close Metal2 to Metal4.
 
 RTL freeze is declared: the RTL of commit 5fae8f3 is frozen, with the outline fixed at
 2,835.36 x 1,890.00 um (commit fb6ddab; specification, Floorplan), and the outline is now a
-locked goal on the die area. After the freeze the RTL changed once, for timing (commit
-e195056, run record *Path shortening at placement*); every unit keeps its port behaviour
-cycle for cycle. From here an RTL change needs a reason from a report, a review or a
+locked goal on the die area. After the freeze the RTL changed for timing (commit
+e195056, run record *Path shortening at placement*) and so that Icarus Verilog compiles
+it for the four-state start check (commit 54ef485, selects indexed as flat vectors); every
+unit keeps its port behaviour cycle for cycle. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-**Revision A gives SIGNOFF PASS on run K4b's layout; the own checks do not all pass.** Run K4b
-(run record *ECO on run K3's detailed route*) is `make signoff` with the ECO stage of commit
-013a6a5 on the detailed route of run K3 (commit 9ecd25f, run record *Closure run K3 from a
-clean checkout*), its first ECO round from run K4 at commit 7ea6c78: `signoff run` gives
-**SIGNOFF PASS trammel_gfs: 28 passed**, with lock, frozen, rebuilt, levels, faults and
-record not applicable (the run's clone had no locked copy beside it; the lock check of the
-CI runs of commits 013a6a5 and 00a38b3 passes). The stages up to the detailed route are run K3's from a
-clean checkout, so this is not yet the one clean-checkout `make signoff` of one commit that
-closure asks for. Of the own checks, scan shift and the floorplan check pass; the clock
-skew script (3.141 ns insertion, 1.010 ns skew against 3.0 and 0.7 ns), the spare cells'
-reach (two cells 87 um away) fail, each listed in signoff/pending. The four-state start
-check failed there too, because Icarus Verilog rejected the lanes' RTL since its timing
-change; commit 54ef485 indexes those selects as flat vectors and the check passes on it.
-Revision B's layout, built by `make layout-b` from run K4b's final database with the ECO
-of the run record *Revision B timing* (run T8), passes its own ECO check and gives
-**SIGNOFF PASS trammel_gfs_b: 30 passed**, and its scan shift passes; `make signoff` has
-not been run as a whole with that ECO. The figures in the table below come from run K4b
-unless a row names another.
+**Revision A is not signed off.** Run K5 (run record *Closure run K5 from a clean checkout*)
+is `make signoff` in a fresh clone of commit 54ef485. It stopped in the ECO's second round
+on RSZ-0074; run K5b continued the same clone from the first ECO round with commit 0c14548,
+whose second round sizes and swaps only. Its sign-off gives **SIGNOFF FAIL trammel_gfs:
+27 passed; failed: slack, electrical**: setup misses by 0.021 ns on one of 15,316
+endpoints (the lanes' stall path into lane 0's hold gate), and one SRAM read-data pin
+reads 64.24 fF against 64. Routing, antenna, DRC, LVS, IR drop, clocks, hold (+0.084 ns),
+equivalence, gate-level simulation and the bench pass, and so does the lock check. Of the
+own checks, scan shift, the four-state start check and the floorplan check pass; clock skew
+(3.121 ns insertion, 0.878 ns skew against 3.0 and 0.7 ns) and the spares' reach (two cells
+83 to 84 um away) fail. The figures in the table below come from run K5b unless a row names
+another. The earlier run K4b (run record *ECO on run K3's detailed route*) gave SIGNOFF PASS
+with 28 checks, on run K3's detailed route with the ECO of later commits, so it was not one
+clean-checkout run of one commit either.
 
-The ECO stage now, beside what runs K1 to K3 gave it (the trunk held out of its route as
-obstructions, two repair rounds, port buffers on the scan inputs, the spares' pull, route
-calls of 10 passes):
+**Revision B is not signed off from `make signoff`.** Its ECO, reworked in runs T1 to T8
+(run record *Revision B timing*), gives **SIGNOFF PASS trammel_gfs_b: 30 passed** on run
+K4b's layout, with its own ECO check, spare-cell count, base-layer XOR and scan shift
+passing. On run K5's layout it stops before any change, because it names two repair-buffer
+nets and four synthesized nets of run K4b's layout (listed `revb_taps`).
 
-- buffers the SRAM outputs that the capacitance check names, which the design repair
-  leaves as they are (run K3's route: two read-data pins at 67.8 and 66.2 fF against 64);
-- repairs its first round to 0.10 ns rather than 0.30 ns of setup margin, since the
-  flow's extraction reads about 0.12 ns worse than sign-off on the same wires;
-- moves a cell whose pin a held trunk wire covers, and routes its nets again: the short
-  that runs K2, K3 and K4 kept to the end was such a pin, under a trunk net whose global
-  route runs 240 um north on Metal2 through the crossbar column;
-- widens the held trunk wires' obstructions by 0.03 um, so that the router keeps the
-  kit's 0.24 um wide-metal spacing beside them (run K4's sign-off named two lines at
-  0.22 um);
-- estimates its second round's new nets from the placement, since the first round's
-  guides miss pins that it moved (RSZ-0074).
+Since run K5 was built, the flow has four changes that no detailed route has run with yet:
 
-The detailed route is the flow's longest stage (run K3: 3 h 9 min with 27 violations
-left). Run L2 (run record *Detailed route time: Metal2 capacity and pin-dense spots*) left
-Metal2 more room at the global route (adjustment 0.6 in place of 0.4) and its detailed
-route ended clean at the tenth pass in 86 minutes, beside two other runs; it costs 0.34 ns
-of setup and 0.23 ns of hold on the routed wires, and the flow keeps 0.4 until the repairs
-win that back. Spreading the cells of pin-dense spots (run L3) gave no better passes, and
-the capacity cuts of the tool notes (run L1) overflowed.
+- the clock stage is replanned from run K4b's measured delays (run record *Clock insertion
+  delay and skew replanned at the tree*): the balancing's lookup fixed, the clock gates
+  clocked from buffers of their own at each tap, branch points kept out of macros and
+  upright branches in macro-free columns. On run K3's placement the global route's guides
+  read clk 2.495 to 2.736 ns (skew 0.241 ns) against 2.252 to 3.182 ns;
+- the spare stage blocks the rows beyond the spares' reach, so no later legalization pushes
+  a cell there (run record *Spares' reach: blocking the rows no group reaches*); with the
+  new clock stage (run M2) the global route ends with every cell in reach, clk 2.492 to
+  2.708 ns on the guides, setup +0.04 ns and hold +0.03 ns;
+- the ECO's second round repairs setup by sizing and swaps only, which cleared run K5's
+  stop (commit 0c14548);
+- the ECO buffers every SRAM output over 90 % of its capacitance limit (commit 32fab99).
+
+The detailed route is still the longest stage: 123 minutes in run K5 with 10 violations
+left for the ECO (run K3: 189 minutes, 27). Through the ECO's first round, revision A took
+3 h 45 min from a clean checkout, and its sign-off 42 minutes. Run L2 (run record
+*Detailed route time: Metal2 capacity and pin-dense spots*) ended its route clean in 86
+minutes with more room on Metal2, at a cost of 0.34 ns of setup and 0.23 ns of hold, so
+the flow keeps the present adjustment.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.113 ns at the slow corner, +1.79 ns typical, +2.54 ns fast | run K4b, commit 013a6a5 |
-| Hold | met at slow and fast | `signoff run`: +0.071 ns at the fast corner, +0.162 ns typical, +0.257 ns slow; in shift +0.076 ns | run K4b |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: latest 3.141 ns, skew 1.010 ns (fails; listed `clock_skew`); `lite_clk` mean 0.115 ns after the `clk` mean | run K4b |
-| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 44.6 ps at the typical corner) | run K4b |
-| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes (worst capacitance 63.71 fF against 64 at an SRAM output) | run K4b |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup -0.021 ns at the slow corner on 1 of 15,316 endpoints (fails; listed `trammel_gfs:slack`), +1.82 ns typical, +2.58 ns fast | run K5b, commits 54ef485 and 0c14548 |
+| Hold | met at slow and fast | `signoff run`: +0.084 ns at the fast corner, +0.157 ns typical, +0.252 ns slow; in shift +0.084 ns | run K5b |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: latest 3.121 ns, skew 0.878 ns (fails; listed `clock_skew`); `lite_clk` mean 0.147 ns after the `clk` mean; the replanned clock stage reads 2.708 ns and 0.215 ns on the global route's guides (run M2) | run K5b; run M2 |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 45.4 ps at the typical corner) | run K5b |
+| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check fails on one SRAM read-data pin, 64.24 fF against 64 (listed `trammel_gfs:electrical`); no slew or fanout miss | run K5b |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
-| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,103 instances placed, 74,979 at the global route (runs P1 and C3); measured size by unit in the specification | run K4b; runs P1 and C3 |
+| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,103 instances placed, 74,979 at the global route (runs P1 and C3); measured size by unit in the specification | runs K5b, P1 and C3 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.1 % with the current RTL and flow | run D1; run C3's spare stage |
-| Spare cells | near 2 %, each kind within 80 um | 239 groups, 2.62 % of the logic cell area at the spare stage (2.35 % of the cell area at the global route in run C3), every kind within 80 um of every cell at the spare stage; on the final database two cells stand 87 um from a nand2, nor2, inverter and tie-low, one 83 um from a flip-flop (fails; listed `spare_share` and the reach) | runs K4b and C3 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; run K3's detailed route left 27 router violations after 3 h 9 min, the ECO 4 that the router names at a held trunk wire; `signoff` routing passes; with more room on Metal2 the route ends clean at its tenth pass (run L2) | runs K3, K4b and L2 |
-| Static IR drop | within 3 % per rail | `signoff` IR check passes | run K4b |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K4b |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes on the RTL of commit 54ef485 (`scripts/xcheck.sh`, 300 cycles) | run K4b; commit 54ef485 |
-| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K4b; CI of commit 013a6a5 |
-| Scan | a pattern through every chain | 8 chains pass on run K4b's final netlist | run K4b |
+| Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage (2.35 % of the cell area at the global route in run C3), every kind within 80 um of every cell at the spare stage; on the final database two cells stand 83 to 84 um from a nand2, nor2, inverter and tie-low (fails; listed `spare_share`); with the rows beyond the reach blocked, every cell is in reach at the global route (runs M1, M2) | runs K5b, C3, M1 and M2 |
+| Routability | no global-route overflow, clean route | global route 0 overflow; run K5's detailed route left 10 router violations after 123 min, the ECO none that sign-off sees; `signoff` routing passes; with more room on Metal2 the route ends clean at its tenth pass (run L2) | runs K5b and L2 |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes | run K5b |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K5b |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes | run K5b |
+| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K5b |
+| Scan | a pattern through every chain | 8 chains pass on run K5b's final netlist | run K5b |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -117,53 +117,44 @@ the chip team how to use the block.
 
 ## Open items
 
-- No clean-checkout `make signoff` of one commit has run to the end with the current flow.
-  Run K4b's sign-off rests on run K3's stages up to the detailed route (clean checkout,
-  commit 9ecd25f) and on the ECO stage of later commits. At run K3's route time a full
-  rebuild and sign-off does not fit one session: its detailed route took 3 h 9 min against
-  about 4.5 hours for the whole of revision A.
-- The detailed route's time: run L2's Metal2 adjustment ends the route clean in half the
-  time but starts the ECO 0.34 ns worse on setup and 0.23 ns worse on hold, and the ECO of
-  commit 3b4204c on it left 14 violations against held trunk wires (run record *Detailed
-  route time: Metal2 capacity and pin-dense spots*). Its repairs at the global route and
-  hold before the route are the open causes.
-- The clock trunk's global route detours on Metal2 through the crossbar column, where its
-  double-width wires pass over cell pins: 609 signal pins lie under held trunk wires on
-  run K3's route. The ECO moves a cell only when the router names a violation there; the
-  router still names 4 violations at the moved cell's old place, which sign-off's routing
-  check and LVS do not see.
-- The clock tree reads 3.141 ns of insertion and 1.010 ns of skew on the sign-off
-  parasitics of run K4b, against 3.0 and 0.7 ns (listed `clock_skew`); the trunk and H-tree
-  have not been replanned from measured segment delays.
-- The spares' reach: two cells stand 87 um from a nand2, nor2, inverter and tie-low and one
-  83 um from a spare flip-flop on the final database (`make check-spares`), and the pull
-  after legalization moves the same two cells back and forth in its later rounds. Since
-  commit 9701451 the spare stage blocks the rows beyond the reach, and run M1 ends the
-  global route with every cell in reach (run record *Spares' reach: blocking the rows no
-  group reaches*); no detailed route has been built with it yet. Spare
-  cells take 2.35 % of the cell area at the global route against near 2 % (listed miss
-  `spare_share`, three attempts made).
-- Revision B: `make signoff` builds it from revision A's final database. On run K4b's, its
-  first ECO failed setup by 3.54 ns on 129 endpoints, the electrical limits, the antenna
-  rule, routing, DRC and LVS, because single-drive spare cells drove long nets unbuffered
-  (run record *ECO on run K3's detailed route*). The ECO now keeps the toggle beside the
-  leader mux and the OUTSIDE stretch beside the lanes, carries the two long nets on
-  inverters, and holds the router's patches; run T8 signs off with setup +0.112 ns
-  (revision A's own AXI4-Lite path), 11 and 20 spare cells for the two changes (run record
-  *Revision B timing*). Revision B keeps the sticky bit in
+- Revision A's sign-off from a clean checkout: run K5b misses setup by 0.021 ns on the
+  lanes' stall path and one SRAM output's capacitance by 0.24 fF (listed
+  `trammel_gfs:slack` and `trammel_gfs:electrical`). The stall path's capture gate is
+  clocked 1.0 ns before its launching register on run K5's tree. The next clean run is of a
+  commit with the replanned clock tree, the spares' blockages, the second ECO round's
+  sizing-only repair and the macro outputs' tighter limit, none of which has had a detailed
+  route yet.
+- The clock tree: 3.121 ns of insertion and 0.878 ns of skew on run K5b's sign-off
+  parasitics against 3.0 and 0.7 ns (listed `clock_skew`). The replanned stage meets both
+  on the global route's guides only (runs S4 and M2); its lanes' stall paths clock their
+  gates 0.05 to 0.12 ns earlier against the launching registers, and the global route's
+  setup margin there varied by 0.2 ns from run to run.
+- The spares' reach on the final database (two cells 83 to 84 um away in run K5b) and the
+  spare cells' share (2.35 % of the cell area at the global route against near 2 %, listed
+  `spare_share`, three attempts made). Runs M1 and M2 keep every cell in reach up to the
+  global route with the new blockages.
+- Revision B's ECO names two repair-buffer nets and four synthesized nets of run K4b's
+  layout and stops on run K5's (listed `revb_taps`); on run K4b's layout it signs off (run
+  T8, 11 and 20 spare cells for the two changes). Revision B keeps the sticky bit in
   `u_regs.status[5]`, a register of revision A that no keep attribute holds.
+- The detailed route's time: 123 minutes in run K5. Run L2's Metal2 adjustment ends the
+  route clean in 86 minutes but starts the ECO 0.34 ns worse on setup and 0.23 ns worse on
+  hold (run record *Detailed route time: Metal2 capacity and pin-dense spots*).
+- The clock trunk's global route detours on Metal2 through the crossbar column, where its
+  double-width wires pass over cell pins: the ECO moved `u_fetch.cell_5458` off a held trunk
+  wire in both rounds of run K5b.
 - The hand-off Liberty views, timed on the kit's libraries under `$PDK_ROOT`, read setup
   +0.0007 ns at the slow corner on run K4b's layout, where sign-off's copies read
-  +0.113 ns: the block's margin as the chip's tools will see it is near zero.
+  +0.113 ns: the block's margin as the chip's tools will see it is near zero. The views
+  were not rebuilt on run K5b's layout.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- The CI runs of commits 013a6a5 and 00a38b3 (`.ci/run` from a clean clone, empty `HOME`)
-  passed in 1,344 and 1,197 s, beside run K4b's ECO and revision B's sign-off; the commits
-  after 00a38b3 change only the README and the run records.
+- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit 54ef485 in
+  1,113 s and on commit 1d118dc in 1,408 s, beside other runs.
 
 ## Layout of the repository
 
