@@ -1,26 +1,8 @@
 # Clock latency by part
 set out_dir $::env(FLOW_DIR)
-read_db $::env(CHECK_DB)
-source flow/views.tcl
-read_views slow
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-unset_timing_derate
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  puts "clock_parts: parasitics from $::env(CHECK_SPEF)"
-} elseif {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES)} {
-  source flow/wire_rc.tcl
-  set_wire_estimate
-  estimate_parasitics -global_routing
-  puts "clock_parts: parasitics estimated from the global route's guides"
-} else {
-  source flow/wire_rc.tcl
-  set_wire_estimate
-  estimate_parasitics -placement
-  puts "clock_parts: parasitics estimated from the placement"
-}
+set check_name clock_parts
+set check_corners slow
+source scripts/clock_views.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set trunk_count [expr {[info exists ::env(TRUNK_COUNT)] ? $::env(TRUNK_COUNT) : 4}]

@@ -1,27 +1,8 @@
 # Clock pins against their feeders
 set out_dir $::env(FLOW_DIR)
-read_db $::env(CHECK_DB)
-source flow/views.tcl
-read_views {slow fast}
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-unset_timing_derate
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef -corner slow $::env(CHECK_SPEF)
-  read_spef -corner fast $::env(CHECK_SPEF_FAST)
-  puts "clock_pins: parasitics from $::env(CHECK_SPEF) and $::env(CHECK_SPEF_FAST)"
-} elseif {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES)} {
-  source flow/wire_rc.tcl
-  set_wire_estimate {slow fast}
-  estimate_parasitics -global_routing
-  puts "clock_pins: parasitics estimated from the global route's guides"
-} else {
-  source flow/wire_rc.tcl
-  set_wire_estimate {slow fast}
-  estimate_parasitics -placement
-  puts "clock_pins: parasitics estimated from the placement"
-}
+set check_name clock_pins
+set check_corners {slow fast}
+source scripts/clock_views.tcl
 set block [ord::get_db_block]
 set report $out_dir/reports/clock_pins.txt
 file mkdir [file dirname $report]

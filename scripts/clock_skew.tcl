@@ -5,30 +5,9 @@
 set out_dir $::env(FLOW_DIR)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.7}]
-read_db $::env(CHECK_DB)
-source flow/views.tcl
-read_views slow
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-
-# Measure the tree itself
-# The on-chip variation derate belongs to the timing checks, which carry it, so the tree is measured without it.
-unset_timing_derate
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  puts "clock_skew: parasitics from $::env(CHECK_SPEF)"
-} elseif {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES)} {
-  source flow/wire_rc.tcl
-  set_wire_estimate
-  estimate_parasitics -global_routing
-  puts "clock_skew: parasitics estimated from the global route's guides"
-} else {
-  source flow/wire_rc.tcl
-  set_wire_estimate
-  estimate_parasitics -placement
-  puts "clock_skew: parasitics estimated from the placement"
-}
+set check_name clock_skew
+set check_corners slow
+source scripts/clock_views.tcl
 set block [ord::get_db_block]
 
 # Collect the sinks
