@@ -40,7 +40,8 @@ design with sign-off in every mode).
        order is chosen on the worse of the two. Revision B's sign-off runs the same
        workload against the same 0.75 goal.
      - Walk-order sweep under both rules (trial netlist). Revision B workload run
-       (revision B).
+       (revision B): ``FIGURE lane_rate`` 1.000 in revision B's sign-off of run T8
+       (record *Revision B timing*).
    * - R3
      - With glare over one timing pattern all edges lie on one line, the elimination
        meets a zero pivot and the walk uses a meaningless homography with no status.
@@ -76,7 +77,8 @@ design with sign-off in every mode).
        outside center reads 0 in revision A.
      - Bench run ``edges`` (outside centers read 0, refinement samples at the edge
        still give edges) (trial netlist). The ECO's equivalence proof and the
-       revision B bench (revision B).
+       revision B bench (revision B): both pass in revision B's sign-off of run T8
+       (record *Revision B timing*).
    * - R7
      - A center at (255.5, 100.5) fetches x = 256, a word of the next row group,
        and one at (100.5, 191.5) fetches address 516, which wraps to 4.
