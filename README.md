@@ -154,7 +154,9 @@ the chip team how to use the block.
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
 - CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit 54ef485 in
-  1,113 s and on commit 1d118dc in 1,408 s, beside other runs.
+  1,113 s, on 1d118dc in 1,408 s and on b673ca4 in 1,655 s, beside other runs. The
+  commits after b673ca4 change the README, the design review and the clock check scripts,
+  which CI does not run.
 
 ## Layout of the repository
 
