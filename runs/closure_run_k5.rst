@@ -2,7 +2,7 @@ Closure run K5 from a clean checkout
 ====================================
 
 Run K5 is ``make signoff`` in a fresh clone of commit 54ef485, started at 14:20 beside a CI run (14:21 to 14:40) and
-helper runs at a lower priority (``nice 10``, four threads each). It is the first clean-checkout run with the ECO
+other runs at a lower priority (``nice 10``, four threads each). It is the first clean-checkout run with the ECO
 stage of runs K4 and K4b, and with the RTL whose lane and loader selects are indexed as flat vectors (the four-state
 start check compiles it). It stopped in the ECO's second round on RSZ-0074. Run K5b is the same clone brought to
 commit 0c14548, whose second round sizes and swaps only, and ``make -o build/flow/detail_route.odb -o
@@ -40,7 +40,7 @@ final            18:42  1
 sign-off A       19:24  42     -0.021          +0.084 ``signoff run --record``; DRC alone 42 min
 ================ ====== ====== ====== ======== ====== ==================================================================
 
-Run K5's detailed route took 123 minutes against run K3's 189, with one CI run and two lower-priority helper runs
+Run K5's detailed route took 123 minutes against run K3's 189, with one CI run and two lower-priority runs
 beside it, and left 10 violations against run K3's 27. Through the first ECO round, revision A from a clean
 checkout took 3 h 45 min.
 
