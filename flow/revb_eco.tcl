@@ -49,38 +49,30 @@ proc is_buffer {inst} {
 }
 
 # Name the revision A signals that the changes join
-# Each is a net of revision A's synthesized netlist, which the flow keeps by name. A gate may take the signal from
-# any net of the buffer tree below it, whichever is nearest.
+# Ports, registers and the nets that the RTL keeps hold their names through the flow. Every other signal that the
+# changes join is found below by the structure or the logic around these, since synthesis and the resizer name
+# their nets afresh in each build (run K4b's names for the compare taps were other nets in run K5).
 set signals {
   conflict           u_fetch.conflict
-  conflict_a         net9389
-  conflict_b         net1029
   prio               ctrl_prio
   outside_lane_0     lane[0].u_lane.outside
   outside_lane_1     lane[1].u_lane.outside
-  core_hold_n        _40694_
-  status_kept        _40158_
+  core_hold          core_hold
   status_outside     u_regs.status[5]
-  status_or_irq_en_n _40289_
+  irq_enable_outside u_regs.irq_enable[5]
   araddr_2           s_axil_araddr[2]
-  read_kept          _40327_
 }
 
 # Check the signals' drivers
-# The names are those of revision A's netlist, so a check on each driver stops the ECO on a netlist that differs.
 set drivers {
   conflict           u_fetch.*
-  conflict_a         rebuffer*
-  conflict_b         wire*
   prio               u_regs.core_prio*
   outside_lane_0     {lane\[0\].u_lane.*}
   outside_lane_1     {lane\[1\].u_lane.*}
-  core_hold_n        u_regs.*
-  status_kept        u_regs.*
+  core_hold          *
   status_outside     {u_regs.status\[5\]$_DFF_PN0_}
-  status_or_irq_en_n u_regs.*
+  irq_enable_outside {u_regs.irq_enable\[5\]$_DFFE_PN0P_}
   araddr_2           input*
-  read_kept          u_regs.*
 }
 proc driver_of {net} {
   set iterm [$net getFirstOutput]
@@ -105,7 +97,7 @@ dict for {signal name} $signals {
     error "revb_eco: $signal ($name) is not driven from [dict get $drivers $signal]"
   }
 }
-puts "revb_eco: [dict size $signals] revision A signals found"
+puts "revb_eco: [dict size $signals] named revision A signals found"
 
 # Nets of a signal's buffer tree
 proc buffer_tree {net} {
@@ -119,21 +111,229 @@ proc buffer_tree {net} {
   return $nets
 }
 
-# Check that the conflict is the NAND2 of the two compare outputs
-# The toggle forms its own copy of the conflict from the buffered compare outputs where they pass the channel under
-# banks 2 and 3, so that revision A's conflict net keeps its load and its route (routed again, it ran 1,198 um for
-# 782 and slowed the lanes' hold gates by 0.4 ns), and the copy starts 400 um nearer the toggle than the compare
-# does. Each input of the conflict's gate must therefore come from one of the two taps through buffers.
+# Follow a net up its buffer tree to the gate's own net
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Count a net's loads
+# Antenna diodes do not count, as in the sign-off's fanout check.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ANTENNA_* [plain_name [$iterm getInst]]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Find the taps of the compare outputs
+# The toggle forms its own copy of the conflict from the compare's buffered outputs, so that revision A's conflict
+# net keeps its load and its route (routed again, it ran 1,198 um for 782 and slowed the lanes' hold gates by
+# 0.4 ns). The copy is carried west along the channel under banks 2 and 3, so each input of the conflict's NAND2 is
+# followed up to its compare output, and the copy takes the net of that buffer tree with a pin nearest the channel's
+# east end, among the nets with room for one more load. The copy then stands between the two pins.
 set conflict_gate [driver_of [find_net [dict get $signals conflict]]]
 if {![string match sg13g2_nand2_* [[$conflict_gate getMaster] getName]]} {
   error "revb_eco: the conflict comes from a [[$conflict_gate getMaster] getName], not a NAND2"
 }
+set bank_below [[find_inst bank[1].u_bank.sram.memory] getBBox]
+set bank_above [[find_inst bank[3].u_bank.sram.memory] getBBox]
+set channel_end [list [$bank_above xMax] [expr {([$bank_below yMax] + [$bank_above yMin]) / 2}]]
+set tap_points [dict create]
 foreach pin {A B} signal {conflict_a conflict_b} {
-  if {[[$conflict_gate findITerm $pin] getNet] ni [buffer_tree [find_net [dict get $signals $signal]]]} {
-    error "revb_eco: input $pin of [plain_name $conflict_gate] is not a copy of $signal"
+  set root [tree_root [[$conflict_gate findITerm $pin] getNet]]
+  set best NULL
+  set best_distance 1e18
+  foreach net [buffer_tree $root] {
+    if {[llength [load_pins $net]] >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      set distance [expr {abs($x - [lindex $channel_end 0]) + abs($y - [lindex $channel_end 1])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_pin $iterm
+      }
+    }
   }
+  if {$best eq "NULL"} {
+    error "revb_eco: every net of [plain_name $root]'s tree has 8 loads"
+  }
+  dict set signals $signal [plain_name $best]
+  dict set tap_points $signal [center [$best_pin getInst]]
+  puts [format "revb_eco: %s is %s of %s's tree, at %s %.0f um from the channel" $signal [plain_name $best] \
+    [plain_name [driver_of $root]] [pin_name $best_pin] [expr {$best_distance / double($dbu)}]]
 }
-puts "revb_eco: the conflict is the NAND2 of [dict get $signals conflict_a] and [dict get $signals conflict_b]"
+
+# Evaluate a net over every value of some source nets
+# A net's value is an integer with one bit for each combination of the sources, worked out through the cells'
+# Liberty functions. A net whose cone reaches a register, a port or a macro other than the sources has none.
+read_liberty $::env(SLOW_LIB)
+set functions [dict create]
+proc cell_function {master pin} {
+  global functions
+  set key "[$master getName]/$pin"
+  if {![dict exists $functions $key]} {
+    dict set functions $key {}
+    set ports [get_lib_pins -quiet */$key]
+    set function [expr {[llength $ports] ? [[lindex $ports 0] function] : ""}]
+    set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+    set combinational [expr {$function ne ""}]
+    foreach input $inputs {
+      set mterm [$master findMTerm $input]
+      if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} {
+        set combinational 0
+      }
+    }
+    if {$combinational} {
+      set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$::pin_values(&)}]
+      set expression [regsub -all {\m1\M} [string map {! ~ * & + |} $expression] {$::mask}]
+      dict set functions $key [list $expression $inputs]
+    }
+  }
+  return [dict get $functions $key]
+}
+proc net_value {net} {
+  global values
+  set name [$net getName]
+  if {[dict exists $values $name]} {
+    return [dict get $values $name]
+  }
+  dict set values $name {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getBTermCount]} {
+    return {}
+  }
+  lassign [cell_function [[$driver getInst] getMaster] [[$driver getMTerm] getName]] expression inputs
+  if {$expression eq ""} {
+    return {}
+  }
+  set pins [dict create]
+  foreach input $inputs {
+    set input_net [[[$driver getInst] findITerm $input] getNet]
+    set value [expr {$input_net eq "NULL" ? "" : [net_value $input_net]}]
+    if {$value eq ""} {
+      return {}
+    }
+    dict set pins $input $value
+  }
+  array unset ::pin_values
+  array set ::pin_values $pins
+  set value [expr "($expression) & \$::mask"]
+  dict set values $name $value
+  return $value
+}
+
+# Find the gates of a unit whose output has a given value over the sources
+# Source k takes the value of bit k of the combination's number, and the test gives the output for each
+# combination. The result is each matching net, taken up to the root of its buffer tree.
+proc find_by_logic {sources pattern test} {
+  global values mask
+  set count [expr {1 << [llength $sources]}]
+  set mask [expr {(1 << $count) - 1}]
+  set values [dict create]
+  set index 0
+  foreach name $sources {
+    set value 0
+    for {set combination 0} {$combination < $count} {incr combination} {
+      if {($combination >> $index) & 1} {
+        set value [expr {$value | (1 << $combination)}]
+      }
+    }
+    dict set values [[find_net $name] getName] $value
+    incr index
+  }
+  set target 0
+  for {set combination 0} {$combination < $count} {incr combination} {
+    if [expr $test] {
+      set target [expr {$target | (1 << $combination)}]
+    }
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [plain_name $inst]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [net_value $net] eq $target} {
+        lappend found [tree_root $net]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Find the synthesized signals by their logic
+# The inverse of the core hold is the inverse of the named core_hold net. The decode of STATUS and IRQ_EN (0x008
+# and 0x00C) is the gate whose output is low exactly when s_axil_araddr[11:3] is 1.
+set araddr {}
+for {set bit 2} {$bit < 12} {incr bit} {
+  lappend araddr "s_axil_araddr\[$bit\]"
+}
+set logic_signals [list \
+  core_hold_n        [list core_hold] {!($combination & 1)} \
+  status_or_irq_en_n $araddr          {($combination >> 1) != 1}]
+foreach {signal sources test} $logic_signals {
+  set nets [find_by_logic $sources u_regs.* $test]
+  if {![llength $nets]} {
+    error "revb_eco: no gate of u_regs gives $signal"
+  }
+  dict set signals $signal [plain_name [lindex $nets 0]]
+  puts "revb_eco: $signal is [join [lmap net $nets {plain_name $net}] {, }], from\
+ [plain_name [driver_of [lindex $nets 0]]]"
+}
+
+# Find revision A's next state of STATUS.OUTSIDE and the IRQ_EN term of read bit 5
+# Nothing sets STATUS.OUTSIDE in revision A, so its next state is the net on its register's D. Read bit 5 shows
+# IRQ_EN bit 5 through a term that is low when the bit reads one, and the changed read adds STATUS.OUTSIDE to that
+# term: it is the gate of the read register's cone, three gates deep at most, that reads u_regs.irq_enable[5].
+set status_register [driver_of [find_net [dict get $signals status_outside]]]
+dict set signals status_kept [plain_name [tree_root [[$status_register findITerm D] getNet]]]
+set read_register [find_inst {u_regs.s_axil_rdata[5]$_DFFE_PN0P_}]
+set irq_enable [find_net [dict get $signals irq_enable_outside]]
+set level [list [tree_root [[$read_register findITerm D] getNet]]]
+set read_kept NULL
+for {set depth 0} {$depth < 3 && $read_kept eq "NULL"} {incr depth} {
+  set next {}
+  foreach net $level {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getBTermCount] ||
+        [cell_function [[$driver getInst] getMaster] [[$driver getMTerm] getName]] eq ""} {
+      continue
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set feed [tree_root [$iterm getNet]]
+      if {$feed eq $irq_enable && $read_kept eq "NULL"} {
+        set read_kept $net
+      }
+      lappend next $feed
+    }
+  }
+  set level $next
+}
+if {$read_kept eq "NULL"} {
+  error "revb_eco: no gate of read bit 5 reads [dict get $signals irq_enable_outside]"
+}
+dict set signals read_kept [plain_name $read_kept]
+foreach signal {status_kept read_kept} {
+  set net [find_net [dict get $signals $signal]]
+  puts "revb_eco: $signal is [plain_name $net], from [plain_name [driver_of $net]], to\
+ [join [lmap iterm [load_pins $net] {pin_name $iterm}] {, }]"
+}
 
 # Load pins of a buffer tree that lead only to instances matching a pattern
 # A buffer whose loads all match is taken whole at its input, so the tree below it stays as it is. Antenna diodes
@@ -169,9 +369,8 @@ proc matching_loads {net pattern} {
 # Describe the changes
 # Each row is a role, the spare kind it takes, its input pins with the signal or role that drives each, the revision A
 # signal whose loads its output takes over (with the pattern those loads match), and the signals or roles that it is
-# placed near (@ names an instance). A flip-flop's role is the net on its Q, which stays in its scan chain. An
-# inverter role may also take a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high
-# net of the cell's own group.
+# placed near. A flip-flop's role is the net on its Q, which stays in its scan chain. An inverter role may also take
+# a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high net of the cell's own group.
 # The toggle flip-flop sits beside the leader mux, since revision A's path from CTRL.PRIO through the arbiter to the
 # bank addresses keeps only 0.38 ns; its next state is formed there too, so that the conflict alone travels. The
 # OUTSIDE events are stretched beside lane 1, whose flag comes last, on MUX2s as OR gates: a NOR2 there drove a
@@ -184,7 +383,7 @@ set changes {
     toggle_far_n    inv   {A toggle}                                       {}                      {toggle}
     toggle_next     mux2  {S toggle_far_n A0 conflict_n A1 conflict_copy}  {}                      {toggle}
     conflict_n      inv   {A conflict_copy}                                {}                      {toggle_next}
-    conflict_copy   nand2 {A conflict_a B conflict_b}                      {}                      {@u_fetch.cell_7363}
+    conflict_copy   nand2 {A conflict_a B conflict_b}                      {}                      {conflict_a conflict_b}
   }
   outside_change {
     pulse           mux2  {S outside_lane_1 A0 outside_lane_0 A1 high}     {}                      {outside_lane_1}
@@ -204,13 +403,13 @@ set changes {
 # Each row is a change, the signal or role whose net runs far, the role pins that it feeds there, and the corners
 # of its path in um between its source and the first of those pins. An even number of inverters carry it along the
 # path, and the last one's net feeds the pins.
-# The conflict runs west along the channel between banks 0 and 1 and banks 2 and 3.
+# The conflict runs from its taps to the east end of the channel between banks 0 and 1 and banks 2 and 3, then
+# west along it.
 # The stretched event runs north past bank 5, west along the channel between banks 4 and 5 and banks 6 and 7, then
 # south down the loader strip to the registers.
-set chains {
-  toggle_change  conflict_copy   {toggle_next A1 conflict_n A}          {}
-  outside_change event_stretched {set_n A}                              {{1900 960} {150 960}}
-}
+set chains [list \
+  toggle_change  conflict_copy   {toggle_next A1 conflict_n A} [list [lmap value $channel_end {expr {$value / $dbu}}]] \
+  outside_change event_stretched {set_n A}                     {{1900 960} {150 960}}]
 
 # Note every net's pins before the change
 proc net_pins {} {
@@ -432,10 +631,11 @@ proc flop_fits {inst} {
 puts "revb_eco: core reset from $core_reset"
 
 # Locate a signal or a role
+# A tapped signal stands at its tap's pin.
 proc anchor_point {name} {
-  global signals chosen
-  if {[string index $name 0] eq "@"} {
-    return [center [find_inst [string range $name 1 end]]]
+  global signals chosen tap_points
+  if {[dict exists $tap_points $name]} {
+    return [dict get $tap_points $name]
   }
   if {[dict exists $chosen $name]} {
     return [center [dict get $chosen $name]]
@@ -718,8 +918,7 @@ dict for {role pins} $takeovers {
 # Nearest net of a signal's buffer tree to a pin
 # Only nets that stay within the fanout limit of 8 with one more load count. Each net's pins are those that
 # revision A left it, so that a load that a role takes over still marks where its net runs. The compare outputs
-# are taken from the named nets alone: other copies of them arrive later, and a net that gains a pin is routed
-# again.
+# are taken from their taps alone: other copies of them arrive later, and a net that gains a pin is routed again.
 set exact_signals {conflict_a conflict_b}
 proc nearest_copy {signal inst} {
   global signals loads exact_signals
