@@ -414,15 +414,18 @@ foreach pin {A B} signal {conflict_a conflict_b} {
 
 # Describe the changes
 # Each row is a role, the spare kind it takes, its input pins with the signal or role that drives each, the revision A
-# signal whose loads its output takes over (with the pattern those loads match), and the signals or roles that it is
-# placed near. A flip-flop's role is the net on its Q, which stays in its scan chain. An inverter role may also take
+# signal whose loads its output takes over (with the pattern those loads match), and the signals, roles or points
+# (in um) that it is placed near. A flip-flop's role is the net on its Q, which stays in its scan chain. An inverter role may also take
 # a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high net of the cell's own group.
 # The toggle flip-flop sits beside the main leader, since revision A's path from CTRL.PRIO through the arbiter to
 # the bank addresses keeps only 0.38 ns; its next state is formed there too, so that the conflict alone travels.
 # The other leaders take the toggle from a copy of their own, carried on repeaters and inverted beside each, to keep
 # the long wires off the main leader's inputs. The
-# OUTSIDE events are stretched beside lane 1, whose flag comes last, on MUX2s as OR gates: a NOR2 there drove a
-# detoured net with its slow rise and left 0.04 ns. Only the stretched event crosses to the registers.
+# OUTSIDE events are joined beside lane 1, whose flag comes last, on a MUX2 as an OR gate: a NOR2 there drove a
+# detoured net with its slow rise and left 0.04 ns. They are stretched where the stretched event enters the
+# channel between banks 4 and 5 and banks 6 and 7, so that the pulse, which kept 2.5 ns on run K4b's layout, covers
+# the way from the lanes (run K5's lanes stand 450 um farther east), and only the stretched event crosses to the
+# registers.
 set toggle_rows {
     toggle          flop  {D toggle_next}                                  {}                      {leader}
     toggle_n        inv   {A toggle}                                       {}                      {toggle}
@@ -438,8 +441,8 @@ lappend toggle_rows {*}{
 }
 set changes [list toggle_change [concat $leader_rows $toggle_rows] outside_change {
     pulse           mux2  {S outside_lane_1 A0 outside_lane_0 A1 high}     {}                      {outside_lane_1}
-    event_delayed   flop  {D pulse}                                        {}                      {pulse}
-    stretched_next  mux2  {S event_delayed A0 pulse A1 high}               {}                      {pulse}
+    event_delayed   flop  {D pulse}                                        {}                      {{1900 960}}
+    stretched_next  mux2  {S event_delayed A0 pulse A1 high}               {}                      {event_delayed}
     event_stretched flop  {D stretched_next}                               {}                      {stretched_next}
     set_n           nand2 {A event_stretched B core_hold_n}                {}                      {core_hold_n}
     status_next     mux2  {S set_n A0 high A1 status_kept}                 {status_kept *}         {status_outside}
@@ -685,10 +688,13 @@ proc flop_fits {inst} {
 }
 puts "revb_eco: core reset from $core_reset"
 
-# Locate a signal or a role
+# Locate a signal, a role or a point in um
 # A tapped signal stands at its tap's pin.
 proc anchor_point {name} {
-  global signals chosen tap_points
+  global signals chosen tap_points dbu
+  if {[llength $name] == 2} {
+    return [lmap value $name {expr {round($value * $dbu)}}]
+  }
   if {[dict exists $tap_points $name]} {
     return [dict get $tap_points $name]
   }
