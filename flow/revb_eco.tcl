@@ -1260,9 +1260,37 @@ puts "revb_eco: [llength $jumped] changed nets have layer jumps: [lsort $jumped]
 
 # Route the changed nets
 # make eco-b counts the violations in both routes' reports, so a second route's report from an earlier run goes.
-file delete $out_dir/reports/revb_drc_antenna.rpt
+file delete $out_dir/reports/revb_drc_antenna.rpt $out_dir/reports/revb_route_first.rpt
 route_held $changed $out_dir/reports/revb_drc.rpt
 set broken [antenna_nets $changed]
+
+# Route the changed nets of the first route's faults again
+# They go to the second route with the antenna nets. The first route's report is kept as revb_route_first.rpt, and
+# revb_drc.rpt keeps the faults of nets that are not routed again. On run K5's layout the first route left
+# revb_leader, which reaches fanout5843's input in a crowded part of the crossbar, with five shorts.
+set handle [open $out_dir/reports/revb_drc.rpt]
+set text [read $handle]
+close $handle
+set faulty {}
+set kept {}
+foreach {marker type srcs bbox} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} $text] {
+  set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
+  set routed [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]
+  if {[llength $routed]} {
+    lappend faulty {*}$routed
+  } else {
+    lappend kept $marker
+  }
+}
+set faulty [lsort -unique $faulty]
+if {[llength $faulty]} {
+  file rename -force $out_dir/reports/revb_drc.rpt $out_dir/reports/revb_route_first.rpt
+  set handle [open $out_dir/reports/revb_drc.rpt w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  puts "revb_eco: [llength $faulty] changed nets are routed again for the first route's faults: $faulty"
+}
+set broken [lsort -unique [concat $broken $faulty]]
 
 # Mark a net for the incremental global route
 # The router notes a net when its pins change, not when its wire goes, so one pin is taken off and put back.
@@ -1326,7 +1354,7 @@ proc add_guide {net layer via x0 y0 x1 y1 congested} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect $congested
 }
 
-# Route the nets that still break an antenna rule again over Metal4 and Metal5
+# Route the nets that still break an antenna rule or are left in a fault again over Metal4 and Metal5
 # A jump goes two layers up in the same direction, so none can mend a net that breaks the rule on Metal4, and the
 # global route's estimate misses some nets that the detailed route makes longer on Metal2 and Metal3. Their long
 # guides are lifted instead, so that only the pin stacks stay on Metal2 and Metal3.
