@@ -134,6 +134,47 @@ proc load_pins {net} {
   return $pins
 }
 
+# Find the taps of the compare outputs
+# The toggle forms its own copy of the conflict from the compare's buffered outputs, so that revision A's conflict
+# net keeps its load and its route (routed again, it ran 1,198 um for 782 and slowed the lanes' hold gates by
+# 0.4 ns). The copy is carried west along the channel under banks 2 and 3, so each input of the conflict's NAND2 is
+# followed up to its compare output, and the copy takes the net of that buffer tree with a pin nearest the channel's
+# east end, among the nets with room for one more load. The copy then stands between the two pins.
+set conflict_gate [driver_of [find_net [dict get $signals conflict]]]
+if {![string match sg13g2_nand2_* [[$conflict_gate getMaster] getName]]} {
+  error "revb_eco: the conflict comes from a [[$conflict_gate getMaster] getName], not a NAND2"
+}
+set bank_below [[find_inst bank[1].u_bank.sram.memory] getBBox]
+set bank_above [[find_inst bank[3].u_bank.sram.memory] getBBox]
+set channel_end [list [$bank_above xMax] [expr {([$bank_below yMax] + [$bank_above yMin]) / 2}]]
+set tap_points [dict create]
+foreach pin {A B} signal {conflict_a conflict_b} {
+  set root [tree_root [[$conflict_gate findITerm $pin] getNet]]
+  set best NULL
+  set best_distance 1e18
+  foreach net [buffer_tree $root] {
+    if {[llength [load_pins $net]] >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      set distance [expr {abs($x - [lindex $channel_end 0]) + abs($y - [lindex $channel_end 1])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_pin $iterm
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "revb_eco: every net of [plain_name $root]'s tree has 8 loads"
+  }
+  dict set signals $signal [plain_name $best]
+  dict set tap_points $signal [center [$best_pin getInst]]
+  puts [format "revb_eco: %s is %s of %s's tree, at %s %.0f um from the channel" $signal [plain_name $best] \
+    [plain_name [driver_of $root]] [pin_name $best_pin] [expr {$best_distance / double($dbu)}]]
+}
+
 # Evaluate a net over every value of some source nets
 # A net's value is an integer with one bit for each combination of the sources, worked out through the cells'
 # Liberty functions. A net whose cone reaches a register, a port or a macro other than the sources has none.
@@ -325,121 +366,29 @@ proc matching_loads {net pattern} {
   return [list $all $pins]
 }
 
-# Find where prio enters the arbiter
-# The topmost buffer of prio's tree that feeds the arbiter alone can stand far from it (wire5847, halfway along the
-# channel under banks 2 and 3 on run K5's layout), and the loads of its net stand in the crossbar. Each of those
-# loads gets a leader mux beside it, so that the toggle stands in the crossbar too and the conflict runs a short way
-# (run K5's compare lies 700 um farther from that buffer than run K4b's, and a toggle there missed setup by about
-# 1.2 ns). The main leader is the one with the most loads below it, since it carries the arbiter's rank logic and
-# the path to the bank addresses; the toggle stands beside it.
-proc tree_loads {iterm} {
-  set inst [$iterm getInst]
-  if {![is_buffer $inst]} {
-    return 1
-  }
-  set count 0
-  foreach load [load_pins [[$inst findITerm X] getNet]] {
-    incr count [tree_loads $load]
-  }
-  return $count
-}
-set arbiter_pins {}
-foreach iterm [lindex [matching_loads [find_net [dict get $signals prio]] u_fetch.*] 1] {
-  if {[is_buffer [$iterm getInst]]} {
-    lappend arbiter_pins {*}[load_pins [[[$iterm getInst] findITerm X] getNet]]
-  } else {
-    lappend arbiter_pins $iterm
-  }
-}
-set arbiter_pins [lsort -decreasing -command {apply {{a b} {expr {[tree_loads $a] - [tree_loads $b]}}}} \
-  $arbiter_pins]
-set leader_pins [dict create]
-set leader_rows {}
-set far_rows {}
-set far_sinks {}
-foreach iterm $arbiter_pins {
-  if {![dict size $leader_pins]} {
-    set role leader
-    lappend leader_rows $role mux2 {S prio A0 toggle A1 toggle_n} {prio u_fetch.*} {prio u_fetch.*}
-  } else {
-    set index [expr {[dict size $leader_pins] + 1}]
-    set role leader_$index
-    lappend leader_rows $role mux2 [list S prio A0 toggle_copy A1 toggle_copy_n_$index] {prio u_fetch.*} \
-      {prio u_fetch.*}
-    lappend far_rows toggle_copy_n_$index inv {A toggle_copy} {} [list $role]
-    lappend far_sinks $role A0 toggle_copy_n_$index A
-  }
-  dict set leader_pins $role [list $iterm]
-  puts "revb_eco: $role takes prio into the arbiter at [pin_name $iterm], [tree_loads $iterm] loads below"
-}
-
-# Find the taps of the compare outputs
-# The toggle forms its own copy of the conflict from the compare's buffered outputs, so that revision A's conflict
-# net keeps its load and its route (routed again, it ran 1,198 um for 782 and slowed the lanes' hold gates by
-# 0.4 ns). Each input of the conflict's NAND2 is followed up to its compare output, and the copy takes the net of
-# that buffer tree with a pin nearest the main leader, where the toggle stands, among the nets with room for one
-# more load. The copy then stands between the two pins.
-set conflict_gate [driver_of [find_net [dict get $signals conflict]]]
-if {![string match sg13g2_nand2_* [[$conflict_gate getMaster] getName]]} {
-  error "revb_eco: the conflict comes from a [[$conflict_gate getMaster] getName], not a NAND2"
-}
-set tap_spot [center [[lindex $arbiter_pins 0] getInst]]
-set tap_points [dict create]
-foreach pin {A B} signal {conflict_a conflict_b} {
-  set root [tree_root [[$conflict_gate findITerm $pin] getNet]]
-  set best NULL
-  set best_distance 1e18
-  foreach net [buffer_tree $root] {
-    if {[llength [load_pins $net]] >= 8} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      set distance [expr {abs($x - [lindex $tap_spot 0]) + abs($y - [lindex $tap_spot 1])}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-        set best_pin $iterm
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    error "revb_eco: every net of [plain_name $root]'s tree has 8 loads"
-  }
-  dict set signals $signal [plain_name $best]
-  dict set tap_points $signal [center [$best_pin getInst]]
-  puts [format "revb_eco: %s is %s of %s's tree, at %s %.0f um from the main leader" $signal [plain_name $best] \
-    [plain_name [driver_of $root]] [pin_name $best_pin] [expr {$best_distance / double($dbu)}]]
-}
-
 # Describe the changes
 # Each row is a role, the spare kind it takes, its input pins with the signal or role that drives each, the revision A
 # signal whose loads its output takes over (with the pattern those loads match), and the signals, roles or points
-# (in um) that it is placed near. A flip-flop's role is the net on its Q, which stays in its scan chain. An inverter role may also take
-# a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high net of the cell's own group.
-# The toggle flip-flop sits beside the main leader, since revision A's path from CTRL.PRIO through the arbiter to
-# the bank addresses keeps only 0.38 ns; its next state is formed there too, so that the conflict alone travels.
-# The other leaders take the toggle from a copy of their own, carried on repeaters and inverted beside each, to keep
-# the long wires off the main leader's inputs. The
+# (in um) that it is placed near. A flip-flop's role is the net on its Q, which stays in its scan chain. An inverter
+# role may also take a spare NAND2 or NOR2 with its other input tied, and the input high is the tie-high net of the
+# cell's own group.
+# The toggle flip-flop sits beside the leader mux, since revision A's path from CTRL.PRIO through the arbiter to the
+# bank addresses keeps only 0.38 ns; its next state is formed there too, so that the conflict alone travels. The
 # OUTSIDE events are joined beside lane 1, whose flag comes last, on a MUX2 as an OR gate: a NOR2 there drove a
-# detoured net with its slow rise and left 0.04 ns. They are stretched where the stretched event enters the
-# channel between banks 4 and 5 and banks 6 and 7, so that the pulse, which kept 2.5 ns on run K4b's layout, covers
-# the way from the lanes (run K5's lanes stand 450 um farther east), and only the stretched event crosses to the
-# registers.
-set toggle_rows {
+# detoured net with its slow rise and left 0.04 ns. They are stretched where the stretched event enters the channel
+# between banks 4 and 5 and banks 6 and 7, so that the pulse, which kept 2.5 ns on run K4b's layout, covers the way
+# from the lanes (run K5's lanes stand 450 um farther east), and only the stretched event crosses to the registers.
+set changes {
+  toggle_change {
+    leader          mux2  {S prio A0 toggle A1 toggle_n}                   {prio u_fetch.*}        {prio u_fetch.*}
     toggle          flop  {D toggle_next}                                  {}                      {leader}
     toggle_n        inv   {A toggle}                                       {}                      {toggle}
     toggle_far_n    inv   {A toggle}                                       {}                      {toggle}
-}
-if {[llength $far_rows]} {
-  lappend toggle_rows toggle_copy inv {A toggle_far_n} {} {toggle} {*}$far_rows
-}
-lappend toggle_rows {*}{
     toggle_next     mux2  {S toggle_far_n A0 conflict_n A1 conflict_copy}  {}                      {toggle}
     conflict_n      inv   {A conflict_copy}                                {}                      {toggle_next}
     conflict_copy   nand2 {A conflict_a B conflict_b}                      {}                      {conflict_a conflict_b}
-}
-set changes [list toggle_change [concat $leader_rows $toggle_rows] outside_change {
+  }
+  outside_change {
     pulse           mux2  {S outside_lane_1 A0 outside_lane_0 A1 high}     {}                      {outside_lane_1}
     event_delayed   flop  {D pulse}                                        {}                      {{1900 960}}
     stretched_next  mux2  {S event_delayed A0 pulse A1 high}               {}                      {event_delayed}
@@ -450,24 +399,20 @@ set changes [list toggle_change [concat $leader_rows $toggle_rows] outside_chang
     read_next       inv   {A read_low}                                     {read_kept *}           {read_low}
     status_select   nor2  {A status_or_irq_en_n B araddr_2}                {}                      {read_low}
     show_n          nand2 {A status_outside B status_select}               {}                      {status_outside read_low}
-}]
+  }
+}
 
 # Describe the repeated nets
 # Each row is a change, the signal or role whose net runs far, the role pins that it feeds there, and the corners
 # of its path in um between its source and the first of those pins. An even number of inverters carry it along the
-# path, and the last one's net feeds the pins. A net within one hop of its first pin runs on none, and a bend
-# turns the path once, upright first.
-# The conflict runs up or down the crossbar from its taps, then across to the toggle, and the toggle's copy runs
-# the same way to the other leaders.
+# path, and the last one's net feeds the pins.
+# The conflict runs from its taps to the east end of the channel between banks 0 and 1 and banks 2 and 3, then
+# west along it.
 # The stretched event runs north past bank 5, west along the channel between banks 4 and 5 and banks 6 and 7, then
 # south down the loader strip to the registers.
-set chains {
-  toggle_change  conflict_copy   {toggle_next A1 conflict_n A}          bend
-  outside_change event_stretched {set_n A}                              {{1900 960} {150 960}}
-}
-if {[llength $far_sinks]} {
-  lappend chains toggle_change toggle_copy $far_sinks bend
-}
+set chains [list \
+  toggle_change  conflict_copy   {toggle_next A1 conflict_n A} [list [lmap value $channel_end {expr {$value / $dbu}}]] \
+  outside_change event_stretched {set_n A}                     {{1900 960} {150 960}}]
 
 # Note every net's pins before the change
 proc net_pins {} {
@@ -769,9 +714,7 @@ proc place_role {change role kind inputs x y} {
 set takeovers [dict create]
 dict for {change rows} $changes {
   foreach {role kind inputs takeover anchors} $rows {
-    if {[dict exists $leader_pins $role]} {
-      dict set takeovers $role [dict get $leader_pins $role]
-    } elseif {[llength $takeover]} {
+    if {[llength $takeover]} {
       lassign $takeover signal pattern
       set pins [lindex [matching_loads [find_net [dict get $signals $signal]] $pattern] 1]
       if {![llength $pins]} {
@@ -832,8 +775,8 @@ proc along_path {points x y} {
 proc hop {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-proc repeater_chain {source_point sink_point corners corridor} {
-  global free dbu repeat_hop repeat_stage repeat_delays
+proc repeater_chain {source_point sink_point corners} {
+  global free dbu repeat_corridor repeat_hop repeat_stage repeat_delays
   set points [list $source_point]
   foreach corner $corners {
     lappend points [lmap value $corner {expr {round($value * $dbu)}}]
@@ -846,7 +789,7 @@ proc repeater_chain {source_point sink_point corners corridor} {
     foreach inst [dict get $free $kind] {
       set point [center $inst]
       lassign [along_path $points {*}$point] offset distance
-      if {$offset <= $corridor * $dbu} {
+      if {$offset <= $repeat_corridor * $dbu} {
         lappend candidates [list $distance $inst $kind $point]
       }
     }
@@ -893,12 +836,6 @@ proc repeater_chain {source_point sink_point corners corridor} {
       set best_total $total
     }
   }
-  set length [hop $source_point $sink_point]
-  set delay [expr {[dict get $repeat_delays source] * $length / double($dbu) / 1000.0}]
-  if {$length <= $limit && $delay < $best_total} {
-    set best {0 0}
-    set best_total $delay
-  }
   if {![llength $best]} {
     error "revb_eco: no chain of repeaters within $repeat_hop um hops"
   }
@@ -915,19 +852,8 @@ proc repeater_chain {source_point sink_point corners corridor} {
 
 # Place the repeaters
 foreach {change source sinks corners} $chains {
-  set source_point [anchor_point $source]
   set sink_point [center [dict get $chosen [lindex $sinks 0]]]
-  if {$corners eq "bend"} {
-    set corners [list [list [expr {[lindex $source_point 0] / $dbu}] [expr {[lindex $sink_point 1] / $dbu}]]]
-  }
-  # Widen the corridor once where it holds no chain
-  # Most spare gates in the crossbar lie under other nets' Metal2, and on run K5's layout the toggle's copy found
-  # no chain within 100 um of its path.
-  if {[catch {repeater_chain $source_point $sink_point $corners $repeat_corridor} result]} {
-    puts "revb_eco: $source finds no chain within $repeat_corridor um of its path, so the corridor is doubled"
-    set result [repeater_chain $source_point $sink_point $corners [expr {2 * $repeat_corridor}]]
-  }
-  lassign $result chain delay
+  lassign [repeater_chain [anchor_point $source] $sink_point $corners] chain delay
   puts [format "revb_eco: %s runs on %d repeaters, about %.2f ns" $source [llength $chain] $delay]
   set previous $source
   set index 0
@@ -1260,37 +1186,9 @@ puts "revb_eco: [llength $jumped] changed nets have layer jumps: [lsort $jumped]
 
 # Route the changed nets
 # make eco-b counts the violations in both routes' reports, so a second route's report from an earlier run goes.
-file delete $out_dir/reports/revb_drc_antenna.rpt $out_dir/reports/revb_route_first.rpt
+file delete $out_dir/reports/revb_drc_antenna.rpt
 route_held $changed $out_dir/reports/revb_drc.rpt
 set broken [antenna_nets $changed]
-
-# Route the changed nets of the first route's faults again
-# They go to the second route with the antenna nets. The first route's report is kept as revb_route_first.rpt, and
-# revb_drc.rpt keeps the faults of nets that are not routed again. On run K5's layout the first route left
-# revb_leader, which reaches fanout5843's input in a crowded part of the crossbar, with five shorts.
-set handle [open $out_dir/reports/revb_drc.rpt]
-set text [read $handle]
-close $handle
-set faulty {}
-set kept {}
-foreach {marker type srcs bbox} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} $text] {
-  set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
-  set routed [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]
-  if {[llength $routed]} {
-    lappend faulty {*}$routed
-  } else {
-    lappend kept $marker
-  }
-}
-set faulty [lsort -unique $faulty]
-if {[llength $faulty]} {
-  file rename -force $out_dir/reports/revb_drc.rpt $out_dir/reports/revb_route_first.rpt
-  set handle [open $out_dir/reports/revb_drc.rpt w]
-  puts -nonewline $handle [join $kept \n]
-  close $handle
-  puts "revb_eco: [llength $faulty] changed nets are routed again for the first route's faults: $faulty"
-}
-set broken [lsort -unique [concat $broken $faulty]]
 
 # Mark a net for the incremental global route
 # The router notes a net when its pins change, not when its wire goes, so one pin is taken off and put back.
@@ -1354,7 +1252,7 @@ proc add_guide {net layer via x0 y0 x1 y1 congested} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect $congested
 }
 
-# Route the nets that still break an antenna rule or are left in a fault again over Metal4 and Metal5
+# Route the nets that still break an antenna rule again over Metal4 and Metal5
 # A jump goes two layers up in the same direction, so none can mend a net that breaks the rule on Metal4, and the
 # global route's estimate misses some nets that the detailed route makes longer on Metal2 and Metal3. Their long
 # guides are lifted instead, so that only the pin stacks stay on Metal2 and Metal3.
