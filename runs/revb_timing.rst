@@ -152,3 +152,194 @@ own checks that ``make signoff`` runs for revision A (clock skew, floorplan, spa
 repeated. The route check covers the tiles that the changed nets cross, not the whole block; the sign-off's
 routing check covers the rest. The conflict copy's taps add a load to two of revision A's nets on the lanes'
 hold-gate path, whose margin fell from 0.312 to 0.202 ns. The hand-off views were not built again for revision B.
+
+Taps found by structure (runs T9 to T15)
+========================================
+
+Run K5's layout is a clean build of commit 54ef485's RTL. On it the ECO stopped before it changed anything:
+
+::
+
+    Error: revb_eco.tcl, 107 revb_eco: conflict_b (net1029) is not driven from wire*
+
+The script named six revision A signals by the names that synthesis and the resizer gave them in run K4b. On run
+K5's layout ``net1029`` is an output packer net, and ``net9389`` feeds three lane gates. The four synthesized
+names (``_40694_``, ``_40158_``, ``_40289_``, ``_40327_``) still exist there and drive the same ``u_regs`` cells,
+since the register unit's netlist did not change, but any change to that unit renames them.
+
+Fix
+---
+
+Ports, registers and the nets that the RTL keeps are still found by name. Every other signal is found from them,
+and the ECO prints what it found:
+
+====================== ========================================================== ============= =============
+signal                 found as                                                   run K4b       run K5
+====================== ========================================================== ============= =============
+``conflict_a``,        each input of ``u_fetch.conflict``'s NAND2, followed up    ``net9389``,  ``net10584``,
+``conflict_b``         its buffers to the compare output; the net of that tree    ``net1029``   ``net10586``
+                       with room for a load and a pin nearest the east end of
+                       the channel under banks 2 and 3 (from ``bank[1]`` and
+                       ``bank[3]``)
+``core_hold_n``        the ``u_regs`` gate whose Liberty function over            ``_40694_``   ``_40694_``
+                       ``core_hold`` is its inverse
+``status_or_irq_en_n`` the ``u_regs`` gate that is low exactly when               ``_40289_``   ``_40289_``
+                       ``s_axil_araddr[11:3]`` is 1, over all 1,024 values of
+                       ``s_axil_araddr[11:2]``
+``status_kept``        the net on ``u_regs.status[5]``'s D                        ``_40158_``   ``_40158_``
+``read_kept``          the gate of ``u_regs.s_axil_rdata[5]``'s cone, at most     ``_40327_``   ``_40327_``
+                       three gates deep, that reads ``u_regs.irq_enable[5]``
+====================== ========================================================== ============= =============
+
+The conflict's copy stands between its two tap pins, where it stood beside ``u_fetch.cell_7363``, an instance
+name of run K4b's. The logic search evaluates each ``u_regs`` net over every combination of its sources at once,
+one bit a combination, through the cells' Liberty functions, in a few seconds. Sign-off's equivalence check proves
+the taps, so a wrong one fails there.
+
+Run K5's lane flags stand 450 um east of run K4b's, and the stretched event ran on 12 repeaters (about 7.0 ns by
+the script's estimate) to the registers. The OUTSIDE events are now stretched where the stretched event enters the
+channel between banks 4 and 5 and banks 6 and 7, and the pulse, which kept 2.5 ns in run T8, covers the way from
+the lanes. The stretched event then runs on 8 repeaters (about 5.6 ns). A guard also keeps every net below a
+takeover from serving as a copy of the old signal.
+
+Runs
+----
+
+==== ======== ======== ======================================================== ================================
+run  layout   commit   change                                                   result
+==== ======== ======== ======================================================== ================================
+T9   run K5   e2a410b  taps and synthesized nets found by structure and logic   clean route; the conflict on 8
+                                                                                repeaters (about 4.4 ns), the
+                                                                                stretched event on 12 (7.0 ns)
+T10  run K4b  e2a410b  same                                                     run T8's taps, spares and
+                                                                                gates; ``layout-b`` passes
+T11  run K5   658f26a  a leader mux beside each load of the net that brings     5 shorts on ``revb_leader``;
+                       prio into the arbiter, the toggle in the crossbar, the   toggle D -2.56 ns, bank
+                       OUTSIDE events stretched at the channel                  addresses -2.09 ns
+T12  run K4b  658f26a  same                                                     ``layout-b`` passes, 6 and 18
+                                                                                gates; sign-off stopped
+T13  run K5   42a4a06  the first route's faulty nets routed again on lifted     the same 5 shorts; stopped
+                       guides
+T14  run K5   6af0118  leader at the topmost buffer again, OUTSIDE events       SIGNOFF FAIL, see below
+                       stretched at the channel
+T15  run K4b  6af0118  same                                                     SIGNOFF PASS, see below
+==== ======== ======== ======================================================== ================================
+
+Run K5's compare stands 700 um farther from the leader at ``wire5847`` than run K4b's does, so runs T11 to T13
+tried leaders in the crossbar, one beside each load of the net that brings prio into the arbiter, with the toggle
+beside the busiest one. Timed with the flow's own extraction (``flow/extract.tcl``) and OpenSTA at the slow
+corner, not by sign-off, run T11 missed by far more than the toggle alone, because the new nets in the crossbar
+ran up to 4.4 times their span:
+
+======================== ============ ==========
+net (run T11)            routed, um   span, um
+======================== ============ ==========
+``revb_conflict_copy_2`` 1,241        282
+``revb_leader``          1,123        166
+``revb_conflict_copy_1`` 821          199
+``revb_toggle_copy_1``   607          256
+======================== ============ ==========
+
+::
+
+    spare_111_flop/D (sg13g2_sdfrbpq_1)    10.670   13.230   -2.560 (VIOLATED)
+    bank[10].u_bank.sram.memory/A_ADDR[7] (RM_IHPSG13_1P_512x64_c2_bm_bist)   11.642   13.731   -2.089 (VIOLATED)
+
+Routed again over Metal4 and Metal5 in run T13, ``revb_leader`` kept its five shorts where it reaches
+``fanout5843``'s input. The crossbar leaders were dropped, and runs T14 and T15 place the leader as run T8 did.
+
+Results
+-------
+
+Both runs are ``make layout-b`` and ``signoff run signoff/trammel_gfs_b.toml --out build/so_b -j 4`` at commit
+6af0118, run T14 on run K5's database and run T15 on run K4b's, each copied into its own checkout. Run T14
+(``make layout-b`` 11 minutes, sign-off 64 minutes):
+
+::
+
+    PASS  antenna      1 of 1 items passed, 362 s
+    PASS  frozen       7 of 7 items passed, 381 s
+    PASS  lvs          13 of 13 items passed, 1325 s
+    FAIL  electrical   17 of 19 items passed, 1939 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst bank[1].u_bank.sram.memory/A_DOUT[62] 64.24 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst bank[1].u_bank.sram.memory/A_DOUT[62] 64.24 fF (at most 64)
+    FAIL  slack        38 of 39 items passed, 1943 s
+            fail setup/func/slow_1p08V_125C: -1.2148 ns (at least 0), lane[1].u_lane.request_addr[31]$_DFF_PN0_/Q to spare_54_flop/D; 3 of 15319 endpoints miss, by 1.371 ns in all
+    PASS  routing      6 of 6 items passed, 2685 s
+    PASS  equiv        6 of 6 items passed, 2832 s
+    PASS  drc          3 of 3 items passed, 3314 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: -1.2148, recorded as 0.11232 (within 0.17)
+    SIGNOFF FAIL trammel_gfs_b (not signed off): 28 passed; failed: slack, electrical, record; not applicable: rebuilt, levels, faults
+
+Run T15 (``make layout-b`` 11 minutes, sign-off 64 minutes):
+
+::
+
+    PASS  frozen       7 of 7 items passed, 318 s
+    PASS  equiv        6 of 6 items passed, 1227 s
+    PASS  antenna      1 of 1 items passed, 1240 s
+    PASS  lvs          13 of 13 items passed, 1299 s
+    PASS  electrical   19 of 19 items passed, 2193 s
+    PASS  slack        39 of 39 items passed, 2195 s
+    PASS  routing      6 of 6 items passed, 2912 s
+    PASS  drc          3 of 3 items passed, 3364 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trammel_gfs_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Run T14's ``record`` check fails because ``runs/signoff.csv`` holds run T8's setup slack; ``--record`` was not
+given, so neither run wrote its figures there.
+
+Slow corner, functional mode, from sign-off's ``sta.tsv`` (revision A's figures are its own sign-off's):
+
+============================== ======== ======== ======== ========
+endpoint, slack in ns          K4b, A   T15      K5, A    T14
+============================== ======== ======== ======== ========
+toggle flip-flop D             none     +0.362   none     -1.215
+OUTSIDE delay flip-flop D      none     +2.423   none     +2.943
+OUTSIDE stretch flip-flop D    none     +2.260   none     +2.729
+``u_regs.status[5]`` D         +4.749   +0.889   +4.435   +0.933
+``u_regs.s_axil_rdata[5]`` D   +0.608   +0.624   +1.063   +1.065
+``lane[0]`` hold gate ``r56``  +0.453   +0.376   -0.021   -0.097
+``lane[0]`` hold gate ``r51``  +0.911   +0.835   +0.016   -0.059
+worst bank address pin         +0.241   +0.237   +0.209   +0.038
+============================== ======== ======== ======== ========
+
+Spare cells of each change (``make gates-b-used``):
+
+========== ========================== ==========================
+layout     toggle change              OUTSIDE change
+========== ========================== ==========================
+run K4b    10 gates (11 cells)        18 gates (20 cells)
+run K5     14 gates (15 cells)        16 gates (18 cells)
+========== ========================== ==========================
+
+Run T15 keeps run T8's taps and spares but for the OUTSIDE delay flip-flop, which moved from beside the pulse to
+the channel. The two OUTSIDE flip-flops lose 0.23 ns of run T8's margin to the longer pulse, STATUS.OUTSIDE 0.04 ns
+and the toggle 0.01 ns.
+
+Run K5's toggle path misses by 1.215 ns, and neither geometry tried closes it: the toggle must stand within reach
+of the leader, whose bank address path keeps 0.04 ns, and the conflict must cover the way there in one cycle. The
+compare output reaches its tap at 6.97 ns, and the copy runs 1,900 um on 8 inverters to the toggle beside
+``wire5847``, 3.73 ns on the kit's weakest cells:
+
+::
+
+       6.9653 ^ rebuffer10586/X (sg13g2_buf_16)
+       7.5836 v spare_229_nand2/Y (sg13g2_nand2_1)
+      11.3099 v spare_50_inv/Y (sg13g2_inv_1)
+      11.7576 v spare_54_flop/D (sg13g2_sdfrbpq_1)
+      10.5428   data required time
+
+The rows of ``runs.csv`` for this section are runs T14 and T15. The taps ``net10584`` and ``net10586`` also feed the
+conflict's own NAND2, so their new loads slow revision A's lane hold gate path, which already missed by 0.021 ns on
+this layout, to -0.097 ns, and a second gate of that lane to -0.059 ns. The SRAM output capacitance (``bank[1]``
+``A_DOUT[62]``, 64.24 fF) is revision A's own and fails in revision B unchanged.
+
+Not checked
+-----------
+
+The scan shift through revision B's chains was not run on either netlist. No taps off the conflict NAND2's own
+path were tried on run K5's layout; the nearest (``net10583``, ``net10585``) stand 330 um farther from the channel,
+so they would trade the hold gates' loss for more of the toggle's. Revision B's misses on run K5's layout are not
+in ``signoff/pending``, since the committed flow's database is not run K5's.

@@ -116,3 +116,5 @@ spares_blockage,global_route,0.04,0.00,0.03,0,,,
 revb_timing,signoff,-1.5975,-1.5975,0.071328,,0,,
 revb_timing,signoff,-0.3358,-0.3358,0.071328,,0,,
 revb_timing,signoff,0.11232,,0.071328,,0,1209400,63
+revb_timing,signoff,-1.2148,-1.371,0.084491,,0,1208900,64
+revb_timing,signoff,0.11233,,0.071328,,0,1209400,64
