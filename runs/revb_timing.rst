@@ -339,7 +339,10 @@ this layout, to -0.097 ns, and a second gate of that lane to -0.059 ns. The SRAM
 Not checked
 -----------
 
-The scan shift through revision B's chains was not run on either netlist. No taps off the conflict NAND2's own
+The scan shift through revision B's chains was run on run T14's netlist only (``scripts/scan_shift.sh`` on its
+``final.v``, as ``make signoff`` runs it): ``SCAN PASS``, all 7,158 flip-flops on the 8 chains (seven of 1,008 to
+1,009 on ``clk``, one of 97 on ``lite_clk``), each chain's zeros, ones and random pattern out as sent, in 79 s.
+Run T15's netlist was not shifted. No taps off the conflict NAND2's own
 path were tried on run K5's layout; the nearest (``net10583``, ``net10585``) stand 330 um farther from the channel,
-so they would trade the hold gates' loss for more of the toggle's. Revision B's misses on run K5's layout are not
-in ``signoff/pending``, since the committed flow's database is not run K5's.
+so they would trade the hold gates' loss for more of the toggle's. Revision B's misses on run K5's layout stand in
+``signoff/pending`` as ``revb_taps``, as the latest layout of revision A that revision B was built on.
