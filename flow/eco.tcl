@@ -64,15 +64,20 @@ proc reconnect_diodes {nets} {
 }
 
 # Open an incremental global route, as the previous stage left it
-# The estimate is made first, so that a net that the repairs change gets it; every net is then annotated with its
-# extracted parasitics. The first round estimates from the global route's guides. The second round's input carries
-# the guides of the first round's incremental route, which miss pins that the first round moved: run K4's second
-# round stopped in its design repair on RSZ-0074 (net3725: found route to 2 pins, expected 3), and again with the
-# guides routed afresh, so the second round estimates its new nets from the placement.
+# The first round estimates from the global route's guides, so that a net that its rebuffering makes gets a wire;
+# every net is then annotated with its extracted parasitics. The later rounds' inputs carry the guides of the first
+# round's incremental route, which miss pins that the first round moved (run K4's second round stopped on RSZ-0074,
+# net3725: found route to 2 pins, expected 3), and they only size cells, so they make no estimate at all: the
+# repair then keeps every net's extracted parasitics. With a placement estimate, each net that the sizing touched
+# was estimated again from the placement, which drops the routed detours: run K5's second round read the stall path
+# at +0.09 ns after sizing, and sign-off's extraction of the routed result read it at -0.15 ns on the same
+# libraries, while the same sizing without the estimate read +0.08 ns on the unchanged wires.
 set_route_capacity
 remove_fillers
 global_route -start_incremental
-estimate_parasitics [expr {$eco_round == 1 ? "-global_routing" : "-placement"}]
+if {$eco_round == 1} {
+  estimate_parasitics -global_routing
+}
 set spef $::env(ECO_SPEF)
 read_spef -corner slow [file rootname $spef]_slow.spef
 read_spef -corner fast [file rootname $spef]_fast.spef
@@ -151,10 +156,11 @@ repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin 
 buffer_macro_outputs $::env(MACRO_OUTPUT_BUFFER)
 report_state "after the design repair"
 
-# Keep the second round's setup repair to sizing and swaps
-# Rebuffering builds its trees from the global routes, and the second round's guides miss pins that the first round
-# moved: run K5's second round stopped here on RSZ-0074 (net4300: found route to 1 pins, expected 3).
-set setup_moves [expr {$eco_round == 1 ? {} : {-skip_buffering}}]
+# Keep the later rounds' setup repair to sizing
+# Rebuffering builds its trees from the global routes, and the later rounds' guides miss pins that the first round
+# moved: run K5's second round stopped here on RSZ-0074 (net4300: found route to 1 pins, expected 3). A pin swap or a
+# clone would leave a net whose extracted parasitics no longer match its pins, so those moves are left out too.
+set setup_moves [expr {$eco_round == 1 ? {} : {-skip_buffering -skip_pin_swap -skip_gate_cloning}}]
 repair_timing -setup -setup_margin [lindex $::env(ECO_SETUP_MARGINS) $index] -skip_buffer_removal {*}$setup_moves
 report_state "after the setup repair"
 

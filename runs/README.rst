@@ -96,13 +96,16 @@ Records
   ``make signoff`` on that route), the trunk wire in the crossbar column and the wide-metal spacing beside held wires.
 - ``spares_blockage.rst``: run M1, hard blockages over the rows beyond the spares' reach, so that no stage pushes a
   cell out of it.
-- ``revb_timing.rst``: runs T1 to T8, revision B's ECO on run K4b's layout with the toggle beside the leader mux,
+- ``revb_timing.rst``: runs T1 to T15, revision B's ECO on run K4b's and run K5's layouts with the toggle beside the leader mux,
   the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a route check.
 - ``closure_run_k5.rst``: runs K5 and K5b, a clean-checkout ``make signoff`` of commit 54ef485 with the second
   ECO round of commit 0c14548: SIGNOFF FAIL on 0.021 ns of setup and one SRAM output's capacitance.
 - ``clock_skew_plan.rst``: run K4b's clock latency split by part of the tree, and runs S0 to S4, the clock stage
   with the balancing fix, the clock gates' own buffers, free points and upright branches in free columns, to the
   global route.
+- ``eco_sizing_parasitics.rst``: runs Q1 to Q3, the ECO's second round timed on placement estimates of the nets it
+  sized, and the round that keeps every extracted wire; sign-off's slack and electrical checks pass on run K5's
+  layout with it.
 
 ``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K5b,
 revision B's from run T8 on run K4b's layout. The next run compares its figures with them.

@@ -125,3 +125,6 @@ closure_run_k5,eco2,0.06,0.00,0.05,,,,22
 closure_run_k5,signoff,-0.021309,-0.02131,0.084481,,0,1208930,42
 revb_timing,signoff,-1.2148,-1.371,0.084491,,0,1208900,64
 revb_timing,signoff,0.11233,,0.071328,,0,1209400,64
+eco_sizing_parasitics,eco2,0.06,0.00,,,,,
+eco_sizing_parasitics,eco2,0.06,0.00,0.05,,2,,
+eco_sizing_parasitics,signoff,0.007002,,0.084481,,,,
