@@ -384,6 +384,23 @@ if {[clear_blocked_pins $report]} {
   route_eco
   release_nets
 }
+# Fill, in the last round under the reach blockages too
+# The spare stage blocks the row stretches that no group reaches, and the filler placer leaves a blocked stretch
+# empty. Stretches of one to six sites between fill cells then broke NWell spacing (5.1.NW.b, 27 places) and the
+# pSD area rule (pSD.k, 3 places) in run K6's sign-off DRC. The last round removes the one-row hard blockages before
+# its fill, so that the fill closes every gap; the taller blockages of the floorplan stay, and an earlier round keeps
+# them all for the next round's legalization.
+if {$eco_round == [llength $::env(ECO_SETUP_MARGINS)]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [[$blockage getBBox] getDY] == $row_height} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "eco: round $eco_round, $removed one-row blockages removed before the fill"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
