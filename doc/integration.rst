@@ -11,10 +11,14 @@ for the chip. The behaviour at the ports and the registers is given in the
 *Trammel-GFS interface* document, and the structure behind it in the
 *Trammel-GFS specification*.
 
-The block is not signed off. The figures below come from run C3 (run record
-*Detailed route of the closure flow*), the latest routed layout, and from the
-``signoff`` run on it, unless a row names another run. The same name was used for
-an earlier run in the record *First full pass*, and that run is not meant here.
+Revision A is signed off in run K6b (run record *Closure run K6 from a clean
+checkout*): SIGNOFF PASS with setup +0.193 ns at the slow corner and hold +0.042 ns
+at the fast corner, IR drop 0.176 % on VDD and 0.119 % on VSS, and 77.93 mW with the
+workload's activity (43.78 mW in the clock network, 6.31 mW in the SRAMs). Revision B
+is not signed off. The tables below have not been rebuilt from run K6b: they come from
+run C3 (run record *Detailed route of the closure flow*), an earlier routed layout, and
+from the ``signoff`` run on it, unless a row names another run. The same name was used
+for an earlier run in the record *First full pass*, and that run is not meant here.
 
 Placement in the chip
 ---------------------

@@ -106,6 +106,8 @@ Records
 - ``eco_sizing_parasitics.rst``: runs Q1 to Q3, the ECO's second round timed on placement estimates of the nets it
   sized, and the round that keeps every extracted wire; sign-off's slack and electrical checks pass on run K5's
   layout with it.
+- ``closure_run_k6.rst``: runs K6, K6a and K6b, ``make signoff`` from a clean clone with the replanned clock tree,
+  the spares' blockages and the ECO on extracted wires, and the fill under the blockages: SIGNOFF PASS trammel_gfs.
 
-``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K5b,
-revision B's from run T8 on run K4b's layout. The next run compares its figures with them.
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K6b,
+revision B's from run T16 on run K6's first final database. The next run compares its figures with them.

@@ -336,6 +336,41 @@ conflict's own NAND2, so their new loads slow revision A's lane hold gate path, 
 this layout, to -0.097 ns, and a second gate of that lane to -0.059 ns. The SRAM output capacitance (``bank[1]``
 ``A_DOUT[62]``, 64.24 fF) is revision A's own and fails in revision B unchanged.
 
+Run K6's layout (run T16)
+-------------------------
+
+Run T16 is revision B as ``make signoff`` builds it in run K6 (record *Closure run K6 from a clean checkout*), on
+that run's first final database, at commit d5e6eaa of the same clone. ``make layout-b`` took 12 minutes and
+passes: 86 changed nets routed with 0 violations (``net5846`` routed again with 7 guides lifted to Metal4 and
+Metal5 for the antenna rule), 74,037 held nets with their revision A wires, 43 route-check tiles without a fault,
+14 gates (15 cells) for the toggle and 20 gates (22 cells) for ``STATUS.OUTSIDE``, and the base-layer XOR empty
+on all 5 layers. The taps are ``net10545`` and ``net10533``, 893 and 886 um from the channel, and the toggle stands
+beside the leader mux at ``wire5847``'s input (925, 437). Run K6's placement is run K5's in these parts: the
+prio tree's buffers and the conflict compare's driver stand where they stood.
+
+::
+
+    FAIL  slack        38 of 39 items passed, 442 s
+            fail setup/func/slow_1p08V_125C: -1.8949 ns (at least 0), lane[0].u_lane.request_slot_valid[0]$_DFF_PN0_/Q to spare_56_flop/D; 1 of 15319 endpoints miss, by 1.895 ns in all
+    FAIL  drc          3 of 5 items passed, 2996 s
+            fail rule/NW.b: 27 of '5.1.NW.b : ...' (revision A's boxes)
+            fail rule/pSD.k: 3 of 'Min. pSD area (µm²) = 0.25' (revision A's boxes)
+    SIGNOFF FAIL trammel_gfs_b (not signed off): 28 passed; failed: drc, slack; not applicable: rebuilt, levels, faults, record
+
+The DRC boxes are revision A's (record *Closure run K6 from a clean checkout*), since revision B keeps its fill.
+Electrical now passes, and so do lane 0's hold gates: revision A's stall path has +0.193 ns on this layout. The one
+miss is the toggle's D again. The conflict copy leaves its tap at 6.75 ns and runs about 1,830 um (Manhattan, through its cells) on 8 repeaters
+from (2099, 1057) by way of (1953, 713) and (1823, 414) to the toggle, with a NOR2 and a NAND2 of 1-drive
+strength among them at 0.78 to 0.99 ns each, and reaches D at 12.11 ns against 10.21 ns required. The scan shift of
+revision B's netlist passes (``SCAN PASS``, 7,158 flip-flops on 8 chains, 85 s).
+
+On this floorplan the toggle cannot stand both within reach of the leader and within one cycle of the compare: the
+prio tree's only branch point that feeds the arbiter alone is ``wire5847``, about 1,050 um west of the arbiter's loads
+at x 2,000 to 2,080 um, where the compare also stands. The cause lies in revision A's layout, which puts that
+branch point half way between the register and the arbiter. A hook of revision A that keeps a buffer of prio's
+tree beside the arbiter, as the last buffer before its branches, would let the leader and the toggle stand beside
+the compare; it changes revision A's flow and has not been built.
+
 Not checked
 -----------
 
@@ -344,5 +379,5 @@ The scan shift through revision B's chains was run on run T14's netlist only (``
 1,009 on ``clk``, one of 97 on ``lite_clk``), each chain's zeros, ones and random pattern out as sent, in 79 s.
 Run T15's netlist was not shifted. No taps off the conflict NAND2's own
 path were tried on run K5's layout; the nearest (``net10583``, ``net10585``) stand 330 um farther from the channel,
-so they would trade the hold gates' loss for more of the toggle's. Revision B's misses on run K5's layout stand in
-``signoff/pending`` as ``revb_taps``, as the latest layout of revision A that revision B was built on.
+so they would trade the hold gates' loss for more of the toggle's. Revision B's miss on run K6's layout stands in
+``signoff/pending`` as ``trammel_gfs_b:slack``, as the latest layout of revision A that revision B was built on.

@@ -128,3 +128,12 @@ revb_timing,signoff,0.11233,,0.071328,,0,1209400,64
 eco_sizing_parasitics,eco2,0.06,0.00,,,,,
 eco_sizing_parasitics,eco2,0.06,0.00,0.05,,2,,
 eco_sizing_parasitics,signoff,0.007002,,0.084481,,,,
+closure_run_k6,post_cts,0.03,0.00,0.08,,,,2
+closure_run_k6,global_route,0.03,0.00,0.03,0,,,9
+closure_run_k6,detail_route,,,,,7,,127
+closure_run_k6,extract,-0.22,-2.08,0.01,,,,1
+closure_run_k6,eco1,0.13,0.00,0.08,,0,,38
+closure_run_k6,extract,-0.06,-0.06,0.02,,,,1
+closure_run_k6,eco2,0.03,0.00,0.06,,0,,8
+closure_run_k6,signoff,0.192682,,0.041773,,,1202842,48
+revb_timing,signoff,-1.8949,-1.8949,0.041773,,,1202800,

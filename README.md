@@ -17,8 +17,8 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is run K4b's signed-off GDS (run record *ECO on
-run K3's detailed route*): the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
+scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
+checkout*): the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
 since the SRAMs close Metal2 to Metal4.
@@ -33,66 +33,66 @@ it for the four-state start check (commit 54ef485, selects indexed as flat vecto
 unit keeps its port behaviour cycle for cycle. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-**Revision A is not signed off.** Run K5 (run record *Closure run K5 from a clean checkout*)
-is `make signoff` in a fresh clone of commit 54ef485. It stopped in the ECO's second round
-on RSZ-0074; run K5b continued the same clone from the first ECO round with commit 0c14548,
-whose second round sizes and swaps only. Its sign-off gives **SIGNOFF FAIL trammel_gfs:
-27 passed; failed: slack, electrical**: setup misses by 0.021 ns on one of 15,316
-endpoints (the lanes' stall path into lane 0's hold gate), and one SRAM read-data pin
-reads 64.24 fF against 64. Routing, antenna, DRC, LVS, IR drop, clocks, hold (+0.084 ns),
-equivalence, gate-level simulation and the bench pass, and so does the lock check. Of the
-own checks, scan shift, the four-state start check and the floorplan check pass; clock skew
-(3.121 ns insertion, 0.878 ns skew against 3.0 and 0.7 ns) and the spares' reach (two cells
-83 to 84 um away) fail. The figures in the table below come from run K5b unless a row names
-another. The earlier run K4b (run record *ECO on run K3's detailed route*) gave SIGNOFF PASS
-with 28 checks, on run K3's detailed route with the ECO of later commits, so it was not one
-clean-checkout run of one commit either.
+**Revision A is signed off in run K6b, though not yet from one clean-checkout run of one
+commit.** Run K6 (run record *Closure run K6 from a clean checkout*) is `make signoff` in a
+fresh clone of commit ddb62cd, brought to commit 1c5b866 during its detailed route, before
+the ECO stages that this commit changes. Its sign-off passed slack and electrical but failed
+on their stale pending rows; run K6a signed off the same database again with those rows
+removed and gave SIGNOFF FAIL on DRC alone (5.1.NW.b in 27 places and pSD.k in 3, in the
+unfilled row stretches under the spares' blockages). Run K6b ran the ECO's second round
+again at commit 68d5c3a, which fills those rows, and its sign-off gives **SIGNOFF PASS
+trammel_gfs: 29 passed** (`signoff run --record`, DRC 43 minutes). Setup is +0.193 ns at the
+slow corner and hold +0.042 ns at the fast corner. On run K6b's final database the own
+checks pass too: scan shift through all 8 chains, the four-state start, clock insertion delay
+and skew (2.685 and 0.394 ns on the sign-off parasitics), and the spares' reach; the floorplan
+check passes on the spare stage's database, which run K6b did not change. A clean-checkout
+`make signoff` of one commit with all of this has still to be run.
 
-**Revision B is not signed off from `make signoff`.** Its ECO, reworked in runs T1 to T8
-(run record *Revision B timing*), gives **SIGNOFF PASS trammel_gfs_b: 30 passed** on run
-K4b's layout, with its own ECO check, spare-cell count, base-layer XOR and scan shift
-passing. On run K5's layout it stops before any change, because it names two repair-buffer
-nets and four synthesized nets of run K4b's layout (listed `revb_taps`).
+**Revision B is not signed off.** In run K6 (run T16) `make layout-b` passes on revision A's
+first final database: the ECO finds its taps by structure and logic, uses 14 gates for the
+toggle and 20 for `STATUS.OUTSIDE`, routes its 86 nets clean, keeps every other net's wires,
+the base-layer XOR is empty and the scan shift of revision B passes. Its sign-off gives
+**SIGNOFF FAIL trammel_gfs_b: 28 passed; failed: drc, slack**: the DRC boxes are revision A's
+of that database, and setup misses by 1.895 ns on one endpoint, the toggle flip-flop, whose
+copy of the conflict runs about 1,830 um on 8 spare cells from the compare to the prio tree's
+branch point (listed `trammel_gfs_b:slack`; run record *Revision B timing*). Revision B has not
+been built on the database of run K6b. On run K4b's layout the same ECO gives SIGNOFF PASS
+trammel_gfs_b with 31 passed (run T15).
 
-Since run K5 was built, the flow has four changes that no detailed route has run with yet:
+Since run K5 the flow has changed in these ways, each in run K6:
 
 - the clock stage is replanned from run K4b's measured delays (run record *Clock insertion
-  delay and skew replanned at the tree*): the balancing's lookup fixed, the clock gates
-  clocked from buffers of their own at each tap, branch points kept out of macros and
-  upright branches in macro-free columns. On run K3's placement the global route's guides
-  read clk 2.495 to 2.736 ns (skew 0.241 ns) against 2.252 to 3.182 ns;
-- the spare stage blocks the rows beyond the spares' reach, so no later legalization pushes
-  a cell there (run record *Spares' reach: blocking the rows no group reaches*); with the
-  new clock stage (run M2) the global route ends with every cell in reach, clk 2.492 to
-  2.708 ns on the guides, setup +0.04 ns and hold +0.03 ns;
-- the ECO's second round repairs setup by sizing and swaps only, which cleared run K5's
-  stop (commit 0c14548);
-- the ECO buffers every SRAM output over 90 % of its capacitance limit (commit 32fab99).
+  delay and skew replanned at the tree*); on run K6's sign-off parasitics clk reads 2.291 to
+  2.685 ns, skew 0.394 ns (run K5b: 3.121 and 0.878 ns);
+- the spare stage blocks the rows beyond the spares' reach (run record *Spares' reach:
+  blocking the rows no group reaches*), and every cell is in reach on the final database; the
+  ECO's last round removes those one-row blockages before its fill (commit 68d5c3a), since
+  the filler placer had left them empty and the DRC failed there in run K6a;
+- the ECO's second round sizes only and keeps every net's extracted wires (run record *ECO
+  sizing on the extracted wires*); the first round buffers every SRAM output over 90 % of its
+  capacitance limit.
 
-The detailed route is still the longest stage: 123 minutes in run K5 with 10 violations
-left for the ECO (run K3: 189 minutes, 27). Through the ECO's first round, revision A took
-3 h 45 min from a clean checkout, and its sign-off 42 minutes. Run L2 (run record
-*Detailed route time: Metal2 capacity and pin-dense spots*) ended its route clean in 86
-minutes with more room on Metal2, at a cost of 0.34 ns of setup and 0.23 ns of hold, so
-the flow keeps the present adjustment.
+From the clean checkout to the final database revision A took 3 h 34 min in run K6, its
+sign-off 48 minutes, and the whole `make signoff` with revision B 4 h 41 min. The detailed
+route is the longest stage (127 minutes, 7 violations left for the ECO, which ends with none).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | `signoff run`: setup -0.021 ns at the slow corner on 1 of 15,316 endpoints (fails; listed `trammel_gfs:slack`), +1.82 ns typical, +2.58 ns fast | run K5b, commits 54ef485 and 0c14548 |
-| Hold | met at slow and fast | `signoff run`: +0.084 ns at the fast corner, +0.157 ns typical, +0.252 ns slow; in shift +0.084 ns | run K5b |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: latest 3.121 ns, skew 0.878 ns (fails; listed `clock_skew`); `lite_clk` mean 0.147 ns after the `clk` mean; the replanned clock stage reads 2.708 ns and 0.215 ns on the global route's guides (run M2) | run K5b; run M2 |
-| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 45.4 ps at the typical corner) | run K5b |
-| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check fails on one SRAM read-data pin, 64.24 fF against 64 (listed `trammel_gfs:electrical`); no slew or fanout miss | run K5b |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.193 ns at the slow corner, +1.869 ns typical, +2.600 ns fast; every one of 15,316 endpoints met | run K6b |
+| Hold | met at slow and fast | `signoff run`: +0.042 ns at the fast corner, +0.115 ns typical, +0.231 ns slow; in shift +0.094 ns | run K6b |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.291 to 2.685 ns, skew 0.394 ns; `lite_clk` mean 0.086 ns after the `clk` mean | run K6 |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 43.8 ps, port skew 0.157 ns against 0.5 ns) | run K6b |
+| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes (worst SRAM output 58.36 fF against 64) | run K6b |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
-| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,103 instances placed, 74,979 at the global route (runs P1 and C3); measured size by unit in the specification | runs K5b, P1 and C3 |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.1 % with the current RTL and flow | run D1; run C3's spare stage |
-| Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage (2.35 % of the cell area at the global route in run C3), every kind within 80 um of every cell at the spare stage; on the final database two cells stand 83 to 84 um from a nand2, nor2, inverter and tie-low (fails; listed `spare_share`); with the rows beyond the reach blocked, every cell is in reach at the global route (runs M1, M2) | runs K5b, C3, M1 and M2 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; run K5's detailed route left 10 router violations after 123 min, the ECO none that sign-off sees; `signoff` routing passes; with more room on Metal2 the route ends clean at its tenth pass (run L2) | runs K5b and L2 |
-| Static IR drop | within 3 % per rail | `signoff` IR check passes | run K5b |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K5b |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes | run K5b |
-| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K5b |
-| Scan | a pattern through every chain | 8 chains pass on run K5b's final netlist | run K5b |
+| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,516 logic cells on the final database; measured size by unit in the specification | run K6 |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL and flow | run D1; run K6 |
+| Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run K6 |
+| Routability | no global-route overflow, clean route | global route 0 overflow; the detailed route left 7 router violations after 127 min, the ECO none; `signoff` routing passes | runs K6 and K6b |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.176 %) | run K6b |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked); run K6a failed DRC in the unfilled blocked rows | run K6b |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes | runs K6b and K6 |
+| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K6b |
+| Scan | a pattern through every chain | 8 chains pass on the final netlists of revisions A and B | runs K6 and T16 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -108,55 +108,47 @@ obstructions), Liberty at the slow, typical and fast corners (each written in an
 session of its own, from the SDC without `set_driving_cell`), SPEF for each corner from
 the sign-off extraction, a stand-alone SDC for each mode with the port budgets resolved,
 and a manifest; `make views-check` checks them against the manifest. None of these files
-is committed. On run K4b's signed-off layout `make views` built the 12 views in 8 minutes and
+is committed. On run K6's first final database `make views` built the 12 views and
 `make views-check` passes on them. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
-differ from the copies that `signoff` reads: on run K4b's layout the views' own timing
-reads setup +0.0007 ns and hold +0.038 ns at the slow and fast corners, where sign-off
-reads +0.113 and +0.071 ns. The integration notes (doc/integration.rst) tell
+differ from the copies that `signoff` reads: on that layout the views' own timing
+reads setup +0.041 ns and hold +0.025 ns at the slow and fast corners, where sign-off
+reads +0.193 and +0.042 ns. The integration notes (doc/integration.rst) tell
 the chip team how to use the block.
 
 ## Open items
 
-- Revision A's sign-off from a clean checkout: run K5b misses setup by 0.021 ns on the
-  lanes' stall path and one SRAM output's capacitance by 0.24 fF (listed
-  `trammel_gfs:slack` and `trammel_gfs:electrical`). The stall path's capture gate is
-  clocked 1.0 ns before its launching register on run K5's tree. The next clean run is of a
-  commit with the replanned clock tree, the spares' blockages, the second ECO round's
-  sizing-only repair and the macro outputs' tighter limit, none of which has had a detailed
-  route yet.
-- The clock tree: 3.121 ns of insertion and 0.878 ns of skew on run K5b's sign-off
-  parasitics against 3.0 and 0.7 ns (listed `clock_skew`). The replanned stage meets both
-  on the global route's guides only (runs S4 and M2); its lanes' stall paths clock their
-  gates 0.05 to 0.12 ns earlier against the launching registers, and the global route's
-  setup margin there varied by 0.2 ns from run to run.
-- The spares' reach on the final database (two cells 83 to 84 um away in run K5b) and the
-  spare cells' share (2.35 % of the cell area at the global route against near 2 %, listed
-  `spare_share`, three attempts made). Runs M1 and M2 keep every cell in reach up to the
-  global route with the new blockages.
-- Revision B's ECO names two repair-buffer nets and four synthesized nets of run K4b's
-  layout and stops on run K5's (listed `revb_taps`); on run K4b's layout it signs off (run
-  T8, 11 and 20 spare cells for the two changes). Revision B keeps the sticky bit in
-  `u_regs.status[5]`, a register of revision A that no keep attribute holds.
-- The detailed route's time: 123 minutes in run K5. Run L2's Metal2 adjustment ends the
+- One clean-checkout `make signoff` of one commit: run K6b's sign-off passes, but it stands on
+  run K6 with two of its stages run again at later commits (see Status). Revision B has to be
+  built on the database that such a run signs off.
+- Revision B's toggle: setup -1.895 ns into the toggle flip-flop on run K6's layout
+  (listed `trammel_gfs_b:slack`). Revision A's layout puts the prio tree's only branch
+  point that feeds the arbiter alone about 1,050 um from the arbiter and the conflict
+  compare, so the toggle, which must stand beside that branch point, cannot take the conflict
+  in one cycle on spare cells. A revision A hook that keeps a prio buffer beside the arbiter
+  would let both stand beside the compare; it has not been built. Revision B was not built
+  on run K6b's database, whose fill differs from run K6's.
+- The spare cells' share: 2.33 % of the logic cell area on the final database against near
+  2 % (listed `spare_share`, three attempts made); the reach is met.
+- The flow times its repairs on the kit's libraries (revision 0.1.4), and sign-off on the
+  flow platform's copies (0.1.3), which read about 0.13 ns faster on the stall and bank
+  address paths (run Q1). The ECO therefore works with that margin in hand on those paths.
+- The hand-off views were built from run K6's first final database, not run K6b's, whose
+  fill alone differs. Their own timing on the kit's libraries reads setup +0.041 ns at the
+  slow corner and hold +0.025 ns at the fast corner, where sign-off reads +0.193 and
+  +0.042 ns: the block's margin as the chip's tools will see it is thin.
+- The detailed route's time: 127 minutes in run K6. Run L2's Metal2 adjustment ends the
   route clean in 86 minutes but starts the ECO 0.34 ns worse on setup and 0.23 ns worse on
   hold (run record *Detailed route time: Metal2 capacity and pin-dense spots*).
-- The clock trunk's global route detours on Metal2 through the crossbar column, where its
-  double-width wires pass over cell pins: the ECO moved `u_fetch.cell_5458` off a held trunk
-  wire in both rounds of run K5b.
-- The hand-off Liberty views, timed on the kit's libraries under `$PDK_ROOT`, read setup
-  +0.0007 ns at the slow corner on run K4b's layout, where sign-off's copies read
-  +0.113 ns: the block's margin as the chip's tools will see it is near zero. The views
-  were not rebuilt on run K5b's layout.
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit 54ef485 in
-  1,113 s, on 1d118dc in 1,408 s and on b673ca4 in 1,655 s, beside other runs. The
-  commits after b673ca4 change the README, the design review and the clock check scripts,
-  which CI does not run.
+- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit 1c5b866 in
+  1,709 s, beside run K6. The later commits change the ECO script, the pending list and the
+  records, which CI does not run; the pending list is read by CI's sign-off checks, none of which
+  has a pending row.
 
 ## Layout of the repository
 
