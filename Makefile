@@ -42,7 +42,7 @@ GLOBAL_ROUTE_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_
 DETAIL_ROUTE_SETTINGS := FILL_CELLS ROUTE_LAYERS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS ROUTE_THREADS
 EXTRACT_SETTINGS := RCX_RULES WIRE_CAP_SCALE THREADS
 ECO_SETTINGS := SLOW_LIB SRAM_SLOW_LIBS FAST_LIB SRAM_FAST_LIBS SIGNAL_RC_LAYERS CLOCK_RC_LAYERS WIRE_CAP_FF_UM WIRE_CAP_SCALE \
-  ROUTE_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM MACRO_OUTPUT_BUFFER MACRO_OUTPUT_CAP_LIMIT ECO_SLEW_MARGINS ECO_CAP_MARGINS ECO_SETUP_MARGINS ECO_HOLD_MARGINS FILL_CELLS \
+  ROUTE_LAYERS ROUTE_ADJUSTMENTS MACRO_CLOSED_LAYERS MACRO_RIM MACRO_OUTPUT_BUFFER MACRO_OUTPUT_CAP_LIMIT PRIO_BRANCH_BUFFER ECO_SLEW_MARGINS ECO_CAP_MARGINS ECO_SETUP_MARGINS ECO_HOLD_MARGINS FILL_CELLS \
   ECO_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUNDS CLOCK_FANOUT_LIMIT SPARE_REACH SPARE_LIMIT ROUTE_THREADS
 FINAL_SETTINGS := TECH_LEF CELL_LEF SRAM_LEFS CELL_GDS SRAM_GDS THREADS
 
@@ -164,7 +164,7 @@ $(FLOW_DIR)/eco_extract.spef: $(STAMPS)/extract.digest
 # The first round repairs on the extraction of the detailed route with the margins that cover the gap between
 # its global-route estimate of the new nets and their routed wires; the second repairs on the extraction of the
 # first round's layout what is still short of the usual margins, and routes nothing when nothing is.
-ECO_SOURCES := flow/eco.tcl flow/macro_outputs.tcl flow/hold_nets.tcl flow/spare_reach.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl \
+ECO_SOURCES := flow/eco.tcl flow/macro_outputs.tcl flow/prio_branch.tcl flow/hold_nets.tcl flow/spare_reach.tcl flow/wire_rc.tcl flow/views.tcl flow/macro_routing.tcl flow/antennas.tcl \
   $(FUNC_SDC)
 
 $(STAMPS)/eco1.digest: $(FLOW_DIR)/eco_extract.spef FORCE

@@ -148,6 +148,9 @@ export MACRO_OUTPUT_BUFFER := sg13g2_buf_4
 # Capacitance limit at which a macro output gets that buffer, pF: 90 % of the SRAM outputs' 64 fF, since sign-off's
 # extraction of run K5's final layout read bank[1] A_DOUT[62] at 64.24 fF where the ECO's own had found none over
 export MACRO_OUTPUT_CAP_LIMIT := 0.0576
+# Buffer that the first round puts where the priority net reaches the arbiter, for revision B's leader mux and toggle
+# (flow/prio_branch.tcl); the wire buffer above it is a buf_8 too
+export PRIO_BRANCH_BUFFER := sg13g2_buf_8
 export ECO_HOLD_MARGINS := 0.08 0.05
 
 # Routing

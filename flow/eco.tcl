@@ -12,6 +12,7 @@ source flow/wire_rc.tcl
 source flow/hold_nets.tcl
 source flow/spare_reach.tcl
 source flow/macro_outputs.tcl
+source flow/prio_branch.tcl
 read_db $::env(ECO_INPUT)
 source flow/views.tcl
 source flow/antennas.tcl
@@ -154,6 +155,9 @@ proc legalize_new {} {
 set index [expr {$eco_round - 1}]
 repair_design -slew_margin [lindex $::env(ECO_SLEW_MARGINS) $index] -cap_margin [lindex $::env(ECO_CAP_MARGINS) $index]
 buffer_macro_outputs $::env(MACRO_OUTPUT_BUFFER)
+if {$eco_round == 1} {
+  buffer_prio_branch ctrl_prio {u_fetch.*} $::env(PRIO_BRANCH_BUFFER)
+}
 report_state "after the design repair"
 
 # Keep the later rounds' setup repair to sizing

@@ -134,19 +134,43 @@ proc load_pins {net} {
   return $pins
 }
 
+# Load pins that a role takes over
+# The loads below a signal's net that lead only to instances matching a pattern (matching_loads below). Where that is
+# the input of a single buffer that drives a single buffer, the takeover moves down the chain to the last buffer
+# before the net branches, so that the role stands where the loads are. For the leader this is the priority net's
+# branch buffer that revision A's ECO keeps at the arbiter (flow/prio_branch.tcl): on run K6's layout, without it, the
+# leader stood at a wire buffer 1,050 um west of the arbiter and the conflict's copy ran 1,830 um to the toggle.
+proc takeover_pins {signal pattern} {
+  global signals
+  set pins [lindex [matching_loads [find_net [dict get $signals $signal]] $pattern] 1]
+  while {[llength $pins] == 1 && [is_buffer [[lindex $pins 0] getInst]]} {
+    set below [load_pins [[[[lindex $pins 0] getInst] findITerm X] getNet]]
+    if {[llength $below] != 1 || ![is_buffer [[lindex $below 0] getInst]]} {
+      break
+    }
+    set pins $below
+  }
+  return $pins
+}
+proc mean_point {iterms} {
+  set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Find the taps of the compare outputs
 # The toggle forms its own copy of the conflict from the compare's buffered outputs, so that revision A's conflict
 # net keeps its load and its route (routed again, it ran 1,198 um for 782 and slowed the lanes' hold gates by
-# 0.4 ns). The copy is carried west along the channel under banks 2 and 3, so each input of the conflict's NAND2 is
-# followed up to its compare output, and the copy takes the net of that buffer tree with a pin nearest the channel's
-# east end, among the nets with room for one more load. The copy then stands between the two pins.
+# 0.4 ns). The toggle stands beside the leader, so each input of the conflict's NAND2 is followed up to its compare
+# output, and the copy takes the net of that buffer tree with a pin nearest the leader's takeover point, among the
+# nets with room for one more load. The copy then stands between the two pins.
 set conflict_gate [driver_of [find_net [dict get $signals conflict]]]
 if {![string match sg13g2_nand2_* [[$conflict_gate getMaster] getName]]} {
   error "revb_eco: the conflict comes from a [[$conflict_gate getMaster] getName], not a NAND2"
 }
-set bank_below [[find_inst bank[1].u_bank.sram.memory] getBBox]
-set bank_above [[find_inst bank[3].u_bank.sram.memory] getBBox]
-set channel_end [list [$bank_above xMax] [expr {([$bank_below yMax] + [$bank_above yMin]) / 2}]]
+set leader_point [mean_point [takeover_pins prio {u_fetch.*}]]
+puts [format "revb_eco: the leader's takeover point is %.0f, %.0f um" [expr {[lindex $leader_point 0] / double($dbu)}] \
+  [expr {[lindex $leader_point 1] / double($dbu)}]]
 set tap_points [dict create]
 foreach pin {A B} signal {conflict_a conflict_b} {
   set root [tree_root [[$conflict_gate findITerm $pin] getNet]]
@@ -158,7 +182,7 @@ foreach pin {A B} signal {conflict_a conflict_b} {
     }
     foreach iterm [$net getITerms] {
       lassign [center [$iterm getInst]] x y
-      set distance [expr {abs($x - [lindex $channel_end 0]) + abs($y - [lindex $channel_end 1])}]
+      set distance [expr {abs($x - [lindex $leader_point 0]) + abs($y - [lindex $leader_point 1])}]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -171,7 +195,7 @@ foreach pin {A B} signal {conflict_a conflict_b} {
   }
   dict set signals $signal [plain_name $best]
   dict set tap_points $signal [center [$best_pin getInst]]
-  puts [format "revb_eco: %s is %s of %s's tree, at %s %.0f um from the channel" $signal [plain_name $best] \
+  puts [format "revb_eco: %s is %s of %s's tree, at %s %.0f um from the leader's point" $signal [plain_name $best] \
     [plain_name [driver_of $root]] [pin_name $best_pin] [expr {$best_distance / double($dbu)}]]
 }
 
@@ -406,12 +430,11 @@ set changes {
 # Each row is a change, the signal or role whose net runs far, the role pins that it feeds there, and the corners
 # of its path in um between its source and the first of those pins. An even number of inverters carry it along the
 # path, and the last one's net feeds the pins.
-# The conflict runs from its taps to the east end of the channel between banks 0 and 1 and banks 2 and 3, then
-# west along it.
+# The conflict runs straight from its taps to the toggle beside the leader.
 # The stretched event runs north past bank 5, west along the channel between banks 4 and 5 and banks 6 and 7, then
 # south down the loader strip to the registers.
 set chains [list \
-  toggle_change  conflict_copy   {toggle_next A1 conflict_n A} [list [lmap value $channel_end {expr {$value / $dbu}}]] \
+  toggle_change  conflict_copy   {toggle_next A1 conflict_n A} {} \
   outside_change event_stretched {set_n A}                     {{1900 960} {150 960}}]
 
 # Note every net's pins before the change
@@ -716,7 +739,7 @@ dict for {change rows} $changes {
   foreach {role kind inputs takeover anchors} $rows {
     if {[llength $takeover]} {
       lassign $takeover signal pattern
-      set pins [lindex [matching_loads [find_net [dict get $signals $signal]] $pattern] 1]
+      set pins [takeover_pins $signal $pattern]
       if {![llength $pins]} {
         error "revb_eco: $role takes over no loads of $signal"
       }
@@ -744,8 +767,8 @@ dict for {change rows} $changes {
 
 # Place the path of a repeated net
 # Each free inverter, NAND2 or NOR2 within repeat_corridor of the path counts by how far along the path it stands.
-# The repeaters are then the chain from the source to the first sink, an even number of them with no hop longer
-# than repeat_hop, that is quickest by a delay of repeat_stage a stage and, for each hop, its length times its
+# The repeaters are then the chain from the source to the first sink, an even number of them (none included) with no
+# hop longer than repeat_hop, that is quickest by a delay of repeat_stage a stage and, for each hop, its length times its
 # driver's delay a um. Those delays are the slow corner's Liberty figures for a stage that drives its own wire at
 # 0.2 fF/um: an inverter takes about 1.9 ps/um, a NAND2 2.5 and a NOR2 2.8 whatever the spacing, so a chain of
 # inverters is quickest, and the stages follow the spare groups rather than fixed points.
@@ -821,8 +844,14 @@ proc repeater_chain {source_point sink_point corners} {
       }
     }
   }
+  # No repeater at all is an even number too, where the source reaches the sink within one hop
   set best {}
   set best_total 1e18
+  set length [hop $source_point $sink_point]
+  if {$length <= $limit} {
+    set best {0 0}
+    set best_total [expr {[dict get $repeat_delays source] * $length / double($dbu) / 1000.0}]
+  }
   for {set from 1} {$from < [llength $nodes]} {incr from} {
     lassign [lindex $nodes $from] - - kind point
     set length [hop $point $sink_point]
