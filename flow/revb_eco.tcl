@@ -134,6 +134,37 @@ proc load_pins {net} {
   return $pins
 }
 
+# Load pins of a buffer tree that lead only to instances matching a pattern
+# A buffer whose loads all match is taken whole at its input, so the tree below it stays as it is. Antenna diodes
+# count as matching everywhere.
+proc matching_loads {net pattern} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set below [matching_loads [[$inst findITerm X] getNet] $pattern]
+      if {[lindex $below 0]} {
+        lappend pins $iterm
+      } else {
+        lappend pins {*}[lindex $below 1]
+      }
+    } elseif {[string match $pattern [plain_name $inst]] && ![string match ANTENNA_* [plain_name $inst]]} {
+      lappend pins $iterm
+    }
+  }
+  set all 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match ANTENNA_* [plain_name $inst]] && $iterm ni $pins} {
+      set all 0
+    }
+  }
+  return [list $all $pins]
+}
+
 # Load pins that a role takes over
 # The loads below a signal's net that lead only to instances matching a pattern (matching_loads below). Where that is
 # the input of a single buffer that drives a single buffer, the takeover moves down the chain to the last buffer
@@ -357,37 +388,6 @@ foreach signal {status_kept read_kept} {
   set net [find_net [dict get $signals $signal]]
   puts "revb_eco: $signal is [plain_name $net], from [plain_name [driver_of $net]], to\
  [join [lmap iterm [load_pins $net] {pin_name $iterm}] {, }]"
-}
-
-# Load pins of a buffer tree that lead only to instances matching a pattern
-# A buffer whose loads all match is taken whole at its input, so the tree below it stays as it is. Antenna diodes
-# count as matching everywhere.
-proc matching_loads {net pattern} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      set below [matching_loads [[$inst findITerm X] getNet] $pattern]
-      if {[lindex $below 0]} {
-        lappend pins $iterm
-      } else {
-        lappend pins {*}[lindex $below 1]
-      }
-    } elseif {[string match $pattern [plain_name $inst]] && ![string match ANTENNA_* [plain_name $inst]]} {
-      lappend pins $iterm
-    }
-  }
-  set all 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match ANTENNA_* [plain_name $inst]] && $iterm ni $pins} {
-      set all 0
-    }
-  }
-  return [list $all $pins]
 }
 
 # Describe the changes
