@@ -151,6 +151,8 @@ export MACRO_OUTPUT_CAP_LIMIT := 0.0576
 # Buffer that the first round puts where the priority net reaches the arbiter, for revision B's leader mux and toggle
 # (flow/prio_branch.tcl); the wire buffer above it is a buf_8 too
 export PRIO_BRANCH_BUFFER := sg13g2_buf_8
+# Distance in um beyond which a load of the branch buffer moves to a second buffer beside it
+export PRIO_BRANCH_REACH := 300
 export ECO_HOLD_MARGINS := 0.08 0.05
 
 # Routing

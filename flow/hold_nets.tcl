@@ -94,6 +94,78 @@ proc hold_nets {nets} {
   }
   puts "hold_nets: [dict size $::held_nets] nets held, [llength $::held_obstructions] obstructions in their place,\
     $widened of them widened"
+
+  # Keep Metal2 off the free spare outputs
+  # Revision B's ECO can use a spare gate only where its output has room for a via beside other nets' Metal2, and
+  # on run K6's layout 406 of the 964 spare gates had none. The ECO's routes stay off the outputs that are still
+  # free, so that the gates beside the priority net's branch buffer stay usable. An output with Metal2 already
+  # within one spacing stays as it is, since an obstruction there would make the router reroute that net.
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  dict for {name box} [free_spare_outputs] {
+    lassign $box x0 y0 x1 y1
+    lappend ::held_obstructions [odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1]
+  }
+  puts "hold_nets: Metal2 kept off [dict size [free_spare_outputs]] free spare outputs"
+}
+
+# Open spare outputs with no other Metal2 within one spacing
+# Found once in a session, on the wires as they stand before the first route; each is the gate's name and its
+# output pin's box in database units.
+proc free_spare_outputs {} {
+  if {[info exists ::free_spare_outputs]} {
+    return $::free_spare_outputs
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set margin [$metal2 getSpacing]
+  set bin [expr {20 * $dbu}]
+
+  # Bin the open outputs
+  set outputs [dict create]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_(inv|nand2|nor2|mux2)$} [$inst getName] -> kind]} {
+      continue
+    }
+    set iterm [$inst findITerm [expr {$kind eq "mux2" ? "X" : "Y"}]]
+    if {[$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set outputs [$inst getName] $pin
+    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] [list [$inst getName] {*}$pin]
+  }
+
+  # Drop those near other Metal2
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $wire] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ne $metal2} {
+        continue
+      }
+      for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+          if {![dict exists $bins [list $bx $by]]} {
+            continue
+          }
+          foreach entry [dict get $bins [list $bx $by]] {
+            lassign $entry name px0 py0 px1 py1
+            if {$x0 < $px1 + $margin && $x1 > $px0 - $margin && $y0 < $py1 + $margin && $y1 > $py0 - $margin} {
+              dict unset outputs $name
+            }
+          }
+        }
+      }
+    }
+  }
+  set ::free_spare_outputs $outputs
+  return $outputs
 }
 
 # Put the held nets back and check that their wires are as they were

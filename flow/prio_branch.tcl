@@ -36,6 +36,38 @@ proc box_center {box axis} {
   return [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Nearest spare MUX2 with a free output
+# Revision B's leader mux drives the branch buffer's input, and on run K6's layout the nearest spare MUX2 whose
+# output other nets' Metal2 left room for a via stood 213 um from the branch point, so its output net cost revision
+# B 0.78 ns on the path from CTRL.PRIO to the bank addresses (run record *Revision B timing*). The branch buffer
+# therefore goes beside the nearest MUX2 within 300 um whose output has no other Metal2 within one spacing, and the
+# ECO's routes then keep off that output (flow/hold_nets.tcl). Returns the point in database units, the branch
+# point itself when no MUX2 qualifies.
+proc clear_spare_mux {x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best {}
+  set best_distance [expr {300 * $dbu}]
+  dict for {name box} [free_spare_outputs] {
+    if {![string match *_mux2 $name]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+    if {$distance <= $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "prio_branch: no spare MUX2 within 300 um has a free output"
+    return [list $x $y]
+  }
+  puts [format "prio_branch: %s has a free output %.0f um from the branch point" $best \
+    [expr {$best_distance / double($dbu)}]]
+  set box [[[ord::get_db_block] findInst $best] getBBox]
+  return [list [box_center $box x] [box_center $box y]]
+}
+
 proc buffer_prio_branch {net_name pattern cell} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -87,6 +119,7 @@ proc buffer_prio_branch {net_name pattern cell} {
   set top_y [box_center [$top getBBox] y]
   set x [expr {min(max($top_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
   set y [expr {min(max($top_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  lassign [clear_spare_mux $x $y] x y
   set name [string map {\\ {}} [$out getName]]
   insert_buffer -net $name -buffer_cell $cell -buffer_name prio_branch -net_name prio_branch_net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -94,6 +127,28 @@ proc buffer_prio_branch {net_name pattern cell} {
   puts [format "prio_branch: %s (%s at %.0f, %.0f um) feeds only %s through %d loads; %s (%s) at %.0f, %.0f um" \
     [$top getName] [[$top getMaster] getName] [expr {$top_x / double($dbu)}] [expr {$top_y / double($dbu)}] \
     $pattern [llength $loads] [$branch getName] $cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+  # Give the far loads a buffer of their own
+  # The branch buffer stands beside its spare MUX2, and on run K6's layout its net ran 160 um to the one load on the
+  # path to the bank addresses and 1,050 um to the others, whose wire made that load 0.35 ns late. Loads farther
+  # than PRIO_BRANCH_REACH from the branch buffer move to a second buffer beside it, so that the net of the near
+  # load stays short.
+  set reach [expr {$::env(PRIO_BRANCH_REACH) * $dbu}]
+  set bx [box_center [$branch getBBox] x]
+  set by [box_center [$branch getBBox] y]
+  set far {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    if {abs([box_center $box x] - $bx) + abs([box_center $box y] - $by) > $reach} {
+      lappend far "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $far] && [llength $far] < [llength $loads]} {
+    insert_buffer -load_pins [get_pins $far] -buffer_cell $cell -buffer_name prio_branch_far \
+      -net_name prio_branch_far_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "prio_branch: [llength $far] loads beyond $::env(PRIO_BRANCH_REACH) um on a second buffer: $far"
+  }
+
   # insert_buffer appends a number to the names that it is given, and the new buffer drives the net that it is given
   return $branch
 }
