@@ -12,13 +12,13 @@ for the chip. The behaviour at the ports and the registers is given in the
 *Trammel-GFS specification*.
 
 Revision A is signed off in run K6b (run record *Closure run K6 from a clean
-checkout*): SIGNOFF PASS with setup +0.193 ns at the slow corner and hold +0.042 ns
-at the fast corner, IR drop 0.176 % on VDD and 0.119 % on VSS, and 77.93 mW with the
-workload's activity (43.78 mW in the clock network, 6.31 mW in the SRAMs). Revision B
-is not signed off. The tables below have not been rebuilt from run K6b: they come from
-run C3 (run record *Detailed route of the closure flow*), an earlier routed layout, and
-from the ``signoff`` run on it, unless a row names another run. The same name was used
-for an earlier run in the record *First full pass*, and that run is not meant here.
+checkout*), where ``signoff`` gives SIGNOFF PASS trammel_gfs with 29 checks passed.
+Every figure in these notes comes from
+run K6b unless its text names another run. The figures were read from run K6b's
+sign-off output, its final DEF and the scan shift simulation of its final netlist. The
+timing views were built on run K6's first final database, which differs from run
+K6b's only in the fill of some rows. Revision B is not signed off, and these notes
+give no figure for it.
 
 Placement in the chip
 ---------------------
@@ -36,36 +36,34 @@ Pins
 ----
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on Metal2
-on the south edge. The flow fixes the edge, the region and the order of each group
-(*Trammel-GFS specification*, Floorplan). The positions in the table are those of
-run C3, in micrometres from the lower left corner of the die.
+on the south edge. The flow fixes the edge and the order of each group and keeps the
+group within a window of its edge. The windows are y = 660.1 to 1,260.1 um on the
+west edge and y = 860.1 to 1,060.1 um on the east edge, and on the south edge x = 22.0
+to 342.0 um for the clock, reset and AXI4-Lite group and x = 352.0 to 432.0 um for the
+test group. The table gives the span of the pin centres in run K6b's final DEF, in
+micrometres from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge and layer
-     - Region allowed by the flow
-     - Run C3
+     - Pin centres in run K6b (um)
    * - ``s_axis_pix_*`` (67), ``corner_*`` (146)
      - west, Metal3
-     - y = 660.1 to 1,260.1
      - y = 871.5 to 1,049.6
    * - ``m_axis_mod_*`` (36)
      - east, Metal3
-     - y = 860.1 to 1,060.1
      - y = 951.3 to 980.7
    * - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``, ``s_axil_*`` (112), ``irq``
      - south, Metal2
-     - x = 22.0 to 342.0
      - x = 214.1 to 325.4
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south, Metal2
-     - x = 352.0 to 432.0
      - x = 404.2 to 420.5
 
-In run C3 ``clk`` stands at x = 214.08 um and ``lite_clk`` next to it at
-215.04 um, followed by ``rst_n`` and ``lite_rst_n``. The block has 384 signal pins
+In run K6b ``clk`` stands at x = 214.08 um, followed by ``lite_clk`` at 215.04 um,
+``rst_n`` at 216.00 um and ``lite_rst_n`` at 216.96 um. The block has 384 signal pins
 and the two supply pins described under Power.
 
 Clocks
@@ -105,31 +103,34 @@ chip's registers at the block's ports are balanced with the block's registers.
    * - Corner
      - ``clk`` mean arrival
      - ``lite_clk`` mean arrival
+     - ``lite_clk`` less ``clk``
    * - slow_1p08V_125C
-     - 2.763 ns
-     - 3.484 ns
+     - 2.517 ns
+     - 2.610 ns
+     - +0.093 ns
    * - typ_1p20V_25C
-     - 1.790 ns
-     - 2.120 ns
+     - 1.636 ns
+     - 1.606 ns
+     - -0.030 ns
    * - fast_1p32V_m40C
-     - 1.244 ns
-     - 1.378 ns
+     - 1.138 ns
+     - 1.061 ns
+     - -0.077 ns
 
-These are run C3's sign-off figures. Its ``lite_clk`` tree was built before the
-delay chain at the ``lite_clk`` pin was trimmed, and the trim has brought
-``lite_clk`` to 0.21 ns after the ``clk`` mean on run C4's placement estimate. The
-routed figure after the trim is not yet measured.
+These are run K6b's sign-off figures in the functional mode, and the shift mode gives
+the same arrivals. ``lite_clk`` arrives 0.093 ns after the ``clk`` mean at the slow
+corner, and 0.030 ns and 0.077 ns before it at the typical and fast corners.
 
 Port timing
 -----------
 
 The pixel, corner and module stream ports are registered next to their pins. The
 budgets below are the part of the cycle that belongs to the chip, at the slow
-corner. They count from the mean clock arrival at the block's registers, not from
-the clock pin. An input may reach its pin up to its budget after that edge, and an
-output is valid at its pin by the period less its budget. The minimum of 0 ns means
-that an input must not change before that edge, and that an output does not change
-before it.
+corner, as the block's constraints set them. They count from the mean clock arrival
+at the block's registers, not from the clock pin. An input may reach its pin up to
+its budget after that edge, and an output is valid at its pin by the period less its
+budget. The minimum of 0 ns means that an input must not change before that edge,
+and that an output does not change before it.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,33 @@ before it.
 In shift mode all ports get 20 ns in and out. The budgets assume that each
 input is driven by a ``sg13g2_buf_4`` and each output loads 10 fF. A weaker driver
 or a larger load must be timed with the block's timing views. The reset ports are
-timed only inside the block, from the pin to the first stage of the synchronizer.
+timed only inside the block, from the pin to the first stage of the synchronizer,
+within 4.0 ns in functional mode and 20 ns in shift mode.
+
+A port register's clock can arrive earlier or later than its clock's mean. The
+sign-off measures this port skew over the registers at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` port registers
+     - ``lite_clk`` port registers
+   * - slow_1p08V_125C
+     - 0.157 ns (413 registers)
+     - 0.012 ns (94 registers)
+   * - typ_1p20V_25C
+     - 0.122 ns (413 registers)
+     - 0.012 ns (94 registers)
+   * - fast_1p32V_m40C
+     - 0.096 ns (413 registers)
+     - 0.012 ns (94 registers)
+
+In run K6b the worst port register stands 0.157 ns from its clock's mean arrival,
+against the sign-off's limits of 0.5 ns for ``clk`` and 0.5106 ns for ``lite_clk`` in
+functional mode. The sign-off times every port path with its register's own clock
+arrival, and in run K6b every port path meets its budget at all three corners in
+both modes.
 
 Resets
 ------
@@ -198,22 +225,44 @@ Scan and test
 
 All flip-flops are scan flip-flops on eight chains. Each chain holds one
 clock domain, so no lockup latch is needed, and runs from ``scan_in[n]`` to
-``scan_out[n]`` without inversion. The counts below come from tracing run C3's final
-netlist. They include the 243 spare flip-flops, which sit on ``clk`` leaves with
-their data inputs tied high.
+``scan_out[n]`` without inversion. Chains 0 to 6 hold the ``clk`` flip-flops and
+chain 7 the ``lite_clk`` ones. The counts below come from the scan shift simulation of
+run K6b's final netlist, which shifts a flush of zeros, a flush of ones, a random
+pattern and a closing flush of zeros through every chain at 40 ns. Every chain gave
+its pattern back unchanged. The 7,158 flip-flops match the scan flip-flops of run
+K6b's final DEF, and they include the 241 spare flip-flops, which sit on ``clk``
+leaves with their data inputs tied high.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Flip-flops per chain
-   * - 0 to 6
-     - ``clk``
+   * - Chain
+     - Flip-flops
+     - Bits compared
+   * - 0
+     - 1,008
+     - 3,124
+   * - 1
      - 1,009
+     - 3,123
+   * - 2
+     - 1,009
+     - 3,123
+   * - 3
+     - 1,008
+     - 3,124
+   * - 4
+     - 1,009
+     - 3,123
+   * - 5
+     - 1,009
+     - 3,123
+   * - 6
+     - 1,009
+     - 3,123
    * - 7
-     - ``lite_clk``
      - 97
+     - 4,035
 
 Chains 0 to 6 take the ``clk`` flip-flops in vertical slices of the core from west
 to east. Each climbs the west half of its slice and comes down the east half, so
@@ -235,29 +284,34 @@ that both ends lie near the scan pins.
 Only the functional and the shift modes are constrained. A capture mode with
 ``test_mode`` high is not timed, and no ATPG patterns are part of the hand-off. The
 SRAM macros' BIST pins are tied inactive inside the block, so the memories cannot
-be tested through them. The scan shift simulation passed on all eight chains of
-run D1's final netlist and has not yet been run on run C3's.
+be tested through them.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on TopMetal1. The SRAM supplies
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to them inside the block. Each
-supply pin is a set of TopMetal1 straps, 2.2 um wide, running north to south over
-the full core height (y = 14.5 to 1,905.3 um).
+supply pin is a set of TopMetal1 straps running north to south over the full core
+height. The table gives the straps of run K6b's final DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Straps
-     - Centers (x, um)
+     - Width (um)
+     - Centres (x, um)
+     - Extent (y, um)
    * - VDD
      - 37
+     - 2.2
      - 63.4 + 75.6 k, k = 0 to 36
+     - 14.90 to 1,905.34
    * - VSS
      - 38
+     - 2.2
      - 25.6 + 75.6 k, k = 0 to 37
+     - 14.49 to 1,905.75
 
 Connect the chip's TopMetal2 straps to these straps where they cross. The static
 IR-drop figure assumed east-west TopMetal2 straps at a pitch of 150 um for each
@@ -277,31 +331,51 @@ the pads to the feed points over the block, may take only what the block leaves.
 
    * - Rail
      - Limit
-     - Block (run C3)
+     - Block (run K6b)
      - Left for the chip's grid
    * - VDD
      - 3 % (36.0 mV)
-     - 0.231 % (2.77 mV)
-     - 2.769 % (33.2 mV)
+     - 0.176 % (2.11 mV)
+     - 2.824 % (33.9 mV)
    * - VSS
      - 3 % (36.0 mV)
-     - 0.106 % (1.27 mV)
-     - 2.894 % (34.7 mV)
+     - 0.119 % (1.43 mV)
+     - 2.881 % (34.6 mV)
 
 The block's figures are static, at the typical corner (1.20 V), with ideal supplies
-at the feed points and the activity of the testbench's workload run. With that
-activity run C3 draws 80.96 mW (67.5 mA), of which 46.80 mW goes to the clock
-network and 6.31 mW to the SRAM macros. Both revisions use the same grid, but
-revision B's drop is not yet measured.
+at the feed points and the activity of the testbench's ``workload`` run. Run K6b's
+sign-off gives the power below with that activity. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run K6b
+   * - Total
+     - 77.93 mW (64.9 mA at 1.20 V)
+   * - Clock network
+     - 43.78 mW
+   * - SRAM macros
+     - 6.31 mW
+   * - Leakage
+     - 23.2 uW
+   * - Workload energy
+     - 15.45 uJ over 198.2 us
+
+Both revisions use the same grid. Revision B is not signed off, and its drop and
+power were not measured.
 
 Fill and density
 ----------------
 
-The standard-cell rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8``. The
-block contains no decoupling cells, because the kit's decap cells break its Metal1
-rule M1.b beside some cells. The block's GDS contains no metal or base-layer fill,
-and density has not been checked on any layer. Run C3's DRC passed without the
-density rules and with the SRAM macros as the kit's black boxes. The chip's fill
+The standard-cell rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8``. Run
+K6b's final DEF holds 18,882 ``sg13g2_fill_1``, 17,901 ``sg13g2_fill_2``, 13,755
+``sg13g2_fill_4`` and 86,334 ``sg13g2_fill_8``. The block contains no decoupling
+cells, because the kit's decap cells break its Metal1 rule M1.b beside some cells.
+The block's GDS contains no metal or base-layer fill, and density has not been
+checked on any layer. Run K6b's DRC ran 862 rules of the kit's deck and passed without
+the density rules and with the SRAM macros as the kit's black boxes. The chip's fill
 must cover the block's area, and the chip's density check must include it.
 Revision B changes metal only, so keep the chip's fill of the layers below Metal1
 over the block unchanged from revision A.
@@ -351,8 +425,65 @@ of the corner for the block's instance instead of the Liberty model.
 
 Setup and hold are checked at all three corners with a 5 % derate on cells and nets.
 The kit has no SRAM view at -40 C, and the 1.32 V, -55 C view of each macro stands
-in at the fast corner. No timing view has yet been built from a routed layout, and
-none of their figures is measured.
+in at the fast corner.
+
+The views were built on run K6's first final database, and ``make views-check``
+passes on them. Run K6b changed only the fill of the rows under the spares'
+blockages, and the views have not been built again from run K6b's database. The
+views folder holds these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+     - Contents
+   * - ``MANIFEST.txt``
+     - 1.4 kB
+     - file list with sizes and SHA-256 sums
+   * - ``trammel_gfs.gds``
+     - 101.2 MB
+     - layout
+   * - ``trammel_gfs.lef``
+     - 65.8 kB
+     - abstract
+   * - ``trammel_gfs.v``
+     - 10.2 MB
+     - netlist without supply pins
+   * - ``trammel_gfs_fast_1p32V_m40C.lib``
+     - 241.8 kB
+     - Liberty model, fast_1p32V_m40C
+   * - ``trammel_gfs_fast_1p32V_m40C.spef``
+     - 90.8 MB
+     - parasitics, fast_1p32V_m40C
+   * - ``trammel_gfs_func.sdc``
+     - 182.2 kB
+     - constraints, func mode
+   * - ``trammel_gfs_pg.v``
+     - 12.4 MB
+     - netlist with supply pins
+   * - ``trammel_gfs_shift.sdc``
+     - 182.6 kB
+     - constraints, shift mode
+   * - ``trammel_gfs_slow_1p08V_125C.lib``
+     - 241.8 kB
+     - Liberty model, slow_1p08V_125C
+   * - ``trammel_gfs_slow_1p08V_125C.spef``
+     - 90.8 MB
+     - parasitics, slow_1p08V_125C
+   * - ``trammel_gfs_typ_1p20V_25C.lib``
+     - 241.8 kB
+     - Liberty model, typ_1p20V_25C
+   * - ``trammel_gfs_typ_1p20V_25C.spef``
+     - 90.8 MB
+     - parasitics, typ_1p20V_25C
+
+The views' own timing uses the kit's libraries and reads setup +0.041 ns at the slow
+corner and hold +0.025 ns at the fast corner, where the sign-off reads +0.193 ns and
++0.042 ns (run K6). The block's margin as your tools will see it is therefore thin.
+The GDS in the views folder is run K6's, whose unfilled rows failed DRC in run K6a
+(run record *Closure run K6 from a clean checkout*). Until the views are built again,
+use the GDS that ``make final`` wrote for run K6b into build/flow/, which passed DRC.
 
 Revisions A and B
 -----------------
@@ -394,10 +525,9 @@ under Revision B in the *Trammel-GFS interface* document.
      - a separate set, written from revision B's database
 
 Note that ``ID`` does not tell the revisions apart, so software that needs to know
-the revision must learn it elsewhere. Revision B's ECO script has built its routed
-database and its layer XOR against revision A only on run C3's layout, which is not
-signed off, and revision B's layout and timing checks have not run, so none of its
-physical figures is measured.
+the revision must learn it elsewhere. Revision B is not signed off. It has not been
+built on run K6b's database, and no layout, timing, IR-drop or power figure of
+revision B is given here.
 
 Status of the figures
 ---------------------
@@ -408,34 +538,96 @@ Status of the figures
    * - Item
      - Figure
      - Source
-   * - Setup, slow corner
-     - -0.43 ns on 19 of 15,306 endpoints, all inside the block
-     - run C3, sign-off
+   * - Sign-off of revision A
+     - SIGNOFF PASS, 29 checks passed
+     - run K6b, sign-off
+   * - Setup
+     - +0.193 ns at the slow corner, every endpoint met
+     - run K6b, sign-off
    * - Hold
-     - -0.015 ns at the fast corner (2 endpoints), -0.003 ns in shift (1 endpoint)
-     - run C3, sign-off
+     - +0.042 ns at the fast corner, +0.094 ns in shift mode
+     - run K6b, sign-off
+   * - Clock arrivals and port skew
+     - as under Clocks and Port timing
+     - run K6b, sign-off
    * - Static IR drop
-     - VDD 0.231 %, VSS 0.106 %
-     - run C3, sign-off
+     - VDD 0.176 %, VSS 0.119 %
+     - run K6b, sign-off
    * - Power, workload
-     - 80.96 mW at the typical corner
-     - run C3, sign-off
+     - 77.93 mW at the typical corner
+     - run K6b, sign-off
    * - DRC, LVS
-     - clean, density not checked
-     - run C3, sign-off
+     - clean, SRAM macros as black boxes
+     - run K6b, sign-off
+   * - Pins, supply straps and fill
+     - as under Pins, Power and Fill and density
+     - run K6b, final DEF
    * - Scan chains
-     - traced on run C3's netlist, shifted on run D1's
-     - runs C3 and D1
+     - 8 chains shifted
+     - run K6b, scan shift simulation
    * - Timing views
-     - not yet built
+     - built and checked, setup +0.041 ns, hold +0.025 ns
+     - run K6, first final database
+   * - Density, capture-mode timing
+     - not measured
      -
-   * - Routed ``lite_clk`` insertion after the trim
-     - not yet measured
-     -
-   * - Revision B layout, timing and IR drop
-     - not yet measured
+   * - Revision B
+     - not signed off, no figure given
      -
 
-The ECO stage on run C3 brought setup to -0.20 ns and hold to -0.012 ns at
-sign-off, but its route left 42 clock trunk nets open, and its result cannot be
-used.
+Run K6b's sign-off gives this worst slack at each corner and mode, on the extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, functional
+     - Hold, functional
+     - Setup, shift
+     - Hold, shift
+   * - slow_1p08V_125C
+     - +0.193 ns
+     - +0.231 ns
+     - +11.673 ns
+     - +0.312 ns
+   * - typ_1p20V_25C
+     - +1.869 ns
+     - +0.115 ns
+     - +14.597 ns
+     - +0.177 ns
+   * - fast_1p32V_m40C
+     - +2.600 ns
+     - +0.042 ns
+     - +16.282 ns
+     - +0.094 ns
+
+The sign-off's layout checks of run K6b read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run K6b
+   * - Sign-off
+     - SIGNOFF PASS trammel_gfs, 29 checks passed, 5 not applicable
+   * - DRC
+     - 0 violations of 862 rules (pass)
+   * - LVS
+     - 0 opens and 0 shorts (pass)
+   * - LVS comparison
+     - compared 212,062 instances, 75,711 nets and 386 ports
+   * - Antenna
+     - 0 nets break an antenna rule
+
+Run K6b is not one clean-checkout run of one commit. It ran the ECO's second round and
+the sign-off again, at a later commit, on run K6's first ECO round.
+
+The tables of these notes are printed by scripts/integration_figures.py from a
+sign-off folder, the final DEF, the views folder and the scan shift log, and you can
+print them for a later run the same way. For run K6b it was run from the root of run
+K6's checkout as follows, reading only the files that these runs had written::
+
+    python3 scripts/integration_figures.py --signoff build/signoff_a3 \
+        --def build/flow/final.def --views build/views/trammel_gfs \
+        --scan-log build/scan/sim.log --run K6b
