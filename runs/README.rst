@@ -96,8 +96,9 @@ Records
   ``make signoff`` on that route), the trunk wire in the crossbar column and the wide-metal spacing beside held wires.
 - ``spares_blockage.rst``: run M1, hard blockages over the rows beyond the spares' reach, so that no stage pushes a
   cell out of it.
-- ``revb_timing.rst``: runs T1 to T15, revision B's ECO on run K4b's and run K5's layouts with the toggle beside the leader mux,
-  the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a route check.
+- ``revb_timing.rst``: runs T1 to T16, revision B's ECO on run K4b's, K5's and K6's layouts with the toggle beside the
+  leader mux, the OUTSIDE events stretched beside the lanes, inverter repeaters on the long nets, held patches and a
+  route check; runs H1 to H3, the priority net's branch buffer that revision A's ECO keeps for the leader.
 - ``closure_run_k5.rst``: runs K5 and K5b, a clean-checkout ``make signoff`` of commit 54ef485 with the second
   ECO round of commit 0c14548: SIGNOFF FAIL on 0.021 ns of setup and one SRAM output's capacitance.
 - ``clock_skew_plan.rst``: run K4b's clock latency split by part of the tree, and runs S0 to S4, the clock stage
@@ -108,6 +109,8 @@ Records
   layout with it.
 - ``closure_run_k6.rst``: runs K6, K6a and K6b, ``make signoff`` from a clean clone with the replanned clock tree,
   the spares' blockages and the ECO on extracted wires, and the fill under the blockages: SIGNOFF PASS trammel_gfs.
+- ``closure_run_k7.rst``: run K7, ``make signoff`` from a clean clone of commit a1056d2 with the priority net's branch
+  buffer, every stage of revision A at one commit.
 
-``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K6b,
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K7,
 revision B's from run T16 on run K6's first final database. The next run compares its figures with them.

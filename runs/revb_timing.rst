@@ -381,3 +381,104 @@ Run T15's netlist was not shifted. No taps off the conflict NAND2's own
 path were tried on run K5's layout; the nearest (``net10583``, ``net10585``) stand 330 um farther from the channel,
 so they would trade the hold gates' loss for more of the toggle's. Revision B's miss on run K6's layout stands in
 ``signoff/pending`` as ``trammel_gfs_b:slack``, as the latest layout of revision A that revision B was built on.
+
+Branch buffer at the arbiter (runs H1 to H3)
+============================================
+
+Revision A's ECO now buffers the priority net where it reaches the arbiter (``flow/prio_branch.tcl``, in the first
+round). The first buffer of ``ctrl_prio``'s tree whose loads all lie in ``u_fetch`` keeps its place, and its output
+net moves to a new buffer, ``prio_branch``, which then drives the branches. Revision B's leader takes over the input
+of the last buffer of a single chain below the register, so that the leader mux and the toggle stand where the
+priority net branches into the arbiter. The conflict's taps are now the compare tree's nets nearest the leader's
+takeover point, and the conflict copy runs straight to the toggle. A repeated net whose source reaches its sink
+within one hop may now have no repeater.
+
+Each run took run K6's detailed route (``detail_route.odb`` and ``eco_extract.spef``, the same as any clean build
+of these commits up to that stage) into a checkout of its own, ran ``make build/flow/final.gds`` with the
+earlier stages held and then ``make layout-b``, at the flow's thread counts, beside other runs.
+
+==== ============================================ ===================================================================
+run  branch buffer                                 result
+==== ============================================ ===================================================================
+H1   at the point of its loads' bounding box       revision A's database is run K7's (record *Closure run K7 from a
+     nearest the buffer above it (2,006, 554 um),  clean checkout*); revision B: ``layout-b`` passes, toggle D
+     commit a1056d2                                +0.176 ns, but the path from ``u_regs.core_prio`` to the bank
+                                                   addresses misses by 0.387 ns on 13 endpoints
+H2   beside the nearest spare MUX2 whose output    revision B: ``layout-b`` passes, toggle D +0.188 ns, the same path
+     no other Metal2 comes within one spacing of,  misses by 0.052 ns on 1 endpoint
+     and the ECO's routes kept off such outputs
+H3   as run H2, with the loads beyond 300 um on    revision B: ``layout-b`` passes, every slack item passes, setup
+     a second buffer beside the first, commit      +0.089 ns on revision A's own AXI4-Lite read path, the toggle D
+     f17f944                                       +0.266 ns, the bank addresses from ``u_regs.core_prio`` +0.253 ns
+==== ============================================ ===================================================================
+
+In run H1 the buffer stood at (2,006, 554) um, but the nearest spare MUX2 whose output had room for a via was
+``spare_111_mux2``, 213 um away, since the nine nearer ones lay under other nets' Metal2. The leader's output net
+then ran 0.099 pF into the branch buffer, and the MUX2 took 0.78 ns (sign-off, slow corner):
+
+::
+
+     1    0.239    0.195    0.384    3.777 ^ wire5847/X (sg13g2_buf_8)
+     1    0.099    0.630    0.780    4.557 ^ spare_111_mux2/X (sg13g2_mux2_1)
+     3    0.384    0.261    0.432    4.989 ^ prio_branch10752/X (sg13g2_buf_8)
+     4    0.054    0.183    0.386    5.375 ^ fanout5843/X (sg13g2_buf_2)
+    fail setup/func/slow_1p08V_125C: -0.38733 ns (at least 0), u_regs.core_prio$_DFFE_PN0N_/Q to
+    bank[10].u_bank.sram.memory/A_ADDR[1]; 13 of 15319 endpoints miss, by 1.913 ns in all
+
+In run H2 the branch buffer goes beside that MUX2 (at 2,020, 395 um), which the ECO finds by the rule of
+revision B's ECO on the wires as they stand before its route. The ECO's routes keep Metal2 off the 104 spare
+outputs that are still free (``flow/hold_nets.tcl``), and the leader is ``spare_111_mux2`` again. Its output net
+holds 0.011 pF and the MUX2 takes 0.45 ns, which leaves one endpoint 0.052 ns short (``signoff run --only
+slack``):
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.051877 ns (at least 0), u_regs.core_prio$_DFFE_PN0N_/Q to
+    bank[8].u_bank.sram.memory/A_ADDR[1]; 1 of 15319 endpoints miss, by 0.05188 ns in all
+
+Its next worst endpoints are revision A's own (``u_regs.s_axil_rdata[11]``, +0.066 ns). Revision B's endpoints on
+run H2, from the same sign-off's ``sta.tsv``:
+
+=================================== ============
+endpoint                            slack, ns
+=================================== ============
+toggle flip-flop D                  +0.188
+OUTSIDE stretch flip-flop D         +2.870
+OUTSIDE delay flip-flop D           +3.036
+``u_regs.status[5]`` D              +0.821
+``bank[8]`` ``A_ADDR[1]``           -0.052
+=================================== ============
+
+Both runs' revision B layouts pass ``make layout-b``: 78 changed nets routed with 0 violations, every held net
+kept its wires, 45 route-check tiles without a fault, 10 gates (11 cells) for the toggle and 20 gates (22 cells)
+for ``STATUS.OUTSIDE``, and the base-layer XOR empty on all 5 layers. Run H1's sign-off of revision B passed lock,
+design, size, structure, frozen, antenna, placement, grid, parasitics, electrical, corners, crossings and routing
+before it was stopped. Run H1 stopped first on a Tcl error in the ECO (the load search was defined after the
+tap search that now calls it); commit 4e8448d moved it.
+
+In run H3 the branch buffer's net ran 160 um to ``fanout5843``, the load on the path to the bank addresses, and
+1,050 um to the other two, which made ``fanout5843``'s input 0.35 ns late on run H2's layout. Those two move to
+a second buffer, ``prio_branch_far``, beside the first (``PRIO_BRANCH_REACH``, 300 um). The ECO's first round then
+made 64 new cells and routed 211 nets again, with 0 violations, and its figures match run H2's (+0.13 ns setup and
++0.08 ns hold after the first round, +0.06 and +0.05 ns after the second, the flow's own reading). Revision B's
+``signoff run --only slack`` passes:
+
+::
+
+    PASS  slack        39 of 39 items passed, 232 s
+    figures: period_ns=8.51 setup_slack_ns=0.088981 hold_slack_ns=0.041769
+
+=================================== ======== ======== ========
+endpoint, slack in ns               run H1   run H2   run H3
+=================================== ======== ======== ========
+toggle flip-flop D                  +0.176   +0.188   +0.266
+OUTSIDE stretch flip-flop D         +2.811   +2.870   +2.872
+OUTSIDE delay flip-flop D           +2.995   +3.036   +3.038
+``u_regs.status[5]`` D              +0.708   +0.821   +0.765
+worst bank address, from CTRL.PRIO  -0.387   -0.052   +0.253
+worst endpoint                      -0.387   -0.052   +0.089
+=================================== ======== ======== ========
+
+Runs H2 and H3 ran only the slack check of revision B's sign-off, and revision A's sign-off was not run on either;
+revision A's ECO of commit f17f944 has not been in a clean-checkout run. Typical-corner setup (+1.869 ns) and
+fast-corner hold (+0.042 ns) of run H3's revision B equal revision A's in run K7.

@@ -137,3 +137,11 @@ closure_run_k6,extract,-0.06,-0.06,0.02,,,,1
 closure_run_k6,eco2,0.03,0.00,0.06,,0,,8
 closure_run_k6,signoff,0.192682,,0.041773,,,1202842,48
 revb_timing,signoff,-1.8949,-1.8949,0.041773,,,1202800,
+closure_run_k7,global_route,,,,0,,,13
+closure_run_k7,detail_route,,,,,7,,203
+closure_run_k7,eco1,0.13,0.00,0.08,,0,,29
+closure_run_k7,extract,-0.03,-0.04,0.02,,,,1
+closure_run_k7,eco2,0.05,0.00,0.06,,0,,8
+revb_timing,signoff,-0.38733,-1.913,,,,,
+revb_timing,signoff,-0.051877,-0.05188,0.04177,,,,
+revb_timing,signoff,0.088981,0,0.041769,,,,

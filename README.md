@@ -18,7 +18,7 @@ columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
 scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
-checkout*): the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
+checkout*), which differs from run K7's only around the priority net's branch buffer: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
 since the SRAMs close Metal2 to Metal4.
@@ -33,66 +33,51 @@ it for the four-state start check (commit 54ef485, selects indexed as flat vecto
 unit keeps its port behaviour cycle for cycle. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-**Revision A is signed off in run K6b, though not yet from one clean-checkout run of one
-commit.** Run K6 (run record *Closure run K6 from a clean checkout*) is `make signoff` in a
-fresh clone of commit ddb62cd, brought to commit 1c5b866 during its detailed route, before
-the ECO stages that this commit changes. Its sign-off passed slack and electrical but failed
-on their stale pending rows; run K6a signed off the same database again with those rows
-removed and gave SIGNOFF FAIL on DRC alone (5.1.NW.b in 27 places and pSD.k in 3, in the
-unfilled row stretches under the spares' blockages). Run K6b ran the ECO's second round
-again at commit 68d5c3a, which fills those rows, and its sign-off gives **SIGNOFF PASS
-trammel_gfs: 29 passed** (`signoff run --record`, DRC 43 minutes). Setup is +0.193 ns at the
-slow corner and hold +0.042 ns at the fast corner. On run K6b's final database the own
-checks pass too: scan shift through all 8 chains, the four-state start, clock insertion delay
-and skew (2.685 and 0.394 ns on the sign-off parasitics), and the spares' reach; the floorplan
-check passes on the spare stage's database, which run K6b did not change. A clean-checkout
-`make signoff` of one commit with all of this has still to be run.
+**Revision A is signed off in run K7, a clean-checkout `make signoff` of commit a1056d2**
+(run record *Closure run K7 from a clean checkout*): **SIGNOFF PASS trammel_gfs: 29 passed**. Setup is +0.161 ns at
+the slow corner and hold +0.042 ns at the fast corner. Every stage of revision A ran at
+commit a1056d2; during its global route the clone was brought to commit 4e8448d, which
+changes only revision B's ECO script. On the same database (checked on run H1's, byte for byte run K7's) the own checks pass: scan shift through all 8 chains, the four-state start, clock insertion delay and skew (2.685 and 0.394 ns on the sign-off parasitics), the floorplan on the spare stage's database, and the spares' reach. The figures in this README come from run K7
+unless a row names another run.
 
-**Revision B is not signed off.** In run K6 (run T16) `make layout-b` passes on revision A's
-first final database: the ECO finds its taps by structure and logic, uses 14 gates for the
-toggle and 20 for `STATUS.OUTSIDE`, routes its 86 nets clean, keeps every other net's wires,
-the base-layer XOR is empty and the scan shift of revision B passes. Its sign-off gives
-**SIGNOFF FAIL trammel_gfs_b: 28 passed; failed: drc, slack**: the DRC boxes are revision A's
-of that database, and setup misses by 1.895 ns on one endpoint, the toggle flip-flop, whose
-copy of the conflict runs about 1,830 um on 8 spare cells from the compare to the prio tree's
-branch point (listed `trammel_gfs_b:slack`; run record *Revision B timing*). Revision B has not
-been built on the database of run K6b. On run K4b's layout the same ECO gives SIGNOFF PASS
-trammel_gfs_b with 31 passed (run T15).
+**Revision B is not signed off.** Its ECO now hooks into a branch buffer that revision A's
+ECO puts on the priority net where it reaches the arbiter, so that the toggle stands
+beside the conflict compare. On run K7's database (run H1) the toggle keeps +0.176 ns, but
+the leader mux in front of the branch buffer makes the path from `CTRL.PRIO` to the bank
+addresses miss by 0.387 ns on 13 endpoints, since the nearest spare MUX2 with room for a
+via stood 213 um from the buffer. Commit f17f944 puts the branch buffer beside such a
+MUX2, keeps the ECO's routes off the free spare outputs and gives the far loads a second
+buffer. On run K7's detailed route with that ECO (run H3) revision B's slack check passes
+(setup +0.089 ns on revision A's own read path, the toggle +0.266 ns, the bank addresses
++0.253 ns), `make layout-b` passes (10 gates for the toggle and 20 for `STATUS.OUTSIDE`, 78
+nets routed clean, every other net's wires kept, base-layer XOR empty), and the rest of
+revision B's sign-off and revision A's sign-off have not been run on it (run record
+*Revision B timing*). The current main therefore differs from run K7 in revision A's ECO,
+and a clean-checkout `make signoff` of it has still to be run.
 
-Since run K5 the flow has changed in these ways, each in run K6:
-
-- the clock stage is replanned from run K4b's measured delays (run record *Clock insertion
-  delay and skew replanned at the tree*); on run K6's sign-off parasitics clk reads 2.291 to
-  2.685 ns, skew 0.394 ns (run K5b: 3.121 and 0.878 ns);
-- the spare stage blocks the rows beyond the spares' reach (run record *Spares' reach:
-  blocking the rows no group reaches*), and every cell is in reach on the final database; the
-  ECO's last round removes those one-row blockages before its fill (commit 68d5c3a), since
-  the filler placer had left them empty and the DRC failed there in run K6a;
-- the ECO's second round sizes only and keeps every net's extracted wires (run record *ECO
-  sizing on the extracted wires*); the first round buffers every SRAM output over 90 % of its
-  capacitance limit.
-
-From the clean checkout to the final database revision A took 3 h 34 min in run K6, its
-sign-off 48 minutes, and the whole `make signoff` with revision B 4 h 41 min. The detailed
-route is the longest stage (127 minutes, 7 violations left for the ECO, which ends with none).
+From the clean checkout to the final database revision A took 4 h 56 min in run K7, with
+other runs on the machine; run K6, alone on it, took 3 h 34 min to the same database. The
+detailed route is the longest stage (127 minutes alone in run K6, 203 in run K7, 7
+violations left for the ECO, which ends with none).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.193 ns at the slow corner, +1.869 ns typical, +2.600 ns fast; every one of 15,316 endpoints met | run K6b |
-| Hold | met at slow and fast | `signoff run`: +0.042 ns at the fast corner, +0.115 ns typical, +0.231 ns slow; in shift +0.094 ns | run K6b |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.291 to 2.685 ns, skew 0.394 ns; `lite_clk` mean 0.086 ns after the `clk` mean | run K6 |
-| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 43.8 ps, port skew 0.157 ns against 0.5 ns) | run K6b |
-| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes (worst SRAM output 58.36 fF against 64) | run K6b |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.161 ns at the slow corner, +1.869 ns typical, +2.600 ns fast | run K7 |
+| Hold | met at slow and fast | `signoff run`: +0.042 ns at the fast corner, +0.115 ns typical, +0.231 ns slow; in shift +0.094 ns | run K7 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.291 to 2.685 ns, skew 0.394 ns; `lite_clk` mean 0.086 ns after the `clk` mean | run H1 (run K7's database) |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 43.8 ps, port skew 0.156 ns against 0.5 ns) | run K7 |
+| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run K7 |
 | Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
-| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,516 logic cells on the final database; measured size by unit in the specification | run K6 |
+| Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,517 logic cells on the final database; measured size by unit in the specification | runs K6 and K7 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL and flow | run D1; run K6 |
-| Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run K6 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; the detailed route left 7 router violations after 127 min, the ECO none; `signoff` routing passes | runs K6 and K6b |
-| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.176 %) | run K6b |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked); run K6a failed DRC in the unfilled blocked rows | run K6b |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes | runs K6b and K6 |
-| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K6b |
-| Scan | a pattern through every chain | 8 chains pass on the final netlists of revisions A and B | runs K6 and T16 |
+| Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run H1 (run K7's database) |
+| Routability | no global-route overflow, clean route | global route 0 overflow; the detailed route left 7 router violations, the ECO none; `signoff` routing passes | run K7 |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.176 %, 2.11 mV); 77.93 mW with the workload's activity | run K7 |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run K7 |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes | run K7 |
+| Coverage, mutants | 90 % of lines and branches | `coverage` and `mutants` pass | run K7 |
+| Scan | a pattern through every chain | 8 chains pass on the final netlist of revision A (7,158 flip-flops) | run H1 (run K7's database) |
+| Revision B | the same limits | not signed off: on run K7's database setup misses by 0.387 ns (run H1); with the ECO of the current main every slack item passes, +0.089 ns (run H3), and the other checks were not run | runs H1 and H3 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -108,47 +93,42 @@ obstructions), Liberty at the slow, typical and fast corners (each written in an
 session of its own, from the SDC without `set_driving_cell`), SPEF for each corner from
 the sign-off extraction, a stand-alone SDC for each mode with the port budgets resolved,
 and a manifest; `make views-check` checks them against the manifest. None of these files
-is committed. On run K6's first final database `make views` built the 12 views and
-`make views-check` passes on them. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
-differ from the copies that `signoff` reads: on that layout the views' own timing
-reads setup +0.041 ns and hold +0.025 ns at the slow and fast corners, where sign-off
-reads +0.193 and +0.042 ns. The integration notes (doc/integration.rst) tell
-the chip team how to use the block.
+is committed. Revision A's views were built on run H1's final database, which is byte for
+byte run K7's, with run H1's sign-off extraction, and `make views-check` passes on all 12.
+The Liberty views use the kit's libraries under `$PDK_ROOT`, which differ from the copies
+that `signoff` reads: the views' own timing reads setup +0.045 ns at the slow corner and
+hold +0.025 ns at the fast corner, where sign-off reads +0.161 and +0.042 ns. Revision B's
+views have not been built. The integration notes (doc/integration.rst) tell the chip team
+how to use the block.
 
 ## Open items
 
-- One clean-checkout `make signoff` of one commit: run K6b's sign-off passes, but it stands on
-  run K6 with two of its stages run again at later commits (see Status). Revision B has to be
-  built on the database that such a run signs off.
-- Revision B's toggle: setup -1.895 ns into the toggle flip-flop on run K6's layout
-  (listed `trammel_gfs_b:slack`). Revision A's layout puts the prio tree's only branch
-  point that feeds the arbiter alone about 1,050 um from the arbiter and the conflict
-  compare, so the toggle, which must stand beside that branch point, cannot take the conflict
-  in one cycle on spare cells. A revision A hook that keeps a prio buffer beside the arbiter
-  would let both stand beside the compare; it has not been built. Revision B was not built
-  on run K6b's database, whose fill differs from run K6's.
+- Revision B is not signed off (see Status). The ECO of the current main passes its slack
+  check on run K7's detailed route (run H3); a clean-checkout `make signoff` of the current
+  main, which changes revision A's ECO, has to sign off both revisions, and revision B's
+  views have to be built from it.
 - The spare cells' share: 2.33 % of the logic cell area on the final database against near
   2 % (listed `spare_share`, three attempts made); the reach is met.
 - The flow times its repairs on the kit's libraries (revision 0.1.4), and sign-off on the
   flow platform's copies (0.1.3), which read about 0.13 ns faster on the stall and bank
-  address paths (run Q1). The ECO therefore works with that margin in hand on those paths.
-- The hand-off views were built from run K6's first final database, not run K6b's, whose
-  fill alone differs. Their own timing on the kit's libraries reads setup +0.041 ns at the
-  slow corner and hold +0.025 ns at the fast corner, where sign-off reads +0.193 and
-  +0.042 ns: the block's margin as the chip's tools will see it is thin.
-- The detailed route's time: 127 minutes in run K6. Run L2's Metal2 adjustment ends the
-  route clean in 86 minutes but starts the ECO 0.34 ns worse on setup and 0.23 ns worse on
-  hold (run record *Detailed route time: Metal2 capacity and pin-dense spots*).
+  address paths (run Q1). The ECO therefore works with that margin in hand on those paths,
+  and the hand-off views, written with the kit's libraries, read the block's margin as
+  thin (+0.045 ns setup, +0.025 ns hold).
+- The integration notes' tables come from run K6b, whose database differs from run K7's in
+  the priority net's branch buffer and the ECO's repairs around it.
+- The detailed route's time: 127 minutes in run K6 with the machine to itself. Run L2's
+  Metal2 adjustment ends the route clean in 86 minutes but starts the ECO 0.34 ns worse on
+  setup and 0.23 ns worse on hold (run record *Detailed route time: Metal2 capacity and
+  pin-dense spots*).
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
 - Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
   sign stuck at 0) has no test, because no legal job that was searched reaches a y
   numerator overflow, and survivor 99 changes no defined behaviour (run record
   *Surviving mutants*).
-- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit 1c5b866 in
-  1,709 s, beside run K6. The later commits change the ECO script, the pending list and the
-  records, which CI does not run; the pending list is read by CI's sign-off checks, none of which
-  has a pending row.
+- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit d76078d in
+  1,727 s, beside runs K7 and H3. The later commits change records, documents and the
+  pending list.
 
 ## Layout of the repository
 
