@@ -132,6 +132,23 @@ def fetch_banks(x_c, y_c):
     return slots
 
 
+# Stage 12: the tile threshold
+# A tile whose maximum less minimum is below FLAT_CONTRAST holds one colour only, and takes the sum of the
+# region's minimum and maximum pixel, which are the smallest tile minimum and the largest tile maximum.
+FLAT_CONTRAST = 32
+
+
+def region_level(tiles):
+    return min(low for low, _ in tiles) + max(high for _, high in tiles)
+
+
+def tile_threshold(tiles, tile):
+    low, high = tiles[tile]
+    if high - low < FLAT_CONTRAST:
+        return region_level(tiles)
+    return low + high
+
+
 # Stages 13 and 14: bilinear value, threshold and module bit
 def sample(h, m, n, image, tiles, walk):
     x_c, y_c = map_point(h, m, n)
@@ -144,8 +161,7 @@ def sample(h, m, n, image, tiles, walk):
     upper = p00 * (16 - fx) + p10 * fx
     lower = p01 * (16 - fx) + p11 * fx
     value = upper * (16 - fy) + lower * fy
-    low, high = tiles[tile_of(x_c, y_c)]
-    threshold = low + high
+    threshold = tile_threshold(tiles, tile_of(x_c, y_c))
     outside = bool(walk) and outside_of(x_c, y_c)
     bit = int(2 * value < threshold * 256 and not outside)
     return dict(x_c=x_c, y_c=y_c, outside=outside, value=value, threshold=threshold,

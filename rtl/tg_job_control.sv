@@ -242,6 +242,8 @@ module tg_job_control #(
           walk_cycles <= 16'd1;
         end else if (issue_span != 16'hFFFF) begin
           walk_cycles <= issue_span + 16'd1;
+        end else begin
+          walk_cycles <= 16'hFFFF;
         end
       end
     end

@@ -3,6 +3,7 @@ module tg_loader (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         lite_hold,
   input  logic [63:0]  s_axis_pix_tdata,
   input  logic         s_axis_pix_tvalid,
   output logic         s_axis_pix_tready,
@@ -22,6 +23,7 @@ module tg_loader (
   output logic         tile_we,
   output logic [7:0]   tile_addr,
   output logic [15:0]  tile_wdata,
+  output logic [8:0]   region_level,
   output logic         region_ready,
   output logic         corners_ready,
   input  logic [1:0]   corner_pick,
@@ -65,6 +67,8 @@ module tg_loader (
   logic       start_used_next;
   logic       taken_first;
   logic       corner_clk;
+  logic       pixel_ready;
+  logic       corner_open;
 
   logic       beat_valid;
   logic [143:0] corners;
@@ -72,6 +76,7 @@ module tg_loader (
   logic [7:0] beat_tile;
   logic       beat_opens;
   logic       beat_closes;
+  logic       beat_first;
 
   logic [7:0] span_min;
   logic [7:0] span_max;
@@ -80,6 +85,9 @@ module tg_loader (
   logic [7:0] span_tile;
   logic       span_opens;
   logic       span_closes;
+  logic       span_first;
+  logic [7:0] region_min;
+  logic [7:0] region_max;
   logic [7:0] beat_min;
   logic [7:0] beat_max;
   logic [7:0][7:0] pixel;
@@ -223,16 +231,22 @@ module tg_loader (
       region_full <= 1'b0;
       corners_ready <= 1'b0;
       start_used <= 1'b0;
-      s_axis_pix_tready <= 1'b0;
-      corner_ready <= 1'b0;
+      pixel_ready <= 1'b0;
+      corner_open <= 1'b0;
     end else begin
       region_full <= region_full_next;
       corners_ready <= corners_held_next;
       start_used <= start_used_next;
-      s_axis_pix_tready <= accept & ~job_start & ~region_full_next;
-      corner_ready <= accept & start & ~job_start & ~corners_held_next & ~start_used_next;
+      pixel_ready <= accept & ~job_start & ~region_full_next;
+      corner_open <= accept & start & ~job_start & ~corners_held_next & ~start_used_next;
     end
   end
+
+  // Lower both readies from the request of lite_rst_n on
+  // The registered readies follow ENABLE and START of the cycle before, which the request blocks only
+  // from its own edge, so no transfer is taken after that edge.
+  assign s_axis_pix_tready = pixel_ready & ~lite_hold;
+  assign corner_ready = corner_open & ~lite_hold;
 
   // Stretch each take to two clk cycles, so that exactly one lite_clk edge clears START
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,6 +296,7 @@ module tg_loader (
       beat_tile <= '0;
       beat_opens <= 1'b0;
       beat_closes <= 1'b0;
+      beat_first <= 1'b0;
       beat_odd <= 1'b0;
       ev_last <= 1'b0;
     end else begin
@@ -293,6 +308,7 @@ module tg_loader (
       beat_tile <= {beat_row[7:4], beat_column[4:1]};
       beat_opens <= (beat_row[3:0] == 4'd0) && !beat_column[0];
       beat_closes <= (beat_row[3:0] == 4'd15) && beat_column[0];
+      beat_first <= (beat_row == 8'd0) && (beat_column == 5'd0);
       beat_odd <= beat_column[0];
       ev_last <= frame_early | frame_overrun;
     end
@@ -349,6 +365,7 @@ module tg_loader (
       span_tile <= '0;
       span_opens <= 1'b0;
       span_closes <= 1'b0;
+      span_first <= 1'b0;
       span_odd <= 1'b0;
       span_band_min <= '0;
       span_band_max <= '0;
@@ -360,6 +377,7 @@ module tg_loader (
       span_tile <= beat_tile;
       span_opens <= beat_opens;
       span_closes <= beat_closes;
+      span_first <= beat_first;
       span_odd <= beat_odd;
       span_band_min <= band_min[{beat_tile[3:0], 3'b000} +: 8];
       span_band_max <= band_max[{beat_tile[3:0], 3'b000} +: 8];
@@ -427,6 +445,25 @@ module tg_loader (
       tile_we <= span_valid & span_closes;
       tile_addr <= span_tile;
       tile_wdata <= {tile_max, tile_min};
+    end
+  end
+
+  // Keep the extremes of the whole region and their sum, the threshold of a flat tile
+  // Beat 0 of a region restarts them, so a region cut off by tlast leaves nothing behind.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_min <= '0;
+      region_max <= '0;
+      region_level <= '0;
+    end else begin
+      if (span_valid && span_first) begin
+        region_min <= span_min;
+        region_max <= span_max;
+      end else if (span_valid) begin
+        region_min <= smaller(span_min, region_min);
+        region_max <= larger(span_max, region_max);
+      end
+      region_level <= 9'(region_min) + 9'(region_max);
     end
   end
 

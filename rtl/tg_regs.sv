@@ -35,9 +35,9 @@ module tg_regs (
   output logic             core_enable,
   output logic             core_start,
   output logic             core_prio,
-  output logic [5:0]       grid_cols,
-  output logic [5:0]       grid_rows,
-  output logic [1:0]       refine,
+  output logic [5:0]       core_cols,
+  output logic [5:0]       core_rows,
+  output logic [1:0]       core_refine,
 
   input  logic             start_taken,
   input  logic             busy,
@@ -96,6 +96,11 @@ module tg_regs (
   logic       ctrl_enable;
   logic       ctrl_prio;
   logic       ctrl_start;
+  logic [5:0] grid_cols;
+  logic [5:0] grid_rows;
+  logic [1:0] refine;
+  logic [16:0] copy_first;
+  logic [16:0] copy_second;
   logic       start_write;
   logic [6:1] status;
   logic [6:1] irq_enable;
@@ -127,16 +132,33 @@ module tg_regs (
   // Drop core events while the core is held
   assign event_seen = event_stretched & {6{~core_hold}};
 
+  // Carry the control registers to the core through two clk flip-flops
+  // A write that lite_rst_n drops is taken at a lite_clk edge at most two clk edges ahead of the request,
+  // so it reaches the second flip-flop only once the request blocks it below, and no value written then
+  // reaches the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_first <= {1'b0, 1'b0, 1'b0, 6'd32, 6'd32, 2'd2};
+      copy_second <= {1'b0, 1'b0, 1'b0, 6'd32, 6'd32, 2'd2};
+    end else begin
+      copy_first <= {ctrl_enable, ctrl_start, ctrl_prio, grid_cols, grid_rows, refine};
+      copy_second <= copy_first;
+    end
+  end
+
   // Pass ENABLE and START to the core as 0 while the lite domain is held
-  assign core_enable = ctrl_enable & ~lite_hold;
-  assign core_start = ctrl_start & ~lite_hold;
+  assign core_enable = copy_second[16] & ~lite_hold;
+  assign core_start = copy_second[15] & ~lite_hold;
+  assign core_cols = copy_second[13:8];
+  assign core_rows = copy_second[7:2];
+  assign core_refine = copy_second[1:0];
 
   // Keep the core copy of PRIO while the lite domain is held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_prio <= 1'b0;
     end else if (!lite_hold) begin
-      core_prio <= ctrl_prio;
+      core_prio <= copy_second[14];
     end
   end
 

@@ -80,6 +80,7 @@ module trammel_gfs #(
   logic                         tile_we;
   logic [7:0]                   tile_addr;
   logic [15:0]                  tile_wdata;
+  logic [8:0]                   region_level;
   logic                         region_ready;
   logic                         corners_ready;
   logic [1:0]                   corner_pick;
@@ -171,6 +172,7 @@ module trammel_gfs #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .lite_hold         (lite_hold),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tready (s_axis_pix_tready),
@@ -190,6 +192,7 @@ module trammel_gfs #(
     .tile_we           (tile_we),
     .tile_addr         (tile_addr),
     .tile_wdata        (tile_wdata),
+    .region_level      (region_level),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
     .corner_pick       (corner_pick),
@@ -259,6 +262,7 @@ module trammel_gfs #(
       .tile_we            (tile_we),
       .tile_addr          (tile_addr),
       .tile_wdata         (tile_wdata),
+      .region_level       (region_level),
       .sample_valid       (sample_valid[index]),
       .sample_value       (sample_value[index]),
       .sample_threshold   (sample_threshold[index]),
@@ -400,9 +404,9 @@ module trammel_gfs #(
     .core_enable    (ctrl_enable),
     .core_start     (ctrl_start),
     .core_prio      (ctrl_prio),
-    .grid_cols      (grid_cols),
-    .grid_rows      (grid_rows),
-    .refine         (refine),
+    .core_cols      (grid_cols),
+    .core_rows      (grid_rows),
+    .core_refine    (refine),
     .start_taken    (start_taken),
     .busy           (busy),
     .edge_count     (edge_count),
