@@ -136,7 +136,7 @@ module tg_edge #(
     logic [23:0] next_x;
     logic [23:0] next_y;
 
-    // Classify the sample against (min + max) / 2
+    // Classify the sample against half its tile threshold
     assign dark = sample_value[lane] < {sample_threshold[lane], 7'd0};
 
     // Drop the low bits that the crossing does not need

@@ -494,14 +494,14 @@ module tg_lane #(
     end
   end
 
-  // Form the tile midpoint and the weighted byte selects (stage 12)
+  // Form the tile threshold and the weighted byte selects (stage 12)
   // Bit k of a select row picks the byte whose pixel takes weight bit k, left pixels by 16 - fx and
   // right pixels by fx, so that stage 13 starts with an AND-OR on the late slot data.
   logic [4:0] weight_x_complement;
 
   assign weight_x_complement = 5'd16 - weight_x_11;
 
-  // A tile whose maximum less minimum is below 32 takes the region's level in place of its midpoint
+  // A tile whose maximum less minimum is below 32 takes the region's minimum plus maximum
   logic [7:0] tile_contrast;
   logic       tile_flat;
 
@@ -606,7 +606,7 @@ module tg_lane #(
   end
 
   // Interpolate down and threshold (stage 14)
-  // The bit is dark when 2 value < (min + max) 256, that is value < (min + max) 128. The compare
+  // The bit is dark when 2 value < threshold 256, that is value < threshold 128. The compare
   // takes the sign of a second sum of the same terms that starts from the negated threshold, so it
   // does not wait for the carries of the value.
   logic [11:0] upper_term [5];
