@@ -75,6 +75,7 @@ export FEED_PITCH := 150
 
 # Placement
 export PLACE_DENSITY := 0.62
+export PLACE_AGAIN_OVERFLOW := 0.11
 export SIGNAL_RC_LAYERS := Metal2 Metal3 Metal4
 export CLOCK_RC_LAYERS := Metal4 Metal5
 # Wire capacitance a micrometre for each routing layer, and the extraction's factors for the slow and fast corners

@@ -50,7 +50,7 @@ read_sdc $::env(FUNC_SDC)
 # logic whose nets then cross the bank rows, which the macros close to every vertical layer. The blockages go again
 # once the units are placed, and each bank's cells are then moved in beside its pins.
 set dbu [$block getDefUnits]
-proc place_closed {} {
+proc place_closed {args} {
   set block [ord::get_db_block]
   set closed {}
   foreach inst [$block getInsts] {
@@ -60,7 +60,7 @@ proc place_closed {} {
         [expr {[$box yMax] + round($::env(BANK_CHANNEL) * [$block getDefUnits])}]]
     }
   }
-  global_placement -density $::env(PLACE_DENSITY)
+  global_placement -density $::env(PLACE_DENSITY) {*}$args
   foreach blockage $closed {
     odb::dbBlockage_destroy $blockage
   }
@@ -142,11 +142,13 @@ foreach inst [$block getInsts] {
 # Place the other cells again around the moved units
 # The first placement put the crossbar and the loader near the middle of the banks, and the logic that talks to
 # them, the lanes' blend logic above all, next to them. Once the moved cells stand FIRM in their areas, the other
-# cells are placed again, with the channels closed as before.
+# cells are placed again, with the channels closed as before. With the moved cells fixed, the overflow of this
+# pass can settle just above the placer's default target of 0.10, where it spreads the cells further with every
+# iteration until their wires are three times as long, so this pass stops at PLACE_AGAIN_OVERFLOW.
 foreach inst $moved {
   $inst setPlacementStatus FIRM
 }
-place_closed
+place_closed -overflow $::env(PLACE_AGAIN_OVERFLOW)
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
