@@ -368,5 +368,14 @@ gates-b:
 ci-b: $(ECO_DIR)/sources.stamp
 	$(SIGNOFF) run $(CONFIG_B) --only lock,design,bench,coverage,mutants -j 12
 
+# Lane rate walks of revisions A and B through the ports, all or those named in CASES
+.PHONY: lane-rate lane-rate-b
+
+lane-rate:
+	scripts/lane_rate.sh rtl $(CASES)
+
+lane-rate-b: $(ECO_DIR)/sources.stamp
+	scripts/lane_rate.sh $(ECO_DIR)/rtl $(CASES)
+
 include flow/handoff.mk
 include flow/revb.mk

@@ -38,9 +38,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=refine", "+test=edges", "+test=degenerate", "+test=backpressure",
-                 "+test=registers", "+test=settings", "+test=reset_core", "+test=reset_lite", "+test=reset_min",
-                 "+test=prio", "+test=rect"]
+    "plusargs": ["+test=workload", "+test=refine,flat_tiles", "+test=edges", "+test=degenerate",
+                 "+test=backpressure,walk_cycles", "+test=registers", "+test=settings", "+test=reset_core",
+                 "+test=reset_lite,lite_drop", "+test=reset_min", "+test=prio", "+test=rect"]
   },
   "spec": "doc/specification.rst",
   "model": "model/job.py",

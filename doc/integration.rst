@@ -631,3 +631,42 @@ K6's checkout as follows, reading only the files that these runs had written::
     python3 scripts/integration_figures.py --signoff build/signoff_a3 \
         --def build/flow/final.def --views build/views/trammel_gfs \
         --scan-log build/scan/sim.log --run K6b
+
+Throughput
+----------
+
+Each lane samples at most one module a cycle, so the grid walk of a job takes at
+least cols x rows / 2 ``clk`` cycles. How close a walk comes to that depends on the
+symbol's pitch, rotation and position, because the two lanes stall on bank conflicts
+and wait for the four-row reorder window. You can read both after every job in
+``WALK_CYCLES`` and ``CONFLICTS``. Run LR1 (run record *Lane rate through the ports*)
+measured the lane rate, the modules of a lane over ``WALK_CYCLES``, through the ports
+of both revisions' RTL with the module stream always ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Geometry
+     - Revision A
+     - Revision B
+   * - Workload, 32 x 32 at 4.5 px, 20 degrees, 10 % keystone
+     - 1.000
+     - 1.000
+   * - Upright squares of 10, 12, 14 and 16 columns, no conflict
+     - 0.794, 0.889, 0.933, 0.992
+     - the same
+   * - 14 x 14 at 8.8 px, 25.25 degrees, eight positions
+     - worst 0.681
+     - worst 0.527
+   * - Eight of the walk order sweep's worst geometries, 10 to 22 modules
+     - worst 0.556
+     - worst 0.544
+
+The specification's target of 0.75 is therefore missed on geometries with bank
+conflicts, in both revisions. The walk order sweep's model (run record *Walk order
+sweep*) puts 6,541 of its 20,372 swept geometries
+below 0.75 under either priority rule and 5,577 under alternating priority alone,
+with a worst case of 0.530, all on grids of 10 to 22 modules. These shares are
+estimates of that model. The slowest walk measured took 1.9 times cols x rows / 2
+cycles, so allow for that on small grids. Grids of 20 modules and of 24 or more
+stayed at or above 0.75 everywhere in the sweep.

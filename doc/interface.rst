@@ -183,11 +183,13 @@ and ``s_axil_rready``. It sits on the south edge at the southwest corner, with
 
 The slave takes one write and one read at a time. The write address and write data
 may arrive in either order or together. Responses are always OKAY. The protection
-inputs are ignored. A byte of a register is written only when its strobe is set.
-Reads of unmapped addresses return 0, and writes to them are ignored.
+inputs and address bits 1:0 are ignored. A byte of a register is written only when
+its strobe is set. Reads of unmapped addresses return 0, and writes to them are
+ignored.
 
 ``irq`` is a level output on ``lite_clk``, driven by a flip-flop. It is high while
-any bit of ``STATUS[6:1]`` is set together with the same bit of ``IRQ_EN``.
+any bit of ``STATUS[6:1]`` is set together with the same bit of ``IRQ_EN``, and it
+follows ``STATUS[6:1]`` and ``IRQ_EN`` one ``lite_clk`` cycle later.
 
 Scan
 ----
@@ -220,7 +222,8 @@ Registers
 ---------
 
 Offsets are byte addresses. Reset values apply after ``lite_rst_n``, except where the
-register shows core state.
+register shows core state. Bits that no table lists read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -265,12 +268,14 @@ register shows core state.
      - ``EDGES``
      - RO
      - 0
-     - Edges found in the last refinement round, bits 8:0.
+     - Edges found in the last refinement round, bits 8:0. A job without a
+       refinement round leaves it unchanged.
    * - 0x01C
      - ``JOBS``
      - RO
      - 0 (core)
-     - Jobs completed since the core reset, bits 15:0, wrapping.
+     - Jobs ended since the core reset, those ended by ``STATUS.CORNERS``
+       included, bits 15:0, wrapping.
    * - 0x020
      - ``CONFLICTS``
      - RO
@@ -281,12 +286,18 @@ register shows core state.
      - RO
      - 0 (core)
      - Cycles from the first to the last grid index issued in the last grid walk,
-       both included, bits 15:0.
+       both included, bits 15:0, saturating. A walk whose span passes 65,535
+       cycles reads 65,535.
    * - 0x040 to 0x05C
      - ``H0`` to ``H7``
      - RO
      - 0 (core)
-     - Fitted homography of the last job, one parameter a register, see below.
+     - Fitted homography of the last job, one parameter a register, see below. A
+       job that ends with ``STATUS.CORNERS`` leaves them unchanged.
+
+While a job runs, ``H0`` to ``H7``, ``EDGES``, ``CONFLICTS`` and ``WALK_CYCLES`` may
+show its rounds and its walk in progress. From ``STATUS.DONE`` on they hold its
+results.
 
 ``CTRL`` fields:
 
@@ -306,7 +317,8 @@ register shows core state.
      - ``START``
      - Write 1 to let the corner port take the corner word of one job. Reads 1 from
        the write until the corner word has been taken. Writing 0, or 1 while the bit
-       reads 1, has no effect. A core reset clears it.
+       reads 1, has no effect. From the request of ``rst_n`` to its release, ``START``
+       reads 0 and a write of 1 to it has no effect.
 
 ``STATUS`` fields. The W1C bits are set by the core and cleared by writing 1.
 
@@ -413,11 +425,15 @@ Requests that meet
      - The read returns the value from before the write.
    * - ``CTRL.ENABLE`` cleared while a job runs
      - The running job completes. No new region or corner word is taken.
+   * - ``CTRL.ENABLE`` cleared while a region loads and no job runs
+     - ``s_axis_pix_tready`` falls, and the region goes on from its next beat when
+       ``ENABLE`` is set again.
    * - ``CTRL.PRIO`` written while a job runs
-     - Takes effect in the arbiter two ``clk`` cycles after the write response
-       at the latest. Module bits are unchanged.
+     - The arbiter decides with the new value from the third ``clk`` edge after the
+       ``lite_clk`` edge that takes the write. Module bits are unchanged.
    * - ``GRID`` or ``REFINE`` written while a job runs, or after ``START``
-     - Used by the first job whose corner word is taken after the write.
+     - Used by the first job whose corner word is taken at or after the third
+       ``clk`` edge after the ``lite_clk`` edge that takes the write.
    * - ``CTRL.START`` written while a job runs
      - The corner port takes the next job's word once the running job has ended.
    * - ``CTRL.ENABLE`` cleared while ``START`` reads 1
@@ -456,31 +472,47 @@ running never samples one that is being cleared.
      - 4 ``clk`` cycles
      - Aborts the running job and resets the loader, lanes, arbiter, solver and
        module stream. Pixel banks keep their contents, which the next job
-       overwrites. A partly loaded region is dropped, and the loader counts the next
-       beat as beat 0, so a stream cut off in mid-region is dropped up to its next
-       ``tlast`` (see Pixel stream). A corner word already taken and a pending
-       ``CTRL.START`` are dropped. ``m_axis_mod_tvalid`` falls, so a grid can end
-       without ``tlast``, and the decoder must be reset with the core. Registers of
-       the AXI4-Lite domain keep their values, and no ``STATUS`` bit is set by the
-       reset. ``EDGES``, ``JOBS``, ``CONFLICTS``, ``WALK_CYCLES``, ``H0`` to ``H7``
-       and ``STATUS.BUSY`` read 0 from the first ``lite_clk`` edge that sees the
-       request.
+       overwrites. A region that no job has used, complete or partly loaded, is
+       dropped, and the loader counts the next beat as beat 0, so a stream cut off in
+       mid-region is dropped up to its next ``tlast`` (see Pixel stream). A corner
+       word already taken and a pending ``CTRL.START`` are dropped.
+       ``m_axis_mod_tvalid`` falls, so a grid can end without ``tlast``, and the
+       decoder must be reset with the core. Registers of the AXI4-Lite domain keep
+       their values, and no ``STATUS`` bit is set by the reset. ``EDGES``, ``JOBS``,
+       ``CONFLICTS``, ``WALK_CYCLES``, ``H0`` to ``H7`` and ``STATUS.BUSY`` read 0
+       from the first ``lite_clk`` edge that sees the request.
    * - ``lite_rst_n`` alone
      - 4 ``lite_clk`` cycles
      - Returns every AXI4-Lite register to its reset value and drops a transfer in
        progress. From the request on, the core takes ``CTRL.ENABLE`` and
-       ``CTRL.START`` as 0 and keeps the last value of ``CTRL.PRIO``, so a running
-       job completes but no new region or corner word is taken. A status event that
-       the core raises during the reset is lost.
+       ``CTRL.START`` as 0 and keeps the last value of ``CTRL.PRIO``, and
+       ``s_axis_pix_tready`` and ``corner_ready`` are low, so a running job
+       completes but no new region or corner word is taken. A corner word or part of
+       a region taken up to the request's edge stays in the core and is used once
+       ``ENABLE`` is set again, with the ``GRID`` and ``REFINE`` copied with the word.
+       No register shows it, so apply ``rst_n`` as well before you start the job
+       sequence afresh. A status event that the core raises during the reset is
+       lost.
 
 From just after the third edge of the domain's clock that samples the reset low
 until its synchronizer has released it, the ports behind it take no transfer:
 ``s_axis_pix_tready`` and ``corner_ready`` stay low for ``rst_n``, and
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for ``lite_rst_n``. A
 transfer taken at one of the first three edges is dropped by the reset. The first
-transfer after the reset can be taken in the cycle after the ready output rises. The minimum length covers the three synchronizer stages and one cycle with the
-clear asserted. A core event that has been stretched to two ``clk`` cycles for the
-AXI4-Lite domain is lost if either reset asserts during it.
+transfer after the reset can be taken in the cycle after the ready output rises. The
+minimum length covers the three synchronizer stages and one cycle with the clear
+asserted.
+
+Nothing written at one of the first three ``lite_clk`` edges that sample
+``lite_rst_n`` low reaches the core. Such a write admits no corner word or beat, and
+the core takes none of its ``PRIO``, ``GRID`` or ``REFINE`` values. After the
+request's edge (the second ``lite_clk`` edge that samples the reset low), neither the
+pixel port nor the corner port takes a transfer until ``ENABLE`` (and ``START`` for
+the corner port) have been written again after the release.
+
+A core event that has been stretched to two ``clk`` cycles for the AXI4-Lite domain
+is lost if the request or the clear of ``rst_n`` is asserted at the ``lite_clk`` edge
+that would sample it, and ``lite_rst_n`` clears it with ``STATUS``.
 
 The resets must be applied with the clocks running. In ``test_mode`` each port
 drives its domain's clear directly and no value is held, so scan controls every
@@ -526,8 +558,8 @@ the last core reset.
      - Kept.
 
 ``CTRL.PRIO`` therefore selects which lane wins the first conflict after a core
-reset. Writing it while a job runs swaps the winner of every later conflict, two
-``clk`` cycles after the write response at the latest.
+reset. Writing it while a job runs swaps the winner of every later conflict from the
+third ``clk`` edge after the ``lite_clk`` edge that takes the write.
 
 STATUS.OUTSIDE
 ~~~~~~~~~~~~~~

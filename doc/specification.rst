@@ -35,9 +35,10 @@ packer sends the rows in order.
      - Job
    * - Loader
      - ``tg_loader``
-     - Takes the pixel stream and the corner word, writes the twelve banks and
-       records each 16 x 16 tile's minimum and maximum in every tile copy. Holds
-       the corner word and returns the one corner that the solver selects.
+     - Takes the pixel stream and the corner word, writes the twelve banks,
+       records each 16 x 16 tile's minimum and maximum in every tile copy and
+       keeps the minimum and maximum of the whole region as well. Holds the corner
+       word and returns the one corner that the solver selects.
    * - Pixel banks
      - ``tg_bank`` (x12)
      - 512 x 64 SRAM with its read-capture register beside the macro.
@@ -48,7 +49,7 @@ packer sends the rows in order.
    * - Sample lane
      - ``tg_lane`` (x ``LANES``)
      - Walks module centers through the homography, fetches 2 x 2 pixels,
-       interpolates and thresholds against the tile midpoint.
+       interpolates and thresholds against the tile threshold.
    * - Edge finder
      - ``tg_edge``
      - Turns timing-pattern samples into subpixel edge positions in the edge list.
@@ -67,8 +68,15 @@ packer sends the rows in order.
      - Kit clock gate, reset synchronizer and SRAM macros.
 
 ``LANES`` sets the number of sample lanes. The RTL elaborates for 1 to 3 lanes, and
-the block is built with 2. Only two lanes give the 16 macros and 8 fetch slots of the
-plan and a priority toggle that alternates between two lanes (revision B).
+the block is built with 2. With three lanes, the lanes rank from lane ``CTRL.PRIO``
+(in revision B, ``CTRL.PRIO`` XOR the priority toggle) upward, and a lane is granted
+unless it clashes with a lane granted before it. Twelve banks do not serve three
+neighbouring rows. On the workload geometry three lanes take 465 cycles with 131
+conflict cycles under ``CTRL.PRIO`` = 0 and 479 with 125 under ``CTRL.PRIO`` = 1, a
+lane rate of 0.757 and 0.735 (352 modules in the busiest lane), where two lanes take
+512 cycles without a conflict (run RT1, run record *Round and walk timing*).
+Only two lanes give the 16 macros and 8 fetch slots of the plan and a priority toggle
+that alternates between two lanes (revision B).
 
 Memories
 --------
@@ -154,7 +162,7 @@ Pipeline
    * - 13
      - Pixel select and horizontal interpolation
    * - 14
-     - Vertical interpolation and threshold against the tile midpoint
+     - Vertical interpolation and threshold against the tile threshold
    * - 15
      - Module bit into the reorder window, whose beat register drives the port
 
@@ -181,8 +189,11 @@ along the walk, and the row-start values are stepped by additions at each row
 change.
 
 A lane does not issue a module whose row lies four or more rows past the oldest row
-not yet sent. It waits instead, and such a wait is no conflict. Back-pressure on the
-module stream holds the oldest row, so the lanes stop once they are four rows ahead.
+not yet sent. It waits instead, and such a wait is no conflict. The first module of
+row r + 4 can enter stage 0 at the ``clk`` edge after the one that accepts the beat of
+row r. A lane that waits sends bubbles down its stages, and a stall holds them like
+any other stage. Back-pressure on the module stream holds the oldest row, so the
+lanes stop once they are four rows ahead.
 
 The order was chosen by a cycle model of the lanes, the arbiter and the reorder
 window, which swept pitch from 3 to 24 px, rotation from 0 to 90 degrees and four
@@ -231,9 +242,13 @@ fixed or alternating priority or both.
      - 0.733
      - 8 px at 1 degree
 
-Most of the small-grid cases come from the four-row window alone. Without any
-conflict, a walk of 10 columns runs at 0.769, 12 columns at 0.867, 14 at 0.907, 16 at
-0.970 and 18 or more at 1.000. Grids whose 2 x 2 fetches all straddle a word
+The shares and worst rates of this table are estimates from the sweep model, whose
+window lets row r + 4 issue one cycle later than the RTL does.
+
+Without any conflict, in both revisions, a square walk of 10 columns runs at 0.794
+(63 cycles), 12 columns at 0.889 (81), 14 at 0.933 (105) and 16 at 0.992 (129), as
+measured in run LR1 (run record *Lane rate through the ports*), and by the window rule
+a walk of 18 or more columns at 1.000. Grids whose 2 x 2 fetches all straddle a word
 boundary, such as an upright grid at 16 px, need four of the three banks of a row
 phase under any order.
 
@@ -242,9 +257,19 @@ Lane rate
 
 The lane rate of a walk is the slower lane's module count divided by the cycles from
 the first to the last grid index issued in the walk, both included, without pipeline
-fill. ``WALK_CYCLES`` gives that cycle count. With two lanes and an even row count,
-each lane walks ``cols x rows / 2`` modules. The specification requires at least 0.75
-on the workload geometry.
+fill. A grid index counts as issued in the cycle it enters stage 0, which a held lane
+delays until its hold ends. ``WALK_CYCLES`` gives that cycle count. With two lanes and
+an even row count, each lane walks ``cols x rows / 2`` modules.
+
+The specification requires at least 0.75 modules per cycle per lane over a full grid
+walk, conflicts included. The design meets this on the workload geometry, whose walk
+meets no conflict, and misses it on many geometries with conflicts. The walk order
+sweep puts 6,541 of its 20,372 geometries below 0.75 under either rule and 5,577 under
+alternating priority, with a worst lane rate of 0.530, all on grids of 10 to 22
+modules. These are estimates from the sweep model (see Limits of the interleave).
+Without any conflict the four-row window holds square walks of 10, 12, 14 and 16
+columns to 0.794, 0.889, 0.933 and 0.992. Through the ports, the worst of 42 walks of
+21 geometries in run LR1 reads 0.556 in revision A and 0.527 in revision B.
 
 Arithmetic
 ----------
@@ -303,25 +328,35 @@ The fetch base and fractions come from the clamp of the bank-interleave section,
 4-bit fractions fx = x_c[7:4] and fy = y_c[7:4]. The sample value is
 ((p00 (16 - fx) + p10 fx) (16 - fy) + (p01 (16 - fx) + p11 fx) fy), an 8.8 number.
 The tile of the center is t = 16 (py >> 4) + (px >> 4) with px and py the integer
-parts clamped to the region. The module bit is 1 (dark) when 2 value < (min + max) 256
-for the tile's minimum and maximum. In the grid walk, a center with x_c < 0,
-x_c >= 256, y_c < 0 or y_c >= 192 raises ``outside`` and reads 0.
+parts clamped to the region. The loader keeps the minimum and maximum pixel of the
+whole region (all 49,152 pixels), and beat 0 of a region restarts them. A tile whose
+maximum less minimum is below 32 is flat, and its threshold is the region's minimum
+plus maximum. Every other tile's threshold is its own minimum plus maximum. The
+module bit is 1 (dark) when 2 value < threshold x 256. The rule assumes lighting
+uniform enough that the region's midpoint separates the two colours inside a
+one-colour tile. In the grid walk, a center with x_c < 0, x_c >= 256, y_c < 0 or
+y_c >= 192 raises ``outside`` and reads 0.
 
 Edge finder
 ~~~~~~~~~~~
 
 Samples of one timing pattern arrive in order. A sample is dark when
-value < threshold x 128, with threshold = min + max. Where samples k and k + 1
-differ, an edge is recorded at boundary b = (k + 3) >> 2, if b lies in 1 to N - 1
-(N = cols for the row, rows for the column) and the boundary has no edge yet. The
-crossing level is the mean of the two samples' thresholds. The position fraction
-t = (level - s\ :sub:`k`) / (s\ :sub:`k+1` - s\ :sub:`k`), on values truncated to
-8.4, is a 6-bit quotient saturated to 0 to 63/64, computed by a divider per lane at
-two bits a cycle. The edge is x = x\ :sub:`k` + t (x\ :sub:`k+1` - x\ :sub:`k`) and
-likewise y, truncated to 1/32 pixel and clamped to 0 to 255.96875. The edge word is
-{axis, boundary[4:0], y[12:0], x[12:0]}. Row edges are stored from address 0 and
-column edges from address 128, so the list order does not depend on which lane ends
-first.
+value < threshold x 128, with the sample's threshold as given under Sample, threshold
+and outside flag. Where samples k and k + 1 differ, an edge is recorded at boundary
+b = (k + 3) >> 2, if b lies in 1 to N - 1 (N = cols for the row, rows for the column)
+and the boundary has no edge yet. The crossing level is the mean of the two samples'
+thresholds.
+
+The pair is taken from its dark side. After a dark sample k the numerator is
+level - s\ :sub:`k` and the denominator s\ :sub:`k+1` - s\ :sub:`k`, on values
+truncated to 8.4, and after a light sample both are negated. The fraction t is 0 when
+either is zero or negative, 63/64 when the numerator is at least the denominator, and
+otherwise their quotient rounded down to 1/64, computed by a divider per lane at two
+bits a cycle. With x\ :sub:`k` and x\ :sub:`k+1` truncated to 1/32 pixel, the edge is
+x = x\ :sub:`k` + t (x\ :sub:`k+1` - x\ :sub:`k`) rounded down to 1/32 pixel,
+likewise y, clamped to 0 to 255.96875. The edge word is {axis, boundary[4:0],
+y[12:0], x[12:0]}. Row edges are stored from address 0 and column edges from address
+128, so the list order does not depend on which lane ends first.
 
 Solver
 ~~~~~~
@@ -360,10 +395,14 @@ The corner check runs before round 0 in exact integer arithmetic on the corner w
 each of the four cross products of consecutive edge vectors (top-left to top-right,
 top-right to bottom-right, and so on) must be positive.
 
-Round 0 takes 2,420 cycles including the corner check, and a refinement round
-2,312 + 72 E cycles for E edges, about 4,600 cycles for 32 edges. On 200 random
-geometries the corner fit lies within 0.0054 px of the true homography, and the fit
-on clean edges within 0.015 px.
+Round 0 takes 2,422 cycles including the corner check. A refinement round with E
+edges samples the timing patterns in 80 to 221 cycles, more on larger grids and with
+more bank conflicts, and then fits in 2,314 + 72 E cycles. On the bench cases a round
+takes 2,394 to 2,535 + 72 E cycles, about 4,800 cycles for 32 edges on a 32 x 32 grid
+(run RT1, run record *Round and walk timing*). On 200 random geometries the corner
+fit lies within 0.0054 px of the true homography, and the fit on clean edges within
+0.015 px. These are measured figures, not bounds. Beyond the pivot floor the fit
+guarantees no accuracy.
 
 Clocks, resets and modes
 ------------------------
@@ -371,27 +410,33 @@ Clocks, resets and modes
 ``clk`` runs at 8.51 ns. ``lite_clk`` comes from the chip's divider at the southwest
 corner as ``clk`` divided by two, and every rising edge of it coincides with a rising
 edge of ``clk`` at the ports. The two clocks are timed together as one clock and its
-generated clock. A signal from the ``lite_clk`` domain is captured by the core one
-``clk`` cycle later over a timed path. A core event that the ``lite_clk`` domain must
-see is stretched to exactly two ``clk`` cycles, so exactly one ``lite_clk`` edge
-samples it. Multi-bit core values (counters and the homography) are read by the
-``lite_clk`` domain over timed paths and need no handshake.
+generated clock. ``CTRL.ENABLE``, ``CTRL.START``, ``CTRL.PRIO``, ``GRID`` and
+``REFINE`` reach the core through two ``clk`` flip-flops in ``tg_regs`` over timed
+paths, so a write reaches the core two ``clk`` cycles after the ``lite_clk`` edge that
+takes it. The two flip-flops delay a write that ``lite_rst_n`` drops until the reset
+request blocks it, so no such write reaches the core. ``CTRL.PRIO`` passes one more
+flip-flop, the core's own copy, and reaches the arbiter a cycle later. A core event
+that the ``lite_clk`` domain must see is stretched to exactly two ``clk`` cycles, so
+exactly one ``lite_clk`` edge samples it. Multi-bit core values (counters and the
+homography) are read by the ``lite_clk`` domain over timed paths and need no
+handshake.
 
 The ``lite_clk`` tree is balanced to the mean ``clk`` insertion delay within the
 0.7 ns skew cap, so that hold and setup between the two clocks are met without
 delay cells on every crossing path.
 
-Each reset passes a three-stage synchronizer of its own domain on assertion as well
-as on release, so a domain's flip-flops clear and restart only just after one of its
-own clock edges. The second stage is a request that the other domain sees one cycle
-before the third stage clears the flip-flops. While the request or the clear is
-asserted, the core takes ``CTRL.ENABLE`` and ``CTRL.START`` as 0 and keeps its copy
-of ``CTRL.PRIO``, and the ``lite_clk`` domain drops core events and reads every core
-value as 0. No flip-flop of a running domain therefore samples one that is being
-cleared, which static timing would not show, because it does not time a clear pin
-through to the other domain. In ``test_mode`` the synchronizers are bypassed and
-nothing is held. The minimum lengths and the effect of each reset alone are given in
-the interface document.
+Each reset passes a three-stage synchronizer of its own domain on assertion as well as
+on release, so a domain's flip-flops clear and restart only just after one of its own
+clock edges. The second stage is a request that the other domain sees one cycle before
+the third stage clears the flip-flops. While the request or the clear of
+``lite_rst_n`` is asserted, the core takes ``CTRL.ENABLE`` and ``CTRL.START`` as 0,
+keeps its copy of ``CTRL.PRIO`` and holds ``s_axis_pix_tready`` and ``corner_ready``
+low. While the request or the clear of ``rst_n`` is asserted, the ``lite_clk`` domain
+drops core events and reads every core value as 0. No flip-flop of a running domain
+therefore samples one that is being cleared, which static timing would not show,
+because it does not time a clear pin through to the other domain. In ``test_mode`` the
+synchronizers are bypassed and nothing is held. The minimum lengths and the effect of
+each reset alone are given in the interface document.
 
 The clock ports may be up to 0.2 ns apart either way (see Integration in the
 interface document). The constraints add this port skew to the setup and hold
@@ -892,10 +937,12 @@ grid at 8.8 px and 25.25 degrees.
      - 0.733
      - 8 px at 1 degree
 
-Grids of 20 modules and of 24 or more pass everywhere. Note that the sweep's cycle
-model is not exact. On six of the bench cases its lane rates differ by up to 0.025
-either way from those of the cycle-exact model that the testbench checks, so the
-shares above are estimates.
+The shares and worst rates of this table are estimates from the sweep model, whose
+window lets row r + 4 issue one cycle later than the RTL does. On six of the bench
+cases its lane rates also differ by up to 0.025 either way from those of the
+cycle-exact model that the testbench checks. Grids of 20 modules and of 24 or more
+pass everywhere in the sweep. Walks without any conflict run at the rates given under
+Limits of the interleave.
 
 Verification of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -92,7 +92,7 @@ def gaussian_blur(image, sigma):
     return sum(kernel[k] * padded[k:k + image.shape[0], :] for k in range(len(kernel)))
 
 
-def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=()):
+def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise_limit=None):
     rows = len(bits)
     cols = len(bits[0])
     inverse = np.linalg.inv(matrix)
@@ -112,7 +112,7 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=()):
             inside = (w > 0) & (u >= 0) & (u < cols) & (v >= 0) & (v < rows)
             col = np.clip(np.floor(u), 0, cols - 1).astype(int)
             row = np.clip(np.floor(v), 0, rows - 1).astype(int)
-            value = np.where(inside, levels[row, col], float(LIGHT))
+            value = np.where(inside, levels[row, col], float(quiet))
 
             # Wash out the glare boxes, given in grid coordinates
             for u0, v0, u1, v1 in glare:
@@ -120,18 +120,22 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=()):
             total += value
     image = gaussian_blur(total / SUPERSAMPLE ** 2, blur)
 
-    # Add seeded noise, then round and clip to 8 bits
+    # Add seeded noise, limited to noise_limit levels either way where given, then round and clip to 8 bits
     generator = random.Random(seed * 7919 + 1)
     if noise > 0:
-        image = image + np.array([generator.gauss(0.0, noise) for _ in range(image.size)]).reshape(image.shape)
+        offsets = np.array([generator.gauss(0.0, noise) for _ in range(image.size)]).reshape(image.shape)
+        if noise_limit is not None:
+            offsets = np.clip(offsets, -noise_limit, noise_limit)
+        image = image + offsets
     return np.clip(np.rint(image), 0, 255).astype(np.uint8)
 
 
-def scene(cols, rows, pitch, angle, keystone=0.0, center=(127.5, 95.5), seed=1, blur=0.7, noise=3.0, glare=()):
+def scene(cols, rows, pitch, angle, keystone=0.0, center=(127.5, 95.5), seed=1, blur=0.7, noise=3.0, glare=(),
+          quiet=LIGHT, noise_limit=None):
     bits = symbol_bits(cols, rows, seed)
     corners = placed_corners(cols, rows, pitch, angle, keystone, center)
     matrix = homography(cols, rows, corners)
-    image = render(bits, matrix, seed, blur, noise, glare)
+    image = render(bits, matrix, seed, blur, noise, glare, quiet, noise_limit)
     grid = [(0, 0), (cols, 0), (cols, rows), (0, rows)]
     exact = [apply(matrix, u, v) for u, v in grid]
     return dict(image=image, corner_word=corner_word_of(exact), homography=matrix, bits=bits, corners=exact)

@@ -12,6 +12,7 @@ import numpy as np
 
 import edge
 import job
+import lane
 import loader
 import scene
 import solver
@@ -80,6 +81,27 @@ def case_table():
                       corner_change=counterclockwise, about="16 x 16 grid with the corners given counterclockwise"))
     cases.append(dict(name="prio", cols=20, rows=20, pitch=7.0, angle=26.6, keystone=0.05, seed=9, refine=2,
                       about="20 x 20 grid at 7 px, rotated 26.6 degrees, 5 % keystone"))
+    cases.append(dict(name="flat_8", cols=8, rows=8, pitch=21.0, angle=1.5, keystone=0.0, seed=15, refine=0,
+                      noise=0.0, drawn=True,
+                      about="clean 8 x 8 grid at 21 px, turned 1.5 degrees, light 210 up to the region's edges"))
+    cases.append(dict(name="flat_10", cols=10, rows=10, pitch=16.8, angle=-1.0, keystone=0.0, seed=16, refine=0,
+                      noise=0.0, drawn=True,
+                      about="clean 10 x 10 grid at 16.8 px, turned -1 degree, light 210 up to the region's edges"))
+    cases.append(dict(name="flat_12", cols=12, rows=12, pitch=14.0, angle=0.5, keystone=0.0, seed=17, refine=0,
+                      noise=0.0, drawn=True,
+                      about="clean 12 x 12 grid at 14 px, turned 0.5 degrees, light 210 up to the region's edges"))
+    cases.append(dict(name="flat_corner_10", cols=10, rows=10, pitch=7.0, angle=0.0, keystone=0.0,
+                      center=(130.0, 94.0), seed=18, refine=2, quiet=215, noise_limit=6.0, drawn=True,
+                      corner_tile=(160, 48),
+                      about="upright 10 x 10 grid at 7 px in a quiet zone of 215, the tile at (160, 48) px holding "
+                            "only its light top-right module and quiet zone"))
+    cases.append(dict(name="flat_corner_26", cols=26, rows=26, pitch=5.0, angle=0.0, keystone=0.0,
+                      center=(130.0, 110.0), seed=19, refine=2, quiet=215, noise_limit=6.0, drawn=True,
+                      corner_tile=(192, 32),
+                      about="upright 26 x 26 grid at 5 px in a quiet zone of 215, the tile at (192, 32) px holding "
+                            "only its light top-right module and quiet zone"))
+    cases.append(dict(name="walk_stall", cols=32, rows=32, pitch=4.5, angle=20.0, keystone=0.10, seed=20, refine=0,
+                      about="32 x 32 grid at 4.5 px, rotated 20 degrees, 10 % keystone, no refinement"))
     cases.append(dict(name="rect", cols=12, rows=20, pitch=6.0, angle=8.0, keystone=0.05, seed=10, refine=2,
                       about="12 columns by 20 rows at 6 px, rotated 8 degrees"))
     cases.append(dict(name="tiny", cols=8, rows=8, pitch=12.0, angle=10.0, keystone=0.0, seed=11, refine=0,
@@ -89,12 +111,14 @@ def case_table():
 
 def build_scene(case):
     options = dict(seed=case["seed"], blur=case.get("blur", 0.7), noise=case.get("noise", 3.0),
-                   glare=case.get("glare", ()))
+                   glare=case.get("glare", ()), quiet=case.get("quiet", scene.LIGHT),
+                   noise_limit=case.get("noise_limit"))
     if "corners" in case:
         cols, rows = case["cols"], case["rows"]
         bits = scene.symbol_bits(cols, rows, case["seed"])
         matrix = scene.homography(cols, rows, case["corners"])
-        image = scene.render(bits, matrix, case["seed"], options["blur"], options["noise"], options["glare"])
+        image = scene.render(bits, matrix, case["seed"], options["blur"], options["noise"], options["glare"],
+                             options["quiet"], options["noise_limit"])
         return dict(image=image, corner_word=scene.corner_word_of(case["corners"]), homography=matrix, bits=bits)
     return scene.scene(case["cols"], case["rows"], case["pitch"], case["angle"], case["keystone"],
                        case.get("center", (127.5, 95.5)), **options)
@@ -136,6 +160,52 @@ def row_samples_below(image, corner_word, cols, rows):
     return len(below), turned
 
 
+# Hold the model to the drawn symbol, and count the flat tiles that the case exercises
+# A case marked drawn must read every module as drawn, so a model that does not fails here and writes no vectors.
+def check_drawn(case, result, image, corner_word):
+    cols, rows = case["cols"], case["rows"]
+    bits = scene.symbol_bits(cols, rows, case["seed"])
+    errors = symbol_errors(case, result, bits)
+    if errors:
+        raise AssertionError(f"{case['name']}: the model reads {errors} of {cols * rows} modules otherwise than drawn")
+
+    # Count module centers and timing samples in flat tiles, and those that the tile's own midpoint would turn
+    image = job.stored_image(np.asarray(image, dtype=np.uint8))
+    tiles = loader.tiles(image.tolist())
+    flat = 0
+    turned = 0
+    for row in range(rows):
+        for col in range(cols):
+            sample = lane.sample(result["h"], 8 * col + 4, 8 * row + 4, image, tiles, True)
+            low, high = tiles[sample["tile"]]
+            if high - low < lane.FLAT_CONTRAST:
+                flat += 1
+                turned += edge.dark(sample["value"], low + high) != bool(bits[row][col])
+    h, _ = solver.solve_round(solver.corner_coordinates(corner_word), None, cols, rows)
+    samples = [sample for axis in (0, 1) for sample in job.timing_samples(h, cols, rows, image, tiles)[axis]]
+    flat_samples = []
+    for value, threshold, x_c, y_c in samples:
+        low, high = tiles[lane.tile_of(x_c, y_c)]
+        if high - low < lane.FLAT_CONTRAST:
+            flat_samples.append(edge.dark(value, threshold) != edge.dark(value, low + high))
+    notes = [f"region level {lane.region_level(tiles)}, module centers in flat tiles {flat}, of which {turned} read "
+             f"the other way with the tile's own midpoint"]
+
+    # Check that the top-right module center lies in the named tile, and that the tile is flat
+    if "corner_tile" in case:
+        left, top = case["corner_tile"]
+        low, high = tiles[16 * (top >> 4) + (left >> 4)]
+        corner = lane.sample(result["h"], 8 * cols - 4, 4, image, tiles, True)
+        if high - low >= lane.FLAT_CONTRAST or corner["tile"] != 16 * (top >> 4) + (left >> 4):
+            raise AssertionError(f"{case['name']}: the top-right module center is not in the flat tile at {left, top}")
+        notes.append(f"tile at ({left}, {top}) px: minimum {low}, maximum {high}, top-right module value "
+                     f"{corner['value'] / 256:.1f}")
+    if case["refine"] > 0:
+        notes.append(f"round 1: timing samples in flat tiles {len(flat_samples)}, of which {sum(flat_samples)} read "
+                     f"the other way with the tile's own midpoint")
+    return notes
+
+
 # Check what each kind of case is there to show
 def check_case(case, result, image, corner_word):
     name = case["name"]
@@ -144,6 +214,8 @@ def check_case(case, result, image, corner_word):
         assert not result["walk"] and result["events"] & job.STATUS_CORNERS, name
     else:
         assert result["walk"], f"{name}: the model ends the job without a walk"
+    if case.get("drawn"):
+        notes += check_drawn(case, result, image, corner_word)
     if name == "few_edges":
         assert result["edges"] < 4 and result["events"] & job.STATUS_EDGES, result["edges"]
     if name == "one_line":

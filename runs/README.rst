@@ -112,5 +112,13 @@ Records
 - ``closure_run_k7.rst``: run K7, ``make signoff`` from a clean clone of commit a1056d2 with the priority net's branch
   buffer, every stage of revision A at one commit.
 
+- ``lane_rate.rst``: run LR1, the lane rate of both revisions through the ports on 21 geometries, with and without
+  bank conflicts: the target missed on geometries with conflicts.
+- ``round_timing.rst``: run RT1, the solver's round lengths and the workload walk with two and three lanes.
+- ``bench_defects.rst``: the bench tests of the flat tiles, the writes that the lite reset drops and the saturating
+  ``WALK_CYCLES``, failing on the RTL before commit fb20420 and passing after it.
+- ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
+  overflow sat just above 0.10, and the pass stopped at 0.11.
+
 ``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K7,
 revision B's from run T16 on run K6's first final database. The next run compares its figures with them.

@@ -145,3 +145,8 @@ closure_run_k7,eco2,0.05,0.00,0.06,,0,,8
 revb_timing,signoff,-0.38733,-1.913,,,,,
 revb_timing,signoff,-0.051877,-0.05188,0.04177,,,,
 revb_timing,signoff,0.088981,0,0.041769,,,,
+lane_rate,bench,,,,,,,
+round_timing,bench,,,,,,,
+bench_defects,bench,,,,,,,
+placement_overflow,detail_place,-6.48,,,,,,9
+placement_overflow,post_cts,0.05,0.00,0.08,,,,2

@@ -52,6 +52,7 @@ module trammel_gfs_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_PRESSURE = 2;
   localparam int SINK_HOLD_LAST = 3;
+  localparam int SINK_STALL = 4;
 
   // Pixel stream framing
   localparam int TLAST_GOOD = 0;
@@ -198,6 +199,11 @@ module trammel_gfs_tb;
   logic beat_last [0:63];
   int first_pixel_cycle = 0;
   int last_beat_cycle = 0;
+  bit stream_started = 1'b0;
+  bit stream_ended = 1'b0;
+  int stream_first_cycle = 0;
+  int stream_last_cycle = 0;
+  int stall_cycles = 0;
   bit window_on = 1'b0;
   int window_from = 0;
 
@@ -336,6 +342,16 @@ module trammel_gfs_tb;
           start_armed = 1'b0;
       end
 
+      // Note the cycles in which the first beat and the tlast beat of a walk first stand on the port
+      if (rst_n && m_axis_mod_tvalid && !stream_started) begin
+        stream_started = 1'b1;
+        stream_first_cycle = cycle;
+      end
+      if (rst_n && m_axis_mod_tvalid && m_axis_mod_tlast && !stream_ended) begin
+        stream_ended = 1'b1;
+        stream_last_cycle = cycle;
+      end
+
       // Check the module stream holds a waiting beat
       if (rst_n && stream_held) begin
         if (!m_axis_mod_tvalid)
@@ -384,6 +400,8 @@ module trammel_gfs_tb;
           sink_next = !sink_next;
       end
       SINK_HOLD_LAST: sink_next = sink_release || beat_count < sink_hold_at;
+      SINK_STALL: sink_next = !(stream_started && cycle + 1 >= stream_first_cycle + 3
+                                && cycle + 1 < stream_first_cycle + 3 + stall_cycles);
       default: sink_next = 1'b1;
     endcase
 
@@ -2541,17 +2559,324 @@ module trammel_gfs_tb;
     sweep_write_transfer();
   endtask
 
-  // Main sequence
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.51;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    clock_on = 1'b1;
-    $display("bench: test %s, clk %0.2f ns, lite_clk %0.2f ns", test_name, period_ns, 2.0 * period_ns);
-    power_on();
+  // Flat tiles
+  // Every case here reads as drawn in the model, so its vector rows are the drawn symbol.
+  task automatic flat_job(input string name);
+    int wrong = 0;
+    load_case(name);
+    prepare_job(1'b0);
+    $display("bench: job %s starts", name);
+    feed_job(plain_job());
+    wait_beats(case_rows);
 
-    case (test_name)
+    // List the rows that differ from the drawn symbol, then check the rest of the job
+    for (int row = 0; row < case_rows; row++)
+      if (beat_data[row] !== case_row(row)) begin
+        $display("bench: %s row %2d: beat 0x%08x, drawn 0x%08x", name, row, beat_data[row], case_row(row));
+        wrong = wrong + $countones(beat_data[row] ^ case_row(row));
+      end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d modules read otherwise than drawn", name, wrong, case_cols * case_rows));
+    check_job();
+  endtask
+
+  // Run every case, or the one that +case names
+  task automatic test_flat_tiles();
+    string names [0:4] = '{"flat_8", "flat_10", "flat_12", "flat_corner_10", "flat_corner_26"};
+    string chosen = "";
+    void'($value$plusargs("case=%s", chosen));
+    foreach (names[index])
+      if (chosen == "" || chosen == names[index])
+        flat_job(names[index]);
+  endtask
+
+  // Writes and transfers at the first edges of lite_rst_n
+  // The bench asserts lite_rst_n at the falling clk edge before a lite_clk edge, which is edge reset_edge of the cycle
+  // count and the first to sample the port low. The request follows at edge reset_edge + 2.
+  int reset_edge = 0;
+
+  task automatic lite_reset_at_edge(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    lite_align();
+    if (write && !(s_axil_awready && s_axil_wready))
+      fail("AXI4-Lite slave not ready for the write at the first edge of lite_rst_n");
+    reset_edge = cycle + 1;
+    if (write) begin
+      s_axil_awaddr = addr;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+    end
+    lite_rst_n = 1'b0;
+    lite_resets = lite_resets + 1;
+    shadow_reset();
+    check_lite_held("lite_rst_n at a write");
+    tick();
+    if (write) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_awaddr = ~addr;
+      s_axil_wdata = ~data;
+    end
+  endtask
+
+  // Release lite_rst_n once the given lite_clk edges from reset_edge on have sampled it low
+  task automatic release_lite_reset(input int lite_cycles);
+    while (cycle < reset_edge + 2 * lite_cycles - 1 || lite_clk)
+      tick();
+    lite_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_no_take(input int corners_before, input int beats_before, input string what);
+    if (corner_handshakes != corners_before)
+      fail($sformatf("corner word taken at clk edge %0d, %0d edges after the first edge of lite_rst_n, %s",
+                     corner_cycle, corner_cycle - reset_edge, what));
+    if (pixel_handshakes != beats_before)
+      fail($sformatf("%0d pixel beats taken, the first at clk edge %0d, %0d edges after the first edge of lite_rst_n, %s",
+                     pixel_handshakes - beats_before, first_pixel_cycle, first_pixel_cycle - reset_edge, what));
+  endtask
+
+  // Drop a write of ENABLE | START with a corner word waiting, and of ENABLE with a region waiting
+  task automatic dropped_control_write(input bit region);
+    logic [143:0] word;
+    int corners_before;
+    int beats_before;
+    string what = "with a CTRL write of ENABLE | START dropped and a corner word waiting";
+    if (region)
+      what = "with a CTRL write of ENABLE dropped and a region waiting";
+    $display("bench: lite_rst_n %s", what);
+    read_words("rect");
+    word = next_corners;
+    load_case("tiny");
+
+    // Let the core follow the new ENABLE before anything is offered
+    write_register(REG_CTRL, region ? 0 : CTRL_ENABLE);
+    ticks(10);
+    if (region) begin
+      s_axis_pix_tdata = pixels[0];
+      s_axis_pix_tlast = 1'b0;
+      s_axis_pix_tvalid = 1'b1;
+    end else begin
+      corner_data = word;
+      corner_valid = 1'b1;
+    end
+    region_beats = 0;
+    corners_before = corner_handshakes;
+    beats_before = pixel_handshakes;
+    ticks(20);
+    expect_no_take(corners_before, beats_before, "before the write");
+
+    lite_reset_at_edge(1'b1, REG_CTRL, region ? CTRL_ENABLE : CTRL_ENABLE | CTRL_START);
+    release_lite_reset(RESET_CYCLES);
+    ticks(40);
+    s_axis_pix_tvalid = 1'b0;
+    corner_valid = 1'b0;
+    expect_no_take(corners_before, beats_before, what);
+    expect_register(REG_CTRL, 0, "CTRL after a write dropped by lite_rst_n");
+
+    // Run job B on its own settings, START, word and region
+    run_job("tiny", plain_job());
+  endtask
+
+  // Offer a corner word or a region so that edge reset_edge + 3, after the request, first samples it
+  task automatic transfer_after_request(input bit region);
+    logic [143:0] word;
+    int corners_before;
+    int beats_before;
+    string port = "corner";
+    if (region)
+      port = "pixel";
+    $display("bench: %s port offered a transfer after the lite_rst_n request", port);
+    read_words("rect");
+    word = next_corners;
+    load_case("tiny");
+    write_register(REG_CTRL, CTRL_ENABLE);
+    if (!region)
+      start_job();
+    ticks(10);
+    if (region ? !s_axis_pix_tready : !corner_ready)
+      fail($sformatf("%s port not ready before lite_rst_n", port));
+    region_beats = 0;
+    corners_before = corner_handshakes;
+    beats_before = pixel_handshakes;
+
+    lite_reset_at_edge(1'b0, '0, '0);
+    ticks(2);
+    if (region) begin
+      s_axis_pix_tdata = pixels[0];
+      s_axis_pix_tlast = 1'b0;
+      s_axis_pix_tvalid = 1'b1;
+    end else begin
+      corner_data = word;
+      corner_valid = 1'b1;
+    end
+    release_lite_reset(RESET_CYCLES);
+    ticks(40);
+    s_axis_pix_tvalid = 1'b0;
+    corner_valid = 1'b0;
+    expect_no_take(corners_before, beats_before, {"with the ", port, " port offered a transfer after the request"});
+    run_job("tiny", plain_job());
+  endtask
+
+  // Drop a GRID or REFINE write with the corner word taken at the next clk edge, before the request
+  task automatic dropped_setting_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit aborted;
+    int corners_before;
+    $display("bench: lite_rst_n at a %s write, corner word taken at the next clk edge", what);
+    load_case("tiny");
+    prepare_job(1'b0);
+    start_job();
+    ticks(10);
+    if (!corner_ready)
+      fail("corner port not ready after START");
+    corners_before = corner_handshakes;
+    lite_reset_at_edge(1'b1, addr, data);
+    corner_data = case_corners;
+    corner_valid = 1'b1;
+    tick();
+    corner_valid = 1'b0;
+    if (corner_handshakes != corners_before + 1 || corner_cycle != reset_edge + 1)
+      fail("corner word not taken at the clk edge after the first edge of lite_rst_n");
+    release_lite_reset(RESET_CYCLES);
+    ticks(20);
+
+    // Load the region once ENABLE is back, and check the job ran on the settings confirmed with START
+    write_register(REG_CTRL, CTRL_ENABLE);
+    feed_pixels(0, 0, TLAST_GOOD, aborted);
+    check_job();
+  endtask
+
+  // Drop a write of PRIO ahead of a walk that runs entirely under lite_rst_n
+  // The prio case gives other conflict counts under each PRIO, so the walk shows which one the core used. A core
+  // reset before each job starts the arbiter from the same state.
+  task automatic dropped_prio_write();
+    job_options_t options = plain_job();
+    logic [31:0] data;
+    logic [31:0] expected [0:1][0:1];
+    bit aborted;
+    bit corner_aborted;
+    for (int prio = 0; prio < 2; prio++) begin
+      core_reset(RESET_CYCLES);
+      ticks(20);
+      options.prio = prio[0];
+      run_job("prio", options);
+      read_register(REG_CONFLICTS, expected[prio][0]);
+      read_register(REG_WALK_CYCLES, expected[prio][1]);
+    end
+    if (expected[0][0] == expected[1][0] && expected[0][1] == expected[1][1])
+      fail("the prio case gives the same CONFLICTS and WALK_CYCLES under either PRIO");
+
+    $display("bench: lite_rst_n at a write of PRIO 1, walk of PRIO 0 under the reset");
+    core_reset(RESET_CYCLES);
+    ticks(20);
+    load_case("prio");
+    prepare_job(1'b0);
+    start_job();
+    fork
+      feed_pixels(0, 0, TLAST_GOOD, aborted);
+      feed_corner(case_corners, corner_aborted);
+    join
+    lite_reset_at_edge(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_PRIO);
+    if (beat_count != 0)
+      fail("the walk began before lite_rst_n");
+    wait_last_beat();
+    release_lite_reset(RESET_CYCLES);
+    ticks(40);
+
+    // Check the job on the vectors and the walk on the PRIO 0 run
+    for (int row = 0; row < case_rows; row++)
+      if (beat_data[row] !== case_row(row))
+        fail($sformatf("prio row %0d under lite_rst_n: beat 0x%08x, expected 0x%08x", row, beat_data[row],
+                       case_row(row)));
+    for (int index = 0; index < 8; index++)
+      expect_register(REG_H0 + 12'(4 * index), case_words[CASE_H + index], "H of the walk under lite_rst_n");
+    expect_register(REG_JOBS, {16'b0, jobs_before + 16'd1}, "JOBS after the walk under lite_rst_n");
+    expect_register(REG_STATUS, 0, "STATUS after a job that ended under lite_rst_n");
+    read_register(REG_CONFLICTS, data);
+    if (data !== expected[0][0])
+      fail($sformatf("CONFLICTS %0d after the walk under lite_rst_n, %0d with PRIO 0 and %0d with PRIO 1", data,
+                     expected[0][0], expected[1][0]));
+    read_register(REG_WALK_CYCLES, data);
+    if (data !== expected[0][1])
+      fail($sformatf("WALK_CYCLES %0d after the walk under lite_rst_n, %0d with PRIO 0 and %0d with PRIO 1", data,
+                     expected[0][1], expected[1][1]));
+    $display("bench: walk under lite_rst_n kept PRIO 0: CONFLICTS %0d, WALK_CYCLES %0d", expected[0][0],
+             expected[0][1]);
+    core_reset(RESET_CYCLES);
+    ticks(20);
+  endtask
+
+  // Run every case, or the one that +case names: start, enable, late_corner, late_region, grid, refine or prio
+  task automatic test_lite_drop();
+    string chosen = "";
+    void'($value$plusargs("case=%s", chosen));
+    if (chosen == "" || chosen == "start")
+      dropped_control_write(1'b0);
+    if (chosen == "" || chosen == "enable")
+      dropped_control_write(1'b1);
+    if (chosen == "" || chosen == "late_corner")
+      transfer_after_request(1'b0);
+    if (chosen == "" || chosen == "late_region")
+      transfer_after_request(1'b1);
+    if (chosen == "" || chosen == "grid")
+      dropped_setting_write(REG_GRID, 32'h0000_1010, "GRID");
+    if (chosen == "" || chosen == "refine")
+      dropped_setting_write(REG_REFINE, 32'h0000_0003, "REFINE");
+    if (chosen == "" || chosen == "prio")
+      dropped_prio_write();
+  endtask
+
+  // Walk spans past 16 bits
+  // A stall holds the walk where the window is full and releases it the same way whatever its length, so two
+  // stalled walks differ in span exactly as their streams differ in length, measured from the first beat to the
+  // tlast beat.
+  task automatic stalled_walk(input int cycles, output int stream_span, output logic [31:0] walk_cycles);
+    job_options_t options = plain_job();
+    options.sink = SINK_STALL;
+    stall_cycles = cycles;
+    stream_started = 1'b0;
+    stream_ended = 1'b0;
+    $display("bench: walk_stall with m_axis_mod_tready low for %0d cycles", cycles);
+    run_job("walk_stall", options);
+    stream_span = stream_last_cycle - stream_first_cycle;
+    read_register(REG_WALK_CYCLES, walk_cycles);
+  endtask
+
+  task automatic test_walk_cycles();
+    logic [31:0] conflicts;
+    logic [31:0] walk_cycles;
+    logic [31:0] base_cycles;
+    int stream_span;
+    int base_span;
+    int expected;
+
+    // Check the free walk on the ports: the lanes issue in step, and the tlast beat follows the row before it
+    stalled_walk(0, stream_span, walk_cycles);
+    read_register(REG_CONFLICTS, conflicts);
+    if (conflicts != 0)
+      fail($sformatf("walk_stall meets %0d conflicts, so its span is not known from the ports", conflicts));
+    if (int'(walk_cycles) != stream_span + case_cols - 1)
+      fail($sformatf("WALK_CYCLES %0d for a free walk whose beats span %0d cycles, expected %0d", walk_cycles,
+                     stream_span, stream_span + case_cols - 1));
+
+    // Measure a short stall, then one that keeps the span below 65,536 and one that takes it past
+    stalled_walk(1000, base_span, base_cycles);
+    stalled_walk(65000, stream_span, walk_cycles);
+    expected = int'(base_cycles) + stream_span - base_span;
+    if (expected > 65535)
+      fail($sformatf("the walk with a stall of 65,000 cycles spans %0d cycles", expected));
+    if (int'(walk_cycles) != expected)
+      fail($sformatf("WALK_CYCLES %0d after a walk of %0d cycles", walk_cycles, expected));
+    $display("bench: WALK_CYCLES %0d after a stall of 65,000 cycles", walk_cycles);
+    stalled_walk(70000, stream_span, walk_cycles);
+    expected = int'(base_cycles) + stream_span - base_span;
+    if (walk_cycles != 65535)
+      fail($sformatf("WALK_CYCLES %0d after a walk of %0d cycles, expected 65,535", walk_cycles, expected));
+    $display("bench: WALK_CYCLES %0d after a walk of %0d cycles", walk_cycles, expected);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "refine": test_refine();
       "edges": test_edges();
@@ -2564,8 +2889,43 @@ module trammel_gfs_tb;
       "reset_min": test_reset_min();
       "prio": test_prio();
       "rect": test_rect();
-      default: fail({"unknown test ", test_name});
+      "flat_tiles": test_flat_tiles();
+      "lite_drop": test_lite_drop();
+      "walk_cycles": test_walk_cycles();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Main sequence
+  initial begin
+    string tests;
+    string part;
+    int separator;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    clock_on = 1'b1;
+    $display("bench: test %s, clk %0.2f ns, lite_clk %0.2f ns", test_name, period_ns, 2.0 * period_ns);
+    power_on();
+
+    // Run the tests of a comma-separated list in turn
+    tests = test_name;
+    while (tests.len() > 0) begin
+      separator = -1;
+      for (int index = tests.len() - 1; index >= 0; index--)
+        if (tests[index] == ",")
+          separator = index;
+      if (separator < 0) begin
+        part = tests;
+        tests = "";
+      end else begin
+        part = tests.substr(0, separator - 1);
+        tests = tests.substr(separator + 1, tests.len() - 1);
+      end
+      $display("bench: test %s starts", part);
+      run_test(part);
+    end
 
     ticks(20);
     if (!failed)

@@ -41,8 +41,14 @@ def affine(origin, step_u, step_v):
                          step_u[1] * 32 / 256, step_v[1] * 32 / 256, origin[1] / 256, 0.0, 0.0])
 
 
-def image_of(seed):
+def image_of(seed, kind="ramp"):
     rng = np.random.default_rng(seed)
+    if kind == "blocks":
+        # Blocks of 20 x 20 px at two levels with a little noise, so most tiles are flat
+        levels = np.where(rng.integers(0, 2, (10, 13)) == 1, 45, 205)
+        blocks = np.kron(levels, np.ones((20, 20)))[:192, :256]
+        noise = rng.integers(-4, 5, (192, 256))
+        return np.clip(blocks + noise, 0, 255).astype(np.uint8)
     ramp = np.add.outer(np.arange(192) * 0.6, np.arange(256) * 0.4)
     noise = rng.integers(0, 96, (192, 256))
     return ((ramp + noise) % 256).astype(np.uint8)
@@ -64,6 +70,10 @@ CASES = [
     dict(name="grid_random", cols=24, rows=20, mode=0, prio=PRIO_RANDOM, limit=LIMIT_WINDOW, seed=19,
          h=lane.to_q428(list(np.random.default_rng(19).uniform(-1.5, 1.5, 6))
                         + list(np.random.default_rng(20).uniform(-0.4, 0.4, 2)))),
+    dict(name="grid_flat", cols=24, rows=24, mode=0, prio=PRIO_RANDOM, limit=LIMIT_WINDOW, seed=21, image="blocks",
+         h=homography([(30, 15), (225, 25), (215, 180), (40, 170)], 24, 24)),
+    dict(name="timing_flat", cols=24, rows=24, mode=1, prio=PRIO_FIXED_0, limit=LIMIT_OPEN, seed=22, image="blocks",
+         h=homography([(30, 15), (225, 25), (215, 180), (40, 170)], 24, 24)),
     dict(name="timing_plain", cols=32, rows=32, mode=1, prio=PRIO_FIXED_0, limit=LIMIT_OPEN, seed=17,
          h=homography([(40, 20), (210, 30), (200, 175), (50, 165)], 32, 32)),
     dict(name="timing_edges", cols=9, rows=11, mode=1, prio=PRIO_RANDOM, limit=LIMIT_OPEN, seed=18,
@@ -100,7 +110,7 @@ def pack(tag, result):
 
 def write_case(case, lanes, folder):
     os.makedirs(folder, exist_ok=True)
-    image = image_of(case["seed"])
+    image = image_of(case["seed"], case.get("image", "ramp"))
     tiles = lane.tile_table(image)
     counts = []
     outsides = []
@@ -118,6 +128,7 @@ def write_case(case, lanes, folder):
             handle.write(f"{value & 0xFFFFFFFF:08x}\n")
         for value in [case["cols"], case["rows"], case["mode"], case["prio"], case["limit"]] + counts + outsides:
             handle.write(f"{value:08x}\n")
+        handle.write(f"{lane.region_level(tiles):08x}\n")
     words = lane.bank_words(image)
     with open(os.path.join(folder, "banks.hex"), "w") as handle:
         for bank in range(lane.BANKS):
@@ -126,7 +137,8 @@ def write_case(case, lanes, folder):
     with open(os.path.join(folder, "tiles.hex"), "w") as handle:
         for low, high in tiles:
             handle.write(f"{(high << 8) | low:04x}\n")
-    return counts, sum(outsides)
+    flat = sum(high - low < lane.FLAT_CONTRAST for low, high in tiles)
+    return counts, sum(outsides), flat
 
 
 # Projection corner cases: saturation, denominators out of range, every shift
@@ -175,8 +187,8 @@ if __name__ == "__main__":
     for lanes in arguments.lanes:
         for case in CASES:
             folder = os.path.join(arguments.output, f"lanes{lanes}", case["name"])
-            counts, outside = write_case(case, lanes, folder)
-            print(f"vectors: {lanes} lanes, {case['name']}: samples {counts[:lanes]}, outside {outside}",
-                  flush=True)
+            counts, outside, flat = write_case(case, lanes, folder)
+            print(f"vectors: {lanes} lanes, {case['name']}: samples {counts[:lanes]}, outside {outside}, "
+                  f"flat tiles {flat}", flush=True)
     total = write_projection(os.path.join(arguments.output, "projection"), 4000, 5)
     print(f"vectors: projection, {total} points")

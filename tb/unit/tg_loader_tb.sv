@@ -14,6 +14,7 @@ module tg_loader_tb;
   logic         test_mode;
   logic         rst_n;
   logic         core_hold;
+  logic         lite_hold;
   logic [63:0]  s_axis_pix_tdata;
   logic         s_axis_pix_tvalid;
   logic         s_axis_pix_tready;
@@ -33,6 +34,7 @@ module tg_loader_tb;
   logic         tile_we;
   logic [7:0]   tile_addr;
   logic [15:0]  tile_wdata;
+  logic [8:0]   region_level;
   logic         region_ready;
   logic         corners_ready;
   logic [143:0] corners;
@@ -73,6 +75,8 @@ module tg_loader_tb;
   int           ev_last_count;
   int           fires_in_job;
   int           gate_errors;
+  int           held_offers;
+  int           hold_left;
   bit           take_open;
   realtime      take_time;
   string        directory;
@@ -89,6 +93,7 @@ module tg_loader_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
+    .lite_hold         (lite_hold),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tready (s_axis_pix_tready),
@@ -108,6 +113,7 @@ module tg_loader_tb;
     .tile_we           (tile_we),
     .tile_addr         (tile_addr),
     .tile_wdata        (tile_wdata),
+    .region_level      (region_level),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
     .corner_pick       (corner_pick),
@@ -188,6 +194,13 @@ module tg_loader_tb;
       errors++;
       $display("ERROR %0t: a ready is high during reset", $time);
     end
+    if (lite_hold && (s_axis_pix_tready || corner_ready)) begin
+      errors++;
+      $display("ERROR %0t: a ready is high with lite_hold", $time);
+    end
+    if (lite_hold && (s_axis_pix_tvalid || corner_valid)) begin
+      held_offers++;
+    end
     if (job_running && ((s_axis_pix_tvalid && s_axis_pix_tready) || (corner_valid && corner_ready))) begin
       fires_in_job++;
       $display("ERROR %0t: transfer while a job runs", $time);
@@ -264,6 +277,8 @@ module tg_loader_tb;
   // Read every bank word and tile word back
   task automatic check_region(input int region);
     int mismatches;
+    logic [7:0] level_min;
+    logic [7:0] level_max;
     mismatches = 0;
     for (int bank = 0; bank < 12; bank++) begin
       for (int step = 0; step < 514; step++) begin
@@ -300,6 +315,24 @@ module tg_loader_tb;
     tile_read_en = 1'b0;
     errors += mismatches;
     $display("loader bench: region %0d read back, %0d bank and tile mismatches", region, mismatches);
+
+    // Check the region level, the smallest tile minimum plus the largest tile maximum
+    level_min = 8'hFF;
+    level_max = 8'h00;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile_expect[region * TILES + tile][7:0] < level_min) begin
+        level_min = tile_expect[region * TILES + tile][7:0];
+      end
+      if (tile_expect[region * TILES + tile][15:8] > level_max) begin
+        level_max = tile_expect[region * TILES + tile][15:8];
+      end
+    end
+    if (region_level !== 9'(level_min) + 9'(level_max)) begin
+      errors++;
+      $display("ERROR region %0d: region level %0d, model %0d + %0d", region, region_level, level_min, level_max);
+    end else begin
+      $display("loader bench: region %0d level %0d (%0d + %0d)", region, region_level, level_min, level_max);
+    end
   endtask
 
   logic gate_enable;
@@ -452,6 +485,9 @@ module tg_loader_tb;
 
     errors = 0;
     gate_errors = 0;
+    held_offers = 0;
+    hold_left = 0;
+    lite_hold = 1'b0;
     takes = 0;
     takes_since_start = 0;
     lite_edges_taken = 0;
@@ -545,10 +581,10 @@ module tg_loader_tb;
       end
 
       // Keep tready high while a region is open, dropped beats included
-      if (rst_n_before && rst_n && s_axis_pix_tready !== (accept_driven && !job_start_driven && !complete)) begin
+      if (rst_n_before && rst_n && s_axis_pix_tready !== (accept_driven && !job_start_driven && !complete && !lite_hold)) begin
         errors++;
-        $display("ERROR %0t: tready %0b with accept %0b and region complete %0b", $time, s_axis_pix_tready,
-                 accept_driven, complete);
+        $display("ERROR %0t: tready %0b with accept %0b, region complete %0b and lite_hold %0b", $time,
+                 s_axis_pix_tready, accept_driven, complete, lite_hold);
       end
       rst_n_before = rst_n;
 
@@ -628,6 +664,14 @@ module tg_loader_tb;
         accept = !paused;
       end
 
+      // Hold the lite domain now and then for one to six cycles, as its reset request does
+      if (hold_left > 0) begin
+        hold_left--;
+      end else if ($urandom_range(99) < 2) begin
+        hold_left = $urandom_range(1, 6);
+      end
+      lite_hold = hold_left > 0;
+
       // Offer pixel beats and keep a beat up until it is taken
       if (!(s_axis_pix_tvalid && !pixel_fire)) begin
         case (region % 4)
@@ -655,6 +699,8 @@ module tg_loader_tb;
     end
 
     // Race the take against the clearing START in both lite_clk phases
+    $display("loader bench: %0d cycles with a transfer offered under lite_hold", held_offers);
+    lite_hold = 1'b0;
     s_axis_pix_tvalid = 1'b0;
     race_test(0);
     race_test(2);

@@ -49,9 +49,9 @@ module tg_regs_tb;
   logic        core_enable;
   logic        core_start;
   logic        core_prio;
-  logic [5:0]  grid_cols;
-  logic [5:0]  grid_rows;
-  logic [1:0]  refine;
+  logic [5:0]  core_cols;
+  logic [5:0]  core_rows;
+  logic [1:0]  core_refine;
 
   logic        busy = 1'b0;
   logic [8:0]  edge_count = '0;
@@ -119,9 +119,9 @@ module tg_regs_tb;
     .core_enable(core_enable),
     .core_start(core_start),
     .core_prio(core_prio),
-    .grid_cols(grid_cols),
-    .grid_rows(grid_rows),
-    .refine(refine),
+    .core_cols(core_cols),
+    .core_rows(core_rows),
+    .core_refine(core_refine),
     .start_taken(start_taken),
     .busy(busy),
     .edge_count(edge_count),
@@ -306,7 +306,7 @@ module tg_regs_tb;
     expect_read("IRQ_EN", ADDR_IRQ_EN, 32'h0);
     expect_read("GRID", ADDR_GRID, 32'h0000_2020);
     expect_read("REFINE", ADDR_REFINE, 32'h2);
-    check("outputs", 32'({core_enable, core_start, core_prio, grid_cols, grid_rows, refine}),
+    check("outputs", 32'({core_enable, core_start, core_prio, core_cols, core_rows, core_refine}),
           32'({1'b0, 1'b0, 1'b0, 6'd32, 6'd32, 2'd2}));
     check("irq", 32'(irq), 0);
 
@@ -314,6 +314,7 @@ module tg_regs_tb;
     axi_write(ADDR_CTRL, 32'h1, 4'hF, 0);
     check("core_enable", 32'(core_enable), 1);
     axi_write(ADDR_CTRL, 32'h3, 4'hF, 1);
+    clk_step();
     check("core_prio", 32'({core_prio, core_enable}), 3);
     axi_write(ADDR_CTRL, 32'hFFFF_FFFE, 4'hF, 2, 3);
     expect_read("CTRL", ADDR_CTRL, 32'h6);
@@ -332,7 +333,7 @@ module tg_regs_tb;
     $display("grid field limits");
     axi_write(ADDR_GRID, 32'h0000_1008, 4'h3);
     expect_read("GRID 8 x 16", ADDR_GRID, 32'h0000_1008);
-    check("grid outputs", 32'({grid_rows, grid_cols}), 32'({6'd16, 6'd8}));
+    check("grid outputs", 32'({core_rows, core_cols}), 32'({6'd16, 6'd8}));
     axi_write(ADDR_GRID, 32'h0000_1407, 4'h3);
     expect_read("GRID cols 7 refused", ADDR_GRID, 32'h0000_1408);
     axi_write(ADDR_GRID, 32'h0000_0020, 4'h3);
@@ -350,7 +351,7 @@ module tg_regs_tb;
     $display("refine and interrupt enable");
     axi_write(ADDR_REFINE, 32'hFFFF_FFFF, 4'hF);
     expect_read("REFINE", ADDR_REFINE, 32'h3);
-    check("refine output", 32'(refine), 3);
+    check("refine output", 32'(core_refine), 3);
     axi_write(ADDR_REFINE, 32'h0, 4'hF);
     expect_read("REFINE", ADDR_REFINE, 32'h0);
     axi_write(ADDR_IRQ_EN, 32'hFFFF_FFFF, 4'hF);
@@ -488,7 +489,8 @@ module tg_regs_tb;
     lite_step(3);
     pulse_event(1);
     check("readies in lite reset", 32'({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}), 0);
-    check("configuration in lite reset", 32'({grid_cols, grid_rows, refine}), 32'({6'd32, 6'd32, 2'd2}));
+    clk_step(2);
+    check("configuration in lite reset", 32'({core_cols, core_rows, core_refine}), 32'({6'd32, 6'd32, 2'd2}));
     lite_step();
     raw_lite_rst_n = 1'b1;
     lite_step(3);
@@ -498,6 +500,7 @@ module tg_regs_tb;
     expect_read("STATUS after lite reset", ADDR_STATUS, 32'h0);
 
     test_lite_hold();
+    test_dropped_writes();
     test_core_hold();
 
     $display("core reset of the minimum length");
@@ -617,6 +620,57 @@ module tg_regs_tb;
       check("clk cycles from lite_rst_n to the clear", 32'(clear_at), 32'(6 - phase));
       expect_read("STATUS after an event in the lite reset", ADDR_STATUS, 32'h0);
       expect_read("CTRL after lite reset", ADDR_CTRL, 32'h0);
+    end
+  endtask
+
+  // Write each control register at each of the first three lite_clk edges that sample lite_rst_n low
+  // The write is taken and then dropped by the reset. Outside the hold the core outputs must keep the reset values,
+  // and in the hold ENABLE, START and PRIO must read 0. GRID and REFINE may pass in the hold, where the loader takes
+  // no corner word.
+  task automatic test_dropped_writes();
+    logic [11:0] addresses [3] = '{ADDR_CTRL, ADDR_GRID, ADDR_REFINE};
+    logic [31:0] values [3] = '{32'h7, 32'h0000_0C0C, 32'h1};
+    logic [16:0] reset_outputs = {1'b0, 1'b0, 1'b0, 6'd32, 6'd32, 2'd2};
+    int taken;
+    $display("writes at the first three edges of a lite reset never reach the core");
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      for (int register = 0; register < 3; register++) begin
+        lite_step();
+        raw_lite_rst_n = 1'b0;
+        lite_step(edge_index - 1);
+        check("slave ready for the dropped write", 32'(s_axil_awready & s_axil_wready), 1);
+        s_axil_awaddr = addresses[register];
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = values[register];
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+        taken = 0;
+        for (int cycle = 0; cycle < 40; cycle++) begin
+          @(posedge clk);
+          if (lite_clk && s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+            taken++;
+          end
+          #1;
+          if (lite_clk) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+          end
+          if (lite_hold) begin
+            check($sformatf("core ENABLE, START and PRIO in the hold after a write at lite reset edge %0d", edge_index),
+                  32'({core_enable, core_start, core_prio}), 0);
+          end else begin
+            check($sformatf("core outputs after a write at lite reset edge %0d", edge_index),
+                  32'({core_enable, core_start, core_prio, core_cols, core_rows, core_refine}), 32'(reset_outputs));
+          end
+          if (cycle == 12) begin
+            raw_lite_rst_n = 1'b1;
+          end
+        end
+        check("writes taken at the reset edge", 32'(taken), 1);
+        expect_read("CTRL after the dropped write", ADDR_CTRL, 32'h0);
+        expect_read("GRID after the dropped write", ADDR_GRID, 32'h0000_2020);
+        expect_read("REFINE after the dropped write", ADDR_REFINE, 32'h2);
+      end
     end
   endtask
 

@@ -17,7 +17,7 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run G1 (run record *Anchored placement*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
+scripts/draw_placement.py) and comes from run N2 (run record *Second placement pass that did not settle*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
 checkout*), which differs from run K7's only around the priority net's branch buffer: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
@@ -67,7 +67,7 @@ violations left for the ECO, which ends with none).
 | Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.291 to 2.685 ns, skew 0.394 ns; `lite_clk` mean 0.086 ns after the `clk` mean | run H1 (run K7's database) |
 | Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 43.8 ps, port skew 0.156 ns against 0.5 ns) | run K7 |
 | Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run K7 |
-| Lane rate | at least 0.75 modules a cycle | 1.000 (512 modules in 512 cycles); revision B under alternating priority 1.000 | bench runs `workload` of revisions A and B |
+| Lane rate | at least 0.75 modules a cycle per lane over a full grid walk, conflicts included | missed on geometries with bank conflicts (listed `lane_rate`): the worst of 42 walks is 0.556 in revision A and 0.527 in revision B, with 11 and 20 walks below 0.75; 1.000 on the workload geometry in both; without conflicts 0.794, 0.889, 0.933 and 0.992 on square walks of 10, 12, 14 and 16 columns; the sweep model puts 6,541 of its 20,372 geometries below 0.75, worst 0.530 (estimates) | run LR1; the sweep's share from run record *Walk order sweep* |
 | Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,517 logic cells on the final database; measured size by unit in the specification | runs K6 and K7 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL and flow | run D1; run K6 |
 | Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run H1 (run K7's database) |
