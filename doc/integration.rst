@@ -17,8 +17,11 @@ Every figure in these notes comes from
 run K6b unless its text names another run. The figures were read from run K6b's
 sign-off output, its final DEF and the scan shift simulation of its final netlist. The
 timing views were built on run K6's first final database, which differs from run
-K6b's only in the fill of some rows. Revision B is not signed off, and these notes
-give no figure for it.
+K6b's only in the fill of some rows. These figures are of the layout of the RTL
+before commit fb20420. That commit changes the tile threshold, the path of the control
+registers into the core and ``WALK_CYCLES`` (interface and specification), and the
+layout of its RTL is not signed off yet. Revision B is not signed off, and these notes
+give no layout figure for it; Throughput gives the lane rate of both revisions' RTL.
 
 Placement in the chip
 ---------------------

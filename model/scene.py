@@ -92,7 +92,7 @@ def gaussian_blur(image, sigma):
     return sum(kernel[k] * padded[k:k + image.shape[0], :] for k in range(len(kernel)))
 
 
-def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise_limit=None):
+def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise_limit=None, shade=()):
     rows = len(bits)
     cols = len(bits[0])
     inverse = np.linalg.inv(matrix)
@@ -117,6 +117,10 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise
             # Wash out the glare boxes, given in grid coordinates
             for u0, v0, u1, v1 in glare:
                 value = np.where((w > 0) & (u >= u0) & (u < u1) & (v >= v0) & (v < v1), float(GLARE), value)
+
+            # Paint the shade boxes, given in grid coordinates with their level
+            for u0, v0, u1, v1, level in shade:
+                value = np.where((w > 0) & (u >= u0) & (u < u1) & (v >= v0) & (v < v1), float(level), value)
             total += value
     image = gaussian_blur(total / SUPERSAMPLE ** 2, blur)
 
@@ -131,11 +135,11 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise
 
 
 def scene(cols, rows, pitch, angle, keystone=0.0, center=(127.5, 95.5), seed=1, blur=0.7, noise=3.0, glare=(),
-          quiet=LIGHT, noise_limit=None):
+          quiet=LIGHT, noise_limit=None, shade=()):
     bits = symbol_bits(cols, rows, seed)
     corners = placed_corners(cols, rows, pitch, angle, keystone, center)
     matrix = homography(cols, rows, corners)
-    image = render(bits, matrix, seed, blur, noise, glare, quiet, noise_limit)
+    image = render(bits, matrix, seed, blur, noise, glare, quiet, noise_limit, shade)
     grid = [(0, 0), (cols, 0), (cols, rows), (0, rows)]
     exact = [apply(matrix, u, v) for u, v in grid]
     return dict(image=image, corner_word=corner_word_of(exact), homography=matrix, bits=bits, corners=exact)

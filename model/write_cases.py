@@ -100,6 +100,10 @@ def case_table():
                       corner_tile=(192, 32),
                       about="upright 26 x 26 grid at 5 px in a quiet zone of 215, the tile at (192, 32) px holding "
                             "only its light top-right module and quiet zone"))
+    cases.append(dict(name="contrast_32", cols=8, rows=8, pitch=21.0, angle=0.0, keystone=0.0, center=(135.5, 98.5),
+                      seed=21, refine=0, noise=0.0, shade=[(2.25, 3.25, 2.75, 3.75, 178)], contrast_tile=(96, 80),
+                      about="clean upright 8 x 8 grid at 21 px, a shade of 178 on module (2, 3), whose tile at "
+                            "(96, 80) px holds 178 to 210"))
     cases.append(dict(name="walk_stall", cols=32, rows=32, pitch=4.5, angle=20.0, keystone=0.10, seed=20, refine=0,
                       about="32 x 32 grid at 4.5 px, rotated 20 degrees, 10 % keystone, no refinement"))
     cases.append(dict(name="rect", cols=12, rows=20, pitch=6.0, angle=8.0, keystone=0.05, seed=10, refine=2,
@@ -112,13 +116,13 @@ def case_table():
 def build_scene(case):
     options = dict(seed=case["seed"], blur=case.get("blur", 0.7), noise=case.get("noise", 3.0),
                    glare=case.get("glare", ()), quiet=case.get("quiet", scene.LIGHT),
-                   noise_limit=case.get("noise_limit"))
+                   noise_limit=case.get("noise_limit"), shade=case.get("shade", ()))
     if "corners" in case:
         cols, rows = case["cols"], case["rows"]
         bits = scene.symbol_bits(cols, rows, case["seed"])
         matrix = scene.homography(cols, rows, case["corners"])
         image = scene.render(bits, matrix, case["seed"], options["blur"], options["noise"], options["glare"],
-                             options["quiet"], options["noise_limit"])
+                             options["quiet"], options["noise_limit"], options["shade"])
         return dict(image=image, corner_word=scene.corner_word_of(case["corners"]), homography=matrix, bits=bits)
     return scene.scene(case["cols"], case["rows"], case["pitch"], case["angle"], case["keystone"],
                        case.get("center", (127.5, 95.5)), **options)
@@ -206,6 +210,30 @@ def check_drawn(case, result, image, corner_word):
     return notes
 
 
+# Find the lane 1 module centers in the named tile that its own midpoint and the region's level read apart
+# The tile must hold a maximum less minimum of 32 or 33 with bit 1 of its maximum set, the least contrast that is not
+# flat, so that a maximum read without that bit would make the tile flat.
+def check_contrast(case, result, image):
+    left, top = case["contrast_tile"]
+    tile = 16 * (top >> 4) + (left >> 4)
+    image = job.stored_image(np.asarray(image, dtype=np.uint8))
+    tiles = loader.tiles(image.tolist())
+    low, high = tiles[tile]
+    if high - low not in (lane.FLAT_CONTRAST, lane.FLAT_CONTRAST + 1) or not high & 2:
+        raise AssertionError(f"{case['name']}: the tile at {left, top} px holds {low} to {high}")
+    level = lane.region_level(tiles)
+    turned = []
+    for col, row, m, n in lane.walk_points(case["cols"], case["rows"], 1, 2):
+        sample = lane.sample(result["h"], m, n, image, tiles, True)
+        if sample["tile"] == tile and edge.dark(sample["value"], low + high) != edge.dark(sample["value"], level):
+            turned.append((col, row, sample["value"]))
+    if not turned:
+        raise AssertionError(f"{case['name']}: no lane 1 module center in the tile at {left, top} px reads apart")
+    return [f"tile at ({left}, {top}) px: minimum {low}, maximum {high}, region level {level}",
+            "lane 1 module centers that the tile's midpoint and the region's level read apart: "
+            + ", ".join(f"({col}, {row}) value {value / 256:.1f}" for col, row, value in turned)]
+
+
 # Check what each kind of case is there to show
 def check_case(case, result, image, corner_word):
     name = case["name"]
@@ -216,6 +244,8 @@ def check_case(case, result, image, corner_word):
         assert result["walk"], f"{name}: the model ends the job without a walk"
     if case.get("drawn"):
         notes += check_drawn(case, result, image, corner_word)
+    if "contrast_tile" in case:
+        notes += check_contrast(case, result, image)
     if name == "few_edges":
         assert result["edges"] < 4 and result["events"] & job.STATUS_EDGES, result["edges"]
     if name == "one_line":

@@ -120,5 +120,8 @@ Records
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 
+- ``closure_run_n2.rst``: run N2, ``make signoff`` from a clean clone of the mended RTL, stage by stage to its
+  detailed route, which was stopped with 500 violations, most of them in one patch east of the bank array.
+
 ``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K7,
 revision B's from run T16 on run K6's first final database. The next run compares its figures with them.

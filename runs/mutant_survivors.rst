@@ -87,3 +87,67 @@ with the mutant applied found no job that differs at the ports: 2,969 jobs with 
 -1,071 px, without an overflow. The mutant is therefore unreached rather than proven equivalent;
 a test would need a refined fit that throws a timing point more than 1,024 px above the region, and the walk effect
 a model of the arbiter's conflict count, which the bench does not compare.
+
+Draw of commit fb20420
+----------------------
+
+The CI run on commit 9b84164, whose RTL differs from that of commit fb20420 only in comments, passed its bars with
+four survivors. Survivor 11 is the one answered above. The bench now catches survivor 35, and the other two change
+nothing in functional operation.
+
+========== ================================================================ =========================================
+survivor   mutant                                                            answer
+========== ================================================================ =========================================
+35         bit 1 of the tile maximum stuck at 0 in the tile contrast, in     ``flat_tiles`` adds ``contrast_32``, a
+           lane 1 only                                                       clean upright 8 x 8 grid with a shade of
+                                                                             178 on module (2, 3), whose tile at
+                                                                             (96, 80) px holds 178 to 210; the tile
+                                                                             midpoint reads that module dark and the
+                                                                             region level of 250 reads it light, and
+                                                                             the mutant makes the tile flat (row 3
+                                                                             0xb1, model 0xb5)
+22         bit 14 of the ``second <<< 3`` addend stuck at 0, in lane 0       no test: lane 0 never asserts
+                                                                             ``second_select[3]``; see below
+98         bit 5 of the column edge count stuck at 0                         no test: the same mutant as survivor 99
+                                                                             above; see below
+11         sign of the saturated y center stuck at 0 in the projection       no test: answered above
+========== ================================================================ =========================================
+
+Survivor 35 needs a tile sampled by lane 1, whose maximum less minimum is 32 or 33 with bit 1 of the maximum set.
+The mutant then reads a contrast of 30 or 31 and gives the tile the region's level. Lane 1 walks the odd grid rows,
+so the shade sits on the light module (2, 3) of seed 21, and the grid is placed so that tile (96, 80) lies inside
+the light modules (1, 3) to (3, 3). With no noise the tile holds exactly 210 and 178, and the module center reads
+178.0, which is dark against the tile threshold of 388 and light against the region level of 250. The model therefore
+reads one module otherwise than drawn, so ``contrast_32`` is checked against its model vectors by ``run_job`` and not
+by the drawn-symbol check of the other flat-tile cases. The scene takes a ``shade`` list for it, of boxes in grid
+coordinates with their level. The case check in ``write_cases.py`` requires the named tile to hold a contrast of 32
+or 33 with bit 1 of its maximum set, and a lane 1 module center in it that the two thresholds read apart. It failed
+on two bad inputs: with the grid centered at x = 127.5 px the shaded center fell in the tile at (80, 80) px ("no
+lane 1 module center in the tile at (96, 80) px reads apart"), and with a shade of 180 the tile held 180 to 210.
+
+Survivor 22 is the 8 b term of the lane's stage 1, where bit 11 of b' (or e' or h') lands on bit 14 of the addend.
+The walker sets ``second_select[3]`` only in the REPEAT state of a grid start, while ``repeat_count <= LANE``. A grid
+start loads ``repeat_count`` with LANES - 1 = 1, REPEAT is entered only with a count that is not 0 and left when it
+reaches 1, so lane 0 spends its one REPEAT cycle as a pad with no term, and lane 1 adds its 8 b there, which moves
+its start to row 1. Lane 0's timing row has no repeats, and the 8 a repeats of the timing column use
+``first_select[3]`` in lane 1. Lane 0's ``second_select[3]`` is therefore 0 in every functional cycle, for any
+parameters, and the mutant is equivalent there. Only scan shift can load the walker's state otherwise.
+
+Survivor 98 is the count of one round's column edges. The edge finder accepts a transition only on a boundary that is
+above the last accepted boundary of the sequence and below the row count, with the last boundary cleared at sample
+index 0. GRID accepts row counts of 8 to 32 only, lane 1 runs the one timing column of a round, and ``round_start``
+clears the count. A round therefore writes at most 31 column edges, and bit 5 of the count is never set.
+
+The mutant of survivor 35 was applied by hand to a private copy of the RTL, with the new testbench, model and cases,
+as ``(LANE == 1 ? {tile_word_11[15:10], 1'b0, tile_word_11[8]} : tile_word_11[15:8]) - tile_word_11[7:0]`` in the
+subtract alone. ``bash scripts/bench.sh flat_tiles`` failed on it after the five drawn cases passed::
+
+    BENCH FAIL flat_tiles: contrast_32 row 3: beat 0x000000b1, expected 0x000000b5 (differs 0x00000004) (clk cycle 72594)
+    0 passed, 1 failed
+
+On the real RTL the whole bench passed (``bash scripts/bench.sh``, 12 runs, 43.0 s), with
+``job contrast_32 passed: 8 rows, STATUS 0x02, WALK_CYCLES 50, CONFLICTS 10`` in ``refine,flat_tiles``. The other
+mutants were not applied by hand, because no input changes their logic.
+``make eco-sources`` still applies the three patches, and ``make cases-b`` wrote ``contrast_32_b.txt``. Revision B's
+bench (``make bench-b``) had not finished its build when this record was written, so its result on the new case is
+not recorded here.

@@ -150,3 +150,5 @@ round_timing,bench,,,,,,,
 bench_defects,bench,,,,,,,
 placement_overflow,detail_place,-6.48,,,,,,9
 placement_overflow,post_cts,0.05,0.00,0.08,,,,2
+closure_run_n2,global_route,0.05,0.00,0.04,0,,,13
+closure_run_n2,detail_route,,,,,500,,

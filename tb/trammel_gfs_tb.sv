@@ -2588,6 +2588,10 @@ module trammel_gfs_tb;
     foreach (names[index])
       if (chosen == "" || chosen == names[index])
         flat_job(names[index]);
+
+    // Check a tile of the least contrast that is not flat against the model, which reads its shaded module dark
+    if (chosen == "" || chosen == "contrast_32")
+      run_job("contrast_32", plain_job());
   endtask
 
   // Writes and transfers at the first edges of lite_rst_n

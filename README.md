@@ -29,36 +29,49 @@ RTL freeze is declared: the RTL of commit 5fae8f3 is frozen, with the outline fi
 2,835.36 x 1,890.00 um (commit fb6ddab; specification, Floorplan), and the outline is now a
 locked goal on the die area. After the freeze the RTL changed for timing (commit
 e195056, run record *Path shortening at placement*) and so that Icarus Verilog compiles
-it for the four-state start check (commit 54ef485, selects indexed as flat vectors); every
-unit keeps its port behaviour cycle for cycle. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+it for the four-state start check (commit 54ef485, selects indexed as flat vectors), with
+every unit's port behaviour kept cycle for cycle. Commit fb20420 then mends three defects
+that tests through the ports found, each with a bench test that fails before it (run
+record *Bench tests of the flat tiles, the lite reset and WALK_CYCLES*):
 
-**Revision A is signed off in run K7, a clean-checkout `make signoff` of commit a1056d2**
-(run record *Closure run K7 from a clean checkout*): **SIGNOFF PASS trammel_gfs: 29 passed**. Setup is +0.161 ns at
-the slow corner and hold +0.042 ns at the fast corner. Every stage of revision A ran at
-commit a1056d2; during its global route the clone was brought to commit 4e8448d, which
-changes only revision B's ECO script. On the same database (checked on run H1's, byte for byte run K7's) the own checks pass: scan shift through all 8 chains, the four-state start, clock insertion delay and skew (2.685 and 0.394 ns on the sign-off parasitics), the floorplan on the spare stage's database, and the spares' reach. The figures in this README come from run K7
-unless a row names another run.
+- A 16 x 16 tile that holds one colour only now takes the region's minimum plus maximum
+  as its threshold (specification, *Sample, threshold and outside flag*), so a clean symbol
+  reads as drawn at any module size and a quiet-zone tile gives no false timing edge.
+- `CTRL`, `GRID` and `REFINE` reach the core through two `clk` flip-flops, and the pixel
+  and corner readies are low from the `lite_rst_n` request on, so a write that the lite
+  reset drops never reaches the core (interface, *Resets*). START and ENABLE reach the
+  loader two `clk` cycles later than before.
+- `WALK_CYCLES` saturates at 65,535.
 
-**Revision B is not signed off.** Its ECO now hooks into a branch buffer that revision A's
-ECO puts on the priority net where it reaches the arbiter, so that the toggle stands
-beside the conflict compare. On run K7's database (run H1) the toggle keeps +0.176 ns, but
-the leader mux in front of the branch buffer makes the path from `CTRL.PRIO` to the bank
-addresses miss by 0.387 ns on 13 endpoints, since the nearest spare MUX2 with room for a
-via stood 213 um from the buffer. Commit f17f944 puts the branch buffer beside such a
-MUX2, keeps the ECO's routes off the free spare outputs and gives the far loads a second
-buffer. On run K7's detailed route with that ECO (run H3) revision B's slack check passes
-(setup +0.089 ns on revision A's own read path, the toggle +0.266 ns, the bank addresses
-+0.253 ns), `make layout-b` passes (10 gates for the toggle and 20 for `STATUS.OUTSIDE`, 78
-nets routed clean, every other net's wires kept, base-layer XOR empty), and the rest of
-revision B's sign-off and revision A's sign-off have not been run on it (run record
-*Revision B timing*). The current main therefore differs from run K7 in revision A's ECO,
-and a clean-checkout `make signoff` of it has still to be run.
+From here an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
-From the clean checkout to the final database revision A took 4 h 56 min in run K7, with
-other runs on the machine; run K6, alone on it, took 3 h 34 min to the same database. The
-detailed route is the longest stage (127 minutes alone in run K6, 203 in run K7, 7
-violations left for the ECO, which ends with none).
+**The current RTL is not signed off.** Run N2, a clean-checkout `make signoff` of commit 4711441
+(this RTL, and the flow of run K7 with the second placement pass stopped at an overflow
+of 0.11; run records *Run N2: the layout of the mended RTL from a clean checkout* and
+*Second placement pass that did not settle*), came through placement, the clock tree and
+the global route as run K7 did (setup +0.05 ns and hold +0.04 ns after the global route's
+repair, no congested gcell), but its detailed route still had 500 violations after nine
+of its passes, 469 of them in one patch east of the bank array's south end, and it was
+stopped there when the working session ended. Neither revision of this RTL has an ECO,
+a final database or a sign-off yet. The documents and the commits after commit 4711441
+change no file that the layout reads.
+
+**The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
+a1056d2 is signed off in run K7, a clean-checkout `make signoff` (run record *Closure run
+K7 from a clean checkout*): **SIGNOFF PASS trammel_gfs: 29 passed**, setup +0.161 ns at
+the slow corner and hold +0.042 ns at the fast corner, and the own checks pass on its
+database (scan shift through all 8 chains, the four-state start, clock insertion delay
+and skew, the floorplan on the spare stage's database, and the spares' reach). The layout
+rows of the table below come from run K7 unless a row names another run, and they are of
+that RTL. Revision B was not signed off on any layout: on run K7's database its setup
+missed by 0.387 ns (run H1), and with the ECO of commit f17f944, which the current flow
+keeps, its slack check passed on run K7's detailed route (run H3, +0.089 ns) while the
+rest of its sign-off was not run (run record *Revision B timing*).
+
+No ECO script or patch became unneeded with the new RTL: revision A's ECO stage and
+revision B's metal change (eco/ and flow/revb*.tcl) run on the new layout as they did on
+run K7's, in `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,7 +82,7 @@ violations left for the ECO, which ends with none).
 | Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run K7 |
 | Lane rate | at least 0.75 modules a cycle per lane over a full grid walk, conflicts included | missed on geometries with bank conflicts (listed `lane_rate`): the worst of 42 walks is 0.556 in revision A and 0.527 in revision B, with 11 and 20 walks below 0.75; 1.000 on the workload geometry in both; without conflicts 0.794, 0.889, 0.933 and 0.992 on square walks of 10, 12, 14 and 16 columns; the sweep model puts 6,541 of its 20,372 geometries below 0.75, worst 0.530 (estimates) | run LR1; the sweep's share from run record *Walk order sweep* |
 | Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,517 logic cells on the final database; measured size by unit in the specification | runs K6 and K7 |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the current RTL and flow | run D1; run K6 |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the RTL of run K7, 53.16 % with the current RTL | run D1; run K6; run N2 |
 | Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run H1 (run K7's database) |
 | Routability | no global-route overflow, clean route | global route 0 overflow; the detailed route left 7 router violations, the ECO none; `signoff` routing passes | run K7 |
 | Static IR drop | within 3 % per rail | `signoff` IR check passes (0.176 %, 2.11 mV); 77.93 mW with the workload's activity | run K7 |
@@ -94,7 +107,7 @@ session of its own, from the SDC without `set_driving_cell`), SPEF for each corn
 the sign-off extraction, a stand-alone SDC for each mode with the port budgets resolved,
 and a manifest; `make views-check` checks them against the manifest. None of these files
 is committed. Revision A's views were built on run H1's final database, which is byte for
-byte run K7's, with run H1's sign-off extraction, and `make views-check` passes on all 12.
+byte run K7's and is of the RTL before commit fb20420, with run H1's sign-off extraction, and `make views-check` passes on all 12.
 The Liberty views use the kit's libraries under `$PDK_ROOT`, which differ from the copies
 that `signoff` reads: the views' own timing reads setup +0.045 ns at the slow corner and
 hold +0.025 ns at the fast corner, where sign-off reads +0.161 and +0.042 ns. Revision B's
@@ -103,32 +116,46 @@ how to use the block.
 
 ## Open items
 
-- Revision B is not signed off (see Status). The ECO of the current main passes its slack
-  check on run K7's detailed route (run H3); a clean-checkout `make signoff` of the current
-  main, which changes revision A's ECO, has to sign off both revisions, and revision B's
-  views have to be built from it.
-- The spare cells' share: 2.33 % of the logic cell area on the final database against near
-  2 % (listed `spare_share`, three attempts made); the reach is met.
+- The current RTL (commit fb20420 on) is not signed off in either revision (see Status).
+  A clean-checkout `make signoff` of it has to run to its end: revision A's sign-off and
+  own checks, revision B's ECO on the new layout and its sign-off, and then both
+  revisions' hand-off views. Run N2 stopped in its detailed route (run record *Run N2:
+  the layout of the mended RTL from a clean checkout*), which converged more slowly than
+  run K6's.
+- Revision B has not been signed off on any layout.
+- The lane rate: the target of 0.75 modules a cycle per lane over a full grid walk,
+  conflicts included, is missed on geometries with bank conflicts in both revisions
+  (listed `lane_rate`; run record *Lane rate through the ports*).
+- The spare cells' share: 2.33 % of the logic cell area on run K7's final database against
+  near 2 % (listed `spare_share`, three attempts made); the reach is met.
 - The flow times its repairs on the kit's libraries (revision 0.1.4), and sign-off on the
   flow platform's copies (0.1.3), which read about 0.13 ns faster on the stall and bank
   address paths (run Q1). The ECO therefore works with that margin in hand on those paths,
   and the hand-off views, written with the kit's libraries, read the block's margin as
   thin (+0.045 ns setup, +0.025 ns hold).
-- The integration notes' tables come from run K6b, whose database differs from run K7's in
-  the priority net's branch buffer and the ECO's repairs around it.
+- The integration notes' tables come from run K6b, of the RTL before commit fb20420.
 - The detailed route's time: 127 minutes in run K6 with the machine to itself. Run L2's
   Metal2 adjustment ends the route clean in 86 minutes but starts the ECO 0.34 ns worse on
   setup and 0.23 ns worse on hold (run record *Detailed route time: Metal2 capacity and
   pin-dense spots*).
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- Of the mutants drawn for commit a1cb052, survivor 11 (a lane's negative y overflow
-  sign stuck at 0) has no test, because no legal job that was searched reaches a y
-  numerator overflow, and survivor 99 changes no defined behaviour (run record
-  *Surviving mutants*).
-- CI: `.ci/run` from a clean clone with an empty `HOME` passed on commit d76078d in
-  1,727 s, beside runs K7 and H3. The later commits change records, documents and the
-  pending list.
+- Of the mutants drawn for commit fb20420, survivor 35 (lane 1's flat-tile test reading
+  bit 1 of the tile maximum as 0) is now caught by the case `contrast_32`; survivors 22
+  and 98 change logic that no functional cycle reaches, and survivor 11 (a lane's negative
+  y overflow sign stuck at 0) is still unreached by any legal job that was searched (run
+  record *Surviving mutants*).
+- The bench checks after every walk that `CONFLICTS` does not exceed `WALK_CYCLES`, which
+  the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
+  conflicts, since conflicts of the last indices fall after the last issue. No bench case
+  meets such a walk.
+- CI: the sign-off tool's checks that `make ci` runs (lock, design, bench, coverage,
+  mutants) passed on commit 9b84164 in a clean clone at 4 cores (bench 2,012 s, coverage
+  2,922 s, mutants 3,638 s, beside run N2), and the flow's constraint check, floorplan
+  check and `signoff run --early` passed on run N2's spare-stage database, which the same
+  RTL and flow give. `.ci/run` itself was last run whole on commit d76078d (1,727 s); the
+  later commits add the case `contrast_32` to the bench, whose whole run passes (12 runs,
+  43.0 s), and change documents and records.
 
 ## Layout of the repository
 
@@ -188,19 +215,24 @@ Revision B's changes are patches in `eco/`: `make bench-b` applies them to a cop
 up to mutants; neither is part of `make ci`.
 `scripts/lint.sh` and `scripts/xcheck.sh` run the lint and the four-state check.
 `bash scripts/bench.sh [NAME ...]` builds the testbench and runs its runs.
+`make lane-rate` and `make lane-rate-b` walk 21 geometries through the ports of each
+revision's RTL and fail on any walk below 0.75 modules a cycle (run record *Lane rate
+through the ports*), and `scripts/round_timing.sh` measures the solver's rounds and the
+workload walk with two and three lanes (run record *Round and walk timing*); neither is
+part of `make ci`.
 
 ## Testbench runs
 
 | Run | What it checks |
 |---|---|
 | `workload` | 32 x 32 grid at 4.5 px, 20 degrees, 10 % keystone: bits, homography, `FIGURE lane_rate` |
-| `refine` | noisy symbol, three refinement rounds |
+| `refine,flat_tiles` | noisy symbol, three refinement rounds; symbols of 14 to 21 px modules and quiet-zone tiles, whose flat tiles take the region's threshold and which must read as drawn |
 | `edges` | centers on and beyond every edge and corner of the region |
 | `degenerate` | edges on one line, fewer than four edges, non-convex and misordered corners |
-| `backpressure` | module stream held for over 100 cycles and toggled in mid-walk |
+| `backpressure,walk_cycles` | module stream held for over 100 cycles and toggled in mid-walk; stalls of 1,000, 65,000 and 70,000 cycles, with `WALK_CYCLES` exact below 65,536 and 65,535 above |
 | `registers` | every register, same-cycle accesses, writes while a job runs, interrupt, a region without `tlast` on its last beat |
 | `settings` | region sent before the settings, `GRID` and `REFINE` written late and during a job, one corner word for each `CTRL.START` |
-| `reset_core`, `reset_lite` | each reset alone in mid-job at six phases of the other clock, access in the first cycle after it, a cut-off region dropped up to its `tlast` |
+| `reset_core`, `reset_lite,lite_drop` | each reset alone in mid-job at six phases of the other clock, access in the first cycle after it, a cut-off region dropped up to its `tlast`; `CTRL`, `GRID`, `REFINE` and `PRIO` writes at the lite reset's first sampling edge and offers after its request, none of which may reach the core |
 | `reset_min` | both resets at minimum length, alone and together, in each cycle of a crossing |
 | `prio` | priority to lane 1 and changed in mid-walk |
 | `rect` | 12 x 20 grid, gaps, early `tlast` with the corner word kept |
