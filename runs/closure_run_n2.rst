@@ -27,8 +27,9 @@ cts              20:08    22                            ``lite_clk`` mean arriva
 post_cts         20:10    3      +0.05  0.00     +0.08  -3.56 ns (TNS -116.47) before its repair
 global_route     20:23    13     +0.05  0.00     +0.04  0 congested gcells; -1.78 ns (TNS -180.06) before its repair
 detail_route     stopped  170+                          43,853 violations after the first pass, then 22,236, 21,467,
-                                                        3,421, 1,242, 996, 827, 673, 532 and 500 after the ninth
-                                                        optimization pass (23:02); stopped in its tenth
+                                                        3,421, 1,242, 996, 827, 673, 532, 500 after the ninth
+                                                        optimization pass (23:02) and 312 after the tenth
+                                                        (23:23); stopped in its eleventh
 ================ ======== ====== ====== ======== ====== ================================================================
 
 Detailed route
@@ -36,12 +37,12 @@ Detailed route
 
 The route started at 20:23. Run K6's route of the earlier RTL had 44,892 violations after its first pass and 7 at the
 end of its main route after 98 minutes; run N2's had 43,853 after its first pass but still 500 after its ninth
-optimization pass, 160 minutes in, and it was stopped in its tenth when the working session ended, so no ECO, final
-database or sign-off followed. The violations of the ninth pass are not spread over the die: 469 of the 500 lie in
+optimization pass, 160 minutes in, and 312 after its tenth, and it was stopped in its eleventh when the working
+session ended, so no ECO, final database or sign-off followed. The violations of the ninth pass are not spread over the die: 469 of the 500 lie in
 one patch of about 120 x 230 um east of the bank array near its south end (x 1,980 to 2,100 um, y 360 to 590 um),
 376 of them on Metal2, 343 shorts and 156 spacing faults in all, with a branch of the clock trunk's gates
 (``clk_trunk_gates_4_net``) and ``h[75]`` among the nets they touch. From the tenth pass on, the router worked with a
-load of 2 to 3 threads, so the passes took 10 to 20 minutes each.
+load of 2 to 3 threads, so the passes took 10 to 30 minutes each.
 
 The global route gave no congested gcell there, so the patch is a pin-access or local-density fault of this
 placement. The second placement pass, which now stops at an overflow of 0.11, leaves cells a little denser in places

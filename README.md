@@ -52,8 +52,8 @@ of 0.11; run records *Run N2: the layout of the mended RTL from a clean checkout
 *Second placement pass that did not settle*), came through placement, the clock tree and
 the global route as run K7 did (setup +0.05 ns and hold +0.04 ns after the global route's
 repair, no congested gcell), but its detailed route still had 500 violations after nine
-of its passes, 469 of them in one patch east of the bank array's south end, and it was
-stopped there when the working session ended. Neither revision of this RTL has an ECO,
+of its passes, 469 of them in one patch east of the bank array's south end, and 312
+after ten, and it was stopped there when the working session ended. Neither revision of this RTL has an ECO,
 a final database or a sign-off yet. The documents and the commits after commit 4711441
 change no file that the layout reads.
 
