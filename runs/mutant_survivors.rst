@@ -149,5 +149,4 @@ On the real RTL the whole bench passed (``bash scripts/bench.sh``, 12 runs, 43.0
 ``job contrast_32 passed: 8 rows, STATUS 0x02, WALK_CYCLES 50, CONFLICTS 10`` in ``refine,flat_tiles``. The other
 mutants were not applied by hand, because no input changes their logic.
 ``make eco-sources`` still applies the three patches, and ``make cases-b`` wrote ``contrast_32_b.txt``. Revision B's
-bench (``make bench-b``) had not finished its build when this record was written, so its result on the new case is
-not recorded here.
+bench (``make bench-b``) passed all twelve runs with the new case (57.9 s).
