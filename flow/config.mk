@@ -76,6 +76,10 @@ export FEED_PITCH := 150
 # Placement
 export PLACE_DENSITY := 0.62
 export PLACE_AGAIN_OVERFLOW := 0.11
+# Empty sites right of every cell in each legalization, and on both sides of the strongest buffers and the clock
+# gates (flow/spare_reach.tcl)
+export PLACE_PADDING_SITES := 1
+export PADDED_MASTERS := sg13g2_buf_16 sg13g2_slgcp_1
 export SIGNAL_RC_LAYERS := Metal2 Metal3 Metal4
 export CLOCK_RC_LAYERS := Metal4 Metal5
 # Wire capacitance a micrometre for each routing layer, and the extraction's factors for the slow and fast corners

@@ -20,12 +20,15 @@ set_route_capacity
 
 # Double width and spacing on the clock trunk and H-tree
 # Their nets run up to 700 um between buffers; twice the width halves their resistance, and twice the spacing keeps
-# the coupling to their neighbours down.
+# the coupling to their neighbours down. The nets from a tap's gate buffers to the clock gates of its region
+# (clk_trunk_gates_*) are leaf nets of at most eight loads, 200 um across at the median, and keep the default
+# rule: in run N2 one of them, double spaced on Metal2 through the crossbar column, was the net with the most
+# violations in the detailed route's stalled patch.
 create_ndr -name clock_trunk -width [list $::env(TRUNK_NDR_LAYERS) $::env(TRUNK_NDR_WIDTH)] \
   -spacing [list $::env(TRUNK_NDR_LAYERS) $::env(TRUNK_NDR_SPACING)]
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[string match clk_trunk_*_net [$net getName]]} {
+  if {[string match clk_trunk_*_net [$net getName]] && ![string match clk_trunk_gates_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }

@@ -3,7 +3,15 @@
 # legalizes new or moved cells uses these procedures, so that no stage leaves a cell beyond the spares' reach.
 
 # Legalize with the spare groups held where the spare stage put them
+# Every cell keeps PLACE_PADDING_SITES empty sites on its right, and the cells of PADDED_MASTERS as many on each
+# side. Without them the legalizer packed bins of the crossbar column to the full row and 0.24 to 0.29 pins an um2
+# (run N2, with 47 sg13g2_buf_16 and 13 clock gates of the trees in one patch of 120 x 230 um), and the detailed
+# route then spent hours on that patch; a free site between neighbours leaves their Metal1 pins room for Metal2
+# access. The spare groups' own cells abut as the spare stage placed them and keep no padding.
 proc legalize_holding_spares {} {
+  set sites $::env(PLACE_PADDING_SITES)
+  set_placement_padding -global -left 0 -right $sites
+  set_placement_padding -masters $::env(PADDED_MASTERS) -left $sites -right $sites
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -11,6 +19,7 @@ proc legalize_holding_spares {} {
       lappend held $inst
     }
   }
+  set_placement_padding -instances [lmap inst $held {$inst getName}] -left 0 -right 0
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
