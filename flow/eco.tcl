@@ -135,6 +135,8 @@ proc legalize_new {} {
       lappend locked $inst
     }
   }
+  # The new cells take the padding of the earlier stages (flow/spare_reach.tcl)
+  set_cell_padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -8,10 +8,16 @@
 # (run N2, with 47 sg13g2_buf_16 and 13 clock gates of the trees in one patch of 120 x 230 um), and the detailed
 # route then spent hours on that patch; a free site between neighbours leaves their Metal1 pins room for Metal2
 # access. The spare groups' own cells abut as the spare stage placed them and keep no padding.
-proc legalize_holding_spares {} {
+proc set_cell_padding {} {
   set sites $::env(PLACE_PADDING_SITES)
   set_placement_padding -global -left 0 -right $sites
   set_placement_padding -masters $::env(PADDED_MASTERS) -left $sites -right $sites
+  set spares [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}}]
+  set_placement_padding -instances $spares -left 0 -right 0
+}
+proc legalize_holding_spares {} {
+  set_cell_padding
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -19,7 +25,6 @@ proc legalize_holding_spares {} {
       lappend held $inst
     }
   }
-  set_placement_padding -instances [lmap inst $held {$inst getName}] -left 0 -right 0
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
