@@ -537,6 +537,11 @@ column it is the only vertical way through the array. The strips north and south
 the bank array take no cells either: they serve as routing, and cells there would need
 spare cells of every kind along both strips.
 
+Every legalization, from detailed placement through the timing ECO, keeps one free
+site to the right of each cell, and one on both sides of each ``sg13g2_buf_16`` and
+clock gate; the spare groups' own cells abut. The free sites give the router room to
+reach the Metal1 pins in the densest parts of the crossbar column.
+
 .. list-table::
    :header-rows: 1
 
@@ -782,7 +787,8 @@ The tree has three parts, all built by the clock-tree stage:
   free spot. A branch point whose two branches run north and south stands in the
   nearest column free of macros, because the macros close Metal2 to Metal4 and
   Metal5 runs east-west, so a wire cannot cross a bank row northward. Trunk and
-  H-tree nets get double width and spacing in the global and detailed route.
+  H-tree nets get double width and spacing in the global and detailed route; the
+  nets from a tap's gate buffers to its region's clock gates keep the default rule.
 - Below each tap, the tree builder's own tree. Each clock gate is copied once for
   every region that holds registers behind it, with the same enable inputs. The
   copy sits among those registers and is clocked from a buffer of its own beside

@@ -122,6 +122,9 @@ Records
 
 - ``closure_run_n2.rst``: run N2, ``make signoff`` from a clean clone of the mended RTL, stage by stage to its
   detailed route, which was stopped with 500 violations, most of them in one patch east of the bank array.
+- ``closure_run_n3.rst``: run N3, the patch of run N2's detailed route read cell by cell, the padded legalization
+  and the tap gate nets on the default rule, the route again from detailed placement, and probes N4 to N9 of the
+  patch's clock gates and tree roots.
 
 ``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K7,
 revision B's from run T16 on run K6's first final database. The next run compares its figures with them.

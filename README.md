@@ -50,12 +50,22 @@ in its commit.
 (this RTL, and the flow of run K7 with the second placement pass stopped at an overflow
 of 0.11; run records *Run N2: the layout of the mended RTL from a clean checkout* and
 *Second placement pass that did not settle*), came through placement, the clock tree and
-the global route as run K7 did (setup +0.05 ns and hold +0.04 ns after the global route's
-repair, no congested gcell), but its detailed route still had 500 violations after nine
-of its passes, 469 of them in one patch east of the bank array's south end, and 312
-after ten, and it was stopped there when the working session ended. Neither revision of this RTL has an ECO,
-a final database or a sign-off yet. The documents and the commits after commit 4711441
-change no file that the layout reads.
+the global route as run K7 did, but its detailed route stalled on one patch of the
+crossbar column east of the bank array's south end (469 of 500 violations after nine
+passes). Commits c7f66de and 33f542b pad every legalization by one free site right of
+each cell and on both sides of each `sg13g2_buf_16` and clock gate, and leave the tap gate
+buffers' nets on the default rule. Run N3, `make signoff` from run N2's spare stage with
+that flow (run record *Run N3: padded legalization against the detailed route's crowded
+patch*), ended its global route at setup +0.16 ns and hold +0.03 ns with no congested
+gcell, and its detailed route left fewer violations than run N2's at every pass (167
+against 312 after ten passes), but again almost all of them in that patch, where the
+router works on one or two threads: 67 were left after its eighteenth pass, and the run
+was stopped in its last pass of the main route when the working session ended. The
+patch's worst bin holds the solver's `h` registers, their commit-word clock gates and the
+`sg13g2_buf_16` roots of their gated trees; larger padding, padding by bin density and
+smaller tree buffers, each tried as a probe, left that bin about as full (same record).
+Neither revision of this RTL has an ECO, a final database or a sign-off yet. The
+documents and the commits after commit 33f542b change no file that the layout reads.
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
 a1056d2 is signed off in run K7, a clean-checkout `make signoff` (run record *Closure run
@@ -119,9 +129,13 @@ how to use the block.
 - The current RTL (commit fb20420 on) is not signed off in either revision (see Status).
   A clean-checkout `make signoff` of it has to run to its end: revision A's sign-off and
   own checks, revision B's ECO on the new layout and its sign-off, and then both
-  revisions' hand-off views. Run N2 stopped in its detailed route (run record *Run N2:
-  the layout of the mended RTL from a clean checkout*), which converged more slowly than
-  run K6's.
+  revisions' hand-off views. Runs N2 and N3 did not get through their detailed routes in
+  the time of a working session (run records *Run N2: the layout of the mended RTL from a
+  clean checkout* and *Run N3: padded legalization against the detailed route's crowded
+  patch*): one patch of the crossbar column, where the solver's `h` registers, their
+  commit-word clock gates and their trees' `sg13g2_buf_16` roots crowd, holds almost every
+  violation from the fourth pass on. The next measure is one at placement that keeps those
+  registers and gates out of the crossbar column, judged at the route's fourth pass.
 - Revision B has not been signed off on any layout.
 - The lane rate: the target of 0.75 modules a cycle per lane over a full grid walk,
   conflicts included, is missed on geometries with bank conflicts in both revisions
@@ -149,13 +163,9 @@ how to use the block.
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: the sign-off tool's checks that `make ci` runs (lock, design, bench, coverage,
-  mutants) passed on commit 9b84164 in a clean clone at 4 cores (bench 2,012 s, coverage
-  2,922 s, mutants 3,638 s, beside run N2), and the flow's constraint check, floorplan
-  check and `signoff run --early` passed on run N2's spare-stage database, which the same
-  RTL and flow give. `.ci/run` itself was last run whole on commit d76078d (1,727 s); the
-  later commits add the case `contrast_32` to the bench, whose whole run passes (12 runs,
-  43.0 s), and change documents and records.
+- CI: `.ci/run` passed whole on commit 6c2e139 (2,880 s). The later commits change the
+  flow's legalization, global route and ECO, which run only after the spare stage, where
+  `make ci` stops, and documents and records; `.ci/run` was not run again on them.
 
 ## Layout of the repository
 
