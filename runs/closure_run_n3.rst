@@ -81,6 +81,7 @@ pass   run N3     N3 in patch  run N2     N2 in patch
 16     114        114
 17     114        114
 18     67         66
+19     59
 ====== ========== ============ ========== ============
 
 The padding made the route's early passes shorter and left fewer violations at each pass, but the patch still
@@ -88,9 +89,9 @@ holds almost all of them from the fourth pass on, and the router again works on 
 the global route, the worst 50 um bin of the patch (x 2,000 to 2,050 um, y 550 to 600 um) still holds 18
 ``sg13g2_buf_16`` and 8 clock gates at 0.86 of its area, and 360 violations at each of the third to fifth passes
 (159 at the ninth): the padding of one site moves those cells too little. The ninth pass ended at 03:42, 21 minutes
-after the eighth; the tenth to eighteenth took 8 to 19 minutes each, the eighteenth ending at 05:35, and the
-router's nineteenth and last pass of the main route (DETAIL_ROUTE_ITERATIONS = 20) was running when the working
-session ended and stopped the run. The antenna rounds, the ECO, the final database and both revisions' sign-off did
+after the eighth; the tenth to eighteenth took 8 to 19 minutes each, the eighteenth ending at 05:35, the
+nineteenth left 59 violations at 05:54, and the router's next pass of the main route (DETAIL_ROUTE_ITERATIONS = 20)
+was running when the working session ended and stopped the run. The antenna rounds, the ECO, the final database and both revisions' sign-off did
 not run.
 
 .. image:: ../doc/images/drc_map_n3.png
@@ -141,7 +142,7 @@ Reading
 -------
 
 - The padding of commit c7f66de makes the route converge faster than run N2's (167 against 312 violations after
-  ten passes, 67 after eighteen), and it cost no timing at the global route (+0.16 ns setup against run N2's +0.05
+  ten passes, 59 after nineteen), and it cost no timing at the global route (+0.16 ns setup against run N2's +0.05
   ns). It does not clear the patch within the route's twenty passes.
 - Larger padding (run N4), padding by bin density (run N5) and smaller tree buffers (runs N6 and N9) each left the
   bin about as full, and each cost clock latency or setup. What fills the bin is where the placer put the solver's

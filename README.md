@@ -59,8 +59,8 @@ that flow (run record *Run N3: padded legalization against the detailed route's 
 patch*), ended its global route at setup +0.16 ns and hold +0.03 ns with no congested
 gcell, and its detailed route left fewer violations than run N2's at every pass (167
 against 312 after ten passes), but again almost all of them in that patch, where the
-router works on one or two threads: 67 were left after its eighteenth pass, and the run
-was stopped in its last pass of the main route when the working session ended. The
+router works on one or two threads: 59 were left after its nineteenth pass, and the run
+was stopped in the main route's next pass when the working session ended. The
 patch's worst bin holds the solver's `h` registers, their commit-word clock gates and the
 `sg13g2_buf_16` roots of their gated trees; larger padding, padding by bin density and
 smaller tree buffers, each tried as a probe, left that bin about as full (same record).
