@@ -61,7 +61,8 @@ A region is 6,144 beats, sent row by row. Beat ``b`` holds pixels
 ``x = 8 (b mod 32)`` to ``x + 7`` of row ``y = b / 32``, with pixel ``x + p`` in
 bits ``8p + 7`` to ``8p``. The stream has no start marker, so ``tlast`` frames the
 regions. A region is taken only when ``tlast`` is high on beat 6143 and on no earlier
-beat.
+beat. The loader then writes its last tile records, and the region is complete at the
+23rd ``clk`` edge after the edge that takes beat 6143.
 
 .. list-table::
    :header-rows: 1

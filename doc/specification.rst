@@ -35,10 +35,10 @@ packer sends the rows in order.
      - Job
    * - Loader
      - ``tg_loader``
-     - Takes the pixel stream and the corner word, writes the twelve banks,
-       records each 16 x 16 tile's minimum and maximum in every tile copy and
-       keeps the minimum and maximum of the whole region as well. Holds the corner
-       word and returns the one corner that the solver selects.
+     - Takes the pixel stream and the corner word, writes the twelve banks, finds
+       each 16 x 16 tile's minimum and maximum and writes the tile records to every
+       tile copy. Holds the corner word and returns the one corner that the solver
+       selects.
    * - Pixel banks
      - ``tg_bank`` (x12)
      - 512 x 64 SRAM with its read-capture register beside the macro.
@@ -98,7 +98,7 @@ Memories
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
      - 2
      - 236.8 x 118.78
-     - tile minimum and maximum, one copy per lane, 192 words used
+     - tile records (minimum and maximum), one copy per lane, 192 words used
    * - Edge list
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 1
@@ -328,14 +328,38 @@ The fetch base and fractions come from the clamp of the bank-interleave section,
 4-bit fractions fx = x_c[7:4] and fy = y_c[7:4]. The sample value is
 ((p00 (16 - fx) + p10 fx) (16 - fy) + (p01 (16 - fx) + p11 fx) fy), an 8.8 number.
 The tile of the center is t = 16 (py >> 4) + (px >> 4) with px and py the integer
-parts clamped to the region. The loader keeps the minimum and maximum pixel of the
-whole region (all 49,152 pixels), and beat 0 of a region restarts them. A tile whose
-maximum less minimum is below 32 is flat, and its threshold is the region's minimum
-plus maximum. Every other tile's threshold is its own minimum plus maximum. The
-module bit is 1 (dark) when 2 value < threshold x 256. The rule assumes lighting
-uniform enough that the region's midpoint separates the two colours inside a
-one-colour tile. In the grid walk, a center with x_c < 0, x_c >= 256, y_c < 0 or
-y_c >= 192 raises ``outside`` and reads 0.
+parts clamped to the region. The threshold is the minimum plus maximum of the tile's
+record, and the module bit is 1 (dark) when 2 value < threshold x 256. In the grid
+walk, a center with x_c < 0, x_c >= 256, y_c < 0 or y_c >= 192 raises ``outside`` and
+reads 0.
+
+The loader writes each tile's record as follows. The range of a tile is its maximum
+less minimum, and the noise floor F of tile row r is the least range among the tiles
+of rows 0 to r. A tile of row r whose range is below 2F + 8 is flat. A flat tile's
+record is the minimum and maximum of the widest tile in its 3 x 3 neighbourhood, which
+holds the tiles of rows r - 1 to r + 1 and columns c - 1 to c + 1 that lie in the
+region, the tile itself included. Among equal ranges the tile of the leftmost column
+is taken, and in that column the upper one. Where that widest tile is flat as well, a
+flat tile outside column 0 takes the record of the tile on its left instead. Every
+other tile's record is its own minimum and maximum.
+
+The floor measures the noise of a one-colour tile, so a flat tile is one that holds a
+single colour with about that noise, and it takes the midpoint of a neighbour that
+holds both colours. Inside a one-colour area wider than a neighbourhood (about 48 px,
+such as 3 x 3 modules of one colour at 21 px a module), the tiles take the record
+found at the area's left edge. A tile that holds both colours of a symbol keeps its
+own midpoint as long as the symbol's contrast is at least 2F + 8. The rule does not
+cover these inputs:
+
+- A one-colour area wider than a neighbourhood that reaches column 0 of the region
+  has no record to its left, and its tiles there keep a midpoint in the noise.
+- A symbol whose contrast is below 2F + 8 has flat tiles throughout.
+- The floor misjudges the noise where rows 0 to r hold no one-colour tile, or where
+  a one-colour area there carries less noise than the symbol (a clipped or painted
+  area), and noise that varies over the region is not followed.
+- A flat tile beside other print (a mark or a second symbol) takes that print's
+  midpoint when its tile is the widest neighbour, and passes it on to the one-colour
+  area to its right.
 
 Edge finder
 ~~~~~~~~~~~

@@ -165,7 +165,7 @@
 +def homographies(image, corner_word, cols, rows, refine):
 +    """Homography that each refinement round samples with, then the one the walk uses."""
 +    image = job.stored_image(np.asarray(image, dtype=np.uint8))
-+    tiles = loader.tiles(image.tolist())
++    tiles = loader.tile_records(loader.tiles(image.tolist()))
 +    coordinates = solver.corner_coordinates(corner_word)
 +    h, _ = solver.solve_round(coordinates, None, cols, rows)
 +    used = []

@@ -58,7 +58,7 @@ def walk(h, cols, rows, image, tiles):
 
 def run(image, corner_word, cols, rows, refine):
     image = stored_image(np.asarray(image, dtype=np.uint8))
-    tiles = loader.tiles(image.tolist())
+    tiles = loader.tile_records(loader.tiles(image.tolist()))
     coordinates = solver.corner_coordinates(corner_word)
     result = dict(events=STATUS_DONE, h=None, edges=None, rows=[], centers=[], rounds=[], walk=False)
 

@@ -2,6 +2,8 @@
 
 import numpy as np
 
+import loader
+
 REGION_WIDTH = 256
 REGION_HEIGHT = 192
 BANKS = 12
@@ -133,19 +135,9 @@ def fetch_banks(x_c, y_c):
 
 
 # Stage 12: the tile threshold
-# A tile whose maximum less minimum is below FLAT_CONTRAST holds one colour only, and takes the sum of the
-# region's minimum and maximum pixel, which are the smallest tile minimum and the largest tile maximum.
-FLAT_CONTRAST = 32
-
-
-def region_level(tiles):
-    return min(low for low, _ in tiles) + max(high for _, high in tiles)
-
-
-def tile_threshold(tiles, tile):
-    low, high = tiles[tile]
-    if high - low < FLAT_CONTRAST:
-        return region_level(tiles)
+# The tile copies hold the loader's records, in which a flat tile carries the record of a neighbour.
+def tile_threshold(records, tile):
+    low, high = records[tile]
     return low + high
 
 
@@ -170,12 +162,16 @@ def sample(h, m, n, image, tiles, walk):
 
 
 # Region memories as the loader fills them
-def tile_table(image):
+def own_tiles(image):
     tiles = []
     for tile in range(192):
         block = image[16 * (tile >> 4):16 * (tile >> 4) + 16, 16 * (tile & 15):16 * (tile & 15) + 16]
         tiles.append((int(block.min()), int(block.max())))
     return tiles
+
+
+def tile_table(image):
+    return loader.tile_records(own_tiles(image))
 
 
 def bank_words(image):

@@ -48,8 +48,61 @@ def tiles(image):
     return result
 
 
+# Substitute the records of flat tiles
+# The noise floor of tile row r is the least maximum less minimum among the tiles of rows 0 to r. A tile whose
+# maximum less minimum is below twice its row's floor plus FLAT_MARGIN is flat, and its record is that of the tile of
+# widest range in its 3 x 3 neighbourhood within the region. Among equal ranges the leftmost column wins, and in it
+# the upper tile. Where that tile is flat too, a flat tile outside column 0 takes the record of the tile on its left
+# instead, so that a one-colour area wider than a neighbourhood takes the record found at its left edge.
+FLAT_MARGIN = 8
+TILE_COLUMNS = WIDTH // 16
+TILE_ROWS = HEIGHT // 16
+
+
+def noise_floors(tiles):
+    floors = []
+    for row in range(TILE_ROWS):
+        least = min(high - low for low, high in tiles[TILE_COLUMNS * row:TILE_COLUMNS * (row + 1)])
+        floors.append(least if not floors else min(floors[-1], least))
+    return floors
+
+
+def flat_tiles(tiles):
+    floors = noise_floors(tiles)
+    return [high - low < 2 * floors[tile // TILE_COLUMNS] + FLAT_MARGIN for tile, (low, high) in enumerate(tiles)]
+
+
+def neighbourhood(tile):
+    row, column = divmod(tile, TILE_COLUMNS)
+    return [TILE_COLUMNS * r + c for c in range(column - 1, column + 2) for r in range(row - 1, row + 2)
+            if 0 <= r < TILE_ROWS and 0 <= c < TILE_COLUMNS]
+
+
+def widest_neighbour(tiles, tile):
+    widest = None
+    for other in neighbourhood(tile):
+        low, high = tiles[other]
+        if widest is None or high - low > tiles[widest][1] - tiles[widest][0]:
+            widest = other
+    return widest
+
+
+def tile_records(tiles):
+    flat = flat_tiles(tiles)
+    records = []
+    for tile in range(len(tiles)):
+        widest = widest_neighbour(tiles, tile)
+        if not flat[tile]:
+            records.append(tiles[tile])
+        elif flat[widest] and tile % TILE_COLUMNS != 0:
+            records.append(records[-1])
+        else:
+            records.append(tiles[widest])
+    return records
+
+
 def tile_words(image):
-    return [(high << 8) | low for low, high in tiles(image)]
+    return [(high << 8) | low for low, high in tile_records(tiles(image))]
 
 
 def test_image(kind, rng):

@@ -92,7 +92,8 @@ def gaussian_blur(image, sigma):
     return sum(kernel[k] * padded[k:k + image.shape[0], :] for k in range(len(kernel)))
 
 
-def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise_limit=None, shade=()):
+def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise_limit=None, shade=(), dark=DARK,
+           light=LIGHT, uniform=0, marks=()):
     rows = len(bits)
     cols = len(bits[0])
     inverse = np.linalg.inv(matrix)
@@ -101,7 +102,7 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise
     steps = (np.arange(SUPERSAMPLE) + 0.5) / SUPERSAMPLE - 0.5
     ys, xs = np.meshgrid(np.arange(REGION_HEIGHT, dtype=float), np.arange(REGION_WIDTH, dtype=float), indexing="ij")
     total = np.zeros((REGION_HEIGHT, REGION_WIDTH))
-    levels = np.where(np.array(bits, dtype=bool), DARK, LIGHT).astype(float)
+    levels = np.where(np.array(bits, dtype=bool), dark, light).astype(float)
     for dy in steps:
         for dx in steps:
             x = xs + dx
@@ -124,22 +125,36 @@ def render(bits, matrix, seed, blur=0.7, noise=3.0, glare=(), quiet=LIGHT, noise
             total += value
     image = gaussian_blur(total / SUPERSAMPLE ** 2, blur)
 
-    # Add seeded noise, limited to noise_limit levels either way where given, then round and clip to 8 bits
+    # Paint the marks, given in pixels as (left, top, size, level), over the blurred scene
+    for left, top, size, level in marks:
+        if not 3 <= size <= 8 or not 0 <= level <= 255:
+            raise ValueError(f"mark at ({left}, {top}) of size {size} and level {level}")
+        image[top:top + size, left:left + size] = float(level)
+
+    # Add seeded noise, limited to noise_limit levels either way where given
     generator = random.Random(seed * 7919 + 1)
     if noise > 0:
         offsets = np.array([generator.gauss(0.0, noise) for _ in range(image.size)]).reshape(image.shape)
         if noise_limit is not None:
             offsets = np.clip(offsets, -noise_limit, noise_limit)
         image = image + offsets
-    return np.clip(np.rint(image), 0, 255).astype(np.uint8)
+
+    # Round, add seeded uniform integer noise of up to uniform levels either way, and clip to 8 bits
+    # It draws from its own generator, so the Gaussian noise of a scene does not change with it.
+    image = np.rint(image)
+    if uniform > 0:
+        spread = random.Random(seed * 7919 + 2)
+        offsets = np.array([spread.randint(-uniform, uniform) for _ in range(image.size)]).reshape(image.shape)
+        image = image + offsets
+    return np.clip(image, 0, 255).astype(np.uint8)
 
 
 def scene(cols, rows, pitch, angle, keystone=0.0, center=(127.5, 95.5), seed=1, blur=0.7, noise=3.0, glare=(),
-          quiet=LIGHT, noise_limit=None, shade=()):
+          quiet=LIGHT, noise_limit=None, shade=(), dark=DARK, light=LIGHT, uniform=0, marks=()):
     bits = symbol_bits(cols, rows, seed)
     corners = placed_corners(cols, rows, pitch, angle, keystone, center)
     matrix = homography(cols, rows, corners)
-    image = render(bits, matrix, seed, blur, noise, glare, quiet, noise_limit, shade)
+    image = render(bits, matrix, seed, blur, noise, glare, quiet, noise_limit, shade, dark, light, uniform, marks)
     grid = [(0, 0), (cols, 0), (cols, rows), (0, rows)]
     exact = [apply(matrix, u, v) for u, v in grid]
     return dict(image=image, corner_word=corner_word_of(exact), homography=matrix, bits=bits, corners=exact)

@@ -25,7 +25,6 @@ module tg_lane #(
   input  logic             tile_we,
   input  logic [7:0]       tile_addr,
   input  logic [15:0]      tile_wdata,
-  input  logic [8:0]       region_level,
 
   output logic             sample_valid,
   output logic [15:0]      sample_value,
@@ -501,13 +500,6 @@ module tg_lane #(
 
   assign weight_x_complement = 5'd16 - weight_x_11;
 
-  // A tile whose maximum less minimum is below 32 takes the region's minimum plus maximum
-  logic [7:0] tile_contrast;
-  logic       tile_flat;
-
-  assign tile_contrast = tile_word_11[15:8] - tile_word_11[7:0];
-  assign tile_flat = tile_contrast < 8'd32;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_12 <= 1'b0;
@@ -534,7 +526,7 @@ module tg_lane #(
       outside_12 <= outside_11;
       center_x_12 <= center_x_11;
       center_y_12 <= center_y_11;
-      threshold_12 <= tile_flat ? region_level : 9'(tile_word_11[15:8]) + 9'(tile_word_11[7:0]);
+      threshold_12 <= 9'(tile_word_11[15:8]) + 9'(tile_word_11[7:0]);
     end
   end
 

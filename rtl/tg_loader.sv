@@ -23,7 +23,6 @@ module tg_loader (
   output logic         tile_we,
   output logic [7:0]   tile_addr,
   output logic [15:0]  tile_wdata,
-  output logic [8:0]   region_level,
   output logic         region_ready,
   output logic         corners_ready,
   input  logic [1:0]   corner_pick,
@@ -76,7 +75,6 @@ module tg_loader (
   logic [7:0] beat_tile;
   logic       beat_opens;
   logic       beat_closes;
-  logic       beat_first;
 
   logic [7:0] span_min;
   logic [7:0] span_max;
@@ -85,9 +83,6 @@ module tg_loader (
   logic [7:0] span_tile;
   logic       span_opens;
   logic       span_closes;
-  logic       span_first;
-  logic [7:0] region_min;
-  logic [7:0] region_max;
   logic [7:0] beat_min;
   logic [7:0] beat_max;
   logic [7:0][7:0] pixel;
@@ -296,7 +291,6 @@ module tg_loader (
       beat_tile <= '0;
       beat_opens <= 1'b0;
       beat_closes <= 1'b0;
-      beat_first <= 1'b0;
       beat_odd <= 1'b0;
       ev_last <= 1'b0;
     end else begin
@@ -308,7 +302,6 @@ module tg_loader (
       beat_tile <= {beat_row[7:4], beat_column[4:1]};
       beat_opens <= (beat_row[3:0] == 4'd0) && !beat_column[0];
       beat_closes <= (beat_row[3:0] == 4'd15) && beat_column[0];
-      beat_first <= (beat_row == 8'd0) && (beat_column == 5'd0);
       beat_odd <= beat_column[0];
       ev_last <= frame_early | frame_overrun;
     end
@@ -365,7 +358,6 @@ module tg_loader (
       span_tile <= '0;
       span_opens <= 1'b0;
       span_closes <= 1'b0;
-      span_first <= 1'b0;
       span_odd <= 1'b0;
       span_band_min <= '0;
       span_band_max <= '0;
@@ -377,7 +369,6 @@ module tg_loader (
       span_tile <= beat_tile;
       span_opens <= beat_opens;
       span_closes <= beat_closes;
-      span_first <= beat_first;
       span_odd <= beat_odd;
       span_band_min <= band_min[{beat_tile[3:0], 3'b000} +: 8];
       span_band_max <= band_max[{beat_tile[3:0], 3'b000} +: 8];
@@ -435,35 +426,278 @@ module tg_loader (
     assign band_max[8*column +: 8] = high;
   end
 
-  // Write the tile word on its last beat
+  // Keep the two closed tile rows above the closing one
+  // At the close of tile (r, c), column c of the upper row moves to the lower row and the tile enters the upper row,
+  // so that the two rows hold rows r - 1 and r - 2 while row r closes, and rows 11 and 10 once the region is in.
+  logic         tile_close;
+  logic [3:0]   close_row;
+  logic [3:0]   close_column;
+  wire  [127:0] upper_min;
+  wire  [127:0] upper_max;
+  wire  [127:0] lower_min;
+  wire  [127:0] lower_max;
+  logic [15:0]  closed_clk;
+
+  assign tile_close = span_valid & span_closes;
+  assign close_row = span_tile[7:4];
+  assign close_column = span_tile[3:0];
+
+  for (genvar column = 0; column < 16; column++) begin : closed
+    logic [7:0] upper_low;
+    logic [7:0] upper_high;
+    logic [7:0] lower_low;
+    logic [7:0] lower_high;
+
+    tg_clock_gate closed_gate (
+      .clk         (clk),
+      .enable      (tile_close && (close_column == 4'(column))),
+      .test_enable (scan_en),
+      .gated_clk   (closed_clk[column])
+    );
+
+    always_ff @(posedge closed_clk[column] or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_low <= '0;
+        upper_high <= '0;
+        lower_low <= '0;
+        lower_high <= '0;
+      end else begin
+        upper_low <= tile_min;
+        upper_high <= tile_max;
+        lower_low <= upper_low;
+        lower_high <= upper_high;
+      end
+    end
+
+    assign upper_min[8*column +: 8] = upper_low;
+    assign upper_max[8*column +: 8] = upper_high;
+    assign lower_min[8*column +: 8] = lower_low;
+    assign lower_max[8*column +: 8] = lower_high;
+  end
+
+  // Track the noise floor over the closed tiles
+  // The floor of row r is the least range of rows 0 to r, taken at the first close of row r + 1.
+  logic [7:0] tile_range;
+  logic [7:0] floor_closed;
+  logic [7:0] floor_row;
+
+  assign tile_range = tile_max - tile_min;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_closed <= '0;
+      floor_row <= '0;
+    end else if (tile_close) begin
+      floor_closed <= (span_tile == 8'd0) ? tile_range : smaller(tile_range, floor_closed);
+      if (close_column == 4'd0) begin
+        floor_row <= floor_closed;
+      end
+    end
+  end
+
+  // Step the decisions
+  // Each close of tile (r, c) decides tile (r - 1, c - 1), and the cycle after the close of tile (r, 15) decides
+  // tile (r - 1, 15). Row 11 is decided by a sweep of 17 steps once the region is in, with no row below.
+  logic       row_end;
+  logic [3:0] end_row;
+  logic       sweep_active;
+  logic [4:0] sweep_step;
+  logic       sweep_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_end <= 1'b0;
+      end_row <= '0;
+      sweep_active <= 1'b0;
+      sweep_step <= '0;
+      sweep_complete <= 1'b0;
+    end else begin
+      row_end <= tile_close && close_column == 4'd15 && close_row != 4'd0;
+      end_row <= close_row;
+      if (tile_close && span_tile == 8'hBF) begin
+        sweep_complete <= span_complete;
+      end
+      if (row_end && end_row == 4'd11) begin
+        sweep_active <= 1'b1;
+        sweep_step <= '0;
+      end else if (sweep_active) begin
+        sweep_active <= sweep_step != 5'd16;
+        sweep_step <= sweep_step + 5'd1;
+      end
+    end
+  end
+
+  // Read one column of the two closed rows
+  logic [3:0]  read_column;
+  logic        column_valid;
+  logic        first_column;
+  logic        shift;
+  logic [2:0]  entry_valid;
+  logic [2:0][7:0] entry_low;
+  logic [2:0][7:0] entry_high;
+
+  assign read_column = tile_close ? close_column : sweep_step[3:0];
+  assign column_valid = tile_close || (sweep_active && !sweep_step[4]);
+  assign first_column = tile_close ? close_column == 4'd0 : sweep_active && sweep_step == 5'd0;
+  assign shift = tile_close || row_end || sweep_active;
+
+  always_comb begin
+    entry_valid[0] = !tile_close || close_row > 4'd1;
+    entry_valid[1] = 1'b1;
+    entry_valid[2] = tile_close;
+    entry_low[0] = lower_min[{read_column, 3'b000} +: 8];
+    entry_high[0] = lower_max[{read_column, 3'b000} +: 8];
+    entry_low[1] = upper_min[{read_column, 3'b000} +: 8];
+    entry_high[1] = upper_max[{read_column, 3'b000} +: 8];
+    entry_low[2] = tile_min;
+    entry_high[2] = tile_max;
+  end
+
+  // Register the column and the tile that it lets the window decide
+  // The closing tile comes straight from the merge, so the column is registered before it is ranked. Row 11 is
+  // decided once every tile has closed, so its floor is that of all rows.
+  logic            step_valid;
+  logic            step_column_valid;
+  logic            step_first;
+  logic [2:0]      step_entry_valid;
+  logic [2:0][7:0] step_low;
+  logic [2:0][7:0] step_high;
+  logic            step_decide;
+  logic [7:0]      step_tile;
+  logic [9:0]      step_limit;
+  logic            step_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_column_valid <= 1'b0;
+      step_first <= 1'b0;
+      step_entry_valid <= '0;
+      step_low <= '0;
+      step_high <= '0;
+      step_decide <= 1'b0;
+      step_tile <= '0;
+      step_limit <= '0;
+      step_complete <= 1'b0;
+    end else begin
+      step_valid <= shift;
+      step_column_valid <= column_valid;
+      step_first <= first_column;
+      step_entry_valid <= entry_valid;
+      step_low <= entry_low;
+      step_high <= entry_high;
+      step_decide <= (tile_close && close_row != 4'd0 && close_column != 4'd0) || row_end ||
+                     (sweep_active && sweep_step != 5'd0);
+      if (tile_close) begin
+        step_tile <= {close_row - 4'd1, close_column - 4'd1};
+      end else if (row_end) begin
+        step_tile <= {end_row - 4'd1, 4'd15};
+      end else begin
+        step_tile <= {4'd11, 4'(sweep_step - 5'd1)};
+      end
+      step_limit <= {1'b0, sweep_active ? floor_closed : floor_row, 1'b0} + 10'd8;
+      step_complete <= sweep_active && sweep_complete && sweep_step == 5'd16;
+    end
+  end
+
+  // Find the widest tile of the column, the upper one among equals
+  logic [2:0][8:0] entry_rank;
+  logic [1:0]      upper_pick;
+  logic [1:0]      column_pick;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      entry_rank[entry] = {step_entry_valid[entry], step_high[entry] - step_low[entry]};
+    end
+    upper_pick = (entry_rank[1] > entry_rank[0]) ? 2'd1 : 2'd0;
+    column_pick = (entry_rank[2] > entry_rank[upper_pick]) ? 2'd2 : upper_pick;
+  end
+
+  // Shift the column into the window
+  // Position 0 is the column left of the decided tile and position 2 the one right of it. The first column of a row
+  // clears the two left positions, so that column 0 is decided with nothing on its left.
+  logic [2:0]      window_valid;
+  logic [2:0][7:0] window_low;
+  logic [2:0][7:0] window_high;
+  logic [2:0][7:0] window_range;
+  logic [1:0][7:0] center_low;
+  logic [1:0][7:0] center_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+      window_low <= '0;
+      window_high <= '0;
+      window_range <= '0;
+      center_low <= '0;
+      center_high <= '0;
+    end else if (step_valid) begin
+      window_valid[0] <= window_valid[1] && !step_first;
+      window_valid[1] <= window_valid[2] && !step_first;
+      window_valid[2] <= step_column_valid;
+      window_low[1:0] <= window_low[2:1];
+      window_high[1:0] <= window_high[2:1];
+      window_range[1:0] <= window_range[2:1];
+      window_low[2] <= step_low[column_pick];
+      window_high[2] <= step_high[column_pick];
+      window_range[2] <= entry_rank[column_pick][7:0];
+      center_low[0] <= center_low[1];
+      center_high[0] <= center_high[1];
+      center_low[1] <= step_low[1];
+      center_high[1] <= step_high[1];
+    end
+  end
+
+  // Register the tile that the window decides
+  logic       decide_valid;
+  logic [7:0] decide_tile;
+  logic [9:0] flat_limit;
+  logic       decide_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+      decide_tile <= '0;
+      flat_limit <= '0;
+      decide_complete <= 1'b0;
+    end else begin
+      decide_valid <= step_valid && step_decide;
+      decide_tile <= step_tile;
+      flat_limit <= step_limit;
+      decide_complete <= step_valid && step_complete;
+    end
+  end
+
+  // Pick the record of the decided tile
+  // A flat tile takes the record of the widest tile around it, the leftmost among equals, and every other tile
+  // keeps its own. Where the widest tile is flat too, a tile outside column 0 takes the record just written for its
+  // left neighbour, since the decisions run along each row in column order.
+  logic [1:0] left_pick;
+  logic [1:0] widest;
+  logic [7:0] center_range;
+  logic       flat;
+  logic       widest_flat;
+
+  assign left_pick = ({window_valid[1], window_range[1]} > {window_valid[0], window_range[0]}) ? 2'd1 : 2'd0;
+  assign widest = ({window_valid[2], window_range[2]} > {window_valid[left_pick], window_range[left_pick]}) ?
+                  2'd2 : left_pick;
+  assign center_range = center_high[0] - center_low[0];
+  assign flat = 10'(center_range) < flat_limit;
+  assign widest_flat = 10'(window_range[widest]) < flat_limit && decide_tile[3:0] != 4'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_we <= 1'b0;
       tile_addr <= '0;
       tile_wdata <= '0;
     end else begin
-      tile_we <= span_valid & span_closes;
-      tile_addr <= span_tile;
-      tile_wdata <= {tile_max, tile_min};
-    end
-  end
-
-  // Keep the extremes of the whole region and their sum, the threshold of a flat tile
-  // Beat 0 of a region restarts them, so a region cut off by tlast leaves nothing behind.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      region_min <= '0;
-      region_max <= '0;
-      region_level <= '0;
-    end else begin
-      if (span_valid && span_first) begin
-        region_min <= span_min;
-        region_max <= span_max;
-      end else if (span_valid) begin
-        region_min <= smaller(span_min, region_min);
-        region_max <= larger(span_max, region_max);
+      tile_we <= decide_valid;
+      tile_addr <= decide_tile;
+      if (decide_valid && !flat) begin
+        tile_wdata <= {center_high[0], center_low[0]};
+      end else if (decide_valid && !widest_flat) begin
+        tile_wdata <= {window_high[widest], window_low[widest]};
       end
-      region_level <= 9'(region_min) + 9'(region_max);
     end
   end
 
@@ -473,7 +707,7 @@ module tg_loader (
       region_ready <= 1'b0;
     end else if (job_start) begin
       region_ready <= 1'b0;
-    end else if (span_complete) begin
+    end else if (decide_complete) begin
       region_ready <= 1'b1;
     end
   end

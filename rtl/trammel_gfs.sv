@@ -80,7 +80,6 @@ module trammel_gfs #(
   logic                         tile_we;
   logic [7:0]                   tile_addr;
   logic [15:0]                  tile_wdata;
-  logic [8:0]                   region_level;
   logic                         region_ready;
   logic                         corners_ready;
   logic [1:0]                   corner_pick;
@@ -192,7 +191,6 @@ module trammel_gfs #(
     .tile_we           (tile_we),
     .tile_addr         (tile_addr),
     .tile_wdata        (tile_wdata),
-    .region_level      (region_level),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
     .corner_pick       (corner_pick),
@@ -262,7 +260,6 @@ module trammel_gfs #(
       .tile_we            (tile_we),
       .tile_addr          (tile_addr),
       .tile_wdata         (tile_wdata),
-      .region_level       (region_level),
       .sample_valid       (sample_valid[index]),
       .sample_value       (sample_value[index]),
       .sample_threshold   (sample_threshold[index]),

@@ -6,6 +6,7 @@ module trammel_gfs_tb;
 
   localparam int LANES = 2;
   localparam int BEATS = 6144;
+  localparam int REGION_EDGES = 23;
 
   // Case vector layout
   localparam int CASE_WORDS = 52;
@@ -993,7 +994,7 @@ module trammel_gfs_tb;
         window_from = cycle + 3;
         window_on = case_walks();
         if (case_walks()) begin
-          ticks(10);
+          ticks(REGION_EDGES + 10);
           data = '0;
           access_register(1'b0, REG_STATUS, data, dropped);
           if (!dropped && rst_n && beat_count < case_rows && !data[STATUS_BUSY])
@@ -2560,7 +2561,7 @@ module trammel_gfs_tb;
   endtask
 
   // Flat tiles
-  // Every case here reads as drawn in the model, so its vector rows are the drawn symbol.
+  // Each case of flat_job reads as drawn in the model, so its vector rows are the drawn symbol.
   task automatic flat_job(input string name);
     int wrong = 0;
     load_case(name);
@@ -2582,16 +2583,22 @@ module trammel_gfs_tb;
 
   // Run every case, or the one that +case names
   task automatic test_flat_tiles();
-    string names [0:4] = '{"flat_8", "flat_10", "flat_12", "flat_corner_10", "flat_corner_26"};
+    string names [0:13] = '{"flat_8", "flat_10", "flat_12", "flat_corner_10", "flat_corner_26", "noisy_8", "noisy_10",
+                            "noisy_12", "noisier_8", "noisier_10", "noisier_12", "refine_noisy", "large_8",
+                            "large_noisy_8"};
+    string model_names [0:3] = '{"faint_6", "faint_9", "boundary_kept", "boundary_flat"};
     string chosen = "";
     void'($value$plusargs("case=%s", chosen));
     foreach (names[index])
       if (chosen == "" || chosen == names[index])
         flat_job(names[index]);
 
-    // Check a tile of the least contrast that is not flat against the model, which reads its shaded module dark
-    if (chosen == "" || chosen == "contrast_32")
-      run_job("contrast_32", plain_job());
+    // Check the low-contrast symbols and the tiles at the flat boundary against the model
+    // Noise may turn a low-contrast module at its margin, and the boundary cases read their shaded module as the
+    // tile's record gives, so these cases are not held to the drawn symbol.
+    foreach (model_names[index])
+      if (chosen == "" || chosen == model_names[index])
+        run_job(model_names[index], plain_job());
   endtask
 
   // Writes and transfers at the first edges of lite_rst_n
@@ -2780,6 +2787,9 @@ module trammel_gfs_tb;
       feed_pixels(0, 0, TLAST_GOOD, aborted);
       feed_corner(case_corners, corner_aborted);
     join
+
+    // Let the region complete, so that the job starts before the request holds ENABLE at 0
+    ticks(REGION_EDGES + 2);
     lite_reset_at_edge(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_PRIO);
     if (beat_count != 0)
       fail("the walk began before lite_rst_n");

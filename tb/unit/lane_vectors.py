@@ -128,7 +128,6 @@ def write_case(case, lanes, folder):
             handle.write(f"{value & 0xFFFFFFFF:08x}\n")
         for value in [case["cols"], case["rows"], case["mode"], case["prio"], case["limit"]] + counts + outsides:
             handle.write(f"{value:08x}\n")
-        handle.write(f"{lane.region_level(tiles):08x}\n")
     words = lane.bank_words(image)
     with open(os.path.join(folder, "banks.hex"), "w") as handle:
         for bank in range(lane.BANKS):
@@ -137,7 +136,7 @@ def write_case(case, lanes, folder):
     with open(os.path.join(folder, "tiles.hex"), "w") as handle:
         for low, high in tiles:
             handle.write(f"{(high << 8) | low:04x}\n")
-    flat = sum(high - low < lane.FLAT_CONTRAST for low, high in tiles)
+    flat = sum(record != own for record, own in zip(tiles, lane.own_tiles(image)))
     return counts, sum(outsides), flat
 
 
@@ -189,6 +188,6 @@ if __name__ == "__main__":
             folder = os.path.join(arguments.output, f"lanes{lanes}", case["name"])
             counts, outside, flat = write_case(case, lanes, folder)
             print(f"vectors: {lanes} lanes, {case['name']}: samples {counts[:lanes]}, outside {outside}, "
-                  f"flat tiles {flat}", flush=True)
+                  f"flat tiles with a neighbour's record {flat}", flush=True)
     total = write_projection(os.path.join(arguments.output, "projection"), 4000, 5)
     print(f"vectors: projection, {total} points")

@@ -16,7 +16,7 @@ module tg_lane_fetch_tb;
   always #4.255 clk = !clk;
 
   // Case data from the model
-  logic [31:0] config_words [20];
+  logic [31:0] config_words [19];
   logic [63:0] bank_image [12 * 512];
   logic [15:0] tile_image [192];
   logic [79:0] expect_words [LANES * MAX_SAMPLES];
@@ -48,7 +48,6 @@ module tg_lane_fetch_tb;
   logic              tile_we;
   logic [7:0]        tile_addr;
   logic [15:0]       tile_wdata;
-  logic [8:0]        region_level;
 
   logic [LANES-1:0]        sample_valid;
   logic [LANES-1:0][15:0]  sample_value;
@@ -87,7 +86,6 @@ module tg_lane_fetch_tb;
       .tile_we            (tile_we),
       .tile_addr          (tile_addr),
       .tile_wdata         (tile_wdata),
-      .region_level       (region_level),
       .sample_valid       (sample_valid[lane]),
       .sample_value       (sample_value[lane]),
       .sample_threshold   (sample_threshold[lane]),
@@ -338,7 +336,6 @@ module tg_lane_fetch_tb;
     mode = config_words[10][0];
     prio_mode = int'(config_words[11]);
     limit_mode = int'(config_words[12]);
-    region_level = 9'(config_words[19]);
     for (int bank = 0; bank < 12; bank++) begin
       for (int addr = 0; addr < 512; addr++) begin
         bank_memory[bank][addr] = bank_image[bank * 512 + addr];
@@ -351,8 +348,8 @@ module tg_lane_fetch_tb;
     conflict_cycles = 0;
     first_issue = -1;
     last_issue = -1;
-    $display("case %s: %0d x %0d grid, mode %0d, prio mode %0d, window mode %0d, region level %0d", folder, cols,
-             rows, mode, prio_mode, limit_mode, region_level);
+    $display("case %s: %0d x %0d grid, mode %0d, prio mode %0d, window mode %0d", folder, cols, rows, mode,
+             prio_mode, limit_mode);
 
     // Write the tile copies as the loader does
     for (int tile = 0; tile < 192; tile++) begin
@@ -426,7 +423,6 @@ module tg_lane_fetch_tb;
     tile_we = 1'b0;
     tile_addr = '0;
     tile_wdata = '0;
-    region_level = '0;
     prio_mode = 0;
     limit_mode = 0;
     cycle = 0;

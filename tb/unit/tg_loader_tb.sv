@@ -34,7 +34,6 @@ module tg_loader_tb;
   logic         tile_we;
   logic [7:0]   tile_addr;
   logic [15:0]  tile_wdata;
-  logic [8:0]   region_level;
   logic         region_ready;
   logic         corners_ready;
   logic [143:0] corners;
@@ -113,7 +112,6 @@ module tg_loader_tb;
     .tile_we           (tile_we),
     .tile_addr         (tile_addr),
     .tile_wdata        (tile_wdata),
-    .region_level      (region_level),
     .region_ready      (region_ready),
     .corners_ready     (corners_ready),
     .corner_pick       (corner_pick),
@@ -277,8 +275,6 @@ module tg_loader_tb;
   // Read every bank word and tile word back
   task automatic check_region(input int region);
     int mismatches;
-    logic [7:0] level_min;
-    logic [7:0] level_max;
     mismatches = 0;
     for (int bank = 0; bank < 12; bank++) begin
       for (int step = 0; step < 514; step++) begin
@@ -316,23 +312,6 @@ module tg_loader_tb;
     errors += mismatches;
     $display("loader bench: region %0d read back, %0d bank and tile mismatches", region, mismatches);
 
-    // Check the region level, the smallest tile minimum plus the largest tile maximum
-    level_min = 8'hFF;
-    level_max = 8'h00;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (tile_expect[region * TILES + tile][7:0] < level_min) begin
-        level_min = tile_expect[region * TILES + tile][7:0];
-      end
-      if (tile_expect[region * TILES + tile][15:8] > level_max) begin
-        level_max = tile_expect[region * TILES + tile][15:8];
-      end
-    end
-    if (region_level !== 9'(level_min) + 9'(level_max)) begin
-      errors++;
-      $display("ERROR region %0d: region level %0d, model %0d + %0d", region, region_level, level_min, level_max);
-    end else begin
-      $display("loader bench: region %0d level %0d (%0d + %0d)", region, region_level, level_min, level_max);
-    end
   endtask
 
   logic gate_enable;
