@@ -145,6 +145,10 @@ foreach inst [$block getInsts] {
 # cells are placed again, with the channels closed as before. With the moved cells fixed, the overflow of this
 # pass can settle just above the placer's default target of 0.10, where it spreads the cells further with every
 # iteration until their wires are three times as long, so this pass stops at PLACE_AGAIN_OVERFLOW.
+# The moved cells are legalized first. Spread by rank, they overlap one another, and once held their overlap
+# counts as overflow that the pass cannot remove: with the loader at 5,400 cells the pass levelled off near 0.13
+# and diverged.
+detailed_placement
 foreach inst $moved {
   $inst setPlacementStatus FIRM
 }
