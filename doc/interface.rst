@@ -430,7 +430,7 @@ Requests that meet
      - ``s_axis_pix_tready`` falls, and the region goes on from its next beat when
        ``ENABLE`` is set again.
    * - ``CTRL.PRIO`` written while a job runs
-     - The arbiter decides with the new value from the third ``clk`` edge after the
+     - The arbiter decides with the new value from the fourth ``clk`` edge after the
        ``lite_clk`` edge that takes the write. Module bits are unchanged.
    * - ``GRID`` or ``REFINE`` written while a job runs, or after ``START``
      - Used by the first job whose corner word is taken at or after the third
@@ -560,7 +560,7 @@ the last core reset.
 
 ``CTRL.PRIO`` therefore selects which lane wins the first conflict after a core
 reset. Writing it while a job runs swaps the winner of every later conflict from the
-third ``clk`` edge after the ``lite_clk`` edge that takes the write.
+fourth ``clk`` edge after the ``lite_clk`` edge that takes the write.
 
 STATUS.OUTSIDE
 ~~~~~~~~~~~~~~

@@ -71,10 +71,11 @@ packer sends the rows in order.
 the block is built with 2. With three lanes, the lanes rank from lane ``CTRL.PRIO``
 (in revision B, ``CTRL.PRIO`` XOR the priority toggle) upward, and a lane is granted
 unless it clashes with a lane granted before it. Twelve banks do not serve three
-neighbouring rows. On the workload geometry three lanes take 465 cycles with 131
-conflict cycles under ``CTRL.PRIO`` = 0 and 479 with 125 under ``CTRL.PRIO`` = 1, a
-lane rate of 0.757 and 0.735 (352 modules in the busiest lane), where two lanes take
-512 cycles without a conflict (run RT1, run record *Round and walk timing*).
+neighbouring rows. On the workload geometry two lanes take 512 cycles without a
+conflict, and three lanes took 465 to 484 cycles with 125 to 145 conflict cycles on two
+symbols under either ``CTRL.PRIO`` (run RT2, run record *Round and walk timing*). The
+three-lane walk depends on the symbol's exact placement and fit, so these figures give
+no fixed gain for a third lane.
 Only two lanes give the 16 macros and 8 fetch slots of the plan and a priority toggle
 that alternates between two lanes (revision B).
 
@@ -420,11 +421,12 @@ each of the four cross products of consecutive edge vectors (top-left to top-rig
 top-right to bottom-right, and so on) must be positive.
 
 Round 0 takes 2,422 cycles including the corner check. A refinement round with E
-edges samples the timing patterns in 80 to 221 cycles, more on larger grids and with
-more bank conflicts, and then fits in 2,314 + 72 E cycles. On the bench cases a round
-takes 2,394 to 2,535 + 72 E cycles, about 4,800 cycles for 32 edges on a 32 x 32 grid
-(run RT1, run record *Round and walk timing*). On 200 random geometries the corner
-fit lies within 0.0054 px of the true homography, and the fit on clean edges within
+edges samples the timing patterns and then fits in 2,314 + 72 E cycles. The sampling
+took 80 to 221 cycles on the bench cases, so a round took 2,394 to 2,535 + 72 E cycles,
+about 4,800 cycles for 32 edges on a 32 x 32 grid (run RT2, run record *Round and walk
+timing*). These figures are no bounds: the sampling takes fewer cycles on smaller grids
+and more on larger ones and with more bank conflicts of the timing samples. On 200
+random geometries the corner fit lies within 0.0054 px of the true homography, and the fit on clean edges within
 0.015 px. These are measured figures, not bounds. Beyond the pivot floor the fit
 guarantees no accuracy.
 

@@ -147,3 +147,35 @@ Not checked
 - The accuracy figures of *Solver* on 200 random geometries.
 - The script compares no figure with the specification. It fails only when a bench job fails.
 - The cases flat_corner_10 and flat_corner_26 were in the work tree but not part of commit dc0ce49.
+
+Run RT2
+-------
+
+Run RT2 ran the same script on commit c2d96b0, whose RTL has the flat-tile rule of the run record *Flat tiles judged
+against the noise floor*, with the case walk_stall (the workload geometry, seed 20, ``REFINE`` = 0) added at three
+lanes::
+
+    ROUND_TIMING_THREE_LANES="workload walk_stall" scripts/round_timing.sh
+
+All 18 jobs passed in 42 s. Every round and walk of run RT1 came out with the same figures, apart from
+edges_below_row, whose scene now has glare over light modules on tile row 9. The new rows are these:
+
+=============== ======= ====== ===== === ====== ======== ===== ========= =============
+case            grid    PRIO   round E   cycles sampling fit   conflicts cycles - 72 E
+=============== ======= ====== ===== === ====== ======== ===== ========= =============
+edges_below_row 20 x 20 0      1     32  4,776  158      4,618 33        2,472
+refine_noisy    18 x 18 0      1, 2  34  4,892  130      4,762 15        2,444
+=============== ======= ====== ===== === ====== ======== ===== ========= =============
+
+========== ======== =============== ========= ============= ============ =====
+case       ``PRIO`` ``WALK_CYCLES`` CONFLICTS modules       busiest rate mean
+========== ======== =============== ========= ============= ============ =====
+walk_stall 0        465             133       352, 352, 320 0.757        0.734
+walk_stall 1        484             145       352, 352, 320 0.727        0.705
+========== ======== =============== ========= ============= ============ =====
+
+Sampling therefore took 80 to 221 cycles over 13 cases, and a round 2,394 to 2,535 + 72 E cycles. These are the
+cases' figures and not bounds: a grid smaller than 10 x 10 samples in fewer cycles, and a grid with more conflicts
+among its timing samples in more. The three-lane walk of the workload geometry took 465 to 484 cycles over the two
+symbols and both values of ``CTRL.PRIO``, where two lanes take 512, so the gain of a third lane depends on the
+symbol's placement and fit. Walks of three lanes on other placements of that grid were not run.
