@@ -344,4 +344,8 @@ if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$listed} {
+  puts "check_floorplan: no check failed but the $listed listed in signoff/pending"
+} else {
+  puts "check_floorplan: all checks passed"
+}
