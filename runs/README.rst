@@ -117,6 +117,8 @@ Records
 - ``round_timing.rst``: runs RT1 and RT2, the solver's round lengths and the workload walk with two and three lanes.
 - ``bench_defects.rst``: the bench tests of the flat tiles, the writes that the lite reset drops and the saturating
   ``WALK_CYCLES``, failing on the RTL before commit fb20420 and passing after it.
+- ``flat_tile_floor.rst``: the flat-tile rule against the noise floor, the loader's size and runs R1, G62L, G70
+  and R2 of its placement, and the bench tests failing on commit 4aa3bca and passing on commit 0a000b8.
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 

@@ -156,3 +156,4 @@ closure_run_n3,detail_place,0.00,,,,,,3
 closure_run_n3,post_cts,0.05,0.00,0.08,,,,3
 closure_run_n3,global_route,0.16,0.00,0.03,0,,,13
 closure_run_n3,detail_route,,,,,59,,
+flat_tile_floor,global_place,,,,0.1099,,1038788,

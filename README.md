@@ -30,13 +30,19 @@ RTL freeze is declared: the RTL of commit 5fae8f3 is frozen, with the outline fi
 locked goal on the die area. After the freeze the RTL changed for timing (commit
 e195056, run record *Path shortening at placement*) and so that Icarus Verilog compiles
 it for the four-state start check (commit 54ef485, selects indexed as flat vectors), with
-every unit's port behaviour kept cycle for cycle. Commit fb20420 then mends three defects
-that tests through the ports found, each with a bench test that fails before it (run
-record *Bench tests of the flat tiles, the lite reset and WALK_CYCLES*):
+every unit's port behaviour kept cycle for cycle. Commit fb20420 and the commit of the
+flat-tile rule below then mend defects that tests through the ports found, each with a
+bench test that fails before it (run records *Bench tests of the flat tiles, the lite
+reset and WALK_CYCLES* and *Flat tiles judged against the noise floor*):
 
-- A 16 x 16 tile that holds one colour only now takes the region's minimum plus maximum
-  as its threshold (specification, *Sample, threshold and outside flag*), so a clean symbol
-  reads as drawn at any module size and a quiet-zone tile gives no false timing edge.
+- The loader judges a 16 x 16 tile flat when its range lies below twice the noise floor
+  of the tile rows above it plus 8, and writes a flat tile the record of its widest
+  neighbour (specification, *Sample, threshold and outside flag*). A clean symbol whose
+  quiet zone lies in the region therefore reads as drawn at any module size, also with
+  uniform noise of up to 20 levels on the bench cases, a tile that holds both colours of
+  a low-contrast symbol keeps its own midpoint, and a quiet-zone tile gives no false
+  timing edge. The specification lists the inputs that the rule does not cover. A region
+  is now complete 23 `clk` edges after its last beat.
 - `CTRL`, `GRID` and `REFINE` reach the core through two `clk` flip-flops, and the pixel
   and corner readies are low from the `lite_rst_n` request on, so a write that the lite
   reset drops never reaches the core (interface, *Resets*). START and ENABLE reach the
@@ -46,26 +52,20 @@ record *Bench tests of the flat tiles, the lite reset and WALK_CYCLES*):
 From here an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-**The current RTL is not signed off.** Run N2, a clean-checkout `make signoff` of commit 4711441
-(this RTL, and the flow of run K7 with the second placement pass stopped at an overflow
-of 0.11; run records *Run N2: the layout of the mended RTL from a clean checkout* and
-*Second placement pass that did not settle*), came through placement, the clock tree and
-the global route as run K7 did, but its detailed route stalled on one patch of the
-crossbar column east of the bank array's south end (469 of 500 violations after nine
-passes). Commits c7f66de and 33f542b pad every legalization by one free site right of
-each cell and on both sides of each `sg13g2_buf_16` and clock gate, and leave the tap gate
-buffers' nets on the default rule. Run N3, `make signoff` from run N2's spare stage with
-that flow (run record *Run N3: padded legalization against the detailed route's crowded
-patch*), ended its global route at setup +0.16 ns and hold +0.03 ns with no congested
-gcell, and its detailed route left fewer violations than run N2's at every pass (167
-against 312 after ten passes), but again almost all of them in that patch, where the
-router works on one or two threads: 59 were left after its nineteenth pass, and the run
-was stopped in the main route's next pass when the working session ended. The
-patch's worst bin holds the solver's `h` registers, their commit-word clock gates and the
-`sg13g2_buf_16` roots of their gated trees; larger padding, padding by bin density and
-smaller tree buffers, each tried as a probe, left that bin about as full (same record).
-Neither revision of this RTL has an ECO, a final database or a sign-off yet. The
-documents and the commits after commit 33f542b change no file that the layout reads.
+**The current RTL is not signed off.** The flat-tile rule of commit 0a000b8 changed the
+loader after runs N2 and N3 (run records *Run N2: the layout of the mended RTL from a clean
+checkout* and *Run N3: padded legalization against the detailed route's crowded patch*),
+whose detailed routes stalled on one patch of the crossbar column where the solver's `h`
+registers, their commit-word clock gates and their trees' `sg13g2_buf_16` roots crowd. The
+current RTL has been placed only: its global placement converges with the legalization of
+commit c2d96b0 (run G62L and the `.ci/run` of commit c2d96b0, run record *Flat tiles judged
+against the noise floor*), and its starting utilization is 54.3 % (listed `utilization`).
+Run R1 of an earlier form of the loader missed setup by 3.44 ns after the clock tree in the
+loader's decision logic, which is now registered in three stages; the current RTL has no
+clock tree or route yet. A placement probe on run N3's databases that moves the `h`
+registers into one stripe a commit word east of the crossbar column took the patch from
+873 violations to none at the route's fourth pass; it is not in the flow, since it was not
+run with the current RTL. Neither revision of this RTL has a final database or a sign-off.
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
 a1056d2 is signed off in run K7, a clean-checkout `make signoff` (run record *Closure run
@@ -92,7 +92,7 @@ run K7's, in `make signoff`.
 | Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run K7 |
 | Lane rate | at least 0.75 modules a cycle per lane over a full grid walk, conflicts included | missed on geometries with bank conflicts (listed `lane_rate`): the worst of 42 walks is 0.556 in revision A and 0.527 in revision B, with 11 and 20 walks below 0.75; 1.000 on the workload geometry in both; without conflicts 0.794, 0.889, 0.933 and 0.992 on square walks of 10, 12, 14 and 16 columns; the sweep model puts 6,541 of its 20,372 geometries below 0.75, worst 0.530 (estimates) | run LR1; the sweep's share from run record *Walk order sweep* |
 | Size | about 33,000 placed instances | 56,472 synthesized cells (sign-off's count) and 16 macros; 70,002 instances at the spare stage, 74,517 logic cells on the final database; measured size by unit in the specification | runs K6 and K7 |
-| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the RTL of run K7, 53.16 % with the current RTL | run D1; run K6; run N2 |
+| Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the RTL of run K7, 53.16 % with that of commit fb20420, 54.3 % with the current RTL (listed `utilization`) | run D1; run K6; run N2; the `.ci/run` of commit c2d96b0 |
 | Spare cells | near 2 %, each kind within 80 um | 241 groups, 2.65 % of the logic cell area at the spare stage and 2.33 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run H1 (run K7's database) |
 | Routability | no global-route overflow, clean route | global route 0 overflow; the detailed route left 7 router violations, the ECO none; `signoff` routing passes | run K7 |
 | Static IR drop | within 3 % per rail | `signoff` IR check passes (0.176 %, 2.11 mV); 77.93 mW with the workload's activity | run K7 |
@@ -126,16 +126,13 @@ how to use the block.
 
 ## Open items
 
-- The current RTL (commit fb20420 on) is not signed off in either revision (see Status).
+- The current RTL (commit 0a000b8 on) is not signed off in either revision (see Status).
   A clean-checkout `make signoff` of it has to run to its end: revision A's sign-off and
   own checks, revision B's ECO on the new layout and its sign-off, and then both
-  revisions' hand-off views. Runs N2 and N3 did not get through their detailed routes in
-  the time of a working session (run records *Run N2: the layout of the mended RTL from a
-  clean checkout* and *Run N3: padded legalization against the detailed route's crowded
-  patch*): one patch of the crossbar column, where the solver's `h` registers, their
-  commit-word clock gates and their trees' `sg13g2_buf_16` roots crowd, holds almost every
-  violation from the fourth pass on. The next measure is one at placement that keeps those
-  registers and gates out of the crossbar column, judged at the route's fourth pass.
+  revisions' hand-off views. The next measure for the detailed route's crowded patch is
+  the `h` register stripes of the probe named in Status, run with this RTL.
+- The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
+  `utilization`, shown by `make check-floorplan`).
 - Revision B has not been signed off on any layout.
 - The lane rate: the target of 0.75 modules a cycle per lane over a full grid walk,
   conflicts included, is missed on geometries with bank conflicts in both revisions
@@ -154,18 +151,22 @@ how to use the block.
   pin-dense spots*).
 - The chip's TopMetal2 pitch is not known, so the IR-drop feed points assume straps
   every 150 um for each rail (specification, power and clock distribution).
-- Of the mutants drawn for commit fb20420, survivor 35 (lane 1's flat-tile test reading
-  bit 1 of the tile maximum as 0) is now caught by the case `contrast_32`; survivors 22
-  and 98 change logic that no functional cycle reaches, and survivor 11 (a lane's negative
-  y overflow sign stuck at 0) is still unreached by any legal job that was searched (run
-  record *Surviving mutants*).
+- Of the mutants drawn for commit fb20420, survivors 22 and 98 change logic that no
+  functional cycle reaches, and survivor 11 (a lane's negative y overflow sign stuck at
+  0) is still unreached by any legal job that was searched (run record *Surviving
+  mutants*). The lanes' flat-tile test of survivor 35 is gone with the new rule. The mutants
+  check of commit c2d96b0 passes with a new survivor, 14: the clock gate enable of the
+  loader's closed-row store of column 2 stuck at 1, which lets that column's store take the
+  merge's partial values every cycle; no bench case has rows whose records in column 2
+  differ enough for it to show, and no test for it has been written yet.
 - The bench checks after every walk that `CONFLICTS` does not exceed `WALK_CYCLES`, which
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: `.ci/run` passed whole on commit 6c2e139 (2,880 s). The later commits change the
-  flow's legalization, global route and ECO, which run only after the spare stage, where
-  `make ci` stops, and documents and records; `.ci/run` was not run again on them.
+- CI: `.ci/run` on commit c2d96b0 passed the sign-off checks of `make ci` (bench 886 s,
+  coverage, mutants) and failed only `make check-floorplan` on the starting utilization,
+  which commit a98e143 lists in signoff/pending; `.ci/run` was not run again after that
+  commit, and `make early` was not reached in that run.
 
 ## Layout of the repository
 
@@ -236,7 +237,7 @@ part of `make ci`.
 | Run | What it checks |
 |---|---|
 | `workload` | 32 x 32 grid at 4.5 px, 20 degrees, 10 % keystone: bits, homography, `FIGURE lane_rate` |
-| `refine,flat_tiles` | noisy symbol, three refinement rounds; symbols of 14 to 21 px modules and quiet-zone tiles, whose flat tiles take the region's threshold and which must read as drawn |
+| `refine,flat_tiles` | noisy symbol, three refinement rounds; symbols of 14 to 23.5 px modules, clean and with uniform noise of 16 and 20 levels, and quiet-zone tiles that hold timing samples, which must read as drawn; low-contrast symbols among marks and tiles at the flat test's boundary, against the model |
 | `edges` | centers on and beyond every edge and corner of the region |
 | `degenerate` | edges on one line, fewer than four edges, non-convex and misordered corners |
 | `backpressure,walk_cycles` | module stream held for over 100 cycles and toggled in mid-walk; stalls of 1,000, 65,000 and 70,000 cycles, with `WALK_CYCLES` exact below 65,536 and 65,535 above |
