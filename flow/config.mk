@@ -59,6 +59,9 @@ export BANK_CHANNEL := 170
 export BANK_COLUMN_GAP := 90
 export BANK_PAIR_GAP := 24
 export CROSSBAR_COLUMN := 260
+# Area of the solver's h registers, x0 y0 x1 y1 in um: between the two lanes, east of the crossbar column and west of
+# lane 1's tile memory, inside the H-tree region from x 2,138.5 to 2,493 um and y 484.5 to 720.75 um
+export SOLVER_H_AREA := 2145 500 2355 715
 export MACRO_HALO := 12
 export PIN_LAYER_HORIZONTAL := Metal3
 export PIN_LAYER_VERTICAL := Metal2

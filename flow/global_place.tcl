@@ -101,6 +101,9 @@ proc move_unit {pattern x0 y0 x1 y1} {
   if {![llength $cells]} {
     error "global_place: no cell matches $pattern"
   }
+  move_cells $cells $pattern $x0 $y0 $x1 $y1
+}
+proc move_cells {cells label x0 y0 x1 y1} {
   set count [llength $cells]
   set by_x [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 0}]]
   set by_y [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 1}]]
@@ -115,7 +118,7 @@ proc move_unit {pattern x0 y0 x1 y1} {
     $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y0 + $rank * $step_y)}]
   }
   lappend ::moved {*}$cells
-  puts "global_place: [llength $cells] cells of $pattern moved to their area"
+  puts "global_place: [llength $cells] cells of $label moved to their area"
 }
 move_unit $::env(LOADER_CELLS) [$core xMin] $array_south [expr {$array_west - $halo}] $array_north
 move_unit $::env(CROSSBAR_CELLS) [expr {$array_east + $halo}] $array_south \
@@ -137,6 +140,26 @@ foreach inst [$block getInsts] {
   } else {
     move_unit "$prefix*" [$box xMin] [expr {[$box yMin] - $half}] [$box xMax] [expr {[$box yMin] - $halo}]
   }
+}
+
+# Move the solver's h registers between the lanes, one stripe a word
+# Left free, the placer mixed the eight commit words' registers over one box that reached into the crossbar column and
+# over the edges of four H-tree regions, so clock_trunk.tcl copied each word gate into up to four regions and put the
+# copies of all eight words, with the sg13g2_buf_16 roots of their trees, at the same few centroids, two of them in
+# the crossbar column (run N3: 26 gates and 97 sg13g2_buf_16 for 256 registers, in the detailed route's stalled
+# patch). Each word takes a stripe of its own in SOLVER_H_AREA, which lies in one region east of the column.
+lassign [lmap value $::env(SOLVER_H_AREA) {expr {round($value * $dbu)}}] h_west h_south h_east h_north
+set words [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match u_solver.commit*.word_gate.* [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]
+    ? [$inst getName] : [continue]}}]]
+set stripe [expr {($h_east - $h_west) / [llength $words]}]
+set word 0
+foreach name $words {
+  set registers [lmap iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}}]
+  set west [expr {$h_west + $word * $stripe}]
+  move_cells $registers "commit word $word" $west $h_south [expr {$west + $stripe}] $h_north
+  incr word
 }
 
 # Place the other cells again around the moved units
