@@ -152,6 +152,14 @@ def case_table():
                       marks=[(8, 100, 4, 0)], boundary_tile=(96, 80), boundary_margin=7,
                       about="clean upright 8 x 8 grid at 21 px, module (2, 3) shaded 108 with 115 at its middle, so "
                             "that its tile at (96, 80) px holds 108 to 115, and a mark of level 0 at (8, 100) px"))
+    # A symbol whose last tile row holds both colours above a dark area of less contrast, in tile column 2
+    # Each tile row of the symbol but the last sits above a tile row of the same two colours, so only here do a
+    # closed tile's record and the record of the tile below it read the symbol apart.
+    cases.append(dict(name="row_apart", cols=12, rows=12, pitch=8.0, angle=0.0, keystone=0.0, center=(72.0, 80.0),
+                      seed=31, refine=0, noise=0.0, shade=[(0.25, 12.0, 4.5, 15.0, 50)], marks=[(33, 129, 6, 0)],
+                      drawn=True, apart_tile=(32, 112),
+                      about="clean upright 12 x 12 grid at 8 px whose last module row ends at y = 128, above a dark "
+                            "area of 50 with a mark of 0 at (33, 129) px in tile row 8, tile columns 1 to 3"))
     cases.append(dict(name="walk_stall", cols=32, rows=32, pitch=4.5, angle=20.0, keystone=0.10, seed=20, refine=0,
                       about="32 x 32 grid at 4.5 px, rotated 20 degrees, 10 % keystone, no refinement"))
     cases.append(dict(name="rect", cols=12, rows=20, pitch=6.0, angle=8.0, keystone=0.05, seed=10, refine=2,
@@ -363,6 +371,28 @@ def check_midpoints(case, result, image):
             f"midpoint gives, {flat} of them in flat tiles; modules read otherwise than drawn: {undrawn}"]
 
 
+# Check that the named tile holds both colours of the symbol, and that the record of the tile below it would read
+# some of its module centers otherwise
+def check_apart(case, result, image):
+    left, top = case["apart_tile"]
+    tile = tile_at(left, top)
+    image, tiles, records, flat_marks, _ = tile_view(image)
+    below = tile + loader.TILE_COLUMNS
+    low, high = tiles[tile]
+    below_low, below_high = tiles[below]
+    if flat_marks[tile] or flat_marks[below] or records[tile] != tiles[tile]:
+        raise AssertionError(f"{case['name']}: the tile at {left, top} px or the one below it is flat")
+    apart = []
+    for col, row, x_c, y_c, outside, bit in result["centers"]:
+        sample = lane.sample(result["h"], 8 * col + 4, 8 * row + 4, image, records, True)
+        if sample["tile"] == tile and bit != int(2 * sample["value"] < (below_low + below_high) * 256):
+            apart.append((col, row))
+    if not apart:
+        raise AssertionError(f"{case['name']}: the record of the tile below {left, top} px reads no module apart")
+    return [f"tile at ({left}, {top}) px holds {low} to {high}, the tile below it {below_low} to {below_high}, whose "
+            f"record reads modules {apart} otherwise"]
+
+
 # Check that the named tile lies at the flat boundary as intended, and find the module centers in it that its own
 # midpoint and the widest neighbour's record read apart
 def check_boundary(case, result, image):
@@ -416,6 +446,8 @@ def check_case(case, result, image, corner_word):
         notes += check_midpoints(case, result, image)
     if "boundary_tile" in case:
         notes += check_boundary(case, result, image)
+    if "apart_tile" in case:
+        notes += check_apart(case, result, image)
     if name == "few_edges":
         assert result["edges"] < 4 and result["events"] & job.STATUS_EDGES, result["edges"]
     if name == "one_line":

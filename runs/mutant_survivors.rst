@@ -150,3 +150,41 @@ On the real RTL the whole bench passed (``bash scripts/bench.sh``, 12 runs, 43.0
 mutants were not applied by hand, because no input changes their logic.
 ``make eco-sources`` still applies the three patches, and ``make cases-b`` wrote ``contrast_32_b.txt``. Revision B's
 bench (``make bench-b``) passed all twelve runs with the new case (57.9 s).
+
+Draw of commit c2d96b0
+----------------------
+
+The ``.ci/run`` of commit c2d96b0 passed the mutants check with one new survivor, 14. The bench now catches it.
+
+========== ================================================================ =========================================
+survivor   mutant                                                            answer
+========== ================================================================ =========================================
+14         enable of the loader's closed-row store of tile column 2 stuck    ``flat_tiles`` adds ``row_apart``, a
+           at 1 (``closed[2].closed_gate``)                                  symbol whose last tile row holds both
+                                                                             colours above a dark area of less
+                                                                             contrast in tile column 2; the mutant
+                                                                             reads 3 dark modules of that tile light
+========== ================================================================ =========================================
+
+With its enable held, column 2's store takes the merge's output in every cycle. At the close of tile (r, 2) its upper
+entry then holds the partial merge of tile (r, 2) itself from the cycle before, in place of tile (r - 1, 2), and the
+window decides tile (r - 1, 2) on it. Wherever tile rows r - 1 and r hold the same two colours, as inside a symbol and
+in its quiet zone, the record comes out the same, which is why no earlier case showed it. ``row_apart`` is a clean
+upright 12 x 12 grid at 8 px (seed 31) whose last module row ends at y = 128, with a shade of 50 in grid coordinates
+(0.25, 12) to (4.5, 15) and a mark of level 0 at (33, 129) px of size 6 below it. Tile (32, 112) px holds 40 to 210,
+the tile below it 0 to 50, and the record of the tile below reads modules (2, 10), (1, 11) and (2, 11) light. The
+case check in ``write_cases.py`` requires the named tile and the tile below it to be not flat, the named tile to keep
+its own record, and a module center in it that the record of the tile below reads otherwise. It failed on a bad
+input: with the shade from (1, 12) to (3, 14), light pixels blurred into the tile below (0 to 143), and the check
+reported that the record of the tile below reads no module apart.
+
+The mutant was applied by hand to a private copy of the RTL as ``.enable ((tile_close && (close_column ==
+4'(column))) || column == 2)``, with the new testbench, model and cases. ``bash scripts/bench.sh flat_tiles`` failed
+on it in ``row_apart`` alone::
+
+    bench: row_apart row 10: beat 0x000002d9, drawn 0x000002dd
+    bench: row_apart row 11: beat 0x00000ff9, drawn 0x00000fff
+    BENCH FAIL flat_tiles: row_apart: 3 of 144 modules read otherwise than drawn (clk cycle 161864)
+
+On the real RTL ``bash scripts/bench.sh flat_tiles`` passed (5.4 s). ``make eco-sources`` still applies the three
+patches, the patched model wrote ``row_apart_b.txt``, and revision B's ``flat_tiles`` run passed with the new case.

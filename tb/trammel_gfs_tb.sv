@@ -2583,9 +2583,9 @@ module trammel_gfs_tb;
 
   // Run every case, or the one that +case names
   task automatic test_flat_tiles();
-    string names [0:13] = '{"flat_8", "flat_10", "flat_12", "flat_corner_10", "flat_corner_26", "noisy_8", "noisy_10",
+    string names [0:14] = '{"flat_8", "flat_10", "flat_12", "flat_corner_10", "flat_corner_26", "noisy_8", "noisy_10",
                             "noisy_12", "noisier_8", "noisier_10", "noisier_12", "refine_noisy", "large_8",
-                            "large_noisy_8"};
+                            "large_noisy_8", "row_apart"};
     string model_names [0:3] = '{"faint_6", "faint_9", "boundary_kept", "boundary_flat"};
     string chosen = "";
     void'($value$plusargs("case=%s", chosen));

@@ -156,9 +156,9 @@ how to use the block.
   0) is still unreached by any legal job that was searched (run record *Surviving
   mutants*). The lanes' flat-tile test of survivor 35 is gone with the new rule. The mutants
   check of commit c2d96b0 passes with a new survivor, 14: the clock gate enable of the
-  loader's closed-row store of column 2 stuck at 1, which lets that column's store take the
-  merge's partial values every cycle; no bench case has rows whose records in column 2
-  differ enough for it to show, and no test for it has been written yet.
+  loader's closed-row store of column 2 stuck at 1. The bench case `row_apart` now
+  catches it (run record *Surviving mutants*); the mutants check has not been run again
+  since.
 - The bench checks after every walk that `CONFLICTS` does not exceed `WALK_CYCLES`, which
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
