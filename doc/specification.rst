@@ -595,10 +595,10 @@ Measured size by unit
 ---------------------
 
 The plan budgeted the units at about 28,500 synthesized cells and the block at about
-33,000 placed instances. The table below gives the measured size instead, from run P1
-(placement of the synthesized netlist of the frozen RTL with the timing change), after
-detailed placement. The clock tree and the later repairs, hold repair among them, are
-not included. Synthesized areas are Liberty areas at the slow corner. Placed areas are
+33,000 placed instances. The table below gives the measured size instead, from run R3
+(placement of the synthesized netlist of commit 2dfb95a, whose RTL is that of the
+noise-floor flat-tile rule), after detailed placement, as ``make unit-size`` prints
+it. The clock tree and the later repairs, hold repair among them, are not included. Synthesized areas are Liberty areas at the slow corner. Placed areas are
 the cell outlines in the placed database, with every flip-flop already a scan
 flip-flop. The sixteen SRAM macros are counted apart. The planned cells of the units are
 the budgets listed in the run record *First synthesis count* (section *Where the cells
@@ -616,76 +616,76 @@ cells, and left the remaining 1,800 or so to the clock tree and timing repair.
      - Placed area (um\ :sup:`2`)
    * - Sample lane 0 (``lane[0]``)
      - 5,500
-     - 15,423
-     - 197,148
-     - 15,423
-     - 217,784
+     - 15,407
+     - 197,070
+     - 15,407
+     - 217,683
    * - Sample lane 1 (``lane[1]``)
      - 5,500
-     - 15,523
-     - 197,251
-     - 15,523
-     - 217,902
+     - 15,274
+     - 196,492
+     - 15,274
+     - 217,122
    * - Bank arbiter and crossbar (``u_fetch``)
      - 5,000
-     - 5,679
-     - 70,254
-     - 5,679
-     - 76,571
+     - 5,802
+     - 70,746
+     - 5,802
+     - 77,003
    * - Loader (``u_loader``)
      - 2,000
-     - 3,044
-     - 51,315
-     - 3,044
-     - 60,683
+     - 5,647
+     - 103,822
+     - 5,647
+     - 124,100
    * - Pixel banks, own cells of all twelve (``bank[0]`` to ``bank[11]``)
      - 1,500
      - 1,128
      - 40,367
      - 1,128
-     - 52,728
+     - 52,712
    * - Geometry solver (``u_solver``)
      - 5,000
-     - 8,511
-     - 124,688
-     - 8,511
-     - 142,574
+     - 8,569
+     - 125,252
+     - 8,569
+     - 143,145
    * - Edge finder (``u_edge``)
      - 2,000
-     - 4,289
-     - 69,411
-     - 4,289
-     - 80,420
+     - 4,291
+     - 69,398
+     - 4,291
+     - 80,403
    * - Output packer (``u_outpack``)
      - 1,000
-     - 1,804
-     - 22,642
-     - 1,804
-     - 25,249
+     - 1,854
+     - 22,745
+     - 1,854
+     - 25,333
    * - Registers (``u_regs``)
      - 1,000
-     - 977
-     - 12,653
-     - 977
-     - 14,368
+     - 986
+     - 14,046
+     - 986
+     - 16,253
    * - Top-level glue and reset synchronizers
      - small
      - 94
      - 951
      - 94
-     - 1,038
+     - 1,051
    * - Units together
      - 28,500
-     - 56,472
-     - 786,678
-     - 56,472
-     - 889,317
-   * - Spare cells (243 groups)
+     - 59,052
+     - 840,888
+     - 59,052
+     - 954,804
+   * - Spare cells (241 groups)
      - about 1,200
      -
      -
-     - 1,701
-     - 28,221
+     - 1,687
+     - 27,993
    * - Tie cells added at placement
      -
      -
@@ -696,62 +696,62 @@ cells, and left the remaining 1,800 or so to the clock tree and timing repair.
      -
      -
      -
-     - 1,724
-     - 27,944
+     - 1,887
+     - 30,455
    * - Channel buffers
      -
      -
      -
-     - 225
-     - 3,266
+     - 229
+     - 3,324
    * - Repair buffers (fanout, long wires, slew and capacitance)
      -
      -
      -
-     - 8,875
-     - 101,590
+     - 9,578
+     - 108,830
    * - Port buffers
      -
      -
      -
      - 329
-     - 2,410
+     - 2,433
    * - Tap and fill cells
      -
      -
      -
      - 0
      - 0
-   * - Other (``scan_en`` and ``test_mode`` buffers)
+   * - Other (``scan_en``, ``test_mode`` and ``scan_in`` buffers)
      -
      -
      -
-     - 2
-     - 29
+     - 10
+     - 118
    * - Hold delay cells
      - about 1,500
      -
      -
-     - not in run P1
+     - not in run R3
      -
    * - Clock tree and the repairs after it
      - about 1,800
      -
      -
-     - not in run P1
+     - not in run R3
      -
    * - Outside the units together
      - about 4,500
      -
      -
-     - 13,615
-     - 168,968
+     - 14,479
+     - 178,660
    * - Standard cells
      - about 33,000
-     - 56,472
-     - 786,678
-     - 70,087
-     - 1,058,285
+     - 59,052
+     - 840,888
+     - 73,531
+     - 1,133,465
    * - SRAM macros
      - 16
      - 16
@@ -760,30 +760,30 @@ cells, and left the remaining 1,800 or so to the clock tree and timing repair.
      - 1,957,461
    * - Instances with the macros
      -
-     - 56,488
+     - 59,068
      -
-     - 70,103
+     - 73,547
      -
 
-At placement the block therefore holds 70,087 standard cells and 16 macros, about
-twice the planned count. The units synthesize to twice their budget, and the two lanes
-alone take 30,946 cells against 11,000 planned. Their area grows far less than their
-count, because the delay-oriented mapping builds the logic from small two-input gates
-and inverters (13.9 um\ :sup:`2` a cell on average), so the units' placed area of
-0.889 mm\ :sup:`2`, scan flip-flops included, is only 20 % above the plan's
-0.74 mm\ :sup:`2` of cells. Outside the units the placement adds 13,615 cells where
-the plan allowed about 4,500 for hold cells, spare cells, the clock tree and repair.
-Most of them are repair buffers that build the fanout trees (5,259) and drive long
-wires (3,479), because synthesis leaves the buffering to placement (the netlist holds
-79 buffers). The reset tree adds 1,724 buffers, the spare groups 1,701 cells, and the
-tie cells 759, of which 758 drive only the SRAM pins that the wrappers tie, about four
-pins each.
+At placement the block therefore holds 73,531 standard cells and 16 macros, more than
+twice the planned count. The units synthesize to about twice their budget, and the two
+lanes alone take 30,681 cells against 11,000 planned; the loader, which judges flat
+tiles against the noise floor and writes their records, takes 5,647 against 2,000.
+The units' area grows far less than their count, because the delay-oriented mapping
+builds the logic from small two-input gates and inverters (14.2 um\ :sup:`2` a cell
+on average), so the units' placed area of 0.955 mm\ :sup:`2`, scan flip-flops
+included, is 29 % above the plan's 0.74 mm\ :sup:`2` of cells. Outside the units the
+placement adds 14,479 cells where the plan allowed about 4,500 for hold cells, spare
+cells, the clock tree and repair. Most of them are repair buffers that build the
+fanout trees (5,713) and drive long wires (3,688), because synthesis leaves the
+buffering to placement (the netlist holds 79 buffers). The reset tree adds 1,887
+buffers, the spare groups 1,687 cells, and the tie cells 759, of which 758 drive only
+the SRAM pins that the wrappers tie, about four pins each.
 
-The scan replacement of the 6,917 flip-flops adds no instance but 101,853 um\ :sup:`2`
-to the units, nearly all of the 102,639 um\ :sup:`2` between their synthesized and
-placed areas. The clock tree and the repairs after it will raise the placed count and
-area further. In run F1 they added 13 % to the cell area (run record *Anchored
-placement*).
+The scan replacement of the 7,690 flip-flops adds no instance but 113,095 um\ :sup:`2`
+to the units, nearly all of the 113,917 um\ :sup:`2` between their synthesized and
+placed areas. The clock tree and the repairs after it raise the placed count and area
+further. In run F1 they added 13 % to the cell area (run record *Anchored placement*).
 
 Power and clock distribution
 ----------------------------

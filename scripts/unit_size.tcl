@@ -39,11 +39,11 @@ set label [dict create lane0 lane\[0\] lane1 lane\[1\] fetch u_fetch loader u_lo
   solver u_solver edge u_edge outpack u_outpack regs u_regs glue "top-level glue"]
 
 # Name the kinds of placed cells outside the units
-# The other row holds only the two test-pin buffers by name, so any new kind of cell stops the script.
+# The other row holds only the test-pin and scan-input buffers by name, so any new kind of cell stops the script.
 set kinds {spare tie reset_tree channel repair port tap other}
 set kind_label [dict create spare "spare cells" tie "tie cells" reset_tree "reset-tree buffers" \
   channel "channel buffers" repair "repair buffers" port "port buffers" tap "tap and fill cells" \
-  other "other (scan_en, test_mode buffers)"]
+  other "other (test-pin, scan_in buffers)"]
 set kind_patterns [dict create \
   spare {spare_*} \
   tie {tie_split_*} \
@@ -52,7 +52,7 @@ set kind_patterns [dict create \
   repair {fanout* wire* rebuffer* split* load_slew* max_cap*} \
   port {input* output*} \
   tap {tap* TAP* *tapcell* fill* FILL*} \
-  other {scan_en_buffer* test_mode_buffer*}]
+  other {scan_en_buffer* test_mode_buffer* scan_in_*__buffer*}]
 
 proc unit_of {name} {
   switch -glob -- $name {
