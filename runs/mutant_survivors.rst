@@ -188,3 +188,8 @@ on it in ``row_apart`` alone::
 
 On the real RTL ``bash scripts/bench.sh flat_tiles`` passed (5.4 s). ``make eco-sources`` still applies the three
 patches, the patched model wrote ``row_apart_b.txt``, and revision B's ``flat_tiles`` run passed with the new case.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on commit d08eefc, which holds the new case, passed
+all five checks (bench 2,906 s and mutants 3,731 s at low priority beside a detailed route). The mutants check
+reported survivors 4, 11, 22 and 98 and no survivor 14; survivor 4 is the missing reset of the multiply-accumulate's
+``distance_s1``, survivor 5 of the first draw above.

@@ -157,16 +157,19 @@ how to use the block.
   mutants*). The lanes' flat-tile test of survivor 35 is gone with the new rule. The mutants
   check of commit c2d96b0 passes with a new survivor, 14: the clock gate enable of the
   loader's closed-row store of column 2 stuck at 1. The bench case `row_apart` now
-  catches it (run record *Surviving mutants*); the mutants check has not been run again
-  since.
+  catches it (run record *Surviving mutants*): `signoff run --only
+  lock,design,bench,coverage,mutants` on commit d08eefc passes with survivors 4 (the
+  missing reset of `distance_s1`, survivor 5 of the first draw), 11, 22 and 98, all
+  answered in that record.
 - The bench checks after every walk that `CONFLICTS` does not exceed `WALK_CYCLES`, which
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: `.ci/run` on commit c2d96b0 passed the sign-off checks of `make ci` (bench 886 s,
-  coverage, mutants) and failed only `make check-floorplan` on the starting utilization,
-  which commit a98e143 lists in signoff/pending; `.ci/run` was not run again after that
-  commit, and `make early` was not reached in that run.
+- CI: `.ci/run` on commit cbfdccc passed in 2,459 s (`make ci`: the sign-off checks lock,
+  design, bench, coverage and mutants, then `make ci-flow` and `make early`). For commit
+  2dfb95a, which moves the `h` registers at global placement, `make ci-flow` and `make
+  early` passed on run R3's spare-stage database, and the sign-off checks of `make ci`
+  passed on commit d08eefc; `.ci/run` itself has not been run on these commits.
 
 ## Layout of the repository
 
