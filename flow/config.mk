@@ -59,6 +59,8 @@ export BANK_CHANNEL := 170
 export BANK_COLUMN_GAP := 90
 export BANK_PAIR_GAP := 24
 export CROSSBAR_COLUMN := 260
+# Highest density of other cells in the crossbar column while the second placement pass runs, in percent
+export CROSSBAR_COLUMN_DENSITY := 50
 # Area of the solver's h registers, x0 y0 x1 y1 in um: between the two lanes, east of the crossbar column and west of
 # lane 1's tile memory, inside the H-tree region from x 2,138.5 to 2,493 um and y 484.5 to 720.75 um
 export SOLVER_H_AREA := 2145 500 2355 715

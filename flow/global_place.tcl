@@ -175,7 +175,16 @@ detailed_placement
 foreach inst $moved {
   $inst setPlacementStatus FIRM
 }
+# The crossbar column is held at a density of CROSSBAR_COLUMN_DENSITY percent for the other cells. Once its cells
+# are legalized, the column is about a fifth full, and the pass filled the rest with lane and solver logic: in run R3
+# 4,792 lane cells stood in x 1,950 to 2,050 um (2,794 in run N3), 29 bins of 50 um held more than 0.22 signal pins a
+# um2 at placement (1 in run N3), and the detailed route kept 10,076 violations after its fourth pass (2,967).
+set column [odb::dbBlockage_create $block [expr {$array_east + $halo}] $array_south \
+  [expr {$array_east + round(($::env(CROSSBAR_COLUMN) - $::env(MACRO_HALO)) * $dbu)}] $array_north]
+$column setMaxDensity $::env(CROSSBAR_COLUMN_DENSITY)
+puts "global_place: crossbar column held at a density of [$column getMaxDensity] for the other cells"
 place_closed -overflow $::env(PLACE_AGAIN_OVERFLOW)
+odb::dbBlockage_destroy $column
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
