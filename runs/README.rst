@@ -119,6 +119,9 @@ Records
   ``WALK_CYCLES``, failing on the RTL before commit fb20420 and passing after it.
 - ``flat_tile_floor.rst``: the flat-tile rule against the noise floor, the loader's size and runs R1, G62L, G70
   and R2 of its placement, and the bench tests failing on commit 4aa3bca and passing on commit 0a000b8.
+- ``closure_run_r3.rst``: run R3, ``make signoff`` of the current RTL with the ``h`` register stripes, whose detailed
+  route stalled in the crossbar column, and placement runs V1 to V3, of which V3's density hold on the column went
+  into the flow.
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 

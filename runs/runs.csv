@@ -157,3 +157,7 @@ closure_run_n3,post_cts,0.05,0.00,0.08,,,,3
 closure_run_n3,global_route,0.16,0.00,0.03,0,,,13
 closure_run_n3,detail_route,,,,,59,,
 flat_tile_floor,global_place,,,,0.1099,,1038788,
+closure_run_r3,global_place,,,,0.1088,,1038788,18
+closure_run_r3,post_cts,-0.09,-0.22,0.08,,,,3
+closure_run_r3,global_route,-0.48,-3.65,-0.07,0,,,14
+closure_run_r3,detail_route,,,,,51924,,

@@ -17,7 +17,7 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run N2 (run record *Second placement pass that did not settle*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
+scripts/draw_placement.py) and comes from run V3, the placement of the current RTL with the flow of commit 71ba8eb (run record *Run R3*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
 checkout*), which differs from run K7's only around the priority net's branch buffer: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
@@ -52,20 +52,18 @@ reset and WALK_CYCLES* and *Flat tiles judged against the noise floor*):
 From here an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-**The current RTL is not signed off.** The flat-tile rule of commit 0a000b8 changed the
-loader after runs N2 and N3 (run records *Run N2: the layout of the mended RTL from a clean
-checkout* and *Run N3: padded legalization against the detailed route's crowded patch*),
-whose detailed routes stalled on one patch of the crossbar column where the solver's `h`
-registers, their commit-word clock gates and their trees' `sg13g2_buf_16` roots crowd. The
-current RTL has been placed only: its global placement converges with the legalization of
-commit c2d96b0 (run G62L and the `.ci/run` of commit c2d96b0, run record *Flat tiles judged
-against the noise floor*), and its starting utilization is 54.3 % (listed `utilization`).
-Run R1 of an earlier form of the loader missed setup by 3.44 ns after the clock tree in the
-loader's decision logic, which is now registered in three stages; the current RTL has no
-clock tree or route yet. A placement probe on run N3's databases that moves the `h`
-registers into one stripe a commit word east of the crossbar column took the patch from
-873 violations to none at the route's fourth pass; it is not in the flow, since it was not
-run with the current RTL. Neither revision of this RTL has a final database or a sign-off.
+**The current RTL is not signed off.** Run R3, a clean-checkout `make signoff` of commit
+2dfb95a (the current RTL, with the solver's `h` registers held in one stripe a commit word),
+reached the detailed route, whose violations fell only slowly: 51,924 after its first pass
+and 5,172 after its sixth, nearly all of them in the crossbar column, where the second
+placement pass had packed lane and solver logic into the room that the legalized crossbar
+cells leave (run record *Run R3*). Its global route had no overflow, with setup -0.48 ns
+and hold -0.07 ns on the global route's parasitics before the ECO stage, which it did not
+reach. Commit 71ba8eb holds the column at a density of 50 % for the other cells during
+that pass; on the placed database this took the 50 um bins over 0.22 signal pins an um2
+from 29 to 1, as in run N3 (run V3). No layout of the current RTL has been routed to its
+end, and neither revision of it has a final database or a sign-off. The starting
+utilization is 54.3 % (listed `utilization`).
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
 a1056d2 is signed off in run K7, a clean-checkout `make signoff` (run record *Closure run
@@ -127,10 +125,9 @@ how to use the block.
 ## Open items
 
 - The current RTL (commit 0a000b8 on) is not signed off in either revision (see Status).
-  A clean-checkout `make signoff` of it has to run to its end: revision A's sign-off and
-  own checks, revision B's ECO on the new layout and its sign-off, and then both
-  revisions' hand-off views. The next measure for the detailed route's crowded patch is
-  the `h` register stripes of the probe named in Status, run with this RTL.
+  A clean-checkout `make signoff` with the crossbar column's density hold of commit 71ba8eb
+  has to run to its end: revision A's sign-off and own checks, revision B's ECO on the new
+  layout and its sign-off, and then both revisions' hand-off views.
 - The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
   `utilization`, shown by `make check-floorplan`).
 - Revision B has not been signed off on any layout.
