@@ -57,12 +57,13 @@ pass   run R3     minutes   run N3
 3      10,076     39        2,967
 4      6,684      31        1,175
 5      5,172      27        903
+6      4,741      29        604
 ====== ========== ========= ==========
 
 The router's report of pass 5 lists 3,709 violations, all shorts, 3,672 of them in the crossbar column (x 1,883 to
 2,119 um) and 2,140 in x 1,900 to 2,000 um, y 1,700 to 1,800 um, at the column's north end; the rest lie in the
-column's south end near the ``h`` stripes (629 in x 2,000 to 2,200 um, y 500 to 700 um). At 18:38, in pass 4, the machine's load was about one thread. The route was still running when this record was written, with no end in
-reach at this rate; no ECO, final database or sign-off followed in this run.
+column's south end near the ``h`` stripes (629 in x 2,000 to 2,200 um, y 500 to 700 um). At 18:38, in pass 4, the machine's load was about one thread. Run R3 was stopped at 20:23 in pass 7, with no end in reach at this rate, to give the machine to run V3's route; no
+ECO, final database or sign-off followed in this run.
 
 The cause: lane logic in the crossbar column
 --------------------------------------------
@@ -99,7 +100,29 @@ Three placement runs, each from run R3's power-grid database to detailed placeme
   2,050 um to 2,617.
 
 Commit 71ba8eb holds the column at ``CROSSBAR_COLUMN_DENSITY`` (50 %) for the second pass, the change of run V3 (whose
-clone carried the same blockage without the comment and the setting's name). Run V3 goes on to the global route beside this record; its figures are below where they were reached.
+clone carried the same blockage without the comment and the setting's name). Run V3 to the global route
+--------------------------
+
+Run V3 went on from its placement through the clock tree and the global route, in its own clone, beside run R3's
+route:
+
+================ ======== ====== ====== ======== ====== ================================================================
+stage            ends     min    setup  TNS      hold   notes
+================ ======== ====== ====== ======== ====== ================================================================
+global place     19:37    17                            second pass ended at iteration 404
+spares           19:39    2                             ``make ci-flow`` and ``make early`` pass on this database
+detail place     19:42    3
+cts              20:07    25                            205 gated nets after copying the clock gates; ``lite_clk``
+                                                        mean arrival 0.028 ns before ``clk``'s, legalized
+post_cts         20:09    2      -0.33  -1.25    +0.08  -3.55 ns (TNS -169.5) before its repair; +0.014 ns after its
+                                                        setup repair, before 250 hold buffers and their legalization
+global_route     20:22    13     +0.01  0.00     +0.01  0 congested gcells; 8.79 m of wire (run R3: 8.90 m); -1.62 ns
+                                                        (TNS -168.84) before its repairs
+================ ======== ====== ====== ======== ====== ================================================================
+
+On the global-route database, 2 bins of 50 um hold more than 0.22 signal pins an um2 (run R3: 33, run N3: 1).
+After the tree run V3's setup read -0.33 ns against run R3's -0.09 ns; at the global route run V3 meets both checks,
+where run R3 missed setup by 0.48 ns. Which paths the hold buffers of the tree stage lengthened was not read.
 
 Not checked
 -----------
