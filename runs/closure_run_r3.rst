@@ -61,9 +61,10 @@ pass   run R3     minutes   run N3
 ====== ========== ========= ==========
 
 The router's report of pass 5 lists 3,709 violations, all shorts, 3,672 of them in the crossbar column (x 1,883 to
-2,119 um) and 2,140 in x 1,900 to 2,000 um, y 1,700 to 1,800 um, at the column's north end; the rest lie in the
-column's south end near the ``h`` stripes (629 in x 2,000 to 2,200 um, y 500 to 700 um). At 18:38, in pass 4, the machine's load was about one thread. Run R3 was stopped at 20:23 in pass 7, with no end in reach at this rate, to give the machine to run V3's route; no
-ECO, final database or sign-off followed in this run.
+2,119 um) and 2,140 in x 1,900 to 2,000 um, y 1,700 to 1,800 um, at the column's north end; 629 lie near the ``h``
+stripes at its south end (x 2,000 to 2,200 um, y 500 to 700 um). At 18:38, in pass 3, the
+machine's load was about one thread. Run R3 was stopped at 20:23 in pass 7, with no end in reach at this rate, to give
+the machine to run V3's route; no ECO, final database or sign-off followed in this run.
 
 The cause: lane logic in the crossbar column
 --------------------------------------------
