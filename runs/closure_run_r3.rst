@@ -125,9 +125,26 @@ On the global-route database, 2 bins of 50 um hold more than 0.22 signal pins an
 After the tree run V3's setup read -0.33 ns against run R3's -0.09 ns; at the global route run V3 meets both checks,
 where run R3 missed setup by 0.48 ns. Which paths the hold buffers of the tree stage lengthened was not read.
 
+Run V3's detailed route
+-----------------------
+
+Run V3's route started at 20:23 with 14 threads and the machine to itself. Violations after each pass, counted from 0:
+
+====== ========== ========= ========== ==========
+pass   run V3     minutes   run R3     run N3
+====== ========== ========= ========== ==========
+0      42,684     13        51,924     40,831
+1      21,533     11        30,489     20,805
+2      19,628     12        29,254     18,410
+3      2,224      13        10,076     2,967
+====== ========== ========= ========== ==========
+
+Pass 4 read 1,784 violations at half its way at 21:16. The route ends with the working session, so run V3 has no
+routed database; a clean-checkout ``make signoff`` of commit 71ba8eb has to follow.
+
 Not checked
 -----------
 
-Run R3's route did not end, so its layout has no ECO, final database, sign-off or own checks. Runs V1 to V3 were not
-routed. Whether the ``h`` stripes help this placement as they helped run N3's databases was not measured apart: the
+Run R3's route did not end, so its layout has no ECO, final database, sign-off or own checks. Runs V1 and V2 were not
+routed, and run V3's route did not end. Whether the ``h`` stripes help this placement as they helped run N3's databases was not measured apart: the
 south patch beside them holds about a sixth of pass 5's shorts.

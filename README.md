@@ -62,8 +62,10 @@ and hold -0.07 ns on the global route's parasitics before the ECO stage, which i
 reach. Commit 71ba8eb holds the column at a density of 50 % for the other cells during
 that pass; on the placed database this took the 50 um bins over 0.22 signal pins an um2
 from 29 to 1, as in run N3, and its global route met setup (+0.01 ns) and hold (+0.01 ns)
-with no overflow (run V3). No layout of the current RTL has been routed to its end, and
-neither revision of it has a final database or a sign-off. The starting
+with no overflow (run V3). Run V3's detailed route fell from 42,684 violations after its
+first pass to 2,224 after its fourth, against run R3's 51,924 and 10,076, and ended
+unfinished with the working session. No layout of the current RTL has been routed to its
+end, and neither revision of it has a final database or a sign-off. The starting
 utilization is 54.3 % (listed `utilization`).
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
