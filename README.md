@@ -168,8 +168,9 @@ how to use the block.
 - CI: `.ci/run` on commit cbfdccc passed in 2,459 s (`make ci`: the sign-off checks lock,
   design, bench, coverage and mutants, then `make ci-flow` and `make early`). For commit
   2dfb95a, which moves the `h` registers at global placement, `make ci-flow` and `make
-  early` passed on run R3's spare-stage database, and the sign-off checks of `make ci`
-  passed on commit d08eefc; `.ci/run` itself has not been run on these commits.
+  early` passed on run R3's spare-stage database, for commit 71ba8eb, which holds the
+  crossbar column's density, on run V3's, and the sign-off checks of `make ci` passed on
+  commit d08eefc; `.ci/run` itself has not been run on these commits.
 
 ## Layout of the repository
 
