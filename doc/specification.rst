@@ -340,9 +340,9 @@ of rows 0 to r. A tile of row r whose range is below 2F + 8 is flat. A flat tile
 record is the minimum and maximum of the widest tile in its 3 x 3 neighbourhood, which
 holds the tiles of rows r - 1 to r + 1 and columns c - 1 to c + 1 that lie in the
 region, the tile itself included. Among equal ranges the tile of the leftmost column
-is taken, and in that column the upper one. Where that widest tile is flat as well, a
-flat tile outside column 0 takes the record of the tile on its left instead. Every
-other tile's record is its own minimum and maximum.
+is taken, and in that column the upper one. Where the widest tile's range is below the
+flat tile's 2F + 8 as well, a flat tile outside column 0 takes the record of the tile
+on its left instead. Every other tile's record is its own minimum and maximum.
 
 The floor measures the noise of a one-colour tile, so a flat tile is one that holds a
 single colour with about that noise, and it takes the midpoint of a neighbour that

@@ -10,6 +10,7 @@ BANKS = 12
 WORDS = 512
 BEATS = WIDTH * HEIGHT // 8
 TILES = (WIDTH // 16) * (HEIGHT // 16)
+IMAGE_KINDS = 5
 
 
 def bank_location(px, py):
@@ -49,11 +50,12 @@ def tiles(image):
 
 
 # Substitute the records of flat tiles
-# The noise floor of tile row r is the least maximum less minimum among the tiles of rows 0 to r. A tile whose
-# maximum less minimum is below twice its row's floor plus FLAT_MARGIN is flat, and its record is that of the tile of
-# widest range in its 3 x 3 neighbourhood within the region. Among equal ranges the leftmost column wins, and in it
-# the upper tile. Where that tile is flat too, a flat tile outside column 0 takes the record of the tile on its left
-# instead, so that a one-colour area wider than a neighbourhood takes the record found at its left edge.
+# The noise floor of tile row r is the least maximum less minimum among the tiles of rows 0 to r, and a tile's limit
+# is twice its row's floor plus FLAT_MARGIN. A tile whose maximum less minimum is below its limit is flat, and its
+# record is that of the tile of widest range in its 3 x 3 neighbourhood within the region. Among equal ranges the
+# leftmost column wins, and in it the upper tile. Where the widest tile's range is below the flat tile's limit as
+# well, a flat tile outside column 0 takes the record of the tile on its left instead, so that a one-colour area
+# wider than a neighbourhood takes the record found at its left edge.
 FLAT_MARGIN = 8
 TILE_COLUMNS = WIDTH // 16
 TILE_ROWS = HEIGHT // 16
@@ -67,9 +69,12 @@ def noise_floors(tiles):
     return floors
 
 
+def flat_limits(tiles):
+    return [2 * floor + FLAT_MARGIN for floor in noise_floors(tiles) for _ in range(TILE_COLUMNS)]
+
+
 def flat_tiles(tiles):
-    floors = noise_floors(tiles)
-    return [high - low < 2 * floors[tile // TILE_COLUMNS] + FLAT_MARGIN for tile, (low, high) in enumerate(tiles)]
+    return [high - low < limit for (low, high), limit in zip(tiles, flat_limits(tiles))]
 
 
 def neighbourhood(tile):
@@ -88,13 +93,14 @@ def widest_neighbour(tiles, tile):
 
 
 def tile_records(tiles):
-    flat = flat_tiles(tiles)
+    limits = flat_limits(tiles)
     records = []
-    for tile in range(len(tiles)):
+    for tile, (low, high) in enumerate(tiles):
         widest = widest_neighbour(tiles, tile)
-        if not flat[tile]:
+        widest_low, widest_high = tiles[widest]
+        if high - low >= limits[tile]:
             records.append(tiles[tile])
-        elif flat[widest] and tile % TILE_COLUMNS != 0:
+        elif widest_high - widest_low < limits[tile] and tile % TILE_COLUMNS != 0:
             records.append(records[-1])
         else:
             records.append(tiles[widest])
@@ -116,6 +122,12 @@ def test_image(kind, rng):
         for _ in range(64):
             image[rng.randrange(HEIGHT)][rng.randrange(WIDTH)] = rng.choice((0, 255))
         return image
+    if kind == 4:
+        # Floor 20 in tile rows 0 to 5 and 2 from row 6 on. The widest tiles beside tile (5, 4) lie in row 6 with a
+        # range of 30, below row 5's limit of 48 and above row 6's of 12.
+        ranges = {(6, 3): 30, (6, 4): 30, (6, 5): 30, (6, 12): 2}
+        return [[100 + (px + py) % 2 * ranges.get((py >> 4, px >> 4), 20 if py < 96 else 60) for px in range(WIDTH)]
+                for py in range(HEIGHT)]
     levels = [rng.randrange(256) for _ in range(TILES)]
     return [[levels[16 * (py >> 4) + (px >> 4)] ^ (rng.randrange(4) if rng.random() < 0.1 else 0)
              for px in range(WIDTH)] for py in range(HEIGHT)]
@@ -184,13 +196,13 @@ def write_vectors(directory, seed, regions):
     os.makedirs(directory, exist_ok=True)
     images = []
     for region in range(regions):
-        image = test_image(region % 4, rng)
+        image = test_image(region % IMAGE_KINDS, rng)
         images.append(image)
         write_hex(os.path.join(directory, f"region{region}_beats.hex"), beats(image), 16)
         flat = [word for bank in bank_words(image) for word in bank]
         write_hex(os.path.join(directory, f"region{region}_banks.hex"), flat, 16)
         write_hex(os.path.join(directory, f"region{region}_tiles.hex"), tile_words(image), 4)
-        print(f"loader model: region {region} written (image kind {region % 4})", flush=True)
+        print(f"loader model: region {region} written (image kind {region % IMAGE_KINDS})", flush=True)
 
     # Write the framed stream with flags in bits 67:64: reset before the beat, LAST, complete, tlast
     stream = framed_stream(images, rng)
@@ -248,7 +260,7 @@ def main():
     parser.add_argument("command", choices=("check", "vectors"))
     parser.add_argument("--out", default=".")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--regions", type=int, default=4)
+    parser.add_argument("--regions", type=int, default=IMAGE_KINDS)
     arguments = parser.parse_args()
     if arguments.command == "check":
         self_check()

@@ -15,10 +15,12 @@ symbol gives the other 20 to 30. Judged only against its neighbours, a tile is s
 noise beside a tile that holds both colours of a symbol reads exactly like a low-contrast symbol's tile beside a
 dark mark. What tells them apart is the noise, so the rule now measures it. The noise floor of tile row r is the
 least range among the tiles of rows 0 to r, and a tile whose range is below twice the floor plus 8 is flat. A flat
-tile takes the record of the widest tile in its 3 x 3 neighbourhood, or where that tile is flat too the record of
-the tile on its left, and every other tile keeps its own. The
+tile takes the record of the widest tile in its 3 x 3 neighbourhood, or the record of the tile on its left where the
+widest tile's range is also below twice the flat tile's floor plus 8, and every other tile keeps its own. The
 specification (*Sample, threshold and outside flag*) states the rule and the inputs it does not cover, and
-model/loader.py (``tile_records``) computes it.
+model/loader.py (``tile_records``) computes it. The model was aligned to the loader's comparison, having judged the
+widest tile against its own row's floor before, and region 4 of the loader's unit bench holds a tile on which the
+two differ.
 
 The loader now writes the records that the lanes read, so a lane's threshold is again its record's minimum plus
 maximum and the lanes carry no region level. Tile (r, c) closes on the last beat of its band. At that close the loader

@@ -8,6 +8,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cells=$kit/sg13g2_stdcell/verilog
 seed=${SEED:-1}
+regions=5
 vectors=$build/vectors
 mkdir -p "$build"
 
@@ -15,12 +16,12 @@ echo "== loader model self check"
 python3 "$root/model/loader.py" check
 
 echo "== loader vectors, seed $seed"
-python3 "$root/model/loader.py" vectors --out "$vectors" --seed "$seed" --regions 4
+python3 "$root/model/loader.py" vectors --out "$vectors" --seed "$seed" --regions "$regions"
 
 # The cell library carries specify blocks that Verilator skips
 echo "-- verilating"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-WIDTHEXPAND \
-  +define+FUNCTIONAL --top-module tg_loader_tb --Mdir "$build/obj" -o sim \
+  +define+FUNCTIONAL -GREGIONS="$regions" --top-module tg_loader_tb --Mdir "$build/obj" -o sim \
   "$root/tb/unit/tg_loader_tb.sv" "$root/rtl/tg_loader.sv" "$root/rtl/tg_bank.sv" \
   "$root/rtl/tg_reset_sync.sv" "$root/rtl/tg_clock_gate.sv" \
   "$root/rtl/tg_sram_512x64.sv" "$root/rtl/tg_sram_256x16.sv" \
