@@ -381,8 +381,9 @@ Job sequence
 ------------
 
 1. Software sets ``IRQ_EN`` and ``CTRL.ENABLE``.
-2. While ``ENABLE`` is set and no job runs, ``s_axis_pix_tready`` is high until a
-   region is complete, and then low until the job that uses it has ended.
+2. While ``ENABLE`` is set and no job runs, ``s_axis_pix_tready`` is high until it
+   takes beat 6143 of a region with ``tlast``, and then low until the job that uses
+   that region has ended.
 3. For each job, software writes ``GRID`` and ``REFINE`` and then writes 1 to
    ``CTRL.START``. It may do so before, during or after the region's pixels.
 4. While ``ENABLE`` and ``START`` are set and no job runs, ``corner_ready`` is high
