@@ -73,9 +73,11 @@ the block is built with 2. With three lanes, the lanes rank from lane ``CTRL.PRI
 unless it clashes with a lane granted before it. Twelve banks do not serve three
 neighbouring rows. On the workload geometry two lanes take 512 cycles without a
 conflict, and three lanes took 465 to 484 cycles with 125 to 145 conflict cycles on two
-symbols under either ``CTRL.PRIO`` (run RT2, run record *Round and walk timing*). The
-three-lane walk depends on the symbol's exact placement and fit, so these figures give
-no fixed gain for a third lane.
+symbols under either ``CTRL.PRIO`` (run RT2, run record *Round and walk timing*). On
+another placement of the same grid, centred on (128, 96), three lanes took 465 cycles
+with 146 conflict cycles under ``CTRL.PRIO`` 0 and 491 with 137 under ``CTRL.PRIO`` 1
+(run RT3). The three-lane walk depends on the symbol's exact placement and fit, so
+these figures give no fixed gain for a third lane.
 Only two lanes give the 16 macros and 8 fetch slots of the plan and a priority toggle
 that alternates between two lanes (revision B).
 

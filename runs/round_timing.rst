@@ -179,3 +179,31 @@ cases' figures and not bounds: a grid smaller than 10 x 10 samples in fewer cycl
 among its timing samples in more. The three-lane walk of the workload geometry took 465 to 484 cycles over the two
 symbols and both values of ``CTRL.PRIO``, where two lanes take 512, so the gain of a third lane depends on the
 symbol's placement and fit. Walks of three lanes on other placements of that grid were not run.
+
+Run RT3
+-------
+
+Run RT3 walked the workload grid (32 x 32 at 4.5 px, 20 degrees, 10 % keystone) at another placement, on the RTL
+of commit a8d5da8. The case second_placement has the corners (91.734375, 6.1796875), (213.515625, 50.50390625),
+(171.03125, 188.28515625) and (35.71484375, 139.03125), centred on (128, 96), with seed 1 and ``REFINE`` = 0. It was
+written by ``write_case`` of model/write_cases.py into build/round_timing/placed, which is not kept, and run with::
+
+    ROUND_TIMING_CASES=build/round_timing/placed ROUND_TIMING_THREE_LANES=second_placement \
+      scripts/round_timing.sh second_placement
+
+All 3 jobs passed in 35 s, with round 0 at 2,422 cycles in each::
+
+    WALK second_placement LANES 2 PRIO 0 WALK_CYCLES 512 CONFLICTS 0 MODULES 1024 SHARES 512,512 BUSIEST_LANE 0 RATE 1.0000 BENCH_SPAN 512 BENCH_CONFLICTS 0
+    WALK second_placement LANES 3 PRIO 0 WALK_CYCLES 465 CONFLICTS 146 MODULES 1024 SHARES 352,352,320 BUSIEST_LANE 0 RATE 0.7570 BENCH_SPAN 465 BENCH_CONFLICTS 146
+    WALK second_placement LANES 3 PRIO 1 WALK_CYCLES 491 CONFLICTS 137 MODULES 1024 SHARES 352,352,320 BUSIEST_LANE 0 RATE 0.7169 BENCH_SPAN 491 BENCH_CONFLICTS 137
+
+================ ====== ======== =============== ========= ============= ============ =====
+case             LANES  ``PRIO`` ``WALK_CYCLES`` CONFLICTS modules       busiest rate mean
+================ ====== ======== =============== ========= ============= ============ =====
+second_placement 2      0        512             0         512, 512      1.000        1.000
+second_placement 3      0        465             146       352, 352, 320 0.757        0.734
+second_placement 3      1        491             137       352, 352, 320 0.717        0.695
+================ ====== ======== =============== ========= ============= ============ =====
+
+Three lanes finish this walk sooner than two as well. No three-lane walk of runs RT1 to RT3 took more than the 512
+cycles of two lanes, and placements other than the workload case's and this one were not run.
