@@ -104,22 +104,30 @@ proc move_unit {pattern x0 y0 x1 y1} {
   move_cells $cells $pattern $x0 $y0 $x1 $y1
 }
 proc move_cells {cells label x0 y0 x1 y1} {
-  set count [llength $cells]
+  set areas [lmap inst $cells {expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}}]
+  set total [tcl::mathop::+ {*}$areas]
   set by_x [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 0}]]
   set by_y [lsort -integer -indices [lmap inst $cells {lindex [$inst getLocation] 1}]]
-  set step_x [expr {double($x1 - $x0 - 4000) / max(1, $count - 1)}]
-  set step_y [expr {double($y1 - $y0) / max(1, $count - 1)}]
-  for {set rank 0} {$rank < $count} {incr rank} {
-    set inst [lindex $cells [lindex $by_x $rank]]
-    $inst setLocation [expr {round($x0 + $rank * $step_x)}] [lindex [$inst getLocation] 1]
+
+  # Spread each axis by the cells' area rather than their count, so that a run of flip-flops is not packed five
+  # times as densely as the gates around it
+  set width [expr {$x1 - $x0 - 4000}]
+  set before 0.0
+  foreach index $by_x {
+    set inst [lindex $cells $index]
+    $inst setLocation [expr {round($x0 + $before / $total * $width)}] [lindex [$inst getLocation] 1]
+    set before [expr {$before + [lindex $areas $index]}]
   }
-  for {set rank 0} {$rank < $count} {incr rank} {
-    set inst [lindex $cells [lindex $by_y $rank]]
-    $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y0 + $rank * $step_y)}]
+  set before 0.0
+  foreach index $by_y {
+    set inst [lindex $cells $index]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y0 + $before / $total * ($y1 - $y0))}]
+    set before [expr {$before + [lindex $areas $index]}]
   }
   lappend ::moved {*}$cells
   puts "global_place: [llength $cells] cells of $label moved to their area"
 }
+
 move_unit $::env(LOADER_CELLS) [$core xMin] $array_south [expr {$array_west - $halo}] $array_north
 move_unit $::env(CROSSBAR_CELLS) [expr {$array_east + $halo}] $array_south \
   [expr {$array_east + round(($::env(CROSSBAR_COLUMN) - $::env(MACRO_HALO)) * $dbu)}] $array_north
