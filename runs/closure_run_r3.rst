@@ -101,7 +101,9 @@ Three placement runs, each from run R3's power-grid database to detailed placeme
   2,050 um to 2,617.
 
 Commit 71ba8eb holds the column at ``CROSSBAR_COLUMN_DENSITY`` (50 %) for the second pass, the change of run V3 (whose
-clone carried the same blockage without the comment and the setting's name). Run V3 to the global route
+clone carried the same blockage without the comment and the setting's name).
+
+Run V3 to the global route
 --------------------------
 
 Run V3 went on from its placement through the clock tree and the global route, in its own clone, beside run R3's
