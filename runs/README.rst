@@ -122,6 +122,9 @@ Records
 - ``closure_run_r3.rst``: run R3, ``make signoff`` of the current RTL with the ``h`` register stripes, whose detailed
   route stalled in the crossbar column, and placement runs V1 to V3, of which V3's density hold on the column went
   into the flow.
+- ``closure_run_w1.rst``: runs W1 and W2, ``make signoff`` of commit a8d5da8, whose detailed route worked for three
+  hours on the crossbar flip-flops packed at the column's north end, and the spreading of the moved units by area, with
+  which run W2's main route ended clean in 64 minutes.
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 

@@ -161,3 +161,11 @@ closure_run_r3,global_place,,,,0.1088,,1038788,18
 closure_run_r3,post_cts,-0.09,-0.22,0.08,,,,3
 closure_run_r3,global_route,-0.48,-3.65,-0.07,0,,,14
 closure_run_r3,detail_route,,,,,51924,,
+closure_run_w1,global_place,,,,,,,17
+closure_run_w1,post_cts,-0.33,-1.25,0.08,,,,3
+closure_run_w1,global_route,0.01,0.00,0.01,0,,,12
+closure_run_w1,detail_route,,,,,37,,199
+closure_run_w2,global_place,,,,,,,16
+closure_run_w2,post_cts,0.03,0.00,0.08,,,,2
+closure_run_w2,global_route,0.07,0.00,-0.03,0,,,12
+closure_run_w2,detail_route,,,,,0,,64

@@ -17,7 +17,7 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run V3, the placement of the current RTL with the flow of commit 71ba8eb (run record *Run R3*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
+scripts/draw_placement.py) and comes from run W2, the placement of the current RTL with the flow of commit 9b4429c (run record *Runs W1 and W2*). The right picture is run K6b's final GDS (run record *Closure run K6 from a clean
 checkout*), which differs from run K7's only around the priority net's branch buffer: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
@@ -52,20 +52,17 @@ reset and WALK_CYCLES* and *Flat tiles judged against the noise floor*):
 From here an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-**The current RTL is not signed off.** Run R3, a clean-checkout `make signoff` of commit
-2dfb95a (the current RTL, with the solver's `h` registers held in one stripe a commit word),
-reached the detailed route, whose violations fell only slowly: 51,924 after its first pass
-and 5,172 after its sixth, nearly all of them in the crossbar column, where the second
-placement pass had packed lane and solver logic into the room that the legalized crossbar
-cells leave (run record *Run R3*). Its global route had no overflow, with setup -0.48 ns
-and hold -0.07 ns on the global route's parasitics before the ECO stage, which it did not
-reach. Commit 71ba8eb holds the column at a density of 50 % for the other cells during
-that pass; on the placed database this took the 50 um bins over 0.22 signal pins an um2
-from 29 to 1, as in run N3, and its global route met setup (+0.01 ns) and hold (+0.01 ns)
-with no overflow (run V3). Run V3's detailed route fell from 42,684 violations after its
-first pass to 2,224 after its fourth, against run R3's 51,924 and 10,076, and ended
-unfinished with the working session. No layout of the current RTL has been routed to its
-end, and neither revision of it has a final database or a sign-off. The starting
+**The current RTL is not signed off.** Run W1, a clean-checkout `make signoff` of commit
+a8d5da8 (the crossbar column's density hold of commit 71ba8eb), repeated run V3 through the
+global route (setup +0.01 ns, hold +0.01 ns, no overflow) and spent 199 minutes in its main
+detailed route, which ended with 37 violations, nearly all of its later ones in one patch at
+the crossbar column's north end. There the column's placement by rank had packed the crossbar's
+`slot_data` flip-flops at both ends of the column, at 80 to 100 % of the bins' area (run
+record *Runs W1 and W2*). Commit 9b4429c spreads the moved units by cell area instead. Run W2,
+that flow from run W1's power grid, met setup at the global route (+0.07 ns, hold -0.03 ns
+before the ECO stage, no overflow), and its main detailed route ended clean after 64 minutes.
+Its antenna rounds, ECO stage, final database and sign-off had not run when these figures were
+taken, so neither revision of the current RTL has a final database or a sign-off. The starting
 utilization is 54.3 % (listed `utilization`).
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
@@ -128,9 +125,9 @@ how to use the block.
 ## Open items
 
 - The current RTL (commit 0a000b8 on) is not signed off in either revision (see Status).
-  A clean-checkout `make signoff` with the crossbar column's density hold of commit 71ba8eb
-  has to run to its end: revision A's sign-off and own checks, revision B's ECO on the new
-  layout and its sign-off, and then both revisions' hand-off views.
+  A `make signoff` with the flow of commit 9b4429c has to run to its end: revision A's
+  antenna rounds, ECO stage, sign-off and own checks, revision B's ECO on the new layout and
+  its sign-off, and then both revisions' hand-off views.
 - The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
   `utilization`, shown by `make check-floorplan`).
 - Revision B has not been signed off on any layout.
