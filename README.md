@@ -162,12 +162,12 @@ how to use the block.
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: `.ci/run` on commit cbfdccc passed in 2,459 s (`make ci`: the sign-off checks lock,
+- CI: `.ci/run` on commit a8d5da8 passed in 2,546 s (`make ci`: the sign-off checks lock,
   design, bench, coverage and mutants, then `make ci-flow` and `make early`). For commit
-  2dfb95a, which moves the `h` registers at global placement, `make ci-flow` and `make
-  early` passed on run R3's spare-stage database, for commit 71ba8eb, which holds the
-  crossbar column's density, on run V3's, and the sign-off checks of `make ci` passed on
-  commit d08eefc; `.ci/run` itself has not been run on these commits.
+  9b4429c, which spreads the moved units by area at global placement, `make ci-flow` and
+  `make early` passed on run W2's spare-stage database, and `signoff run --only
+  lock,design,bench` passed on commit 36459ef; coverage, mutants and `.ci/run` itself were
+  not run on these commits.
 
 ## Layout of the repository
 
