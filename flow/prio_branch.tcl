@@ -102,6 +102,22 @@ proc buffer_prio_branch {net_name pattern cell} {
   if {$top eq "NULL"} {
     error "prio_branch: no buffer of $net_name's tree feeds only $pattern"
   }
+
+  # Follow a chain of single buffers down to the branch point
+  # Run W2's placement repair left two wire buffers in a row ahead of the arbiter's loads. Revision B's takeover walks
+  # down such a chain to its last buffer as well (flow/revb_eco.tcl), so both find the same branch.
+  while 1 {
+    set below {}
+    foreach iterm [[[$top findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} {
+        lappend below [$iterm getInst]
+      }
+    }
+    if {[llength $below] != 1 || ![string match sg13g2_buf_* [[[lindex $below 0] getMaster] getName]]} {
+      break
+    }
+    set top [lindex $below 0]
+  }
   set out [[$top findITerm X] getNet]
   set loads {}
   foreach iterm [$out getITerms] {
