@@ -206,6 +206,15 @@ unset_dont_touch $port_nets
 report_state "after the hold repair"
 legalize_new
 global_connect
+
+# Check legality without the padding
+# The padding serves the legalizations only. The detailed route's antenna diodes were placed without it and may stand
+# in a neighbour's padding site, which is legal but fails a padding check (run W2: 79 cells).
+proc clear_cell_padding {} {
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters $::env(PADDED_MASTERS) -left 0 -right 0
+}
+clear_cell_padding
 check_placement -verbose
 
 # Route the changed nets
@@ -409,6 +418,7 @@ if {$eco_round == [llength $::env(ECO_SETUP_MARGINS)]} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
+clear_cell_padding
 check_placement -verbose
 check_antennas -report_file $out_dir/reports/eco${eco_round}_antennas.rpt
 
