@@ -115,3 +115,31 @@ pass   run W2     run W1     W2 ends
 After its fourth pass run W2's violations no longer gathered in one patch: the largest group of pass 4 held 106 of
 416 in a 50 um bin at x 2,100 um, y 1,250 um, beside lane 0's tile memory. The main route ended clean after 64 minutes
 where run W1's took 199 and ended with 37. 120 nets then broke an antenna rule, and the antenna rounds followed.
+
+Run W2's ECO stage
+------------------
+
+The antenna rounds took the nets that break a rule from 120 to 4 and then 1, which still broke it after the third
+round, and the stage wrote its database at 03:23. The first ECO round then stopped twice, each time at a step that run K7's layout had not met:
+
+- ``buffer_prio_branch`` found ``wire5861`` (``sg13g2_buf_8`` at x 894 um) as the first buffer of the priority net
+  whose tree feeds only the fetch unit, and stopped because it drives one load: the placement repair had put a
+  second buffer, ``fanout5859``, beside the arbiter, where the net branches. Commit 6f35fde follows such a chain of
+  single buffers down to its last buffer, as revision B's takeover already does. The branch buffer then went on
+  ``fanout5859``'s net (``prio_branch: fanout5859 (sg13g2_buf_1 at 2018, 380 um) feeds only u_fetch.* through 2
+  loads``), beside ``spare_99_mux2``, 72 um from the branch point.
+- ``check_placement`` after the legalization of the new cells stopped on DPL-0033 (``Padding check failed (79)``),
+  among them 5 antenna diodes and the cells beside them: the antenna rounds place diodes without the padding, and
+  the ECO session had set it. Commit 53e3208 clears the padding before both placement checks of the ECO, so that they
+  judge legality only.
+
+With both, the first round restarted at 03:38 from the saved route and its extraction:
+
+======================== ======== ======== ========
+step, extracted wires    setup    TNS      hold
+======================== ======== ======== ========
+after the setup repair   +0.10    0.00     -0.03
+after the hold repair    +0.10    0.00     +0.08
+======================== ======== ======== ========
+
+It added 62 cells, resized or moved 14 and routed 164 nets again.
