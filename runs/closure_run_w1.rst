@@ -143,3 +143,8 @@ after the hold repair    +0.10    0.00     +0.08
 ======================== ======== ======== ========
 
 It added 62 cells, resized or moved 14 and routed 164 nets again.
+Its route of those nets fell from 987 violations after the first pass to 2 after the seventh and kept 2 through the
+tenth and last (``ECO_ROUTE_ITERATIONS``), which the second round routes again; 2 nets then broke an antenna rule
+before the round's antenna repair. The run went on with the round's antenna repair, the second round, the final
+database and both revisions' sign-off; none of these had ended when this record was written, and the session's end
+stops the run.

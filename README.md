@@ -61,8 +61,12 @@ the crossbar column's north end. There the column's placement by rank had packed
 record *Runs W1 and W2*). Commit 9b4429c spreads the moved units by cell area instead. Run W2,
 that flow from run W1's power grid, met setup at the global route (+0.07 ns, hold -0.03 ns
 before the ECO stage, no overflow), and its main detailed route ended clean after 64 minutes.
-Its antenna rounds, ECO stage, final database and sign-off had not run when these figures were
-taken, so neither revision of the current RTL has a final database or a sign-off. The starting
+Its first ECO round stopped at two steps that the earlier layouts had not met, the priority
+net's branch buffer behind a chain of two buffers and a padding check that the antenna diodes
+fail; commits 6f35fde and 53e3208 mend both, and the round then read setup +0.10 ns and hold
++0.08 ns on the extracted wires and left 2 router violations for the second round. Run W2's
+second ECO round, final database and sign-off had not run when these figures were taken, so
+neither revision of the current RTL has a final database or a sign-off. The starting
 utilization is 54.3 % (listed `utilization`).
 
 **The last signed-off layout is of the RTL before commit fb20420.** Revision A of commit
@@ -125,8 +129,8 @@ how to use the block.
 ## Open items
 
 - The current RTL (commit 0a000b8 on) is not signed off in either revision (see Status).
-  A `make signoff` with the flow of commit 9b4429c has to run to its end: revision A's
-  antenna rounds, ECO stage, sign-off and own checks, revision B's ECO on the new layout and
+  A `make signoff` with the flow of commit 53e3208 has to run to its end: revision A's
+  second ECO round, final database, sign-off and own checks, revision B's ECO on the new layout and
   its sign-off, and then both revisions' hand-off views.
 - The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
   `utilization`, shown by `make check-floorplan`).
