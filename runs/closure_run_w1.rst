@@ -144,7 +144,8 @@ after the hold repair    +0.10    0.00     +0.08
 
 It added 62 cells, resized or moved 14 and routed 164 nets again.
 Its route of those nets fell from 987 violations after the first pass to 2 after the seventh and kept 2 through the
-tenth and last (``ECO_ROUTE_ITERATIONS``), which the second round routes again; 2 nets then broke an antenna rule
-before the round's antenna repair. The run went on with the round's antenna repair, the second round, the final
-database and both revisions' sign-off; none of these had ended when this record was written, and the session's end
-stops the run.
+tenth and last (``ECO_ROUTE_ITERATIONS``), which the second round routes again. The round's antenna repair then found
+2 nets breaking a rule before its first round, 1 before its second and 1 before its third. The first round's route
+ended with 4 violations and the second's with 6, and the third round's route had started at 04:13 with 18 after its
+first pass. None of the later stages (the second round, the final
+database, both revisions' sign-off) had run when this record was written, and the session's end stops the run.

@@ -169,4 +169,4 @@ closure_run_w2,global_place,,,,,,,16
 closure_run_w2,post_cts,0.03,0.00,0.08,,,,2
 closure_run_w2,global_route,0.07,0.00,-0.03,0,,,12
 closure_run_w2,detail_route,,,,,0,,64
-closure_run_w2,eco1,0.10,0.00,0.08,,2,,
+closure_run_w2,eco1,0.10,0.00,0.08,,6,,

@@ -64,7 +64,7 @@ before the ECO stage, no overflow), and its main detailed route ended clean afte
 Its first ECO round stopped at two steps that the earlier layouts had not met, the priority
 net's branch buffer behind a chain of two buffers and a padding check that the antenna diodes
 fail; commits 6f35fde and 53e3208 mend both, and the round then read setup +0.10 ns and hold
-+0.08 ns on the extracted wires and left 2 router violations for the second round. Run W2's
++0.08 ns on the extracted wires and left a few router violations (2 after its main route, 6 after two antenna rounds) for the second round. Run W2's
 second ECO round, final database and sign-off had not run when these figures were taken, so
 neither revision of the current RTL has a final database or a sign-off. The starting
 utilization is 54.3 % (listed `utilization`).
