@@ -330,15 +330,14 @@ proc find_by_logic {sources pattern test} {
 }
 
 # Find the synthesized signals by their logic
-# The inverse of the core hold is the inverse of the named core_hold net. The decode of STATUS and IRQ_EN (0x008
-# and 0x00C) is the gate whose output is low exactly when s_axil_araddr[11:3] is 1.
+# The decode of STATUS and IRQ_EN (0x008 and 0x00C) is the gate whose output is low exactly when s_axil_araddr[11:3]
+# is 1.
 set araddr {}
 for {set bit 2} {$bit < 12} {incr bit} {
   lappend araddr "s_axil_araddr\[$bit\]"
 }
 set logic_signals [list \
-  core_hold_n        [list core_hold] {!($combination & 1)} \
-  status_or_irq_en_n $araddr          {($combination >> 1) != 1}]
+  status_or_irq_en_n $araddr {($combination >> 1) != 1}]
 foreach {signal sources test} $logic_signals {
   set nets [find_by_logic $sources u_regs.* $test]
   if {![llength $nets]} {
@@ -402,6 +401,8 @@ foreach signal {status_kept read_kept} {
 # detoured net with its slow rise and left 0.04 ns. They are stretched where the stretched event enters the channel
 # between banks 4 and 5 and banks 6 and 7, so that the pulse, which kept 2.5 ns on run K4b's layout, covers the way
 # from the lanes (run K5's lanes stand 450 um farther east), and only the stretched event crosses to the registers.
+# The core hold's inverse is a spare inverter of its own beside STATUS, fed where core_hold is driven: revision A's
+# inverter of core_hold may stand beside the core instead (run W2's, 1,730 um east of STATUS).
 set changes {
   toggle_change {
     leader          mux2  {S prio A0 toggle A1 toggle_n}                   {prio u_fetch.*}        {prio u_fetch.*}
@@ -417,7 +418,8 @@ set changes {
     event_delayed   flop  {D pulse}                                        {}                      {{1900 960}}
     stretched_next  mux2  {S event_delayed A0 pulse A1 high}               {}                      {event_delayed}
     event_stretched flop  {D stretched_next}                               {}                      {stretched_next}
-    set_n           nand2 {A event_stretched B core_hold_n}                {}                      {core_hold_n}
+    set_n           nand2 {A event_stretched B core_hold_n}                {}                      {status_outside}
+    core_hold_n     inv   {A core_hold}                                    {}                      {set_n core_hold}
     status_next     mux2  {S set_n A0 high A1 status_kept}                 {status_kept *}         {status_outside}
     read_low        nand2 {A read_kept B show_n}                           {}                      {read_kept}
     read_next       inv   {A read_low}                                     {read_kept *}           {read_low}
