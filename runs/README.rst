@@ -124,7 +124,8 @@ Records
   into the flow.
 - ``closure_run_w1.rst``: runs W1 and W2, ``make signoff`` of commit a8d5da8, whose detailed route worked for three
   hours on the crossbar flip-flops packed at the column's north end, and the spreading of the moved units by area, with
-  which run W2's main route ended clean in 64 minutes.
+  which run W2's main route ended clean in 64 minutes; run W2's ECO rounds, SIGNOFF PASS of revision A, the revision
+  B ECO fix of commit c9b58ef and SIGNOFF PASS of revision B, and both revisions' hand-off views.
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 
@@ -134,5 +135,4 @@ Records
   and the tap gate nets on the default rule, the route again from detailed placement, and probes N4 to N9 of the
   patch's clock gates and tree roots.
 
-``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run K7,
-revision B's from run T16 on run K6's first final database. The next run compares its figures with them.
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: both revisions' from run W2. The next run compares its figures with them.

@@ -147,5 +147,120 @@ Its route of those nets fell from 987 violations after the first pass to 2 after
 tenth and last (``ECO_ROUTE_ITERATIONS``), which the second round routes again. The round's antenna repair then found
 2 nets breaking a rule before its first round, 1 before its second and 1 before its third. The first round's route
 ended with 4 violations and the second's with 6, and the third round's route had started at 04:13 with 18 after its
-first pass. None of the later stages (the second round, the final
-database, both revisions' sign-off) had run when this record was written, and the session's end stops the run.
+first pass when the session's end stopped the run.
+
+The rest of run W2
+------------------
+
+``make signoff`` was started again at 05:04 in the same clone, brought to commit e4922fd, whose flow files are
+those the run had used. The stages up to the first detailed route kept their digests and were not run again; the
+first ECO round ran from the saved route and its extraction and repeated the figures above: 62 new cells, 14 resized
+or moved, 164 nets, route 987 to 2 violations, antenna rounds before which 2, 1 and 1 nets broke a rule, with routes
+ending on 4, 6 and 8 violations. A last route after ``hold10897`` was moved off a held wire also ended on 8.
+
+============= ======== ====== ====== ======== ====== ================================================================
+stage         ends     min    setup  TNS      hold   notes
+============= ======== ====== ====== ======== ====== ================================================================
+eco1          05:46    42     +0.10  0.00     +0.08  repairs on extracted wires; 8 router violations left
+extract_eco1  05:47    1      +0.04  0.00     +0.08  the second round's figures before its repairs
+eco2          05:56    9      +0.09  0.00     +0.08  1 cell resized, 2 nets and the 8 violations' nets routed to 0; 0
+                                                     nets break an antenna rule
+final         05:57    1                             database, DEF, netlist and GDS
+============= ======== ====== ====== ======== ====== ================================================================
+
+Revision A's sign-off, ``signoff run signoff/trammel_gfs.toml --record``, ran from 05:59 to about 07:13; its drc
+check took 4,441 s:
+
+::
+
+    SIGNOFF PASS trammel_gfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================== ======================================================================
+figure                              run W2, revision A
+=================================== ======================================================================
+setup, slow / typical / fast        +0.220 / +1.826 / +2.616 ns (worst ``u_fetch.select_onehot[8]`` to
+                                    ``u_fetch.slot_data[32]``)
+hold, fast / typical / slow         +0.099 / +0.181 / +0.323 ns; shift mode +0.099 ns
+clock pins                          slew 44.0 ps; port skew 0.079 ns (``clk``), 0.013 ns (``lite_clk``)
+routing, antenna, drc, lvs          0 router violations, 0 antenna nets, 0 drc markers, lvs 13 of 13
+IR drop                             0.145 % (1.74 mV) on VDD, 0.108 % on VSS
+power, workload                     81.1 mW
+cells                               58,971 synthesized cells without buffers and ties (sign-off's count)
+coverage, mutants                   lines 99.2 %, branches 98.4 %; mutants 27 of 30 and 19 of 20 caught,
+                                    survivors 4, 11, 22 and 98
+=================================== ======================================================================
+
+The own checks of ``make signoff`` followed:
+
+- ``make scan``: all 7,929 flip-flops on 8 chains (1,118, 6 x 1,119 and 97), every chain shifts as sent: SCAN PASS.
+- ``scripts/xcheck.sh``, the four-state start check: **XCHECK FAIL**. Icarus Verilog 13.0 stops on the loader's
+  ``window_range[2] <= entry_rank[column_pick][7:0]`` ("A reference to a net or variable (`column_pick') is not
+  allowed in a constant expression"), a part-select after a variable index into a packed array, which commit 0a000b8
+  brought in. The check therefore did not run on this RTL. On a copy of the RTL outside the tree, in which that
+  line reads an intermediate 9-bit signal assigned from ``entry_rank[column_pick]``, the same script compiled and
+  passed (300 ``clk`` cycles checked). That copy is not the design, and the check on the RTL stays failed.
+- ``make skew`` on the sign-off parasitics: ``clk`` 7,848 sinks, insertion delay 2.392 to 2.705 ns, skew 0.313 ns;
+  ``lite_clk`` mean 0.248 ns after the ``clk`` mean.
+- ``make check-floorplan`` on the spare stage's database: every check passes but the listed ``utilization`` (54.3 %).
+- ``make check-spares`` on the final database: 239 groups, every kind within 80 um of every one of 77,706 logic cells,
+  2.18 % of the logic cell area.
+
+Revision B
+----------
+
+Revision B's layout, run beside revision A's sign-off, stopped in ``flow/revb_eco.tcl``: ``revb_eco: no chain of
+repeaters within 300 um hops``. The NAND2 ``set_n`` that gates the stretched OUTSIDE event with the core hold was
+placed beside the inverse of ``core_hold`` that synthesis made, ``u_regs.cell_76``; on this layout that inverter
+stands beside the core at x 1,852 um, y 393 um, beside its loads, where on run K3's layout ``revb_set_n`` ran near
+x 137 um, by the registers (run record *ECO on run K3's detailed route*). The stretched event's repeater path runs west along the channel to x 150 um and then down to ``set_n``,
+whose last leg crossed the die back east, and no chain of spares within 300 um hops follows it. Commit c9b58ef gives
+the core hold's inverse a spare inverter of its own beside ``STATUS`` (``spare_206_inv`` at x 85 um, y 338 um), fed
+from ``core_hold``'s tree there, and places ``set_n`` beside ``STATUS`` (``spare_6_nand2`` at x 95 um, y 452 um). The
+stretched event then runs on 10 repeaters, about 6.1 ns by the ECO's estimate, the route of the 73 changed nets left
+0 violations, and no changed net breaks an antenna rule.
+
+The revision B part of ``make signoff`` (``make layout-b``, ``signoff run signoff/trammel_gfs_b.toml --record`` and the
+scan shift of its netlist) then ran in the same clone at commit c9b58ef from 07:43, by hand with the Makefile's
+commands, since the rest of the run had already ended.
+
+``make layout-b`` ended at 07:57: the ECO wrote revision B's database and GDS after 774 s, ``eco-b`` passes (no
+routing violation, no changed net breaks an antenna rule), ``revb_wires`` finds every net that the ECO did not change
+on its revision A wiring, ``gates-b-used`` counts 9 spare cells for the toggle change and 21 for the OUTSIDE change
+(under 30 each, spare cells alone), and ``xor-b`` finds every layer below Metal1 identical to revision A's. Revision
+B's sign-off then ran from 07:57 to 09:29; its drc check took 5,492 s:
+
+::
+
+    SIGNOFF PASS trammel_gfs_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=================================== ======================================================================
+figure                              run W2, revision B
+=================================== ======================================================================
+setup, slow / typical / fast        +0.220 / +1.826 / +2.616 ns (the same worst path as revision A)
+hold, fast / typical / slow         +0.099 / +0.181 / +0.323 ns; shift mode +0.099 ns
+frozen                              7 of 7: ports, clock tree, placement, layers below Metal1, pins,
+                                    pin order and outline unchanged from revision A
+clock pins                          slew 44.0 ps; port skew 0.079 ns (``clk``), 0.013 ns (``lite_clk``)
+routing, antenna, drc, lvs          0 router violations, 0 antenna nets, 0 drc markers, lvs 13 of 13
+IR drop, power                      0.145 % (1.74 mV) on VDD; 81.1 mW on the workload
+coverage, mutants                   lines 99.2 %, branches 98.4 %; mutants 28 of 30 and 19 of 20 caught,
+                                    survivors 11, 23 and 98
+=================================== ======================================================================
+
+The scan shift of revision B's netlist passes on all 8 chains (7,929 flip-flops): SCAN PASS. The four-state start
+check is not part of revision B's steps.
+
+Hand-off views
+--------------
+
+``make views`` for revision A, on the final database and the sign-off extraction above, wrote the 12 views and
+``make views-check`` passes on them. The views' own timing, on the kit's libraries, reads setup +0.087 ns at the slow
+corner and hold +0.079 ns at the fast corner; sign-off, on the flow platform's copies, reads +0.220 and +0.099 ns.
+
+``make views FLOW_DIR=build/flow_b DESIGN_NAME=trammel_gfs_b`` wrote revision B's 12 views from its final database
+and sign-off extraction, and ``make views-check`` passes on them; their own timing reads setup +0.087 ns at the slow
+corner and hold +0.079 ns at the fast corner, as revision A's.
+
+The rows of ``runs.csv`` for run W2's later stages are, in order, its first ECO round (as rerun), the extraction
+after it, the second round, revision A's sign-off and revision B's sign-off (``signoff_b``); the sign-off rows give
+their run's minutes, revision A's from its start to its drc check's end.

@@ -169,4 +169,8 @@ closure_run_w2,global_place,,,,,,,16
 closure_run_w2,post_cts,0.03,0.00,0.08,,,,2
 closure_run_w2,global_route,0.07,0.00,-0.03,0,,,12
 closure_run_w2,detail_route,,,,,0,,64
-closure_run_w2,eco1,0.10,0.00,0.08,,6,,
+closure_run_w2,eco1,0.10,0.00,0.08,,8,,42
+closure_run_w2,extract,0.04,0.00,0.08,,,,1
+closure_run_w2,eco2,0.09,0.00,0.08,,0,,9
+closure_run_w2,signoff,0.21968,,0.099303,,0,1280740,74
+closure_run_w2,signoff_b,0.219671,,0.099304,,0,1280740,92
