@@ -283,23 +283,23 @@ power-sources:
 # signoff judges the layout; the own checks then cover the scan chains, the four-state start, the clock tree
 # against its limits on the sign-off parasitics, and the starting floorplan and spare cells. Every one runs, and
 # the target fails if any of them does. The sign-off run writes its figures to runs/signoff.csv.
-# Revision B's layout is built from revision A's final database while revision A is judged; its sign-off follows
-# revision A's, since each run with --record rewrites runs/signoff.csv.
+# Revision B's layout is built from revision A's final database, and judged, while revision A is judged. The two
+# sign-off runs share the machine at a pinned 8 and 7 cores; each writes only its own rows of runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory power-sources
 	status=0; \
 	mkdir -p $(LOGS); \
-	$(MAKE) --no-print-directory layout-b > $(LOGS)/layout_b.log 2>&1 & layout_b=$$!; \
-	$(SIGNOFF) run $(CONFIG) --record || status=1; \
+	{ b=0; $(MAKE) --no-print-directory layout-b || { echo "signoff: revision B's layout failed"; b=1; }; \
+	  $(SIGNOFF) run $(CONFIG_B) --record -j 7 || b=1; exit $$b; } > $(LOGS)/revision_b.log 2>&1 & revision_b=$$!; \
+	$(SIGNOFF) run $(CONFIG) --record -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
 	scripts/xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory skew CHECK_DB=$(FLOW_DIR)/final.odb \
 	  CHECK_SPEF=build/signoff/trammel_gfs/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb || status=1; \
 	$(MAKE) --no-print-directory check-spares CHECK_DB=$(FLOW_DIR)/final.odb || status=1; \
-	wait $$layout_b || { echo "signoff: revision B's layout failed, see $(LOGS)/layout_b.log"; status=1; }; \
-	cat $(LOGS)/layout_b.log; \
-	$(SIGNOFF) run $(CONFIG_B) --record || status=1; \
+	wait $$revision_b || { echo "signoff: revision B's layout or sign-off failed, see $(LOGS)/revision_b.log"; status=1; }; \
+	cat $(LOGS)/revision_b.log; \
 	BUILD_DIR=build/scan_b scripts/scan_shift.sh $(REVB_DIR)/final.v || status=1; \
 	exit $$status
 
@@ -308,6 +308,7 @@ ci-flow: $(FLOW_DIR)/spares.odb check-constraints
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/spares.odb
 
 ci:
+	scripts/xcheck.sh
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early

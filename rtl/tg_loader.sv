@@ -604,6 +604,7 @@ module tg_loader (
   logic [2:0][8:0] entry_rank;
   logic [1:0]      upper_pick;
   logic [1:0]      column_pick;
+  logic [8:0]      picked_rank;
 
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin
@@ -611,6 +612,7 @@ module tg_loader (
     end
     upper_pick = (entry_rank[1] > entry_rank[0]) ? 2'd1 : 2'd0;
     column_pick = (entry_rank[2] > entry_rank[upper_pick]) ? 2'd2 : upper_pick;
+    picked_rank = entry_rank[column_pick];
   end
 
   // Shift the column into the window
@@ -640,7 +642,7 @@ module tg_loader (
       window_range[1:0] <= window_range[2:1];
       window_low[2] <= step_low[column_pick];
       window_high[2] <= step_high[column_pick];
-      window_range[2] <= entry_rank[column_pick][7:0];
+      window_range[2] <= picked_rank[7:0];
       center_low[0] <= center_low[1];
       center_high[0] <= center_high[1];
       center_low[1] <= step_low[1];
