@@ -72,12 +72,14 @@ the block is built with 2. With three lanes, the lanes rank from lane ``CTRL.PRI
 (in revision B, ``CTRL.PRIO`` XOR the priority toggle) upward, and a lane is granted
 unless it clashes with a lane granted before it. Twelve banks do not serve three
 neighbouring rows. On the workload geometry two lanes take 512 cycles without a
-conflict, and three lanes took 465 to 484 cycles with 125 to 145 conflict cycles on two
-symbols under either ``CTRL.PRIO`` (run RT2, run record *Round and walk timing*). On
-another placement of the same grid, centred on (128, 96), three lanes took 465 cycles
+conflict. In revision A three lanes took 465 to 484 cycles with 125 to 145 conflict
+cycles on two symbols under either ``CTRL.PRIO`` (run RT2, run record *Round and walk
+timing*), and on another placement of the same grid, centred on (128, 96), 465 cycles
 with 146 conflict cycles under ``CTRL.PRIO`` 0 and 491 with 137 under ``CTRL.PRIO`` 1
-(run RT3). The three-lane walk depends on the symbol's exact placement and fit, so
-these figures give no fixed gain for a third lane.
+(run RT3). Revision B took 499 to 522 cycles on the two symbols, and 532 with 284
+conflict cycles and 527 with 277 on the other placement (run RT4), so a third lane can
+lower the throughput. The three-lane walk depends on the symbol's exact placement, its
+fit and the revision, so these figures give no fixed gain for a third lane.
 Only two lanes give the 16 macros and 8 fetch slots of the plan and a priority toggle
 that alternates between two lanes (revision B).
 

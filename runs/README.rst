@@ -114,7 +114,7 @@ Records
 
 - ``lane_rate.rst``: run LR1, the lane rate of both revisions through the ports on 21 geometries, with and without
   bank conflicts: the target missed on geometries with conflicts.
-- ``round_timing.rst``: runs RT1 to RT3, the solver's round lengths and the workload walk with two and three lanes.
+- ``round_timing.rst``: runs RT1 to RT4, the solver's round lengths and the workload walk with two and three lanes, in both revisions.
 - ``bench_defects.rst``: the bench tests of the flat tiles, the writes that the lite reset drops and the saturating
   ``WALK_CYCLES``, failing on the RTL before commit fb20420 and passing after it.
 - ``flat_tile_floor.rst``: the flat-tile rule against the noise floor, the loader's size and runs R1, G62L, G70

@@ -207,3 +207,38 @@ second_placement 3      1        491             137       352, 352, 320 0.717  
 
 Three lanes finish this walk sooner than two as well. No three-lane walk of runs RT1 to RT3 took more than the 512
 cycles of two lanes, and placements other than the workload case's and this one were not run.
+
+Run RT4
+-------
+
+Run RT4 walked the same two inputs with revision B's RTL, on commit 95aa2b7. The case second_placement of run RT3
+(the same four corners, seed 1, ``REFINE`` = 0) was written again by ``write_case`` of revision B's
+model/write_cases.py (``make eco-sources`` puts it in build/eco) into a folder outside the tree, which is not kept.
+Revision B's bench was run from build/eco, and revision A's from the tree, on that one case file::
+
+    cd build/eco && ROUND_TIMING_CASES=PLACED ROUND_TIMING_THREE_LANES=second_placement \
+      scripts/round_timing.sh second_placement
+    cd build/eco && ROUND_TIMING_THREE_LANES="workload walk_stall" scripts/round_timing.sh workload walk_stall
+    ROUND_TIMING_CASES=PLACED ROUND_TIMING_THREE_LANES=second_placement scripts/round_timing.sh second_placement
+
+where PLACED is that folder. All 12 jobs passed; each run took 36 to 38 s. Revision A gave run RT3's three lines
+exactly, so the case file is run RT3's input. Revision B's walks:
+
+================ ====== ======== =============== ========= ============= =====
+case             LANES  ``PRIO`` ``WALK_CYCLES`` CONFLICTS modules       rate
+================ ====== ======== =============== ========= ============= =====
+second_placement 2      0        512             0         512, 512      1.000
+second_placement 3      0        532             284       352, 352, 320 0.662
+second_placement 3      1        527             277       352, 352, 320 0.668
+workload         2      0        512             0         512, 512      1.000
+workload         3      0        522             291       352, 352, 320 0.674
+workload         3      1        522             291       352, 352, 320 0.674
+walk_stall       2      0        512             0         512, 512      1.000
+walk_stall       3      0        520             287       352, 352, 320 0.677
+walk_stall       3      1        499             236       352, 352, 320 0.705
+================ ====== ======== =============== ========= ============= =====
+
+In revision B every three-lane walk of these three took longer than the 512 cycles of two lanes, where revision A's
+took 465 to 491 (runs RT2 and RT3). Of revision B's changes, the walk reads only the priority toggle, which moves
+the lane ranked first; why that costs three lanes more conflict cycles was not traced further. The block is built
+and ships with two lanes in both revisions, and their two-lane walks took 512 cycles in both.
