@@ -768,13 +768,16 @@ dict for {change rows} $changes {
 }
 
 # Place the path of a repeated net
-# Each free inverter, NAND2 or NOR2 within repeat_corridor of the path counts by how far along the path it stands.
+# Each free inverter, NAND2 or NOR2 within the corridor of the path counts by how far along the path it stands. The
+# corridor is the first of repeat_corridors in which such a chain exists: where macros or a packed column leave no
+# spare group within 100 um of the path for more than a hop, as on run X1's layout between the conflict's taps and
+# the toggle, a wider corridor finds one.
 # The repeaters are then the chain from the source to the first sink, an even number of them (none included) with no
 # hop longer than repeat_hop, that is quickest by a delay of repeat_stage a stage and, for each hop, its length times its
 # driver's delay a um. Those delays are the slow corner's Liberty figures for a stage that drives its own wire at
 # 0.2 fF/um: an inverter takes about 1.9 ps/um, a NAND2 2.5 and a NOR2 2.8 whatever the spacing, so a chain of
 # inverters is quickest, and the stages follow the spare groups rather than fixed points.
-set repeat_corridor 100
+set repeat_corridors {100 150 200}
 set repeat_hop 300
 set repeat_stage 0.07
 set repeat_delays {source 2.0 inv 1.9 nand2 2.5 nor2 2.8}
@@ -800,8 +803,8 @@ proc along_path {points x y} {
 proc hop {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-proc repeater_chain {source_point sink_point corners} {
-  global free dbu repeat_corridor repeat_hop repeat_stage repeat_delays
+proc repeater_chain {source_point sink_point corners repeat_corridor} {
+  global free dbu repeat_hop repeat_stage repeat_delays
   set points [list $source_point]
   foreach corner $corners {
     lappend points [lmap value $corner {expr {round($value * $dbu)}}]
@@ -868,7 +871,7 @@ proc repeater_chain {source_point sink_point corners} {
     }
   }
   if {![llength $best]} {
-    error "revb_eco: no chain of repeaters within $repeat_hop um hops"
+    return {}
   }
 
   # Walk the chain back to the source
@@ -884,8 +887,19 @@ proc repeater_chain {source_point sink_point corners} {
 # Place the repeaters
 foreach {change source sinks corners} $chains {
   set sink_point [center [dict get $chosen [lindex $sinks 0]]]
-  lassign [repeater_chain [anchor_point $source] $sink_point $corners] chain delay
-  puts [format "revb_eco: %s runs on %d repeaters, about %.2f ns" $source [llength $chain] $delay]
+  set found {}
+  foreach corridor $repeat_corridors {
+    set found [repeater_chain [anchor_point $source] $sink_point $corners $corridor]
+    if {[llength $found]} {
+      break
+    }
+  }
+  if {![llength $found]} {
+    error "revb_eco: no chain of repeaters within $repeat_hop um hops and [lindex $repeat_corridors end] um of the path"
+  }
+  lassign $found chain delay
+  puts [format "revb_eco: %s runs on %d repeaters within %d um of its path, about %.2f ns" $source [llength $chain] \
+    $corridor $delay]
   set previous $source
   set index 0
   foreach link $chain {
