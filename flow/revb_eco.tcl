@@ -550,10 +550,20 @@ dict for {kind insts} $free {
   if {$kind eq "flop"} {
     continue
   }
+  # A NAND2 or NOR2 takes a new wire on its input B too, from the signal or, as an inverter, from its group's tie
+  # cell. Other nets' Metal2 counts there from one via pad and track farther out on either side: on run X1's layout
+  # such a wire left that input of spare_14_nand2 downward and shorted with a held wire 0.24 um beside the pin.
+  set pins [dict get $output_pins $kind]
+  if {$kind in {nand2 nor2}} {
+    lappend pins B
+  }
   foreach inst $insts {
-    set box [[$inst findITerm [dict get $output_pins $kind]] getBBox]
-    dict lappend pin_bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] \
-      [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach pin $pins {
+      set box [[$inst findITerm $pin] getBBox]
+      set widen [expr {$pin eq "B" ? $pad : 0}]
+      dict lappend pin_bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] \
+        [list [list $inst $pin] [expr {[$box xMin] - $widen}] [$box yMin] [expr {[$box xMax] + $widen}] [$box yMax]]
+    }
   }
 }
 set blocked_spans [dict create]
@@ -603,26 +613,33 @@ dict for {kind insts} $free {
   if {$kind eq "flop"} {
     continue
   }
+  set pins [dict get $output_pins $kind]
+  if {$kind in {nand2 nor2}} {
+    lappend pins B
+  }
   foreach inst $insts {
-    if {![dict exists $blocked_spans $inst]} {
-      continue
-    }
-    set box [[$inst findITerm [dict get $output_pins $kind]] getBBox]
-    set low [$box yMin]
-    set longest 0
-    foreach span [lsort -integer -index 0 [dict get $blocked_spans $inst]] {
-      lassign $span y0 y1
-      set longest [expr {max($longest, min($y0, [$box yMax]) - $low)}]
-      set low [expr {max($low, $y1)}]
-    }
-    set longest [expr {max($longest, [$box yMax] - $low)}]
-    if {$longest < $pad} {
-      dict set covered $inst 1
+    foreach pin $pins {
+      set key [list $inst $pin]
+      if {![dict exists $blocked_spans $key]} {
+        continue
+      }
+      set box [[$inst findITerm $pin] getBBox]
+      set low [$box yMin]
+      set longest 0
+      foreach span [lsort -integer -index 0 [dict get $blocked_spans $key]] {
+        lassign $span y0 y1
+        set longest [expr {max($longest, min($y0, [$box yMax]) - $low)}]
+        set low [expr {max($low, $y1)}]
+      }
+      set longest [expr {max($longest, [$box yMax] - $low)}]
+      if {$longest < $pad} {
+        dict set covered $inst 1
+      }
     }
   }
   dict set free $kind [lmap inst $insts {expr {[dict exists $covered $inst] ? [continue] : $inst}}]
 }
-puts "revb_eco: [dict size $covered] spare gates passed over for Metal2 over their outputs"
+puts "revb_eco: [dict size $covered] spare gates passed over for Metal2 over their outputs or beside input B"
 
 # Find a reset, clock or scan-enable net's root through buffers
 proc root_of {net} {
