@@ -164,6 +164,9 @@ export PRIO_BRANCH_BUFFER := sg13g2_buf_8
 # Distance in um beyond which a load of the branch buffer moves to a second buffer beside it
 export PRIO_BRANCH_REACH := 300
 export ECO_HOLD_MARGINS := 0.08 0.05
+# Reach in um beside a new or resized cell, in its row and the rows next to it, within which unchanged cells may shift
+# so that the cell finds room near its place (flow/eco.tcl)
+export ECO_SHIFT_REACH := 10
 
 # Routing
 export ROUTE_LAYERS := Metal2-Metal5

@@ -92,6 +92,30 @@ proc report_state {when} {
 }
 report_state before
 
+# Nets whose extracted network is split
+# The extraction builds a net's resistance network from its routed wire, and a Metal2 branch that starts on the side
+# of another Metal2 wire of the net can get a node of its own, apart from the driver: sign-off then finds the net's
+# parasitics partial, although the route is legal and connected. Such a net loses its wire in this round and is
+# routed again, in another shape.
+proc split_nets {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set nets {}
+  set partial 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found } $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S.*)$} $line -> name]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+set split_nets [split_nets]
+puts "eco: round $eco_round, [llength $split_nets] nets with a split extracted network: $split_nets"
+
 # The clock trunk's nets keep their buffers and wires
 set rule_nets [rule_nets]
 set rule_sta_nets [lmap net $rule_nets {get_nets [$net getName]}]
@@ -123,14 +147,64 @@ set pins_before [net_pins]
 # Legalize only the new and resized cells
 # Every cell that kept its cell type and place is locked while the placer runs, so the routed wires stay valid for it.
 # Cells beyond the spares' reach are then pulled in, as at the earlier stages.
+# A new or resized cell is timed by the repair at the place it was given. Where its row has no room and every other
+# cell is locked, the legalizer moves it to the nearest gap, which in a crowded spot lies tens of um off, and its
+# wires then lose what the repair gained. So the unchanged cells within ECO_SHIFT_REACH um of a new or resized cell,
+# in its row and the rows beside it, stay free to shift aside; cells on a clock net, spares and cells held from the
+# repairs stay locked. Each cell that shifts counts as moved, and its nets are routed again. The largest move of a new
+# or resized cell is reported.
 proc legalize_new {} {
   global cells_before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($::env(ECO_SHIFT_REACH) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set windows {}
+  set changed {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]
-        && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}]]
+    lappend changed [list $inst [$inst getLocation]]
+  }
+  set locked {}
+  set free 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [lrange [dict get $cells_before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set shift [expr {![string match spare_* $name] && ![$inst isDoNotTouch]}]
+    if {$shift} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set shift 0
+          break
+        }
+      }
+    }
+    if {$shift} {
+      set shift 0
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set shift 1
+          break
+        }
+      }
+    }
+    if {$shift} {
+      incr free
+    } else {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -141,6 +215,20 @@ proc legalize_new {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set largest 0
+  set largest_name none
+  foreach pair $changed {
+    lassign $pair inst before
+    lassign $before x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$move > $largest} {
+      set largest $move
+      set largest_name [$inst getName]
+    }
+  }
+  puts "eco: round $::eco_round, [llength $changed] new or resized cells legalized with $free cells free beside them;\
+    largest move [format %.2f $largest] um ($largest_name)"
 
   # Pull stray cells in, old ones too
   # The global route's last pull can leave a cell in a crowded corner beyond the reach (run K2: three cells moved in
@@ -349,6 +437,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] 1
     }
   }
+}
+foreach name $split_nets {
+  dict set touched $name 1
 }
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
