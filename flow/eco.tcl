@@ -145,8 +145,9 @@ set cells_before [snapshot]
 set pins_before [net_pins]
 
 # Legalize only the new and resized cells
-# Every cell that kept its cell type and place is locked while the placer runs, so the routed wires stay valid for it.
-# Cells beyond the spares' reach are then pulled in, as at the earlier stages.
+# Every cell that kept its cell type and place is locked while the placer runs, but for those beside a new or resized
+# cell (below), so that the routed wires stay valid for it. Cells beyond the spares' reach are then pulled in, as at
+# the earlier stages.
 # A new or resized cell is timed by the repair at the place it was given. Where its row has no room and every other
 # cell is locked, the legalizer moves it to the nearest gap, which in a crowded spot lies tens of um off, and its
 # wires then lose what the repair gained. So the unchanged cells within ECO_SHIFT_REACH um of a new or resized cell,
