@@ -126,6 +126,11 @@ Records
   hours on the crossbar flip-flops packed at the column's north end, and the spreading of the moved units by area, with
   which run W2's main route ended clean in 64 minutes; run W2's ECO rounds, SIGNOFF PASS of revision A, the revision
   B ECO fix of commit c9b58ef and SIGNOFF PASS of revision B, and both revisions' hand-off views.
+- ``closure_run_x.rst``: runs X1 and X2, ``make signoff`` from clean clones of the RTL whose loader select Icarus
+  Verilog compiles; the revision B chain that found no spare within 100 um of its path and the wider corridor of
+  commit e808a28; run X1's failed parasitics and slack checks, their causes (a tie net whose extracted network was
+  split, and up-sized cells that the ECO's legalization moved far), the ECO change of commit 879a88a, and run X2's
+  sign-off at that commit.
 - ``placement_overflow.rst``: runs N1 and N2, the second global placement pass that spread the units while its
   overflow sat just above 0.10, and the pass stopped at 0.11.
 
@@ -135,4 +140,4 @@ Records
   and the tap gate nets on the default rule, the route again from detailed placement, and probes N4 to N9 of the
   patch's clock gates and tree roots.
 
-``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: both revisions' from run W2. The next run compares its figures with them.
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run X2 and revision B's from run W2. The next run compares its figures with them.

@@ -174,3 +174,15 @@ closure_run_w2,extract,0.04,0.00,0.08,,,,1
 closure_run_w2,eco2,0.09,0.00,0.08,,0,,9
 closure_run_w2,signoff,0.21968,,0.099303,,0,1280740,74
 closure_run_w2,signoff_b,0.219671,,0.099304,,0,1280740,92
+closure_run_x1,global_place,,,,,,,20
+closure_run_x1,post_cts,0.05,0.00,0.08,,,,3
+closure_run_x1,global_route,-0.16,-0.29,-0.01,0,,,13
+closure_run_x1,detail_route,,,,,0,,83
+closure_run_x1,eco1,0.10,0.00,0.08,,0,,14
+closure_run_x1,extract,-0.26,-0.50,0.08,,,,1
+closure_run_x1,eco2,0.06,0.00,0.08,,0,,3
+closure_run_x1,signoff,-0.08568,-0.1586,,,,,
+closure_run_x2,eco1,0.10,0.00,0.08,,0,,18
+closure_run_x2,extract,-0.21,-0.41,0.07,,,,1
+closure_run_x2,eco2,0.07,0.00,0.07,,0,,9
+closure_run_x2,signoff,0.190322,,0.097433,,0,1277130,87

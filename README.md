@@ -17,7 +17,7 @@ channels, with the loader in the strip west of them, a routing gap between the
 columns, the crossbar in the column east of them, and the lanes, tile copies and
 solver memories further east. The strips north and south of the bank array are kept
 free of cells for routing. It is drawn by `make picture` (flow/picture.tcl and
-scripts/draw_placement.py) and comes from run W2, the placement of the current RTL with the flow of commit 9b4429c (run record *Runs W1 and W2*). The right picture is run W2's final GDS of revision A: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
+scripts/draw_placement.py) and comes from run X1, the placement of the current RTL, which run X2 repeats (run record *Closure runs X1 and X2 from clean checkouts*). The right picture is run X1's final GDS of revision A, which differs from run X2's only in the ECO rounds' changes: the top cell's Metal2 (blue), Metal3 (red), Metal4 (green),
 Metal5 (orange) and TopMetal1 (grey), with the cells and SRAMs as outlines, drawn by
 `make routed-picture` (scripts/draw_routed.py). Over the bank array only Metal5 runs,
 since the SRAMs close Metal2 to Metal4.
@@ -51,49 +51,47 @@ reset and WALK_CYCLES* and *Flat tiles judged against the noise floor*):
 From here an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-**Revision A of the current RTL is signed off.** Run W2 is `make signoff` of the current RTL: its stages
-up to the power grid come from run W1, a clean-checkout `make signoff` of commit a8d5da8 with the same synthesis,
-floorplan and grid, and its later stages ran with the flow of commit e4922fd: the spreading by cell area of commit
-9b4429c and the two ECO fixes of commits 6f35fde and 53e3208 (run record *Runs W1 and W2*). Run W1's own detailed route had stalled on
-the crossbar's `slot_data` flip-flops, packed at both ends of the crossbar column by a placement by rank; commit
-9b4429c spreads the moved units by cell area, and run W2's main route ended clean in 64 minutes. Revision A's
-sign-off on run W2's final database: **SIGNOFF PASS trammel_gfs: 29 passed**, setup +0.220 ns at the slow corner and
-hold +0.099 ns at the fast corner. Of the own checks, scan shift through all 8 chains, insertion delay and skew, the
-floorplan on the spare stage's database (but the listed `utilization`) and the spares' reach pass. **The four-state
-start check fails**: Icarus Verilog 13 does not compile the loader's part-select `entry_rank[column_pick][7:0]` of
-commit 0a000b8, so the check did not run on this RTL (see Open items).
+**Revision A is signed off.** Run X2 is `make signoff` of commit 879a88a in a clean clone: its stages up to the
+detailed route were built in that clone at commit b1e1e9f, whose flow they share, and kept their inputs' digests at
+commit 879a88a, so the database is that of a clean build of commit 879a88a (run record *Closure runs X1 and X2 from
+clean checkouts*). Later commits change only a comment of the ECO stage and documents; the comment changes the
+stage's digest, so `make signoff` at a later commit runs the ECO rounds again, with the same code. Revision A's sign-off: **SIGNOFF PASS trammel_gfs: 29 passed**, setup +0.190 ns at the slow corner
+and hold +0.097 ns at the fast corner. Of the own checks, the four-state start check (300 `clk` cycles), scan shift
+through all 8 chains, insertion delay and skew, the floorplan on the spare stage's database (but the listed
+`utilization`) and the spares' reach pass.
 
-**Revision B is signed off on the same layout.** Its metal-only ECO on run W2's final database first stopped, since
-the gate that sets `STATUS.OUTSIDE` followed revision A's inverse of the core hold, which this layout places beside
-the core, 1,730 um east of `STATUS`; commit c9b58ef gives that inverse a spare inverter of its own beside `STATUS`.
-The ECO then routes clean with 9 and 21 spare cells for its two changes and every layer below Metal1 unchanged, and
-revision B's part of `make signoff`, run by hand at commit c9b58ef with the Makefile's commands, gives **SIGNOFF PASS
-trammel_gfs_b: 30 passed** (setup +0.220 ns, hold +0.099 ns, the frozen check's 7 items unchanged), and its scan
-shift passes.
+**Revision B's sign-off had not finished when these figures were taken.** Its layout, beside revision A's sign-off,
+passed its steps, and of its sign-off the checks lock, design, size, structure, frozen (7 of 7), antenna, lvs,
+placement, crossings, equiv, grid, routing, bench, coverage, power, parasitics, electrical, slack (39 of 39), corners,
+macros and gatesim had passed; ir, clocks, sdc, exceptions, constrained, mutants, rtl and drc were still running, and
+revision B's scan shift had not run (see Open items).
 
-Revision A's ECO stage and revision B's metal change (eco/ and flow/revb*.tcl) run on the new layout as they did on
-run K7's, in `make signoff`; no ECO script or patch became unneeded with the new RTL. Run K7, a clean-checkout
-`make signoff` of commit a1056d2 (run record *Closure run K7 from a clean checkout*), is the last sign-off of the RTL
-before commit fb20420.
+Run X1, of commit b1e1e9f with the ECO stage before commit 879a88a, failed both revisions' `parasitics` and `slack`
+checks on the same layout: one tie net's extracted network was split, and the second ECO round's two up-sized cells
+were moved 72 and 94 um by its legalization (setup -0.086 ns). Commit 879a88a routes such a net again and lets the
+cells beside a new or resized cell shift (run record *Closure runs X1 and X2 from clean checkouts*).
+
+Revision A's ECO stage and revision B's metal change (eco/ and flow/revb*.tcl) run in `make signoff`; no ECO script
+or patch became unneeded with the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.220 ns at the slow corner, +1.826 ns typical, +2.616 ns fast | run W2 |
-| Hold | met at slow and fast | `signoff run`: +0.099 ns at the fast corner, +0.181 ns typical, +0.323 ns slow; in shift +0.099 ns | run W2 |
-| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.392 to 2.705 ns, skew 0.313 ns; `lite_clk` mean 0.248 ns after the `clk` mean | run W2 |
-| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 44.0 ps, port skew 0.079 ns against 0.5 ns) | run W2 |
-| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run W2 |
+| Core clock | 8.51 ns at the slow corner | `signoff run`: setup +0.190 ns at the slow corner, +1.972 ns typical, +2.694 ns fast | run X2 |
+| Hold | met at slow and fast | `signoff run`: +0.097 ns at the fast corner, +0.173 ns typical, +0.300 ns slow; in shift +0.097 ns | run X2 |
+| Insertion delay, skew | at most 3.0 ns, 0.7 ns at the slow corner | own script on the sign-off parasitics: clk 2.362 to 2.657 ns, skew 0.295 ns; `lite_clk` mean 0.256 ns after the `clk` mean | run X2 |
+| Clock checks | clock-pin slew 150 ps, fanout 8, port skew | `signoff` clocks check passes (clock-pin slew 41.0 ps, port skew 0.097 ns against 0.5 ns) | run X2 |
+| Electrical | no slew, capacitance or fanout miss | `signoff` electrical check passes | run X2 |
 | Lane rate | at least 0.75 modules a cycle per lane over a full grid walk, conflicts included | missed on geometries with bank conflicts (listed `lane_rate`): the worst of 42 walks is 0.556 in revision A and 0.527 in revision B, with 11 and 20 walks below 0.75; 1.000 on the workload geometry in both; without conflicts 0.794, 0.889, 0.933 and 0.992 on square walks of 10, 12, 14 and 16 columns; the sweep model puts 6,541 of its 20,372 geometries below 0.75, worst 0.530 (estimates) | run LR1; the sweep's share from run record *Walk order sweep* |
-| Size | about 33,000 placed instances | 59,052 synthesized cells (sign-off's count; 58,971 without buffers and ties) and 16 macros; 72,923 instances at the spare stage, 77,706 logic cells on the final database; measured size by unit in the specification | run W2 |
+| Size | about 33,000 placed instances | 58,893 synthesized cells (sign-off's count) and 16 macros; 72,835 instances at the spare stage, 77,409 logic cells on the final database; measured size by unit in the specification | run X2 |
 | Outline | near 3:2 at 52 % starting utilization | 2,835.36 x 1,890.00 um core (fixed at RTL freeze), 51.99 % then, 53.08 % with the RTL of run K7, 53.16 % with that of commit fb20420, 54.3 % with the current RTL (listed `utilization`) | run D1; run K6; run N2; the `.ci/run` of commit c2d96b0 |
-| Spare cells | near 2 %, each kind within 80 um | 239 groups, 2.47 % of the logic cell area at the spare stage and 2.18 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run W2 |
-| Routability | no global-route overflow, clean route | global route 0 overflow; the main detailed route ended with 0 router violations, the first ECO round with 8 and the second with 0; `signoff` routing passes | run W2 |
-| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.145 %, 1.74 mV); 81.1 mW with the workload's activity | run W2 |
-| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run W2 |
-| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check fails, since Icarus Verilog 13 does not compile the loader (see Open items) | run W2 |
-| Coverage, mutants | 90 % of lines and branches | `coverage` (lines 99.2 %, branches 98.4 %) and `mutants` pass | run W2 |
-| Scan | a pattern through every chain | 8 chains pass on the final netlist of revision A (7,929 flip-flops) | run W2 |
-| Revision B | the same limits | `signoff run`: SIGNOFF PASS trammel_gfs_b, setup +0.220 ns, hold +0.099 ns, frozen layers below Metal1, placement and clock tree; scan shift passes | run W2 |
+| Spare cells | near 2 %, each kind within 80 um | 249 groups, 2.58 % of the logic cell area at the spare stage and 2.27 % on the final database (listed `spare_share`, three attempts made); every kind within 80 um of every cell at the spare stage and on the final database | run X2 |
+| Routability | no global-route overflow, clean route | global route 0 overflow; the main detailed route ended with 0 router violations, the first ECO round with 0 after its antenna round and the second with 0; `signoff` routing passes | run X2 |
+| Static IR drop | within 3 % per rail | `signoff` IR check passes (0.151 %, 1.82 mV); 80.5 mW with the workload's activity | run X2 |
+| DRC, LVS | clean | `drc` and `lvs` pass (SRAM insides as the kit's black boxes; density not checked) | run X2 |
+| Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes (300 `clk` cycles) | run X2 |
+| Coverage, mutants | 90 % of lines and branches | `coverage` (lines 99.2 %, branches 98.4 %) and `mutants` pass | run X2 |
+| Scan | a pattern through every chain | 8 chains pass on the final netlist of revision A (7,939 flip-flops) | run X2 |
+| Revision B | the same limits | `signoff run` of trammel_gfs_b not finished: 21 checks passed, slack among them (setup +0.140 ns at the slow corner, hold +0.097 ns at the fast corner, from its timing reports), frozen layers below Metal1, placement and clock tree; ir, clocks, sdc, exceptions, constrained, mutants, rtl and drc not yet ended; scan shift not run | run X2 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -109,34 +107,29 @@ obstructions), Liberty at the slow, typical and fast corners (each written in an
 session of its own, from the SDC without `set_driving_cell`), SPEF for each corner from
 the sign-off extraction, a stand-alone SDC for each mode with the port budgets resolved,
 and a manifest; `make views-check` checks them against the manifest. None of these files
-is committed. Both revisions' views were built in run W2, from its final databases and sign-off extractions, and
-`make views-check` passes on all 12 of each. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
+is committed. Both revisions' views were last built in run W2, of the RTL before commit 95aa2b7, from its final
+databases and sign-off extractions, and `make views-check` passed on all 12 of each; they were not built in run X2. The Liberty views use the kit's libraries under `$PDK_ROOT`, which
 differ from the copies that `signoff` reads: the views' own timing reads setup +0.087 ns at the slow corner and hold
-+0.079 ns at the fast corner in both revisions, where sign-off reads +0.220 and +0.099 ns. The integration notes tell the chip team how to use the block.
++0.079 ns at the fast corner in both revisions, where sign-off read +0.220 and +0.099 ns (run W2). The integration notes tell the chip team how to use the block.
 
 ## Open items
 
-- The four-state start check (`scripts/xcheck.sh`, one of the own checks of `make signoff`) fails on the current
-  RTL: Icarus Verilog 13.0 does not compile the loader's `entry_rank[column_pick][7:0]` (commit 0a000b8), so the
-  check does not run. A copy of the RTL in which that select reads an intermediate 9-bit signal compiles, and the
-  check passes on it (run record *Runs W1 and W2*). That change to the RTL has not been made, since it makes
-  `make signoff` rebuild the layout from synthesis.
-- Run W2 is not one `make signoff` of one commit: its stages up to the power grid are run W1's (commit a8d5da8, the
-  same digests), the rest ran in one clone whose flow files were those of commit e4922fd, and revision B's part ran
-  by hand at commit c9b58ef after the ECO fix. A clean-checkout `make signoff` of a single commit with this flow has
-  not been run.
+- Revision B's sign-off of run X2 had not finished (8 checks still running) and its scan shift had not run when
+  the figures above were taken; the last finished sign-off of revision B is run W2's, of the RTL before commit
+  95aa2b7 (listed `revision_b`).
 - The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
   `utilization`, shown by `make check-floorplan`).
 - The lane rate: the target of 0.75 modules a cycle per lane over a full grid walk,
   conflicts included, is missed on geometries with bank conflicts in both revisions
   (listed `lane_rate`; run record *Lane rate through the ports*).
-- The spare cells' share: 2.18 % of the logic cell area on run W2's final database against
+- The spare cells' share: 2.27 % of the logic cell area on run X2's final database against
   near 2 % (listed `spare_share`, three attempts made); the reach is met.
 - The flow times its repairs on the kit's libraries (revision 0.1.4), and sign-off on the
   flow platform's copies (0.1.3), which read about 0.13 ns faster on the stall and bank
   address paths (run Q1). The ECO therefore works with that margin in hand on those paths,
   and the hand-off views, written with the kit's libraries, read the block's margin as
-  thinner (revision A in run W2: +0.087 ns setup, +0.079 ns hold, against sign-off's +0.220 and +0.099 ns).
+  thinner (revision A in run W2: +0.087 ns setup, +0.079 ns hold, against sign-off's +0.220 and +0.099 ns). On run
+  X2's final database the flow's own extraction and libraries read setup +0.017 ns, and sign-off +0.190 ns.
 - The integration notes' tables come from run K6b, of the RTL before commit fb20420.
 - The detailed route's time: 127 minutes in run K6 with the machine to itself. Run L2's
   Metal2 adjustment ends the route clean in 86 minutes but starts the ECO 0.34 ns worse on
@@ -153,14 +146,14 @@ differ from the copies that `signoff` reads: the views' own timing reads setup +
   catches it (run record *Surviving mutants*): `signoff run --only
   lock,design,bench,coverage,mutants` on commit d08eefc passes with survivors 4 (the
   missing reset of `distance_s1`, survivor 5 of the first draw), 11, 22 and 98, all
-  answered in that record; revision A's sign-off in run W2 leaves the same four.
+  answered in that record; revision A's sign-off in run X2 leaves the same four.
 - The bench checks after every walk that `CONFLICTS` does not exceed `WALK_CYCLES`, which
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: `.ci/run` on commit e4922fd passed in 2,763 s (`make ci`: the sign-off checks lock,
-  design, bench, coverage and mutants, then `make ci-flow` and `make early`); it was not run on
-  later commits, which change revision B's ECO script and the documents.
+- CI: `.ci/run` on commit b1e1e9f passed in 2,815 s (`make ci`: the four-state start check, the sign-off checks
+  lock, design, bench, coverage and mutants, then `make ci-flow` and `make early`); it was not run on later commits,
+  which change the ECO stage and documents.
 
 ## Layout of the repository
 
@@ -190,7 +183,8 @@ Verilator 5, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit under
 make ci
 ```
 
-runs `signoff run signoff/trammel_gfs.toml --only lock,design,bench,coverage,mutants`, the
+runs the four-state start check (`scripts/xcheck.sh`, Icarus Verilog), then
+`signoff run signoff/trammel_gfs.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement and spare cells with its checks (every endpoint
 constrained, no constraint that matches nothing, legal macros, every supply pin
 connected), the floorplan and scan check, and `signoff run --early` on the placed
