@@ -140,4 +140,4 @@ Records
   and the tap gate nets on the default rule, the route again from detailed placement, and probes N4 to N9 of the
   patch's clock gates and tree roots.
 
-``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: revision A's from run X2 and revision B's from run W2. The next run compares its figures with them.
+``signoff.csv`` holds the figures that the last sign-off runs wrote with ``--record``: both revisions' from run X2. The next run compares its figures with them.

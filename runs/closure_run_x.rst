@@ -177,11 +177,10 @@ shift passes on all 8 chains of revision A's final netlist (7,939 flip-flops), i
 on the final database (249 groups, 77,409 logic cells, 2.27 %).
 
 Revision B's layout, beside revision A's sign-off, passed its steps (19 gates on 21 spare cells for
-``outside_change``). Its sign-off, ``signoff run signoff/trammel_gfs_b.toml --record -j 7``, had
-passed 21 checks when this record was written (lock, design, size, structure, frozen 7 of 7, antenna, lvs, placement,
-crossings, equiv, grid, routing, bench, coverage, power, parasitics, electrical, slack 39 of 39, corners, macros and
-gatesim; setup +0.140 ns at the slow corner and hold +0.097 ns at the fast corner in its timing reports), with ir, clocks, sdc, exceptions, constrained, mutants, rtl and drc still running, and revision B's scan
-shift not yet run.
+``outside_change``). Its sign-off, ``signoff run signoff/trammel_gfs_b.toml --record -j 7``: **SIGNOFF PASS
+trammel_gfs_b: 30 passed**; not applicable: rebuilt, levels, faults, record. Setup +0.140 ns at the slow corner, hold
++0.097 ns at the fast corner, frozen 7 of 7; its drc check ended at 8,458 s. Revision B's scan shift passes on all 8
+chains. ``make signoff`` ended at 02:45 with exit 0, 185.6 minutes after its start.
 
 Not checked
 -----------

@@ -186,3 +186,4 @@ closure_run_x2,eco1,0.10,0.00,0.08,,0,,18
 closure_run_x2,extract,-0.21,-0.41,0.07,,,,1
 closure_run_x2,eco2,0.07,0.00,0.07,,0,,9
 closure_run_x2,signoff,0.190322,,0.097433,,0,1277130,87
+closure_run_x2,signoff_b,0.14025,,0.097434,,0,,141

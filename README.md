@@ -60,11 +60,11 @@ and hold +0.097 ns at the fast corner. Of the own checks, the four-state start c
 through all 8 chains, insertion delay and skew, the floorplan on the spare stage's database (but the listed
 `utilization`) and the spares' reach pass.
 
-**Revision B's sign-off had not finished when these figures were taken.** Its layout, beside revision A's sign-off,
-passed its steps, and of its sign-off the checks lock, design, size, structure, frozen (7 of 7), antenna, lvs,
-placement, crossings, equiv, grid, routing, bench, coverage, power, parasitics, electrical, slack (39 of 39), corners,
-macros and gatesim had passed; ir, clocks, sdc, exceptions, constrained, mutants, rtl and drc were still running, and
-revision B's scan shift had not run (see Open items).
+**Revision B is signed off on the same layout.** Its metal-only ECO on run X2's final database, beside revision A's
+sign-off, passed its steps (`outside_change` takes 19 gates on 21 spare cells), and its sign-off gives
+**SIGNOFF PASS trammel_gfs_b: 30 passed**, setup +0.140 ns at the slow corner and hold +0.097 ns at the fast corner,
+the frozen check's 7 items unchanged; its scan shift passes on all 8 chains. `make signoff` ended with exit 0 in
+185.6 minutes.
 
 Run X1, of commit b1e1e9f with the ECO stage before commit 879a88a, failed both revisions' `parasitics` and `slack`
 checks on the same layout: one tie net's extracted network was split, and the second ECO round's two up-sized cells
@@ -91,7 +91,7 @@ or patch became unneeded with the current RTL.
 | Equivalence, gate-level simulation | pass | `signoff` equiv, rtl and gatesim checks pass; the own four-state start check passes (300 `clk` cycles) | run X2 |
 | Coverage, mutants | 90 % of lines and branches | `coverage` (lines 99.2 %, branches 98.4 %) and `mutants` pass | run X2 |
 | Scan | a pattern through every chain | 8 chains pass on the final netlist of revision A (7,939 flip-flops) | run X2 |
-| Revision B | the same limits | `signoff run` of trammel_gfs_b not finished: 21 checks passed, slack among them (setup +0.140 ns at the slow corner, hold +0.097 ns at the fast corner, from its timing reports), frozen layers below Metal1, placement and clock tree; ir, clocks, sdc, exceptions, constrained, mutants, rtl and drc not yet ended; scan shift not run | run X2 |
+| Revision B | the same limits | `signoff run`: SIGNOFF PASS trammel_gfs_b, setup +0.140 ns, hold +0.097 ns, frozen layers below Metal1, placement and clock tree; scan shift passes | run X2 |
 
 <img src="doc/images/clock_tree.png" width="420" alt="Clock tree of run D1">
 
@@ -114,9 +114,6 @@ differ from the copies that `signoff` reads: the views' own timing reads setup +
 
 ## Open items
 
-- Revision B's sign-off of run X2 had not finished (8 checks still running) and its scan shift had not run when
-  the figures above were taken; the last finished sign-off of revision B is run W2's, of the RTL before commit
-  95aa2b7 (listed `revision_b`).
 - The starting utilization: 54.3 % of the fixed core against 52 % within 2 points (listed
   `utilization`, shown by `make check-floorplan`).
 - The lane rate: the target of 0.75 modules a cycle per lane over a full grid walk,
