@@ -11,9 +11,10 @@ for the chip. The behaviour at the ports and the registers is given in the
 *Trammel-GFS interface* document, and the structure behind it in the
 *Trammel-GFS specification*.
 
-Revision A is signed off in run K6b (run record *Closure run K6 from a clean
-checkout*), where ``signoff`` gives SIGNOFF PASS trammel_gfs with 29 checks passed.
-Every figure in these notes comes from
+In run K6b (run record *Closure run K6 from a clean checkout*), ``signoff`` gives
+SIGNOFF PASS trammel_gfs for revision A with 29 checks passed. The block is not signed
+off: the lane rate, the starting utilization and the spare cells' share miss their
+targets in the specification. Every figure in these notes comes from
 run K6b unless its text names another run. The figures were read from run K6b's
 sign-off output, its final DEF and the scan shift simulation of its final netlist. The
 timing views were built on run K6's first final database, which differs from run
@@ -541,7 +542,7 @@ Status of the figures
    * - Item
      - Figure
      - Source
-   * - Sign-off of revision A
+   * - Sign-off run of revision A
      - SIGNOFF PASS, 29 checks passed
      - run K6b, sign-off
    * - Setup

@@ -604,6 +604,6 @@ Integration
 -----------
 
 The chip's divider drives ``clk`` and ``lite_clk`` to their ports with rising edges
-that coincide within 0.2 ns either way (port skew). The block is signed off with this
-skew added to the uncertainty of every path between the two clocks, for setup and
-for hold.
+that coincide within 0.2 ns either way (port skew). The block's sign-off timing adds
+this skew to the uncertainty of every path between the two clocks, for setup and for
+hold.

@@ -51,16 +51,17 @@ reset and WALK_CYCLES* and *Flat tiles judged against the noise floor*):
 From here an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-**Revision A is signed off.** Run X2 is `make signoff` of commit 879a88a in a clean clone: its stages up to the
+**The design is not signed off:** the lane rate, the starting utilization and the spare cells' share miss their
+targets, and each stands in signoff/pending with its figure and cause (Open items). Run X2 is `make signoff` of commit 879a88a in a clean clone: its stages up to the
 detailed route were built in that clone at commit b1e1e9f, whose flow they share, and kept their inputs' digests at
 commit 879a88a, so the database is that of a clean build of commit 879a88a (run record *Closure runs X1 and X2 from
 clean checkouts*). Later commits change only a comment of the ECO stage and documents; the comment changes the
 stage's digest, so `make signoff` at a later commit runs the ECO rounds again, with the same code. Revision A's sign-off: **SIGNOFF PASS trammel_gfs: 29 passed**, setup +0.190 ns at the slow corner
 and hold +0.097 ns at the fast corner. Of the own checks, the four-state start check (300 `clk` cycles), scan shift
-through all 8 chains, insertion delay and skew, the floorplan on the spare stage's database (but the listed
+through all 8 chains, insertion delay and skew, the floorplan on the spare stage's database (but for the listed
 `utilization`) and the spares' reach pass.
 
-**Revision B is signed off on the same layout.** Its metal-only ECO on run X2's final database, beside revision A's
+Revision B's metal-only ECO on run X2's final database, beside revision A's
 sign-off, passed its steps (`outside_change` takes 19 gates on 21 spare cells), and its sign-off gives
 **SIGNOFF PASS trammel_gfs_b: 30 passed**, setup +0.140 ns at the slow corner and hold +0.097 ns at the fast corner,
 the frozen check's 7 items unchanged; its scan shift passes on all 8 chains. `make signoff` ended with exit 0 in
@@ -148,9 +149,9 @@ differ from the copies that `signoff` reads: the views' own timing reads setup +
   the design does not promise: in run LR1 a revision B walk of 186 cycles read 195
   conflicts, since conflicts of the last indices fall after the last issue. No bench case
   meets such a walk.
-- CI: `.ci/run` on commit b1e1e9f passed in 2,815 s (`make ci`: the four-state start check, the sign-off checks
+- CI: `.ci/run` on commit 3b65be0 passed in 2,544 s (`make ci`: the four-state start check, the sign-off checks
   lock, design, bench, coverage and mutants, then `make ci-flow` and `make early`); it was not run on later commits,
-  which change the ECO stage and documents.
+  which change documents only.
 
 ## Layout of the repository
 
